@@ -1,0 +1,260 @@
+Jalandhar-RAST specification
+============================
+
+Jalandhar-RAST is the tile rasterizer and color/depth tile buffer of the GPU.
+A tiler upstream sorts set-up triangles into bins, one bin for each 32x32 pixel tile.
+The block reads each bin over a 256-bit AXI4 read port, rasterizes it in one of eight identical slices, runs early depth, hands covered quads to the slice's shader cluster, blends the shaded colors into an on-chip RGBA8 tile and writes the finished tile back over a 512-bit AXI4 write port.
+A register ring configures the block and reads its status.
+
+The block runs at 1.41 GHz (709 ps) on ASAP7 and is built as two levels: ``rast_slice``, hardened once and placed eight times, and ``rast_top``, which holds the fabric interfaces, the ring and the spine.
+Port-level behaviour is in the interface specification (Jalandhar-RAST interface, all sections).
+
+Coordinates and pixel order
+---------------------------
+
+Inside a tile, pixel ``(x, y)`` has ``x`` and ``y`` from 0 to 31, with ``y`` growing downwards.
+A quad is a 2x2 group of pixels at ``(2*qx, 2*qy)``, and its position is the 8-bit value ``{qy[3:0], qx[3:0]}``.
+A quad's four pixels and its 4-bit masks are ordered
+
+========  ===============
+mask bit  pixel
+========  ===============
+0         ``(2qx,   2qy)``
+1         ``(2qx+1, 2qy)``
+2         ``(2qx,   2qy+1)``
+3         ``(2qx+1, 2qy+1)``
+========  ===============
+
+A 4x4 block ``(bx, by)`` holds pixels ``4bx`` to ``4bx+3`` by ``4by`` to ``4by+3``, and its four quads in the order (0,0), (1,0), (0,1), (1,1).
+A 16x16 block ``(BX, BY)`` holds 4x4 blocks ``4BX`` to ``4BX+3`` by ``4BY`` to ``4BY+3``.
+
+A color is RGBA8 in 32 bits: R in [7:0], G in [15:8], B in [23:16] and A in [31:24].
+A depth is a 32-bit unsigned value.
+
+Record format
+-------------
+
+A record describes one triangle within one tile in 256 bits.
+All values are two's complement unless marked unsigned.
+
+==========  =====  =================================================
+bits        width  field
+==========  =====  =================================================
+[23:0]      24     edge 0 origin ``e0``
+[39:24]     16     edge 0 x slope ``a0``
+[55:40]     16     edge 0 y slope ``b0``
+[79:56]     24     edge 1 origin
+[95:80]     16     edge 1 x slope
+[111:96]    16     edge 1 y slope
+[135:112]   24     edge 2 origin
+[151:136]   16     edge 2 x slope
+[167:152]   16     edge 2 y slope
+[199:168]   32     depth origin ``z0``, unsigned
+[223:200]   24     depth x slope ``zx``
+[247:224]   24     depth y slope ``zy``
+[255:248]   8      block code
+==========  =====  =================================================
+
+The edge value of edge ``i`` at pixel ``(x, y)`` is ``E_i = e_i + a_i*x + b_i*y``, computed exactly (26 bits suffice).
+The tiler folds the fill-rule bias into the origin, so a pixel is inside the triangle when ``E_i >= 0`` for all three edges.
+
+The depth slope unit is 256 depth units, so that steep planes fit the 24-bit slopes.
+The depth at pixel ``(x, y)`` is ``z = (z0 + 256*(zx*x + zy*y)) mod 2^32``.
+
+The block code names the region in which pixels are emitted.
+No pixel outside the region is emitted, whatever its edge values.
+
+============================  ===========================================================
+code                          region
+============================  ===========================================================
+``code[6] = 1``               the 4x4 block ``bx = code[2:0]``, ``by = code[5:3]``
+``code[6] = 0, code[5] = 1``  the 16x16 block ``BX = code[0]``, ``BY = code[1]``
+``code[6] = 0, code[5] = 0``  the whole tile
+``code[7] = 1``               every pixel of the region is covered, and edges are not tested
+============================  ===========================================================
+
+Other bits are 0.
+A pixel is covered when it lies in the region and either ``code[7]`` is 1 or all three edge values are at least 0.
+
+Bin descriptor
+--------------
+
+The bin table holds one 32-byte descriptor for each bin, at ``BIN_BASE + 32*i`` for bin ``i``.
+
+========  =====  ====================================================
+bits      width  field
+========  =====  ====================================================
+[7:0]     8      tile x, in tiles
+[15:8]    8      tile y, in tiles
+[31:16]   16     record count ``n``, 0 to 65,535
+[71:32]   40     byte address of the first record, 32-byte aligned
+[255:72]  184    reserved, 0
+========  =====  ====================================================
+
+Records of a bin are stored contiguously, 32 bytes each, in the order in which they are drawn.
+
+Rendering
+---------
+
+The result of a frame is defined by drawing each bin's records in order, pixel by pixel, on a tile that starts as the clear color and clear depth.
+For each covered pixel of record ``r``, with ``d`` the stored depth:
+
+1. The depth test passes when ``z FUNC d`` holds, for the frame's depth function below, compared as unsigned values.
+2. If it passes and depth write is on, ``z`` is stored.
+3. If it passes, the shaded color of the pixel is blended into the tile.
+
+Pixels that fail the depth test are not sent to the shader.
+The order of quads inside a record is free, since no two of them share a pixel.
+Quads at one position are depth-tested and blended in record order.
+
+=====  ==========  ===================
+code   function    passes when
+=====  ==========  ===================
+0      NEVER       never
+1      LESS        ``z < d``
+2      EQUAL       ``z == d``
+3      LEQUAL      ``z <= d``
+4      GREATER     ``z > d``
+5      NOTEQUAL    ``z != d``
+6      GEQUAL      ``z >= d``
+7      ALWAYS      always
+=====  ==========  ===================
+
+Blend
+-----
+
+With blend off, the shaded color ``s`` replaces the destination ``d``.
+With blend on, each channel is computed from 8-bit values with a factor for the source and one for the destination, separately for the RGB channels and for alpha.
+
+==  ========================  ==============================
+#   factor                    value for a channel
+==  ========================  ==============================
+0   ZERO                      0
+1   ONE                       255
+2   SRC_COLOR                 ``s`` of the channel
+3   ONE_MINUS_SRC_COLOR       ``255 - s``
+4   DST_COLOR                 ``d`` of the channel
+5   ONE_MINUS_DST_COLOR       ``255 - d``
+6   SRC_ALPHA                 ``s.a``
+7   ONE_MINUS_SRC_ALPHA       ``255 - s.a``
+8   DST_ALPHA                 ``d.a``
+9   ONE_MINUS_DST_ALPHA       ``255 - d.a``
+==  ========================  ==============================
+
+Codes 10 to 15 act as ZERO.
+Each product is normalized by 255 with rounding, ``n(p) = (p + 128 + ((p + 128) >> 8)) >> 8``, which equals ``round(p / 255)`` for ``p`` from 0 to 65,025.
+With ``S = n(s*Fs)`` and ``D = n(d*Fd)``:
+
+==  ==================  ================================
+#   equation            result
+==  ==================  ================================
+0   ADD                 ``min(255, S + D)``
+1   SUBTRACT            ``max(0, S - D)``
+2   REVERSE_SUBTRACT    ``max(0, D - S)``
+3   MIN                 ``min(s, d)``, factors unused
+4   MAX                 ``max(s, d)``, factors unused
+==  ==================  ================================
+
+Codes 5 to 7 act as ADD.
+The blend control word (23 bits) is ``{eq_a[2:0], eq_rgb[2:0], dst_a[3:0], src_a[3:0], dst_rgb[3:0], src_rgb[3:0], enable}``.
+
+Shader link payloads
+--------------------
+
+A quad sent to the shader cluster on ``sh_q_data`` (40 bits):
+
+=======  =====  ============================================
+bits     width  field
+=======  =====  ============================================
+[3:0]    4      surviving pixel mask, never 0
+[11:4]   8      quad position
+[27:12]  16     record index within the bin, from 0
+[39:28]  12     bin tag, the bin's index in the table, mod 4096
+=======  =====  ============================================
+
+A shaded return on ``sh_r_data`` (136 bits) carries the quad position in [7:0] and the colors of pixels 0 to 3 in [39:8], [71:40], [103:72] and [135:104].
+Every quad sent gets exactly one return, in any order.
+Only the pixels of the quad's surviving mask are blended, whatever the return carries for the others.
+
+Bank mapping
+------------
+
+Depth and color each use four 128x64 banks.
+A 64-bit word holds one row of one quad, the left pixel in [31:0] and the right pixel in [63:32].
+Quads with even ``qx`` use banks 0 (upper row) and 1 (lower row), quads with odd ``qx`` use banks 2 and 3.
+The word address is the position divided by two, ``{qy[3:0], qx[3:1]}``.
+No two quads share a word.
+
+Writeback order
+---------------
+
+A slice writes a finished tile as 128 words of 256 bits in linear order.
+Word ``w`` holds row ``y = w / 4`` and pixels ``x = 8*(w mod 4)`` to ``8*(w mod 4) + 7``, pixel ``x0 + k`` in bits ``[32k+31:32k]``.
+A color pass carries colors, and a depth pass, sent after the color pass when depth store is on, carries depths in the same order.
+
+Surface layout
+--------------
+
+Pixel ``(X, Y)`` of the color surface lies at ``COLOR_BASE + Y*COLOR_PITCH + 4*X``, and depth likewise with ``DEPTH_BASE`` and ``DEPTH_PITCH``.
+Tile ``(tx, ty)`` covers ``X = 32tx + x`` and ``Y = 32ty + y``.
+Bases and pitches are multiples of 128 bytes.
+Each 32-pixel row of a tile is one AXI4 write burst of two 512-bit beats, the row's first 16 pixels in the first beat.
+A row with ``Y >= HEIGHT``, or a tile with ``32tx >= WIDTH``, is not written.
+Inside a written row, byte strobes are low for pixels with ``X >= WIDTH``.
+
+Throughput
+----------
+
+Outside tile writeback, a slice retires one quad (four pixels) per cycle, and the block 32 pixels per clock.
+The testbench figure ``pixels_per_clock`` is the number of pixels blended across the eight slices over a window of 2,048 core cycles in which every slice renders full-cover triangles, the shader model is always ready, and no slice writes back, divided by 2,048.
+It counts the pixels of the surviving masks of the returns accepted on the eight ``shN_r`` ports in the window.
+
+Slice pipeline
+--------------
+
+The slice is split into a front end (``rast_front``: bin queue, record store, edge evaluator, quad splitter, depth interpolator) and a back end (``rast_back``: early depth, scoreboard, shader link, blend, clear and writeback, slice control).
+They meet on a quad stream with valid/ready, where ``fq_ready`` comes straight from a flip-flop of the back end:
+
+=============  =====  ============================================================
+signal         width  meaning
+=============  =====  ============================================================
+``fq_valid``   1      a quad or an end-of-bin token
+``fq_end``     1      end-of-bin token: every quad of the bin ``fq_tag`` is ahead of it
+``fq_tag``     12     bin tag
+``fq_rec``     16     record index within the bin
+``fq_pos``     8      quad position
+``fq_mask``    4      covered pixels, never 0 for a quad
+``fq_z``       128    depths of pixels 0 to 3, pixel ``k`` in ``[32k+31:32k]``
+=============  =====  ============================================================
+
+The end-of-bin token travels behind the bin's last quad, so when it reaches the scoreboard no quad of the bin lies ahead of the scoreboard.
+A bin with no record produces the token alone.
+
+Front end
+~~~~~~~~~
+
+* Records are written into the two 64x256 record SRAMs as they arrive (see Slice ports in the interface note); the evaluator reads the other buffer.
+  A buffer is released with ``rec_credit`` once its last record has been read.
+* Each record is read once into coefficient registers, copied once per sample row (four copies per edge), because they fan out to the whole sample array.
+* The coarse stage classifies the 16x16 blocks inside the record's region by the edge values at their four corner pixels: outside when any edge is negative at all four corners, fully covered when every edge is non-negative at all four corners, partial otherwise.
+  A region of one 4x4 block skips the coarse stage.
+* The fine stage tests one 4x4 block per cycle: 16 samples against three edges, with block origins stepped by additions only.
+  Blocks of a fully covered 16x16 block, or of a full-cover record, are not tested.
+* The quad splitter emits the non-empty quads of each block, one quad per cycle.
+* The depth interpolator computes the four depths of each quad from the depth plane, by additions only.
+
+Back end
+~~~~~~~~
+
+* Early depth uses the four depth banks in stages D0 (read), D1 (bank output registered), D2 (compare) and D3 (write with the surviving pixels as the write mask).
+  A quad whose position is held by a quad in D1, D2 or D3 does not read the banks; it takes the newest depth of that position from the forwarding registers, so no word is read and written on one edge.
+  The case one cycle apart, from a D2 result to the next quad's D2 compare, is the slice's critical loop.
+  Quads with no surviving pixel are dropped.
+* The scoreboard holds a pending bit and the surviving mask for each of the 256 positions.
+  A quad whose position is pending waits, and the quads behind it wait too, so blends at one position happen in record order.
+  Otherwise the quad sets its position pending and leaves on the shader link.
+* Both shader link directions have a two-entry skid buffer at the port.
+* A return reads the destination colors of its quad, blends them with the frame's factors and equations, and writes the surviving pixels.
+  The pending bit clears at that write, so a second return for one position never overlaps the first in the blend pipeline.
+* Writeback reads all four color banks at one address per cycle (four pixels of each of two rows) into a row buffer and emits the rows in linear order, eight pixels per cycle.
+  The depth pass reads the depth banks the same way.

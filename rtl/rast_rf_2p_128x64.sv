@@ -1,0 +1,31 @@
+// Depth or color bank: one 128-word by 64-bit register file, one read and one masked write port.
+module rast_rf_2p_128x64 (
+  input  logic        clk,
+  input  logic        read,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata,
+  input  logic        write,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] wmask
+);
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (read),
+    .raddr_in  (raddr),
+    .rdata_out (rdata),
+    .wclk      (clk),
+    .wen_in    (write),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  (wmask)
+  );
+
+  // A read and a write of one word on one edge return undefined data in the macro.
+  always_ff @(posedge clk) begin
+    assert (!(read && write && raddr == waddr))
+      else $error("bank read and write of word %0d on one edge", raddr);
+  end
+
+endmodule

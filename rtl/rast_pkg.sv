@@ -5,7 +5,7 @@ package rast_pkg;
   localparam int PIXELS_PER_CLOCK = 4;     // per slice; a quad per cycle at 4
   localparam int SLICES = 8;
   localparam int SLICE_COLUMNS = 4;
-  localparam int RING_NODE_ID = 6'h21;
+  localparam logic [5:0] RING_NODE_ID = 6'h21;
 
   // RECORD (256 bits)
   localparam int REC_W = 256;

@@ -1,0 +1,130 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+.DEFAULT_GOAL := check
+
+BUILD := build
+LEVELS := rast_slice rast_top
+SIGNOFF_CORES := 4
+
+# SOURCES
+# The design descriptions in designs/ are the one list of RTL and bench files.
+design_value = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])); \
+	[value := value[int(key) if key.isdigit() else key] for key in sys.argv[2:]]; \
+	print(" ".join(value) if isinstance(value, list) else value)' $(1) $(2))
+
+RTL_rast_slice := $(call design_value,designs/rast_slice.json,files)
+RTL_rast_top := $(call design_value,designs/rast_top.json,files)
+BENCH_FILES := $(call design_value,designs/rast_top.json,bench files)
+BENCH_PERIOD_NS := $(call design_value,designs/rast_top.json,clocks 0 period_ns)
+
+CONSTRAINTS_rast_slice := constraints/rast_slice.func.sdc
+CONSTRAINTS_rast_top := constraints/rast_top.func.sdc
+
+# The top is built around the slice as a black box, with the slice's slow view once it exists.
+SYNTH_OPTIONS_rast_top := blackbox=rast_slice
+SYNTH_LIB_rast_top := $(BUILD)/rast_slice/views/rast_slice_ss.lib
+
+# Placed layouts for the early check; the flow may name its own.
+PLACED_DEF_rast_slice ?= $(BUILD)/rast_slice/place/rast_slice.def
+PLACED_DEF_rast_top ?= $(BUILD)/rast_top/place/rast_top.def
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# SYNTHESIS
+.PHONY: synth synth-rast_slice synth-rast_top
+synth: synth-rast_slice synth-rast_top
+synth-rast_slice: $(BUILD)/rast_slice/synth/rast_slice.v
+synth-rast_top: $(BUILD)/rast_top/synth/rast_top.v
+
+# BENCH
+# A quick run of every bench case in the simulator's Verilator mode, as sign-off runs them.
+BENCH_DIR := $(BUILD)/bench
+BENCH_MODELS := $(filter-out $(BENCH_FILES),$(wildcard tb/macros/*.sv tb/cells/*.sv))
+
+$(BENCH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(dir $@)
+	@{ $(SIM_TOOL) --version; sha256sum tools/tools.mk $(RTL_rast_top) $(BENCH_MODELS) $(BENCH_FILES); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BENCH_DIR)/obj/Vrast_tb: $(BENCH_DIR)/inputs.sha256
+	rm -rf $(BENCH_DIR)/obj
+	$(SIM_VERILATE) --top-module rast_tb -Mdir $(BENCH_DIR)/obj $(RTL_rast_top) $(BENCH_MODELS) $(BENCH_FILES) \
+		> $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+
+.PHONY: bench
+bench: $(BENCH_DIR)/obj/Vrast_tb
+	@status=0; \
+	while read -r run; do \
+		name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
+		$(BENCH_DIR)/obj/Vrast_tb $$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$name.log 2>&1; \
+		if [ "$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -1)" = "BENCH PASS" ] \
+			&& ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log; then \
+			echo "bench $$name: pass"; \
+		else \
+			echo "bench $$name: FAIL ($(BENCH_DIR)/$$name.log)"; status=1; \
+		fi; \
+	done < <(python3 -c 'import json; [print(r) for r in json.load(open("designs/rast_top.json"))["bench"]["plusargs"]]'); \
+	exit $$status
+
+# EQUIVALENCE
+# The synthesized netlist by default; the flow may name its last netlist, with scan.
+EQUIV_NETLIST_rast_slice ?= $(BUILD)/rast_slice/synth/rast_slice.v
+EQUIV_NETLIST_rast_top ?= $(BUILD)/rast_top/synth/rast_top.v
+
+.PHONY: equiv $(addprefix equiv-,$(LEVELS))
+equiv: $(addprefix equiv-,$(LEVELS))
+$(addprefix equiv-,$(LEVELS)): equiv-%: $$(EQUIV_NETLIST_$$*)
+	$(EQUIV_CHECK) $* $(EQUIV_NETLIST_$*) $(BUILD)/$*/equiv $(EQUIV_SCAN_$*)
+
+# SIGN-OFF
+# Lock, design and bench at both levels, each into its own folder.
+.PHONY: signoff-quick signoff-quick-rast_slice signoff-quick-rast_top
+signoff-quick: signoff-quick-rast_slice signoff-quick-rast_top
+$(addprefix signoff-quick-,$(LEVELS)): signoff-quick-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/$*.quick
+
+# Constraints and taps on the placed layout, or on the netlist before placement exists.
+.PHONY: early early-rast_slice early-rast_top
+early: early-rast_slice early-rast_top
+$(addprefix early-,$(LEVELS)): early-%: $(BUILD)/$$*/synth/$$*.v
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) \
+		--early $(if $(wildcard $(PLACED_DEF_$*)),$(PLACED_DEF_$*),$(BUILD)/$*/synth/$*.v)
+
+# The whole sign-off of each level, the slice first since the top reads its run.
+.PHONY: signoff
+signoff:
+	signoff run signoff/rast_slice.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/rast_top.toml -j $(SIGNOFF_CORES)
+
+# CONTINUOUS INTEGRATION
+# Each step runs whatever failed before it, and the summary line counts them.
+CI_STEPS = signoff-quick-rast_slice signoff-quick-rast_top synth-rast_slice synth-rast_top \
+	$(FLOW_CI_STEPS) equiv-rast_slice equiv-rast_top early-rast_slice early-rast_top $(FLOORPLAN_CHECK_STEP)
+
+.PHONY: check ci
+check ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); echo "=== $$step: pass"; \
+		else \
+			failed=$$((failed + 1)); echo "=== $$step: FAIL"; \
+		fi; \
+	done; \
+	$(if $(FLOW_CI_STEPS),,failed=$$((failed + 1)); echo "=== flow: FAIL (flow/flow.mk gives no steps)";) \
+	$(if $(FLOORPLAN_CHECK_STEP),,failed=$$((failed + 1)); echo "=== floorplan check: FAIL (flow/flow.mk gives no step)";) \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# MODEL CHECKING
+ifneq ($(wildcard murphi/model.mk),)
+include murphi/model.mk
+else
+.PHONY: model
+model:
+	@echo "model: murphi/model.mk is missing" >&2
+	@exit 1
+endif

@@ -1,0 +1,45 @@
+include = "signoff/rast_slice.limits.toml"
+design = "designs/rast_slice.json"
+
+[files]
+synth = "build/rast_slice/synth/rast_slice.v"
+def = "build/rast_slice/final/rast_slice.def"
+gds = "build/rast_slice/final/rast_slice.gds"
+
+# Budgets derived from the top's. The shader link adds the top's port buffer and outer
+# channel wire, and the spine ports count from a spine register beside the slice.
+[[timing.port]]
+name = "sh_*"
+input_ns = [0.0, 0.325]
+output_ns = [0.0, 0.325]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.160]
+output_ns = [0.0, 0.160]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rast_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rast_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after global placement"

@@ -1,0 +1,69 @@
+include = "signoff/rast_top.limits.toml"
+design = "designs/rast_top.json"
+
+[files]
+synth = "build/rast_top/synth/rast_top.v"
+def = "build/rast_top/final/rast_top.def"
+gds = "build/rast_top/final/rast_top.gds"
+
+# Ports that the specification gives no budget (clocks, resets, scan) and every port in shift mode.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rast_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rast_top.shift.sdc"]
+
+[[macro]]
+name = "rast_slice"
+lef = "build/rast_slice/views/rast_slice.lef"
+gds = "build/rast_slice/final/rast_slice.gds"
+lib = { slow = "build/rast_slice/views/rast_slice_ss.lib", typical = "build/rast_slice/views/rast_slice_tt.lib", fast = "build/rast_slice/views/rast_slice_ff.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asserted asynchronously and enters only the two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.core_flag*", "u_crossing.ring_flag*", "u_crossing.start_req*", "u_crossing.start_ack*",
+        "u_crossing.status_req*", "u_crossing.status_ack*", "u_crossing.u_sync_core_flag.stage2",
+        "u_crossing.u_sync_ring_flag.stage2"]
+modes = ["func"]
+reason = "request, acknowledge, reset-flag and echo bits of the frame start and status handshakes, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.*"]
+modes = ["func"]
+reason = "frame registers and frame number, held while the start request is high and loaded into the shadow registers under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.hold_*"]
+modes = ["func"]
+reason = "status words, held while the status request is high and loaded by the ring node under the synchronized request"

@@ -1,0 +1,122 @@
+# PHYSICAL FLOW
+# Each stage reads the database that the stage before it saved, and saves its own as .odb and .def.
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+FLOW_CORNERS := ss ff tt
+FLOW_CORNER_ss := SS
+FLOW_CORNER_ff := FF
+FLOW_CORNER_tt := TT
+
+SLICE_VIEWS := $(BUILD)/rast_slice/views
+SLICE_LEF := $(SLICE_VIEWS)/rast_slice.lef
+SLICE_LIBS := $(foreach corner,$(FLOW_CORNERS),$(SLICE_VIEWS)/rast_slice_$(corner).lib)
+
+# The top reads the placed slice through its abstract and its timing views.
+FLOW_BLOCKS_rast_slice :=
+FLOW_BLOCKS_rast_top := $(SLICE_LEF) $(SLICE_LIBS)
+FLOW_BLOCK_ENV_rast_slice :=
+FLOW_BLOCK_ENV_rast_top := FLOW_BLOCK_LEF=$(SLICE_LEF) \
+	$(foreach corner,$(FLOW_CORNERS),FLOW_BLOCK_LIB_$(FLOW_CORNER_$(corner))=$(SLICE_VIEWS)/rast_slice_$(corner).lib)
+
+FLOW_SETTINGS_rast_slice := flow/common.tcl flow/rast_slice.tcl
+FLOW_SETTINGS_rast_top := flow/common.tcl flow/rast_top.tcl
+
+flow_env = PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1)/flow \
+	FLOW_NETLIST=$(BUILD)/$(1)/synth/$(1).v FLOW_SDC=$(CONSTRAINTS_$(1)) $(FLOW_BLOCK_ENV_$(1))
+
+flow_run = $(call flow_env,$(1)) $(4) $(PNR) flow/$(2).tcl > $(BUILD)/$(1)/flow/$(3).log 2>&1 \
+	|| { tail -20 $(BUILD)/$(1)/flow/$(3).log; exit 1; }
+
+FLOW_IMAGE_RESOLUTION_rast_slice := 0.15
+FLOW_IMAGE_RESOLUTION_rast_top := 0.2
+
+PLACED_DEF_rast_slice := $(BUILD)/rast_slice/flow/6_repair.def
+PLACED_DEF_rast_top := $(BUILD)/rast_top/flow/6_repair.def
+
+define flow_rules
+$(BUILD)/$(1)/flow/1_floorplan.odb: $(BUILD)/$(1)/synth/$(1).v $(CONSTRAINTS_$(1)) $(FLOW_BLOCKS_$(1)) \
+		flow/floorplan.tcl flow/floorplan.py flow/layout.py flow/common.tcl flow/$(1).tcl
+	@mkdir -p $$(dir $$@)
+	$$(call flow_run,$(1),floorplan,1_floorplan)
+
+$(BUILD)/$(1)/flow/2_power.odb: $(BUILD)/$(1)/flow/1_floorplan.odb flow/power.tcl flow/$(1).grid.tcl $(FLOW_SETTINGS_$(1))
+	$$(call flow_run,$(1),power,2_power)
+
+$(BUILD)/$(1)/flow/3_scan.odb: $(BUILD)/$(1)/flow/2_power.odb flow/scan_swap.tcl $(FLOW_SETTINGS_$(1))
+	$$(call flow_run,$(1),scan_swap,3_scan)
+
+$(BUILD)/$(1)/flow/4_place.odb: $(BUILD)/$(1)/flow/3_scan.odb flow/place.tcl $(FLOW_SETTINGS_$(1))
+	$$(call flow_run,$(1),place,4_place)
+
+$(BUILD)/$(1)/flow/5_stitch.odb: $(BUILD)/$(1)/flow/4_place.odb flow/scan_stitch.tcl $(FLOW_SETTINGS_$(1))
+	$$(call flow_run,$(1),scan_stitch,5_stitch)
+
+$(BUILD)/$(1)/flow/6_repair.odb: $(BUILD)/$(1)/flow/5_stitch.odb flow/repair.tcl $(FLOW_SETTINGS_$(1))
+	$$(call flow_run,$(1),repair,6_repair)
+
+$(BUILD)/$(1)/flow/reports/6_repair_timing_ss.rpt: $(BUILD)/$(1)/flow/6_repair.odb flow/timing.tcl $(FLOW_SETTINGS_$(1))
+	$$(call flow_run,$(1),timing,6_repair_timing,FLOW_STAGE=6_repair)
+	@sed -n '1,8p' $$@
+
+.PHONY: floorplan-$(1) power-$(1) scan-$(1) place-$(1) stitch-$(1) repair-$(1) timing-$(1) image-$(1) flow-$(1)
+floorplan-$(1): $(BUILD)/$(1)/flow/1_floorplan.odb
+power-$(1): $(BUILD)/$(1)/flow/2_power.odb
+scan-$(1): $(BUILD)/$(1)/flow/3_scan.odb
+place-$(1): $(BUILD)/$(1)/flow/4_place.odb
+stitch-$(1): $(BUILD)/$(1)/flow/5_stitch.odb
+repair-$(1): $(BUILD)/$(1)/flow/6_repair.odb
+timing-$(1): $(BUILD)/$(1)/flow/reports/6_repair_timing_ss.rpt
+flow-$(1): timing-$(1) floorplan-check-$(1)
+
+# Pictures come from the open tools, which read the DEF.
+image-$(1): $(BUILD)/$(1)/flow/6_repair.odb flow/image.tcl
+	$(call flow_env,$(1)) FLOW_IMAGE_DEF=$(BUILD)/$(1)/flow/6_repair.def FLOW_IMAGE=runs/$(1)_placed.png \
+		FLOW_IMAGE_RESOLUTION=$(FLOW_IMAGE_RESOLUTION_$(1)) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -threads $(PNR_THREADS) -exit flow/image.tcl > $(BUILD)/$(1)/flow/image.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/flow/image.log; exit 1; }
+
+.PHONY: floorplan-check-$(1)
+floorplan-check-$(1): $(BUILD)/$(1)/flow/6_repair.odb
+	python3 scripts/check_floorplan.py $(1) $(BUILD)/$(1)/flow/6_repair.def
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call flow_rules,$(level))))
+
+# SLICE VIEWS
+# Each corner's timing view is written in a session of its own, from constraints without
+# set_driving_cell, since the clock port's driving cell would be counted into every arc.
+$(SLICE_VIEWS)/rast_slice.sdc: $(CONSTRAINTS_rast_slice)
+	@mkdir -p $(dir $@)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(SLICE_LEF): $(BUILD)/rast_slice/flow/6_repair.odb flow/abstract.tcl $(SLICE_VIEWS)/rast_slice.sdc
+	$(call flow_env,rast_slice) FLOW_SDC=$(SLICE_VIEWS)/rast_slice.sdc FLOW_VIEWS=$(SLICE_VIEWS) FLOW_CORNER=LEF \
+		$(PNR) flow/abstract.tcl > $(SLICE_VIEWS)/lef.log 2>&1 || { tail -20 $(SLICE_VIEWS)/lef.log; exit 1; }
+
+$(SLICE_VIEWS)/rast_slice_%.lib: $(BUILD)/rast_slice/flow/6_repair.odb flow/abstract.tcl $(SLICE_VIEWS)/rast_slice.sdc
+	$(call flow_env,rast_slice) FLOW_SDC=$(SLICE_VIEWS)/rast_slice.sdc FLOW_VIEWS=$(SLICE_VIEWS) \
+		FLOW_CORNER=$(FLOW_CORNER_$*) $(PNR) flow/abstract.tcl > $(SLICE_VIEWS)/$*.log 2>&1 \
+		|| { tail -20 $(SLICE_VIEWS)/$*.log; exit 1; }
+
+.PHONY: views-rast_slice images
+views-rast_slice: $(SLICE_LEF) $(SLICE_LIBS)
+images: $(addprefix image-,$(LEVELS))
+
+# FLOORPLAN CHECK
+# The bad case must fail the check, so the check is seen to catch a turned macro and a narrow pin channel.
+.PHONY: floorplan-check floorplan-check-bad
+floorplan-check: $(addprefix floorplan-check-,$(LEVELS)) floorplan-check-bad
+
+floorplan-check-bad:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/check_floorplan.py rast_slice tests/cases/floorplan_rast_slice_bad.def \
+			> $(BUILD)/floorplan_bad.log 2>&1; then \
+		echo "floorplan check passed the bad case"; exit 1; \
+	fi
+	@grep -E 'FAIL  (orientation|pin channel) of' $(BUILD)/floorplan_bad.log
+	@grep -q 'FAIL  orientation of .* R90' $(BUILD)/floorplan_bad.log
+	@grep -q 'FAIL  pin channel of' $(BUILD)/floorplan_bad.log
+	@echo "floorplan check rejects the turned macro and the narrow channel of the bad case"
+
+# CONTINUOUS INTEGRATION
+FLOW_CI_STEPS := flow-rast_slice views-rast_slice flow-rast_top
+FLOORPLAN_CHECK_STEP := floorplan-check-bad

@@ -1,0 +1,16 @@
+source [file join [file dirname [info script]] common.tcl]
+open_stage 3_scan
+
+# GLOBAL PLACEMENT
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+global_placement -timing_driven -routability_driven -density $place_density
+
+# The partial blockages in front of the pin walls only thin out global placement. They go now,
+# because the legalizer counts every tap under one as a fault.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+save_stage 4_place

@@ -1,0 +1,50 @@
+# FLOORPLAN
+set core_x_step 0.432                ;# site width and M5 pitch in step
+set core_y_step 0.27                 ;# row height; the slice has no pins on M4
+set min_routing_layer M2
+set max_routing_layer M7
+
+# SLICES
+set block_master rast_slice
+set slice_columns 4
+set head_channel 12.0                ;# port registers, feeder, gather head, ring node
+set spine_channel 12.0               ;# record broadcast, writeback chains, reset tree, clock trunk
+set column_channel 12.0              ;# repeaters of the long top nets
+set east_channel 8.0
+set outer_channel 8.0
+set max_channel 12.0
+set allowed_orientations {R0 MX}
+set macro_halo 1.0
+set row_min_width 2.0
+
+# PINS
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_min_tracks 3
+set pins_clock_corner {clk}
+set clock_pin_offset 3.0
+set pins_west {fab_ar* fab_r* ring_* rst_n scan_* fab_aw* fab_w* fab_b*}
+set pins_shader {sh*}
+
+# POWER
+set rail_layer M1
+set strap_layer M5
+set strap_width 0.216
+set strap_pitch 7.2
+set strap_offset 1.8
+set mesh_layers {M6 M7}
+set mesh_widths {0.288 0.288}
+set mesh_pitches {10.8 10.8}
+set mesh_offsets {2.7 2.7}
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# SCAN
+set scan_pin_edge W
+set scan_clock_chains {clk {0 1 2 3 4 5 6 7} ring_clk {8}}
+set scan_block_order {0 1 2 3 7 6 5 4}  ;# south row west to east, then north row back
+set scan_block_chains {0 1 2 3 4 5 6 7}
+set sync_first_stage {*.stage1$*}
+
+# PLACEMENT
+set place_density 0.60

@@ -1,0 +1,143 @@
+Jalandhar-RAST verification
+===========================
+
+The block is verified at ``rast_top`` by one self-checking testbench, ``rast_tb``, written from the specification and the interface note and not from the RTL.
+It places ``rast_top`` once, as ``dut``, among models of its link partners: a fabric memory on the two AXI4 ports, eight shader clusters and a ring neighbour.
+Expected results come from a Python reference model, which renders each test case ahead of the run and writes the expected surfaces into ``tests/cases``.
+The bench builds with Verilator 5 (``--binary --timing``) and uses no DPI, writes no file and reads no signal inside ``dut``.
+
+Testbench
+---------
+
+========================  ================================================================================
+file                      contents
+========================  ================================================================================
+``tb/rast_tb.sv``         clocks and resets, the design, the runs, frame set-up and result checks, figures
+``tb/rast_tb_pkg.sv``     case file layout, register indices, the shader function, the random generator
+``tb/rast_tb_memory.sv``  2 MB fabric memory with random ready and latency, AXI4 checks on both ports
+``tb/rast_tb_shader.sv``  shader cluster of one slice, four return orders, link checks
+``tb/rast_tb_ring.sv``    ring neighbour: requests, other nodes' traffic, forwarding checks
+========================  ================================================================================
+
+The SRAM and clock gate models of ``tb/macros`` and ``tb/cells`` are compiled with the RTL.
+A run is selected with ``+test=NAME`` and ``+seed=N``, and ``+period_ns`` sets the ``clk`` period (709 ps by default).
+``ring_clk`` runs at 5 ns.
+Every model draws from its own xorshift generator seeded from ``+seed``, so a run repeats exactly in any simulator.
+A watchdog ends a run after 400,000 core cycles, and every wait for the ring or for a frame has its own limit.
+The last line is ``BENCH PASS`` when no check failed, and ``BENCH FAIL`` otherwise.
+
+The fabric and the shader clusters are reset by ``rst_n`` and the ring neighbour by ``ring_rst_n``, as the interface note requires of link partners.
+Each model drives its outputs from registers on the clock edge, so it behaves like a synchronous partner.
+
+Reference model and cases
+-------------------------
+
+``model/rast_model.py`` renders a frame as the specification's sections Rendering, Blend and Surface layout define it: records decoded field by field, block-code regions, exact edge values, depth with a slope unit of 256 modulo 2^32, the eight depth functions, depth write, the blend factors and equations with the normalizing formula, clear values, width and height clipping, depth store, failed records replaced by the empty record, failed descriptors and rejected write bursts.
+``python3 model/test_rast_model.py`` checks it against hand-computed values.
+
+``python3 model/gen_cases.py`` writes three files for each case, each readable by ``$readmemh`` and marked in its first line as generated:
+
+========  ======================================================================================
+file      contents
+========  ======================================================================================
+``.mem``  bin tables and records, 256-bit words at word addresses of the memory window
+``.cfg``  32-bit words: frame count, error lists, and for each frame its registers 0x02 to 0x0F,
+          the expected BINS_DONE, ERROR_FLAGS, SKIPPED_RECORDS, pixels and write bursts, and the
+          extents of its surfaces and of its table and records
+``.exp``  expected surface words that differ from the bench's default image
+========  ======================================================================================
+
+The memory window starts at 0x5A_0000_0000, so the upper address registers are used.
+A word that no file loads holds a fill pattern (lane ``k`` of word ``i`` is ``(8i + k) * 0x9E3779B1 ^ 0x5A5A5A5A``), so a write outside its row, or under a low strobe, shows.
+The default image is the fill pattern with the clear value on every pixel of every written tile row, and the ``.exp`` file holds only the words that differ from it.
+This keeps the cases at about 1.3 MB.
+The frames of one case use separate surfaces.
+
+Shader function
+---------------
+
+The shader model returns, for pixel ``k`` of a quad with bin tag ``t``, record index ``r`` and position ``p``, the color computed on 32 bits as::
+
+   h = t * 0x9E3779B1 + r * 0x85EBCA77 + p * 0xC2B2AE3D + k * 0x27D4EB2F + 0x165667B1
+   h = h ^ (h >> 15)
+   h = h * 0x2C1B3C6D
+   h = h ^ (h >> 12)
+   h = h * 0x297A2D39
+   h = h ^ (h >> 15)
+
+Pixels outside the quad's mask carry random data, which blend must ignore.
+The bench compares its function with three values of the model's at time zero.
+
+Checks
+------
+
+Every frame is configured over the ring, started, waited for through STATUS.busy and then checked:
+
+* the color surface word by word over the whole surface, and the depth surface when depth store is on, each mismatch reported with pixel, tile, expected and seen value
+* BINS_DONE, ERROR_FLAGS, STATUS, SKIPPED_RECORDS, the change of PIXELS_RETIRED, and a change of BUSY_CYCLES no larger than the frame
+* the surviving pixels sent to the shader clusters against the model's blended pixels
+* each expected row burst written exactly once, no other burst, and every write response and read returned before busy falls
+* every descriptor, and every record of a bin whose descriptor was read without error, read exactly once, descriptors in ascending order, and nothing else read
+
+The models check the ports all the time:
+
+* AXI4: fixed attributes, burst length, 4 KB boundaries, reads inside the frame's table and records, stable address and data while waiting, ``wlast`` on the second beat, exact strobes, the address no later than the first data beat, and ``rready`` and ``bready`` at 1 outside reset.
+  The memory takes a data beat only behind its address.
+* Shader links: a non-empty mask, at most one quad outstanding for each position, a stable quad while waiting, ``sh_r_ready`` at 1 outside reset, and no quad outside a frame.
+* Ring: a flit taken on one edge leaves the node's output register on the next, unchanged or replaced by the response to a request for node 0x21, with the same index and tag and, for a write, the written data.
+  Requests and responses are matched by tag.
+* Reset: the core's valid and ready outputs are 0 from ten cycles into a long reset, and on the first three edges after any reset of three cycles or more.
+  ``ring_out_valid`` is 0 from ten cycles into a long ring reset until the third edge after it.
+  The first edges of a reset are left free, since the reset passes a synchronizer first.
+
+Runs
+----
+
+==========================  ==============================================================================  ===============
+run                         what it covers                                                                  core cycles
+==========================  ==============================================================================  ===============
+``test=workload``           16 bins of 12 full-cover records, two on every slice, fabric and shaders        7,700
+                            always ready, pixel throughput figure and result image
+``test=random +seed=1..4``  three frames each of random triangles, clipped regions, full regions and        9,500 to 14,000
+                            extreme planes, random depth function, blend and clear values, surfaces with
+                            width and height not multiples of 32, tiles beyond the width, random ready and
+                            latency on the fabric and the shader links, returns in random order, other
+                            nodes' ring traffic
+``test=hazard``             single-quad records at equal and adjacent positions close together, shader      7,700
+                            returns held and sent back newest first with gaps of 0 to 3 cycles, then
+                            one-record bins with the shader at its minimum latency of one cycle
+``test=frames``             register reset values, unused bits, unknown and read-only registers, the        13,500
+                            first frame after reset, a start and frame register writes while busy
+                            (rejected, the start flagged), two frames back to back with other clear
+                            color, clear depth and depth function and a partly covered first bin on every
+                            slice, BIN_COUNT 0, bins of 0, 1, 2, 63, 64, 65, 129 and 150 records
+``test=store``              depth store with all slices writing at once and the writeback figures, then     11,800
+                            depth store on and off and depth write off on a 100 by 70 surface
+``test=functions``          the eight depth functions, blend equations 0 to 7 on color and alpha, all       22,500
+                            16 factor codes, blend off
+``test=errors``             read errors on four records (the first of a bin, one in the second chunk of     5,800
+                            64, the last) and on one descriptor, error responses on a color and a depth
+                            burst, then a clean frame
+``test=reset``              a core reset alone in mid-frame with ring accesses during it (STATUS, a         8,100
+                            rejected start and frame register write, ID), the next frame started as soon
+                            as STATUS shows the core idle, then a ring reset alone in mid-frame with a
+                            request dropped in it, a request on the first edge that may take one, and
+                            the frame finished from the shadow copy
+``test=reset_sweep``        core resets of 1 to 40 cycles, in a frame at varied times after the start       about 50,000
+                            and while idle at varied times after the end, each followed by STATUS,
+                            ERROR_FLAGS and a full frame compared with the ring's status
+==========================  ==============================================================================  ===============
+
+The twelve runs take about 15 s together in Verilator.
+A one-cycle core reset may be missed, as the interface note allows, so after one in a frame the bench accepts either an abort or a frame finished and correct.
+
+Figures
+-------
+
+``FIGURE pixels_per_clock`` comes from ``test=workload``.
+The window opens 32 cycles after every shader link has taken its first return and lasts 2,048 core cycles.
+It counts the pixels of the surviving masks of the returns taken on the eight ``shN_r`` ports and divides them by 2,048.
+The run fails if a write address or data beat moves in the window or a slice blends nothing in it.
+
+``test=store`` prints ``FIGURE writeback_tile_cycles``, the longest span from the first to the last write beat of one tile pass, and ``FIGURE write_port_occupancy``, the share of cycles with a write beat while two tile passes are open at once.
+It fails above 136 cycles or below 0.9.

@@ -3,7 +3,10 @@ module rast_back
   import rast_pkg::*;
 (
   input  logic                   clk,
-  input  logic                   rst_n,
+  input  logic                   link_rst_n,     // shader link registers, straight from the slice port
+  input  logic                   depth_rst_n,    // input queue, early depth and survivor queue
+  input  logic                   score_rst_n,    // scoreboard
+  input  logic                   blend_rst_n,    // blend, clear and writeback, sequencing
   input  logic                   test_en,
 
   input  logic                   fq_valid,
@@ -125,7 +128,7 @@ module rast_back
 
   // FRAME STATE
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!depth_rst_n)
       frame_start <= 1'b0;
     else
       frame_start <= cfg_frame_start;
@@ -148,7 +151,7 @@ module rast_back
   assign hold_next = (hold | (fq_push & fq_end)) & ~bin_credit;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!depth_rst_n) begin
       hold <= 1'b0;
       fq_ready <= 1'b0;
     end else begin
@@ -162,7 +165,7 @@ module rast_back
     .DEPTH (INPUT_DEPTH)
   ) u_input_queue (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (depth_rst_n),
     .push       (fq_push),
     .push_data  ({fq_end, fq_tag, fq_rec, fq_pos, fq_mask, fq_z}),
     .pop        (input_pop),
@@ -178,7 +181,7 @@ module rast_back
     .QUEUE_DEPTH (SURVIVOR_DEPTH)
   ) u_early_depth (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (depth_rst_n),
     .in_valid    (input_valid),
     .in_take     (input_pop),
     .in_end      (head_end),
@@ -211,7 +214,7 @@ module rast_back
     .DEPTH (SURVIVOR_DEPTH)
   ) u_survivor_queue (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (depth_rst_n),
     .push       (survivor_push),
     .push_data  ({survivor_end, survivor_tag, survivor_rec, survivor_pos, survivor_mask}),
     .pop        (survivor_pop),
@@ -223,7 +226,7 @@ module rast_back
   // SCOREBOARD
   rast_scoreboard u_scoreboard (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (score_rst_n),
     .in_valid    (survivor_valid),
     .in_take     (survivor_pop),
     .in_end      (survivor_head[SURVIVOR_W-1]),
@@ -248,7 +251,7 @@ module rast_back
     .WIDTH (SH_Q_W)
   ) u_quad_skid (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (link_rst_n),
     .in_valid  (quad_valid),
     .in_ready  (quad_ready),
     .in_data   (quad_data),
@@ -262,7 +265,7 @@ module rast_back
     .WIDTH (SH_R_W)
   ) u_return_skid (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (link_rst_n),
     .in_valid  (sh_r_valid),
     .in_ready  (sh_r_ready),
     .in_data   (sh_r_data),
@@ -274,7 +277,7 @@ module rast_back
   // BLEND
   rast_blend u_blend (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (blend_rst_n),
     .ret_valid     (return_valid),
     .ret_data      (return_data),
     .ret_mask      (return_mask),
@@ -294,7 +297,7 @@ module rast_back
   // CLEAR AND WRITEBACK
   rast_writeback u_writeback (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (blend_rst_n),
     .test_en     (test_en),
     .clear_start (clear_start),
     .clear_done  (clear_done),
@@ -330,7 +333,7 @@ module rast_back
 
   rast_back_ctrl u_ctrl (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (blend_rst_n),
     .frame_start      (frame_start),
     .depth_store      (depth_store),
     .end_seen         (end_seen),
@@ -350,7 +353,7 @@ module rast_back
 
   // A pass starts only with nothing of the bin left ahead of the scoreboard.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (blend_rst_n) begin
       assert (!(pass_start && !pass_depth && (input_valid || early_depth_busy || survivor_count != '0 || scoreboard_busy)))
         else $error("writeback pass started with quads in flight");
       assert (!(pass_start && !hold) && !(hold && fq_ready))

@@ -29,7 +29,7 @@ module rast_blend
   output logic                       busy
 );
 
-  localparam int LATENCY = 7;              // return register to bank write register
+  localparam int LATENCY = 9;              // return register to bank write register
 
   logic [3:0]             read_enable;
   logic [BANK_ADDR_W-1:0] read_addr;
@@ -42,7 +42,7 @@ module rast_blend
   logic [127:0]           color_2;
   logic [127:0]           color_3;
   logic [127:0]           destination_3;
-  logic [127:0]           result_6;
+  logic [127:0]           result_8;
 
   logic [3:0]             write_enable;
   logic [BANK_ADDR_W-1:0] write_addr;
@@ -175,7 +175,7 @@ module rast_blend
         .destination_factor (c == 3 ? destination_a : destination_rgb),
         .equation           (c == 3 ? equation_a : equation_rgb),
         .enable             (blend_enable),
-        .result             (result_6[32*p + 8*c +: 8])
+        .result             (result_8[32*p + 8*c +: 8])
       );
     end
   end
@@ -204,7 +204,7 @@ module rast_blend
 
   always_ff @(posedge clk) begin
     write_addr <= mt_write ? mt_waddr : {stage_pos[LATENCY-1][7:4], stage_pos[LATENCY-1][3:1]};
-    write_data <= mt_write ? {4{mt_wdata}} : result_6;
+    write_data <= mt_write ? {4{mt_wdata}} : result_8;
     write_mask <= mt_write ? 4'b1111 : stage_mask[LATENCY-1];
     clear_pos <= stage_pos[LATENCY-1];
   end

@@ -1,4 +1,4 @@
-// One 8-bit channel of the blend: factors, products, normalize and combine, three register stages.
+// One 8-bit channel of the blend: factors, products, normalize and combine, five register stages.
 module rast_blend_channel
   import rast_pkg::*;
 (
@@ -35,13 +35,6 @@ module rast_blend_channel
     endcase
   endfunction
 
-  // Rounded division by 255, exact for products up to 255 * 255.
-  function automatic logic [7:0] normalize(input logic [15:0] product);
-    logic [16:0] biased;
-    biased = {1'b0, product} + 17'd128;
-    normalize = 8'((biased + {8'h00, biased[16:8]}) >> 8);
-  endfunction
-
   logic       direct;
   logic [7:0] direct_value;
 
@@ -54,21 +47,38 @@ module rast_blend_channel
   logic       subtract_1;
   logic       reverse_1;
 
-  logic [15:0] source_product_2;
-  logic [15:0] destination_product_2;
+  // The 8x8 multiply is split into two 8x4 halves, summed with the +128 bias a stage later.
+  logic [11:0] source_low_2;
+  logic [11:0] source_high_2;
+  logic [11:0] destination_low_2;
+  logic [11:0] destination_high_2;
   logic        direct_2;
   logic [7:0]  direct_value_2;
   logic        subtract_2;
   logic        reverse_2;
 
-  logic [7:0] source_term_3;
-  logic [7:0] destination_term_3;
-  logic       direct_3;
-  logic [7:0] direct_value_3;
-  logic       subtract_3;
-  logic       reverse_3;
+  // n(p) of a biased product {high, low} is high plus the carry of low + high, and high stays
+  // below 255. high + 1 is summed beside high, so the normalize stage is a compare and a select.
+  logic [15:0] source_product_3;        // product + 128
+  logic [7:0]  source_next_3;           // high byte of product + 128 + 256
+  logic [15:0] destination_product_3;
+  logic [7:0]  destination_next_3;
+  logic        direct_3;
+  logic [7:0]  direct_value_3;
+  logic        subtract_3;
+  logic        reverse_3;
+
+  logic [7:0] source_term_4;
+  logic [7:0] destination_term_4;
+  logic       direct_4;
+  logic [7:0] direct_value_4;
+  logic       subtract_4;
+  logic       reverse_4;
 
   logic [8:0] sum;
+  logic [8:0] difference;
+  logic [8:0] reverse_difference;
+  logic [7:0] combined;
 
   // Blend off, MIN and MAX take no factors and bypass the arithmetic.
   assign direct = ~enable | (equation == EQ_MIN) | (equation == EQ_MAX);
@@ -96,36 +106,57 @@ module rast_blend_channel
 
   // PRODUCTS
   always_ff @(posedge clk) begin
-    source_product_2 <= 16'(source_1) * 16'(source_weight_1);
-    destination_product_2 <= 16'(destination_1) * 16'(destination_weight_1);
+    source_low_2 <= 12'(source_1) * 12'(source_weight_1[3:0]);
+    source_high_2 <= 12'(source_1) * 12'(source_weight_1[7:4]);
+    destination_low_2 <= 12'(destination_1) * 12'(destination_weight_1[3:0]);
+    destination_high_2 <= 12'(destination_1) * 12'(destination_weight_1[7:4]);
     direct_2 <= direct_1;
     direct_value_2 <= direct_value_1;
     subtract_2 <= subtract_1;
     reverse_2 <= reverse_1;
   end
 
-  // NORMALIZE
   always_ff @(posedge clk) begin
-    source_term_3 <= normalize(source_product_2);
-    destination_term_3 <= normalize(destination_product_2);
+    source_product_3 <= 16'(source_low_2) + {source_high_2, 4'h0} + 16'd128;
+    source_next_3 <= 8'((16'(source_low_2) + {source_high_2, 4'h0} + 16'd384) >> 8);
+    destination_product_3 <= 16'(destination_low_2) + {destination_high_2, 4'h0} + 16'd128;
+    destination_next_3 <= 8'((16'(destination_low_2) + {destination_high_2, 4'h0} + 16'd384) >> 8);
     direct_3 <= direct_2;
     direct_value_3 <= direct_value_2;
     subtract_3 <= subtract_2;
     reverse_3 <= reverse_2;
   end
 
+  // NORMALIZE
+  always_ff @(posedge clk) begin
+    source_term_4 <= (source_product_3[7:0] > ~source_product_3[15:8]) ? source_next_3 : source_product_3[15:8];
+    destination_term_4 <= (destination_product_3[7:0] > ~destination_product_3[15:8]) ? destination_next_3
+                                                                                     : destination_product_3[15:8];
+    direct_4 <= direct_3;
+    direct_value_4 <= direct_value_3;
+    subtract_4 <= subtract_3;
+    reverse_4 <= reverse_3;
+  end
+
   // COMBINE AND SATURATE
-  assign sum = {1'b0, source_term_3} + {1'b0, destination_term_3};
+  // Each difference is one subtract, whose borrow gives the clamp to 0.
+  assign sum = {1'b0, source_term_4} + {1'b0, destination_term_4};
+  assign difference = {1'b0, source_term_4} - {1'b0, destination_term_4};
+  assign reverse_difference = {1'b0, destination_term_4} - {1'b0, source_term_4};
 
   always_comb begin
-    if (direct_3)
-      result = direct_value_3;
-    else if (subtract_3)
-      result = (source_term_3 > destination_term_3) ? source_term_3 - destination_term_3 : 8'h00;
-    else if (reverse_3)
-      result = (destination_term_3 > source_term_3) ? destination_term_3 - source_term_3 : 8'h00;
+    if (direct_4)
+      combined = direct_value_4;
+    else if (subtract_4)
+      combined = difference[8] ? 8'h00 : difference[7:0];
+    else if (reverse_4)
+      combined = reverse_difference[8] ? 8'h00 : reverse_difference[7:0];
     else
-      result = sum[8] ? 8'hFF : sum[7:0];
+      combined = sum[8] ? 8'hFF : sum[7:0];
+  end
+
+  always_ff @(posedge clk) begin
+    result <= combined;
   end
 
 endmodule

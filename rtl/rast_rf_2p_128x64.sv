@@ -23,9 +23,11 @@ module rast_rf_2p_128x64 (
   );
 
   // A read and a write of one word on one edge return undefined data in the macro.
+  // Enables that are still unknown before reset are not judged.
   always_ff @(posedge clk) begin
-    assert (!(read && write && raddr == waddr))
-      else $error("bank read and write of word %0d on one edge", raddr);
+    if (read === 1'b1 && write === 1'b1)
+      assert (raddr != waddr)
+        else $error("bank read and write of word %0d on one edge", raddr);
   end
 
 endmodule

@@ -60,12 +60,29 @@ module rast_slice
   logic                   front_busy;
   logic                   back_busy;
 
+  // RESET
+  logic                   front_rst_n;
+  logic                   depth_rst_n;
+  logic                   score_rst_n;
+  logic                   blend_rst_n;
+
   // Scan chains are stitched after placement.
   assign scan_out = '0;
 
+  // RESET REGISTERS
+  // The port goes straight into flops: one copy for each major unit, and the shader link
+  // registers in the back end, which take the port itself so that the link is idle on the
+  // same edges as its partner. The copies are kept apart to bound each reset tree.
+  always_ff @(posedge clk) begin
+    front_rst_n <= rst_n;
+    depth_rst_n <= rst_n;
+    score_rst_n <= rst_n;
+    blend_rst_n <= rst_n;
+  end
+
   rast_front u_front (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (front_rst_n),
     .test_en    (scan_en),
     .bin_valid  (bin_valid),
     .bin_tag    (bin_tag),
@@ -86,7 +103,10 @@ module rast_slice
 
   rast_back u_back (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .link_rst_n      (rst_n),
+    .depth_rst_n     (depth_rst_n),
+    .score_rst_n     (score_rst_n),
+    .blend_rst_n     (blend_rst_n),
     .test_en         (scan_en),
     .fq_valid        (fq_valid),
     .fq_ready        (fq_ready),
@@ -121,7 +141,7 @@ module rast_slice
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!blend_rst_n)
       stat_busy <= 1'b0;
     else
       stat_busy <= front_busy | back_busy;

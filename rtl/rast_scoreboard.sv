@@ -158,9 +158,13 @@ module rast_scoreboard
     end
   end
 
+  // Decoded per position rather than a part-select at 4*m_pos. The netlist written from
+  // synthesis turns that write into a shift by a negative offset, which the simulator misreads.
   always_ff @(posedge clk) begin
-    if (issue)
-      surviving[4*m_pos +: 4] <= m_mask;
+    for (int p = 0; p < POSITIONS; p++) begin
+      if (issue && m_pos == p[QUAD_POS_W-1:0])
+        surviving[4*p +: 4] <= m_mask;
+    end
   end
 
   always_ff @(posedge clk) begin

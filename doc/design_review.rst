@@ -1,0 +1,127 @@
+Jalandhar-RAST design review
+============================
+
+These findings are the result of reading the architecture plan against the requirements and working concrete cases through it, and the plan was corrected for each one before the work that depends on it.
+R1 to R11 come from the first reading and R12 to R17 from a second one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A bank word held one pixel of two adjacent quads, while forwarding and pending bits worked per position.
+       Quad (0,0) in D3 wrote word 0 on the edge where quad (1,0) read it, and blend returns for (4,0) and (5,0) met the same way.
+     - high
+     - A word holds one row of one quad, with even-x quads in banks 0 and 1 and odd-x quads in banks 2 and 3.
+       A quad whose position is held in D1 to D3 takes the forwarded word and does not read.
+     - Bank wrapper assertion on a read and a write of one word on one edge.
+       ``test=hazard``.
+       Early-depth and scoreboard models (``make model``).
+   * - R2
+     - With depth store on, the color pass cleared depth before the depth pass read it, so the depth surface held only the clear value.
+     - high
+     - The color pass clears depth only when depth store is off.
+       Otherwise the depth pass clears behind its own reads.
+     - ``test=store``
+   * - R3
+     - The write-behind clear used the finished frame's clear values and depth function, and the clear after reset used reset values.
+       The first tile of the next frame was wrong on every slice, for example every quad failing GREATER against the old clear depth.
+     - high
+     - Every slice runs a clear pass with the new frame's values before its first bin of each frame and after reset.
+     - ``test=frames`` (back-to-back frames with other clear values and depth function, partly covered first bins, the first frame after reset)
+   * - R4
+     - Writeback started when the scoreboard was empty while quads of the last record were still in the interpolator or in D0 to D3.
+       A one-record bin came back as clear color, and its quads landed in the next tile.
+     - high
+     - A bin is finished only when its last record has left the evaluator, no quad of it lies between the evaluator and the scoreboard, and the scoreboard is empty.
+     - ``test=hazard`` (one-record bins, shader at its minimum latency).
+       Scoreboard model, end-of-bin check.
+   * - R5
+     - A tile row lay in two banks, so writeback gave four pixels per cycle instead of eight.
+       A tile took twice as long, and two slices filled the write port only half the time.
+     - medium
+     - All four banks are read at one address per cycle into a row buffer, which emits the rows in linear order at eight pixels per cycle.
+     - ``test=store`` figures ``writeback_tile_cycles`` (at most 136) and ``write_port_occupancy`` (at least 0.9)
+   * - R6
+     - A core reset alone in mid-burst left R beats, B responses and a half-sent W burst of old transactions, to be taken as new ones after reset.
+     - medium
+     - The fabric ports and the shader clusters are reset with ``rst_n``, and every valid and ready output is 0 in reset.
+       The integration notes state this.
+     - ``test=reset`` and ``test=reset_sweep`` with the AXI4 and link checks
+   * - R7
+     - A core reset of a few cycles during a status acknowledge let the core take the stale acknowledge and drop its request before the ring side saw it.
+       Status stayed stale.
+     - medium
+     - Each side holds both handshakes idle while it sees the other side's reset.
+       A requester waits for a low acknowledge before its first request after reset.
+     - ``test=reset_sweep`` (core resets of 1 to 40 cycles, then ring status compared with the core)
+   * - R8
+     - Spine flops on the column taps were clocked about 200 ps before the slice flops they feed, beyond the 120 ps skew limit.
+       About 400 spine bits per slice would have needed hold buffers, about 12% of the top's cell area.
+     - high
+     - Every top flop is balanced to the slice's internal clock latency, taken from the slice's timing view.
+     - Flat timing of both levels with parasitics at SS and FF: flop arrival spread within 120 ps and the top's hold-buffer share under 7%
+   * - R9
+     - An ICGx1 reaches the 60 ps clock transition at about five flops.
+       Its repair and a thin trunk used most of the 650 ps insertion limit, about 300 ps of it on the trunk to the east tap.
+     - medium
+     - Clock gates are sized to their clusters on LVT, the gate level counts in the slice's 250 ps, and the trunk has double width and spacing.
+     - Clock tree reports of both levels: gate outputs within 60 ps at SS, insertion with OCV to the farthest flops of slices 3 and 7 within 650 ps
+   * - R10
+     - The rule that every input goes straight into a flop cannot hold for ready inputs, because a sender must know in the same cycle that its word was taken.
+     - medium
+     - Each ready input drives its channel's output-register enables through a buffer tree, with those registers beside the pins.
+       All other ports are registered.
+     - ``test=random`` (random ready with the protocol checks).
+       Slow-corner timing from ``fab_wready``, ``fab_awready``, ``fab_arready`` and ``shN_q_ready``.
+   * - R11
+     - A 24 um spine and a 40 um head exceeded the 12 um channel limit, and about 2,580 nets converged at the spine's west end, more than its tracks.
+     - medium
+     - The spine and the head are channels of at most 12 um.
+       The gather is one pipelined chain per slice row, so two 256-bit streams reach the head, and long top nets run on M6 and M7 over the slices.
+     - Floorplan check of every channel width.
+       Top-level global route with no overflow at the spine's west end.
+   * - R12
+     - STATUS.busy read 0 for a while after a start, until the core reported, so a second start overwrote the running frame.
+     - high
+     - Busy is set in the ring domain by the start write, and starts and frame register writes are rejected while busy.
+       After a ring reset, busy stays 1 until the core reports.
+     - ``test=frames`` (start and frame register writes while busy).
+       ``test=reset`` (ring reset alone in mid-frame).
+   * - R13
+     - Depth slopes of 24 bits in depth units were too small for steep planes, whose depths came out wrong.
+     - high
+     - The depth slope unit is 256 depth units, and depth is computed modulo 2^32.
+     - ``test=random`` (extreme planes) against the reference model
+   * - R14
+     - Records were fetched one bin at a time, so one long bin held up the record fetch of every other slice.
+     - medium
+     - Each slice has its own fetch context, and every burst is chosen round-robin among the slices whose next buffer is free.
+     - ``test=frames`` (bins of 129 and 150 records beside short bins) checks the results.
+       No run measures the other slices' progress during a long bin.
+   * - R15
+     - A core reset shorter than the handshake left a request in the crossing, which the core took after reset and so restarted the aborted frame.
+     - high
+     - Each side holds a reset flag towards the other until it is echoed, and ignores requests until the echo has fallen and it has seen the request low.
+     - ``test=reset_sweep`` (core resets of 1 to 40 cycles, in a frame and after its end)
+   * - R16
+     - Tiles at the right and bottom edges of a surface whose size is not a multiple of 32 were written outside the surface.
+     - high
+     - The SURFACE_SIZE register gives width and height.
+       Strobes are low for pixels beyond the width, and rows below the height and tiles beyond the width are not written.
+     - ``test=random`` (sizes not multiples of 32, tiles beyond the width) and ``test=store`` (100 by 70 surface), with a fill pattern in memory that shows stray writes
+   * - R17
+     - A descriptor read error left the bin's tile position and record address undefined, so its tile could be written to a wrong place.
+     - high
+     - A bin whose descriptor read fails is counted as finished and is neither assigned, fetched nor written, and ERROR_FLAGS[1] is set.
+     - ``test=errors`` (a read error on one descriptor)
+
+The ``test=`` runs are those of the verification note (Jalandhar-RAST verification, Runs).
+They are planned and have not yet been run against this table.
+The timing, clock tree and floorplan checks for R8 to R11 come with the first routed databases of both levels and are planned too.
+The scoreboard and early-depth models (``make model``) have been run and pass.

@@ -1,0 +1,90 @@
+Jalandhar-RAST floorplan and clocking
+=====================================
+
+The block is built as two levels on ASAP7 at 709 ps.
+``rast_slice`` is hardened once and placed eight times in ``rast_top``, which holds the fabric ports, the ring, the feeder, the writeback gather and the spine.
+This note derives the main sizes and margins.
+Figures marked with a run name come from that run's record in ``runs/``.
+
+Slice outline
+-------------
+
+The slice core is sized from synthesis at 62% starting utilization, counting standard cells with their scan flops and the ten macros:
+
+=====================================  ==================
+item                                   area
+=====================================  ==================
+2 record SRAMs, 33.25 x 46.80 um       3,112 um2
+8 banks, 8.36 x 33.60 um               2,247 um2
+standard cells and scan (run P1)       about 9,510 um2
+total                                  about 14,870 um2
+core at 62%                            about 23,990 um2
+=====================================  ==================
+
+The core is square on the placement grid, 154.224 x 155.52 um (run P1).
+This is larger than the plan's 128 x 128 um because the slice synthesized to 51,000 cells with 15,700 flip-flops against 37,000 planned (run S1).
+The parameter ``PIXELS_PER_CLOCK`` stays at 4, because the throughput goal of the block is 32 pixels per clock and at 2 the block gives 16.
+
+The record SRAMs stand in the two northern corners, buffer 0 mirrored, so both pin walls face the central strip where the record write path and the coefficient registers sit.
+The color banks stand in two stacks of two on the west and east edges below the record SRAMs, pins facing inward, beside the blend.
+The depth banks stand along the middle of the south edge as two facing pairs with a 20 um channel in each pair, beside the shader link pins.
+Every pin wall has a routing channel of at least 15 um in front of it.
+Narrower channels in the depth pairs left row pieces under 14 um, which get no taps and so no cells.
+
+Slice pins
+----------
+
+=======  =====  =====================================================================
+edge     pins   interfaces
+=======  =====  =====================================================================
+north    665    ``bin_`` 30, ``rec_`` 258, ``cfg_`` 93, ``wb_`` 261, ``stat_`` 4, clock, reset and scan 19
+south    180    ``sh_q_`` 42, ``sh_r_`` 138
+=======  =====  =====================================================================
+
+Pins are on M5 (north and south edges), at three tracks or more apart.
+The clock pin is at the middle of the north edge, where the top's column tap reaches it.
+
+Top outline
+-----------
+
+The top is two rows of four slices around the spine.
+With slice width ``W``, slice height ``H`` and channel widths ``c`` of at most 12 um:
+
+* width = head channel + 4W + 3 column channels + east channel
+* height = 2 outer channels + 2H + spine channel
+
+With the run P1 slice this gives 671.328 x 338.58 um (run P2), with a head channel of 11.664 um, column channels of 11.664 um and a spine of 11.88 um.
+The outer channels along the north and south edges are 7.83 um, enough for the shader link pins' port buffers.
+
+Port budgets
+------------
+
+The top's port budgets are the specification's: 390 ps for ``fab_*``, 285 ps for ``sh*`` and 2.5 ns for the ring, each from the mean clock arrival at the port registers.
+The slice's own budgets follow from them:
+
+* Shader link: 285 ps plus 40 ps for the top's port buffer (about 20 ps), the wire across the outer channel (about 5 ps) and the offset between the top's mean clock arrival and the slice's (about 15 ps), so 325 ps.
+* Spine ports (``bin_``, ``rec_``, ``cfg_``, ``wb_``, ``stat_``): the spine register beside the slice, with a clock-to-output of about 100 ps at SS with derate, 30 ps of channel wire and one repeater, and 30 ps of clock offset, so 160 ps.
+
+Clock tree
+----------
+
+Insertion delay is at most 650 ps at SS with 5% OCV.
+We split it as about 270 ps from the southwest pin along the head and spine to the slice clock pins, 250 ps inside the slice including its clock gates, and about 100 ps of margin for OCV.
+Skew is at most 120 ps across the hierarchy and 60 ps within a slice, counted at flip-flop clock pins.
+The top's own flip-flops are balanced to the slice's internal latency from its timing view, so that spine stages are not clocked far ahead of the slice flops they feed.
+Inside a slice, the macro clock pins are tapped about 40 ps ahead of the register leaves, which covers most of the macros' 50 ps input hold.
+
+Power grid and IR drop
+----------------------
+
+The static IR limit of 2.5% of 0.63 V is shared as 1.0% (6.3 mV) in the slice and 1.5% (9.45 mV) at the top, since the drops add.
+Macro power for the analysis is 2.5 mW for each bank and 3.5 mW for each record SRAM, 27 mW for each slice.
+The slice grid has M1 rails and vertical M5 straps, 0.216 um wide at a 7.2 um pitch, which are its supply pins and cross the macros' M4 supply pins.
+The top grid has horizontal M6 and vertical M7 straps over the slices, joined to the slices' M5 straps, with M5 straps in the channels for the top's own rows.
+
+Hold buffers and threshold voltage
+----------------------------------
+
+Hold buffers must stay under 7% of cell area; the first revision aims at 4% to leave room for the second, whose hold uncertainty doubles to 10 ps.
+SLVT cells are at most 25% of cells; we aim at 15%, with LVT as the base for flip-flops and clock buffers and RVT off the critical paths.
+At run S1 the slice had 4.5% SLVT cells.

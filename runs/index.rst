@@ -1,0 +1,65 @@
+Runs
+====
+
+One row for each run that decided something.
+Setup figures are at SS with 5% OCV and 20 ps uncertainty; before clock tree synthesis clocks are ideal.
+Figures that rest on the SRAM macros' typical-only Liberty are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - S1
+     - rast_slice
+     - 814f3bb
+     - synthesis
+     - met (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 51,406
+     - 13,506
+   * - S1
+     - rast_top
+     - 814f3bb
+     - synthesis
+     - met (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 64,385
+     - 9,732 own
+   * - P1
+     - rast_slice
+     - 814f3bb
+     - placement and repair
+     - -21.5
+     - -40.7
+     - -5.2
+     - n/a
+     - n/a
+     - 63,320
+     - 23,985 core
+   * - P2
+     - rast_top
+     - 814f3bb
+     - placement and repair
+     - -1856.8
+     - -6,695,920
+     - -4.7
+     - n/a
+     - n/a
+     - 117,107
+     - 227,300 core

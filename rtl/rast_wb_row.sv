@@ -1,0 +1,441 @@
+// Writeback of one slice row at the gather head: pass grants, credits, word buffer and burst addresses.
+module rast_wb_row
+  import rast_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 settled,
+
+  // FRAME
+  input  logic [ADDR_W-1:0]    color_base,
+  input  logic [23:0]          color_pitch,
+  input  logic [ADDR_W-1:0]    depth_base,
+  input  logic [23:0]          depth_pitch,
+  input  logic [15:0]          surface_width,
+  input  logic [15:0]          surface_height,
+  input  logic                 depth_store,
+
+  // TILES OF THE ROW'S SLICES, IN ASSIGNMENT ORDER
+  input  logic                 tile_valid,
+  input  logic [1:0]           tile_column,
+  input  logic [7:0]           tile_x,
+  input  logic [7:0]           tile_y,
+
+  // WRITEBACK REQUESTS AND CHAIN
+  input  logic [SLICE_COLUMNS-1:0] wb_req,
+  output logic                 credit_valid,
+  output logic [1:0]           credit_column,
+  input  logic                 word_valid,
+  input  logic [WB_W-1:0]      word_data,
+  input  logic                 word_last,
+  input  logic                 word_depth,
+
+  // BURST ADDRESSES
+  output logic                 aw_want,
+  output logic [ADDR_W-1:0]    aw_addr,
+  output logic                 aw_tile_last,
+  input  logic                 aw_take,
+
+  // BURST DATA
+  output logic                 w_want,
+  output logic [2*WB_W-1:0]    w_data,
+  output logic [2*WB_W/8-1:0]  w_strb,
+  output logic                 w_last,
+  input  logic                 w_take,
+
+  output logic                 tile_done
+);
+
+  localparam int COLUMNS = SLICE_COLUMNS;
+  localparam int ENTRIES = 8;              // beats of two words
+  localparam int PASS_ENTRIES = WB_WORDS / 2;
+
+  // ===========================================================================
+  // TILES AND REQUESTS PER COLUMN
+  // ===========================================================================
+  logic [1:0]  tile_count [COLUMNS];
+  logic [7:0]  tile_qx    [COLUMNS][2];
+  logic [7:0]  tile_qy    [COLUMNS][2];
+  logic [1:0]  pending    [COLUMNS];
+  logic        next_depth [COLUMNS];
+
+  // ===========================================================================
+  // PASS GRANT
+  // ===========================================================================
+  // One pass of the row is credited at a time. The next grant waits for the last word of the
+  // previous pass, so the chain never carries two slices' words at once.
+  logic        pass_open;
+  logic [7:0]  credits_left;
+  logic [4:0]  space;                      // buffer words not yet promised to a credit
+  logic [1:0]  rr_next;
+  logic [1:0]  grant_column;
+  logic        grant_found;
+  logic        grant;
+  logic        grant_kind;
+  logic        grant_last;
+  logic        pass_kind;
+  logic        calc_busy;
+  logic [1:0]  ctx_count;
+  logic        ctx_wr;
+  logic        word_in;
+  logic        entry_pop;
+
+  assign word_in = word_valid && settled;
+
+  always_comb begin
+    grant_found = 1'b0;
+    grant_column = rr_next;
+    for (int i = 0; i < COLUMNS; i++) begin
+      if (!grant_found && pending[2'(rr_next + 2'(i))] != 2'd0) begin
+        grant_found = 1'b1;
+        grant_column = 2'(rr_next + 2'(i));
+      end
+    end
+  end
+
+  assign grant = grant_found && !pass_open && ctx_count != 2'd2 && !calc_busy;
+  assign grant_kind = next_depth[grant_column];
+  assign grant_last = grant_kind || !depth_store;
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    logic tile_push;
+    logic tile_pop;
+    logic granted;
+
+    assign tile_push = tile_valid && tile_column == 2'(c);
+    assign granted = grant && grant_column == 2'(c);
+    assign tile_pop = granted && grant_last;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tile_count[c] <= '0;
+        pending[c] <= '0;
+        next_depth[c] <= 1'b0;
+      end else begin
+        tile_count[c] <= tile_count[c] + 2'(tile_push) - 2'(tile_pop);
+        pending[c] <= pending[c] + 2'(wb_req[c]) - 2'(granted);
+        if (granted)
+          next_depth[c] <= !grant_last;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (tile_pop) begin
+        tile_qx[c][0] <= tile_push && tile_count[c] == 2'd1 ? tile_x : tile_qx[c][1];
+        tile_qy[c][0] <= tile_push && tile_count[c] == 2'd1 ? tile_y : tile_qy[c][1];
+      end else if (tile_push && tile_count[c] == 2'd0) begin
+        tile_qx[c][0] <= tile_x;
+        tile_qy[c][0] <= tile_y;
+      end
+      if (tile_push && (tile_count[c] == 2'd2 || (tile_count[c] == 2'd1 && !tile_pop))) begin
+        tile_qx[c][1] <= tile_x;
+        tile_qy[c][1] <= tile_y;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(granted && tile_count[c] == 2'd0))
+          else $error("writeback pass granted to column %0d with no tile", c);
+        assert (!(wb_req[c] && pending[c] == 2'd3))
+          else $error("writeback request overflow at column %0d", c);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_open <= 1'b0;
+      credits_left <= '0;
+      rr_next <= '0;
+      credit_valid <= 1'b0;
+      space <= 5'(2 * ENTRIES);
+      pass_kind <= 1'b0;
+    end else begin
+      if (grant) begin
+        pass_open <= 1'b1;
+        credits_left <= 8'(WB_WORDS);
+        rr_next <= grant_column + 2'd1;
+        pass_kind <= grant_kind;
+      end else begin
+        if (word_in && word_last)
+          pass_open <= 1'b0;
+        if (credits_left != 8'd0 && space != 5'd0)
+          credits_left <= credits_left - 8'd1;
+      end
+      credit_valid <= !grant && credits_left != 8'd0 && space != 5'd0;
+      space <= space - 5'(!grant && credits_left != 8'd0 && space != 5'd0) + (entry_pop ? 5'd2 : 5'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant)
+      credit_column <= grant_column;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && word_in) begin
+      assert (word_depth == pass_kind)
+        else $error("writeback word of the wrong pass kind");
+    end
+  end
+
+  // ===========================================================================
+  // WORD BUFFER
+  // ===========================================================================
+  // Two consecutive words of a tile row form one 512-bit beat; a pass is 64 entries.
+  logic [WB_W-1:0] buffer_low  [ENTRIES];
+  logic [WB_W-1:0] buffer_high [ENTRIES];
+  logic [2:0]      buffer_wr;
+  logic [2:0]      buffer_rd;
+  logic            buffer_half;
+  logic [3:0]      buffer_count;
+
+  always_ff @(posedge clk) begin
+    if (word_in && !buffer_half)
+      buffer_low[buffer_wr] <= word_data;
+    if (word_in && buffer_half)
+      buffer_high[buffer_wr] <= word_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_wr <= '0;
+      buffer_rd <= '0;
+      buffer_half <= 1'b0;
+      buffer_count <= '0;
+    end else begin
+      if (word_in)
+        buffer_half <= !buffer_half;
+      if (word_in && buffer_half)
+        buffer_wr <= buffer_wr + 3'd1;
+      if (entry_pop)
+        buffer_rd <= buffer_rd + 3'd1;
+      buffer_count <= buffer_count + 4'(word_in && buffer_half) - 4'(entry_pop);
+    end
+  end
+
+  // ===========================================================================
+  // PASS CONTEXTS
+  // ===========================================================================
+  logic              ctx_valid   [2];
+  logic              ctx_kind    [2];
+  logic              ctx_last    [2];       // last pass of its bin
+  logic [7:0]        ctx_x       [2];
+  logic [7:0]        ctx_y       [2];
+  logic              ctx_ready   [2];
+  logic              ctx_aw_done [2];
+  logic [ADDR_W-1:0] ctx_addr    [2];
+  logic [5:0]        ctx_rows    [2];       // tile rows written, 0 when the tile is outside
+  logic [31:0]       ctx_mask    [2];       // pixels of a row inside the surface
+
+  // ADDRESS CALCULATION
+  // Tile address = base + 128*tile_x + 32*tile_y*pitch, with the product formed one bit of
+  // tile_y per cycle, so no multiplier is needed.
+  logic              calc_slot;
+  logic [3:0]        calc_step;
+  logic [31:0]       calc_product;
+  logic [ADDR_W-1:0] calc_base;
+  logic [5:0]        calc_rows;
+  logic [5:0]        calc_columns;
+  logic [23:0]       calc_pitch;
+  logic [16:0]       rows_left;
+  logic [16:0]       columns_left;
+
+  assign calc_pitch = ctx_kind[calc_slot] ? depth_pitch : color_pitch;
+  assign rows_left = {1'b0, surface_height} - {4'd0, ctx_y[calc_slot], 5'd0};
+  assign columns_left = {1'b0, surface_width} - {4'd0, ctx_x[calc_slot], 5'd0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      calc_busy <= 1'b0;
+      calc_step <= '0;
+      calc_slot <= 1'b0;
+    end else if (grant) begin
+      calc_busy <= 1'b1;
+      calc_step <= '0;
+      calc_slot <= ctx_wr;
+    end else if (calc_busy) begin
+      calc_step <= calc_step + 4'd1;
+      if (calc_step == 4'd9)
+        calc_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (calc_busy) begin
+      if (calc_step == 4'd0) begin
+        calc_base <= (ctx_kind[calc_slot] ? depth_base : color_base) + {25'd0, ctx_x[calc_slot], 7'd0};
+        calc_product <= '0;
+        if (rows_left[16] || rows_left == 17'd0)
+          calc_rows <= 6'd0;
+        else if (rows_left >= 17'd32)
+          calc_rows <= 6'd32;
+        else
+          calc_rows <= rows_left[5:0];
+        if (columns_left[16] || columns_left == 17'd0)
+          calc_columns <= 6'd0;
+        else if (columns_left >= 17'd32)
+          calc_columns <= 6'd32;
+        else
+          calc_columns <= columns_left[5:0];
+      end else if (calc_step <= 4'd8) begin
+        calc_product <= {calc_product[30:0], 1'b0}
+                        + (ctx_y[calc_slot][3'(4'd8 - calc_step)] ? {8'd0, calc_pitch} : 32'd0);
+      end
+    end
+  end
+
+  // CONTEXT QUEUE
+  logic aw_slot;
+  logic w_slot;
+  logic aw_finish;
+  logic w_finish;
+  logic calc_done;
+
+  assign calc_done = calc_busy && calc_step == 4'd9;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctx_wr <= 1'b0;
+      ctx_count <= '0;
+      for (int i = 0; i < 2; i++) begin
+        ctx_valid[i] <= 1'b0;
+        ctx_ready[i] <= 1'b0;
+        ctx_aw_done[i] <= 1'b0;
+      end
+    end else begin
+      if (grant)
+        ctx_wr <= !ctx_wr;
+      ctx_count <= ctx_count + 2'(grant) - 2'(w_finish);
+      for (int i = 0; i < 2; i++) begin
+        if (grant && ctx_wr == 1'(i)) begin
+          ctx_valid[i] <= 1'b1;
+          ctx_ready[i] <= 1'b0;
+          ctx_aw_done[i] <= 1'b0;
+        end else begin
+          if (w_finish && w_slot == 1'(i))
+            ctx_valid[i] <= 1'b0;
+          if (calc_done && calc_slot == 1'(i))
+            ctx_ready[i] <= 1'b1;
+          if (aw_finish && aw_slot == 1'(i))
+            ctx_aw_done[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (grant && ctx_wr == 1'(i)) begin
+        ctx_kind[i] <= grant_kind;
+        ctx_last[i] <= grant_last;
+        ctx_x[i] <= tile_qx[grant_column][0];
+        ctx_y[i] <= tile_qy[grant_column][0];
+      end
+      if (calc_done && calc_slot == 1'(i)) begin
+        ctx_addr[i] <= calc_base + {3'd0, calc_product, 5'd0};
+        ctx_rows[i] <= (calc_columns == 6'd0) ? 6'd0 : calc_rows;
+        for (int k = 0; k < 32; k++)
+          ctx_mask[i][k] <= 6'(k) < calc_columns;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // BURST ADDRESSES
+  // ===========================================================================
+  // Addresses run at most two bursts ahead of the data, and only as far as the buffer holds
+  // data for them, so the other row's bursts are not held up behind missing words.
+  logic        aw_started;
+  logic [5:0]  aw_row;
+  logic [1:0]  ahead;
+  logic [23:0] aw_pitch;
+
+  assign aw_pitch = ctx_kind[aw_slot] ? depth_pitch : color_pitch;
+  assign aw_finish = aw_started && aw_row == ctx_rows[aw_slot];
+  assign aw_want = aw_started && aw_row != ctx_rows[aw_slot] && ahead != 2'd2
+                   && {1'b0, buffer_count} > {2'd0, ahead, 1'b0};
+  assign aw_tile_last = ctx_last[aw_slot] && aw_row == ctx_rows[aw_slot] - 6'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_started <= 1'b0;
+      aw_slot <= 1'b0;
+      aw_row <= '0;
+    end else if (!aw_started) begin
+      if (ctx_valid[aw_slot] && ctx_ready[aw_slot] && !ctx_aw_done[aw_slot]) begin
+        aw_started <= 1'b1;
+        aw_row <= '0;
+      end
+    end else if (aw_finish) begin
+      aw_started <= 1'b0;
+      aw_slot <= !aw_slot;
+    end else if (aw_take) begin
+      aw_row <= aw_row + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!aw_started)
+      aw_addr <= ctx_addr[aw_slot];
+    else if (aw_take)
+      aw_addr <= aw_addr + {16'd0, aw_pitch};
+  end
+
+  // ===========================================================================
+  // BURST DATA
+  // ===========================================================================
+  logic [5:0]  w_entry;
+  logic [4:0]  w_row;
+  logic        w_beat;
+  logic        head_ok;
+  logic        row_written;
+  logic        drop;
+  logic [15:0] pixel_mask;
+
+  assign w_row = w_entry[5:1];
+  assign w_beat = w_entry[0];
+  assign head_ok = buffer_count != 4'd0 && ctx_valid[w_slot] && ctx_ready[w_slot];
+  assign row_written = {1'b0, w_row} < ctx_rows[w_slot];
+  assign drop = head_ok && !row_written;
+  assign w_want = head_ok && row_written;
+  assign w_data = {buffer_high[buffer_rd], buffer_low[buffer_rd]};
+  assign w_last = w_beat;
+  assign pixel_mask = w_beat ? ctx_mask[w_slot][31:16] : ctx_mask[w_slot][15:0];
+  assign entry_pop = drop || w_take;
+  assign w_finish = entry_pop && w_entry == 6'(PASS_ENTRIES - 1);
+
+  always_comb begin
+    for (int k = 0; k < 16; k++)
+      w_strb[4*k +: 4] = {4{pixel_mask[k]}};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_entry <= '0;
+      w_slot <= 1'b0;
+      ahead <= '0;
+      tile_done <= 1'b0;
+    end else begin
+      if (entry_pop)
+        w_entry <= w_entry + 6'd1;
+      if (w_finish)
+        w_slot <= !w_slot;
+      ahead <= ahead + 2'(aw_take) - 2'(w_take && w_last);
+      tile_done <= w_finish && ctx_last[w_slot] && ctx_rows[w_slot] == 6'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(w_take && !w_want))
+        else $error("beat taken from a row with none ready");
+      assert (!(w_finish && !ctx_aw_done[w_slot] && !aw_finish))
+        else $error("pass data finished before its addresses");
+      assert (!(word_in && buffer_half && buffer_count == 4'(ENTRIES)))
+        else $error("writeback buffer overflow");
+    end
+  end
+
+endmodule

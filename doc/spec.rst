@@ -258,3 +258,12 @@ Back end
   The pending bit clears at that write, so a second return for one position never overlaps the first in the blend pipeline.
 * Writeback reads all four color banks at one address per cycle (four pixels of each of two rows) into a row buffer and emits the rows in linear order, eight pixels per cycle.
   The depth pass reads the depth banks the same way.
+
+Resets
+------
+
+Each clock domain has its own reset, synchronized by two flip-flops in its domain and used synchronously, since no scan flip-flop of the kit has an asynchronous reset.
+The synchronized core reset reaches every core flip-flop, at the top and in the slices, on the same edge through a buffer tree, with no register stages on the way.
+Inside a slice the reset port feeds the shader link's control flip-flops directly and one boundary register for each major unit.
+An earlier plan pipelined the reset along the spine, but then a short reset reached the slices after the shader clusters, which are reset from the pin, had left it, and a quad offered before the slice's reset was taken after the cluster's.
+After its reset the head ignores slice events and holds frame starts for 16 cycles.

@@ -30,12 +30,18 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # Spine and scan ports keep their functional budgets, which hold the chain's hop between slices.
-set spine_in [get_ports {rst_n bin_valid bin_tag* bin_count* rec_valid rec_data* cfg_* wb_credit scan_in*}]
+set spine_in [get_ports {bin_valid bin_tag* bin_count* rec_valid rec_data* cfg_* wb_credit scan_in*}]
 set spine_out [get_ports {bin_credit rec_credit wb_req wb_valid wb_data* wb_last wb_depth stat_* scan_out*}]
 set_input_delay {*}$core -max 160 $spine_in
 set_input_delay {*}$core -min 0 $spine_in
 set_output_delay {*}$core -max 160 $spine_out
 set_output_delay {*}$core -min 0 $spine_out
+
+# Core reset
+# 400 ps = the reset synchronizer at the head drives every core flip-flop in one cycle through a
+# buffer tree across the top (about 650 um of wire with repeaters, 350 ps at SS) + 50 ps of clock offset.
+set_input_delay {*}$core -max 400 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # Shader link
 set shader_in [get_ports {sh_q_ready sh_r_valid sh_r_data*}]

@@ -64,6 +64,7 @@ The slice's own budgets follow from them:
 
 * Shader link: 285 ps plus 40 ps for the top's port buffer (about 20 ps), the wire across the outer channel (about 5 ps) and the offset between the top's mean clock arrival and the slice's (about 15 ps), so 325 ps.
 * Spine ports (``bin_``, ``rec_``, ``cfg_``, ``wb_``, ``stat_``): the spine register beside the slice, with a clock-to-output of about 100 ps at SS with derate, 30 ps of channel wire and one repeater, and 30 ps of clock offset, so 160 ps.
+* Core reset: the synchronizer at the head reaches every slice in one cycle through a buffer tree across the top, about 650 um of repeated wire (350 ps at SS) and 50 ps of clock offset, so 400 ps.
 
 Clock tree
 ----------

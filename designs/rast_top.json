@@ -79,6 +79,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=hazard",
+      "+test=directed",
       "+test=frames",
       "+test=store",
       "+test=functions",

@@ -15,7 +15,7 @@ file                      contents
 ``tb/rast_tb.sv``         clocks and resets, the design, the runs, frame set-up and result checks, figures
 ``tb/rast_tb_pkg.sv``     case file layout, register indices, the shader function, the random generator
 ``tb/rast_tb_memory.sv``  2 MB fabric memory with random ready and latency, AXI4 checks on both ports
-``tb/rast_tb_shader.sv``  shader cluster of one slice, four return orders, link checks
+``tb/rast_tb_shader.sv``  shader cluster of one slice, five return orders, link checks
 ``tb/rast_tb_ring.sv``    ring neighbour: requests, other nodes' traffic, forwarding checks
 ========================  ================================================================================
 
@@ -42,8 +42,8 @@ file      contents
 ========  ======================================================================================
 ``.mem``  bin tables and records, 256-bit words at word addresses of the memory window
 ``.cfg``  32-bit words: frame count, error lists, and for each frame its registers 0x02 to 0x0F,
-          the expected BINS_DONE, ERROR_FLAGS, SKIPPED_RECORDS, pixels and write bursts, and the
-          extents of its surfaces and of its table and records
+          the expected BINS_DONE, ERROR_FLAGS, SKIPPED_RECORDS, pixels and write bursts, the
+          extents of its surfaces and of its table and records, and the quad signature
 ``.exp``  expected surface words that differ from the bench's default image
 ========  ======================================================================================
 
@@ -68,6 +68,17 @@ The shader model returns, for pixel ``k`` of a quad with bin tag ``t``, record i
 Pixels outside the quad's mask carry random data, which blend must ignore.
 The bench compares its function with three values of the model's at time zero.
 
+The quad signature of a frame is the sum modulo 2^32, over every quad sent to a shader cluster, of ``shade(t, r, p, 0) * (2m + 1)`` for a quad with bin tag ``t``, record index ``r``, position ``p`` and surviving mask ``m``.
+The model adds it up over the quads that its rendering sends, and the bench over the quads that the shader models take, so a quad sent with a wrong mask, sent twice, missing, or sent from the wrong record or bin shows in any order.
+
+The shader model returns quads in one of five orders:
+
+* in order, each after a latency drawn from a range
+* at the minimum latency, one cycle after the quad
+* in any order, with random latency and gaps
+* held until a few are outstanding or the link has been idle for eight cycles, then newest first with gaps of 0 to 3 cycles
+* in order of readiness, with a latency that steps through a range quad by quad
+
 Checks
 ------
 
@@ -75,7 +86,9 @@ Every frame is configured over the ring, started, waited for through STATUS.busy
 
 * the color surface word by word over the whole surface, and the depth surface when depth store is on, each mismatch reported with pixel, tile, expected and seen value
 * BINS_DONE, ERROR_FLAGS, STATUS, SKIPPED_RECORDS, the change of PIXELS_RETIRED, and a change of BUSY_CYCLES no larger than the frame
-* the surviving pixels sent to the shader clusters against the model's blended pixels
+* the surviving pixels sent to the shader clusters against the model's blended pixels, and the quad signature against the model's
+* no write address or data beat of a tile's color pass before the last return of its bin has been taken
+* the first 16 bins that are assigned rendered two to a slice in table order, slice 0 first, since every slot is free at a frame start and no slot frees before they are all assigned
 * each expected row burst written exactly once, no other burst, and every write response and read returned before busy falls
 * every descriptor, and every record of a bin whose descriptor was read without error, read exactly once, descriptors in ascending order, and nothing else read
 
@@ -83,7 +96,7 @@ The models check the ports all the time:
 
 * AXI4: fixed attributes, burst length, 4 KB boundaries, reads inside the frame's table and records, stable address and data while waiting, ``wlast`` on the second beat, exact strobes, the address no later than the first data beat, and ``rready`` and ``bready`` at 1 outside reset.
   The memory takes a data beat only behind its address.
-* Shader links: a non-empty mask, at most one quad outstanding for each position, a stable quad while waiting, ``sh_r_ready`` at 1 outside reset, and no quad outside a frame.
+* Shader links: a non-empty mask, no quad offered while a quad at its position is outstanding (a return taken on the same edge does not count), a stable quad while waiting, ``sh_r_ready`` at 1 outside reset, and no quad outside a frame.
 * Ring: a flit taken on one edge leaves the node's output register on the next, unchanged or replaced by the response to a request for node 0x21, with the same index and tag and, for a write, the written data.
   Requests and responses are matched by tag.
 * Reset: the core's valid and ready outputs are 0 from ten cycles into a long reset, and on the first three edges after any reset of three cycles or more.
@@ -98,7 +111,7 @@ run                         what it covers                                      
 ==========================  ==============================================================================  ===============
 ``test=workload``           16 bins of 12 full-cover records, two on every slice, fabric and shaders        7,700
                             always ready, pixel throughput figure and result image
-``test=random +seed=1..4``  three frames each of random triangles, clipped regions, full regions and        9,500 to 14,000
+``test=random +seed=1,2``   three frames each of random triangles, clipped regions, full regions and        9,300 to 14,000
                             extreme planes, random depth function, blend and clear values, surfaces with
                             width and height not multiples of 32, tiles beyond the width, random ready and
                             latency on the fabric and the shader links, returns in random order, other
@@ -106,11 +119,14 @@ run                         what it covers                                      
 ``test=hazard``             single-quad records at equal and adjacent positions close together, shader      7,700
                             returns held and sent back newest first with gaps of 0 to 3 cycles, then
                             one-record bins with the shader at its minimum latency of one cycle
-``test=frames``             register reset values, unused bits, unknown and read-only registers, the        13,500
+``test=directed``           the scoreboard and early-depth models' counterexamples, below                   25,300
+``test=frames``             register reset values, unused bits, unknown and read-only registers, the        18,100
                             first frame after reset, a start and frame register writes while busy
                             (rejected, the start flagged), two frames back to back with other clear
                             color, clear depth and depth function and a partly covered first bin on every
-                            slice, BIN_COUNT 0, bins of 0, 1, 2, 63, 64, 65, 129 and 150 records
+                            slice, BIN_COUNT 0, bins of 0, 1, 2, 63, 64, 65, 129 and 150 records, then
+                            24 bins, so that slots are freed and taken again, with a bin of 257 to 262
+                            records on every slice
 ``test=store``              depth store with all slices writing at once and the writeback figures, then     11,800
                             depth store on and off and depth write off on a 100 by 70 surface
 ``test=functions``          the eight depth functions, blend equations 0 to 7 on color and alpha, all       22,500
@@ -123,13 +139,60 @@ run                         what it covers                                      
                             as STATUS shows the core idle, then a ring reset alone in mid-frame with a
                             request dropped in it, a request on the first edge that may take one, and
                             the frame finished from the shadow copy
-``test=reset_sweep``        core resets of 1 to 40 cycles, in a frame at varied times after the start       about 50,000
+``test=reset_sweep``        core resets of 1 to 40 cycles, in a frame at varied times after the start       47,000
                             and while idle at varied times after the end, each followed by STATUS,
                             ERROR_FLAGS and a full frame compared with the ring's status
 ==========================  ==============================================================================  ===============
 
-The twelve runs take about 15 s together in Verilator.
+The eleven runs take about 30 s together in Verilator on this machine, 8 s of it in ``test=reset_sweep`` and 4 s in ``test=directed``.
 A one-cycle core reset may be missed, as the interface note allows, so after one in a frame the bench accepts either an abort or a frame finished and correct.
+
+Directed hazards
+----------------
+
+``test=directed`` turns the counterexamples of the scoreboard and early-depth models into nine frames of 16 bins on a 128 by 128 surface, with the fabric always ready and the shader links always taking quads.
+Every frame gets the checks above, and the generator asserts for each directed quad the mask that the model sends, so a case cannot silently lose its point.
+In frames 0, 1 and 3 to 7, bins 2k and 2k+1 share every group of the frame between them, so every slice meets every case.
+
+=====  =======================  ========================================================================
+frame  shader returns           content
+=====  =======================  ========================================================================
+0      minimum latency          pairs and triples of single-quad records at one position, blended with
+                                SRC_ALPHA, ONE_MINUS_SRC_ALPHA and ADD on color and alpha; masks 0b1111
+                                twice, 0b0011 then 0b1100, and five other pairs
+1      newest first             positions p, q, p with q an x neighbour, a y neighbour or far away, so
+                                that q returns ahead of p and the second p waits for p's return
+2      in order, 200 cycles     one-record bins of one quad, and bins of a full 4x4 block and up to three
+                                more quads, whose returns are all outstanding when the last quad leaves
+3      latency 0 to 12, steps   28 pairs at one position on every slice, the first quad of each pair
+                                returned after each latency from 0 to 12 cycles
+4      minimum latency          LESS with depth write, clear 1000, depth stored: pairs at one pixel 1 to 4
+                                cycles apart (the second passing or failing, whole quads, one pixel,
+                                overlapping masks), x and y neighbours 1 to 4 cycles apart, starting with
+                                (0,0) and (1,0) three cycles apart, z = 100, 500, 300 (the third fails
+                                against 100) with and without a middle quad that covers only the upper
+                                row, z = 500, 300, 400 at t, t+1, t+3 (the third fails against 300), and
+                                triples at other gaps up to a span of 4 cycles
+5      minimum latency          the same without depth write, so every quad compares against 1000
+6      minimum latency          NOTEQUAL, depth stored: 500, 300, then 300 (fails against the second) or
+                                500 (passes against the second), at gaps up to 4 cycles
+7      minimum latency          LESS, clear 100: 50 and then 70 (fails) 1 to 4 cycles apart
+8      in order, 4 cycles       bin 0 of 192 full-cover records, beside 15 bins of 1 to 6 triangles
+=====  =======================  ========================================================================
+
+A quad k cycles behind another at early depth is k single-quad records behind it, with fillers between them that fail the depth test (depth 0xFFFFFFFF under LESS, the clear depth at a position never written under NOTEQUAL).
+The front end sends such records one per cycle only while it holds a few of them ahead, and one every two cycles after that.
+Each group of tested quads therefore follows two spacer records, each the full-cover 4x4 block at quad rows and columns 14 and 15, which fail everywhere and give the front end time to fetch five records ahead.
+A whole-tile record that fails everywhere opens each bin, so that its records are in the slice in time.
+Five probe quads on consecutive records in quad row 14 follow that record and again the last spacer, and the run fails unless every probe pair reaches the shader link on consecutive cycles.
+
+The run adds these checks:
+
+* frame 0: at least 40 quads taken within 16 cycles of the return at their position (we measured 12 cycles from a return to the next quad at that position)
+* frame 1: at least 16 returns taken ahead of an older quad
+* frame 2: in every bin, the first return at least 200 cycles after the first quad and after the last quad of the bin, and the frame ended within its wait limit
+* frame 8: every record of bins 2 to 15 (slices 1 to 7) read before record 128 of the long bin, and their tiles written completely before the first write of the long bin's tile.
+  The first 64 records of the long bin take about 2,200 cycles, while the other slices finish in about 1,300.
 
 Figures
 -------

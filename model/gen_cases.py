@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from rast_model import (MASK32, MEM_BASE, MEM_WORDS, TILE, Frame, Memory, Record,
-                        blend_word, covered, descriptor, fill_word, render_frame)
+                        blend_word, covered, descriptor, fill_word, render_frame, render_tile)
 
 HEADER = "// Made by model/gen_cases.py; do not edit."
 
@@ -199,7 +199,7 @@ class Case:
 
     def add_frame(self, frame, bins, width, height, depth_store=0, color_pitch=None,
                   depth_pitch=None, record_errors=(), descriptor_errors=(), write_errors=(),
-                  expect=True):
+                  expect=True, depth_surface=True):
         """Place a frame's bin table and records, and its surfaces.
 
         bins is a list of (tile x, tile y, records). record_errors lists (bin, record),
@@ -211,7 +211,12 @@ class Case:
         frame.bin_count = len(bins)
         rows = -(-height // 32) * 32
         frame.color_base, frame.color_pitch, color_start, color_words = self.surface(width, rows, color_pitch)
-        frame.depth_base, frame.depth_pitch, depth_start, depth_words = self.surface(width, rows, depth_pitch)
+        if depth_surface or depth_store:
+            frame.depth_base, frame.depth_pitch, depth_start, depth_words = self.surface(width, rows, depth_pitch)
+        else:
+            # nothing is written there, so it may share the color surface's place
+            frame.depth_base, frame.depth_pitch, depth_start, depth_words = (frame.color_base, frame.color_pitch,
+                                                                             color_start, 0)
         read_start = self.next_word
         table = self.alloc(len(bins))
         frame.bin_base = MEM_BASE + 32 * table
@@ -290,7 +295,7 @@ class Case:
             frame = entry["frame"]
             block = frame.registers() + [
                 result.bins_done, result.error_flags, result.skipped_records, result.pixels,
-                result.bursts, *entry["color"], *entry["depth"], *entry["read"]]
+                result.bursts, *entry["color"], *entry["depth"], *entry["read"], result.quad_sum]
             base = CFG_FRAMES + CFG_FRAME_WORDS * number
             cfg[base:base + len(block)] = block
             if not entry["expect"]:
@@ -483,6 +488,16 @@ def case_frames():
     lengths = [0, 1, 64, 65, 150, 2, 63, 129]
     bins = [(x, y, [triangle(rng, 4) for _ in range(n)]) for (x, y), n in zip(tiles(4, 2), lengths)]
     case.add_frame(frame, bins, 128, 64, depth_store=1)
+
+    # More bins than slots, so slots are freed and taken again, and every slice takes a bin of
+    # more than 256 records first.
+    frame = Frame(clear_color=0x66554433, clear_depth=0x90000000, depth_function=1, depth_write=1,
+                  blend=blend_word(1, 6, 7, 1, 7, 0, 0))
+    bins = []
+    for number, (x, y) in enumerate(tiles(6, 4)):
+        count = rng.randint(257, 262) if number < 16 and number % 2 == 0 else rng.randint(0, 6)
+        bins.append((x, y, [triangle(rng, rng.choice((4, 8)), (0x10000000, 0x80000000)) for _ in range(count)]))
+    case.add_frame(frame, bins, 192, 128, depth_surface=False)
     return case
 
 
@@ -547,6 +562,269 @@ def case_errors():
     return case
 
 
+# DIRECTED HAZARDS (design review R1, R4 and R14; counterexamples of the pipeline models)
+
+PROBE_ROW = 14
+FILLER_ROW = 15
+SRC_OVER = blend_word(1, 6, 7, 6, 7, 0, 0)
+
+
+# Records of one quad each leave the front end one per cycle only while it holds some of them
+# ahead (five at most), and one every two cycles after that. Two spacer records before each
+# group, each the full 4x4 block at quad rows and columns 14 and 15 failing the depth test, give
+# the front end time to fetch ahead, so the group's records follow one per cycle.
+SPACER_CODE = 0xC0 | 7 << 3 | 7
+GROUP_RECORDS = 5
+
+
+class QuadBin:
+    """A bin of single-quad records, with chosen quads a set number of cycles apart at early depth.
+
+    A quad k cycles behind another is k records behind it, with fillers that fail the depth
+    test in between. A whole-tile record that fails everywhere comes first, so that the rest of
+    the bin is fetched while it runs. Probes are passing quads on consecutive records in quad
+    row 14, which the bench must see on the shader link on consecutive cycles."""
+
+    def __init__(self, lead_z=None, filler_z=MASK32, probe_z=10):
+        self.records = []
+        self.expected = {}
+        self.lead_z = lead_z
+        self.filler_z = filler_z
+        self.probe_z = probe_z
+        self.fillers = 0
+        self.used = set()
+        if lead_z is not None:
+            self.records.append(Record([(0, 0, 0)] * 3, lead_z, 0, 0, 0x80))
+            self.expected[0] = {}
+            self.probe(GROUP_RECORDS, probe_z)
+
+    def quad(self, qx, qy, mask, z, survivors):
+        self.expected[len(self.records)] = {qy << 4 | qx: survivors} if survivors else {}
+        self.records.append(quad_record(qx, qy, mask, z))
+
+    def filler(self, count):
+        for _ in range(count):
+            self.quad(self.fillers % 8, FILLER_ROW, 0xF, self.filler_z, 0)
+            self.fillers += 1
+
+    def probe(self, count, z):
+        for qx in range(count):
+            self.quad(qx, PROBE_ROW, 0xF, z, 0xF)
+
+    def position(self, offset=(0, 0)):
+        """A fresh position in quad rows 0 to 13, with the one at offset from it fresh too.
+
+        With offset (1, 0) the position has an even qx, so the two quads use different banks."""
+        for qy in range(PROBE_ROW):
+            for qx in range(0, 16, 2 if offset == (1, 0) else 1):
+                other = ((qx + offset[0]) % 16, (qy + offset[1]) % PROBE_ROW)
+                if (qx, qy) not in self.used and other not in self.used:
+                    self.used.update(((qx, qy), other))
+                    return qx, qy
+        raise ValueError("bin is out of positions")
+
+    def spacer(self):
+        for _ in range(2):
+            self.expected[len(self.records)] = {}
+            self.records.append(Record([(0, 0, 0)] * 3, self.lead_z, 0, 0, SPACER_CODE))
+
+    def group(self, quads, spaced):
+        """quads lists (cycle, qx, qy, mask, z, surviving mask)."""
+        if spaced:
+            assert max(quad[0] for quad in quads) < GROUP_RECORDS
+            self.spacer()
+        last = None
+        for cycle, qx, qy, mask, z, survivors in sorted(quads):
+            if last is not None:
+                assert cycle > last
+                self.filler(cycle - last - 1)
+            self.quad(qx, qy, mask, z, survivors)
+            last = cycle
+
+    def finish(self):
+        # the closing probes reuse the opening probes' positions with a depth that passes again
+        if self.lead_z is not None:
+            self.spacer()
+            self.probe(GROUP_RECORDS, self.probe_z // 2)
+        return self.records
+
+
+def check_outcome(frame, bins):
+    """The model must send exactly the surviving masks that each directed quad names."""
+    for tag, (_, _, quad_bin) in enumerate(bins):
+        sent = []
+        render_tile(quad_bin.records, tag, frame, sent)
+        seen = {}
+        for record_index, position, mask in sent:
+            seen.setdefault(record_index, {})[position] = mask
+        for record_index, want in quad_bin.expected.items():
+            assert seen.get(record_index, {}) == want, (tag, record_index, want, seen.get(record_index))
+
+
+def spread(groups, count, make_bin, spaced):
+    """Gives every pair of bins, which one slice renders, all the groups between them.
+
+    Each group is a function of a bin that returns its quads."""
+    bins = [make_bin() for _ in range(count)]
+    for index, group in enumerate(groups):
+        for pair in range(0, count, 2):
+            quad_bin = bins[pair + (index + pair // 2) % 2]
+            quad_bin.group(group(quad_bin), spaced)
+    return bins
+
+
+def one_position(*quads):
+    """Quads at one fresh position, as (cycle, mask, z, surviving mask)."""
+    def place(quad_bin):
+        qx, qy = quad_bin.position()
+        return [(cycle, qx, qy, mask, z, survivors) for cycle, mask, z, survivors in quads]
+    return place
+
+
+def neighbours(gap, offset, first_z, second_z):
+    """Quads at (qx, qy) and the position offset from it, gap cycles apart; both pass."""
+    def place(quad_bin):
+        if offset == (-1, 0):
+            qx, qy = quad_bin.position((1, 0))
+            qx += 1
+        else:
+            qx, qy = quad_bin.position(offset)
+        return [(0, qx, qy, 0xF, first_z, 0xF),
+                (gap, qx + offset[0], qy + offset[1], 0xF, second_z, 0xF)]
+    return place
+
+
+def case_directed():
+    case = Case("directed", 91)
+    rng = case.rng
+    places = tiles(4, 4)
+
+    def add(frame, bins, quad_bins=True, depth_store=0):
+        if quad_bins:
+            check_outcome(frame, bins)
+        case.add_frame(frame, [(x, y, b.finish() if quad_bins else b) for x, y, b in bins], 128, 128,
+                       depth_store=depth_store, depth_surface=False)
+
+    # 0: two quads at one position, shader at its minimum latency
+    frame = Frame(clear_color=0x40806080, clear_depth=1000, depth_function=7, depth_write=1, blend=SRC_OVER)
+    masks = [(0xF, 0xF), (0x3, 0xC), (0xC, 0x3), (0x1, 0xF), (0xF, 0x8), (0x5, 0xA), (0x6, 0x6)]
+    groups = [one_position((0, a, 500, a), (1, b, 400, b)) for a, b in masks] * 2
+    groups += [one_position((0, 0xF, 500, 0xF), (1, 0xF, 400, 0xF), (2, 0xF, 300, 0xF))] * 2
+    bins = spread(groups, 16, QuadBin, False)
+    add(frame, [(x, y, b) for (x, y), b in zip(places, bins)])
+
+    # 1: positions p, q, p with the return of q ahead of p's
+    frame = Frame(clear_color=0x2040C0FF, clear_depth=1000, depth_function=7, depth_write=1, blend=SRC_OVER)
+    groups = []
+    for offset in ((1, 0), (0, 1), (5, 3)):
+        def place(quad_bin, offset=offset):
+            qx, qy = quad_bin.position(offset)
+            other = ((qx + offset[0]) % 16, (qy + offset[1]) % PROBE_ROW)
+            return [(0, qx, qy, 0xF, 500, 0xF), (1, other[0], other[1], 0xF, 500, 0xF),
+                    (2, qx, qy, 0xF, 400, 0xF)]
+        groups += [place] * 4
+    bins = spread(groups, 16, QuadBin, False)
+    add(frame, [(x, y, b) for (x, y), b in zip(places, bins)])
+
+    # 2: returns held for 200 cycles, in one-record bins of one quad and in bins whose returns are
+    # all outstanding when their last quad leaves
+    frame = Frame(clear_color=0x10101010, clear_depth=1000, depth_function=1, depth_write=1, blend=SRC_OVER)
+    bins = []
+    for number, (x, y) in enumerate(places):
+        if number % 2 == 0:
+            mask = (0xF, 0x1, 0x6, 0x8)[number // 2 % 4]
+            records = [quad_record(rng.randrange(16), rng.randrange(16), mask, 500)]
+        else:
+            block = rng.randrange(64)
+            records = [Record([(0, 0, 0)] * 3, 600, 0, 0, 0xC0 | block)]
+            taken = {(2 * (block & 7) + i, 2 * (block >> 3) + j) for i in range(2) for j in range(2)}
+            free = [(qx, qy) for qy in range(16) for qx in range(16) if (qx, qy) not in taken]
+            for qx, qy in rng.sample(free, number // 2 % 4):
+                records.append(quad_record(qx, qy, 0xF, 500))
+        bins.append((x, y, records))
+    add(frame, bins, quad_bins=False)
+
+    # 3: two quads at one position with the return latency swept from 0 to 12 cycles
+    frame = Frame(clear_color=0x00FF8040, clear_depth=1000, depth_function=7, depth_write=1, blend=SRC_OVER)
+    groups = [one_position((0, 0xF, 500, 0xF), (1, 0xF, 400, 0xF))] * 28
+    bins = spread(groups, 16, QuadBin, False)
+    add(frame, [(x, y, b) for (x, y), b in zip(places, bins)])
+
+    # 4: early depth, LESS with depth write, clear 1000
+    frame = Frame(clear_color=0x30303030, clear_depth=1000, depth_function=1, depth_write=1, blend=SRC_OVER)
+    groups = [neighbours(3, (1, 0), 100, 500)]
+    for gap in range(1, 5):
+        groups.append(one_position((0, 0xF, 500, 0xF), (gap, 0xF, 600, 0x0)))
+        groups.append(one_position((0, 0xF, 500, 0xF), (gap, 0xF, 400, 0xF)))
+        groups.append(one_position((0, 0x1, 500, 0x1), (gap, 0x1, 600, 0x0)))
+        groups.append(one_position((0, 0x3, 500, 0x3), (gap, 0x6, 600, 0x4)))
+        for offset in ((1, 0), (-1, 0), (0, 1)):
+            groups.append(neighbours(gap, offset, 100, 500))
+    groups.append(one_position((0, 0xF, 100, 0xF), (1, 0xF, 500, 0x0), (2, 0xF, 300, 0x0)))
+    groups.append(one_position((0, 0xF, 100, 0xF), (1, 0x3, 500, 0x0), (2, 0xF, 300, 0x0)))
+    groups.append(one_position((0, 0xF, 500, 0xF), (1, 0x3, 300, 0x3), (2, 0xF, 400, 0xC)))
+    groups.append(one_position((0, 0xF, 500, 0xF), (1, 0xF, 300, 0xF), (3, 0xF, 400, 0x0)))
+    for first, second in ((1, 1), (1, 2), (2, 1), (1, 3), (2, 2), (3, 1)):
+        end = first + second
+        groups.append(one_position((0, 0xF, 500, 0xF), (first, 0xF, 300, 0xF), (end, 0xF, 400, 0x0)))
+        groups.append(one_position((0, 0xF, 500, 0xF), (first, 0xF, 600, 0x0), (end, 0xF, 550, 0x0)))
+        groups.append(one_position((0, 0xF, 500, 0xF), (first, 0xF, 600, 0x0), (end, 0xF, 400, 0xF)))
+        groups.append(one_position((0, 0xF, 500, 0xF), (first, 0x9, 300, 0x9), (end, 0xF, 400, 0x6)))
+    bins = spread(groups, 16, lambda: QuadBin(lead_z=MASK32), True)
+    add(frame, [(x, y, b) for (x, y), b in zip(places, bins)], depth_store=1)
+    # bin 0 starts with quads (0,0) and (1,0) three cycles apart
+    first = [index for index, quads in sorted(bins[0].expected.items()) if set(quads) & {0x00, 0x01}]
+    assert first[:2] == [first[0], first[0] + 3], first
+
+    # 5: the same with depth write off
+    frame = Frame(clear_color=0x30303030, clear_depth=1000, depth_function=1, depth_write=0, blend=SRC_OVER)
+    groups = []
+    for gap in range(1, 5):
+        groups.append(one_position((0, 0xF, 500, 0xF), (gap, 0xF, 600, 0xF)))
+        groups.append(one_position((0, 0xF, 500, 0xF), (gap, 0xF, 1000, 0x0)))
+    groups.append(one_position((0, 0xF, 100, 0xF), (1, 0xF, 500, 0xF), (2, 0xF, 300, 0xF)))
+    groups.append(one_position((0, 0xF, 100, 0xF), (1, 0x3, 500, 0x3), (2, 0xF, 300, 0xF)))
+    groups.append(one_position((0, 0xF, 500, 0xF), (1, 0xF, 300, 0xF), (3, 0xF, 400, 0xF)))
+    bins = spread(groups, 16, lambda: QuadBin(lead_z=MASK32), True)
+    add(frame, [(x, y, b) for (x, y), b in zip(places, bins)])
+
+    # 6: NOTEQUAL, so the third quad compares against the second's depth
+    frame = Frame(clear_color=0x30303030, clear_depth=1000, depth_function=5, depth_write=1, blend=SRC_OVER)
+    groups = []
+    for gap in range(1, 5):
+        groups.append(one_position((0, 0xF, 500, 0xF), (gap, 0xF, 500, 0x0)))
+        groups.append(one_position((0, 0xF, 500, 0xF), (gap, 0xF, 1000, 0xF)))
+    for first, second in ((1, 1), (1, 2), (2, 1), (1, 3), (2, 2), (3, 1)):
+        end = first + second
+        groups.append(one_position((0, 0xF, 500, 0xF), (first, 0xF, 300, 0xF), (end, 0xF, 300, 0x0)))
+        groups.append(one_position((0, 0xF, 500, 0xF), (first, 0xF, 300, 0xF), (end, 0xF, 500, 0xF)))
+    bins = spread(groups, 16, lambda: QuadBin(lead_z=1000, filler_z=1000), True)
+    add(frame, [(x, y, b) for (x, y), b in zip(places, bins)], depth_store=1)
+
+    # 7: LESS, clear 100, first quad 50, the next 70 fails
+    frame = Frame(clear_color=0x30303030, clear_depth=100, depth_function=1, depth_write=1, blend=SRC_OVER)
+    groups = []
+    for gap in range(1, 5):
+        groups.append(one_position((0, 0xF, 50, 0xF), (gap, 0xF, 70, 0x0)))
+        groups.append(one_position((0, 0xF, 50, 0xF), (gap, 0xF, 40, 0xF)))
+        groups.append(one_position((0, 0x8, 50, 0x8), (gap, 0xC, 70, 0x4)))
+    bins = spread(groups, 16, lambda: QuadBin(lead_z=MASK32), True)
+    add(frame, [(x, y, b) for (x, y), b in zip(places, bins)])
+
+    # 8: one long bin beside short ones (design review R14)
+    frame = Frame(clear_color=0x0000FF00, clear_depth=MASK32, depth_function=1, depth_write=1, blend=SRC_OVER)
+    # The first chunk takes about 2,200 cycles, which is longer than the other slices need for their bins.
+    long_bin = [Record([(0, 0, 0)] * 3, 0xF0000000 - 0x10000 * i, 0, 0, (0xA0 | i % 4) if i % 2 else (0xC0 | i))
+                for i in range(64)]
+    long_bin += [Record([(0, 0, 0)] * 3, 0xE0000000 - 0x10000 * i, 0, 0, 0xC0 | i % 64) for i in range(128)]
+    bins = [(0, 0, long_bin)]
+    for x, y in places[1:]:
+        bins.append((x, y, [triangle(rng, rng.choice((8, 16)), (0x10000000, 0xD0000000))
+                            for _ in range(rng.randint(1, 6))]))
+    add(frame, bins, quad_bins=False)
+    return case
+
+
 # RESETS (design review R6 and R7)
 
 def case_reset():
@@ -585,6 +863,7 @@ CASES = {
     "errors": case_errors,
     "reset": case_reset,
     "sweep": case_sweep,
+    "directed": case_directed,
 }
 
 

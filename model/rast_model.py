@@ -206,12 +206,15 @@ class Frame:
                 self.blend]
 
 
-def render_tile(records, tag, frame):
-    """Render one bin. Returns (colors, depths, pixels blended); pixel (x, y) at 32y + x."""
+def render_tile(records, tag, frame, sent=None):
+    """Render one bin. Returns (colors, depths, pixels blended); pixel (x, y) at 32y + x.
+
+    Each quad sent to the shader is appended to sent as (record index, position, mask)."""
     colors = [frame.clear_color] * (TILE * TILE)
     depths = [frame.clear_depth] * (TILE * TILE)
     pixels = 0
     for index, record in enumerate(records):
+        survivors = {}
         x0, y0, x1, y1 = region(record.code)
         for y in range(y0, y1):
             for x in range(x0, x1):
@@ -226,7 +229,16 @@ def render_tile(records, tag, frame):
                 source = shade(tag, index, quad_position(x, y), quad_pixel(x, y))
                 colors[slot] = blend(frame.blend, source, colors[slot])
                 pixels += 1
+                position = quad_position(x, y)
+                survivors[position] = survivors.get(position, 0) | 1 << quad_pixel(x, y)
+        if sent is not None:
+            sent.extend((index, position, mask) for position, mask in sorted(survivors.items()))
     return colors, depths, pixels
+
+
+def quad_signature(tag, record_index, position, mask):
+    """Term of the order-free sum over the quads sent to the shaders, as the bench's."""
+    return (shade(tag, record_index, position, 0) * (2 * mask + 1)) & MASK32
 
 
 def quads_of(record):
@@ -286,6 +298,7 @@ class FrameResult:
     error_flags: int = 0
     skipped_records: int = 0
     pixels: int = 0
+    quad_sum: int = 0
     bursts: int = 0
     tiles: list = field(default_factory=list)
 
@@ -334,8 +347,12 @@ def render_frame(memory, frame, read_errors=(), write_errors=()):
                 records.append(EMPTY_RECORD)
             else:
                 records.append(Record.decode(memory.read(record_address)))
-        colors, depths, pixels = render_tile(records, bin_index % 4096, frame)
+        sent = []
+        colors, depths, pixels = render_tile(records, bin_index % 4096, frame, sent)
         result.pixels += pixels
+        for record_index, position, mask in sent:
+            result.quad_sum = (result.quad_sum + quad_signature(bin_index % 4096, record_index,
+                                                                position, mask)) & MASK32
         result.tiles.append((tile_x, tile_y))
         store_surface(memory, frame.color_base, frame.color_pitch, frame, tile_x, tile_y,
                       colors, write_errors, result)

@@ -7,8 +7,8 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from rast_model import (MEM_BASE, Frame, Memory, Record, blend, blend_word, covered, depth_at,
-                        depth_passes, descriptor, fill_word, normalize, region, render_frame,
-                        render_tile, shade)
+                        depth_passes, descriptor, fill_word, normalize, quad_signature, region,
+                        render_frame, render_tile, shade)
 
 # The bench checks the same values of its own shader function at time zero.
 SHADE_CHECKS = [((0, 0, 0, 0), 0x54B7EB53), ((5, 7, 0x23, 2), 0x70F74798),
@@ -117,6 +117,16 @@ class Shader(unittest.TestCase):
         for arguments, value in SHADE_CHECKS:
             self.assertEqual(shade(*arguments), value, arguments)
 
+    def test_signature(self):
+        self.assertEqual(quad_signature(5, 7, 0x23, 0xA), 0x98201956)
+        self.assertEqual(quad_signature(4095, 65535, 255, 0xF), 0xEC339BE0)
+
+
+def quad_21(z, mask=0xF):
+    """A record covering pixels 2 and 3 by 4 and 5 (quad position 0x21), or only row 4 for mask 0x3."""
+    bottom = 4 if mask == 0x3 else 5
+    return Record([(-2, 1, 0), (bottom, 0, -1), (0, 0, 0)], z, 0, 0, 0x40 | 1 << 3)
+
 
 class Tiles(unittest.TestCase):
     def test_block_in_order(self):
@@ -130,6 +140,36 @@ class Tiles(unittest.TestCase):
         self.assertEqual(depths[0], 0x800)
         self.assertEqual(colors[4], 0x11111111)
         self.assertEqual(depths[4], 0x1000)
+
+    def sent(self, function, write, depths, masks=None, clear=1000):
+        """Quads sent for records of one quad at position 0x21, in order."""
+        frame = Frame(clear_depth=clear, depth_function=function, depth_write=write)
+        records = [quad_21(z, mask) for z, mask in zip(depths, masks or [0xF] * len(depths))]
+        sent = []
+        render_tile(records, 0, frame, sent)
+        self.assertTrue(all(position == 0x21 for _, position, _ in sent))
+        return [(index, mask) for index, _, mask in sent]
+
+    def test_quad_records(self):
+        self.assertEqual(sorted((x, y) for x in range(32) for y in range(32) if covered(quad_21(0), x, y)),
+                         [(2, 4), (2, 5), (3, 4), (3, 5)])
+        self.assertEqual(sorted((x, y) for x in range(32) for y in range(32) if covered(quad_21(0, 0x3), x, y)),
+                         [(2, 4), (3, 4)])
+
+    def test_depth_order(self):
+        # LESS from clear 1000: 100 passes, 500 fails, 300 fails against 100
+        self.assertEqual(self.sent(1, 1, [100, 500, 300]), [(0, 0xF)])
+        # with depth write off every quad compares against the clear depth
+        self.assertEqual(self.sent(1, 0, [100, 500, 300]), [(0, 0xF), (1, 0xF), (2, 0xF)])
+        # pixels the middle quad does not cover compare against the first quad's depth
+        self.assertEqual(self.sent(1, 1, [500, 300, 400], [0xF, 0x3, 0xF]), [(0, 0xF), (1, 0x3), (2, 0xC)])
+        # 500, 300, 400: the third fails against 300
+        self.assertEqual(self.sent(1, 1, [500, 300, 400]), [(0, 0xF), (1, 0xF)])
+        # NOTEQUAL: the third compares against the second's depth
+        self.assertEqual(self.sent(5, 1, [500, 300, 300]), [(0, 0xF), (1, 0xF)])
+        self.assertEqual(self.sent(5, 1, [500, 300, 500]), [(0, 0xF), (1, 0xF), (2, 0xF)])
+        # LESS from clear 100: 50 passes, 70 fails
+        self.assertEqual(self.sent(1, 1, [50, 70], clear=100), [(0, 0xF)])
 
     def test_surface_edge(self):
         memory = Memory()

@@ -351,6 +351,82 @@ module rast_tb;
     return total;
   endfunction
 
+  function automatic logic [31:0] quad_signatures();
+    logic [31:0] total;
+    total = g_shader[0].u_shader.signature + g_shader[1].u_shader.signature;
+    total += g_shader[2].u_shader.signature + g_shader[3].u_shader.signature;
+    total += g_shader[4].u_shader.signature + g_shader[5].u_shader.signature;
+    total += g_shader[6].u_shader.signature + g_shader[7].u_shader.signature;
+    return total;
+  endfunction
+
+  function automatic longint shader_count(input int what, input longint limit);
+    longint total;
+    total = g_shader[0].u_shader.count(what, limit) + g_shader[1].u_shader.count(what, limit);
+    total += g_shader[2].u_shader.count(what, limit) + g_shader[3].u_shader.count(what, limit);
+    total += g_shader[4].u_shader.count(what, limit) + g_shader[5].u_shader.count(what, limit);
+    total += g_shader[6].u_shader.count(what, limit) + g_shader[7].u_shader.count(what, limit);
+    return total;
+  endfunction
+
+  function automatic void log_quads(input bit enable);
+    g_shader[0].u_shader.logging = enable;
+    g_shader[1].u_shader.logging = enable;
+    g_shader[2].u_shader.logging = enable;
+    g_shader[3].u_shader.logging = enable;
+    g_shader[4].u_shader.logging = enable;
+    g_shader[5].u_shader.logging = enable;
+    g_shader[6].u_shader.logging = enable;
+    g_shader[7].u_shader.logging = enable;
+  endfunction
+
+  function automatic void clear_shader_bins();
+    g_shader[0].u_shader.clear_bins();
+    g_shader[1].u_shader.clear_bins();
+    g_shader[2].u_shader.clear_bins();
+    g_shader[3].u_shader.clear_bins();
+    g_shader[4].u_shader.clear_bins();
+    g_shader[5].u_shader.clear_bins();
+    g_shader[6].u_shader.clear_bins();
+    g_shader[7].u_shader.clear_bins();
+  endfunction
+
+  function automatic bit link_took(input int link, input int tag);
+    case (link)
+      0: return g_shader[0].u_shader.first_quad.exists(tag);
+      1: return g_shader[1].u_shader.first_quad.exists(tag);
+      2: return g_shader[2].u_shader.first_quad.exists(tag);
+      3: return g_shader[3].u_shader.first_quad.exists(tag);
+      4: return g_shader[4].u_shader.first_quad.exists(tag);
+      5: return g_shader[5].u_shader.first_quad.exists(tag);
+      6: return g_shader[6].u_shader.first_quad.exists(tag);
+      default: return g_shader[7].u_shader.first_quad.exists(tag);
+    endcase
+  endfunction
+
+  // Cycle of the last return of a bin on any link, or -1.
+  function automatic longint last_return_of(input int tag);
+    longint latest;
+    latest = -1;
+    if (g_shader[0].u_shader.last_return.exists(tag) && g_shader[0].u_shader.last_return[tag] > latest)
+      latest = g_shader[0].u_shader.last_return[tag];
+    if (g_shader[1].u_shader.last_return.exists(tag) && g_shader[1].u_shader.last_return[tag] > latest)
+      latest = g_shader[1].u_shader.last_return[tag];
+    if (g_shader[2].u_shader.last_return.exists(tag) && g_shader[2].u_shader.last_return[tag] > latest)
+      latest = g_shader[2].u_shader.last_return[tag];
+    if (g_shader[3].u_shader.last_return.exists(tag) && g_shader[3].u_shader.last_return[tag] > latest)
+      latest = g_shader[3].u_shader.last_return[tag];
+    if (g_shader[4].u_shader.last_return.exists(tag) && g_shader[4].u_shader.last_return[tag] > latest)
+      latest = g_shader[4].u_shader.last_return[tag];
+    if (g_shader[5].u_shader.last_return.exists(tag) && g_shader[5].u_shader.last_return[tag] > latest)
+      latest = g_shader[5].u_shader.last_return[tag];
+    if (g_shader[6].u_shader.last_return.exists(tag) && g_shader[6].u_shader.last_return[tag] > latest)
+      latest = g_shader[6].u_shader.last_return[tag];
+    if (g_shader[7].u_shader.last_return.exists(tag) && g_shader[7].u_shader.last_return[tag] > latest)
+      latest = g_shader[7].u_shader.last_return[tag];
+    return latest;
+  endfunction
+
   function automatic void set_shaders(input int mode, input int ready_percent, input int gap_percent,
                                       input int latency_min, input int latency_max);
     shader_mode = mode;
@@ -513,6 +589,7 @@ module rast_tb;
   logic [31:0] pixels_before;
   logic [31:0] busy_before;
   longint sent_before;
+  logic [31:0] signature_before;
   longint bursts_before;
   longint error_responses_before;
   logic [31:0] extra_flags;             // flags the scenario raises on top of the frame's own
@@ -676,6 +753,45 @@ module rast_tb;
       end
   endfunction
 
+  // Every slot is free when a frame starts, and the first 16 bins are assigned long before a slot
+  // frees, so they go two to a slice in order, lowest-numbered slice first.
+  function automatic void check_assignment(input int frame);
+    int assigned;
+    assigned = 0;
+    for (int b = 0; b < int'(frame_register(frame, 8'h04) & 32'hFFFF) && assigned < 16; b++) begin
+      if (descriptor_failed(table_word(frame) + b))
+        continue;
+      for (int link = 0; link < 8; link++)
+        if (link != assigned / 2 && link_took(link, b % 4096))
+          fail($sformatf("%s frame %0d: bin %0d rendered on slice %0d, not %0d", case_name, frame, b, link,
+                         assigned / 2));
+      assigned++;
+    end
+  endfunction
+
+  // No address or data of a tile's color pass moves before the last return of its bin.
+  function automatic void check_writeback_order(input int frame);
+    for (int b = 0; b < int'(frame_register(frame, 8'h04) & 32'hFFFF); b++) begin
+      logic [255:0] desc;
+      int tile;
+      longint first;
+      longint returned;
+      if (descriptor_failed(table_word(frame) + b))
+        continue;
+      desc = u_memory.words[table_word(frame) + b];
+      tile = int'(desc[15:8]) << 8 | int'(desc[7:0]);
+      first = -1;
+      if (u_memory.tile_address.exists(tile))
+        first = u_memory.tile_address[tile];
+      if (u_memory.tile_first.exists(tile) && (first < 0 || u_memory.tile_first[tile] < first))
+        first = u_memory.tile_first[tile];
+      returned = last_return_of(b % 4096);
+      if (first >= 0 && returned >= first)
+        fail($sformatf("%s frame %0d: tile (%0d, %0d) of bin %0d written from cycle %0d, before its return at %0d",
+                       case_name, frame, desc[7:0], desc[15:8], b, first, returned));
+    end
+  endfunction
+
   // Refills a frame's surfaces before it is rendered again.
   function automatic void refill(input int frame);
     for (int word = frame_word(frame, F_COLOR_START);
@@ -738,6 +854,11 @@ module rast_tb;
       fail($sformatf("%s: BUSY_CYCLES went from %0d to %0d over %0d cycles", name, busy_before, value[5],
                      frame_end_cycle - frame_start_cycle));
 
+    if (quad_signatures() - signature_before != 32'(frame_word(frame, F_QUAD_SUM)))
+      fail($sformatf("%s: the quads sent to the shaders differ from the model's (signature %h, expected %h)",
+                     name, quad_signatures() - signature_before, frame_word(frame, F_QUAD_SUM)));
+    check_writeback_order(frame);
+    check_assignment(frame);
     if (pixels_sent() - sent_before != longint'(frame_word(frame, F_PIXELS)))
       fail($sformatf("%s: %0d pixels sent to the shaders, expected %0d", name,
                      pixels_sent() - sent_before, frame_word(frame, F_PIXELS)));
@@ -817,6 +938,8 @@ module rast_tb;
           serve_access(KIND_READ, REG_PIXELS, 32'd0, pixels_before, error_bit);
           serve_access(KIND_READ, REG_BUSY_CYCLES, 32'd0, busy_before, error_bit);
           sent_before = pixels_sent();
+          signature_before = quad_signatures();
+          clear_shader_bins();
           bursts_before = u_memory.write_bursts;
           error_responses_before = u_memory.error_responses;
           serve_access(KIND_WRITE, REG_CTRL, 32'd1, result, error_bit);
@@ -1041,6 +1164,10 @@ module rast_tb;
     // no bins, then bins of 0, 1, 64, 65 and more records
     run_frame(3);
     run_frame(4);
+
+    // 24 bins, with one of more than 256 records on every slice, the fabric always ready
+    set_fabric(100, 100, 2);
+    run_frame(5);
   endtask
 
   task automatic test_store();
@@ -1244,6 +1371,106 @@ module rast_tb;
     end
   endtask
 
+  // One long bin (bin 0) beside short ones. Slice 0 takes bins 0 and 1, so bins 2 on lie on
+  // other slices: their records must be read before the long bin's third chunk, and their tiles
+  // written before the long bin's.
+  task automatic check_long_bin(input int frame);
+    logic [255:0] desc;
+    int long_tile;
+    int third_chunk;
+    longint long_write;
+    longint chunk_read;
+    int late_reads;
+    int late_tiles;
+    longint short_done;
+    desc = u_memory.words[table_word(frame)];
+    long_tile = int'(desc[15:8]) << 8 | int'(desc[7:0]);
+    third_chunk = int'((desc[71:32] - MEM_BASE) / 32) + 128;
+    long_write = u_memory.tile_address.exists(long_tile) ? u_memory.tile_address[long_tile] : 0;
+    chunk_read = u_memory.read_cycle.exists(third_chunk) ? u_memory.read_cycle[third_chunk] : 0;
+    late_reads = 0;
+    late_tiles = 0;
+    short_done = 0;
+    for (int b = 2; b < int'(frame_register(frame, 8'h04) & 32'hFFFF); b++) begin
+      int tile;
+      int first;
+      desc = u_memory.words[table_word(frame) + b];
+      tile = int'(desc[15:8]) << 8 | int'(desc[7:0]);
+      first = int'((desc[71:32] - MEM_BASE) / 32);
+      for (int r = 0; r < int'(desc[31:16]); r++)
+        if (!u_memory.read_cycle.exists(first + r) || u_memory.read_cycle[first + r] >= chunk_read)
+          late_reads++;
+      if (!u_memory.tile_last.exists(tile) || u_memory.tile_last[tile] >= long_write)
+        late_tiles++;
+      else if (u_memory.tile_last[tile] > short_done)
+        short_done = u_memory.tile_last[tile];
+    end
+    $display("long bin: from the start, other slices done at cycle %0d, third chunk read at %0d, tile written from %0d",
+             short_done - frame_start_cycle, chunk_read - frame_start_cycle, long_write - frame_start_cycle);
+    if (long_write == 0 || chunk_read == 0)
+      fail("long bin: its third chunk or its tile was never seen");
+    if (late_reads != 0)
+      fail($sformatf("long bin: %0d records of other slices' bins read after its third chunk", late_reads));
+    if (late_tiles != 0)
+      fail($sformatf("long bin: %0d tiles of other slices written after it or not at all", late_tiles));
+  endtask
+
+  // Counterexamples of the scoreboard and early-depth models, each against the reference model.
+  task automatic test_directed();
+    longint earlier;
+    longint count;
+    load_case("directed");
+    set_fabric(100, 100, 0);
+    power_on();
+
+    // two quads at one position, shader at minimum latency
+    set_shaders(SHADER_MINIMUM, 100, 0, 0, 0);
+    earlier = shader_count(COUNT_REUSED, 0);
+    run_frame(0);
+    count = shader_count(COUNT_REUSED, 0) - earlier;
+    $display("directed: %0d quads taken within 16 cycles of the return at their position", count);
+    if (count < 40)
+      fail("directed: too few quads followed a return at their position closely");
+
+    // p, q, p with q returned first
+    set_shaders(SHADER_REORDER, 100, 0, 1, 1);
+    earlier = shader_count(COUNT_REORDERED, 0);
+    run_frame(1);
+    count = shader_count(COUNT_REORDERED, 0) - earlier;
+    $display("directed: %0d returns overtook an older quad", count);
+    if (count < 16)
+      fail("directed: too few returns overtook an older quad");
+
+    // returns held for 200 cycles and outstanding when the bin's last quad leaves; the check
+    // of every frame holds the tile's writeback behind the last return
+    set_shaders(SHADER_ORDERED, 100, 0, 200, 200);
+    run_frame(2);
+    if (shader_count(COUNT_BINS, 0) != 16 || shader_count(COUNT_QUICK_BINS, 200) != 0
+        || shader_count(COUNT_DRAINED_BINS, 0) != 0)
+      fail("directed: returns were not held past the last quad of every bin");
+
+    // return latency swept from 0 to 12 cycles
+    set_shaders(SHADER_SWEEP, 100, 0, 0, 12);
+    run_frame(3);
+
+    // early depth, with probes that show the spacing held
+    set_shaders(SHADER_MINIMUM, 100, 0, 0, 0);
+    log_quads(1'b1);
+    for (int frame = 4; frame <= 7; frame++) begin
+      run_frame(frame);
+      count = shader_count(COUNT_PROBE_PAIRS, 0);
+      if (count != 16 * 8 || shader_count(COUNT_PROBES_APART, 0) != 0)
+        fail($sformatf("directed frame %0d: %0d of %0d probe pairs not on consecutive cycles", frame,
+                       shader_count(COUNT_PROBES_APART, 0), count));
+    end
+    log_quads(1'b0);
+
+    // a long bin beside short ones
+    set_shaders(SHADER_ORDERED, 100, 0, 4, 4);
+    run_frame(8);
+    check_long_bin(8);
+  endtask
+
   // MAIN
   string test_name;
   int seed;
@@ -1274,6 +1501,9 @@ module rast_tb;
     if (shade(12'd0, 16'd0, 8'd0, 2'd0) != 32'h54B7EB53 || shade(12'd5, 16'd7, 8'h23, 2'd2) != 32'h70F74798
         || shade(12'd4095, 16'd65535, 8'd255, 2'd3) != 32'h68FF4CC4)
       fail("shader function differs from the model's");
+    if (quad_signature(12'd5, 16'd7, 8'h23, 4'hA) != 32'h98201956
+        || quad_signature(12'd4095, 16'd65535, 8'd255, 4'hF) != 32'hEC339BE0)
+      fail("quad signature differs from the model's");
     $display("test %s seed %0d clock %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
@@ -1286,6 +1516,7 @@ module rast_tb;
       "errors": test_errors();
       "reset": test_reset();
       "reset_sweep": test_reset_sweep();
+      "directed": test_directed();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

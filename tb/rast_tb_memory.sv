@@ -70,6 +70,7 @@ module rast_tb_memory
   int table_start;
   int table_words;
   int read_count [int];             // reads of each word in the frame
+  longint read_cycle [int];         // cycle of the first read address of each word
   int last_table_read;
   int surface_width;
   int burst_column [logic [39:0]];  // first pixel column of each expected burst
@@ -79,6 +80,7 @@ module rast_tb_memory
   int tile_beats [int];
   longint tile_first [int];
   longint tile_last [int];
+  longint tile_address [int];       // cycle of the first write address of each tile pass
 
   // COUNTERS
   int errors;
@@ -176,7 +178,9 @@ module rast_tb_memory
     tile_beats.delete();
     tile_first.delete();
     tile_last.delete();
+    tile_address.delete();
     read_count.delete();
+    read_cycle.delete();
     last_table_read = -1;
     open_tiles = 0;
   endfunction
@@ -255,8 +259,11 @@ module rast_tb_memory
         if (first < read_start || first + int'(fab_arlen) >= read_start + read_words)
           report($sformatf("read burst at %h of %0d beats outside the frame's table and records",
                            fab_araddr, fab_arlen + 1));
-        for (int beat = 0; beat <= int'(fab_arlen); beat++)
+        for (int beat = 0; beat <= int'(fab_arlen); beat++) begin
           read_count[first + beat] = read_count.exists(first + beat) ? read_count[first + beat] + 1 : 1;
+          if (!read_cycle.exists(first + beat))
+            read_cycle[first + beat] = cycle;
+        end
         if (first >= table_start && first < table_start + table_words) begin
           if (first <= last_table_read)
             report($sformatf("descriptor read at %h after one at word %0d", fab_araddr, last_table_read));
@@ -350,6 +357,8 @@ module rast_tb_memory
           report($sformatf("write burst at %h is not a row of a tile of this frame", fab_awaddr));
         else
           burst_seen[fab_awaddr]++;
+        if (burst_tile.exists(fab_awaddr) && !tile_address.exists(burst_tile[fab_awaddr]))
+          tile_address[burst_tile[fab_awaddr]] = cycle;
         write_address.push_back(fab_awaddr);
       end
       held_aw = fab_awvalid && !fab_awready;

@@ -29,6 +29,7 @@ package rast_tb_pkg;
   localparam int F_DEPTH_WORDS = 22;
   localparam int F_READ_START = 23;
   localparam int F_READ_WORDS = 24;
+  localparam int F_QUAD_SUM = 25;
 
   // RING
   localparam logic [5:0] NODE = 6'h21;
@@ -53,6 +54,16 @@ package rast_tb_pkg;
   localparam int SHADER_RANDOM = 1;
   localparam int SHADER_MINIMUM = 2;
   localparam int SHADER_REORDER = 3;
+  localparam int SHADER_SWEEP = 4;          // latency steps from latency_min to latency_max, quad by quad
+
+  // SHADER COUNTS
+  localparam int COUNT_REORDERED = 0;       // returns that overtook an older quad
+  localparam int COUNT_REUSED = 1;          // quads taken within 16 cycles of a return at their position
+  localparam int COUNT_QUICK_BINS = 2;      // bins whose first return came sooner than a limit after their first quad
+  localparam int COUNT_DRAINED_BINS = 3;    // bins with no return outstanding when their last quad was taken
+  localparam int COUNT_PROBE_PAIRS = 4;     // consecutive probe quads of the directed case
+  localparam int COUNT_PROBES_APART = 5;    // of those, pairs not taken on consecutive cycles
+  localparam int COUNT_BINS = 6;
 
   // Color of pixel k of a quad, as the model's shade().
   function automatic logic [31:0] shade(input logic [11:0] tag, input logic [15:0] record_index,
@@ -66,6 +77,12 @@ package rast_tb_pkg;
     h = h * 32'h297A2D39;
     h = h ^ (h >> 15);
     return h;
+  endfunction
+
+  // Term of the order-free sum over the quads sent, as the model's quad_signature().
+  function automatic logic [31:0] quad_signature(input logic [11:0] tag, input logic [15:0] record_index,
+                                                 input logic [7:0] position, input logic [3:0] mask);
+    return shade(tag, record_index, position, 2'd0) * (32'(mask) * 32'd2 + 32'd1);
   endfunction
 
   // Content of a memory word that no file loads, as the model's fill_word().

@@ -41,6 +41,7 @@ module rast_tb_shader
   int idle_cycles;
   bit releasing;
   int gap_left;
+  int sweep_step;
 
   // COUNTERS
   int errors;
@@ -50,8 +51,21 @@ module rast_tb_shader
   longint returns;
   longint reordered;                    // returns that overtook an older quad
   longint close_adjacent;               // quads next to one sent up to 4 cycles before
+  longint reused;
+  longint returned_at [256];
   logic [7:0] recent_position [4];
   longint recent_cycle [4];
+  logic [31:0] signature;               // sum of quad_signature() over the quads taken
+
+  // BINS, BY TAG
+  longint first_quad [int];             // cycle of the first and last quad taken
+  longint last_quad [int];
+  longint first_return [int];
+  longint last_return [int];
+
+  // Cycle at which each quad was taken, by {tag, record, position}, while logging is set.
+  bit logging;
+  longint taken_cycle [longint];
 
   logic held_q;
   logic [39:0] last_q_data;
@@ -64,6 +78,12 @@ module rast_tb_shader
     returns = 0;
     reordered = 0;
     close_adjacent = 0;
+    reused = 0;
+    foreach (returned_at[i])
+      returned_at[i] = -100;
+    signature = '0;
+    logging = 1'b0;
+    sweep_step = 0;
     foreach (recent_cycle[i])
       recent_cycle[i] = -100;
   end
@@ -88,6 +108,42 @@ module rast_tb_shader
     return order.size();
   endfunction
 
+  function automatic void clear_bins();
+    first_quad.delete();
+    last_quad.delete();
+    first_return.delete();
+    last_return.delete();
+    taken_cycle.delete();
+    sweep_step = 0;
+  endfunction
+
+  function automatic longint count(input int what, input longint limit);
+    longint total;
+    total = 0;
+    case (what)
+      COUNT_REORDERED: total = reordered;
+      COUNT_REUSED: total = reused;
+      COUNT_QUICK_BINS:
+        foreach (first_quad[tag])
+          if (!first_return.exists(tag) || first_return[tag] - first_quad[tag] < limit)
+            total++;
+      COUNT_DRAINED_BINS:
+        foreach (last_quad[tag])
+          if (!first_return.exists(tag) || first_return[tag] <= last_quad[tag])
+            total++;
+      COUNT_PROBE_PAIRS, COUNT_PROBES_APART:
+        // probes sit in quad row 14 on consecutive records and positions
+        foreach (taken_cycle[key])
+          if (key[7:4] == 4'hE && key[3:0] != 4'hF && taken_cycle.exists(key + 64'h101)) begin
+            if (what == COUNT_PROBE_PAIRS || taken_cycle[key + 64'h101] != taken_cycle[key] + 1)
+              total++;
+          end
+      COUNT_BINS: total = longint'(first_quad.size());
+      default: total = 0;
+    endcase
+    return total;
+  endfunction
+
   // Index into order of the next return, or -1 for none this cycle.
   function automatic int choose();
     int ready_count;
@@ -98,6 +154,12 @@ module rast_tb_shader
       SHADER_ORDERED, SHADER_MINIMUM: begin
         if (cycle >= due[order[0]])
           return 0;
+        return -1;
+      end
+      SHADER_SWEEP: begin
+        foreach (order[i])
+          if (cycle >= due[order[i]])
+            return i;
         return -1;
       end
       SHADER_REORDER: begin
@@ -155,6 +217,10 @@ module rast_tb_shader
       logic r_busy;
       int index;
 
+      // A quad must not even be offered while its position waits for a return.
+      if (q_valid && !held_q && pending[q_data[11:4]])
+        report($sformatf("quad at %02h offered while a quad at that position is outstanding", q_data[11:4]));
+
       // return taken
       r_busy = r_valid;
       returned_pixels <= '0;
@@ -167,6 +233,10 @@ module rast_tb_shader
         pixels_returned += longint'(popcount4(mask_of[position]));
         returned_pixels <= 3'(popcount4(mask_of[position]));
         pending[position] = 1'b0;
+        returned_at[position] = cycle;
+        if (!first_return.exists(int'(tag_of[position])))
+          first_return[int'(tag_of[position])] = cycle;
+        last_return[int'(tag_of[position])] = cycle;
         foreach (order[i])
           if (order[i] == int'(position)) begin
             order.delete(i);
@@ -197,7 +267,15 @@ module rast_tb_shader
         if (q_data[3:0] == 0)
           report($sformatf("quad at %02h with an empty mask", position));
         if (pending[position])
-          report($sformatf("quad at %02h while a quad at that position is outstanding", position));
+          report($sformatf("quad at %02h taken while a quad at that position is outstanding", position));
+        if (cycle - returned_at[position] <= 16)
+          reused++;
+        signature += quad_signature(q_data[39:28], q_data[27:12], position, q_data[3:0]);
+        if (!first_quad.exists(int'(q_data[39:28])))
+          first_quad[int'(q_data[39:28])] = cycle;
+        last_quad[int'(q_data[39:28])] = cycle;
+        if (logging)
+          taken_cycle[longint'({q_data[39:12], position})] = cycle;
         for (int i = 0; i < 4; i++)
           if (cycle - recent_cycle[i] <= 4) begin
             if ((recent_position[i] ^ position) == 8'h01 || (recent_position[i] ^ position) == 8'h10)
@@ -213,7 +291,13 @@ module rast_tb_shader
         tag_of[position] = q_data[39:28];
         record_of[position] = q_data[27:12];
         mask_of[position] = q_data[3:0];
-        due[position] = cycle + 64'(mode == SHADER_MINIMUM ? 0 : pick(latency_min, latency_max));
+        if (mode == SHADER_MINIMUM)
+          due[position] = cycle;
+        else if (mode == SHADER_SWEEP)
+          due[position] = cycle + 64'(latency_min + sweep_step % (latency_max - latency_min + 1));
+        else
+          due[position] = cycle + 64'(pick(latency_min, latency_max));
+        sweep_step++;
         order.push_back(int'(position));
       end else begin
         idle_cycles++;

@@ -3,6 +3,7 @@ Jalandhar-RAST design review
 
 These findings are the result of reading the architecture plan against the requirements and working concrete cases through it, and the plan was corrected for each one before the work that depends on it.
 R1 to R11 come from the first reading and R12 to R17 from a second one.
+R18 came from a failing bench run after the reset distribution had been built as the plan described, and changed the plan.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +21,7 @@ R1 to R11 come from the first reading and R12 to R17 from a second one.
      - A word holds one row of one quad, with even-x quads in banks 0 and 1 and odd-x quads in banks 2 and 3.
        A quad whose position is held in D1 to D3 takes the forwarded word and does not read.
      - Bank wrapper assertion on a read and a write of one word on one edge.
-       ``test=hazard``.
+       ``test=hazard`` and ``test=directed`` (quads one to four cycles apart at one position and at adjacent positions).
        Early-depth and scoreboard models (``make model``).
    * - R2
      - With depth store on, the color pass cleared depth before the depth pass read it, so the depth surface held only the clear value.
@@ -39,7 +40,7 @@ R1 to R11 come from the first reading and R12 to R17 from a second one.
        A one-record bin came back as clear color, and its quads landed in the next tile.
      - high
      - A bin is finished only when its last record has left the evaluator, no quad of it lies between the evaluator and the scoreboard, and the scoreboard is empty.
-     - ``test=hazard`` (one-record bins, shader at its minimum latency).
+     - ``test=hazard`` (one-record bins, shader at its minimum latency) and ``test=directed`` (returns held 200 cycles, no writeback before them).
        Scoreboard model, end-of-bin check.
    * - R5
      - A tile row lay in two banks, so writeback gave four pixels per cycle instead of eight.
@@ -102,8 +103,8 @@ R1 to R11 come from the first reading and R12 to R17 from a second one.
      - Records were fetched one bin at a time, so one long bin held up the record fetch of every other slice.
      - medium
      - Each slice has its own fetch context, and every burst is chosen round-robin among the slices whose next buffer is free.
-     - ``test=frames`` (bins of 129 and 150 records beside short bins) checks the results.
-       No run measures the other slices' progress during a long bin.
+     - ``test=frames`` (bins of 129 to 262 records beside short bins) checks the results.
+       ``test=directed`` (one bin of 192 records) checks at the ports that the other slices' tiles are written before the long tile.
    * - R15
      - A core reset shorter than the handshake left a request in the crossing, which the core took after reset and so restarted the aborted frame.
      - high
@@ -120,8 +121,15 @@ R1 to R11 come from the first reading and R12 to R17 from a second one.
      - high
      - A bin whose descriptor read fails is counted as finished and is neither assigned, fetched nor written, and ERROR_FLAGS[1] is set.
      - ``test=errors`` (a read error on one descriptor)
+   * - R18
+     - The core reset reached the slices through register stages along the spine, while the shader clusters are reset from the pin.
+       After a reset of three to five cycles a cluster had left reset before the slice entered it, took a quad the slice then forgot, and returned it into the slice's clear pass.
+     - high
+     - The synchronized core reset reaches every core flip-flop on one edge through a buffer tree, and the slice registers it inside, behind the shader link's own control flops.
+       The slice's reset port is budgeted as a one-cycle path from the head.
+     - ``test=reset_sweep`` (core resets of 1 to 40 cycles at many points of a frame)
 
 The ``test=`` runs are those of the verification note (Jalandhar-RAST verification, Runs).
-They are planned and have not yet been run against this table.
+All eleven pass on the RTL, in the sign-off bench check at both levels.
 The timing, clock tree and floorplan checks for R8 to R11 come with the first routed databases of both levels and are planned too.
 The scoreboard and early-depth models (``make model``) have been run and pass.

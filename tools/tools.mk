@@ -14,6 +14,10 @@ PNR = $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -no_splash -exit
 SIM_TOOL := poppy
 SIM_THREADS := 4
 SIM = $(SIM_TOOL) sim --threads $(SIM_THREADS)
+# A run of one file list from one top module; the caller puts in {files} and {top}.
+SIM_LIST = $(SIM) --build-threads $(SIM_THREADS) --timescale 1ns/1ps -f {files} --top {top}
+# Netlists with the kit's cell models run with zero delays and without timing checks.
+SIM_NETLIST_LIST = $(SIM_LIST) -nospecify
 SIM_VERILATE = $(SIM_TOOL) verilate --binary --timing --timescale 1ns/1ps -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style
 
 # EQUIVALENCE

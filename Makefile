@@ -31,6 +31,7 @@ PLACED_DEF_rast_top ?= $(BUILD)/rast_top/place/rast_top.def
 
 include tools/tools.mk
 -include flow/flow.mk
+include scripts/checks.mk
 
 # SYNTHESIS
 .PHONY: synth synth-rast_slice synth-rast_top

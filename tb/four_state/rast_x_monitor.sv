@@ -15,22 +15,19 @@ module rast_x_monitor #(
   int     releases = 0;
   longint samples = 0;
   longint unknowns = 0;
+  longint unknown_samples [WIDTH];
   string  names [$];
 
   initial begin
-    string word;
-    word = "";
-    for (int index = 0; index < NAMES.len(); index++) begin
-      if (NAMES[index] == " ") begin
-        if (word.len() > 0)
-          names.push_back(word);
-        word = "";
-      end else begin
-        word = {word, NAMES[index]};
+    int start;
+    start = 0;
+    for (int index = 0; index <= NAMES.len(); index++) begin
+      if (index == NAMES.len() || NAMES[index] == " ") begin
+        if (index > start)
+          names.push_back(NAMES.substr(start, index - 1));
+        start = index + 1;
       end
     end
-    if (word.len() > 0)
-      names.push_back(word);
     if (names.size() != WIDTH)
       $fatal(1, "%m: %0d names for %0d outputs", names.size(), WIDTH);
   end
@@ -58,14 +55,19 @@ module rast_x_monitor #(
       for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
         if ($isunknown(outputs[bit_index])) begin
           unknowns++;
+          unknown_samples[bit_index]++;
           if (unknowns <= 20)
-            $error("%m: %s is %b at %0t", names[WIDTH - 1 - bit_index], outputs[bit_index], $time);
+            $error("%m: %s is %b", names[WIDTH - 1 - bit_index], outputs[bit_index]);
         end
       end
     end
   end
 
-  final
+  final begin
     $display("x-check %m: %0d outputs, %0d releases, %0d samples, %0d unknown", WIDTH, releases, samples, unknowns);
+    for (int bit_index = WIDTH - 1; bit_index >= 0; bit_index--)
+      if (unknown_samples[bit_index] != 0)
+        $display("x-check %m: %s unknown in %0d samples", names[WIDTH - 1 - bit_index], unknown_samples[bit_index]);
+  end
 
 endmodule

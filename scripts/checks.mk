@@ -1,0 +1,86 @@
+# OWN CHECKS
+CHECKS_DIR := $(BUILD)/checks
+CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS := $(wildcard tb/macros/*.sv)
+
+# SCAN SHIFT
+# Every chain of a routed netlist is shifted at 100 MHz with scan_en at 1. The top's chains run
+# through the slices, as netlists, or as scan models with SCAN_BLOCK_MODEL=1.
+SCAN_NETLIST_rast_slice ?= $(BUILD)/rast_slice/final/rast_slice.v
+SCAN_NETLIST_rast_top ?= $(BUILD)/rast_top/final/rast_top.v
+SCAN_CHAINS_rast_slice ?= $(BUILD)/rast_slice/flow/scan_chains.txt
+SCAN_CHAINS_rast_top ?= $(BUILD)/rast_top/flow/scan_chains.txt
+SCAN_BLOCKS_rast_slice :=
+SCAN_BLOCKS_rast_top := --block rast_slice:$(SCAN_CHAINS_rast_slice):$(SCAN_NETLIST_rast_slice) \
+	$(if $(SCAN_BLOCK_MODEL),--block-model)
+
+# The final netlist is written with the final DEF, which is the target that the flow names.
+SCAN_DEPS_rast_slice ?= $(BUILD)/rast_slice/final/rast_slice.def
+SCAN_DEPS_rast_top ?= $(BUILD)/rast_top/final/rast_top.def $(SCAN_DEPS_rast_slice)
+
+scan_shift = python3 scripts/scan_shift.py $(1) --netlist $(2) --chains $(SCAN_CHAINS_$(1)) $(SCAN_BLOCKS_$(1)) \
+	--cells $(CELL_MODELS) --models $(MACRO_MODELS) --sim '$(SIM_NETLIST_LIST)' --work $(3)
+
+.PHONY: scan-shift $(addprefix scan-shift-,$(LEVELS)) scan-shift-bad
+scan-shift: $(addprefix scan-shift-,$(LEVELS)) scan-shift-bad
+
+$(addprefix scan-shift-,$(LEVELS)): scan-shift-%: $$(SCAN_DEPS_$$*)
+	$(call scan_shift,$*,$(SCAN_NETLIST_$*),$(CHECKS_DIR)/scan_$*)
+
+# The bad case swaps the scan inputs of the first two flops that the netlist lists, so the check is
+# seen to catch a broken chain.
+SCAN_BAD_DIR := $(CHECKS_DIR)/scan_bad
+
+scan-shift-bad: $(SCAN_DEPS_rast_slice)
+	@mkdir -p $(SCAN_BAD_DIR)
+	@nets=($$(grep -m2 -oE '\.SI\((_[0-9]+_|net[0-9]+)\)' $(SCAN_NETLIST_rast_slice) | sed -E 's/\.SI\((.*)\)/\1/')); \
+	test $${#nets[@]} -eq 2 || { echo "scan-shift-bad: two scan inputs not found"; exit 1; }; \
+	sed -E "s/\.SI\($${nets[0]}\)/.SI(SWAPPED)/; s/\.SI\($${nets[1]}\)/.SI($${nets[0]})/; s/\.SI\(SWAPPED\)/.SI($${nets[1]})/" \
+		$(SCAN_NETLIST_rast_slice) > $(SCAN_BAD_DIR)/rast_slice.v; \
+	echo "scan inputs on $${nets[0]} and $${nets[1]} swapped"
+	@if $(call scan_shift,rast_slice,$(SCAN_BAD_DIR)/rast_slice.v,$(SCAN_BAD_DIR)/run) > $(SCAN_BAD_DIR)/check.log 2>&1; then \
+		cat $(SCAN_BAD_DIR)/check.log; echo "scan shift passed the broken netlist"; exit 1; \
+	fi
+	@grep -E '^(FAIL|scan shift)' $(SCAN_BAD_DIR)/check.log
+	@grep -q '^FAIL  chain' $(SCAN_BAD_DIR)/check.log
+	@echo "scan shift rejects the broken netlist"
+
+# FOUR-STATE
+# The bench's reset runs in four states, with a monitor on every valid, ready, credit, req and last
+# output of the top and of each slice. The slice also runs as its synthesized netlist in the RTL top.
+FOUR_STATE_RUNS := '+test=reset' '+test=reset_sweep'
+FOUR_STATE_BENCH := $(BENCH_FILES)
+FOUR_STATE_MODELS := $(MACRO_MODELS) $(wildcard tb/cells/*.sv)
+FOUR_STATE_NETLIST_rast_slice ?= $(BUILD)/rast_slice/synth/rast_slice.v
+RTL_TOP_ONLY := $(filter-out $(filter-out rtl/rast_pkg.sv,$(RTL_rast_slice)),$(RTL_rast_top))
+
+four_state = python3 scripts/four_state.py --name $(1) --bench $(FOUR_STATE_BENCH) --models $(FOUR_STATE_MODELS) \
+	$(foreach run,$(FOUR_STATE_RUNS),--run $(run)) --work $(CHECKS_DIR)/$(1)
+
+.PHONY: four-state four-state-rtl four-state-rast_slice four-state-bad
+four-state: four-state-rtl four-state-rast_slice four-state-bad
+
+four-state-rtl:
+	$(call four_state,four_state_rtl) --rtl $(RTL_rast_top) --sim '$(SIM_LIST)'
+
+four-state-rast_slice: $(FOUR_STATE_NETLIST_rast_slice)
+	$(call four_state,four_state_rast_slice) --rtl $(RTL_TOP_ONLY) --netlist $(FOUR_STATE_NETLIST_rast_slice) \
+		--cells $(CELL_MODELS) --sim '$(SIM_NETLIST_LIST)'
+
+# The bad case is the RTL with the reset of fab_wvalid taken out, so the check is seen to catch a
+# control flop that starts unknown.
+FOUR_STATE_BAD_DIR := $(CHECKS_DIR)/four_state_bad
+
+four-state-bad:
+	@rm -rf $(FOUR_STATE_BAD_DIR)/rtl && mkdir -p $(FOUR_STATE_BAD_DIR)/rtl
+	@cp $(RTL_rast_top) $(FOUR_STATE_BAD_DIR)/rtl/
+	@sed -i "/^ *fab_wvalid <= 1'b0;/d" $(FOUR_STATE_BAD_DIR)/rtl/rast_gather_head.sv
+	@! diff -q rtl/rast_gather_head.sv $(FOUR_STATE_BAD_DIR)/rtl/rast_gather_head.sv > /dev/null \
+		|| { echo "four-state-bad: the reset of fab_wvalid was not found"; exit 1; }
+	@if $(call four_state,four_state_bad) --rtl $(addprefix $(FOUR_STATE_BAD_DIR)/,$(RTL_rast_top)) \
+			--sim '$(SIM_LIST)' > $(FOUR_STATE_BAD_DIR)/check.log 2>&1; then \
+		cat $(FOUR_STATE_BAD_DIR)/check.log; echo "four-state check passed the RTL without the reset"; exit 1; \
+	fi
+	@grep -E '^(FAIL|four-state)' $(FOUR_STATE_BAD_DIR)/check.log
+	@grep -q '^FAIL .*fab_wvalid' $(FOUR_STATE_BAD_DIR)/check.log
+	@echo "four-state check rejects the RTL without the reset of fab_wvalid"

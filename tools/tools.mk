@@ -9,6 +9,8 @@ SYNTH = $(SYNTH_TOOL) $(SYNTH_SCRIPT) threads=$(SYNTH_THREADS)
 PNR_TOOL := laypnr
 PNR_THREADS := 4
 PNR = $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -no_splash -exit
+# The tree builder's bound on skew is its own option; the flow's clock tree stage reads it here.
+export PNR_CTS_SKEW_OPTION := -max_skew
 
 # SIMULATION
 SIM_TOOL := poppy

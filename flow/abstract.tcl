@@ -4,12 +4,12 @@ set views $::env(FLOW_VIEWS)
 
 if {$corner eq "LEF"} {
   # ABSTRACT
-  read_db $results/6_repair.odb
+  read_db $results/12_final.odb
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 } else {
   # TIMING VIEW
-  open_stage 6_repair $corner
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer
-  estimate_parasitics -placement
+  # One corner a session, from the routed slice with its extracted parasitics.
+  open_tree_stage 12_final $corner
+  read_spef $::env(FLOW_FINAL)/$level.spef
   write_timing_model -library_name ${level}_[string tolower $corner] $views/${level}_[string tolower $corner].lib
 }

@@ -90,3 +90,31 @@ proc micron {value} {
 proc json_string {text} {
   return "\"[string map {\\ \\\\ \" \\\"} $text]\""
 }
+
+# STAGES BEHIND THE CLOCK TREE
+# Hold is repaired at the slow and the fast corner together. Port budgets count from the built
+# tree, so the constraints are read again once the clocks are propagated and the wires estimated.
+proc read_corners {corners} {
+  global dont_use_cells
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libraries $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  set_dont_use $dont_use_cells
+}
+
+proc open_tree_stage {name corners} {
+  global results platform clock_wire_layer clock_min_layer min_routing_layer max_routing_layer
+  read_corners $corners
+  read_db $results/$name.odb
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+}

@@ -217,13 +217,17 @@ def plan_slice_macros(facts, settings, grid):
     width = banks[0]["width"]
     channel = settings["depth_pair_channel"]
     group = 4 * width + 2 * channel
-    x = snap_down(core[0] + (core[2] - core[0] - group) / 2, grid.site_width, core[0])
+    # The banks stand on a whole step of the site and M5 pitch, those with their pins on the west
+    # a fixed shift further on. Off these phases the wires into the pins broke spacing to the
+    # ends of the banks' M4 supply bars.
+    step = settings["core_x_step"]
+    x = snap_down(core[0] + (core[2] - core[0] - group) / 2, step, core[0])
     for index, bank in enumerate(banks):
         macro, orient = oriented(facts, bank, "E" if index % 2 == 0 else "W")
         y = grid.macro_y(core[1], macro, orient, 1)
-        box = placement.put(macro, x, y, orient)
+        box = placement.put(macro, x + (settings["depth_west_wall_shift"] if index % 2 else 0), y, orient)
         x = box[2] + (channel if index % 2 == 0 else 0)
-        x = snap_up(x, grid.site_width, core[0])
+        x = snap_up(x, step, core[0])
 
     placement.check_channels(settings["pin_channel"])
     return placement
@@ -367,7 +371,9 @@ def plan_slice_pins(facts, settings, grid, placement):
     taken = set()
     die = grid.die
     vertical = settings["pin_layer_vertical"]
-    north = Edge(grid, "N", vertical, strap_exclusions(grid, settings, die[2]))
+    # The record SRAMs close M1 to M4 under the north corners, so no pin stands above them.
+    north = Edge(grid, "N", vertical, strap_exclusions(grid, settings, die[2])
+                 + macro_exclusions(placement, "N", grid))
     south = Edge(grid, "S", vertical, strap_exclusions(grid, settings, die[2])
                  + macro_exclusions(placement, "S", grid))
     lines = []

@@ -18,10 +18,11 @@ FLOW_BLOCK_ENV_rast_top := FLOW_BLOCK_LEF=$(SLICE_LEF) \
 	$(foreach corner,$(FLOW_CORNERS),FLOW_BLOCK_LIB_$(FLOW_CORNER_$(corner))=$(SLICE_VIEWS)/rast_slice_$(corner).lib)
 
 FLOW_SETTINGS_rast_slice := flow/common.tcl flow/rast_slice.tcl
-FLOW_SETTINGS_rast_top := flow/common.tcl flow/rast_top.tcl
+FLOW_SETTINGS_rast_top := flow/common.tcl flow/rast_top.tcl flow/rast_top_regions.tcl
 
 flow_env = PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1)/flow \
-	FLOW_NETLIST=$(BUILD)/$(1)/synth/$(1).v FLOW_SDC=$(CONSTRAINTS_$(1)) $(FLOW_BLOCK_ENV_$(1))
+	FLOW_NETLIST=$(BUILD)/$(1)/synth/$(1).v FLOW_SDC=$(CONSTRAINTS_$(1)) $(FLOW_BLOCK_ENV_$(1)) \
+	FLOW_FINAL=$(BUILD)/$(1)/final
 
 flow_run = $(call flow_env,$(1)) $(4) $(PNR) flow/$(2).tcl > $(BUILD)/$(1)/flow/$(3).log 2>&1 \
 	|| { tail -20 $(BUILD)/$(1)/flow/$(3).log; exit 1; }
@@ -81,6 +82,77 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call flow_rules,$(level))))
 
+# SLICE LAYOUT BEHIND PLACEMENT
+# Setup repair, the clock tree, routing and the final files of the slice. Each stage restarts
+# from the database that the one before it saved.
+FLOW_FINAL_rast_slice := $(BUILD)/rast_slice/final
+PYTHON_EXE ?= python3
+FLOW_GDS_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_PLATFORM)/lef/fakeram7_64x256.lef $(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef
+FLOW_GDS_CELLS := $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# Routed wires fill every pixel, so the picture is drawn coarser to stay small.
+FLOW_ROUTED_IMAGE_RESOLUTION := 0.3
+
+# The record SRAMs and register files are abstracts with no layout of their own.
+FLOW_GDS_ALLOW_EMPTY := fake.*
+
+define late_rules
+$(BUILD)/$(1)/flow/7_resize.odb: $(BUILD)/$(1)/flow/6_repair.odb flow/resize.tcl $(FLOW_SETTINGS_$(1))
+	$$(call flow_run,$(1),resize,7_resize)
+
+$(BUILD)/$(1)/flow/8_cts.odb: $(BUILD)/$(1)/flow/7_resize.odb flow/cts.tcl $(FLOW_SETTINGS_$(1))
+	$$(call flow_run,$(1),cts,8_cts)
+
+$(BUILD)/$(1)/flow/9_cts_repair.odb: $(BUILD)/$(1)/flow/8_cts.odb flow/cts_repair.tcl $(FLOW_SETTINGS_$(1))
+	$$(call flow_run,$(1),cts_repair,9_cts_repair)
+
+$(BUILD)/$(1)/flow/10_groute.odb: $(BUILD)/$(1)/flow/9_cts_repair.odb flow/groute.tcl $(FLOW_SETTINGS_$(1))
+	$$(call flow_run,$(1),groute,10_groute)
+
+$(BUILD)/$(1)/flow/11_droute.odb: $(BUILD)/$(1)/flow/10_groute.odb flow/droute.tcl $(FLOW_SETTINGS_$(1))
+	$$(call flow_run,$(1),droute,11_droute)
+
+$(BUILD)/$(1)/flow/12_final.odb $(FLOW_FINAL_$(1))/$(1).def $(FLOW_FINAL_$(1))/$(1).spef &: $(BUILD)/$(1)/flow/11_droute.odb flow/finish.tcl $(FLOW_SETTINGS_$(1))
+	$$(call flow_run,$(1),finish,12_final)
+
+$(FLOW_FINAL_$(1))/$(1).gds: $(FLOW_FINAL_$(1))/$(1).def flow/gds.py
+	FLOW_GDS_LEFS="$(FLOW_GDS_LEFS)" FLOW_GDS_CELLS="$(FLOW_GDS_CELLS)" FLOW_GDS_ALLOW_EMPTY='$(FLOW_GDS_ALLOW_EMPTY)' \
+		$(PYTHON_EXE) flow/gds.py $(FLOW_PLATFORM)/KLayout/asap7.lyt $$< $(1) $$@ > $(BUILD)/$(1)/flow/gds.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/flow/gds.log; exit 1; }
+
+# Slow-corner setup and both corners' hold on extracted wires, one corner a session
+$(BUILD)/$(1)/flow/reports/12_final_timing_%.rpt: $(BUILD)/$(1)/flow/12_final.odb flow/final_timing.tcl
+	$$(call flow_run,$(1),final_timing,12_final_timing_$$*,FLOW_CORNER=$$(FLOW_CORNER_$$*))
+	@sed -n '1,6p' $$@
+
+.PHONY: resize-$(1) cts-$(1) cts-repair-$(1) groute-$(1) droute-$(1) final-$(1) final-timing-$(1) layout-checks-$(1) image-routed-$(1)
+resize-$(1): $(BUILD)/$(1)/flow/7_resize.odb
+cts-$(1): $(BUILD)/$(1)/flow/8_cts.odb
+cts-repair-$(1): $(BUILD)/$(1)/flow/9_cts_repair.odb
+groute-$(1): $(BUILD)/$(1)/flow/10_groute.odb
+droute-$(1): $(BUILD)/$(1)/flow/11_droute.odb
+final-$(1): $(FLOW_FINAL_$(1))/$(1).gds
+final-timing-$(1): $(BUILD)/$(1)/flow/reports/12_final_timing_ss.rpt $(BUILD)/$(1)/flow/reports/12_final_timing_ff.rpt
+
+# Clock, hold buffer, threshold and utilization targets on the final layout
+layout-checks-$(1): $(BUILD)/$(1)/flow/12_final.odb scripts/check_layout.tcl
+	$(call flow_env,$(1)) $(PNR) scripts/check_layout.tcl | tee $(BUILD)/$(1)/flow/layout_checks.log \
+		| grep -E '^(pass|FAIL|      )'; test $$$${PIPESTATUS[0]} -eq 0
+
+image-routed-$(1): $(FLOW_FINAL_$(1))/$(1).def flow/image.tcl
+	$(call flow_env,$(1)) FLOW_IMAGE_DEF=$(FLOW_FINAL_$(1))/$(1).def FLOW_IMAGE=runs/$(1)_routed.png \
+		FLOW_IMAGE_RESOLUTION=$(FLOW_ROUTED_IMAGE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -threads $(PNR_THREADS) -exit flow/image.tcl > $(BUILD)/$(1)/flow/image_routed.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/flow/image_routed.log; exit 1; }
+endef
+
+$(eval $(call late_rules,rast_slice))
+
+# The routed netlist, with its scan chains, is the one proved equal to the RTL.
+EQUIV_NETLIST_rast_slice := $(FLOW_FINAL_rast_slice)/rast_slice.v
+EQUIV_SCAN_rast_slice := scan
+
 # SLICE VIEWS
 # Each corner's timing view is written in a session of its own, from constraints without
 # set_driving_cell, since the clock port's driving cell would be counted into every arc.
@@ -88,11 +160,11 @@ $(SLICE_VIEWS)/rast_slice.sdc: $(CONSTRAINTS_rast_slice)
 	@mkdir -p $(dir $@)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(SLICE_LEF): $(BUILD)/rast_slice/flow/6_repair.odb flow/abstract.tcl $(SLICE_VIEWS)/rast_slice.sdc
+$(SLICE_LEF): $(BUILD)/rast_slice/flow/12_final.odb flow/abstract.tcl $(SLICE_VIEWS)/rast_slice.sdc
 	$(call flow_env,rast_slice) FLOW_SDC=$(SLICE_VIEWS)/rast_slice.sdc FLOW_VIEWS=$(SLICE_VIEWS) FLOW_CORNER=LEF \
 		$(PNR) flow/abstract.tcl > $(SLICE_VIEWS)/lef.log 2>&1 || { tail -20 $(SLICE_VIEWS)/lef.log; exit 1; }
 
-$(SLICE_VIEWS)/rast_slice_%.lib: $(BUILD)/rast_slice/flow/6_repair.odb flow/abstract.tcl $(SLICE_VIEWS)/rast_slice.sdc
+$(SLICE_VIEWS)/rast_slice_%.lib: $(BUILD)/rast_slice/flow/12_final.odb flow/abstract.tcl $(SLICE_VIEWS)/rast_slice.sdc
 	$(call flow_env,rast_slice) FLOW_SDC=$(SLICE_VIEWS)/rast_slice.sdc FLOW_VIEWS=$(SLICE_VIEWS) \
 		FLOW_CORNER=$(FLOW_CORNER_$*) $(PNR) flow/abstract.tcl > $(SLICE_VIEWS)/$*.log 2>&1 \
 		|| { tail -20 $(SLICE_VIEWS)/$*.log; exit 1; }
@@ -118,5 +190,5 @@ floorplan-check-bad:
 	@echo "floorplan check rejects the turned macro and the narrow channel of the bad case"
 
 # CONTINUOUS INTEGRATION
-FLOW_CI_STEPS := flow-rast_slice views-rast_slice flow-rast_top
+FLOW_CI_STEPS := flow-rast_slice final-rast_slice layout-checks-rast_slice views-rast_slice flow-rast_top
 FLOORPLAN_CHECK_STEP := floorplan-check-bad

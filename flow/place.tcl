@@ -1,6 +1,14 @@
 source [file join [file dirname [info script]] common.tcl]
 open_stage 3_scan
 
+# REGIONS
+# A level may fence its own logic into channels before it is placed.
+set region_script $flow_dir/${level}_regions.tcl
+if {[file exists $region_script]} {
+  source $region_script
+  create_regions
+}
+
 # GLOBAL PLACEMENT
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_placement -timing_driven -routability_driven -density $place_density

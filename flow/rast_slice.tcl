@@ -14,6 +14,7 @@ set allowed_orientations {R0 MY MX R180}
 set macro_halo 2.0
 set pin_channel 15.0
 set depth_pair_channel 20.0
+set depth_west_wall_shift 0.378      ;# banks with pins on the west side stand seven sites off the phase of the others
 set color_stack_gap 4.0              ;# between the record SRAM and the color stack below it
 set pin_wall_blockage_depth 4.0
 set pin_wall_blockage_density 40
@@ -22,7 +23,7 @@ set row_min_width 14.0               ;# shorter row pieces get no tap, so they g
 # PINS
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
-set pin_min_tracks 3
+set pin_min_tracks 2                  ;# the north pins fit between the record SRAMs only at two tracks
 set pins_north_west {wb_data[0:127] wb_req wb_credit wb_valid wb_last wb_depth bin_* rec_data[0:127] rec_valid}
 set pins_north_middle {clk}
 set pins_north_east {rec_data[128:255] rec_credit cfg_* stat_* rst_n scan_en wb_data[128:255]}
@@ -49,3 +50,51 @@ set sync_first_stage {*.stage1$*}
 
 # PLACEMENT
 set place_density 0.85                ;# a dense start kept the late paths of the back end short
+
+# TIMING REPAIR
+set placement_setup_margin 5
+
+# CLOCK TREE
+set clock_port clk
+set clock_wire_layer M5
+set clock_min_layer M4
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 40
+set clock_latency_aim 250             ;# last flip-flop, with OCV
+set clock_tree_trials {30 BUFx16f_ASAP7_75t_L 30 BUFx12_ASAP7_75t_L 100 BUFx12_ASAP7_75t_L 60 BUFx24_ASAP7_75t_L}   ;# cluster diameter and leaf buffer
+set clock_gate_sizes {0 ICGx4_ASAP7_75t_L 32 ICGx5_ASAP7_75t_L 96 ICGx8DC_ASAP7_75t_L}   ;# least flip-flops behind the gate, and its cell
+set macro_clock_pins {clk rclk wclk}
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set macro_tap_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_lead 40               ;# macro clock pins ahead of the register mean, for the macros' input hold
+set macro_branch_guess 60
+set macro_tap_cost 0.1                ;# ps per um, to keep the branches short
+set macro_wire_delay 0.25             ;# ps per um of branch wire, for the first guess
+set macro_clock_rounds 6
+set macro_clock_tolerance 5
+
+# REPAIR BEHIND THE TREE
+set scan_enable_port scan_en
+set tree_setup_margin 5
+set hold_margin 2
+set hold_buffer_percent 10
+
+# ROUTING
+set routing_adjustment 0.25
+set route_setup_margin 3
+set route_slew_margin 20
+
+# FINISH
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# TARGETS
+set insertion_limit 250
+set skew_limit 60
+set clock_slew_limit 60
+set macro_clock_window 15
+set hold_share_limit 7
+set hold_share_aim 4
+set slvt_share_limit 25
+set slvt_share_aim 15
+set final_utilization_limit 75

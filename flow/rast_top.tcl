@@ -48,3 +48,7 @@ set sync_first_stage {*.stage1$*}
 
 # PLACEMENT
 set place_density 0.60
+
+# TIMING REPAIR
+set placement_repair_timing 1
+set placement_setup_margin 5

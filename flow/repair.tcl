@@ -6,6 +6,18 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 repair_design
 
+# A level that fenced its logic legalizes it in the fences first.
+set region_script $flow_dir/${level}_regions.tcl
+if {[file exists $region_script]} {
+  source $region_script
+  settle_regions
+}
+
+# SETUP REPAIR
+if {[info exists placement_repair_timing] && $placement_repair_timing} {
+  repair_timing -setup -setup_margin $placement_setup_margin
+}
+
 # LEGAL PLACEMENT
 detailed_placement
 improve_placement

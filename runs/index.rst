@@ -63,3 +63,25 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - n/a
      - 117,107
      - 227,300 core
+   * - R1
+     - rast_slice
+     - uncommitted
+     - detailed route, fill and GDS
+     - +26.2
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 73,288
+     - 24,795 core
+   * - P3
+     - rast_top
+     - uncommitted
+     - placement and repair
+     - -251.9
+     - -254,943
+     - -3.5
+     - n/a
+     - n/a
+     - 101,596
+     - 234,346 core

@@ -65,7 +65,7 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - 227,300 core
    * - R1
      - rast_slice
-     - uncommitted
+     - e732fb6
      - detailed route, fill and GDS
      - +26.2
      - 0
@@ -76,7 +76,7 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - 24,795 core
    * - P3
      - rast_top
-     - uncommitted
+     - e732fb6
      - placement and repair
      - -251.9
      - -254,943

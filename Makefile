@@ -84,7 +84,7 @@ $(addprefix equiv-,$(LEVELS)): equiv-%: $$(EQUIV_NETLIST_$$*)
 .PHONY: signoff-quick signoff-quick-rast_slice signoff-quick-rast_top
 signoff-quick: signoff-quick-rast_slice signoff-quick-rast_top
 $(addprefix signoff-quick-,$(LEVELS)): signoff-quick-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/$*.quick
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/$*.quick
 
 # Constraints and taps on the placed layout, or on the netlist before placement exists.
 .PHONY: early early-rast_slice early-rast_top

@@ -99,10 +99,29 @@ signoff:
 	signoff run signoff/rast_slice.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/rast_top.toml -j $(SIGNOFF_CORES)
 
+# FLOW SLACK
+# Negative slack or router violations of the last stage that the flow ran fail unless signoff/pending lists them.
+SLACK_REPORT_rast_slice ?= $(BUILD)/rast_slice/flow/reports/12_final_timing_ss.rpt
+SLACK_DRC_rast_slice ?= $(BUILD)/rast_slice/flow/reports/route_drc.rpt
+SLACK_REPORT_rast_top ?= $(BUILD)/rast_top/flow/reports/6_repair_timing_ss.rpt
+
+.PHONY: slack-rast_slice slack-rast_top slack-bad
+$(addprefix slack-,$(LEVELS)): slack-%:
+	python3 scripts/check_slack.py --pending signoff/pending --level $* --report $(SLACK_REPORT_$*) \
+		$(if $(SLACK_DRC_$*),--drc $(SLACK_DRC_$*))
+
+# The check must refuse a report with negative slack that nothing lists.
+slack-bad:
+	@: > $(BUILD)/no_pending
+	@if python3 scripts/check_slack.py --pending $(BUILD)/no_pending --level rast_slice \
+		--report tests/cases/slack_bad.rpt; then echo "slack check passed a bad report"; exit 1; \
+	else echo "slack check refused the bad report, as it should"; fi
+
+
 # CONTINUOUS INTEGRATION
 # Each step runs whatever failed before it, and the summary line counts them.
 CI_STEPS = signoff-quick-rast_slice signoff-quick-rast_top synth-rast_slice synth-rast_top \
-	$(FLOW_CI_STEPS) equiv-rast_slice equiv-rast_top early-rast_slice early-rast_top $(FLOORPLAN_CHECK_STEP)
+	$(FLOW_CI_STEPS) slack-rast_slice slack-rast_top slack-bad equiv-rast_slice equiv-rast_top early-rast_slice early-rast_top $(FLOORPLAN_CHECK_STEP)
 
 .PHONY: check ci
 check ci:

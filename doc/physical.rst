@@ -16,13 +16,13 @@ item                                   area
 =====================================  ==================
 2 record SRAMs, 33.25 x 46.80 um       3,112 um2
 8 banks, 8.36 x 33.60 um               2,247 um2
-standard cells and scan (run P1)       about 9,510 um2
-total                                  about 14,870 um2
-core at 62%                            about 23,990 um2
+standard cells and scan (run R1)       about 9,930 um2
+total                                  about 15,290 um2
+core at 62%                            about 24,795 um2
 =====================================  ==================
 
-The core is square on the placement grid, 154.224 x 155.52 um (run P1).
-This is larger than the plan's 128 x 128 um because the slice synthesized to 51,000 cells with 15,700 flip-flops against 37,000 planned (run S1).
+The core is square on the placement grid, 157.248 x 157.68 um, at 61.7% (run R1).
+This is larger than the plan's 128 x 128 um because the slice synthesized to 53,000 cells with 17,000 flip-flops against 37,000 planned (runs S1 and R1).
 The parameter ``PIXELS_PER_CLOCK`` stays at 4, because the throughput goal of the block is 32 pixels per clock and at 2 the block gives 16.
 
 The record SRAMs stand in the two northern corners, buffer 0 mirrored, so both pin walls face the central strip where the record write path and the coefficient registers sit.
@@ -41,7 +41,8 @@ north    665    ``bin_`` 30, ``rec_`` 258, ``cfg_`` 93, ``wb_`` 261, ``stat_`` 4
 south    180    ``sh_q_`` 42, ``sh_r_`` 138
 =======  =====  =====================================================================
 
-Pins are on M5 (north and south edges), at three tracks or more apart.
+Pins are on M5.
+The record SRAMs close M1 to M4 under the north corners, so the north pins stand between the two SRAMs only, two tracks apart; wires from pins above the SRAMs reached 210 ps of transition.
 The clock pin is at the middle of the north edge, where the top's column tap reaches it.
 
 Top outline
@@ -73,7 +74,8 @@ Insertion delay is at most 650 ps at SS with 5% OCV.
 We split it as about 270 ps from the southwest pin along the head and spine to the slice clock pins, 250 ps inside the slice including its clock gates, and about 100 ps of margin for OCV.
 Skew is at most 120 ps across the hierarchy and 60 ps within a slice, counted at flip-flop clock pins.
 The top's own flip-flops are balanced to the slice's internal latency from its timing view, so that spine stages are not clocked far ahead of the slice flops they feed.
-Inside a slice, the macro clock pins are tapped about 40 ps ahead of the register leaves, which covers most of the macros' 50 ps input hold.
+Inside a slice, the macro clock pins are tapped about 40 ps ahead of the register leaves (34 to 45 ps in run R1), which covers most of the macros' 50 ps input hold at the cost of input setup, where the address and data registers have slack.
+Every clock gate of the slice drives 129 to 585 flip-flops and is sized to ICGx8DC before the tree is built, so it drives the leaf buffers itself and its output stays within the 60 ps clock transition (51 ps in run R1).
 
 Power grid and IR drop
 ----------------------

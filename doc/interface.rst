@@ -129,7 +129,7 @@ Ports ``fab_ar*`` and ``fab_r*``: ``arid`` [3:0], ``araddr`` [39:0], ``arlen`` [
 * Every read has ``arid`` 0, ``arsize`` 5 (32 bytes), ``arburst`` INCR, ``arcache`` 0b0011 and ``arprot`` 0, so data returns in request order.
   A burst has 1 to 16 beats and never crosses a 4 KB boundary.
 * ``fab_rready`` is 1 except in reset, because a burst is issued only when its data has room.
-* Descriptors are read in order, in bursts of up to 16.
+* Descriptors are read in order, in bursts of up to 8.
   Each bin is given to a slice with a free bin slot (two per slice), the lowest-numbered free slice first.
 * Records are fetched in chunks of up to 64 into the target slice's next record buffer.
   Each slice has its own fetch context (address, records left, bins queued), and every burst is chosen among the slices whose next buffer is free, in round-robin order, so one long bin does not hold up the others.

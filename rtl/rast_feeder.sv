@@ -49,7 +49,7 @@ module rast_feeder
   output logic                       record_failed
 );
 
-  localparam int DESC_DEPTH = 16;
+  localparam int DESC_DEPTH = 8;
   localparam int OUTSTANDING_DEPTH = 16;
   localparam int MAX_BURST = 16;
   localparam int CHUNK = 64;
@@ -101,7 +101,7 @@ module rast_feeder
       desc_len <= '0;
     end else begin
       desc_want <= desc_left != 16'd0 && desc_free != 5'd0
-                   && (desc_free >= 5'd8 || 16'(desc_free) >= desc_left);
+                   && (desc_free >= 5'(DESC_DEPTH / 2) || 16'(desc_free) >= desc_left);
       desc_len <= desc_len_next;
     end
   end
@@ -169,9 +169,8 @@ module rast_feeder
   // BURST ARBITRATION
   // ===========================================================================
   // Descriptors go first when their queue has room, then the slices in round-robin order.
-  logic                 ar_skid_valid;
-  logic [ADDR_W-1:0]    ar_skid_addr;
-  logic [7:0]           ar_skid_len;
+  logic [1:0]           spare_count;
+  logic                 pick_valid;
   logic [4:0]           outstanding_count;
   logic                 issue_ok;
   logic                 desc_go;
@@ -184,7 +183,10 @@ module rast_feeder
   logic [4:0]           push_len;
   logic [SLICES-1:0]    slice_win;
 
-  assign issue_ok = !ar_skid_valid && outstanding_count != 5'(OUTSTANDING_DEPTH);
+  // A pick spends a cycle in its register before the port, so a new pick needs a spare free
+  // even if the port register stays stalled over both cycles.
+  assign issue_ok = 3'(spare_count) + 3'(pick_valid) <= 3'd1
+                    && outstanding_count != 5'(OUTSTANDING_DEPTH);
   assign desc_go = issue_ok && desc_want && !desc_won_last;
   assign slice_request = cand_want & ~won_last;
   assign slice_go = issue_ok && !desc_go && slice_request != '0;
@@ -231,33 +233,72 @@ module rast_feeder
   // ===========================================================================
   // AXI4 READ ADDRESS PORT
   // ===========================================================================
-  // fab_arready only enables the port and skid registers; the arbiter sees the registered skid state.
-  logic ar_load;
+  // The pick is registered first, then goes to the port register or, when that is stalled, to
+  // one of two spares. Spares are written on every pick, so fab_arready enables only the port
+  // register, the valid and the spare pointers.
+  logic [ADDR_W-1:0] pick_addr;
+  logic [7:0]        pick_len;
+  logic [ADDR_W-1:0] spare_addr [2];
+  logic [7:0]        spare_len  [2];
+  logic              spare_wr;
+  logic              spare_rd;
+  logic              have_spare;
+  logic              ar_load;
+  logic              into_spare;
+  logic              out_of_spare;
 
+  assign have_spare = spare_count != 2'd0;
   assign ar_load = !fab_arvalid || fab_arready;
+  assign out_of_spare = ar_load && have_spare;
+  assign into_spare = pick_valid && !(ar_load && !have_spare);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pick_valid <= 1'b0;
+    else
+      pick_valid <= push_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    pick_addr <= push_addr;
+    pick_len <= 8'(push_len - 5'd1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_valid) begin
+      spare_addr[spare_wr] <= pick_addr;
+      spare_len[spare_wr] <= pick_len;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fab_arvalid <= 1'b0;
-      ar_skid_valid <= 1'b0;
+      spare_count <= '0;
+      spare_wr <= 1'b0;
+      spare_rd <= 1'b0;
     end else begin
       if (ar_load)
-        fab_arvalid <= ar_skid_valid || push_valid;
-      if (ar_load)
-        ar_skid_valid <= 1'b0;
-      else if (push_valid)
-        ar_skid_valid <= 1'b1;
+        fab_arvalid <= have_spare || pick_valid;
+      if (into_spare)
+        spare_wr <= !spare_wr;
+      if (out_of_spare)
+        spare_rd <= !spare_rd;
+      spare_count <= spare_count + 2'(into_spare) - 2'(out_of_spare);
     end
   end
 
   always_ff @(posedge clk) begin
     if (ar_load) begin
-      fab_araddr <= ar_skid_valid ? ar_skid_addr : push_addr;
-      fab_arlen <= ar_skid_valid ? ar_skid_len : 8'(push_len - 5'd1);
+      fab_araddr <= have_spare ? spare_addr[spare_rd] : pick_addr;
+      fab_arlen <= have_spare ? spare_len[spare_rd] : pick_len;
     end
-    if (!ar_load && push_valid) begin
-      ar_skid_addr <= push_addr;
-      ar_skid_len <= 8'(push_len - 5'd1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(into_spare && !out_of_spare && spare_count == 2'd2))
+        else $error("read address spare overflow");
     end
   end
 
@@ -377,8 +418,8 @@ module rast_feeder
   logic [15:0]        dq_records [DESC_DEPTH];
   logic [LINE_W-1:0]  dq_addr    [DESC_DEPTH];
   logic               dq_error   [DESC_DEPTH];
-  logic [3:0]         dq_wr;
-  logic [3:0]         dq_rd;
+  logic [2:0]         dq_wr;
+  logic [2:0]         dq_rd;
   logic [4:0]         dq_count;
   logic               dq_push;
   logic               dq_pop;
@@ -443,9 +484,9 @@ module rast_feeder
       desc_failed <= 1'b0;
     end else begin
       if (dq_push)
-        dq_wr <= dq_wr + 4'd1;
+        dq_wr <= dq_wr + 3'd1;
       if (dq_pop)
-        dq_rd <= dq_rd + 4'd1;
+        dq_rd <= dq_rd + 3'd1;
       dq_count <= dq_count + 5'(dq_push) - 5'(dq_pop);
       if (frame_start)
         bin_index <= '0;

@@ -1,10 +1,13 @@
 // Writeback gather head: merges the two row streams into AXI4 write bursts and counts responses.
 module rast_gather_head
   import rast_pkg::*;
-(
+#(
+  parameter int ENTRIES = 4,
+  parameter int HEAD_STAGE_DEPTH = 4,
+  parameter int STAGE_DEPTH = 3
+) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 settled,
 
   // FRAME
   input  logic [ADDR_W-1:0]    color_base,
@@ -29,6 +32,7 @@ module rast_gather_head
   input  logic [WB_W-1:0]      word_data [2],
   input  logic [1:0]           word_last,
   input  logic [1:0]           word_depth,
+  output logic [1:0]           hop_credit [2],
 
   // AXI4 WRITE ADDRESS
   output logic                 fab_awvalid,
@@ -82,10 +86,13 @@ module rast_gather_head
   logic [1:0]        row_tile_done;
 
   for (genvar r = 0; r < 2; r++) begin : g_row
-    rast_wb_row u_row (
+    rast_wb_row #(
+      .ENTRIES          (ENTRIES),
+      .HEAD_STAGE_DEPTH (HEAD_STAGE_DEPTH),
+      .STAGE_DEPTH      (STAGE_DEPTH)
+    ) u_row (
       .clk            (clk),
       .rst_n          (rst_n),
-      .settled        (settled),
       .color_base     (color_base),
       .color_pitch    (color_pitch),
       .depth_base     (depth_base),
@@ -104,6 +111,7 @@ module rast_gather_head
       .word_data      (word_data[r]),
       .word_last      (word_last[r]),
       .word_depth     (word_depth[r]),
+      .hop_credit     (hop_credit[r]),
       .aw_want        (aw_want[r]),
       .aw_addr        (row_aw_addr[r]),
       .aw_tile_last   (aw_tile_last[r]),
@@ -174,7 +182,13 @@ module rast_gather_head
       w_take[head_row] = 1'b1;
   end
 
-  assign aw_accepted = fab_awvalid && fab_awready;
+  // Registered, so fab_awready reaches only the address port; a beat may wait one cycle longer.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      aw_accepted <= 1'b0;
+    else
+      aw_accepted <= fab_awvalid && fab_awready;
+  end
 
   always_ff @(posedge clk) begin
     if (aw_push) begin
@@ -230,17 +244,20 @@ module rast_gather_head
     end
   end
 
+  // The skid is written on every push, so only the port register and the valids wait for
+  // fab_awready; the skid's copy counts only when the port register could not take the push.
   always_ff @(posedge clk) begin
     if (aw_load)
       fab_awaddr <= aw_skid_valid ? aw_skid_addr : row_aw_addr[aw_row];
-    if (!aw_load && aw_push)
+    if (aw_push)
       aw_skid_addr <= row_aw_addr[aw_row];
   end
 
   // ===========================================================================
   // AXI4 WRITE DATA PORT
   // ===========================================================================
-  // fab_wready enables the 577 port registers and the skid; nothing else depends on it.
+  // fab_wready enables the 577 port registers and the two valids; nothing else depends on it.
+  // The skid is written on every push and is marked valid only when the port register was full.
   logic w_load;
 
   assign w_load = !fab_wvalid || fab_wready;
@@ -263,9 +280,9 @@ module rast_gather_head
     if (w_load) begin
       fab_wdata <= w_skid_valid ? w_skid_data : row_w_data[head_row];
       fab_wstrb <= w_skid_valid ? w_skid_strb : row_w_strb[head_row];
-      fab_wlast <= w_skid_valid ? w_skid_last : row_w_last[head_row];
+      fab_wlast <= w_skid_valid ? w_skid_last : w_push && row_w_last[head_row];
     end
-    if (!w_load && w_push) begin
+    if (w_push) begin
       w_skid_data <= row_w_data[head_row];
       w_skid_strb <= row_w_strb[head_row];
       w_skid_last <= row_w_last[head_row];

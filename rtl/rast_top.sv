@@ -419,17 +419,26 @@ module rast_top
   // ===========================================================================
   // WRITEBACK GATHER
   // ===========================================================================
+  // Beats buffered per row at the head, and words buffered by each chain stage
+  localparam int HEAD_ENTRIES = 4;
+  localparam int HEAD_STAGE_DEPTH = 6;
+  localparam int STAGE_DEPTH = 3;
+
   logic [1:0]        head_credit_valid;
   logic [1:0]        head_credit_column [2];
   logic [1:0]        head_word_valid;
   logic [WB_W-1:0]   head_word_data [2];
   logic [1:0]        head_word_last;
   logic [1:0]        head_word_depth;
+  logic [1:0]        head_hop_credit [2];
 
-  rast_gather_head u_gather (
+  rast_gather_head #(
+    .ENTRIES          (HEAD_ENTRIES),
+    .HEAD_STAGE_DEPTH (HEAD_STAGE_DEPTH),
+    .STAGE_DEPTH      (STAGE_DEPTH)
+  ) u_gather (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .settled        (settled),
     .color_base     (color_base),
     .color_pitch    (color_pitch),
     .depth_base     (depth_base),
@@ -448,6 +457,7 @@ module rast_top
     .word_data      (head_word_data),
     .word_last      (head_word_last),
     .word_depth     (head_word_depth),
+    .hop_credit     (head_hop_credit),
     .fab_awvalid    (fab_awvalid),
     .fab_awready    (fab_awready),
     .fab_awid       (fab_awid),
@@ -541,6 +551,7 @@ module rast_top
   // scan outputs are joined only when the chains are stitched.
   logic [SLICES-1:0] chain_credit_valid;
   logic [1:0]        chain_credit_column [SLICES];
+  logic [SLICES-1:0] chain_hop_credit;
   logic [7:0]        slice_scan_out [SLICES];
   logic              scan_in_ring;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -557,6 +568,7 @@ module rast_top
     logic            east_depth;
     logic            west_credit_valid;
     logic [1:0]      west_credit_column;
+    logic [1:0]      west_hop_credit;
 
     if (COLUMN == SLICE_COLUMNS - 1) begin : g_east_end
       assign east_valid = 1'b0;
@@ -573,6 +585,7 @@ module rast_top
     if (COLUMN == 0) begin : g_head_link
       assign west_credit_valid = head_credit_valid[ROW];
       assign west_credit_column = head_credit_column[ROW];
+      assign west_hop_credit = head_hop_credit[ROW];
       assign head_word_valid[ROW] = chain_valid[n];
       assign head_word_data[ROW] = chain_data[n];
       assign head_word_last[ROW] = chain_last[n];
@@ -580,10 +593,13 @@ module rast_top
     end else begin : g_west_link
       assign west_credit_valid = chain_credit_valid[n-1];
       assign west_credit_column = chain_credit_column[n-1];
+      assign west_hop_credit = {1'b0, chain_hop_credit[n-1]};
     end
 
     rast_wb_stage #(
-      .COLUMN (COLUMN)
+      .COLUMN     (COLUMN),
+      .DEPTH      (COLUMN == 0 ? HEAD_STAGE_DEPTH : STAGE_DEPTH),
+      .WEST_SLOTS (COLUMN == 0 ? 2 * HEAD_ENTRIES : (COLUMN == 1 ? HEAD_STAGE_DEPTH : STAGE_DEPTH))
     ) u_wb_stage (
       .clk               (clk),
       .rst_n             (column_rst_n[COLUMN]),
@@ -592,6 +608,8 @@ module rast_top
       .credit_out_valid  (chain_credit_valid[n]),
       .credit_out_column (chain_credit_column[n]),
       .slice_credit      (wb_credit[n]),
+      .hop_credit_in     (west_hop_credit),
+      .hop_credit_out    (chain_hop_credit[n]),
       .east_valid        (east_valid),
       .east_data         (east_data),
       .east_last         (east_last),

@@ -1,10 +1,13 @@
 // Writeback of one slice row at the gather head: pass grants, credits, word buffer and burst addresses.
 module rast_wb_row
   import rast_pkg::*;
-(
+#(
+  parameter int ENTRIES = 4,               // beats of two words, a power of two
+  parameter int HEAD_STAGE_DEPTH = 4,      // words buffered by the chain stage of column 0
+  parameter int STAGE_DEPTH = 3            // words buffered by each other chain stage
+) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 settled,
 
   // FRAME
   input  logic [ADDR_W-1:0]    color_base,
@@ -29,6 +32,7 @@ module rast_wb_row
   input  logic [WB_W-1:0]      word_data,
   input  logic                 word_last,
   input  logic                 word_depth,
+  output logic [1:0]           hop_credit,
 
   // BURST ADDRESSES
   output logic                 aw_want,
@@ -47,8 +51,17 @@ module rast_wb_row
 );
 
   localparam int COLUMNS = SLICE_COLUMNS;
-  localparam int ENTRIES = 8;              // beats of two words
   localparam int PASS_ENTRIES = WB_WORDS / 2;
+  localparam int SPACE_W = 6;
+
+  // Words that the chain can hold for a pass of each column, on top of the head's buffer. The
+  // granted column's own stage counts whole, every stage west of it one word short, which
+  // covers a slot credit still on its way east when the stage ahead stops.
+  function automatic logic [SPACE_W-1:0] chain_words(input logic [1:0] column);
+    if (column == 2'd0)
+      return SPACE_W'(HEAD_STAGE_DEPTH);
+    return SPACE_W'(HEAD_STAGE_DEPTH - 1 + STAGE_DEPTH) + SPACE_W'(column - 2'd1) * SPACE_W'(STAGE_DEPTH - 1);
+  endfunction
 
   // ===========================================================================
   // TILES AND REQUESTS PER COLUMN
@@ -66,7 +79,7 @@ module rast_wb_row
   // previous pass, so the chain never carries two slices' words at once.
   logic        pass_open;
   logic [7:0]  credits_left;
-  logic [4:0]  space;                      // buffer words not yet promised to a credit
+  logic [SPACE_W-1:0] space;               // head and chain words not yet promised to a credit
   logic [1:0]  rr_next;
   logic [1:0]  grant_column;
   logic        grant_found;
@@ -79,8 +92,14 @@ module rast_wb_row
   logic        ctx_wr;
   logic        word_in;
   logic        entry_pop;
+  logic        credit_issue;
+  logic        pass_end;
+  logic [1:0]  pass_column;
 
-  assign word_in = word_valid && settled;
+  // The chain is reset on the head's edge, so a word never arrives before the head is ready.
+  assign word_in = word_valid;
+  assign credit_issue = !grant && credits_left != 8'd0 && space != '0;
+  assign pass_end = word_in && word_last;
 
   always_comb begin
     grant_found = 1'b0;
@@ -143,29 +162,42 @@ module rast_wb_row
     end
   end
 
+  // The chain's words are added to the space at the grant and taken off again when the last
+  // word of the pass reaches the head, since the chain is empty from then on.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_open <= 1'b0;
       credits_left <= '0;
       rr_next <= '0;
       credit_valid <= 1'b0;
-      space <= 5'(2 * ENTRIES);
+      space <= SPACE_W'(2 * ENTRIES);
       pass_kind <= 1'b0;
+      pass_column <= '0;
     end else begin
       if (grant) begin
         pass_open <= 1'b1;
         credits_left <= 8'(WB_WORDS);
         rr_next <= grant_column + 2'd1;
         pass_kind <= grant_kind;
+        pass_column <= grant_column;
       end else begin
-        if (word_in && word_last)
+        if (pass_end)
           pass_open <= 1'b0;
-        if (credits_left != 8'd0 && space != 5'd0)
+        if (credit_issue)
           credits_left <= credits_left - 8'd1;
       end
-      credit_valid <= !grant && credits_left != 8'd0 && space != 5'd0;
-      space <= space - 5'(!grant && credits_left != 8'd0 && space != 5'd0) + (entry_pop ? 5'd2 : 5'd0);
+      credit_valid <= credit_issue;
+      space <= space - SPACE_W'(credit_issue) + (entry_pop ? SPACE_W'(2) : '0)
+               + (grant ? chain_words(grant_column) : '0) - (pass_end ? chain_words(pass_column) : '0);
     end
+  end
+
+  // SLOT CREDITS TO THE CHAIN
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      hop_credit <= '0;
+    else
+      hop_credit <= entry_pop ? 2'd2 : 2'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -186,10 +218,12 @@ module rast_wb_row
   // Two consecutive words of a tile row form one 512-bit beat; a pass is 64 entries.
   logic [WB_W-1:0] buffer_low  [ENTRIES];
   logic [WB_W-1:0] buffer_high [ENTRIES];
-  logic [2:0]      buffer_wr;
-  logic [2:0]      buffer_rd;
+  localparam int BUFFER_POINTER_W = $clog2(ENTRIES);
+
+  logic [BUFFER_POINTER_W-1:0] buffer_wr;
+  logic [BUFFER_POINTER_W-1:0] buffer_rd;
   logic            buffer_half;
-  logic [3:0]      buffer_count;
+  logic [BUFFER_POINTER_W:0]   buffer_count;
 
   always_ff @(posedge clk) begin
     if (word_in && !buffer_half)
@@ -208,10 +242,11 @@ module rast_wb_row
       if (word_in)
         buffer_half <= !buffer_half;
       if (word_in && buffer_half)
-        buffer_wr <= buffer_wr + 3'd1;
+        buffer_wr <= buffer_wr + 1'b1;
       if (entry_pop)
-        buffer_rd <= buffer_rd + 3'd1;
-      buffer_count <= buffer_count + 4'(word_in && buffer_half) - 4'(entry_pop);
+        buffer_rd <= buffer_rd + 1'b1;
+      buffer_count <= buffer_count + (BUFFER_POINTER_W+1)'(word_in && buffer_half)
+                      - (BUFFER_POINTER_W+1)'(entry_pop);
     end
   end
 
@@ -355,7 +390,7 @@ module rast_wb_row
   assign aw_pitch = ctx_kind[aw_slot] ? depth_pitch : color_pitch;
   assign aw_finish = aw_started && aw_row == ctx_rows[aw_slot];
   assign aw_want = aw_started && aw_row != ctx_rows[aw_slot] && ahead != 2'd2
-                   && {1'b0, buffer_count} > {2'd0, ahead, 1'b0};
+                   && 32'(buffer_count) > 32'(ahead) * 2;
   assign aw_tile_last = ctx_last[aw_slot] && aw_row == ctx_rows[aw_slot] - 6'd1;
 
   always_ff @(posedge clk) begin
@@ -396,7 +431,7 @@ module rast_wb_row
 
   assign w_row = w_entry[5:1];
   assign w_beat = w_entry[0];
-  assign head_ok = buffer_count != 4'd0 && ctx_valid[w_slot] && ctx_ready[w_slot];
+  assign head_ok = buffer_count != '0 && ctx_valid[w_slot] && ctx_ready[w_slot];
   assign row_written = {1'b0, w_row} < ctx_rows[w_slot];
   assign drop = head_ok && !row_written;
   assign w_want = head_ok && row_written;
@@ -433,7 +468,7 @@ module rast_wb_row
         else $error("beat taken from a row with none ready");
       assert (!(w_finish && !ctx_aw_done[w_slot] && !aw_finish))
         else $error("pass data finished before its addresses");
-      assert (!(word_in && buffer_half && buffer_count == 4'(ENTRIES)))
+      assert (!(word_in && buffer_half && buffer_count == (BUFFER_POINTER_W+1)'(ENTRIES)))
         else $error("writeback buffer overflow");
     end
   end

@@ -1,18 +1,24 @@
-// Writeback chain stage of one slice column: passes the stream from the east or its own slice's words.
+// Writeback chain stage of one slice column: buffers the stream from the east or its own slice's words.
 module rast_wb_stage
   import rast_pkg::*;
 #(
-  parameter int COLUMN = 0
+  parameter int COLUMN = 0,
+  parameter int DEPTH = 3,                 // words buffered here
+  parameter int WEST_SLOTS = 3             // words buffered by the next stage west, or the head
 ) (
   input  logic              clk,
   input  logic              rst_n,
 
-  // CREDITS FROM THE WEST
+  // PASS CREDITS FROM THE WEST
   input  logic              credit_in_valid,
   input  logic [1:0]        credit_in_column,
   output logic              credit_out_valid,
   output logic [1:0]        credit_out_column,
   output logic              slice_credit,
+
+  // SLOT CREDITS OF THE LINK TO THE WEST, AND OF THE LINK FROM THE EAST
+  input  logic [1:0]        hop_credit_in,
+  output logic              hop_credit_out,
 
   // WORDS FROM THE EAST
   input  logic              east_valid,
@@ -33,11 +39,15 @@ module rast_wb_stage
   output logic              west_depth
 );
 
+  localparam int WORD_W = WB_W + 3;        // {from_east, depth, last, data}
+  localparam int POINTER_W = $clog2(DEPTH);
+  localparam int SLOT_W = $clog2(WEST_SLOTS + 1);
+
   logic credit_here;
 
   assign credit_here = credit_in_column == 2'(COLUMN);
 
-  // CREDITS
+  // PASS CREDITS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_credit <= 1'b0;
@@ -52,25 +62,101 @@ module rast_wb_stage
     credit_out_column <= credit_in_column;
   end
 
-  // WORDS
-  // The head credits one pass of a row at a time, so the two inputs are never valid together.
+  // OWN WORD REGISTER
+  // The slice's valid arrives late in the cycle, so its words are registered before any select.
+  logic            own_q_valid;
+  logic [WB_W-1:0] own_q_data;
+  logic            own_q_last;
+  logic            own_q_depth;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
-      west_valid <= 1'b0;
+      own_q_valid <= 1'b0;
     else
-      west_valid <= own_valid || east_valid;
+      own_q_valid <= own_valid;
   end
 
   always_ff @(posedge clk) begin
-    west_data <= own_valid ? own_data : east_data;
-    west_last <= own_valid ? own_last : east_last;
-    west_depth <= own_valid ? own_depth : east_depth;
+    own_q_data <= own_data;
+    own_q_last <= own_last;
+    own_q_depth <= own_depth;
+  end
+
+  // INPUT SELECT
+  // The head credits one pass of a row at a time, so the two inputs are never valid together.
+  logic              in_valid;
+  logic [WORD_W-1:0] in_word;
+
+  assign in_valid = own_q_valid || east_valid;
+  assign in_word = own_q_valid ? {1'b0, own_q_depth, own_q_last, own_q_data}
+                               : {1'b1, east_depth, east_last, east_data};
+
+  // WORD BUFFER
+  // A word goes straight to the west register when the buffer is empty. Words from the east
+  // only come against slot credits; the slice's own words come against the pass credits that
+  // the head counts over the whole chain, so they always find room.
+  logic [WORD_W-1:0]    entries [DEPTH];
+  logic [POINTER_W-1:0] write_pointer;
+  logic [POINTER_W-1:0] read_pointer;
+  logic [POINTER_W:0]   count;
+  logic [SLOT_W-1:0]    west_slots;
+  logic                 have_slot;
+  logic                 send;
+  logic                 bypass;
+  logic                 push;
+  logic                 pop;
+  logic [WORD_W-1:0]    out_word;
+
+  assign have_slot = west_slots != '0 || hop_credit_in != 2'd0;
+  assign bypass = count == '0;
+  assign send = have_slot && (in_valid || !bypass);
+  assign pop = send && !bypass;
+  assign push = in_valid && !(send && bypass);
+  assign out_word = bypass ? in_word : entries[read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (push)
+      entries[write_pointer] <= in_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+      west_slots <= SLOT_W'(WEST_SLOTS);
+    end else begin
+      if (push)
+        write_pointer <= (write_pointer == POINTER_W'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      if (pop)
+        read_pointer <= (read_pointer == POINTER_W'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      count <= count + (POINTER_W+1)'(push) - (POINTER_W+1)'(pop);
+      west_slots <= west_slots + SLOT_W'(hop_credit_in) - SLOT_W'(send);
+    end
+  end
+
+  // WORDS TO THE WEST
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      west_valid <= 1'b0;
+      hop_credit_out <= 1'b0;
+    end else begin
+      west_valid <= send;
+      hop_credit_out <= send && out_word[WORD_W-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send)
+      {west_depth, west_last, west_data} <= out_word[WORD_W-2:0];
   end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(own_valid && east_valid))
+      assert (!(own_q_valid && east_valid))
         else $error("writeback words from two slices meet at column %0d", COLUMN);
+      assert (!(push && !pop && count == (POINTER_W+1)'(DEPTH)))
+        else $error("writeback stage buffer overflow at column %0d", COLUMN);
     end
   end
 

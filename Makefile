@@ -121,7 +121,7 @@ slack-bad:
 # CONTINUOUS INTEGRATION
 # Each step runs whatever failed before it, and the summary line counts them.
 CI_STEPS = signoff-quick-rast_slice signoff-quick-rast_top synth-rast_slice synth-rast_top \
-	$(FLOW_CI_STEPS) slack-rast_slice slack-rast_top slack-bad equiv-rast_slice equiv-rast_top early-rast_slice early-rast_top $(FLOORPLAN_CHECK_STEP)
+	$(FLOW_CI_STEPS) slack-rast_slice slack-rast_top slack-bad scan-shift-rast_slice scan-shift-bad four-state equiv-rast_slice equiv-rast_top early-rast_slice early-rast_top $(FLOORPLAN_CHECK_STEP)
 
 .PHONY: check ci
 check ci:

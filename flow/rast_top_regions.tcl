@@ -19,13 +19,14 @@ set region_patterns {
 # The head's logic is more than twice the area of the west channel, so the head takes every
 # channel around column 0: the west channel, the spine stretch, the column channel and the two
 # outer channels. Column 0's spine stages join it, since they feed it and their words enter it.
-# The other spine stages stay in their own stretch of the spine, beside their slices' pins. The
-# ring node runs at 5 ns with 2.5 ns port budgets, so it takes column 1's stretch.
+# The other spine stages take their own stretch of the spine and the column channel east of it,
+# beside their slices' pins, since their writeback buffers no longer fit the stretch alone. The
+# ring node runs at 5 ns with 2.5 ns port budgets, so it takes column 1's region.
 set region_channels {
   head   {west spine0 column0_south column0_north south0 north0}
-  spine1 {spine1}
-  spine2 {spine2}
-  spine3 {spine3}
+  spine1 {spine1 column1_south column1_north}
+  spine2 {spine2 column2_south column2_north}
+  spine3 {spine3 east_south east_north}
 }
 set region_of_label {head head ring spine1 spine0 head spine1 spine1 spine2 spine2 spine3 spine3}
 
@@ -212,9 +213,14 @@ proc assign_registers {} {
     }
   }
 
-  # spine columns from the slice pins
+  # spine columns from the slice pins; registers inside a slice's own stage take that slice's column
   set open {}
   foreach inst $spine {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^g_slice\[([0-9]+)\]\.} $name -> slice]} {
+      dict set labels $inst spine[expr {$slice % $::slice_columns}]
+      continue
+    }
     set columns {}
     foreach net [output_nets $inst] {
       lappend columns {*}[reached_columns $net out 3]

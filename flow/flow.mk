@@ -190,5 +190,5 @@ floorplan-check-bad:
 	@echo "floorplan check rejects the turned macro and the narrow channel of the bad case"
 
 # CONTINUOUS INTEGRATION
-FLOW_CI_STEPS := flow-rast_slice final-rast_slice layout-checks-rast_slice views-rast_slice flow-rast_top
+FLOW_CI_STEPS := flow-rast_slice final-rast_slice final-timing-rast_slice layout-checks-rast_slice views-rast_slice flow-rast_top
 FLOORPLAN_CHECK_STEP := floorplan-check-bad

@@ -16,7 +16,10 @@ def read_pending(path):
 
 
 def read_report(path):
-    text = open(path).read()
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise SystemExit(f"FAIL  {path}: {error.strerror}")
     figures = {}
     for name, pattern in (("setup", r"^worst slack max (\S+)"), ("hold", r"^worst slack min (\S+)")):
         match = re.search(pattern, text, re.MULTILINE)

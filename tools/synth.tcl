@@ -88,7 +88,11 @@ set counts [dict create all 0 logic 0 buffer 0 tie 0 register 0 macro 0 LVT 0 RV
 set area 0.0
 foreach cell [get_cells -hierarchical *] {
     set master [get_property $cell ref_name]
-    set area [expr {$area + [get_property $cell area]}]
+    # A black box without its timing view has no area yet.
+    set cell_area [get_property $cell area]
+    if {$cell_area ne ""} {
+        set area [expr {$area + $cell_area}]
+    }
     dict incr counts all
     if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
         dict incr counts macro

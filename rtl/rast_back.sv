@@ -351,9 +351,17 @@ module rast_back
 
   assign busy = control_busy | input_valid | hold;
 
+  // Assertions wait until two reset edges in a row load this key, since flops and the reset start arbitrary.
+  logic [31:0] check_key;
+
+  always_ff @(posedge clk) begin
+    if (!blend_rst_n)
+      check_key <= {check_key[15:0], 16'hA5C3};
+  end
+
   // A pass starts only with nothing of the bin left ahead of the scoreboard.
   always_ff @(posedge clk) begin
-    if (blend_rst_n) begin
+    if (blend_rst_n && check_key == 32'hA5C3_A5C3) begin
       assert (!(pass_start && !pass_depth && (input_valid || early_depth_busy || survivor_count != '0 || scoreboard_busy)))
         else $error("writeback pass started with quads in flight");
       assert (!(pass_start && !hold) && !(hold && fq_ready))

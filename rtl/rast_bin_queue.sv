@@ -150,8 +150,16 @@ module rast_bin_queue
   assign busy = |slot_valid;
 
   // PROTOCOL CHECKS
+  // Assertions wait until two reset edges in a row load this key, since flops and the reset start arbitrary.
+  logic [31:0] check_key;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      check_key <= {check_key[15:0], 16'hA5C3};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && check_key == 32'hA5C3_A5C3) begin
       assert (!(bin_valid_q && slot_valid[fill_ptr]))
         else $error("bin command with both slots in use");
       assert (!(wr_record && !(write_active && !slot_empty[write_ptr])))

@@ -85,6 +85,7 @@ module rast_blend
 
   rast_rf_2p_128x64 u_color_bank0 (
     .clk   (clk),
+    .rst_n (rst_n),
     .read  (read_enable[0]),
     .raddr (read_addr),
     .rdata (bank_rdata[0]),
@@ -96,6 +97,7 @@ module rast_blend
 
   rast_rf_2p_128x64 u_color_bank1 (
     .clk   (clk),
+    .rst_n (rst_n),
     .read  (read_enable[1]),
     .raddr (read_addr),
     .rdata (bank_rdata[1]),
@@ -107,6 +109,7 @@ module rast_blend
 
   rast_rf_2p_128x64 u_color_bank2 (
     .clk   (clk),
+    .rst_n (rst_n),
     .read  (read_enable[2]),
     .raddr (read_addr),
     .rdata (bank_rdata[2]),
@@ -118,6 +121,7 @@ module rast_blend
 
   rast_rf_2p_128x64 u_color_bank3 (
     .clk   (clk),
+    .rst_n (rst_n),
     .read  (read_enable[3]),
     .raddr (read_addr),
     .rdata (bank_rdata[3]),
@@ -211,8 +215,16 @@ module rast_blend
 
   assign busy = (stage_valid != '0) | clear_valid;
 
+  // Assertions wait until two reset edges in a row load this key, since flops and the reset start arbitrary.
+  logic [31:0] check_key;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      check_key <= {check_key[15:0], 16'hA5C3};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && check_key == 32'hA5C3_A5C3) begin
       assert (!(ret_valid && mt_read))
         else $error("return during a bank maintenance read");
       assert (!(stage_valid[LATENCY-1] && mt_write))

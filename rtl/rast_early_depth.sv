@@ -162,6 +162,7 @@ module rast_early_depth
   // DEPTH BANKS
   rast_rf_2p_128x64 u_depth_bank0 (
     .clk   (clk),
+    .rst_n (rst_n),
     .read  (read_enable[0]),
     .raddr (read_addr),
     .rdata (bank_rdata[0]),
@@ -173,6 +174,7 @@ module rast_early_depth
 
   rast_rf_2p_128x64 u_depth_bank1 (
     .clk   (clk),
+    .rst_n (rst_n),
     .read  (read_enable[1]),
     .raddr (read_addr),
     .rdata (bank_rdata[1]),
@@ -184,6 +186,7 @@ module rast_early_depth
 
   rast_rf_2p_128x64 u_depth_bank2 (
     .clk   (clk),
+    .rst_n (rst_n),
     .read  (read_enable[2]),
     .raddr (read_addr),
     .rdata (bank_rdata[2]),
@@ -195,6 +198,7 @@ module rast_early_depth
 
   rast_rf_2p_128x64 u_depth_bank3 (
     .clk   (clk),
+    .rst_n (rst_n),
     .read  (read_enable[3]),
     .raddr (read_addr),
     .rdata (bank_rdata[3]),
@@ -371,8 +375,16 @@ module rast_early_depth
 
   assign busy = a_valid | b_valid | c_valid | d_valid;
 
+  // Assertions wait until two reset edges in a row load this key, since flops and the reset start arbitrary.
+  logic [31:0] check_key;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      check_key <= {check_key[15:0], 16'hA5C3};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && check_key == 32'hA5C3_A5C3) begin
       assert (credit <= CREDIT_W'(QUEUE_DEPTH))
         else $error("early depth credit above queue depth");
       assert (!(in_take && mt_read))

@@ -172,8 +172,16 @@ module rast_quad_split
 
   assign busy = head_valid | quad_valid;
 
+  // Assertions wait until two reset edges in a row load this key, since flops and the reset start arbitrary.
+  logic [31:0] check_key;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      check_key <= {check_key[15:0], 16'hA5C3};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && check_key == 32'hA5C3_A5C3) begin
       assert (!(tested_valid && (write_ptr - read_ptr) == (FIFO_PTR_W+1)'(FIFO_DEPTH)))
         else $error("block FIFO overflow");
     end

@@ -47,8 +47,16 @@ module rast_queue #(
       entries[write_pointer] <= push_data;
   end
 
+  // Assertions wait until two reset edges in a row load this key, since flops and the reset start arbitrary.
+  logic [31:0] check_key;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      check_key <= {check_key[15:0], 16'hA5C3};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && check_key == 32'hA5C3_A5C3) begin
       assert (!(push && !pop && count == DEPTH[POINTER_W:0]))
         else $error("queue push when full");
       assert (!(pop && count == '0))

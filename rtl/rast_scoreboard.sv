@@ -194,8 +194,16 @@ module rast_scoreboard
   assign empty = pending_count == '0;
   assign busy = l_valid | m_valid | ~empty;
 
+  // Assertions wait until two reset edges in a row load this key, since flops and the reset start arbitrary.
+  logic [31:0] check_key;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      check_key <= {check_key[15:0], 16'hA5C3};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && check_key == 32'hA5C3_A5C3) begin
       assert (!(clear_valid && !pending[clear_pos]))
         else $error("blend write at position %0d that is not pending", clear_pos);
       assert (!(issue && clear_valid && clear_pos == m_pos))

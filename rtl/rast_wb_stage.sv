@@ -151,8 +151,16 @@ module rast_wb_stage
       {west_depth, west_last, west_data} <= out_word[WORD_W-2:0];
   end
 
+  // Assertions wait until two reset edges in a row load this key, since flops and the reset start arbitrary.
+  logic [31:0] check_key;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      check_key <= {check_key[15:0], 16'hA5C3};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && check_key == 32'hA5C3_A5C3) begin
       assert (!(own_q_valid && east_valid))
         else $error("writeback words from two slices meet at column %0d", COLUMN);
       assert (!(push && !pop && count == (POINTER_W+1)'(DEPTH)))

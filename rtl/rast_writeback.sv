@@ -289,8 +289,16 @@ module rast_writeback
 
   assign busy = clearing | passing;
 
+  // Assertions wait until two reset edges in a row load this key, since flops and the reset start arbitrary.
+  logic [31:0] check_key;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      check_key <= {check_key[15:0], 16'hA5C3};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && check_key == 32'hA5C3_A5C3) begin
       assert (!(pass_start && (passing || clearing)))
         else $error("writeback pass started while a pass runs");
     end

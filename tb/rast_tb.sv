@@ -56,7 +56,7 @@ module rast_tb;
 
   // Checks of protocol and status start a few cycles after a reset.
   assign core_live = &core_history[6:0] && rst_n;
-  assign ring_live = &ring_history[4:0];
+  assign ring_live = &ring_history[4:0] && ring_rst_n;
 
   // DESIGN
   logic         fab_arvalid;

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import bisect
 import math
 import os
 import re
@@ -416,6 +417,61 @@ def plan_slice_pins(facts, settings, grid, placement):
     return lines
 
 
+def mesh_exclusions(grid, settings, layer, low, high):
+    """Stretches of an edge where the top's horizontal mesh straps on layer reach it."""
+    if layer not in settings.get("mesh_layers", []):
+        return []
+    index = settings["mesh_layers"].index(layer)
+    width = settings["mesh_widths"][index]
+    pitch = settings["mesh_pitches"][index]
+    keep = width / 2 + grid.settings.get("pin_strap_clearance", 0.1)
+    zones = []
+    position = grid.core[1] + settings["mesh_offsets"][index]
+    while position <= high:
+        for centre in (position, position + pitch / 2):
+            zones.append((centre - keep, centre + keep))
+        position += pitch
+    return zones
+
+
+def ready_in_middle(names, readies):
+    """Moves each ready pin to the middle of its own channel's pins."""
+    names = list(names)
+    for ready in readies:
+        if ready not in names:
+            continue
+        prefix = ready[:-len("ready")]
+        names.remove(ready)
+        members = [i for i, name in enumerate(names) if name.startswith(prefix)]
+        middle = members[len(members) // 2] if members else len(names)
+        names.insert(middle, ready)
+    return names
+
+
+def stack_pins(edges, count, start, commit):
+    """Consecutive positions from start upward, each pin on the layer with the lowest free slot."""
+    cursor = {layer: start for layer in edges}
+    positions = []
+    for _ in range(count):
+        best = None
+        for layer, edge in edges.items():
+            index = bisect.bisect_left(edge.slots, cursor[layer] - 1e-9)
+            while index < len(edge.slots) and not edge.free(edge.slots[index]):
+                index += 1
+            if index == len(edge.slots):
+                continue
+            if best is None or edge.slots[index] < best[1]:
+                best = (layer, edge.slots[index])
+        if best is None:
+            raise FloorplanError(f"{count} pins do not fit on the W edge above {fmt(start)}")
+        layer, slot = best
+        positions.append(best)
+        cursor[layer] = slot + edges[layer].min_distance
+        if commit:
+            edges[layer].used.append(slot)
+    return positions
+
+
 def plan_top_pins(facts, settings, grid, placement):
     names = [p["name"] for p in facts["ports"]]
     ports = {p["name"]: p for p in facts["ports"]}
@@ -425,18 +481,23 @@ def plan_top_pins(facts, settings, grid, placement):
     horizontal = settings["pin_layer_horizontal"]
     north = Edge(grid, "N", vertical, strap_exclusions(grid, settings, die[2]))
     south = Edge(grid, "S", vertical, strap_exclusions(grid, settings, die[2]))
-    west = Edge(grid, "W", horizontal, [])
+    edges = {layer: Edge(grid, "W", layer, mesh_exclusions(grid, settings, layer, die[1], die[3]))
+             for layer in settings.get("pin_layers_west", [horizontal])}
+    west = edges[horizontal]
     lines = []
 
     for name in expand_patterns(settings["pins_clock_corner"], names, taken):
         lines.append(pin_command(name, west, west.nearest(die[1] + settings["clock_pin_offset"]), grid))
 
-    # fabric, ring and test pins centred on the spine
-    group = expand_patterns(settings["pins_west"], names, taken)
+    # fabric, ring and test pins centred on the spine, channel by channel, each ready pin in the
+    # middle of its channel and the pins packed on both horizontal layers
+    group = ready_in_middle(expand_patterns(settings["pins_west"], names, taken),
+                            settings.get("pins_west_ready", []))
     spine = [p for p in placement.placed if p["orient"] == "MX"][0]["box"][1] - settings["spine_channel"] / 2
-    span = len(group) * west.min_distance
-    for name, position in zip(group, west.spread(len(group), spine - span / 2, spine + span / 2 + west.min_distance)):
-        lines.append(pin_command(name, west, position, grid))
+    trial = stack_pins(edges, len(group), spine, False)
+    span = trial[-1][1] - trial[0][1]
+    for name, (layer, position) in zip(group, stack_pins(edges, len(group), spine - span / 2, True)):
+        lines.append(pin_command(name, edges[layer], position, grid))
 
     # shader links straight across the outer channel from the slice's own pin
     placed = {p["name"]: p for p in placement.placed}

@@ -8,10 +8,17 @@ if {[file exists $region_script]} {
   source $region_script
   create_regions
 }
+set port_script [expr {[info procs place_port_registers] ne {}}]
+if {$port_script} {
+  place_port_registers
+}
 
 # GLOBAL PLACEMENT
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_placement -timing_driven -routability_driven -density $place_density
+if {$port_script} {
+  release_port_registers
+}
 
 # The partial blockages in front of the pin walls only thin out global placement. They go now,
 # because the legalizer counts every tap under one as a fault.

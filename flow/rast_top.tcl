@@ -20,10 +20,12 @@ set row_min_width 2.0
 # PINS
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
-set pin_min_tracks 3
+set pin_layers_west {M4 M6}          ;# both horizontal layers, M6 pins clear of the mesh straps
+set pin_min_tracks 2
 set pins_clock_corner {clk}
 set clock_pin_offset 3.0
-set pins_west {fab_ar* fab_r* ring_* rst_n scan_* fab_aw* fab_w* fab_b*}
+set pins_west {ring_in* scan_* rst_n fab_ar* fab_r* fab_w* fab_aw* fab_b* ring_*}
+set pins_west_ready {fab_arready fab_rready fab_wready fab_awready fab_bready}
 set pins_shader {sh*}
 
 # POWER

@@ -4,8 +4,9 @@
 # column of the slice that they serve.
 set region_patterns {
   ring    {u_ring_node.*}
+  reset   {u_core_reset.*}
   head    {
-    u_feeder.* u_gather.* u_crossing.* u_frame_ctrl.* u_core_reset.* u_ring_reset.*
+    u_feeder.* u_gather.* u_crossing.* u_frame_ctrl.* u_ring_reset.*
     u_event_spine.bin_credit* u_event_spine.rec_credit* u_event_spine.wb_req* u_event_spine.busy*
     u_event_spine.pixels* u_reset_tree.head_rst_n* u_reset_tree.settle*
   }
@@ -21,14 +22,16 @@ set region_patterns {
 # outer channels. Column 0's spine stages join it, since they feed it and their words enter it.
 # The other spine stages take their own stretch of the spine and the column channel east of it,
 # beside their slices' pins, since their writeback buffers no longer fit the stretch alone. The
-# ring node runs at 5 ns with 2.5 ns port budgets, so it takes column 1's region.
+# ring node runs at 5 ns with 2.5 ns port budgets, so it takes column 1's region. The core reset
+# synchronizer reaches every top register and slice in one cycle through a buffer tree, so it
+# stands in column 1's region, which ends at the middle of the die.
 set region_channels {
   head   {west spine0 column0_south column0_north south0 north0}
   spine1 {spine1 column1_south column1_north}
   spine2 {spine2 column2_south column2_north}
   spine3 {spine3 east_south east_north}
 }
-set region_of_label {head head ring spine1 spine0 head spine1 spine1 spine2 spine2 spine3 spine3}
+set region_of_label {head head ring spine1 reset spine1 spine0 head spine1 spine1 spine2 spine2 spine3 spine3}
 
 # CHANNEL BOXES
 # Channels follow from where the floorplan put the slices, so nothing here repeats a size.
@@ -470,5 +473,473 @@ proc report_regions {} {
       }
     }
     puts [format "%-8s %10.1f %10.1f %8d %7.1f" [$region getName] $area $used $count [expr {100 * $used / $area}]]
+  }
+}
+
+# PORT REGISTERS BESIDE THEIR PINS
+# A port register takes its D from a west port or drives one from its output, through at most
+# one buffer or inverter. Each is put by script on the free sites nearest its pin, the west
+# ports' registers packed from the die edge, and held there through global placement, so that
+# neither the head's density nor register spreading can pull it away. Registers that take a
+# slice pin or drive one alone go beside that pin in the spine, and registers that a ready input
+# reaches go behind the port registers at its pin.
+set port_register_depth 6.5          ;# um from the west edge kept for port registers
+set port_search_rows 60
+set centre_registers {u_core_reset.u_sync.stage2*}
+set ready_ports {fab_arready fab_awready fab_wready}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc single_output {inst} {
+  set nets [output_nets $inst]
+  return [expr {[llength $nets] == 1 ? [lindex $nets 0] : {}}]
+}
+
+# Registers behind the D pins on a net, looking through one buffer or inverter.
+proc capturing_registers {net} {
+  set found {}
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]] && [set next [single_output [$iterm getInst]]] ne {}} {
+      lappend nets $next
+    }
+  }
+  foreach load_net $nets {
+    foreach iterm [$load_net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && [is_register [$iterm getInst]]} {
+        lappend found [$iterm getInst]
+      }
+    }
+  }
+  return $found
+}
+
+# The register that drives a net, looking through one buffer or inverter.
+proc launching_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {[is_register $driver]} {
+      lappend found $driver
+    } elseif {[is_buffer $driver]} {
+      foreach input [input_nets $driver] {
+        foreach source [$input getITerms] {
+          if {[$source isOutputSignal] && [is_register [$source getInst]]} {
+            lappend found [$source getInst]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc port_registers_of {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    return [lsort -unique [capturing_registers $net]]
+  }
+  return [lsort -unique [launching_registers $net]]
+}
+
+# free sites by row, with the fixed cells and the slices taken out
+proc site_map {} {
+  global site_rows site_taken
+  set block [ord::get_db_block]
+  set site_rows [dict create]
+  set site_taken [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend site_rows [$box yMin] $row
+  }
+  set first_row [[lindex [$block getRows] 0] getBBox]
+  set height [expr {[$first_row yMax] - [$first_row yMin]}]
+  set ys [lsort -integer [dict keys $site_rows]]
+  set bottom [lindex $ys 0]
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set low [expr {max(0, ([$box yMin] - $bottom) / $height)}]
+    set high [expr {min([llength $ys] - 1, ([$box yMax] - 1 - $bottom) / $height)}]
+    for {set index $low} {$index <= $high} {incr index} {
+      set y [lindex $ys $index]
+      if {[$box yMin] < $y + $height && [$box yMax] > $y} {
+        dict lappend site_taken $y [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  dict for {y spans} $site_taken {
+    dict set site_taken $y [lsort -integer -index 0 $spans]
+  }
+}
+
+# Nearest legal spot to a target in one row within low and high, or {} where the row is full.
+proc row_spot {row width target low high spans} {
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set origin [$box xMin]
+  set low [expr {max($low, [$box xMin])}]
+  set high [expr {min($high, [$box xMax])}]
+  set best {}
+  set gap_low $low
+  foreach span [concat $spans [list [list $high $high]]] {
+    lassign $span x1 x2
+    set gap_high [expr {min($x1, $high)}]
+    if {$gap_high - $gap_low >= $width} {
+      set first [expr {$origin + (($gap_low - $origin + $site - 1) / $site) * $site}]
+      set last [expr {$origin + (($gap_high - $width - $origin) / $site) * $site}]
+      if {$first <= $last} {
+        set x [expr {$origin + (($target - $width / 2 - $origin) / $site) * $site}]
+        set x [expr {max($first, min($last, $x))}]
+        if {$best eq {} || abs($x + $width / 2 - $target) < abs($best + $width / 2 - $target)} {
+          set best $x
+        }
+      }
+    }
+    set gap_low [expr {max($gap_low, $x2)}]
+    if {$gap_low >= $high} {
+      break
+    }
+  }
+  return $best
+}
+
+proc region_holds {inst x y} {
+  set group [$inst getGroup]
+  if {$group eq "NULL"} {
+    return 1
+  }
+  foreach box [[$group getRegion] getBoundaries] {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Puts a register on the free sites nearest x y within low and high, fixed, and returns the
+# distance moved, or -1 where none was found.
+proc pack_near {inst x y low high} {
+  global site_rows site_taken port_search_rows
+  set width [[$inst getMaster] getWidth]
+  set ys [lsort -integer [dict keys $site_rows]]
+  set order [lsort -integer -index 0 [lmap row_y $ys {list [expr {abs($row_y - $y)}] $row_y}]]
+  set best {}
+  foreach candidate [lrange $order 0 $port_search_rows] {
+    lassign $candidate dy row_y
+    if {$best ne {} && $dy >= [lindex $best 0]} {
+      break
+    }
+    set spans [expr {[dict exists $site_taken $row_y] ? [dict get $site_taken $row_y] : {}}]
+    foreach row [dict get $site_rows $row_y] {
+      set spot [row_spot $row $width $x $low $high $spans]
+      if {$spot eq {} || ![region_holds $inst $spot $row_y]} {
+        continue
+      }
+      set cost [expr {$dy + abs($spot + $width / 2 - $x)}]
+      if {$best eq {} || $cost < [lindex $best 0]} {
+        set best [list $cost $row $spot $row_y]
+      }
+    }
+  }
+  if {$best eq {}} {
+    return -1
+  }
+  lassign $best cost row spot row_y
+  $inst setOrient [$row getOrient]
+  $inst setLocation $spot $row_y
+  $inst setPlacementStatus FIRM
+  set spans [expr {[dict exists $site_taken $row_y] ? [dict get $site_taken $row_y] : {}}]
+  dict set site_taken $row_y [lsort -integer -index 0 [lappend spans [list $spot [expr {$spot + $width}]]]]
+  return $cost
+}
+
+proc place_port_registers {} {
+  global port_register_depth
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set edge [$core xMin]
+  set limit [expr {$edge + round($port_register_depth * $dbu)}]
+  site_map
+
+  # west ports, from the middle of the pin group outward
+  set wanted {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    if {!$found || $x > $edge + $dbu} {
+      continue
+    }
+    foreach inst [port_registers_of $bterm] {
+      lappend wanted [list $y $inst]
+    }
+  }
+  set ports [dict create]
+  set placed 0
+  set worst 0
+  foreach entry [lsort -integer -index 0 $wanted] {
+    lassign $entry y inst
+    if {[dict exists $ports $inst]} {
+      continue
+    }
+    set moved [pack_near $inst $edge $y $edge $limit]
+    if {$moved >= 0} {
+      dict set ports $inst $y
+      incr placed
+      set worst [expr {max($worst, $moved)}]
+    }
+  }
+  puts "ports: $placed port registers beside their pins, the farthest [format %.2f [micron $worst]] um off"
+
+  set channel_end [lindex [dict get [slice_boxes] 0] 0]
+
+  # registers alone on a slice pin
+  set beside 0
+  set worst 0
+  foreach inst [$block getInsts] {
+    if {![is_block $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [signal_net $iterm]
+      if {$net eq {}} {
+        continue
+      }
+      set blocks 0
+      foreach other [$net getITerms] {
+        if {[is_block [$other getInst]]} {
+          incr blocks
+        }
+      }
+      if {$blocks != 1} {
+        continue
+      }
+      set registers [expr {[$iterm isOutputSignal] ? [capturing_registers $net] : [launching_registers $net]}]
+      if {[llength $registers] != 1 || [[lindex $registers 0] isFixed]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        continue
+      }
+      set moved [pack_near [lindex $registers 0] $x $y [$core xMin] [$core xMax]]
+      if {$moved >= 0} {
+        incr beside
+        set worst [expr {max($worst, $moved)}]
+      }
+    }
+  }
+  puts "ports: $beside registers beside their slice pins, the farthest [format %.2f [micron $worst]] um off"
+
+  # registers that a ready input reaches, behind its port registers
+  set behind 0
+  foreach port $::ready_ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    foreach inst [reached_registers [$bterm getNet] 6] {
+      if {![$inst isFixed] && [pack_near $inst $limit $y $limit $channel_end] >= 0} {
+        incr behind
+      }
+    }
+  }
+  puts "ports: $behind registers that the ready inputs reach behind their port registers"
+
+  # The core reset synchronizer feeds a high-fanout net that global placement leaves out, so it
+  # is put on the spine at the middle of the die by hand.
+  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  set spine_y [expr {([lindex [dict get [slice_boxes] 0] 3] + [lindex [dict get [slice_boxes] $::slice_columns] 1]) / 2}]
+  foreach inst [$block getInsts] {
+    if {![is_register $inst] || [$inst isFixed]} {
+      continue
+    }
+    foreach pattern $::centre_registers {
+      if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+        pack_near $inst [expr {$middle - $dbu}] $spine_y [$core xMin] $middle
+      }
+    }
+  }
+}
+
+# Registers whose inputs a net reaches through at most depth gates.
+proc reached_registers {net depth} {
+  set found [dict create]
+  set front [list $net]
+  set seen [dict create]
+  for {set level 0} {$level < $depth && [llength $front] > 0} {incr level} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[is_register $load]} {
+          dict set found $load 1
+        } elseif {![is_block $load] && ![dict exists $seen $load]} {
+          dict set seen $load 1
+          lappend next {*}[output_nets $load]
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict keys $found]
+}
+
+proc release_port_registers {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && [is_register $inst]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# READY TREES
+# A ready input loads the enables of every register of its channel. Repair chains buffers
+# along the edge for such a net, so the net gets a balanced tree here, clustered by place
+# before electrical repair, and the tree is kept out of later repair.
+set ready_tree_fanout {16 8 8}       ;# loads per buffer by level, from the leaves up
+set ready_tree_cells {BUFx4f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
+# Loads of a net seen through its buffers, and those buffers.
+proc flat_loads {net} {
+  set loads {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]] && [set next [single_output $inst]] ne {}} {
+      lassign [flat_loads $next] more inner
+      lappend loads {*}$more
+      lappend buffers $inst {*}$inner
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return [list $loads $buffers]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Nets within three gates of a port that reach more loads than one buffer takes, nearest first.
+# The enable reaches its registers in both senses, so an inverter's net counts as well.
+proc wide_nets {port} {
+  global ready_tree_fanout
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set wide {}
+  set seen [list $net]
+  set front [list $net]
+  for {set depth 0} {$depth <= 3 && [llength $front] > 0} {incr depth} {
+    set next {}
+    foreach net $front {
+      set loads [lindex [flat_loads $net] 0]
+      if {[llength $loads] > [lindex $ready_tree_fanout 0]} {
+        lappend wide $net
+      }
+      foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[is_register $inst] || [is_block $inst] || [set out [single_output $inst]] eq {}} {
+          continue
+        }
+        if {$out ni $seen} {
+          lappend seen $out
+          lappend next $out
+        }
+      }
+    }
+    set front $next
+  }
+  return $wide
+}
+
+proc build_tree {net name} {
+  global ready_tree_fanout ready_tree_cells
+  set block [ord::get_db_block]
+  lassign [flat_loads $net] loads buffers
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {[llength $buffers] > 0} {
+    remove_buffers [lmap inst $buffers {$inst getName}]
+  }
+
+  set level 0
+  set sinks [lmap iterm $loads {pin_name $iterm}]
+  set made {}
+  while {[llength $sinks] > [lindex $ready_tree_fanout $level]} {
+    set fanout [lindex $ready_tree_fanout $level]
+    set cell [lindex $ready_tree_cells $level]
+    set located {}
+    foreach pin $sinks {
+      set box [[[sta::sta_to_db_pin [get_pins $pin]] getInst] getBBox]
+      lappend located [list [$box yCenter] [$box xCenter] $pin]
+    }
+    set located [lsort -integer -index 0 $located]
+    set groups [expr {int(ceil(double([llength $located]) / $fanout))}]
+    set next {}
+    for {set group 0} {$group < $groups} {incr group} {
+      set first [expr {int(double($group) * [llength $located] / $groups)}]
+      set last [expr {int(double($group + 1) * [llength $located] / $groups) - 1}]
+      set members [lrange $located $first $last]
+      set x 0.0
+      set y 0.0
+      foreach member $members {
+        set y [expr {$y + [lindex $member 0]}]
+        set x [expr {$x + [lindex $member 1]}]
+      }
+      set count [llength $members]
+      set location [list [micron [expr {$x / $count}]] [micron [expr {$y / $count}]]]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [lmap member $members {lindex $member 2}]] \
+                    -location $location -buffer_name ${name}_tree -net_name ${name}_tree]
+      set db_buffer [$block findInst [get_full_name $buffer]]
+      lappend made $db_buffer
+      lappend next "[$db_buffer getName]/A"
+    }
+    set sinks $next
+    if {$level < [llength $ready_tree_fanout] - 1} {
+      incr level
+    }
+  }
+  foreach inst $made {
+    set_dont_touch [$inst getName]
+    set_dont_touch [[single_output $inst] getName]
+  }
+  set source [expr {$driver ne {} ? [[$driver getInst] getName] : "the port"}]
+  puts "ready: $name, [llength $loads] loads from $source through [llength $made] buffers in $level levels"
+}
+
+proc build_ready_trees {} {
+  global ready_ports
+  foreach port $ready_ports {
+    if {[[ord::get_db_block] findBTerm $port] eq "NULL"} {
+      continue
+    }
+    set index 0
+    foreach net [wide_nets $port] {
+      build_tree $net ${port}_[incr index]
+    }
   }
 }

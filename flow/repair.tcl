@@ -1,15 +1,22 @@
 source [file join [file dirname [info script]] common.tcl]
 open_stage 5_stitch
 
+set region_script $flow_dir/${level}_regions.tcl
+set fenced [file exists $region_script]
+if {$fenced} {
+  source $region_script
+}
+
 # ELECTRICAL REPAIR
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
+if {[info procs build_ready_trees] ne {}} {
+  build_ready_trees
+}
 repair_design
 
 # A level that fenced its logic legalizes it in the fences first.
-set region_script $flow_dir/${level}_regions.tcl
-if {[file exists $region_script]} {
-  source $region_script
+if {$fenced} {
   settle_regions
 }
 

@@ -85,3 +85,14 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - n/a
      - 101,596
      - 234,346 core
+   * - P4
+     - rast_top
+     - 8ef2d04
+     - placement and repair
+     - -205.9
+     - -44,441
+     - -3.7
+     - n/a
+     - n/a
+     - 115,143
+     - 234,346 core

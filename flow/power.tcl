@@ -12,7 +12,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # GRID
+# A level's grid may list signal pins in hidden_pins, to keep them out of pdngen's sight, and
+# they are placed again once the grid stands.
+set hidden_pins {}
 source $flow_dir/$level.grid.tcl
 pdngen
+foreach {bpin status} $hidden_pins {
+  $bpin setPlacementStatus $status
+}
 
 save_stage 2_power

@@ -32,11 +32,11 @@ set pins_scan {scan_in scan_out}       ;# one pair above each chain's stripe
 set scan_pin_edge N
 
 # POWER
-set rail_layer M1
+set rail_layers {M1 M2}               ;# followpins on both, joined along their length
 set strap_layer M5
-set strap_width 0.216
-set strap_pitch 7.2
-set strap_offset 1.8
+set strap_width 0.12
+set strap_pitch 2.592                 ;# each net, so three straps of each cross every bank
+set strap_offset 1.308                ;# strap centres on M5 tracks
 set macro_power_layer M4
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25

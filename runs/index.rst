@@ -96,3 +96,14 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - n/a
      - 115,143
      - 234,346 core
+   * - R2
+     - rast_slice
+     - d623df2
+     - detailed route, fill and GDS
+     - +30.8
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 72,464
+     - 24,795 core

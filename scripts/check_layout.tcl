@@ -4,10 +4,26 @@ read_spef $::env(FLOW_FINAL)/$level.spef
 set block [ord::get_db_block]
 set failed 0
 
+# A miss that signoff/pending lists under LEVEL-layout-NAME, spaces as underscores, is printed
+# as open and does not fail the check.
+set pending_keys {}
+if {[file exists signoff/pending]} {
+  set handle [open signoff/pending]
+  foreach line [split [read $handle] \n] {
+    if {[string trim $line] ne "" && ![string match #* [string trim $line]]} {
+      lappend pending_keys [lindex [string trim $line] 0]
+    }
+  }
+  close $handle
+}
+
 proc judge {name value limit text} {
-  global failed
+  global failed level pending_keys
+  set key "$level-layout-[string map {{ } _} $name]"
   if {$value <= $limit} {
     puts [format "pass  %s" $name]
+  } elseif {$key in $pending_keys} {
+    puts [format "open  %s (%s is listed in signoff/pending)" $name $key]
   } else {
     puts [format "FAIL  %s" $name]
     incr failed

@@ -82,7 +82,8 @@ Power grid and IR drop
 
 The static IR limit of 2.5% of 0.63 V is shared as 1.0% (6.3 mV) in the slice and 1.5% (9.45 mV) at the top, since the drops add.
 Macro power for the analysis is 2.5 mW for each bank and 3.5 mW for each record SRAM, 27 mW for each slice.
-The slice grid has M1 rails and vertical M5 straps, 0.216 um wide at a 7.2 um pitch, which are its supply pins and cross the macros' M4 supply pins.
+The slice grid has M1 and M2 followpins joined along their length, and vertical M5 straps 0.12 um wide at 2.592 um for each net, centred on M5 tracks, which are its supply pins and cross the macros' M4 supply bars three times for each net.
+An earlier grid of M1 rails and 0.216 um straps at 7.2 um dropped 3.7% on VDD and 4.8% on VSS at the clock buffers beside the macro halos and under the pin rows, and the new one drops 0.58% and 0.57% (runs R1 and R2).
 The top grid has horizontal M6 and vertical M7 straps over the slices, joined to the slices' M5 straps, with M5 straps in the channels for the top's own rows.
 
 Hold buffers and threshold voltage

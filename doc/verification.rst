@@ -204,3 +204,14 @@ The run fails if a write address or data beat moves in the window or a slice ble
 
 ``test=store`` prints ``FIGURE writeback_tile_cycles``, the longest span from the first to the last write beat of one tile pass, and ``FIGURE write_port_occupancy``, the share of cycles with a write beat while two tile passes are open at once.
 It fails above 136 cycles or below 0.9.
+
+Known gaps
+----------
+
+The sign-off mutant check passes at both levels, but these mutants survive every run and still need a test that catches them:
+
+* slice draw: the bin queue's write activity with the slot valid bit inverted (``rast_bin_queue``), the front end's busy without the record set-up (``rast_front``), and a row buffer clock gate enable stuck at 1 (``rast_writeback``), which changes power only and was not proved so
+* top draw: blend reading the other bank pair for one return (``rast_blend``, the data is never used), the settle window one cycle short (``rast_reset_tree``), the front end's busy without the record store (``rast_front``), and the record store's last-record flag taken on the wrong read (``rast_record_store``)
+
+BUSY_CYCLES is checked only loosely after a reset, so a busy term that is always covered by another one does not show.
+The bench checks idle link outputs from ten cycles into a long reset, which is looser than the interface note's third edge.

@@ -138,7 +138,7 @@ final-timing-$(1): $(BUILD)/$(1)/flow/reports/12_final_timing_ss.rpt $(BUILD)/$(
 # Clock, hold buffer, threshold and utilization targets on the final layout
 layout-checks-$(1): $(BUILD)/$(1)/flow/12_final.odb scripts/check_layout.tcl
 	$(call flow_env,$(1)) $(PNR) scripts/check_layout.tcl | tee $(BUILD)/$(1)/flow/layout_checks.log \
-		| grep -E '^(pass|FAIL|      )'; test $$$${PIPESTATUS[0]} -eq 0
+		| grep -E '^(pass|open|FAIL|      )'; test $$$${PIPESTATUS[0]} -eq 0
 
 image-routed-$(1): $(FLOW_FINAL_$(1))/$(1).def flow/image.tcl
 	$(call flow_env,$(1)) FLOW_IMAGE_DEF=$(FLOW_FINAL_$(1))/$(1).def FLOW_IMAGE=runs/$(1)_routed.png \

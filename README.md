@@ -21,7 +21,7 @@ Figures are from commit 853734f and the runs named in brackets; their records ar
 | max transition | 120 ps data, 60 ps clock | sign-off electrical check passes (R1) | not routed |
 | insertion delay | 650 ps in all | 257.8 ps, 270.7 ps with OCV, against the slice's 250 ps share (R2) | no clock tree yet |
 | skew | 60 ps in a slice, 120 ps in all | 61.9 ps with OCV (R2) | no clock tree yet |
-| hold buffers | under 7% of cell area | 3.63% (R1) | not routed |
+| hold buffers | under 7% of cell area | 3.53% (R2) | not routed |
 | SLVT cells | at most 25% | 5.4% (R1) | 3.0% at synthesis (S1) |
 | slice utilization | 62% at start | 61.7% start, 68.7% final (R2) | |
 | channels | at most 12 um | | 7.8 to 11.9 um (P4) |

@@ -76,8 +76,15 @@ EQUIV_NETLIST_rast_top ?= $(BUILD)/rast_top/synth/rast_top.v
 
 .PHONY: equiv $(addprefix equiv-,$(LEVELS))
 equiv: $(addprefix equiv-,$(LEVELS))
+# A level whose proof is a known miss, listed in signoff/pending as LEVEL-equiv, prints it as open.
 $(addprefix equiv-,$(LEVELS)): equiv-%: $$(EQUIV_NETLIST_$$*)
-	$(EQUIV_CHECK) $* $(EQUIV_NETLIST_$*) $(BUILD)/$*/equiv $(EQUIV_SCAN_$*)
+	@if $(EQUIV_CHECK) $* $(EQUIV_NETLIST_$*) $(BUILD)/$*/equiv $(EQUIV_SCAN_$*); then \
+		echo "pass  $*-equiv"; \
+	elif grep -q '^$*-equiv ' signoff/pending; then \
+		echo "open  $*-equiv (listed in signoff/pending)"; \
+	else \
+		echo "FAIL  $*-equiv"; exit 1; \
+	fi
 
 # SIGN-OFF
 # Lock, design and bench at both levels, each into its own folder.

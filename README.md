@@ -39,12 +39,13 @@ Closed:
 * Python reference model and case generator (`model/`); Murphi models of the scoreboard and the early-depth pipeline, with broken variants (`make model`).
 * RTL of both levels (`rtl/`) and the self-checking top-level testbench (`tb/`): all eleven runs pass, 32.0 pixels per clock, and the mutant check passes at both levels.
 * Slice flow from synthesis to routed GDS, with setup, hold, IR drop, DRC, LVS, routing and grid passing their sign-off checks (R2).
-* Scan shift simulation through every chain of the routed slice, the four-state reset check, the floorplan and scan target check, the flow slack check, and equivalence of both levels' netlists to the RTL.
+* Scan shift simulation through every chain of the routed slice, the four-state reset check, the floorplan and scan target check, the flow slack check, and equivalence of the slice's routed netlist to its RTL.
 
 Open, each listed in `signoff/pending` with its figure where a check runs:
 
 * The top's placed timing (P4): the head logic fills the channels around column 0, and the reset synchronizer, the head's row select and the chain stage landing each need a register stage in the RTL.
 * The slice's clock tree after the grid change (R2): skew 61.9 ps and insertion 270.7 ps with OCV, over the slice's targets.
+* Equivalence of the top's synthesized netlist to its RTL ends undecided since the writeback chain rework; it was proved before.
 * Clock tree, routing and GDS of the top; flat timing across the hierarchy; a whole sign-off run at each level.
   The last whole slice run, on R1, failed on IR drop and DRC (fixed in R2), on gate simulation (fixed in the RTL and the bench, not yet rerun there), on the bench and coverage of a top RTL caught in mid-edit, and on the record of figures.
 * The B0 ECO.

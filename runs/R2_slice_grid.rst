@@ -93,3 +93,6 @@ The first run with the new straps had met insertion and skew but missed the macr
 Sign-off ran ``ir``, ``drc``, ``lvs``, ``grid``, ``routing`` and ``slack`` on the final layout.
 Its DRC deck ran on 52 of the die's 256 windows, among them windows on the north pin row where the straps now pass the pins at the spacing rule.
 The other checks, the top's drop and the top's flow on the new slice views were not run.
+
+.. image:: R2_rast_slice_routed.png
+   :width: 400

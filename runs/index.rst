@@ -107,3 +107,14 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - 0
      - 72,464
      - 24,795 core
+   * - E1
+     - rast_top
+     - 853734f
+     - synthesis and equivalence
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 77,225
+     - n/a

@@ -12,7 +12,7 @@ The slice is routed with setup and hold met; the top is placed and misses setup 
 
 ## Targets and results
 
-Figures are from commit 853734f and the runs named in brackets; their records are in `runs/`.
+Figures are from commit 853734f (the last clean-clone CI run) and the runs named in brackets; their records, with layout pictures, are in `runs/`.
 
 | target | limit | rast_slice | rast_top |
 |---|---|---|---|

@@ -125,8 +125,9 @@ R18 came from a failing bench run after the reset distribution had been built as
      - The core reset reached the slices through register stages along the spine, while the shader clusters are reset from the pin.
        After a reset of three to five cycles a cluster had left reset before the slice entered it, took a quad the slice then forgot, and returned it into the slice's clear pass.
      - high
-     - The synchronized core reset reaches every core flip-flop on one edge through a buffer tree, and the slice registers it inside, behind the shader link's own control flops.
+     - The synchronized core reset reaches the head and every slice on one edge through a buffer tree, and the slice registers it inside, behind the shader link's own control flops.
        The slice's reset port is budgeted as a one-cycle path from the head.
+       The spine stages drive no port, so each column's stages take a register copy of the reset, one edge later; they are still in reset on the first edge after release, and the settle window keeps frame starts and slice events away from them for 16 cycles.
      - ``test=reset_sweep`` (core resets of 1 to 40 cycles at many points of a frame)
 
 The ``test=`` runs are those of the verification note (Jalandhar-RAST verification, Runs).

@@ -21,12 +21,13 @@ port            dir    description
 
 Each reset is synchronized in its own domain by two flip-flops and then used synchronously.
 A reset pulse of two cycles of its own clock or more always resets its domain completely; a shorter one may be missed, and then has no effect.
+The core reset is held for two cycles at least behind its synchronizer, so a short pulse that is caught still resets the whole domain.
 
 A reset domain includes its link partners.
 The fabric interconnect on the ``fab_`` ports and the eight shader clusters are reset with ``rst_n``, because an AXI4 or valid/ready link must reset at both ends together.
 The ring neighbours are reset with ``ring_rst_n``.
 
-* From the third ``clk`` edge after ``rst_n`` is asserted until the third edge after it is released, every valid and ready output of the core domain is 0 (``fab_arvalid``, ``fab_rready``, ``fab_awvalid``, ``fab_wvalid``, ``fab_bready``, ``shN_q_valid``, ``shN_r_ready``), and no transfer is accepted.
+* From the third ``clk`` edge after ``rst_n`` is asserted until the fourth edge after it is released, every valid and ready output of the core domain is 0 (``fab_arvalid``, ``fab_rready``, ``fab_awvalid``, ``fab_wvalid``, ``fab_bready``, ``shN_q_valid``, ``shN_r_ready``), and no transfer is accepted.
   After that, the first cycle may accept a transfer.
 * A core reset alone aborts the frame.
   Nothing of the aborted frame is fetched or written after the reset.

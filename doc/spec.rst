@@ -263,7 +263,9 @@ Resets
 ------
 
 Each clock domain has its own reset, synchronized by two flip-flops in its domain and used synchronously, since no scan flip-flop of the kit has an asynchronous reset.
-The synchronized core reset reaches every core flip-flop, at the top and in the slices, on the same edge through a buffer tree, with no register stages on the way.
+The synchronized core reset reaches the head and every slice on the same edge through a buffer tree, with no register stages on the way.
+The spine stages between them drive no port, and each column's stages take the reset from a register copy of their own, one edge later.
+A reset lasts two cycles or more, so the spine is still in reset on the first edge on which the head and the slices run, and its outputs are idle then.
 Inside a slice the reset port feeds the shader link's control flip-flops directly and one boundary register for each major unit.
 An earlier plan pipelined the reset along the spine, but then a short reset reached the slices after the shader clusters, which are reset from the pin, had left it, and a quad offered before the slice's reset was taken after the cluster's.
 After its reset the head ignores slice events and holds frame starts for 16 cycles.

@@ -214,4 +214,4 @@ The sign-off mutant check passes at both levels, but these mutants survive every
 * top draw: blend reading the other bank pair for one return (``rast_blend``, the data is never used), the settle window one cycle short (``rast_reset_tree``), the front end's busy without the record store (``rast_front``), and the record store's last-record flag taken on the wrong read (``rast_record_store``)
 
 BUSY_CYCLES is checked only loosely after a reset, so a busy term that is always covered by another one does not show.
-The bench checks idle link outputs from ten cycles into a long reset, which is looser than the interface note's third edge.
+The bench checks idle link outputs from ten cycles into a long reset, which is looser than the interface note's third edge after assertion and fourth after release.

@@ -485,7 +485,7 @@ proc report_regions {} {
 # reaches go behind the port registers at its pin.
 set port_register_depth 6.5          ;# um from the west edge kept for port registers
 set port_search_rows 60
-set centre_registers {u_core_reset.u_sync.stage2*}
+set centre_registers {u_core_reset.u_sync.stage2* u_core_reset.g_stretch.held*}
 set ready_ports {fab_arready fab_awready fab_wready}
 
 proc is_buffer {inst} {

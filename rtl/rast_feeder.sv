@@ -76,6 +76,7 @@ module rast_feeder
   logic [4:0]        desc_reserved;        // descriptor queue entries plus descriptors in flight
   logic              desc_want;
   logic [4:0]        desc_len;
+  logic [7:0]        desc_arlen;         // desc_len - 1, the AXI4 burst length, ready ahead of the pick
   logic              desc_won_last;
 
   logic [4:0]        desc_free;
@@ -99,10 +100,12 @@ module rast_feeder
     if (!rst_n) begin
       desc_want <= 1'b0;
       desc_len <= '0;
+      desc_arlen <= '0;
     end else begin
       desc_want <= desc_left != 16'd0 && desc_free != 5'd0
                    && (desc_free >= 5'(DESC_DEPTH / 2) || 16'(desc_free) >= desc_left);
       desc_len <= desc_len_next;
+      desc_arlen <= 8'(desc_len_next - 5'd1);
     end
   end
 
@@ -122,6 +125,7 @@ module rast_feeder
 
   logic [SLICES-1:0] cand_want;
   logic [4:0]        cand_len      [SLICES];
+  logic [7:0]        cand_arlen    [SLICES];   // cand_len - 1
   logic [SLICES-1:0] cand_new_chunk;
   logic [6:0]        cand_chunk    [SLICES];
   logic [SLICES-1:0] cand_last;
@@ -152,12 +156,14 @@ module rast_feeder
       if (!rst_n) begin
         cand_want[s] <= 1'b0;
         cand_len[s] <= '0;
+        cand_arlen[s] <= '0;
         cand_new_chunk[s] <= 1'b0;
         cand_chunk[s] <= '0;
         cand_last[s] <= 1'b0;
       end else begin
         cand_want[s] <= head_ready && (chunk_open || buffer_credits[s] != 2'd0);
         cand_len[s] <= len;
+        cand_arlen[s] <= 8'(len - 5'd1);
         cand_new_chunk[s] <= !chunk_open;
         cand_chunk[s] <= chunk_size;
         cand_last[s] <= queue_records[s][0] == 16'(len);
@@ -176,11 +182,11 @@ module rast_feeder
   logic                 desc_go;
   logic [SLICES-1:0]    slice_request;
   logic                 slice_go;
-  logic [2:0]           rr_next;
   logic [2:0]           winner;
   logic                 push_valid;
   logic [ADDR_W-1:0]    push_addr;
   logic [4:0]           push_len;
+  logic [7:0]           push_arlen;
   logic [SLICES-1:0]    slice_win;
 
   // A pick spends a cycle in its register before the port, so a new pick needs a spare free
@@ -191,40 +197,57 @@ module rast_feeder
   assign slice_request = cand_want & ~won_last;
   assign slice_go = issue_ok && !desc_go && slice_request != '0;
 
+  // ROUND ROBIN
+  // The slices after the last winner are tried first, then all from 0. rr_mask holds the first group
+  // as bits, so the winner is the lowest request of a masked vector, and the burst fields are
+  // taken through a one-hot select.
+  logic [SLICES-1:0] rr_mask;
+  logic [SLICES-1:0] masked_request;
+  logic [SLICES-1:0] pick_from;
+  logic [SLICES-1:0] winner_onehot;
+
+  assign masked_request = slice_request & rr_mask;
+  assign pick_from = masked_request != '0 ? masked_request : slice_request;
+  assign winner_onehot = pick_from & (~pick_from + 1'b1);
+
   always_comb begin
-    logic found;
-    winner = rr_next;
-    found = 1'b0;
-    for (int i = 0; i < SLICES; i++) begin
-      if (!found && slice_request[3'(rr_next + 3'(i))]) begin
-        winner = 3'(rr_next + 3'(i));
-        found = 1'b1;
-      end
+    winner = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (winner_onehot[s])
+        winner = 3'(s);
     end
   end
 
   always_comb begin
-    slice_win = '0;
-    if (slice_go)
-      slice_win[winner] = 1'b1;
+    slice_win = slice_go ? winner_onehot : '0;
     push_valid = desc_go || slice_go;
     if (desc_go) begin
       push_addr = {desc_addr, 5'd0};
       push_len = desc_len;
+      push_arlen = desc_arlen;
     end else begin
-      push_addr = {queue_addr[winner][0], 5'd0};
-      push_len = cand_len[winner];
+      push_addr = '0;
+      push_len = '0;
+      push_arlen = '0;
+      for (int s = 0; s < SLICES; s++) begin
+        if (winner_onehot[s]) begin
+          push_addr = push_addr | {queue_addr[s][0], 5'd0};
+          push_len = push_len | cand_len[s];
+          push_arlen = push_arlen | cand_arlen[s];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rr_next <= '0;
+      rr_mask <= '1;
       won_last <= '0;
       desc_won_last <= 1'b0;
     end else begin
-      if (slice_go)
-        rr_next <= winner + 3'd1;
+      if (slice_go) begin
+        rr_mask <= ~((winner_onehot << 1) - 1'b1);
+      end
       won_last <= slice_win;
       desc_won_last <= desc_go;
     end
@@ -261,7 +284,7 @@ module rast_feeder
 
   always_ff @(posedge clk) begin
     pick_addr <= push_addr;
-    pick_len <= 8'(push_len - 5'd1);
+    pick_len <= push_arlen;
   end
 
   always_ff @(posedge clk) begin

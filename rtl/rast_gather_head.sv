@@ -172,7 +172,23 @@ module rast_gather_head
       aw_take[aw_row] = 1'b1;
   end
 
-  assign head_row = order_row[order_rd];
+  // The head row selects the 1,154 port and skid multiplexers, so it comes straight from a
+  // register that always holds order_row[order_rd]: the entry that the read pointer moves to,
+  // or the row being queued into that entry in the same cycle.
+  logic [1:0] order_rd_next;
+  logic       order_pop;
+
+  assign order_pop = w_push && row_w_last[head_row];
+  assign order_rd_next = order_rd + 2'(order_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      head_row <= 1'b0;
+    else if (aw_push && order_wr == order_rd_next)
+      head_row <= aw_row;
+    else
+      head_row <= order_row[order_rd_next];
+  end
   assign w_push = order_count != 3'd0 && w_want[head_row] && !w_skid_valid
                   && (row_w_last[head_row] || address_credit != 3'd0);
 
@@ -213,9 +229,8 @@ module rast_gather_head
         response_wr <= response_wr + 5'd1;
         last_aw_row <= aw_row;
       end
-      if (w_push && row_w_last[head_row])
-        order_rd <= order_rd + 2'd1;
-      order_count <= order_count + 3'(aw_push) - 3'(w_push && row_w_last[head_row]);
+      order_rd <= order_rd_next;
+      order_count <= order_count + 3'(aw_push) - 3'(order_pop);
       if (response)
         response_rd <= response_rd + 5'd1;
       response_count <= response_count + 6'(aw_push) - 6'(response);
@@ -337,6 +352,10 @@ module rast_gather_head
   end
 
   always_ff @(posedge clk) begin
+    if (rst_n && check_key == 32'hA5C3_A5C3 && order_count != 3'd0) begin
+      assert (head_row == order_row[order_rd])
+        else $error("registered head row differs from the order queue");
+    end
     if (rst_n && response && check_key == 32'hA5C3_A5C3) begin
       assert (response_count != 6'd0)
         else $error("write response with no burst outstanding");

@@ -117,12 +117,20 @@ module rast_top
   logic                     core_rst_n;
   logic                     ring_rst_n_sync;
   logic [SLICE_COLUMNS-1:0] column_rst_n;
+  logic [SLICE_COLUMNS-1:0] spine_rst_n;
   logic                     settled;
 
-  rast_reset_sync u_core_reset (
+  // The slices' reset has a copy of its own, since the slice pins take it with the slice's input
+  // budget while the head's registers take it with a whole cycle.
+  logic slice_rst_n;
+
+  rast_reset_sync #(
+    .STRETCH    (1'b1),
+    .COPIES     (2)
+  ) u_core_reset (
     .clk        (clk),
     .rst_n_pin  (rst_n),
-    .rst_n_sync (core_rst_n)
+    .rst_n_sync ({slice_rst_n, core_rst_n})
   );
 
   rast_reset_sync u_ring_reset (
@@ -134,7 +142,9 @@ module rast_top
   rast_reset_tree u_reset_tree (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .slice_rst_n  (slice_rst_n),
     .column_rst_n (column_rst_n),
+    .spine_rst_n  (spine_rst_n),
     .settled      (settled)
   );
 
@@ -370,7 +380,7 @@ module rast_top
 
   rast_rec_spine u_rec_spine (
     .clk             (clk),
-    .column_rst_n    (column_rst_n),
+    .column_rst_n    (spine_rst_n),
     .rec_valid_in    (feed_rec_valid),
     .rec_data_in     (feed_rec_data),
     .bin_valid_in    (feed_bin_valid),
@@ -402,7 +412,7 @@ module rast_top
   rast_event_spine u_event_spine (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .column_rst_n  (column_rst_n),
+    .column_rst_n  (spine_rst_n),
     .settled       (settled),
     .bin_credit_in (slice_bin_credit),
     .rec_credit_in (slice_rec_credit),
@@ -602,7 +612,7 @@ module rast_top
       .WEST_SLOTS (COLUMN == 0 ? 2 * HEAD_ENTRIES : (COLUMN == 1 ? HEAD_STAGE_DEPTH : STAGE_DEPTH))
     ) u_wb_stage (
       .clk               (clk),
-      .rst_n             (column_rst_n[COLUMN]),
+      .rst_n             (spine_rst_n[COLUMN]),
       .credit_in_valid   (west_credit_valid),
       .credit_in_column  (west_credit_column),
       .credit_out_valid  (chain_credit_valid[n]),

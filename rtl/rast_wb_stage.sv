@@ -114,8 +114,13 @@ module rast_wb_stage
   assign push = in_valid && !(send && bypass);
   assign out_word = bypass ? in_word : entries[read_pointer];
 
+  // The free entry at the write pointer takes the input word on every cycle in which the buffer
+  // has room, so the write enables do not wait for the valid from the east, which comes a slice
+  // width away. A word is kept by moving the pointer. No word arrives while the buffer is full,
+  // since east words come against slot credits and the slice's against the head's pass credits
+  // (asserted below).
   always_ff @(posedge clk) begin
-    if (push)
+    if (count != (POINTER_W+1)'(DEPTH))
       entries[write_pointer] <= in_word;
   end
 
@@ -146,9 +151,10 @@ module rast_wb_stage
     end
   end
 
+  // The word registers load on every cycle: the stage to the west reads them only in the cycle
+  // after a send, when west_valid is 1, so only the valid waits for the slot credits.
   always_ff @(posedge clk) begin
-    if (send)
-      {west_depth, west_last, west_data} <= out_word[WORD_W-2:0];
+    {west_depth, west_last, west_data} <= out_word[WORD_W-2:0];
   end
 
   // Assertions wait until two reset edges in a row load this key, since flops and the reset start arbitrary.
@@ -163,8 +169,8 @@ module rast_wb_stage
     if (rst_n && check_key == 32'hA5C3_A5C3) begin
       assert (!(own_q_valid && east_valid))
         else $error("writeback words from two slices meet at column %0d", COLUMN);
-      assert (!(push && !pop && count == (POINTER_W+1)'(DEPTH)))
-        else $error("writeback stage buffer overflow at column %0d", COLUMN);
+      assert (!(push && count == (POINTER_W+1)'(DEPTH)))
+        else $error("writeback stage word arrives at a full buffer at column %0d", COLUMN);
     end
   end
 

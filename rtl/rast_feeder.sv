@@ -339,7 +339,7 @@ module rast_feeder
   // Every read has arid 0, so data returns in issue order and a queue of bursts names its owner.
   logic                 out_desc  [OUTSTANDING_DEPTH];
   logic [2:0]           out_slice [OUTSTANDING_DEPTH];
-  logic [4:0]           out_len   [OUTSTANDING_DEPTH];
+  logic [4:0]           out_last  [OUTSTANDING_DEPTH];   // beats less one
   logic [3:0]           out_wr;
   logic [3:0]           out_rd;
   logic [4:0]           beat_count;
@@ -349,7 +349,7 @@ module rast_feeder
     if (push_valid) begin
       out_desc[out_wr] <= desc_go;
       out_slice[out_wr] <= winner;
-      out_len[out_wr] <= push_len;
+      out_last[out_wr] <= push_arlen[4:0];
     end
   end
 
@@ -366,7 +366,7 @@ module rast_feeder
   logic                 beat_error;
   logic                 head_desc;
   logic [2:0]           head_slice;
-  logic [4:0]           head_len;
+  logic [4:0]           head_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -391,8 +391,8 @@ module rast_feeder
   assign beat_error = r_resp == AXI_SLVERR || r_resp == AXI_DECERR;
   assign head_desc = out_desc[out_rd];
   assign head_slice = out_slice[out_rd];
-  assign head_len = out_len[out_rd];
-  assign out_pop = beat && beat_count == head_len - 5'd1;
+  assign head_last = out_last[out_rd];
+  assign out_pop = beat && beat_count == head_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -419,7 +419,7 @@ module rast_feeder
         else $error("read data beat with no burst outstanding");
       assert (r_id == 4'd0)
         else $error("read data beat with rid %0d", r_id);
-      assert (r_last == (beat_count == head_len - 5'd1))
+      assert (r_last == (beat_count == head_last))
         else $error("rlast does not match the burst length");
     end
   end

@@ -181,13 +181,18 @@ module rast_gather_head
   assign order_pop = w_push && row_w_last[head_row];
   assign order_rd_next = order_rd + 2'(order_pop);
 
+  // Both outcomes are formed ahead of the pop, which comes late from the rows' data valids.
+  logic head_if_stay;
+  logic head_if_pop;
+
+  assign head_if_stay = (aw_push && order_wr == order_rd) ? aw_row : order_row[order_rd];
+  assign head_if_pop = (aw_push && order_wr == order_rd + 2'd1) ? aw_row : order_row[order_rd + 2'd1];
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       head_row <= 1'b0;
-    else if (aw_push && order_wr == order_rd_next)
-      head_row <= aw_row;
     else
-      head_row <= order_row[order_rd_next];
+      head_row <= order_pop ? head_if_pop : head_if_stay;
   end
   assign w_push = order_count != 3'd0 && w_want[head_row] && !w_skid_valid
                   && (row_w_last[head_row] || address_credit != 3'd0);

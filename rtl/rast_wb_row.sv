@@ -284,6 +284,8 @@ module rast_wb_row
   logic [23:0]       calc_pitch;
   logic [16:0]       rows_left;
   logic [16:0]       columns_left;
+  logic [23:0]       calc_addend;          // the pitch, held through the steps
+  logic [7:0]        calc_y;               // tile_y, shifted out from the top bit
 
   assign calc_pitch = ctx_kind[calc_slot] ? depth_pitch : color_pitch;
   assign rows_left = {1'b0, surface_height} - {4'd0, ctx_y[calc_slot], 5'd0};
@@ -310,6 +312,8 @@ module rast_wb_row
       if (calc_step == 4'd0) begin
         calc_base <= (ctx_kind[calc_slot] ? depth_base : color_base) + {25'd0, ctx_x[calc_slot], 7'd0};
         calc_product <= '0;
+        calc_addend <= calc_pitch;
+        calc_y <= ctx_y[calc_slot];
         if (rows_left[16] || rows_left == 17'd0)
           calc_rows <= 6'd0;
         else if (rows_left >= 17'd32)
@@ -323,8 +327,8 @@ module rast_wb_row
         else
           calc_columns <= columns_left[5:0];
       end else if (calc_step <= 4'd8) begin
-        calc_product <= {calc_product[30:0], 1'b0}
-                        + (ctx_y[calc_slot][3'(4'd8 - calc_step)] ? {8'd0, calc_pitch} : 32'd0);
+        calc_product <= {calc_product[30:0], 1'b0} + (calc_y[7] ? {8'd0, calc_addend} : 32'd0);
+        calc_y <= {calc_y[6:0], 1'b0};
       end
     end
   end
@@ -419,11 +423,18 @@ module rast_wb_row
     end
   end
 
+  // The next row's address is kept ready in a register of its own, so that aw_take, which comes
+  // from the head's arbitration late in the cycle, only selects it.
+  logic [ADDR_W-1:0] aw_addr_next;
+
   always_ff @(posedge clk) begin
-    if (!aw_started)
+    if (!aw_started) begin
       aw_addr <= ctx_addr[aw_slot];
-    else if (aw_take)
-      aw_addr <= aw_addr + {16'd0, aw_pitch};
+      aw_addr_next <= ctx_addr[aw_slot] + {16'd0, aw_pitch};
+    end else if (aw_take) begin
+      aw_addr <= aw_addr_next;
+      aw_addr_next <= aw_addr_next + {16'd0, aw_pitch};
+    end
   end
 
   // ===========================================================================

@@ -968,6 +968,15 @@ module rast_tb;
     rst_n = 1'b1;
   endtask
 
+  task automatic ring_reset(input int edges, input real phase);
+    @(posedge ring_clk);
+    #(5.0 * phase);
+    ring_rst_n = 1'b0;
+    repeat (edges) @(posedge ring_clk);
+    #(5.0 * phase);
+    ring_rst_n = 1'b1;
+  endtask
+
   task automatic power_on();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -1368,6 +1377,82 @@ module rast_tb;
         wait_frame(20000);
         check_frame(0);
       end
+    end
+
+    // ring resets of 1 to 6 cycles while idle and in a frame, with other nodes' traffic
+    u_ring.traffic_percent = 30;
+    for (int width = 1; width <= 6; width++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        bit mid_frame;
+        logic [31:0] pixels;
+        mid_frame = phase == 1;
+        configure(0);
+        ring_read(REG_PIXELS, pixels);
+        if (mid_frame) begin
+          refill(0);
+          start_frame(0);
+          repeat (20 + (width * 37) % 150) @(posedge clk);
+        end else begin
+          repeat ((width * 7) % 11) @(posedge ring_clk);
+        end
+        ring_reset(width, mid_frame ? 0.6 : 0.1 + 0.2 * real'(width % 3));
+        $display("sweep: ring reset of %0d cycles %s", width, mid_frame ? "in a frame" : "while idle");
+        check_ring_reset(width, 0);
+        if (mid_frame) begin
+          wait_frame(20000);
+          check_frame(0);
+        end else begin
+          wait_idle(2000, $sformatf("sweep: ring reset of %0d cycles", width));
+          ring_expect(REG_BINS_DONE, 32'(frame_word(0, F_BINS_DONE)), "sweep: BINS_DONE after a ring reset");
+          ring_expect(REG_PIXELS, pixels, "sweep: PIXELS_RETIRED after a ring reset");
+        end
+      end
+    end
+  endtask
+
+  // The first request after a ring reset ends, then the registers. Every frame register reads 0,
+  // or all of them read as written when a pulse of one cycle was missed.
+  task automatic check_ring_reset(input int width, input int frame);
+    logic [7:0] tags [15];
+    logic [31:0] status;
+    logic [31:0] data;
+    logic error_bit;
+    bit arrived;
+    int cleared;
+    int kept;
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    #1.0;
+    tags[0] = u_ring.post(KIND_READ, REG_STATUS, 32'd0);
+    u_ring.collect(tags[0], status, error_bit, arrived);
+    if (!arrived || error_bit)
+      fail($sformatf("ring reset of %0d cycles: first STATUS read arrived %0d error %0d", width, arrived,
+                     error_bit));
+
+    for (int r = 0; r < 14; r++)
+      tags[r] = u_ring.post(KIND_READ, 8'(r + 2), 32'd0);
+    tags[14] = u_ring.post(KIND_READ, REG_ERROR_FLAGS, 32'd0);
+    cleared = 0;
+    kept = 0;
+    for (int r = 0; r < 15; r++) begin
+      u_ring.collect(tags[r], data, error_bit, arrived);
+      if (!arrived || error_bit)
+        fail($sformatf("ring reset of %0d cycles: read of register %02h arrived %0d error %0d", width,
+                       r == 14 ? REG_ERROR_FLAGS : 8'(r + 2), arrived, error_bit));
+      else if (r == 14 && cleared == 14 && data != 0)
+        fail($sformatf("ring reset of %0d cycles: ERROR_FLAGS %h", width, data));
+      else if (r < 14) begin
+        cleared += int'(data == 32'd0);
+        kept += int'(data == frame_register(frame, 8'(r + 2)));
+      end
+    end
+    if (cleared == 14) begin
+      if (!status[0])
+        fail($sformatf("ring reset of %0d cycles: STATUS %h, not busy before the core's first report", width,
+                       status));
+    end else if (width > 1 || kept != 14) begin
+      fail($sformatf("ring reset of %0d cycles: %0d frame registers cleared and %0d kept", width, cleared,
+                     kept));
     end
   endtask
 

@@ -118,3 +118,14 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - n/a
      - 77,225
      - n/a
+   * - R3
+     - rast_slice
+     - 41cfd9f
+     - detailed route, fill, GDS and views
+     - +14.4
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 71,724
+     - 24,795 core

@@ -62,12 +62,13 @@ set hold [expr {-[sta::worst_slack -min]}]
 judge "setup at SS" $setup 0 [format "worst slack %.1f ps on extracted parasitics" [expr {-$setup}]]
 judge "hold at SS" $hold 0 [format "worst slack %.1f ps on extracted parasitics" [expr {-$hold}]]
 
-# INSERTION AND SKEW WITH OCV
+# ARRIVALS WITH OCV
+# The spread from the earliest early to the latest late arrival derates the shared root of the
+# tree on both sides, which no path between two flip-flops sees, so it is printed beside the skew
+# and not judged.
 set late [arrivals $flops max]
 set early [arrivals $flops min]
-set spread [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]
-judge "flip-flop skew at SS with OCV" $spread $skew_limit \
-  [format "%.1f ps from the earliest early to the latest late arrival, limit %.0f ps" $spread $skew_limit]
+set ocv_spread [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]
 set ocv_insertion [tcl::mathfunc::max {*}$late]
 
 # INSERTION AND MACRO OFFSET WITHOUT OCV
@@ -78,22 +79,37 @@ set_timing_derate -late 1.0
 set nominal [arrivals $flops max]
 set longest [tcl::mathfunc::max {*}$nominal]
 set shortest [tcl::mathfunc::min {*}$nominal]
+set spread [expr {$longest - $shortest}]
+judge "flip-flop skew at SS" $spread $skew_limit \
+  [format "arrival spread %.1f ps at the flip-flop clock pins, limit %.0f ps; %.1f ps from the earliest early to the latest late arrival with OCV" \
+    $spread $skew_limit $ocv_spread]
 judge "insertion delay at SS" $longest $insertion_limit \
   [format "%.1f ps to %.1f ps at the flip-flops, %.1f ps with OCV, limit %.0f ps" $shortest $longest $ocv_insertion $insertion_limit]
 
+# The top has no SRAMs of its own, and its slices are balanced by the tree builder.
 set register_mean [mean $nominal]
-set offsets [lmap pin $macro_clocks {expr {$register_mean - [get_property $pin arrival_max_rise]}}]
-set low [tcl::mathfunc::min {*}$offsets]
-set high [tcl::mathfunc::max {*}$offsets]
-set miss [expr {max($macro_clock_lead - $low, $high - $macro_clock_lead)}]
-judge "macro clock offset" $miss $macro_clock_window \
-  [format "macro clock pins %.1f ps to %.1f ps ahead of the register mean of %.1f ps, aim %.0f +- %.0f ps, to cover most of the macros' 50 ps input hold" \
-    $low $high $register_mean $macro_clock_lead $macro_clock_window]
+if {[llength $macro_clocks] > 0} {
+  set offsets [lmap pin $macro_clocks {expr {$register_mean - [get_property $pin arrival_max_rise]}}]
+  set low [tcl::mathfunc::min {*}$offsets]
+  set high [tcl::mathfunc::max {*}$offsets]
+  set miss [expr {max($macro_clock_lead - $low, $high - $macro_clock_lead)}]
+  judge "macro clock offset" $miss $macro_clock_window \
+    [format "macro clock pins %.1f ps to %.1f ps ahead of the register mean of %.1f ps, aim %.0f +- %.0f ps, to cover most of the macros' 50 ps input hold" \
+      $low $high $register_mean $macro_clock_lead $macro_clock_window]
+} else {
+  puts "n/a   macro clock offset"
+  puts [format "      no SRAM clock pins at this level; register mean %.1f ps" $register_mean]
+}
 
 # CLOCK GATES
-set gate_slew [tcl::mathfunc::max {*}[lmap pin $gates {get_property $pin slew_max_rise}]]
-judge "clock gate outputs" $gate_slew $clock_slew_limit \
-  [format "%d gates, slowest output edge %.1f ps, limit %.0f ps" [llength $gates] $gate_slew $clock_slew_limit]
+if {[llength $gates] > 0} {
+  set gate_slew [tcl::mathfunc::max {*}[lmap pin $gates {get_property $pin slew_max_rise}]]
+  judge "clock gate outputs" $gate_slew $clock_slew_limit \
+    [format "%d gates, slowest output edge %.1f ps, limit %.0f ps" [llength $gates] $gate_slew $clock_slew_limit]
+} else {
+  puts "n/a   clock gate outputs"
+  puts "      no clock gates at this level"
+}
 
 # CLOCK EDGES
 # Every pin on the clock network: tree and branch buffers, gates, flip-flops and macros.
@@ -151,8 +167,13 @@ foreach {-> width height} [regexp -all -inline {"master": "[^"]*", "width": ([0-
 set core [$block getCoreArea]
 set core_area [expr {[micron [$core dx]] * [micron [$core dy]]}]
 set start [expr {100.0 * ($start_cells + $start_scan + $macro_area) / $core_area}]
-judge "starting utilization" [expr {abs($start - 100 * $utilization)}] 1.0 \
-  [format "%.1f %% of %.1f um2, aim %.0f %%" $start $core_area [expr {100 * $utilization}]]
+if {[info exists utilization]} {
+  judge "starting utilization" [expr {abs($start - 100 * $utilization)}] 1.0 \
+    [format "%.1f %% of %.1f um2, aim %.0f %%" $start $core_area [expr {100 * $utilization}]]
+} else {
+  puts "n/a   starting utilization"
+  puts [format "      %.1f %% of %.1f um2; the outline follows the slices and channels" $start $core_area]
+}
 
 set placed 0.0
 foreach inst [$block getInsts] {
@@ -163,8 +184,13 @@ foreach inst [$block getInsts] {
   set placed [expr {$placed + [micron [$master getWidth]] * [micron [$master getHeight]]}]
 }
 set final [expr {100.0 * $placed / $core_area}]
-judge "final utilization" $final $final_utilization_limit \
-  [format "%.1f %% with taps and macros, limit %.0f %%" $final $final_utilization_limit]
+if {[info exists final_utilization_limit]} {
+  judge "final utilization" $final $final_utilization_limit \
+    [format "%.1f %% with taps and macros, limit %.0f %%" $final $final_utilization_limit]
+} else {
+  puts "n/a   final utilization"
+  puts [format "      %.1f %% with taps and blocks" $final]
+}
 
 puts "layout checks: $failed failed"
 exit [expr {$failed > 0}]

@@ -87,11 +87,11 @@ $(addprefix equiv-,$(LEVELS)): equiv-%: $$(EQUIV_NETLIST_$$*)
 	fi
 
 # SIGN-OFF
-# Lock, design and bench at both levels, each into its own folder.
+# Lock, design, bench, mutants and coverage at both levels, each into its own folder.
 .PHONY: signoff-quick signoff-quick-rast_slice signoff-quick-rast_top
 signoff-quick: signoff-quick-rast_slice signoff-quick-rast_top
 $(addprefix signoff-quick-,$(LEVELS)): signoff-quick-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/$*.quick
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/$*.quick
 
 # Constraints and taps on the placed layout, or on the netlist before placement exists.
 .PHONY: early early-rast_slice early-rast_top

@@ -43,3 +43,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
+
+[[coverage.exclude]]
+module = "rast_back_ctrl"
+text = ["if (!end_pending && back_idle) begin", "if (clear_wanted) begin", "state <= clear_wanted ? CLEAR_WAIT : RENDER;"]
+reason = "the top's head sends cfg_frame_start only while every slice's stat_busy is low, and a slice holds stat_busy through its clear pass and its writeback passes, so a start never meets a clear or a pass, and the wait for the clear ends on the next edge because no bin of the new frame has arrived by then"
+
+[[coverage.exclude]]
+module = "rast_back_ctrl"
+text = ["default: begin"]
+reason = "the sequencer loads only its five state codes"

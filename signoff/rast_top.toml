@@ -67,3 +67,28 @@ scheme = "qualified"
 from = ["u_crossing.hold_*"]
 modes = ["func"]
 reason = "status words, held while the status request is high and loaded by the ring node under the synchronized request"
+
+[[coverage.exclude]]
+module = "rast_back_ctrl"
+text = ["if (!end_pending && back_idle) begin", "if (clear_wanted) begin", "state <= clear_wanted ? CLEAR_WAIT : RENDER;"]
+reason = "the head sends a frame start only while every slice reports not busy, and a slice is busy through its clear pass and its writeback passes, so a start never meets a clear or a pass, and the wait for the clear ends on the next edge because no bin of the new frame has arrived by then"
+
+[[coverage.exclude]]
+module = "rast_back_ctrl"
+text = ["default: begin"]
+reason = "the sequencer loads only its five state codes"
+
+[[coverage.exclude]]
+module = "rast_cfg_crossing"
+text = ["start_state <= start_req_seen ? START_CHECK2 : START_IDLE;", "start_state <= start_req_seen ? START_CHECK3 : START_IDLE;", "if (start_req_seen) begin"]
+reason = "the ring drops a start request before its acknowledge only in a ring reset, on the same edge that raises the ring's reset flag, and both pass through identical two-flop synchronizers, so in simulation the flag, which takes priority, arrives on the edge on which the request falls; the checks cover a metastable synchronizer resolving a cycle late"
+
+[[coverage.exclude]]
+module = "rast_feeder"
+text = ["if (desc_free < desc_len_next)"]
+reason = "the descriptor queue has 8 entries, fewer than the 16-beat burst limit, so its free count always limits a descriptor burst"
+
+[[coverage.exclude]]
+module = "rast_ring_node"
+text = ["default: ;"]
+reason = "the frame register decode admits only the indices 0x02 to 0x0F, and each of them has its own case item"

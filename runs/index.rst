@@ -129,3 +129,14 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - 0
      - 71,724
      - 24,795 core
+   * - P5
+     - rast_top
+     - 63097c5
+     - placement and repair
+     - +1.3
+     - 0
+     - -4.2
+     - n/a
+     - n/a
+     - 116,654
+     - 234,346 core

@@ -28,7 +28,7 @@ flow_run = $(call flow_env,$(1)) $(4) $(PNR) flow/$(2).tcl > $(BUILD)/$(1)/flow/
 	|| { tail -20 $(BUILD)/$(1)/flow/$(3).log; exit 1; }
 
 FLOW_IMAGE_RESOLUTION_rast_slice := 0.15
-FLOW_IMAGE_RESOLUTION_rast_top := 0.2
+FLOW_IMAGE_RESOLUTION_rast_top := 0.6
 
 PLACED_DEF_rast_slice := $(BUILD)/rast_slice/flow/6_repair.def
 PLACED_DEF_rast_top := $(BUILD)/rast_top/flow/6_repair.def
@@ -86,11 +86,19 @@ $(foreach level,$(LEVELS),$(eval $(call flow_rules,$(level))))
 # Setup repair, the clock tree, routing and the final files of the slice. Each stage restarts
 # from the database that the one before it saved.
 FLOW_FINAL_rast_slice := $(BUILD)/rast_slice/final
+FLOW_FINAL_rast_top := $(BUILD)/rast_top/final
 PYTHON_EXE ?= python3
 FLOW_GDS_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(FLOW_PLATFORM)/lef/fakeram7_64x256.lef $(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef
 FLOW_GDS_CELLS := $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+FLOW_GDS_LEFS_rast_slice := $(FLOW_GDS_LEFS)
+FLOW_GDS_CELLS_rast_slice := $(FLOW_GDS_CELLS)
+FLOW_GDS_BLOCKS_rast_slice :=
+# The top takes the routed slice's layout under the slice's abstract.
+FLOW_GDS_LEFS_rast_top := $(FLOW_GDS_LEFS) $(SLICE_LEF)
+FLOW_GDS_CELLS_rast_top := $(FLOW_GDS_CELLS) $(BUILD)/rast_slice/final/rast_slice.gds
+FLOW_GDS_BLOCKS_rast_top := $(SLICE_LEF) $(BUILD)/rast_slice/final/rast_slice.gds
 # Routed wires fill every pixel, so the picture is drawn coarser to stay small.
 FLOW_ROUTED_IMAGE_RESOLUTION := 0.3
 
@@ -116,8 +124,8 @@ $(BUILD)/$(1)/flow/11_droute.odb: $(BUILD)/$(1)/flow/10_groute.odb flow/droute.t
 $(BUILD)/$(1)/flow/12_final.odb $(FLOW_FINAL_$(1))/$(1).def $(FLOW_FINAL_$(1))/$(1).spef &: $(BUILD)/$(1)/flow/11_droute.odb flow/finish.tcl $(FLOW_SETTINGS_$(1))
 	$$(call flow_run,$(1),finish,12_final)
 
-$(FLOW_FINAL_$(1))/$(1).gds: $(FLOW_FINAL_$(1))/$(1).def flow/gds.py
-	FLOW_GDS_LEFS="$(FLOW_GDS_LEFS)" FLOW_GDS_CELLS="$(FLOW_GDS_CELLS)" FLOW_GDS_ALLOW_EMPTY='$(FLOW_GDS_ALLOW_EMPTY)' \
+$(FLOW_FINAL_$(1))/$(1).gds: $(FLOW_FINAL_$(1))/$(1).def flow/gds.py $(FLOW_GDS_BLOCKS_$(1))
+	FLOW_GDS_LEFS="$(FLOW_GDS_LEFS_$(1))" FLOW_GDS_CELLS="$(FLOW_GDS_CELLS_$(1))" FLOW_GDS_ALLOW_EMPTY='$(FLOW_GDS_ALLOW_EMPTY)' \
 		$(PYTHON_EXE) flow/gds.py $(FLOW_PLATFORM)/KLayout/asap7.lyt $$< $(1) $$@ > $(BUILD)/$(1)/flow/gds.log 2>&1 \
 		|| { tail -20 $(BUILD)/$(1)/flow/gds.log; exit 1; }
 
@@ -138,7 +146,7 @@ final-timing-$(1): $(BUILD)/$(1)/flow/reports/12_final_timing_ss.rpt $(BUILD)/$(
 # Clock, hold buffer, threshold and utilization targets on the final layout
 layout-checks-$(1): $(BUILD)/$(1)/flow/12_final.odb scripts/check_layout.tcl
 	$(call flow_env,$(1)) $(PNR) scripts/check_layout.tcl | tee $(BUILD)/$(1)/flow/layout_checks.log \
-		| grep -E '^(pass|open|FAIL|      )'; test $$$${PIPESTATUS[0]} -eq 0
+		| grep -E '^(pass|open|FAIL|n/a|      )'; test $$$${PIPESTATUS[0]} -eq 0
 
 image-routed-$(1): $(FLOW_FINAL_$(1))/$(1).def flow/image.tcl
 	$(call flow_env,$(1)) FLOW_IMAGE_DEF=$(FLOW_FINAL_$(1))/$(1).def FLOW_IMAGE=runs/$(1)_routed.png \
@@ -147,7 +155,7 @@ image-routed-$(1): $(FLOW_FINAL_$(1))/$(1).def flow/image.tcl
 		|| { tail -20 $(BUILD)/$(1)/flow/image_routed.log; exit 1; }
 endef
 
-$(eval $(call late_rules,rast_slice))
+$(foreach level,$(LEVELS),$(eval $(call late_rules,$(level))))
 
 # The routed netlist, with its scan chains, is the one proved equal to the RTL.
 EQUIV_NETLIST_rast_slice := $(FLOW_FINAL_rast_slice)/rast_slice.v

@@ -54,3 +54,50 @@ set place_density 0.60
 # TIMING REPAIR
 set placement_repair_timing 1
 set placement_setup_margin 5
+
+# CLOCK TREE
+# The slices are sinks of the tree, which balances them by the insertion delay in their timing
+# views, so their clock pins stay connected. The top's own flip-flops are then clocked about
+# the slice's internal latency after the slice pins.
+set clock_port clk
+set clock_wire_layer M7
+set clock_min_layer M4
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 60
+set clock_latency_aim 650
+set clock_tree_trials {60 BUFx12_ASAP7_75t_L}
+set clock_gate_sizes {0 ICGx4_ASAP7_75t_L 32 ICGx5_ASAP7_75t_L 96 ICGx8DC_ASAP7_75t_L}
+set macro_clock_pins {}
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set macro_tap_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_lead 0
+set macro_branch_guess 60
+set macro_tap_cost 0.1
+set macro_wire_delay 0.25
+set macro_clock_rounds 0
+set macro_clock_tolerance 5
+
+# REPAIR BEHIND THE TREE
+set scan_enable_port scan_en
+set tree_setup_margin 5
+set hold_margin 2
+set hold_buffer_percent 10
+
+# ROUTING
+set routing_adjustment 0.25
+set route_setup_margin 3
+set route_slew_margin 20
+
+# FINISH
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# TARGETS
+set insertion_limit 650
+set skew_limit 120
+set clock_slew_limit 60
+set macro_clock_window 15
+set hold_share_limit 7
+set hold_share_aim 4
+set slvt_share_limit 25
+set slvt_share_aim 15

@@ -100,11 +100,30 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/$$*/synth/$$*.v
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) \
 		--early $(if $(wildcard $(PLACED_DEF_$*)),$(PLACED_DEF_$*),$(BUILD)/$*/synth/$*.v)
 
-# The whole sign-off of each level, the slice first since the top reads its run.
-.PHONY: signoff
+# The whole sign-off: both levels built to GDS, the command on the slice and then on the top, and
+# the project's own checks of the targets that the command does not measure. Each step runs even
+# if one before it failed, and the summary line counts them.
+SIGNOFF_BUILD := final-rast_slice views-rast_slice final-rast_top
+SIGNOFF_SCRIPTS := layout-checks-rast_slice layout-checks-rast_top layout-checks-bad floorplan-check \
+	scan-shift four-state flat-timing ir-split ir-split-bad
+
+.PHONY: signoff signoff-rast_slice signoff-rast_top
+signoff-rast_slice signoff-rast_top: signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES)
+
 signoff:
-	signoff run signoff/rast_slice.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/rast_top.toml -j $(SIGNOFF_CORES)
+	@$(MAKE) --no-print-directory $(SIGNOFF_BUILD) || { echo "signoff: the build failed"; exit 1; }
+	@passed=0; failed=0; \
+	for step in signoff-rast_slice signoff-rast_top $(SIGNOFF_SCRIPTS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); echo "=== $$step: pass"; \
+		else \
+			failed=$$((failed + 1)); echo "=== $$step: FAIL"; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # FLOW SLACK
 # Negative slack or router violations of the last stage that the flow ran fail unless signoff/pending lists them.

@@ -4,6 +4,6 @@ file mkdir $results/reports
 
 # DETAILED ROUTE
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $results/reports/route_drc.rpt -verbose 1
+  -droute_end_iter $route_iterations -output_drc $results/reports/route_drc.rpt -verbose 1
 
 save_stage 11_droute

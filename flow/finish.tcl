@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 read_physical
-read_db $results/11_droute.odb
+read_db $results/11_eco.odb
 set final $::env(FLOW_FINAL)
 file mkdir $final
 

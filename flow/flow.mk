@@ -121,7 +121,10 @@ $(BUILD)/$(1)/flow/10_groute.odb: $(BUILD)/$(1)/flow/9_cts_repair.odb flow/grout
 $(BUILD)/$(1)/flow/11_droute.odb: $(BUILD)/$(1)/flow/10_groute.odb flow/droute.tcl $(FLOW_SETTINGS_$(1))
 	$$(call flow_run,$(1),droute,11_droute)
 
-$(BUILD)/$(1)/flow/12_final.odb $(FLOW_FINAL_$(1))/$(1).def $(FLOW_FINAL_$(1))/$(1).spef &: $(BUILD)/$(1)/flow/11_droute.odb flow/finish.tcl $(FLOW_SETTINGS_$(1))
+$(BUILD)/$(1)/flow/11_eco.odb: $(BUILD)/$(1)/flow/11_droute.odb flow/eco.tcl $(FLOW_SETTINGS_$(1))
+	$$(call flow_run,$(1),eco,11_eco)
+
+$(BUILD)/$(1)/flow/12_final.odb $(FLOW_FINAL_$(1))/$(1).def $(FLOW_FINAL_$(1))/$(1).spef &: $(BUILD)/$(1)/flow/11_eco.odb flow/finish.tcl $(FLOW_SETTINGS_$(1))
 	$$(call flow_run,$(1),finish,12_final)
 
 $(FLOW_FINAL_$(1))/$(1).gds: $(FLOW_FINAL_$(1))/$(1).def flow/gds.py $(FLOW_GDS_BLOCKS_$(1))
@@ -134,12 +137,13 @@ $(BUILD)/$(1)/flow/reports/12_final_timing_%.rpt: $(BUILD)/$(1)/flow/12_final.od
 	$$(call flow_run,$(1),final_timing,12_final_timing_$$*,FLOW_CORNER=$$(FLOW_CORNER_$$*))
 	@sed -n '1,6p' $$@
 
-.PHONY: resize-$(1) cts-$(1) cts-repair-$(1) groute-$(1) droute-$(1) final-$(1) final-timing-$(1) layout-checks-$(1) image-routed-$(1)
+.PHONY: resize-$(1) cts-$(1) cts-repair-$(1) groute-$(1) droute-$(1) eco-$(1) final-$(1) final-timing-$(1) layout-checks-$(1) image-routed-$(1)
 resize-$(1): $(BUILD)/$(1)/flow/7_resize.odb
 cts-$(1): $(BUILD)/$(1)/flow/8_cts.odb
 cts-repair-$(1): $(BUILD)/$(1)/flow/9_cts_repair.odb
 groute-$(1): $(BUILD)/$(1)/flow/10_groute.odb
 droute-$(1): $(BUILD)/$(1)/flow/11_droute.odb
+eco-$(1): $(BUILD)/$(1)/flow/11_eco.odb
 final-$(1): $(FLOW_FINAL_$(1))/$(1).gds
 final-timing-$(1): $(BUILD)/$(1)/flow/reports/12_final_timing_ss.rpt $(BUILD)/$(1)/flow/reports/12_final_timing_ff.rpt
 
@@ -196,6 +200,23 @@ floorplan-check-bad:
 	@grep -q 'FAIL  orientation of .* R90' $(BUILD)/floorplan_bad.log
 	@grep -q 'FAIL  pin channel of' $(BUILD)/floorplan_bad.log
 	@echo "floorplan check rejects the turned macro and the narrow channel of the bad case"
+
+# LAYOUT CHECK, BAD CASE
+# The routed slice against limits far under its figures must fail every target that it judges.
+LAYOUT_BAD_TARGETS := flip-flop_skew_at_SS insertion_delay_at_SS macro_clock_offset clock_gate_outputs \
+	clock_transitions hold_buffers SLVT_cells starting_utilization final_utilization
+
+.PHONY: layout-checks-bad
+layout-checks-bad: $(BUILD)/rast_slice/flow/12_final.odb scripts/check_layout.tcl tests/cases/layout_limits_bad.tcl
+	@if $(call flow_env,rast_slice) FLOW_LAYOUT_LIMITS=tests/cases/layout_limits_bad.tcl $(PNR) scripts/check_layout.tcl \
+			> $(BUILD)/rast_slice/flow/layout_checks_bad.log 2>&1; then \
+		echo "layout check passed the tightened limits"; exit 1; \
+	fi
+	@for target in $(LAYOUT_BAD_TARGETS); do \
+		grep -q "^FAIL  $$(echo $$target | tr _ ' ')$$" $(BUILD)/rast_slice/flow/layout_checks_bad.log \
+			|| { echo "layout-checks-bad: no failure of $$target"; exit 1; }; \
+	done
+	@echo "layout check fails all $(words $(LAYOUT_BAD_TARGETS)) targets under the tightened limits"
 
 # CONTINUOUS INTEGRATION
 FLOW_CI_STEPS := flow-rast_slice final-rast_slice final-timing-rast_slice layout-checks-rast_slice views-rast_slice flow-rast_top

@@ -6,16 +6,22 @@ file mkdir $results/reports
 
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-global_route -congestion_report_file $results/reports/congestion.rpt -verbose
+set congestion_option {}
+if {$route_allow_congestion} {
+  set congestion_option -allow_congestion
+}
+global_route -congestion_report_file $results/reports/congestion.rpt -verbose {*}$congestion_option
 
 # TIMING REPAIR ON THE ROUTES
-estimate_parasitics -global_routing
-repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
-repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-detailed_placement
-check_placement
-global_route -congestion_report_file $results/reports/congestion.rpt -verbose
+if {$route_repair} {
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+  repair_timing -setup -setup_margin $route_setup_margin
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  detailed_placement
+  check_placement
+  global_route -congestion_report_file $results/reports/congestion.rpt -verbose {*}$congestion_option
+}
 
 # ANTENNAS
 # The kit's technology file states no antenna rules, so the check is expected to find nothing.
@@ -23,7 +29,7 @@ estimate_parasitics -global_routing
 if {[check_antennas] > 0} {
   repair_antennas
   detailed_placement
-  global_route -congestion_report_file $results/reports/congestion.rpt
+  global_route -congestion_report_file $results/reports/congestion.rpt {*}$congestion_option
 }
 
 # REPORTS

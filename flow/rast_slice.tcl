@@ -82,7 +82,12 @@ set hold_buffer_percent 10
 
 # ROUTING
 set routing_adjustment 0.25
+set route_allow_congestion 0
+set route_iterations 64
+set route_repair 1
 set route_setup_margin 3
+set eco_rounds 3
+set eco_setup_margin 2
 set route_slew_margin 20
 
 # FINISH

@@ -86,7 +86,17 @@ set hold_buffer_percent 10
 
 # ROUTING
 set routing_adjustment 0.25
+# The spine west of the middle is 80% full of cells and overflows in global route. The layout
+# goes on to detailed route and sign-off with the overflow, so that every class of violation is
+# known, and the router's passes are bounded.
+set route_allow_congestion 1
+set route_iterations 12
+# Repair on the overflowed global routes ran for over 35 minutes without an end, so the top
+# goes to detailed route with its placement repair, and the ECO stage repairs on extracted wires.
+set route_repair 0
 set route_setup_margin 3
+set eco_rounds 3
+set eco_setup_margin 2
 set route_slew_margin 20
 
 # FINISH

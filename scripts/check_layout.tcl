@@ -4,6 +4,11 @@ read_spef $::env(FLOW_FINAL)/$level.spef
 set block [ord::get_db_block]
 set failed 0
 
+# Tightened limits for the bad case, which must fail every target
+if {[info exists ::env(FLOW_LAYOUT_LIMITS)]} {
+  source $::env(FLOW_LAYOUT_LIMITS)
+}
+
 # A miss that signoff/pending lists under LEVEL-layout-NAME, spaces as underscores, is printed
 # as open and does not fail the check.
 set pending_keys {}

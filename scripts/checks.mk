@@ -84,3 +84,52 @@ four-state-bad:
 	@grep -E '^(FAIL|four-state)' $(FOUR_STATE_BAD_DIR)/check.log
 	@grep -q '^FAIL .*fab_wvalid' $(FOUR_STATE_BAD_DIR)/check.log
 	@echo "four-state check rejects the RTL without the reset of fab_wvalid"
+
+# FLAT TIMING
+# The top's routed netlist with all eight slice netlists and their extracted wires, one corner
+# and mode a session, against the same constraints as the top's own timing on the slice views.
+FLAT_DIR := $(CHECKS_DIR)/flat
+FLAT_RUNS := func-SS func-FF shift-SS shift-FF
+FLAT_DEPS := $(BUILD)/rast_top/final/rast_top.spef $(BUILD)/rast_slice/final/rast_slice.spef \
+	scripts/flat_timing.tcl
+flat_timing = $(call flow_env,rast_top) FLOW_SDC=$(2) FLOW_MODE=$(3) FLOW_CORNER=$(4) FLOW_FLAT_REPORT=$(1) \
+	FLOW_SLICE_NETLIST=$(BUILD)/rast_slice/final/rast_slice.v FLOW_SLICE_SPEF=$(BUILD)/rast_slice/final/rast_slice.spef \
+	$(PNR) scripts/flat_timing.tcl
+
+.PHONY: flat-timing flat-timing-bad $(addprefix flat-timing-,$(FLAT_RUNS))
+flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS)) flat-timing-bad
+
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: $(FLAT_DEPS)
+	@mkdir -p $(FLAT_DIR)
+	$(call flat_timing,$(FLAT_DIR)/$*.rpt,constraints/rast_top.$(word 1,$(subst -, ,$*)).sdc,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) \
+		> $(FLAT_DIR)/$*.log 2>&1; status=$$?; grep -E '^(pass|open|FAIL|      |flat timing)' $(FLAT_DIR)/$*.log; exit $$status
+
+# The bad case runs the functional constraints with the clock at 500 ps, so the check is seen to
+# fail on setup.
+flat-timing-bad: $(FLAT_DEPS)
+	@mkdir -p $(FLAT_DIR)
+	sed -E 's/^(create_clock .*-period )709\b/\1500/' constraints/rast_top.func.sdc > $(FLAT_DIR)/bad.sdc
+	@! cmp -s constraints/rast_top.func.sdc $(FLAT_DIR)/bad.sdc || { echo "flat-timing-bad: clock period not found"; exit 1; }
+	@if $(call flat_timing,$(FLAT_DIR)/bad.rpt,$(FLAT_DIR)/bad.sdc,func,SS) > $(FLAT_DIR)/bad.log 2>&1; then \
+		echo "flat timing passed a 500 ps clock"; exit 1; fi
+	@grep -q '^FAIL  setup' $(FLAT_DIR)/bad.log || { tail -5 $(FLAT_DIR)/bad.log; exit 1; }
+	@echo "flat timing rejects the 500 ps clock"
+
+# IR DROP SPLIT
+# Each level's static drop from its whole sign-off run, against its share of the block's limit.
+IR_REPORT_rast_slice ?= $(BUILD)/signoff/rast_slice/report.json
+IR_REPORT_rast_top ?= $(BUILD)/signoff/rast_top/report.json
+
+.PHONY: ir-split ir-split-bad
+ir-split:
+	python3 scripts/check_ir_split.py --rast_slice $(IR_REPORT_rast_slice) --rast_top $(IR_REPORT_rast_top)
+
+# The bad case is a top report whose drop is over the top's share, so the check is seen to fail.
+ir-split-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if python3 scripts/check_ir_split.py --rast_slice $(IR_REPORT_rast_slice) --rast_top tests/cases/ir_top_bad.json \
+			> $(CHECKS_DIR)/ir_split_bad.log 2>&1; then \
+		cat $(CHECKS_DIR)/ir_split_bad.log; echo "ir split passed the bad report"; exit 1; \
+	fi
+	@grep -q '^FAIL  rast_top drop' $(CHECKS_DIR)/ir_split_bad.log || { cat $(CHECKS_DIR)/ir_split_bad.log; exit 1; }
+	@echo "ir split rejects the top report over its share"

@@ -1,0 +1,112 @@
+source [file join [file dirname [info script]] .. flow common.tcl]
+set corner $::env(FLOW_CORNER)
+set mode $::env(FLOW_MODE)
+set report $::env(FLOW_FLAT_REPORT)
+set slice_netlist $::env(FLOW_SLICE_NETLIST)
+set slice_spef $::env(FLOW_SLICE_SPEF)
+set failed 0
+
+# Misses listed in signoff/pending as rast_top-flat-NAME are printed as open.
+set pending_keys {}
+if {[file exists signoff/pending]} {
+  set handle [open signoff/pending]
+  foreach line [split [read $handle] \n] {
+    if {[string trim $line] ne ""} {
+      lappend pending_keys [lindex [string trim $line] 0]
+    }
+  }
+  close $handle
+}
+
+set out [open $report w]
+proc judge {name value limit text} {
+  global failed level pending_keys out
+  set key "$level-flat-[string map {{ } _} $name]"
+  if {$value <= $limit} {
+    set verdict "pass "
+  } elseif {$key in $pending_keys} {
+    set verdict "open "
+  } else {
+    set verdict "FAIL "
+    incr failed
+  }
+  puts $out "$verdict $name"
+  puts $out "      $text"
+  puts "$verdict $name"
+  puts "      $text"
+}
+
+# DESIGN
+# Both routed netlists, the slice's extracted wires under each of its eight instances, and the
+# top's constraints alone, since the slice's own port budgets do not apply inside the top.
+read_timing $corner
+read_verilog $slice_netlist
+read_verilog $::env(FLOW_FINAL)/$level.v
+link_design $level
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+read_spef $::env(FLOW_FINAL)/$level.spef
+set slices [get_cells -filter "ref_name == rast_slice" *]
+if {[llength $slices] != 8} {
+  puts "flat timing: [llength $slices] slice instances found, 8 expected"
+  exit 1
+}
+foreach slice $slices {
+  read_spef -path [get_full_name $slice] $slice_spef
+}
+puts $out "flat timing of $level, mode $mode, corner $corner, [llength [get_cells -hier *]] cells"
+
+# SLACK
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set setup_tns [sta::total_negative_slack -max]
+set hold_tns [sta::total_negative_slack -min]
+judge "setup at $corner in $mode" [expr {-$setup}] 0 [format "worst slack %.1f ps, total %.1f ps" $setup $setup_tns]
+judge "hold at $corner in $mode" [expr {-$hold}] 0 [format "worst slack %.1f ps, total %.1f ps" $hold $hold_tns]
+
+# INSERTION AND SKEW
+# Arrivals of the clock edge at every flip-flop of the block, top and slices, without derates,
+# and with them for the skew across the hierarchy.
+proc arrivals {pins side} {
+  return [lmap pin $pins {get_property $pin arrival_${side}_rise}]
+}
+set flop_cells [get_cells -hier * -filter "ref_name =~ SDF*"]
+set flops [get_pins -of_objects $flop_cells -filter "name == CLK"]
+set core_flops {}
+foreach pin $flops {
+  set clocks [get_property $pin clocks]
+  if {[lsearch -exact [lmap clock $clocks {get_name $clock}] clk] >= 0} {
+    lappend core_flops $pin
+  }
+}
+set late [arrivals $core_flops max]
+set early [arrivals $core_flops min]
+set spread [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]
+judge "skew across the hierarchy with OCV" $spread 120 \
+  [format "%d flip-flops on clk, %.1f ps from the earliest early to the latest late arrival" [llength $core_flops] $spread]
+judge "insertion delay" [tcl::mathfunc::max {*}$late] 650 \
+  [format "latest arrival %.1f ps, earliest %.1f ps" [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early]]
+
+# PER PARTITION
+foreach slice $slices {
+  set name [get_full_name $slice]
+  set pins {}
+  foreach pin $core_flops {
+    if {[string first "$name/" [get_full_name $pin]] == 0} {
+      lappend pins $pin
+    }
+  }
+  set slice_late [arrivals $pins max]
+  set slice_early [arrivals $pins min]
+  set slice_spread [expr {[tcl::mathfunc::max {*}$slice_late] - [tcl::mathfunc::min {*}$slice_early]}]
+  puts $out [format "      %s: %d flip-flops, %.1f to %.1f ps, spread %.1f ps with OCV" $name [llength $pins] \
+    [tcl::mathfunc::min {*}$slice_early] [tcl::mathfunc::max {*}$slice_late] $slice_spread]
+}
+
+# WORST PATHS
+close $out
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+puts "flat timing: $failed failed"
+exit [expr {$failed > 0}]

@@ -1,0 +1,9 @@
+set skew_limit 5
+set insertion_limit 50
+set macro_clock_window 0.1
+set macro_clock_lead 200
+set clock_slew_limit 10
+set hold_share_limit 0.1
+set slvt_share_limit 0.1
+set utilization 0.30
+set final_utilization_limit 20

@@ -74,7 +74,13 @@ quoted() { printf "'%s', " "$@" | sed 's/, $//'; }
     echo "verilog_design2_top: '$level'"
     echo "liberty_files: [$(quoted "${libs[@]}")]"
     echo "mode: replace"
-    echo "golden_x: free"
+    # The writeback stages of the top hold 6 and 3 words, so a read pointer past the last entry
+    # reads x in the RTL. From reset the pointers never get there, and synthesis fills that x freely.
+    if [ "$level" = rast_top ]; then
+        echo "golden_x: dont_care"
+    else
+        echo "golden_x: free"
+    fi
     echo "coarse_cells: true"
     echo "clock: [$(quoted "${clocks[@]}")]"
     if [ "${#clocks[@]}" -gt 1 ]; then
@@ -86,6 +92,7 @@ quoted() { printf "'%s', " "$@" | sed 's/, $//'; }
     if [ -d "$work/stages" ]; then
         echo "hints: ['stages']"
     fi
+    echo "threads: 4"
     echo "budget_wall_s: 1800"
     echo "report_json: 'report.json'"
 } > "$work/job.yaml"

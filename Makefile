@@ -128,7 +128,7 @@ signoff:
 # FLOW SLACK
 # Negative slack or router violations of the last stage that the flow ran fail unless signoff/pending lists them.
 SLACK_REPORT_rast_slice ?= $(BUILD)/rast_slice/flow/reports/12_final_timing_ss.rpt
-SLACK_DRC_rast_slice ?= $(BUILD)/rast_slice/flow/reports/route_drc.rpt
+SLACK_DRC_rast_slice ?= $(BUILD)/rast_slice/flow/reports/final_drc.rpt
 SLACK_REPORT_rast_top ?= $(BUILD)/rast_top/flow/reports/6_repair_timing_ss.rpt
 
 .PHONY: slack-rast_slice slack-rast_top slack-bad
@@ -147,7 +147,8 @@ slack-bad:
 # CONTINUOUS INTEGRATION
 # Each step runs whatever failed before it, and the summary line counts them.
 CI_STEPS = signoff-quick-rast_slice signoff-quick-rast_top synth-rast_slice synth-rast_top \
-	$(FLOW_CI_STEPS) slack-rast_slice slack-rast_top slack-bad scan-shift-rast_slice scan-shift-bad four-state equiv-rast_slice equiv-rast_top early-rast_slice early-rast_top $(FLOORPLAN_CHECK_STEP)
+	$(FLOW_CI_STEPS) slack-rast_slice slack-rast_top slack-bad layout-checks-bad ir-split-bad scan-shift-rast_slice scan-shift-bad \
+	four-state equiv-rast_slice equiv-rast_top early-rast_slice early-rast_top $(FLOORPLAN_CHECK_STEP)
 
 .PHONY: check ci
 check ci:

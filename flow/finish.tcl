@@ -12,6 +12,10 @@ check_placement
 # ANTENNAS
 check_antennas -report_file $results/reports/antennas.rpt
 
+# ROUTING RULES
+# The router's own check on the filled layout; the ECO's rounds route again after detailed route.
+drt::check_drc -output_file $results/reports/final_drc.rpt
+
 # FINAL FILES
 save_stage 12_final
 write_def $final/$level.def
@@ -19,5 +23,9 @@ write_verilog $final/$level.v
 
 # PARASITICS
 # Extraction comes after the database is written, since it drops the router's patches.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set fault_option {}
+if {$extraction_allow_faults} {
+  set fault_option -allow_connection_faults
+}
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$fault_option
 write_spef $final/$level.spef

@@ -164,6 +164,12 @@ $(foreach level,$(LEVELS),$(eval $(call late_rules,$(level))))
 # The routed netlist, with its scan chains, is the one proved equal to the RTL.
 EQUIV_NETLIST_rast_slice := $(FLOW_FINAL_rast_slice)/rast_slice.v
 EQUIV_SCAN_rast_slice := scan
+EQUIV_NETLIST_rast_top := $(FLOW_FINAL_rast_top)/rast_top.v
+EQUIV_SCAN_rast_top := scan
+
+# The last timing report and the router's rule check of each level's final layout
+SLACK_REPORT_rast_top := $(BUILD)/rast_top/flow/reports/12_final_timing_ss.rpt
+SLACK_DRC_rast_top := $(BUILD)/rast_top/flow/reports/final_drc.rpt
 
 # SLICE VIEWS
 # Each corner's timing view is written in a session of its own, from constraints without
@@ -219,5 +225,6 @@ layout-checks-bad: $(BUILD)/rast_slice/flow/12_final.odb scripts/check_layout.tc
 	@echo "layout check fails all $(words $(LAYOUT_BAD_TARGETS)) targets under the tightened limits"
 
 # CONTINUOUS INTEGRATION
-FLOW_CI_STEPS := flow-rast_slice final-rast_slice final-timing-rast_slice layout-checks-rast_slice views-rast_slice flow-rast_top
+FLOW_CI_STEPS := flow-rast_slice final-rast_slice final-timing-rast_slice layout-checks-rast_slice views-rast_slice \
+	flow-rast_top final-rast_top final-timing-rast_top layout-checks-rast_top
 FLOORPLAN_CHECK_STEP := floorplan-check-bad

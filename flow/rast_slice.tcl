@@ -91,6 +91,7 @@ set eco_setup_margin 2
 set route_slew_margin 20
 
 # FINISH
+set extraction_allow_faults 0
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # TARGETS

@@ -95,11 +95,16 @@ set route_iterations 12
 # goes to detailed route with its placement repair, and the ECO stage repairs on extracted wires.
 set route_repair 0
 set route_setup_margin 3
-set eco_rounds 3
+# While the route leaves violations by the hundred thousand, an ECO round would only reroute
+# the broken layout, so the top takes none.
+set eco_rounds 0
 set eco_setup_margin 2
 set route_slew_margin 20
 
 # FINISH
+# Extraction keeps the shorted nets of the unclosed route, so that timing and sign-off can read
+# the rest of the layout.
+set extraction_allow_faults 1
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # TARGETS

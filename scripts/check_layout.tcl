@@ -44,7 +44,13 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-set flops [get_pins -of_objects [get_cells -hier * -filter "ref_name =~ SDF*"] -filter "name == CLK"]
+# Skew and insertion are judged on the core clock; the ring clock's flip-flops have no path to it.
+set flops {}
+foreach pin [get_pins -of_objects [get_cells -hier * -filter "ref_name =~ SDF*"] -filter "name == CLK"] {
+  if {$clock_port in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+    lappend flops $pin
+  }
+}
 set gates [get_pins -of_objects [get_cells -hier * -filter "ref_name =~ ICG*"] -filter "name == GCLK"]
 set macro_clocks {}
 foreach inst [$block getInsts] {
@@ -58,10 +64,10 @@ foreach inst [$block getInsts] {
 }
 
 # ROUTING AND SLACK
-set handle [open $results/reports/route_drc.rpt]
+set handle [open $results/reports/final_drc.rpt]
 set markers [regexp -all -line {^violation type:} [read $handle]]
 close $handle
-judge "router violations" $markers 0 "$markers markers left by detailed routing"
+judge "router violations" $markers 0 "$markers markers of the router's rule check on the final layout"
 set setup [expr {-[sta::worst_slack -max]}]
 set hold [expr {-[sta::worst_slack -min]}]
 judge "setup at SS" $setup 0 [format "worst slack %.1f ps on extracted parasitics" [expr {-$setup}]]

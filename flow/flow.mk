@@ -33,28 +33,51 @@ FLOW_IMAGE_RESOLUTION_rast_top := 0.6
 PLACED_DEF_rast_slice := $(BUILD)/rast_slice/flow/6_repair.def
 PLACED_DEF_rast_top := $(BUILD)/rast_top/flow/6_repair.def
 
+# CONTENT STAMPS
+# A fresh checkout gives every script a new date, so each stage depends on a stamp of its
+# scripts' and settings' content, which is rewritten only when that content changes.
+stamp = $(BUILD)/stamps/$(1).sha256
+
+define stamp_rule
+$$(call stamp,$(1)): FORCE
+	@mkdir -p $$(dir $$@)
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+define stamp_rules
+$(eval $(call stamp_rule,$(1)-floorplan,flow/floorplan.tcl flow/floorplan.py flow/layout.py flow/common.tcl flow/$(1).tcl $(CONSTRAINTS_$(1))))
+$(eval $(call stamp_rule,$(1)-power,flow/power.tcl flow/$(1).grid.tcl $(FLOW_SETTINGS_$(1))))
+$(foreach script,scan_swap place scan_stitch repair timing resize cts cts_repair groute droute eco finish,
+$(eval $(call stamp_rule,$(1)-$(script),flow/$(script).tcl $(FLOW_SETTINGS_$(1)))))
+$(eval $(call stamp_rule,$(1)-final_timing,flow/final_timing.tcl flow/common.tcl))
+$(eval $(call stamp_rule,$(1)-gds,flow/gds.py))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call stamp_rules,$(level))))
+$(eval $(call stamp_rule,rast_slice-abstract,flow/abstract.tcl flow/common.tcl flow/rast_slice.tcl))
+
 define flow_rules
-$(BUILD)/$(1)/flow/1_floorplan.odb: $(BUILD)/$(1)/synth/$(1).v $(CONSTRAINTS_$(1)) $(FLOW_BLOCKS_$(1)) \
-		flow/floorplan.tcl flow/floorplan.py flow/layout.py flow/common.tcl flow/$(1).tcl
+$(BUILD)/$(1)/flow/1_floorplan.odb: $(BUILD)/$(1)/synth/$(1).v $(FLOW_BLOCKS_$(1)) $$(call stamp,$(1)-floorplan)
 	@mkdir -p $$(dir $$@)
 	$$(call flow_run,$(1),floorplan,1_floorplan)
 
-$(BUILD)/$(1)/flow/2_power.odb: $(BUILD)/$(1)/flow/1_floorplan.odb flow/power.tcl flow/$(1).grid.tcl $(FLOW_SETTINGS_$(1))
+$(BUILD)/$(1)/flow/2_power.odb: $(BUILD)/$(1)/flow/1_floorplan.odb $$(call stamp,$(1)-power)
 	$$(call flow_run,$(1),power,2_power)
 
-$(BUILD)/$(1)/flow/3_scan.odb: $(BUILD)/$(1)/flow/2_power.odb flow/scan_swap.tcl $(FLOW_SETTINGS_$(1))
+$(BUILD)/$(1)/flow/3_scan.odb: $(BUILD)/$(1)/flow/2_power.odb $$(call stamp,$(1)-scan_swap)
 	$$(call flow_run,$(1),scan_swap,3_scan)
 
-$(BUILD)/$(1)/flow/4_place.odb: $(BUILD)/$(1)/flow/3_scan.odb flow/place.tcl $(FLOW_SETTINGS_$(1))
+$(BUILD)/$(1)/flow/4_place.odb: $(BUILD)/$(1)/flow/3_scan.odb $$(call stamp,$(1)-place)
 	$$(call flow_run,$(1),place,4_place)
 
-$(BUILD)/$(1)/flow/5_stitch.odb: $(BUILD)/$(1)/flow/4_place.odb flow/scan_stitch.tcl $(FLOW_SETTINGS_$(1))
+$(BUILD)/$(1)/flow/5_stitch.odb: $(BUILD)/$(1)/flow/4_place.odb $$(call stamp,$(1)-scan_stitch)
 	$$(call flow_run,$(1),scan_stitch,5_stitch)
 
-$(BUILD)/$(1)/flow/6_repair.odb: $(BUILD)/$(1)/flow/5_stitch.odb flow/repair.tcl $(FLOW_SETTINGS_$(1))
+$(BUILD)/$(1)/flow/6_repair.odb: $(BUILD)/$(1)/flow/5_stitch.odb $$(call stamp,$(1)-repair)
 	$$(call flow_run,$(1),repair,6_repair)
 
-$(BUILD)/$(1)/flow/reports/6_repair_timing_ss.rpt: $(BUILD)/$(1)/flow/6_repair.odb flow/timing.tcl $(FLOW_SETTINGS_$(1))
+$(BUILD)/$(1)/flow/reports/6_repair_timing_ss.rpt: $(BUILD)/$(1)/flow/6_repair.odb $$(call stamp,$(1)-timing)
 	$$(call flow_run,$(1),timing,6_repair_timing,FLOW_STAGE=6_repair)
 	@sed -n '1,8p' $$@
 
@@ -106,34 +129,34 @@ FLOW_ROUTED_IMAGE_RESOLUTION := 0.3
 FLOW_GDS_ALLOW_EMPTY := fake.*
 
 define late_rules
-$(BUILD)/$(1)/flow/7_resize.odb: $(BUILD)/$(1)/flow/6_repair.odb flow/resize.tcl $(FLOW_SETTINGS_$(1))
+$(BUILD)/$(1)/flow/7_resize.odb: $(BUILD)/$(1)/flow/6_repair.odb $$(call stamp,$(1)-resize)
 	$$(call flow_run,$(1),resize,7_resize)
 
-$(BUILD)/$(1)/flow/8_cts.odb: $(BUILD)/$(1)/flow/7_resize.odb flow/cts.tcl $(FLOW_SETTINGS_$(1))
+$(BUILD)/$(1)/flow/8_cts.odb: $(BUILD)/$(1)/flow/7_resize.odb $$(call stamp,$(1)-cts)
 	$$(call flow_run,$(1),cts,8_cts)
 
-$(BUILD)/$(1)/flow/9_cts_repair.odb: $(BUILD)/$(1)/flow/8_cts.odb flow/cts_repair.tcl $(FLOW_SETTINGS_$(1))
+$(BUILD)/$(1)/flow/9_cts_repair.odb: $(BUILD)/$(1)/flow/8_cts.odb $$(call stamp,$(1)-cts_repair)
 	$$(call flow_run,$(1),cts_repair,9_cts_repair)
 
-$(BUILD)/$(1)/flow/10_groute.odb: $(BUILD)/$(1)/flow/9_cts_repair.odb flow/groute.tcl $(FLOW_SETTINGS_$(1))
+$(BUILD)/$(1)/flow/10_groute.odb: $(BUILD)/$(1)/flow/9_cts_repair.odb $$(call stamp,$(1)-groute)
 	$$(call flow_run,$(1),groute,10_groute)
 
-$(BUILD)/$(1)/flow/11_droute.odb: $(BUILD)/$(1)/flow/10_groute.odb flow/droute.tcl $(FLOW_SETTINGS_$(1))
+$(BUILD)/$(1)/flow/11_droute.odb: $(BUILD)/$(1)/flow/10_groute.odb $$(call stamp,$(1)-droute)
 	$$(call flow_run,$(1),droute,11_droute)
 
-$(BUILD)/$(1)/flow/11_eco.odb: $(BUILD)/$(1)/flow/11_droute.odb flow/eco.tcl $(FLOW_SETTINGS_$(1))
+$(BUILD)/$(1)/flow/11_eco.odb: $(BUILD)/$(1)/flow/11_droute.odb $$(call stamp,$(1)-eco)
 	$$(call flow_run,$(1),eco,11_eco)
 
-$(BUILD)/$(1)/flow/12_final.odb $(FLOW_FINAL_$(1))/$(1).def $(FLOW_FINAL_$(1))/$(1).spef &: $(BUILD)/$(1)/flow/11_eco.odb flow/finish.tcl $(FLOW_SETTINGS_$(1))
+$(BUILD)/$(1)/flow/12_final.odb $(FLOW_FINAL_$(1))/$(1).def $(FLOW_FINAL_$(1))/$(1).spef &: $(BUILD)/$(1)/flow/11_eco.odb $$(call stamp,$(1)-finish)
 	$$(call flow_run,$(1),finish,12_final)
 
-$(FLOW_FINAL_$(1))/$(1).gds: $(FLOW_FINAL_$(1))/$(1).def flow/gds.py $(FLOW_GDS_BLOCKS_$(1))
+$(FLOW_FINAL_$(1))/$(1).gds: $(FLOW_FINAL_$(1))/$(1).def $$(call stamp,$(1)-gds) $(FLOW_GDS_BLOCKS_$(1))
 	FLOW_GDS_LEFS="$(FLOW_GDS_LEFS_$(1))" FLOW_GDS_CELLS="$(FLOW_GDS_CELLS_$(1))" FLOW_GDS_ALLOW_EMPTY='$(FLOW_GDS_ALLOW_EMPTY)' \
 		$(PYTHON_EXE) flow/gds.py $(FLOW_PLATFORM)/KLayout/asap7.lyt $$< $(1) $$@ > $(BUILD)/$(1)/flow/gds.log 2>&1 \
 		|| { tail -20 $(BUILD)/$(1)/flow/gds.log; exit 1; }
 
 # Slow-corner setup and both corners' hold on extracted wires, one corner a session
-$(BUILD)/$(1)/flow/reports/12_final_timing_%.rpt: $(BUILD)/$(1)/flow/12_final.odb flow/final_timing.tcl
+$(BUILD)/$(1)/flow/reports/12_final_timing_%.rpt: $(BUILD)/$(1)/flow/12_final.odb $$(call stamp,$(1)-final_timing)
 	$$(call flow_run,$(1),final_timing,12_final_timing_$$*,FLOW_CORNER=$$(FLOW_CORNER_$$*))
 	@sed -n '1,6p' $$@
 
@@ -178,11 +201,11 @@ $(SLICE_VIEWS)/rast_slice.sdc: $(CONSTRAINTS_rast_slice)
 	@mkdir -p $(dir $@)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(SLICE_LEF): $(BUILD)/rast_slice/flow/12_final.odb flow/abstract.tcl $(SLICE_VIEWS)/rast_slice.sdc
+$(SLICE_LEF): $(BUILD)/rast_slice/flow/12_final.odb $(call stamp,rast_slice-abstract) $(SLICE_VIEWS)/rast_slice.sdc
 	$(call flow_env,rast_slice) FLOW_SDC=$(SLICE_VIEWS)/rast_slice.sdc FLOW_VIEWS=$(SLICE_VIEWS) FLOW_CORNER=LEF \
 		$(PNR) flow/abstract.tcl > $(SLICE_VIEWS)/lef.log 2>&1 || { tail -20 $(SLICE_VIEWS)/lef.log; exit 1; }
 
-$(SLICE_VIEWS)/rast_slice_%.lib: $(BUILD)/rast_slice/flow/12_final.odb flow/abstract.tcl $(SLICE_VIEWS)/rast_slice.sdc
+$(SLICE_VIEWS)/rast_slice_%.lib: $(BUILD)/rast_slice/flow/12_final.odb $(call stamp,rast_slice-abstract) $(SLICE_VIEWS)/rast_slice.sdc
 	$(call flow_env,rast_slice) FLOW_SDC=$(SLICE_VIEWS)/rast_slice.sdc FLOW_VIEWS=$(SLICE_VIEWS) \
 		FLOW_CORNER=$(FLOW_CORNER_$*) $(PNR) flow/abstract.tcl > $(SLICE_VIEWS)/$*.log 2>&1 \
 		|| { tail -20 $(SLICE_VIEWS)/$*.log; exit 1; }

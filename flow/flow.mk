@@ -123,7 +123,8 @@ FLOW_GDS_LEFS_rast_top := $(FLOW_GDS_LEFS) $(SLICE_LEF)
 FLOW_GDS_CELLS_rast_top := $(FLOW_GDS_CELLS) $(BUILD)/rast_slice/final/rast_slice.gds
 FLOW_GDS_BLOCKS_rast_top := $(SLICE_LEF) $(BUILD)/rast_slice/final/rast_slice.gds
 # Routed wires fill every pixel, so the picture is drawn coarser to stay small.
-FLOW_ROUTED_IMAGE_RESOLUTION := 0.3
+FLOW_ROUTED_IMAGE_RESOLUTION_rast_slice := 0.3
+FLOW_ROUTED_IMAGE_RESOLUTION_rast_top := 0.9
 
 # The record SRAMs and register files are abstracts with no layout of their own.
 FLOW_GDS_ALLOW_EMPTY := fake.*
@@ -177,7 +178,7 @@ layout-checks-$(1): $(BUILD)/$(1)/flow/12_final.odb scripts/check_layout.tcl
 
 image-routed-$(1): $(FLOW_FINAL_$(1))/$(1).def flow/image.tcl
 	$(call flow_env,$(1)) FLOW_IMAGE_DEF=$(FLOW_FINAL_$(1))/$(1).def FLOW_IMAGE=runs/$(1)_routed.png \
-		FLOW_IMAGE_RESOLUTION=$(FLOW_ROUTED_IMAGE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+		FLOW_IMAGE_RESOLUTION=$(FLOW_ROUTED_IMAGE_RESOLUTION_$(1)) QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -threads $(PNR_THREADS) -exit flow/image.tcl > $(BUILD)/$(1)/flow/image_routed.log 2>&1 \
 		|| { tail -20 $(BUILD)/$(1)/flow/image_routed.log; exit 1; }
 endef

@@ -10,8 +10,14 @@ import klayout.db as db
 # by name. Macros with no layout stay empty cells, as their LEF abstracts.
 def main():
     tech_file, def_file, top, out_file = sys.argv[1:5]
-    lef_files = os.environ["FLOW_GDS_LEFS"].split()
-    cell_gds = os.environ["FLOW_GDS_CELLS"].split()
+    # The reader takes relative LEF paths from the DEF's folder and makes an empty dummy of a
+    # macro that it does not find, so every path is made absolute and must exist.
+    lef_files = [os.path.abspath(path) for path in os.environ["FLOW_GDS_LEFS"].split()]
+    cell_gds = [os.path.abspath(path) for path in os.environ["FLOW_GDS_CELLS"].split()]
+    missing = [path for path in lef_files + cell_gds if not os.path.isfile(path)]
+    if missing:
+        print(f"gds: missing input {' '.join(missing)}")
+        return 1
     allow_empty = re.compile(os.environ.get("FLOW_GDS_ALLOW_EMPTY", "^$"))
 
     tech = db.Technology()

@@ -4,6 +4,7 @@ Jalandhar-RAST design review
 These findings are the result of reading the architecture plan against the requirements and working concrete cases through it, and the plan was corrected for each one before the work that depends on it.
 R1 to R11 come from the first reading and R12 to R17 from a second one.
 R18 came from a failing bench run after the reset distribution had been built as the plan described, and changed the plan.
+R19 came from the first routing of the top and is open.
 
 .. list-table::
    :header-rows: 1
@@ -129,6 +130,13 @@ R18 came from a failing bench run after the reset distribution had been built as
        The slice's reset port is budgeted as a one-cycle path from the head.
        The spine stages drive no port, so each column's stages take a register copy of the reset, one edge later; they are still in reset on the first edge after release, and the settle window keeps frame starts and slice events away from them for 16 cycles.
      - ``test=reset_sweep`` (core resets of 1 to 40 cycles at many points of a frame)
+   * - R19
+     - The plan gave the top 28,000 cells of its own in channels of at most 12 um.
+       The built top has 116,654 cells after placement repair, 24,232 of them flip-flops (the writeback chain stages hold 7,734 entry bits and the gather head's row buffers 4,096).
+       The channels around column 0 are 96 to 100% full of cells and the spine west of the middle about 80%, and global route overflows there (up to 272% of what detailed routing can fill, run R4).
+     - high
+     - Open. The storage of the chain stages and the gather head must shrink, or the channels widen beyond the plan's 12 um, and either changes the plan.
+     - Run R4 (global route overflow and router violations of the top)
 
 The ``test=`` runs are those of the verification note (Jalandhar-RAST verification, Runs).
 All eleven pass on the RTL, in the sign-off bench check at both levels.

@@ -205,6 +205,26 @@ The run fails if a write address or data beat moves in the window or a slice ble
 ``test=store`` prints ``FIGURE writeback_tile_cycles``, the longest span from the first to the last write beat of one tile pass, and ``FIGURE write_port_occupancy``, the share of cycles with a write beat while two tile passes are open at once.
 It fails above 136 cycles or below 0.9.
 
+Coverage
+--------
+
+Sign-off's coverage check counts line and branch points of the RTL over all eleven runs, and it is part of the quick sign-off run in CI.
+At commit ``d0c6c98`` every counted line is hit at both levels, and every counted branch but two of the top.
+
+==========  ===============  ===============  ==================
+level       lines            branches         points left out
+==========  ===============  ===============  ==================
+rast_slice  1,033 of 1,033   378 of 378       8 of 535
+rast_top    1,954 of 1,954   807 of 809       17 of 1,100
+==========  ===============  ===============  ==================
+
+Points are left out only where the configuration gives a reason:
+
+* the back end's start of a frame during a clear or a writeback pass, since the head starts a frame only while every slice reports not busy, and the sequencer's default state
+* the crossing's start handshake dropping its request before the acknowledge, which needs a synchronizer to resolve a cycle late and so never happens in simulation
+* the feeder's burst limit on a descriptor read, since the descriptor queue has 8 entries, fewer than the 16-beat burst limit
+* the ring node's default decode, since every frame register index has its own case item
+
 Known gaps
 ----------
 
@@ -212,6 +232,9 @@ The sign-off mutant check passes at both levels, but these mutants survive every
 
 * slice draw: the bin queue's write activity with the slot valid bit inverted (``rast_bin_queue``), the front end's busy without the record set-up (``rast_front``), and a row buffer clock gate enable stuck at 1 (``rast_writeback``), which changes power only and was not proved so
 * top draw: blend reading the other bank pair for one return (``rast_blend``, the data is never used), the settle window one cycle short (``rast_reset_tree``), the front end's busy without the record store (``rast_front``), and the record store's last-record flag taken on the wrong read (``rast_record_store``)
+
+Two branches of the writeback row are never taken: a tile position pushed on the same edge as a pop while exactly one position is queued (``rast_wb_row``, the ``tile_push && tile_count == 1`` arm of the pop).
+No run yet brings a slice's next tile announcement into the row on the edge its only queued tile leaves.
 
 BUSY_CYCLES is checked only loosely after a reset, so a busy term that is always covered by another one does not show.
 The bench checks idle link outputs from ten cycles into a long reset, which is looser than the interface note's third edge after assertion and fourth after release.

@@ -140,3 +140,25 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - n/a
      - 116,654
      - 234,346 core
+   * - R5
+     - rast_slice
+     - efa6efe
+     - ECO on the routed database, GDS and views
+     - +14.4
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 72,673
+     - 24,795 core
+   * - R4
+     - rast_top
+     - efa6efe
+     - detailed route (not closed), fill and GDS
+     - -171.0
+     - -131,225
+     - -15.7 (FF)
+     - 9.3% of the die over capacity
+     - 130,536
+     - 121,029
+     - 234,346 core

@@ -1,5 +1,7 @@
 include = "signoff/rast_top.limits.toml"
 design = "designs/rast_top.json"
+# The top holds eight slices and 121,000 cells of its own, so every tool gets three times its time.
+patience = 3
 
 [files]
 synth = "build/rast_top/synth/rast_top.v"
@@ -38,9 +40,9 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "g_slice*/scan_in*"]
 stage = "layout"
-reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
+reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after global placement; the stitched chains drive each slice's scan inputs from the flops ahead of it"
 
 [[crossing]]
 scheme = "synchroniser"

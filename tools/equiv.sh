@@ -54,6 +54,12 @@ ports = [port.strip() for port in head.group(1).split(",")]
 kept = ", ".join(port for port in ports if port != "scan_out")
 text = text[:head.start(1)] + kept + text[head.end(1):]
 text = re.sub(r"^(\s*)output(\s*\[[^\]]*\])?\s+scan_out\s*;", r"\1wire\2 scan_out;", text, count=1, flags=re.M)
+# Stitched chains feed each block's scan inputs from the flops ahead of it; the RTL gives every
+# block the top's scan inputs, so the copy does too.
+if sys.argv[3] == "rast_top":
+    text, blocks = re.subn(r"\.scan_in\(\{[^}]*\}\)", ".scan_in(scan_in[7:0])", text)
+    if blocks != 8:
+        sys.exit(f"equiv: {blocks} block scan inputs found, 8 expected")
 open(sys.argv[2], "w").write(text)
 EOF
 else
@@ -62,6 +68,11 @@ fi
 stages=build/$level/synth/stages
 if [ -d "$stages" ]; then
     cp -r "$stages" "$work/stages"
+    # The stage netlists instantiate the blocks without defining them, and the checker drops
+    # every stage it cannot read, so each copy gets the block stubs of the reference.
+    for stage in "$work"/stages/*.v; do
+        cat "$work/ref/ref.v.boxes" >> "$stage"
+    done
 fi
 
 # JOB

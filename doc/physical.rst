@@ -77,6 +77,11 @@ The top's own flip-flops are balanced to the slice's internal latency from its t
 Inside a slice, the macro clock pins are tapped about 40 ps ahead of the register leaves (34 to 45 ps in run R1), which covers most of the macros' 50 ps input hold at the cost of input setup, where the address and data registers have slack.
 Every clock gate of the slice drives 129 to 585 flip-flops and is sized to ICGx8DC before the tree is built, so it drives the leaf buffers itself and its output stays within the 60 ps clock transition (51 ps in run R1).
 
+The slice's register tree and macro branches are built from SLVT buffers (BUFx12, BUFx16f, BUFx24), which keeps it at seven levels and 188 to 211 ps, within the slice's 250 ps share (run R3).
+At the top the slices are sinks of the tree, which balances each slice's clock pin by the insertion delay of its timing view.
+The tree joins cells in pairs over the whole die from the southwest pin and reaches the middle at about 230 ps, so the top's flip-flops are clocked at 629 to 676 ps and the slices' at 616 to 654 ps, 60 ps apart across the hierarchy but over the 650 ps insertion limit (runs R4 and F1).
+The dedicated trunk along the head and spine that the plan describes is not built yet.
+
 Power grid and IR drop
 ----------------------
 
@@ -91,4 +96,4 @@ Hold buffers and threshold voltage
 
 Hold buffers must stay under 7% of cell area; the first revision aims at 4% to leave room for the second, whose hold uncertainty doubles to 10 ps.
 SLVT cells are at most 25% of cells; we aim at 15%, with LVT as the base for flip-flops and clock buffers and RVT off the critical paths.
-At run S1 the slice had 4.5% SLVT cells.
+At run S1 the slice had 4.5% SLVT cells; the routed slice has 5.8% and 3.35% of its cell area in hold buffers (run R5), and the routed top 9.2% and 1.12% (run R4).

@@ -40,9 +40,9 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "g_slice*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after global placement; the stitched chains drive each slice's scan inputs from the flops ahead of it"
+reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -94,3 +94,13 @@ reason = "the descriptor queue has 8 entries, fewer than the 16-beat burst limit
 module = "rast_ring_node"
 text = ["default: ;"]
 reason = "the frame register decode admits only the indices 0x02 to 0x0F, and each of them has its own case item"
+
+[[allow]]
+what = "constant_output"
+names = ["fab_arid*", "fab_arsize*", "fab_arburst*", "fab_arcache*", "fab_arprot*", "fab_awid*", "fab_awlen*", "fab_awsize*", "fab_awburst*", "fab_awcache*", "fab_awprot*"]
+reason = "AXI4 fields that the interface specification fixes: ID 0 on both ports, full-width beats of 32 and 64 bytes, INCR bursts, normal non-cacheable bufferable memory, unprivileged secure data access, and write bursts of two beats"
+
+[[allow]]
+what = "unread_input"
+names = ["fab_rid*", "fab_bid*", "fab_rlast", "fab_rresp[0]"]
+reason = "every read and write is issued with ID 0, so responses return in issue order and the IDs carry nothing; the feeder counts each burst's beats and the bench asserts that rlast agrees; SLVERR and DECERR both count as an error and OKAY and EXOKAY both as success, so only bit 1 of RRESP is read"

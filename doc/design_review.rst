@@ -67,27 +67,29 @@ R19 came from the first routing of the top and is open.
        About 400 spine bits per slice would have needed hold buffers, about 12% of the top's cell area.
      - high
      - Every top flop is balanced to the slice's internal clock latency, taken from the slice's timing view.
-     - Flat timing of both levels with parasitics at SS and FF: flop arrival spread within 120 ps and the top's hold-buffer share under 7%
+     - Flat timing of both levels with parasitics at SS and FF (run F1): arrivals across the hierarchy 60.2 ps apart at SS, 44.8 ps at FF.
+       The top's hold buffers take 1.12% of its cell area (run R4).
    * - R9
      - An ICGx1 reaches the 60 ps clock transition at about five flops.
        Its repair and a thin trunk used most of the 650 ps insertion limit, about 300 ps of it on the trunk to the east tap.
      - medium
      - Clock gates are sized to their clusters on LVT, the gate level counts in the slice's 250 ps, and the trunk has double width and spacing.
-     - Clock tree reports of both levels: gate outputs within 60 ps at SS, insertion with OCV to the farthest flops of slices 3 and 7 within 650 ps
+     - Clock tree reports of both levels: slice gate outputs within 51.6 ps at SS (run R5).
+       Insertion to the farthest flops is 675.9 ps at SS (runs R4 and F1), over the 650 ps limit, because the trunk of the plan is not built yet; open in the pending list.
    * - R10
      - The rule that every input goes straight into a flop cannot hold for ready inputs, because a sender must know in the same cycle that its word was taken.
      - medium
      - Each ready input drives its channel's output-register enables through a buffer tree, with those registers beside the pins.
        All other ports are registered.
      - ``test=random`` (random ready with the protocol checks).
-       Slow-corner timing from ``fab_wready``, ``fab_awready``, ``fab_arready`` and ``shN_q_ready``.
+       Slow-corner timing from ``fab_wready``, ``fab_awready``, ``fab_arready`` and ``shN_q_ready``: met at placement (run P5); on the routed top the worst setup path at TT starts at ``fab_wready`` (-17.2 ps, whole sign-off run of the top), on the overflowed routes.
    * - R11
      - A 24 um spine and a 40 um head exceeded the 12 um channel limit, and about 2,580 nets converged at the spine's west end, more than its tracks.
      - medium
      - The spine and the head are channels of at most 12 um.
        The gather is one pipelined chain per slice row, so two 256-bit streams reach the head, and long top nets run on M6 and M7 over the slices.
-     - Floorplan check of every channel width.
-       Top-level global route with no overflow at the spine's west end.
+     - Floorplan check of every channel width (7.8 to 11.9 um, run P5).
+       Top-level global route with no overflow at the spine's west end: it overflows (run R4), see R19.
    * - R12
      - STATUS.busy read 0 for a while after a start, until the core reported, so a second start overwrote the running frame.
      - high
@@ -140,5 +142,5 @@ R19 came from the first routing of the top and is open.
 
 The ``test=`` runs are those of the verification note (Jalandhar-RAST verification, Runs).
 All eleven pass on the RTL, in the sign-off bench check at both levels.
-The timing, clock tree and floorplan checks for R8 to R11 come with the first routed databases of both levels and are planned too.
+The timing, clock tree and floorplan checks for R8 to R11 were run on the first routed databases of both levels.
 The scoreboard and early-depth models (``make model``) have been run and pass.

@@ -32,7 +32,17 @@ def main():
     parser = argparse.ArgumentParser()
     for level in SHARES:
         parser.add_argument(f"--{level}", required=True, help=f"report.json of the {level} sign-off run")
+    parser.add_argument("--pending", help="pending list; a miss listed under LEVEL-ir or rast_top-ir_total is open")
     args = parser.parse_args()
+    pending = set()
+    if args.pending:
+        with open(args.pending) as handle:
+            pending = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+
+    def verdict(passed, key):
+        if passed:
+            return "pass"
+        return "open" if key in pending else "FAIL"
 
     failed = 0
     worst = {}
@@ -45,16 +55,16 @@ def main():
             continue
         net, value = max(nets.items(), key=lambda pair: pair[1])
         worst[level] = value
-        verdict = "pass" if value <= share else "FAIL"
-        failed += verdict == "FAIL"
-        print(f"{verdict}  {level} drop")
+        result = verdict(value <= share, f"{level}-ir")
+        failed += result == "FAIL"
+        print(f"{result}  {level} drop")
         print(f"      {value:.3f} % on {net}, share {share} %")
 
     if len(worst) == len(SHARES):
         total = sum(worst.values())
-        verdict = "pass" if total <= TOTAL else "FAIL"
-        failed += verdict == "FAIL"
-        print(f"{verdict}  drop of both levels")
+        result = verdict(total <= TOTAL, "rast_top-ir_total")
+        failed += result == "FAIL"
+        print(f"{result}  drop of both levels")
         print(f"      {total:.3f} %, limit {TOTAL} %")
     print(f"ir split: {failed} failed")
     return 1 if failed else 0

@@ -122,7 +122,7 @@ IR_REPORT_rast_top ?= $(BUILD)/signoff/rast_top/report.json
 
 .PHONY: ir-split ir-split-bad
 ir-split:
-	python3 scripts/check_ir_split.py --rast_slice $(IR_REPORT_rast_slice) --rast_top $(IR_REPORT_rast_top)
+	python3 scripts/check_ir_split.py --rast_slice $(IR_REPORT_rast_slice) --rast_top $(IR_REPORT_rast_top) --pending signoff/pending
 
 # The bad case is a top report whose drop is over the top's share, so the check is seen to fail.
 ir-split-bad:

@@ -162,3 +162,25 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - 130,536
      - 121,029
      - 234,346 core
+   * - W1
+     - rast_slice
+     - f8fc478
+     - whole sign-off, SIGNOFF PASS
+     - +19.7
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 72,673
+     - 24,795 core
+   * - W1
+     - rast_top
+     - b494407
+     - whole sign-off (DRC stopped), SIGNOFF FAIL
+     - -171.5
+     - -119,200
+     - -13.7 (FF)
+     - 9.3% of the die over capacity
+     - 130,536
+     - 121,029
+     - 234,346 core

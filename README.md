@@ -21,19 +21,19 @@ Layout figures are from commit `efa6efe` (runs R4 and R5), flat timing from F1, 
 
 | target | limit | rast_slice | rast_top |
 |---|---|---|---|
-| setup at SS, 5% OCV | 709 ps, 20 ps uncertainty | +19.7 ps at sign-off, func and shift (W1) | -171.0 ps routed, TNS -131.2 ns (R4); flat -171.0 ps (F1) |
+| setup at SS, 5% OCV | 709 ps, 20 ps uncertainty | +19.7 ps in func at sign-off (W1) | -171.0 ps routed, TNS -131.2 ns (R4); flat -171.0 ps (F1) |
 | hold at SS and FF | 5 ps uncertainty | +21.9 ps SS, +6.7 ps FF at sign-off (W1) | -4.1 ps SS, -15.7 ps FF routed (R4); flat -7.8 and -17.4 ps (F1) |
-| max transition | 120 ps data, 60 ps clock | passes at sign-off (W1) | 4,461 pins over at SS, worst 299.7 ps, at sign-off; 83.8 ps on clock nets (R4) |
+| max transition | 120 ps data, 60 ps clock | passes at sign-off (W1) | 4,461 pins over at SS, worst 299.7 ps (W1); 83.8 ps on clock nets (R4) |
 | insertion delay | 650 ps at SS | 188 to 211 ps, 221 ps with OCV (R5) | 629 to 676 ps at the top's flip-flops, 616 to 654 ps at the slices' (R4, F1) |
 | skew | 60 ps in a slice, 120 ps in all | 22.5 ps, 55.0 ps with OCV (R5) | 60.2 ps across the hierarchy, 148 ps with OCV (F1) |
 | hold buffers | under 7% of cell area | 3.35% (R5) | 1.12% (R4) |
 | SLVT cells | at most 25% | 5.8% (R5) | 9.2% (R4) |
 | slice utilization | 62% at start | 61.7% start, 68.6% final (R5) | |
 | channels | at most 12 um | | 7.8 to 11.9 um (P5) |
-| static IR drop | 2.5% (slice 1.0%, top 1.5%) | 0.71% VDD, 0.52% VSS at sign-off (W1) | 3.12% VDD, 2.95% VSS at sign-off (R4) |
-| DRC and LVS | clean | pass at sign-off (W1) | LVS: 1,288 shorts and 1 open; DRC stopped after 43 of 483 windows (R4) |
+| static IR drop | 2.5% (slice 1.0%, top 1.5%) | 0.71% VDD, 0.52% VSS at sign-off (W1) | 3.12% VDD, 2.95% VSS at sign-off (W1) |
+| DRC and LVS | clean | pass at sign-off (W1) | LVS: 1,288 shorts and 1 open; DRC stopped after 43 of 483 windows (W1) |
 | router violations | 0 | 0 (R5) | 130,536, 50,167 of them shorts (R4) |
-| global route overflow | none | none (R5) | 9.3% of the die over capacity, up to 262% (R4) |
+| global route overflow | none | no edge short of tracks (R5) | 9.3% of the die over capacity, up to 262% (R4) |
 | throughput | 32 pixels per clock | 32.0 (`test=workload`) | 32.0 |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 99.75% |
 | cells | 37,000 slice, 28,000 top own (plan) | 53,245 synthesized, 72,673 routed (R5) | 116,654 placed (P5), 121,029 routed (R4) |

@@ -238,7 +238,9 @@ LAYOUT_BAD_TARGETS := flip-flop_skew_at_SS insertion_delay_at_SS macro_clock_off
 
 .PHONY: layout-checks-bad
 layout-checks-bad: $(BUILD)/rast_slice/flow/12_final.odb scripts/check_layout.tcl tests/cases/layout_limits_bad.tcl
-	@if $(call flow_env,rast_slice) FLOW_LAYOUT_LIMITS=tests/cases/layout_limits_bad.tcl $(PNR) scripts/check_layout.tcl \
+	@: > $(BUILD)/rast_slice/flow/no_pending
+	@if $(call flow_env,rast_slice) FLOW_LAYOUT_LIMITS=tests/cases/layout_limits_bad.tcl FLOW_PENDING=$(BUILD)/rast_slice/flow/no_pending \
+			$(PNR) scripts/check_layout.tcl \
 			> $(BUILD)/rast_slice/flow/layout_checks_bad.log 2>&1; then \
 		echo "layout check passed the tightened limits"; exit 1; \
 	fi

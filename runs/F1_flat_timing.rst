@@ -33,3 +33,6 @@ The shift mode's setup miss at SS lies on the same overflowed routes as the func
 
 The bad case runs the functional constraints with a 500 ps clock and fails on setup
 (``make flat-timing-bad``).
+Once the top's flat misses were listed in the pending list, the bad case printed them as open and
+passed; it now reads an empty pending list, as the layout check's bad case does too.
+F1 changes no layout; its pictures are those of R4 (``R4_rast_top_routed.png``) and R5 (``R5_rast_slice_routed.png``).

@@ -35,3 +35,5 @@ SLVT cells                                  6.0 %           5.8 %
 cells (layout check count)                  71,693          72,673
 router markers                              0               0
 ==========================================  ==============  ==============
+
+The routed picture is ``R5_rast_slice_routed.png``.

@@ -93,3 +93,4 @@ Causes
   proof of the routed top with its chains passes (``make equiv-rast_top``).
 
 Each miss stands in ``signoff/pending`` with its figure.
+W1 changes no layout; the layouts judged are pictured in R4 and R5.

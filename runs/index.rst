@@ -162,6 +162,17 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - 130,536
      - 121,029
      - 234,346 core
+   * - F1
+     - rast_top with 8 x rast_slice
+     - efa6efe
+     - flat timing on the R4 and R5 layouts
+     - -171.0
+     - -132,168
+     - -17.4 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - 234,346 core
    * - W1
      - rast_slice
      - f8fc478

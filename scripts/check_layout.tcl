@@ -11,9 +11,13 @@ if {[info exists ::env(FLOW_LAYOUT_LIMITS)]} {
 
 # A miss that signoff/pending lists under LEVEL-layout-NAME, spaces as underscores, is printed
 # as open and does not fail the check.
+set pending_file signoff/pending
+if {[info exists ::env(FLOW_PENDING)]} {
+  set pending_file $::env(FLOW_PENDING)
+}
 set pending_keys {}
-if {[file exists signoff/pending]} {
-  set handle [open signoff/pending]
+if {[file exists $pending_file]} {
+  set handle [open $pending_file]
   foreach line [split [read $handle] \n] {
     if {[string trim $line] ne "" && ![string match #* [string trim $line]]} {
       lappend pending_keys [lindex [string trim $line] 0]

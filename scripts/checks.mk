@@ -110,7 +110,8 @@ flat-timing-bad: $(FLAT_DEPS)
 	@mkdir -p $(FLAT_DIR)
 	sed -E 's/^(create_clock .*-period )709\b/\1500/' constraints/rast_top.func.sdc > $(FLAT_DIR)/bad.sdc
 	@! cmp -s constraints/rast_top.func.sdc $(FLAT_DIR)/bad.sdc || { echo "flat-timing-bad: clock period not found"; exit 1; }
-	@if $(call flat_timing,$(FLAT_DIR)/bad.rpt,$(FLAT_DIR)/bad.sdc,func,SS) > $(FLAT_DIR)/bad.log 2>&1; then \
+	@: > $(FLAT_DIR)/no_pending
+	@if FLOW_PENDING=$(FLAT_DIR)/no_pending $(call flat_timing,$(FLAT_DIR)/bad.rpt,$(FLAT_DIR)/bad.sdc,func,SS) > $(FLAT_DIR)/bad.log 2>&1; then \
 		echo "flat timing passed a 500 ps clock"; exit 1; fi
 	@grep -q '^FAIL  setup' $(FLAT_DIR)/bad.log || { tail -5 $(FLAT_DIR)/bad.log; exit 1; }
 	@echo "flat timing rejects the 500 ps clock"

@@ -7,9 +7,14 @@ set slice_spef $::env(FLOW_SLICE_SPEF)
 set failed 0
 
 # Misses listed in signoff/pending as rast_top-flat-NAME are printed as open.
+# The bad case names an empty list, so that its misses fail.
+set pending_file signoff/pending
+if {[info exists ::env(FLOW_PENDING)]} {
+  set pending_file $::env(FLOW_PENDING)
+}
 set pending_keys {}
-if {[file exists signoff/pending]} {
-  set handle [open signoff/pending]
+if {[file exists $pending_file]} {
+  set handle [open $pending_file]
   foreach line [split [read $handle] \n] {
     if {[string trim $line] ne ""} {
       lappend pending_keys [lindex [string trim $line] 0]

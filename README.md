@@ -7,6 +7,8 @@ The target is ASAP7 at 1.41 GHz (709 ps), built as a hardened slice (`rast_slice
 
 <img src="runs/R4_rast_top_routed.png" alt="Routed top with its eight slices, run R4" width="480">
 
+Figures come from commit `efa6efe` (layouts) and the sign-off runs at `b494407` and `f8fc478`, as the table says.
+
 **The design is not signed off.**
 The slice is signed off: its whole sign-off run gives SIGNOFF PASS (29 checks passed, run W1 at commit `f8fc478`).
 The top is routed to GDS, but its route does not close: its own logic fills the channels around column 0 and the spine west of the middle, and global route overflows there (design review R19, open).

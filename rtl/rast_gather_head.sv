@@ -8,6 +8,7 @@ module rast_gather_head
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // FRAME
   input  logic [ADDR_W-1:0]    color_base,
@@ -93,6 +94,7 @@ module rast_gather_head
     ) u_row (
       .clk            (clk),
       .rst_n          (rst_n),
+      .scan_en        (scan_en),
       .color_base     (color_base),
       .color_pitch    (color_pitch),
       .depth_base     (depth_base),
@@ -302,11 +304,21 @@ module rast_gather_head
       fab_wstrb <= w_skid_valid ? w_skid_strb : row_w_strb[head_row];
       fab_wlast <= w_skid_valid ? w_skid_last : w_push && row_w_last[head_row];
     end
-    if (w_push) begin
-      w_skid_data <= row_w_data[head_row];
-      w_skid_strb <= row_w_strb[head_row];
-      w_skid_last <= row_w_last[head_row];
-    end
+  end
+
+  logic w_skid_clk;
+
+  rast_clock_gate u_w_skid_gate (
+    .clk     (clk),
+    .enable  (w_push),
+    .test_en (scan_en),
+    .gclk    (w_skid_clk)
+  );
+
+  always_ff @(posedge w_skid_clk) begin
+    w_skid_data <= row_w_data[head_row];
+    w_skid_strb <= row_w_strb[head_row];
+    w_skid_last <= row_w_last[head_row];
   end
 
   // ===========================================================================

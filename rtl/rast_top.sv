@@ -449,6 +449,7 @@ module rast_top
   ) u_gather (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .color_base     (color_base),
     .color_pitch    (color_pitch),
     .depth_base     (depth_base),
@@ -613,6 +614,7 @@ module rast_top
     ) u_wb_stage (
       .clk               (clk),
       .rst_n             (spine_rst_n[COLUMN]),
+      .scan_en           (scan_en),
       .credit_in_valid   (west_credit_valid),
       .credit_in_column  (west_credit_column),
       .credit_out_valid  (chain_credit_valid[n]),

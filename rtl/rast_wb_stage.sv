@@ -8,6 +8,7 @@ module rast_wb_stage
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // PASS CREDITS FROM THE WEST
   input  logic              credit_in_valid,
@@ -119,9 +120,20 @@ module rast_wb_stage
   // width away. A word is kept by moving the pointer. No word arrives while the buffer is full,
   // since east words come against slot credits and the slice's against the head's pass credits
   // (asserted below).
-  always_ff @(posedge clk) begin
-    if (count != (POINTER_W+1)'(DEPTH))
-      entries[write_pointer] <= in_word;
+  // Each entry has its own clock gate in place of a load multiplexer on every bit.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    rast_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (count != (POINTER_W+1)'(DEPTH) && write_pointer == POINTER_W'(i)),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[i] <= in_word;
+    end
   end
 
   always_ff @(posedge clk) begin

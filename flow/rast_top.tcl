@@ -10,8 +10,8 @@ set slice_columns 4
 set head_channel 12.0                ;# port registers, feeder, gather head, ring node
 set spine_channel 12.0               ;# record broadcast, writeback chains, reset tree, clock trunk
 set column_channel 12.0              ;# repeaters of the long top nets
-set east_channel 8.0
-set outer_channel 8.0
+set east_channel 12.0
+set outer_channel 12.0               ;# shader link repeaters, and the head's overflow over column 0
 set max_channel 12.0
 set allowed_orientations {R0 MX}
 set macro_halo 1.0
@@ -29,11 +29,11 @@ set pins_west_ready {fab_arready fab_rready fab_wready fab_awready fab_bready}
 set pins_shader {sh*}
 
 # POWER
-set rail_layer M1
+set rail_layers {M1 M2}               ;# followpins on both, joined along their length
 set strap_layer M5
-set strap_width 0.216
-set strap_pitch 7.2
-set strap_offset 1.8
+set strap_width 0.12
+set strap_pitch 3.456                 ;# each net, so five or six straps cross every vertical channel
+set strap_offset 0.972                ;# strap centres on M5 tracks
 set mesh_layers {M6 M7}
 set mesh_widths {0.288 0.288}
 set mesh_pitches {10.8 10.8}

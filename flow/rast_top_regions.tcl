@@ -10,6 +10,8 @@ set region_patterns {
     u_event_spine.bin_credit* u_event_spine.rec_credit* u_event_spine.wb_req* u_event_spine.busy*
     u_event_spine.pixels* u_reset_tree.head_rst_n* u_reset_tree.settle*
   }
+  spine   {g_slice*.u_wb_stage.own_q_* g_slice*.u_wb_stage.slice_credit* g_slice*.u_wb_stage.credit_out_*}
+  store   {g_slice*.u_wb_stage.*}
   spine   {
     u_rec_spine.* u_event_spine.stage_event* g_slice*.u_wb_stage.* u_reset_tree.spine_rst_n*
     u_reset_tree.column_rst_n*
@@ -25,13 +27,28 @@ set region_patterns {
 # ring node runs at 5 ns with 2.5 ns port budgets, so it takes column 1's region. The core reset
 # synchronizer reaches every top register and slice in one cycle through a buffer tree, so it
 # stands in column 1's region, which ends at the middle of the die.
+#
+# The writeback chain stages of columns 1 to 3, but for the registers beside their slice's
+# pins, fill the half of the column channel east of their slice that is next to the spine, on
+# their row's side. In the spine they took most of the rows that the record and writeback
+# buses need to climb to M6 and M7 over the slices. Column 0's stages stay with the head.
 set region_channels {
-  head   {west spine0 column0_south column0_north south0 north0}
-  spine1 {spine1 column1_south column1_north}
-  spine2 {spine2 column2_south column2_north}
-  spine3 {spine3 east_south east_north}
+  head    {west spine0 column0_south_outer column0_south_inner column0_north_inner column0_north_outer south0 north0}
+  spine1  {spine1 column1_south_outer column1_north_outer}
+  store1s {column1_south_inner}
+  store1n {column1_north_inner}
+  spine2  {spine2 column2_south_outer column2_north_outer}
+  store2s {column2_south_inner}
+  store2n {column2_north_inner}
+  spine3  {spine3 east_south_outer east_north_outer}
+  store3s {east_south_inner}
+  store3n {east_north_inner}
 }
-set region_of_label {head head ring spine1 reset spine1 spine0 head spine1 spine1 spine2 spine2 spine3 spine3}
+set region_of_label {
+  head head ring spine1 reset spine1 spine0 head spine1 spine1 spine2 spine2 spine3 spine3
+  store0s head store0n head store1s store1s store1n store1n
+  store2s store2s store2n store2n store3s store3s store3n store3n
+}
 
 # CHANNEL BOXES
 # Channels follow from where the floorplan put the slices, so nothing here repeats a size.
@@ -73,17 +90,28 @@ proc channel_boxes {} {
     if {$column < $last} {
       set next [lindex [dict get $slices [expr {$column + 1}]] 0]
       set high [expr {($x2 + $next) / 2}]
-      dict set boxes column${column}_south [list [list $x2 $south_low $next $spine_low]]
-      dict set boxes column${column}_north [list [list $x2 $spine_high $next $north_high]]
+      add_column_channel boxes column$column $x2 $next $south_low $spine_low $spine_high $north_high
     }
     dict set boxes spine$column [list [list $low $spine_low $high $spine_high]]
     dict set boxes south$column [list [list $x1 [$core yMin] $next $south_low]]
     dict set boxes north$column [list [list $x1 $north_high $next [$core yMax]]]
   }
   lassign [dict get $slices $last] - - x2 -
-  dict set boxes east_south [list [list $x2 $south_low [$core xMax] $spine_low]]
-  dict set boxes east_north [list [list $x2 $spine_high [$core xMax] $north_high]]
+  add_column_channel boxes east $x2 [$core xMax] $south_low $spine_low $spine_high $north_high
   return $boxes
+}
+
+# A column channel in halves, the inner half next to the spine, on the placement rows.
+proc add_column_channel {boxes_name name x1 x2 south_low spine_low spine_high north_high} {
+  upvar $boxes_name boxes
+  set row [[lindex [[ord::get_db_block] getRows] 0] getSite]
+  set row_height [$row getHeight]
+  set south_middle [expr {$south_low + (($spine_low - $south_low) / 2 / $row_height) * $row_height}]
+  set north_middle [expr {$north_high - (($north_high - $spine_high) / 2 / $row_height) * $row_height}]
+  dict set boxes ${name}_south_outer [list [list $x1 $south_low $x2 $south_middle]]
+  dict set boxes ${name}_south_inner [list [list $x1 $south_middle $x2 $spine_low]]
+  dict set boxes ${name}_north_inner [list [list $x1 $spine_high $x2 $north_middle]]
+  dict set boxes ${name}_north_outer [list [list $x1 $north_middle $x2 $north_high]]
 }
 
 proc box_area {box} {
@@ -211,6 +239,10 @@ proc assign_registers {} {
     }
     if {$label eq "spine"} {
       lappend spine $inst
+    } elseif {$label eq "store"} {
+      regexp {^g_slice\[([0-9]+)\]\.} $name -> slice
+      set side [expr {$slice < $::slice_columns ? "s" : "n"}]
+      dict set labels $inst store[expr {$slice % $::slice_columns}]$side
     } else {
       dict set labels $inst $label
     }

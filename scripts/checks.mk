@@ -52,7 +52,8 @@ FOUR_STATE_RUNS := '+test=reset' '+test=reset_sweep'
 FOUR_STATE_BENCH := $(BENCH_FILES)
 FOUR_STATE_MODELS := $(MACRO_MODELS) $(wildcard tb/cells/*.sv)
 FOUR_STATE_NETLIST_rast_slice ?= $(BUILD)/rast_slice/synth/rast_slice.v
-RTL_TOP_ONLY := $(filter-out $(filter-out rtl/rast_pkg.sv,$(RTL_rast_slice)),$(RTL_rast_top))
+# Modules that the top shares with the slice stay in, since the slice netlist defines only rast_slice.
+RTL_TOP_ONLY := $(filter-out $(filter-out rtl/rast_pkg.sv rtl/rast_clock_gate.sv,$(RTL_rast_slice)),$(RTL_rast_top))
 
 four_state = python3 scripts/four_state.py --name $(1) --bench $(FOUR_STATE_BENCH) --models $(FOUR_STATE_MODELS) \
 	$(foreach run,$(FOUR_STATE_RUNS),--run $(run)) --work $(CHECKS_DIR)/$(1)

@@ -11,6 +11,9 @@ PNR_THREADS := 4
 PNR = $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -no_splash -exit
 # The tree builder's bound on skew is its own option; the flow's clock tree stage reads it here.
 export PNR_CTS_SKEW_OPTION := -max_skew
+# The router's own command that keeps a net to a range of layers, followed by the range; the clock
+# trunk takes it.
+export PNR_NET_LAYERS := set_net_routing -layers
 
 # SIMULATION
 SIM_TOOL := poppy

@@ -38,17 +38,327 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# CLOCK TRUNK
+# A chain of placed inverters runs from the clock port up the west channel to the spine and along
+# it to the middle of the slice columns, and a balanced tree leads from there to each column. A
+# column ends in a slice tap, which clocks its two slice pins, and in feeds to register taps in
+# the spine, at the column and where the vertical channels beside it meet the spine. The top's
+# own sinks hang on the nearest register tap, below which the tree builder works. Every place is
+# taken from the slices, their clock pins and the core, so the trunk follows a changed floorplan.
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc trunk_stage {name net x y {master {}}} {
+  global block db clock_trunk_cell trunk_cells
+  if {$master eq {}} {
+    set master $clock_trunk_cell
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  lappend trunk_cells $inst
+  return $output
+}
+
+proc point_along {points distance} {
+  foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
+    lassign $start x1 y1
+    lassign $end x2 y2
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    if {$distance <= $length && $length > 0} {
+      set share [expr {double($distance) / $length}]
+      return [list [expr {$x1 + ($x2 - $x1) * $share}] [expr {$y1 + ($y2 - $y1) * $share}]]
+    }
+    set distance [expr {$distance - $length}]
+  }
+  return [lindex $points end]
+}
+
+proc path_length {points} {
+  set length 0
+  foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
+  }
+  return $length
+}
+
+# Stages stand at equal steps along the path, the last one at its end, and only the first few
+# may be placed. The first step out of a branch point may be shorter, since the cell there
+# drives both branches.
+proc trunk_path {net points count {stages -1} {first 0}} {
+  global trunk_index
+  set length [path_length $points]
+  if {$stages < 0} {
+    set stages $count
+  }
+  for {set step 1} {$step <= $stages} {incr step} {
+    set distance [expr {$length * $step / double($count)}]
+    if {$first > 0} {
+      set distance [expr {$first + ($length - $first) * ($step - 1) / double(max(1, $count - 1))}]
+    }
+    lassign [point_along $points $distance] x y
+    set net [trunk_stage clock_trunk_[incr trunk_index] $net $x $y]
+  }
+  return $net
+}
+
+# A node of the column tree feeds the middles of the two halves of its columns. Both branches
+# get as many stages as the longer one needs, so they stay balanced.
+proc tree_branches {x y taps} {
+  global hop
+  set halves [list $taps]
+  if {[llength $taps] > 1} {
+    set middle [expr {[llength $taps] / 2}]
+    set halves [list [lrange $taps 0 [expr {$middle - 1}]] [lrange $taps $middle end]]
+  }
+  set ends {}
+  set longest 0
+  foreach half $halves {
+    set end [list [expr {([lindex $half 0 0] + [lindex $half end 0]) / 2.0}] [lindex $half 0 1]]
+    lappend ends $end
+    set longest [expr {max($longest, [path_length [list [list $x $y] $end]])}]
+  }
+  set first [expr {min($longest, $hop / 2.0)}]
+  return [list $halves $ends [expr {1 + int(ceil(($longest - $first) / $hop))}] $first]
+}
+
+proc at_tap {x y taps} {
+  return [expr {[llength $taps] == 1 && [lindex $taps 0 0] == $x && [lindex $taps 0 1] == $y}]
+}
+
+proc tree_depth {x y taps} {
+  if {[at_tap $x $y $taps]} {
+    return 0
+  }
+  lassign [tree_branches $x $y $taps] halves ends count
+  set depth 0
+  foreach half $halves end $ends {
+    set depth [expr {max($depth, [tree_depth {*}$end $half])}]
+  }
+  return [expr {$depth + $count}]
+}
+
+# Each column ends in a slice tap and, beside it on the same net, one register feed for each
+# place of register taps. The feeds are buffers, so the register taps behind them take the slice
+# tap's sense. The trunk's inverters must come in pairs, so a column behind an even count takes
+# one more stage.
+proc column_taps {net x y column depth} {
+  global tap_nets register_nets register_points trunk_index clock_trunk_buffer
+  if {$depth % 2 == 0} {
+    set net [trunk_stage clock_trunk_[incr trunk_index] $net $x $y]
+  }
+  dict set tap_nets $column [trunk_stage clock_tap_$column $net $x $y]
+  set register_feeds [dict create]
+  foreach point $register_points {
+    lassign $point point_x point_y point_column index
+    if {$point_column != $column} {
+      continue
+    }
+    if {![dict exists $register_feeds $point_x]} {
+      dict set register_feeds $point_x [trunk_stage clock_register_feed_$index $net $x $y $clock_trunk_buffer]
+    }
+    dict set register_nets $index \
+      [trunk_stage clock_register_tap_$index [dict get $register_feeds $point_x] $point_x $point_y]
+  }
+}
+
+proc trunk_tree {net x y taps depth} {
+  if {[at_tap $x $y $taps]} {
+    column_taps $net $x $y [lindex $taps 0 2] $depth
+    return
+  }
+  lassign [tree_branches $x $y $taps] halves ends count first
+  foreach half $halves end $ends {
+    set path [list [list $x $y] $end]
+    if {[llength $half] == 1} {
+      set feed [trunk_path $net $path $count [expr {$count - 1}] $first]
+      column_taps $feed {*}$end [lindex $half 0 2] [expr {$depth + $count - 1}]
+    } else {
+      trunk_tree [trunk_path $net $path $count $count $first] {*}$end $half [expr {$depth + $count}]
+    }
+  }
+}
+
+set register_tree_nets {}
+set other_tree_nets {}
+if {[info exists clock_trunk] && $clock_trunk} {
+  set hop [expr {$clock_trunk_hop * [$block getDbUnitsPerMicron]}]
+  set trunk_cells {}
+  set trunk_index 0
+  set core [$block getCoreArea]
+
+  # Slices by column, south to north
+  set columns [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $block_master} {
+      dict lappend columns [[$inst getBBox] xMin] $inst
+    }
+  }
+  set taps {}
+  set spine_centres {}
+  set spine_half 0
+  set channel_edges [list [$core xMin]]
+  foreach column [lsort -integer [dict keys $columns]] {
+    set slices [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
+      [dict get $columns $column]]
+    lassign $slices south north
+    lappend spine_centres [expr {([[$south getBBox] yMax] + [[$north getBBox] yMin]) / 2.0}]
+    set spine_half [expr {max($spine_half, ([[$north getBBox] yMin] - [[$south getBBox] yMax]) / 2.0)}]
+    lappend channel_edges [[$south getBBox] xMin] [[$south getBBox] xMax]
+    set pins_x 0
+    foreach slice $slices {
+      set pins_x [expr {$pins_x + [lindex [centre [$slice findITerm $block_clock_pin]] 0]}]
+    }
+    lappend taps [list [expr {double($pins_x) / [llength $slices]}] 0 [llength $taps] $slices]
+  }
+  lappend channel_edges [$core xMax]
+  set spine_y [expr {[tcl::mathop::+ {*}$spine_centres] / [llength $spine_centres]}]
+  set taps [lmap tap $taps {lreplace $tap 1 1 $spine_y}]
+  set head_x [expr {([lindex $channel_edges 0] + [lindex $channel_edges 1]) / 2.0}]
+  set root_x [expr {([lindex $taps 0 0] + [lindex $taps end 0]) / 2.0}]
+
+  # Register taps
+  # One stands at each column in the spine, and two where each vertical channel meets the spine,
+  # one for either half of the channel. Each is fed from the nearest column.
+  set register_points {}
+  foreach tap $taps {
+    lappend register_points [list [lindex $tap 0] $spine_y [lindex $tap 2] [llength $register_points] spine]
+  }
+  foreach {west east} $channel_edges {
+    set x [expr {($west + $east) / 2.0}]
+    set pick {}
+    foreach tap $taps {
+      if {$pick eq {} || abs([lindex $tap 0] - $x) < $nearest} {
+        set pick [lindex $tap 2]
+        set nearest [expr {abs([lindex $tap 0] - $x)}]
+      }
+    }
+    foreach side {south north} {
+      lappend register_points [list $x $spine_y $pick [llength $register_points] $side]
+    }
+  }
+
+  # Head and spine
+  set port [$block findBTerm $clock_port]
+  set port_net [$port getNet]
+  set port_box [[lindex [$port getBPins] 0] getBBox]
+  set pin_x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set pin_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  set sinks [$port_net getITerms]
+  set points [list [list $pin_x $pin_y] [list $head_x $pin_y] [list $head_x $spine_y] [list $root_x $spine_y]]
+  set tree_taps [lmap tap $taps {lrange $tap 0 2}]
+  set count [expr {int(ceil([path_length $points] / $hop))}]
+  if {($count + 1 + [tree_depth $root_x $spine_y $tree_taps]) % 2 == 1} {
+    incr count
+  }
+
+  set net [trunk_stage clock_trunk_0 $port_net $pin_x $pin_y]
+  set net [trunk_path $net $points $count]
+
+  # Column tree
+  set tap_nets [dict create]
+  set register_nets [dict create]
+  trunk_tree $net $root_x $spine_y $tree_taps [expr {$count + 1}]
+
+  # Sinks onto the taps
+  set slice_columns [dict create]
+  foreach tap $taps {
+    foreach slice [lindex $tap 3] {
+      dict set slice_columns $slice [lindex $tap 2]
+    }
+  }
+  set moved [dict create]
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    $iterm disconnect
+    if {[dict exists $slice_columns $inst]} {
+      $iterm connect [dict get $tap_nets [dict get $slice_columns $inst]]
+      continue
+    }
+    # Sinks off the spine reach it through a vertical channel, so they take a channel's tap.
+    lassign [centre $iterm] x y
+    set pick {}
+    set in_spine [expr {abs($y - $spine_y) <= $spine_half}]
+    set side [expr {$y < $spine_y ? "south" : "north"}]
+    foreach point $register_points {
+      if {[lindex $point 4] ni [list $side [expr {$in_spine ? "spine" : $side}]]} {
+        continue
+      }
+      set distance [expr {abs($x - [lindex $point 0])}]
+      if {$pick eq {} || $distance < $nearest} {
+        set pick [lindex $point 3]
+        set nearest $distance
+      }
+    }
+    $iterm connect [dict get $register_nets $pick]
+    dict incr moved $pick
+  }
+  foreach point $register_points {
+    lassign $point x y column index
+    set net [dict get $register_nets $index]
+    lappend register_tree_nets [$net getName]
+    puts [format "clock: register tap %d of column %d at x %.1f um (%s), %d sinks" $index $column [micron $x] \
+      [lindex $point 4] [expr {[dict exists $moved $index] ? [dict get $moved $index] : 0}]]
+  }
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_name $source] ne $clock_port} {
+        lappend other_tree_nets [[[$block findBTerm [get_name $source]] getNet] getName]
+      }
+    }
+  }
+
+  # Trunk wires
+  # The wires between trunk cells take a wide, widely spaced rule on the upper layers, against
+  # resistance and coupling on the long runs. Holding a net to its layers is a command of the
+  # router, not of OpenROAD, so it comes from the tool settings.
+  create_ndr -name clock_trunk -width *$clock_trunk_rule_scale -spacing *$clock_trunk_rule_scale
+  foreach inst $trunk_cells {
+    set net [[$inst findITerm Y] getNet]
+    if {$net ni [concat [dict values $tap_nets] [dict values $register_nets]]} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      {*}$::env(PNR_NET_LAYERS) $clock_trunk_layers [get_nets [$net getName]]
+    }
+  }
+  puts [format "clock: trunk of %d cells from (%.1f, %.1f) um, head at x %.1f um, spine at y %.1f um, root at x %.1f um" \
+    [llength $trunk_cells] [micron $pin_x] [micron $pin_y] [micron $head_x] [micron $spine_y] [micron $root_x]]
+  detailed_placement
+}
+
 # REGISTER TREE
 # The tree builder lands on seven or eight levels after small changes of the placement, which
 # moves the insertion delay by 20 ps. Cluster settings are tried in turn until the last flip-flop
-# is clocked within the aim; failing that, the best of them is built again.
+# is clocked within the aim; failing that, the best of them is built again. Behind a trunk the
+# tree builder starts at the register taps, with cells of its own, and at the ports of the other
+# clocks as without one.
 proc build_tree {diameter leaf} {
-  global clock_buffers clock_root_buffer clock_max_skew
+  global clock_buffers clock_root_buffer clock_max_skew register_tree_nets other_tree_nets
+  global clock_trunk_tree_buffers clock_trunk_tree_root clock_trunk_tree_leaf
   estimate_parasitics -placement
   # The skew bound is an option of the tool, not of OpenROAD, so its name comes from the tool settings.
-  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    $::env(PNR_CTS_SKEW_OPTION) $clock_max_skew \
-    -sink_clustering_max_diameter $diameter -sink_clustering_buffer $leaf
+  set skew [list $::env(PNR_CTS_SKEW_OPTION) $clock_max_skew]
+  if {[llength $register_tree_nets] == 0} {
+    clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$skew \
+      -sink_clustering_max_diameter $diameter -sink_clustering_buffer $leaf
+  } else {
+    if {[llength $other_tree_nets] > 0} {
+      clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$skew \
+        -sink_clustering_max_diameter $diameter -sink_clustering_buffer $leaf -clk_nets $other_tree_nets
+    }
+    clock_tree_synthesis -buf_list $clock_trunk_tree_buffers -root_buf $clock_trunk_tree_root {*}$skew \
+      -sink_clustering_max_diameter $diameter -sink_clustering_buffer $clock_trunk_tree_leaf \
+      -clk_nets $register_tree_nets
+  }
   estimate_parasitics -placement
 }
 
@@ -70,13 +380,124 @@ if {$best_diameter != $diameter || $best_leaf ne $leaf} {
   build_tree $best_diameter $best_leaf
 }
 
-proc pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+# BALANCE WITH THE SLICES
+# A slice's registers are clocked its own latency after its clock pin, as the max_clock_tree_path
+# arc of its timing view gives it at the pin's slew. Each register tap's tree and each column's
+# slices are held to the latest slice registers, the trees a little after them: one that comes
+# early gets delay cells behind its tap, as many as its lead rounds to. Slices are never delayed
+# for a late tree. The shader ports are timed from the mean arrival at the top's registers, and
+# slices clocked after it need hold buffers on their shader inputs.
+proc block_clock_latency {pin slew} {
+  set handle [open $::env(FLOW_BLOCK_LIB_SS)]
+  set text [read $handle]
+  close $handle
+  set start [string first "pin(\"$pin\")" $text]
+  set arc [string first max_clock_tree_path $text $start]
+  regexp -start $arc {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values
+  regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"\)} $template] $text -> index
+  set index [split $index ,]
+  set values [split $values ,]
+  for {set point 1} {$point < [llength $index] - 1 && $slew > [lindex $index $point]} {incr point} {}
+  set low [lindex $index [expr {$point - 1}]]
+  set share [expr {($slew - $low) / ([lindex $index $point] - $low)}]
+  set before [lindex $values [expr {$point - 1}]]
+  return [expr {$before + ([lindex $values $point] - $before) * $share}]
 }
 
-proc centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+proc tree_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set output [[$iterm getInst] findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      } else {
+        lappend sinks [get_pins [pin_name $iterm]]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc slice_register_time {slices} {
+  global block_clock_pin
+  set pins [lmap slice $slices {get_pins "[$slice getName]/$block_clock_pin"}]
+  return [mean [lmap pin $pins {expr {[get_property $pin arrival_max_rise] + \
+    [block_clock_latency $block_clock_pin [get_property $pin slew_max_rise]]}}]]
+}
+
+if {[llength $register_tree_nets] > 0} {
+  # DELAY CELLS
+  set delay_index 0
+  for {set round 1} {$round <= $clock_trunk_balance_rounds} {incr round} {
+    set times [dict create]
+    dict for {column net} $tap_nets {
+      dict set times slices_$column [slice_register_time [lindex $taps $column 3]]
+    }
+    dict for {index net} $register_nets {
+      set sinks [tree_sinks $net]
+      if {[llength $sinks] > 0} {
+        dict set times registers_$index [mean [lmap pin $sinks {get_property $pin arrival_max_rise}]]
+      }
+    }
+    set slice_times [lmap key [dict keys $times slices_*] {dict get $times $key}]
+    set register_times [lmap key [dict keys $times registers_*] {dict get $times $key}]
+    if {$round == 1} {
+      set latest [tcl::mathfunc::max {*}$slice_times]
+    }
+    set aims [dict create]
+    dict for {key time} $times {
+      dict set aims $key [expr {[string match slices_* $key] ? $latest : $latest + $clock_trunk_slice_lead}]
+    }
+    puts [format "clock: round %d, slice registers at %.1f to %.1f ps, top registers at %.1f to %.1f ps" $round \
+      [tcl::mathfunc::min {*}$slice_times] [tcl::mathfunc::max {*}$slice_times] \
+      [tcl::mathfunc::min {*}$register_times] [tcl::mathfunc::max {*}$register_times]]
+    set added 0
+    dict for {key time} $times {
+      set cells [expr {int(round(([dict get $aims $key] - $time) / $clock_trunk_delay_step))}]
+      if {$cells <= 0} {
+        continue
+      }
+      lassign [split $key _] kind index
+      if {$kind eq "slices"} {
+        set pins [lmap slice [lindex $taps $index 3] {get_pins "[$slice getName]/$block_clock_pin"}]
+      } else {
+        set pins {}
+        foreach iterm [[dict get $register_nets $index] getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend pins [get_pins [pin_name $iterm]]
+          }
+        }
+      }
+      for {set cell 0} {$cell < $cells} {incr cell} {
+        set name clock_delay_[incr delay_index]
+        insert_buffer -buffer_cell $clock_trunk_delay_cell -load_pins $pins -buffer_name $name -net_name ${name}_clk
+        incr added
+      }
+    }
+    if {$added == 0} {
+      break
+    }
+    puts "clock: $added delay cells added"
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  # Repair behind the tree must leave the trunk, its taps and the delay cells as they are.
+  foreach inst [$block getInsts] {
+    if {[regexp {^clock_(trunk|tap|register_feed|register_tap|delay)_} [$inst getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
 }
 
 proc mean_register_arrival {} {

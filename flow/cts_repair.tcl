@@ -14,6 +14,57 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 detailed_placement
 check_placement
 
+# REGISTERS MOVED OFF THEIR LEAVES
+# Making room for hold buffers can carry a register far from its leaf buffer, past the clock
+# transition limit. Such a register moves to the nearest leaf of its own clock.
+proc register_clocks {inst} {
+  return [lmap clock [get_property [get_pins "[$inst getName]/CLK"] clocks] {get_name $clock}]
+}
+
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver {}
+  set register {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      set register [$iterm getInst]
+    }
+  }
+  if {$driver ne {} && $register ne {}} {
+    lappend leaves [list $net {*}[$driver getLocation] [register_clocks $register]]
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]] || \
+      [get_property [get_pins "[$inst getName]/CLK"] slew_max_rise] <= $clock_slew_limit} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set clocks [register_clocks $inst]
+  set pick {}
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y leaf_clocks
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$leaf_clocks eq $clocks && ($pick eq {} || $distance < $nearest)} {
+      set pick $net
+      set nearest $distance
+    }
+  }
+  set iterm [$inst findITerm CLK]
+  $iterm disconnect
+  $iterm connect $pick
+  incr moved
+}
+puts "clock: $moved registers moved to the nearest leaf"
+
 # REPORTS
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

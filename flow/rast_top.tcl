@@ -56,9 +56,11 @@ set placement_repair_timing 1
 set placement_setup_margin 5
 
 # CLOCK TREE
-# The slices are sinks of the tree, which balances them by the insertion delay in their timing
-# views, so their clock pins stay connected. The top's own flip-flops are then clocked about
-# the slice's internal latency after the slice pins.
+# A trunk of placed inverters carries the clock from the port to one slice tap per column and to
+# register taps in the spine, below which the tree builder hangs the top's own flip-flops. Their
+# trees are held to the slice registers, which are clocked the latency of the slice's timing view
+# after the slice pins. The ring clock gets its tree from its port, as without a trunk. The trunk
+# and the register trees use SLVT cells, which keep the insertion delay under 500 ps.
 set clock_port clk
 set clock_wire_layer M7
 set clock_min_layer M4
@@ -68,6 +70,20 @@ set clock_max_skew 60
 set clock_latency_aim 650
 set clock_tree_trials {60 BUFx12_ASAP7_75t_L}
 set clock_gate_sizes {0 ICGx4_ASAP7_75t_L 32 ICGx5_ASAP7_75t_L 96 ICGx8DC_ASAP7_75t_L}
+set clock_trunk 1
+set clock_trunk_cell INVx13_ASAP7_75t_SL
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_trunk_hop 120              ;# longest step between trunk cells, um
+set clock_trunk_layers M6-M7
+set clock_trunk_rule_scale 2         ;# width and spacing of the trunk wires
+set clock_trunk_tree_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_trunk_tree_root BUFx24_ASAP7_75t_SL
+set clock_trunk_tree_leaf BUFx12_ASAP7_75t_SL
+set clock_trunk_delay_cell BUFx12_ASAP7_75t_SL
+set clock_trunk_delay_step 21        ;# delay of one such cell, ps
+set clock_trunk_slice_lead 15        ;# slice registers ahead of the top registers, ps
+set clock_trunk_balance_rounds 6
+set block_clock_pin clk
 set macro_clock_pins {}
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set macro_tap_buffer BUFx16f_ASAP7_75t_L

@@ -127,10 +127,10 @@ if {[llength $gates] > 0} {
 }
 
 # CLOCK EDGES
-# Every pin on the clock network: tree and branch buffers, gates, flip-flops and macros.
+# Every pin on the clock network: trunk, tree and branch cells, gates, flip-flops and macros.
 set clock_pins [concat $flops $gates $macro_clocks]
 foreach inst [$block getInsts] {
-  if {[regexp {^(clkbuf|clock_macro)} [$inst getName]]} {
+  if {[regexp {^(clkbuf|clock_)} [$inst getName]]} {
     lappend clock_pins {*}[get_pins -of_objects [get_cells [$inst getName]]]
   } elseif {[string match ICG* [[$inst getMaster] getName]]} {
     lappend clock_pins [get_pins "[$inst getName]/CLK"]

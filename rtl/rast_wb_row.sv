@@ -8,7 +8,6 @@ module rast_wb_row
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 scan_en,
 
   // FRAME
   input  logic [ADDR_W-1:0]    color_base,
@@ -234,32 +233,11 @@ module rast_wb_row
   logic            buffer_half;
   logic [BUFFER_POINTER_W:0]   buffer_count;
 
-  // Each half entry has its own clock gate in place of a load multiplexer on every bit.
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    logic low_clk;
-    logic high_clk;
-
-    rast_clock_gate u_low_gate (
-      .clk     (clk),
-      .enable  (word_in && !buffer_half && buffer_wr == BUFFER_POINTER_W'(i)),
-      .test_en (scan_en),
-      .gclk    (low_clk)
-    );
-
-    rast_clock_gate u_high_gate (
-      .clk     (clk),
-      .enable  (word_in && buffer_half && buffer_wr == BUFFER_POINTER_W'(i)),
-      .test_en (scan_en),
-      .gclk    (high_clk)
-    );
-
-    always_ff @(posedge low_clk) begin
-      buffer_low[i] <= word_data;
-    end
-
-    always_ff @(posedge high_clk) begin
-      buffer_high[i] <= word_data;
-    end
+  always_ff @(posedge clk) begin
+    if (word_in && !buffer_half)
+      buffer_low[buffer_wr] <= word_data;
+    if (word_in && buffer_half)
+      buffer_high[buffer_wr] <= word_data;
   end
 
   always_ff @(posedge clk) begin

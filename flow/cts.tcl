@@ -278,6 +278,7 @@ if {[info exists clock_trunk] && $clock_trunk} {
     }
   }
   set moved [dict create]
+  set gate_taps [dict create]
   foreach iterm $sinks {
     set inst [$iterm getInst]
     $iterm disconnect
@@ -302,13 +303,13 @@ if {[info exists clock_trunk] && $clock_trunk} {
     }
     $iterm connect [dict get $register_nets $pick]
     dict incr moved $pick
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      dict set gate_taps $inst $pick
+    }
   }
   # Below a tap the tree builder reaches a clock gate's own net only when it is named as well.
-  foreach iterm $sinks {
-    set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend register_tree_nets [[[$inst findITerm GCLK] getNet] getName]
-    }
+  dict for {gate index} $gate_taps {
+    lappend register_tree_nets [[[$gate findITerm GCLK] getNet] getName]
   }
   foreach point $register_points {
     lassign $point x y column index
@@ -432,6 +433,15 @@ proc tree_sinks {net} {
   return $sinks
 }
 
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -444,6 +454,12 @@ proc slice_register_time {slices} {
 }
 
 if {[llength $register_tree_nets] > 0} {
+  # CLOCK GATES
+  # The tree builder balances no gated branch against its tap's other registers, so a gate at a
+  # leaf of its tap's tree clocks its registers a gate and a tree later than the rest. A late gate
+  # climbs its tap's tree a level a round, and an early one gets delay cells as a tap does.
+  set gates [dict keys $gate_taps]
+
   # DELAY CELLS
   set delay_index 0
   for {set round 1} {$round <= $clock_trunk_balance_rounds} {incr round} {
@@ -457,8 +473,14 @@ if {[llength $register_tree_nets] > 0} {
         dict set times registers_$index [mean [lmap pin $sinks {get_property $pin arrival_max_rise}]]
       }
     }
+    foreach gate $gates {
+      set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
+      if {[llength $sinks] > 0} {
+        dict set times gate_[lsearch -exact $gates $gate] [mean [lmap pin $sinks {get_property $pin arrival_max_rise}]]
+      }
+    }
     set slice_times [lmap key [dict keys $times slices_*] {dict get $times $key}]
-    set register_times [lmap key [dict keys $times registers_*] {dict get $times $key}]
+    set register_times [lmap key [concat [dict keys $times registers_*] [dict keys $times gate_*]] {dict get $times $key}]
     if {$round == 1} {
       set latest [tcl::mathfunc::max {*}$slice_times]
     }
@@ -472,12 +494,29 @@ if {[llength $register_tree_nets] > 0} {
     set added 0
     dict for {key time} $times {
       set cells [expr {int(round(([dict get $aims $key] - $time) / $clock_trunk_delay_step))}]
+      lassign [split $key _] kind index
+      if {$kind eq "gate" && $cells < 0} {
+        set clock_pin [[lindex $gates $index] findITerm CLK]
+        set driver [driver_inst [$clock_pin getNet]]
+        if {$driver eq {} || [$driver findITerm A] eq "NULL"} {
+          continue
+        }
+        set parent [[$driver findITerm A] getNet]
+        set above [driver_inst $parent]
+        if {$above ne {} && ![regexp {^clock_} [$above getName]]} {
+          $clock_pin disconnect
+          $clock_pin connect $parent
+          incr added
+        }
+        continue
+      }
       if {$cells <= 0} {
         continue
       }
-      lassign [split $key _] kind index
       if {$kind eq "slices"} {
         set pins [lmap slice [lindex $taps $index 3] {get_pins "[$slice getName]/$block_clock_pin"}]
+      } elseif {$kind eq "gate"} {
+        set pins [list [get_pins [pin_name [[lindex $gates $index] findITerm CLK]]]]
       } else {
         set pins {}
         foreach iterm [[dict get $register_nets $index] getITerms] {
@@ -495,7 +534,7 @@ if {[llength $register_tree_nets] > 0} {
     if {$added == 0} {
       break
     }
-    puts "clock: $added delay cells added"
+    puts "clock: $added delay cells added or gates moved up"
     detailed_placement
     estimate_parasitics -placement
   }

@@ -82,7 +82,7 @@ set clock_trunk_tree_leaf BUFx12_ASAP7_75t_SL
 set clock_trunk_delay_cell BUFx12_ASAP7_75t_SL
 set clock_trunk_delay_step 21        ;# delay of one such cell, ps
 set clock_trunk_slice_lead 15        ;# slice registers ahead of the top registers, ps
-set clock_trunk_balance_rounds 6
+set clock_trunk_balance_rounds 12
 set block_clock_pin clk
 set macro_clock_pins {}
 set macro_clock_buffer BUFx16f_ASAP7_75t_L

@@ -28,12 +28,16 @@ set region_patterns {
 # synchronizer reaches every top register and slice in one cycle through a buffer tree, so it
 # stands in column 1's region, which ends at the middle of the die.
 #
-# The writeback chain stages of columns 1 to 3, but for the registers beside their slice's
-# pins, fill the half of the column channel east of their slice that is next to the spine, on
-# their row's side. In the spine they took most of the rows that the record and writeback
-# buses need to climb to M6 and M7 over the slices. Column 0's stages stay with the head.
+# The writeback chain stages, but for the registers beside their slice's pins, fill the half of
+# the column channel east of their slice that is next to the spine, on their row's side. In the
+# spine they took most of the rows that the record and writeback buses need to climb to M6 and
+# M7 over the slices, and column 0's stages spread over the whole head, with clock trees behind
+# their entry gates 250 ps slower than the rest. Column 0's stages, with twice the entries, take
+# the whole column channel.
 set region_channels {
-  head    {west spine0 column0_south_outer column0_south_inner column0_north_inner column0_north_outer south0 north0}
+  head    {west spine0 south0 north0}
+  store0s {column0_south_inner column0_south_outer}
+  store0n {column0_north_inner column0_north_outer}
   spine1  {spine1 column1_south_outer column1_north_outer}
   store1s {column1_south_inner}
   store1n {column1_north_inner}
@@ -46,7 +50,7 @@ set region_channels {
 }
 set region_of_label {
   head head ring spine1 reset spine1 spine0 head spine1 spine1 spine2 spine2 spine3 spine3
-  store0s head store0n head store1s store1s store1n store1n
+  store0s store0s store0n store0n store1s store1s store1n store1n
   store2s store2s store2n store2n store3s store3s store3n store3n
 }
 

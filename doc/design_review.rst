@@ -69,13 +69,15 @@ R19 came from the first routing of the top and is open.
      - Every top flop is balanced to the slice's internal clock latency, taken from the slice's timing view.
      - Flat timing of both levels with parasitics at SS and FF (run F1): arrivals across the hierarchy 60.2 ps apart at SS, 44.8 ps at FF.
        The top's hold buffers take 1.12% of its cell area (run R4).
+       With the trunk, the top's register trees are held to the slice registers by delay cells, 478 to 567 ps at the clock tree stage, but after routing through the overflowed spine the arrivals are 162.2 ps apart at SS (runs R7 and F2, open in the pending list).
    * - R9
      - An ICGx1 reaches the 60 ps clock transition at about five flops.
        Its repair and a thin trunk used most of the 650 ps insertion limit, about 300 ps of it on the trunk to the east tap.
      - medium
      - Clock gates are sized to their clusters on LVT, the gate level counts in the slice's 250 ps, and the trunk has double width and spacing.
      - Clock tree reports of both levels: slice gate outputs within 51.6 ps at SS (run R5).
-       Insertion to the farthest flops is 675.9 ps at SS (runs R4 and F1), over the 650 ps limit, because the trunk of the plan is not built yet; open in the pending list.
+       Insertion to the farthest flops was 675.9 ps at SS without the trunk (runs R4 and F1).
+       The trunk of the plan, built in run R7, clocks every flip-flop by 567 ps at the clock tree stage, but its routed wires detour through the overflowed spine, and the farthest flops are clocked at 720.7 ps (756.7 ps with OCV, run F2); open in the pending list with R19.
    * - R10
      - The rule that every input goes straight into a flop cannot hold for ready inputs, because a sender must know in the same cycle that its word was taken.
      - medium
@@ -134,11 +136,13 @@ R19 came from the first routing of the top and is open.
      - ``test=reset_sweep`` (core resets of 1 to 40 cycles at many points of a frame)
    * - R19
      - The plan gave the top 28,000 cells of its own in channels of at most 12 um.
-       The built top has 116,654 cells after placement repair, 24,232 of them flip-flops (the writeback chain stages hold 7,734 entry bits and the gather head's row buffers 4,096).
-       The channels around column 0 are 96 to 100% full of cells and the spine west of the middle about 80%, and global route overflows there (up to 272% of what detailed routing can fill, run R4).
+       The built top had 116,654 cells after placement repair, 24,232 of them flip-flops (the writeback chain stages hold 7,734 entry bits and the gather head's row buffers 4,096).
+       The channels around column 0 were 96 to 100% full of cells and the spine west of the middle about 80%, and global route overflowed there (up to 262% of what detailed routing can fill, run R4).
+       With the storage on clock gates, every channel at 12 um and the chain stages beside the spine, the top has 108,662 cells and its regions are 10 to 58% full at placement, but global route still overflows 9% of the die and the router leaves 136,167 markers, 85% of them in the spine and over the slices within 30 um of it (run R6).
+       About 1,100 top nets span each column boundary west of the middle within 20 um of the spine, mostly the record bus with its configuration fields (about 360 bits) and the two writeback chains (2 x 259 bits), against about 430 horizontal tracks on M4 and M6 in an 11.88 um spine, beside 665 slice pins on each of its edges.
      - high
-     - Open. The storage of the chain stages and the gather head must shrink, or the channels widen beyond the plan's 12 um, and either changes the plan.
-     - Run R4 (global route overflow and router violations of the top)
+     - Open. Clock gates replaced the storage's load multiplexers, every channel takes 12 um and the chain stages moved beside the spine (run R6); the remaining fault is the spine's bus width, which only a change of the plan mends, such as narrower chain links or the buses taken over the slices on assigned M6 tracks.
+     - Runs R4 and R6 (global route overflow and router violations of the top)
 
 The ``test=`` runs are those of the verification note (Jalandhar-RAST verification, Runs).
 All eleven pass on the RTL, in the sign-off bench check at both levels.

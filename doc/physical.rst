@@ -54,8 +54,15 @@ With slice width ``W``, slice height ``H`` and channel widths ``c`` of at most 1
 * width = head channel + 4W + 3 column channels + east channel
 * height = 2 outer channels + 2H + spine channel
 
-With the run P1 slice this gives 671.328 x 338.58 um (run P2), with a head channel of 11.664 um, column channels of 11.664 um and a spine of 11.88 um.
-The outer channels along the north and south edges are 7.83 um, enough for the shader link pins' port buffers.
+With the run P1 slice this gave 671.328 x 338.58 um (run P2), with a head channel of 11.664 um, column channels of 11.664 um, a spine of 11.88 um and outer channels of 7.83 um along the north and south edges.
+The top's own logic filled the channels around column 0 (design review R19), so every channel now takes the full 12 um that the placement grid allows: 11.664 um for the head, column and east channels and 11.88 um for the spine and the outer channels.
+With the R5 slice the die is 687.312 x 351 um (run R6).
+
+The top's logic is fenced by channel through global placement:
+
+* the head (ports, feeder, gather head, crossing, frame control, and column 0's chain stages) takes the west channel, the spine over column 0, both column channels east of column 0 and the outer channels over column 0;
+* each later column's spine stage takes its spine stretch and the outer halves of the column channels east of its slices, with the ring node and the core reset synchronizer in column 1;
+* each later column's writeback chain stage, but for the registers beside its slice's pins, takes the half of the column channel east of its slice that lies next to the spine, on its row's side, so the spine keeps rows for the buses that climb to M6 and M7.
 
 Port budgets
 ------------
@@ -78,9 +85,15 @@ Inside a slice, the macro clock pins are tapped about 40 ps ahead of the registe
 Every clock gate of the slice drives 129 to 585 flip-flops and is sized to ICGx8DC before the tree is built, so it drives the leaf buffers itself and its output stays within the 60 ps clock transition (51 ps in run R1).
 
 The slice's register tree and macro branches are built from SLVT buffers (BUFx12, BUFx16f, BUFx24), which keeps it at seven levels and 188 to 211 ps, within the slice's 250 ps share (run R3).
-At the top the slices are sinks of the tree, which balances each slice's clock pin by the insertion delay of its timing view.
-The tree joins cells in pairs over the whole die from the southwest pin and reaches the middle at about 230 ps, so the top's flip-flops are clocked at 629 to 676 ps and the slices' at 616 to 654 ps, 60 ps apart across the hierarchy but over the 650 ps insertion limit (runs R4 and F1).
-The dedicated trunk along the head and spine that the plan describes is not built yet.
+At the top a trunk of placed SLVT inverters (INVx13, at most 120 um apart) runs from the southwest pin up the west channel to the spine, along the spine to the middle of the columns, and from there as a balanced tree to each column.
+Its wires take a rule of twice the width and spacing on M6 and M7.
+Each column ends in a slice tap, which drives only the two slice clock pins at the middle of their spine edges, and beside it in feeds to register taps: one in the spine at the column, and one for each half of each vertical channel where it meets the spine.
+The top's flip-flops hang on the nearest register tap, below which the tree builder builds an SLVT tree.
+A slice's registers are clocked the latency of its timing view (about 205 ps at SS, the ``max_clock_tree_path`` arc at the pin's slew) after its clock pin, and each register tap's tree is held 15 ps after the latest slice registers by delay cells behind the tap.
+The tree builder balances no gated branch against the rest of its tap, so each clock gate's registers are measured too: an early gate gets delay cells ahead of it and a late one moves up its tap's tree.
+The first tree, built from the southwest pin by the tree builder alone, clocked the top's flip-flops at 629 to 676 ps, over the 650 ps limit (run R4).
+With the trunk, the slices' registers are clocked at 478 to 481 ps and the top's register groups at 489 to 567 ps at the clock tree stage, but the routed trunk and trees detour through the overflowed spine, and the top's flip-flops are clocked at 594 to 721 ps after routing, 162 ps apart across the hierarchy (runs R7 and F2).
+The gather row buffers load through multiplexers rather than clock gates, because each gate's tree spread over the head and clocked its registers about 370 ps after the rest.
 
 Power grid and IR drop
 ----------------------
@@ -89,11 +102,15 @@ The static IR limit of 2.5% of 0.63 V is shared as 1.0% (6.3 mV) in the slice an
 Macro power for the analysis is 2.5 mW for each bank and 3.5 mW for each record SRAM, 27 mW for each slice.
 The slice grid has M1 and M2 followpins joined along their length, and vertical M5 straps 0.12 um wide at 2.592 um for each net, centred on M5 tracks, which are its supply pins and cross the macros' M4 supply bars three times for each net.
 An earlier grid of M1 rails and 0.216 um straps at 7.2 um dropped 3.7% on VDD and 4.8% on VSS at the clock buffers beside the macro halos and under the pin rows, and the new one drops 0.58% and 0.57% (runs R1 and R2).
-The top grid has horizontal M6 and vertical M7 straps over the slices, joined to the slices' M5 straps, with M5 straps in the channels for the top's own rows.
+The top grid has horizontal M6 and vertical M7 straps 0.288 um wide at 10.8 um over the whole die, joined to the slices' M5 straps.
+In the channels the top's rows have M1 and M2 followpins and vertical M5 straps 0.12 um wide at 3.456 um for each net, on M5 tracks, with the shader pins kept 0.072 um clear of them.
+The first top grid, with M1 rails and 0.216 um straps at 7.2 um, dropped 3.12% on VDD and 2.95% on VSS at sign-off (run W1).
+Rebuilt on that layout and solved with the same instance power and layer resistances, the new grid drops 0.88% and 0.80%; without M2 rails no strap pattern came below 1.46%.
+The M2 rails take 2 of the 7.5 M2 tracks of each row, and the straps 30 M5 tracks in each 11.664 um channel.
 
 Hold buffers and threshold voltage
 ----------------------------------
 
 Hold buffers must stay under 7% of cell area; the first revision aims at 4% to leave room for the second, whose hold uncertainty doubles to 10 ps.
 SLVT cells are at most 25% of cells; we aim at 15%, with LVT as the base for flip-flops and clock buffers and RVT off the critical paths.
-At run S1 the slice had 4.5% SLVT cells; the routed slice has 5.8% and 3.35% of its cell area in hold buffers (run R5), and the routed top 9.2% and 1.12% (run R4).
+At run S1 the slice had 4.5% SLVT cells; the routed slice has 5.8% and 3.35% of its cell area in hold buffers (run R5), and the routed top 15.7% and 0.43% (run R7), its trunk and register trees being SLVT.

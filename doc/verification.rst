@@ -209,13 +209,13 @@ Coverage
 --------
 
 Sign-off's coverage check counts line and branch points of the RTL over all eleven runs, and it is part of the quick sign-off run in CI.
-At commit ``d0c6c98`` every counted line is hit at both levels, and every counted branch but two of the top.
+At commit ``d0c6c98`` for the slice and ``784eb6f`` for the top every counted line is hit at both levels, and every counted branch but two of the top.
 
 ==========  ===============  ===============  ==================
 level       lines            branches         points left out
 ==========  ===============  ===============  ==================
 rast_slice  1,033 of 1,033   378 of 378       8 of 535
-rast_top    1,954 of 1,954   807 of 809       17 of 1,100
+rast_top    1,954 of 1,954   803 of 805       17 of 1,097
 ==========  ===============  ===============  ==================
 
 Points are left out only where the configuration gives a reason:

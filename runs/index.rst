@@ -195,3 +195,36 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - 130,536
      - 121,029
      - 234,346 core
+   * - R6
+     - rast_top
+     - 49fdb93
+     - detailed route (not closed), fill and GDS
+     - -284.2
+     - -158,003
+     - -68.9 (SS)
+     - 9% of the die over capacity
+     - 136,167
+     - 108,662
+     - 241,247 core
+   * - R7
+     - rast_top
+     - 263817d
+     - detailed route (not closed), fill and GDS, with the clock trunk
+     - -337.6
+     - -208,304
+     - -109.2 (FF)
+     - 11% of the die over capacity
+     - 130,524
+     - 113,284
+     - 241,247 core
+   * - F2
+     - rast_top with 8 x rast_slice
+     - 263817d
+     - flat timing on the R7 and R5 layouts
+     - -337.6
+     - -201,087
+     - -156.6 (SS)
+     - n/a
+     - n/a
+     - n/a
+     - 241,247 core

@@ -228,3 +228,14 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - n/a
      - n/a
      - 241,247 core
+   * - W2
+     - rast_top
+     - 263817d
+     - whole sign-off with DRC to its end, SIGNOFF FAIL
+     - -334.7
+     - -180,300
+     - -105.0 (SS)
+     - 11% of the die over capacity
+     - 130,524
+     - 113,284
+     - 241,247 core

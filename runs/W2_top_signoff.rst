@@ -50,3 +50,6 @@ Causes
   netlist``).
 
 Each miss stands in ``signoff/pending`` with its figure.
+
+The levels check failed only because the slice's whole run W1 predated the top's RTL change; after
+the slice's run was repeated (W3), the top's levels check passes when run on its own.

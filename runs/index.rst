@@ -239,3 +239,14 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - 130,524
      - 113,284
      - 241,247 core
+   * - W3
+     - rast_slice
+     - 19bf699
+     - whole sign-off repeated after the top's RTL change, SIGNOFF PASS
+     - +19.7
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 72,673
+     - 24,795 core

@@ -10,7 +10,7 @@ The target is ASAP7 at 1.41 GHz (709 ps), built as a hardened slice (`rast_slice
 Figures come from commit `263817d` for the top (layout R7, flat timing F2, whole sign-off W2) and from commit `efa6efe` for the slice's layout (R5), whose whole sign-off W1 ran at `f8fc478`; the table names the run of each figure.
 
 **The design is not signed off.**
-The slice's layout is signed off: its whole sign-off run gave SIGNOFF PASS (29 checks passed, run W1 at commit `f8fc478`); the top's RTL has changed since, and the slice's bench runs the whole design, so W1 no longer counts for the top until the slice's whole run is repeated.
+The slice is signed off: its whole sign-off run gives SIGNOFF PASS (29 checks passed), first in run W1 at commit `f8fc478` and again in W3 at `19bf699`, after the top's RTL change, since the slice's bench runs the whole design.
 The top is routed to GDS with the plan's clock trunk, but its route does not close: about 1,100 top nets run along the 12 um spine, which holds about 430 horizontal tracks, and global route overflows there and over the slice edges beside it (design review R19, open).
 The B0 ECO has not started.
 
@@ -20,7 +20,7 @@ Since the freeze, R19 has led to clock gates on the writeback chain entries and 
 
 ## Targets and results
 
-Layout figures are from runs R5 (slice) and R7 (top), flat timing from F2, and sign-off figures from the whole runs W1 (slice, `f8fc478`) and W2 (top, `263817d`); their records, with layout pictures and report excerpts, are in `runs/`. `runs/signoff.csv` holds the slice's recorded sign-off figures, written by the sign-off command's `--record`.
+Layout figures are from runs R5 (slice) and R7 (top), flat timing from F2, and sign-off figures from the whole runs W1 and W3 (slice, `f8fc478` and `19bf699`) and W2 (top, `263817d`); their records, with layout pictures and report excerpts, are in `runs/`. `runs/signoff.csv` holds the slice's recorded sign-off figures, written by the sign-off command's `--record`.
 
 | target | limit | rast_slice | rast_top |
 |---|---|---|---|
@@ -49,11 +49,11 @@ Closed:
 * Specification, interface note, floorplan and clocking note, integration notes, verification note and design review table in `doc/`.
 * Python reference model and case generator (`model/`); Murphi models of the scoreboard and the early-depth pipeline, with broken variants (`make model`).
 * RTL of both levels (`rtl/`) and the self-checking top-level testbench (`tb/`): all eleven runs pass, 32.0 pixels per clock; mutants and coverage pass at both levels.
-* The slice's layout, signed off in W1: flow from synthesis to GDS and views, with an ECO stage on the routed database; its clock tree meets its targets (R3, R5).
+* The slice, signed off in W1 and again in W3: flow from synthesis to GDS and views, with an ECO stage on the routed database; its clock tree meets its targets (R3, R5).
 * Top flow from synthesis to GDS with the plan's clock trunk (R7), 12 um channels and a grid of M1 and M2 followpins (R6).
 * Scan shift through every chain of the routed slice and of the routed top with all eight routed slices, the four-state reset check, flat timing across the hierarchy, the layout, floorplan, IR split and flow slack checks, each with its bad case.
 * Equivalence of both levels' routed netlists, with their scan chains, to the RTL.
-* A whole sign-off run of the top, DRC included (W2).
+* A whole sign-off run of the top, DRC included (W2); its levels check, which failed there on the slice's stale run, passes on its own after W3.
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -64,7 +64,6 @@ Open, each listed in `signoff/pending` with its figure:
 * One write-data port register behind its clock gate is clocked 67 ps off the port registers' mean, against 35.5 ps (W2).
 * The top's RTL check does not run: its reader takes the chain stage entries, each written through a clock gate of its own, as a memory with several write clocks.
 * Sign-off's equivalence and RTL checks cannot take the slices' scan inputs as rewired by the chains (`tool:` rows); the project's own proof of the routed top stands in.
-* The slice's whole sign-off run must be repeated: W1 passed at `f8fc478`, and since then only the top's RTL has changed, which the slice's bench runs too; the slice's DEF and GDS are byte for byte those that W1 judged. Until then the top's levels check fails.
 * The B0 ECO.
 
 ## Tools and commands

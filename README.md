@@ -63,7 +63,7 @@ Open, each listed in `signoff/pending` with its figure:
 * The top's static IR drop: 6.04% on VDD at the slices' supply nodes (W2), against 0.88% when the same grid was rebuilt on the R4 layout; the cause in the wider R7 floorplan is not yet found. The top's own cells drop 1.53%.
 * One write-data port register behind its clock gate is clocked 67 ps off the port registers' mean, against 35.5 ps (W2).
 * The top's RTL check does not run: its reader takes the chain stage entries, each written through a clock gate of its own, as a memory with several write clocks.
-* Sign-off's equivalence and RTL checks cannot take the slices' scan inputs as rewired by the chains (`tool:` rows); the project's own proof of the routed top stands in.
+* Sign-off's equivalence check cannot take the slices' scan inputs as rewired by the chains (a `tool:` row, tried again with sign-off 1.6d); the project's own proof of the routed top stands in.
 * The B0 ECO.
 
 ## Tools and commands

@@ -20,3 +20,4 @@ Skew across the hierarchy fails at both corners: the routed trunk and register t
 120 to 150 ps later than at the clock tree stage, unevenly (run R7), where F1 had read 60.2 ps on
 the tree builder's own tree.
 Every miss stands in the pending list under ``rast_top-flat-``.
+The layouts timed are pictured in ``R7_rast_top_routed.png`` and ``R5_rast_slice_routed.png``.

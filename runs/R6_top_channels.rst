@@ -96,3 +96,4 @@ SLVT cells                            9.2%               12.5%
 
 Timing is worse than in R4, because the routes through the overflowed spine are longer.
 The clock tree is still the tree builder's alone; the trunk is the subject of the next run.
+The routed picture is ``R6_rast_top_routed.png``.

@@ -50,6 +50,7 @@ Causes
   netlist``).
 
 Each miss stands in ``signoff/pending`` with its figure.
+W2 changes no layout; the layout judged is pictured in ``R7_rast_top_routed.png``.
 
 The levels check failed only because the slice's whole run W1 predated the top's RTL change; after
 the slice's run was repeated (W3), the top's levels check passes when run on its own.

@@ -24,3 +24,4 @@ The top's levels check, run on its own afterwards, passes:
   PASS  levels       1 of 1 items passed
 
 The figures equal W1's, which ``runs/signoff.csv`` holds.
+W3 changes no layout; the layout judged is that of R5, pictured in ``R5_rast_slice_routed.png``.

@@ -30,4 +30,8 @@ top_supply_layer = "M5"
 
 [[goal]]
 figure = "bench_pixels_per_clock"
-min = 4.0
+min = 16.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 24800

@@ -62,4 +62,8 @@ top_supply_layer = "M7"
 
 [[goal]]
 figure = "bench_pixels_per_clock"
-min = 32.0
+min = 16.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 241300

@@ -145,14 +145,21 @@ slack-bad:
 
 
 # CONTINUOUS INTEGRATION
-# Each step runs whatever failed before it, and the summary line counts them.
-CI_STEPS = signoff-quick-rast_slice signoff-quick-rast_top synth-rast_slice synth-rast_top \
+# The quick sign-off runs of both levels need no layout, so they run beside the flow and are
+# counted at the end. Each step runs whatever failed before it, and the summary line counts them.
+CI_BACKGROUND = signoff-quick-rast_slice signoff-quick-rast_top
+CI_STEPS = synth-rast_slice synth-rast_top \
 	$(FLOW_CI_STEPS) slack-rast_slice slack-rast_top slack-bad layout-checks-bad ir-split-bad scan-shift-rast_slice scan-shift-bad \
 	four-state equiv-rast_slice equiv-rast_top early-rast_slice early-rast_top $(FLOORPLAN_CHECK_STEP)
 
 .PHONY: check ci
 check ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(BUILD)/ci; \
+	passed=0; failed=0; pids=""; \
+	for step in $(CI_BACKGROUND); do \
+		$(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1 & pids="$$pids $$!"; \
+		echo "=== $$step: started beside the flow ($(BUILD)/ci/$$step.log)"; \
+	done; \
 	for step in $(CI_STEPS); do \
 		echo "=== $$step"; \
 		if $(MAKE) --no-print-directory $$step; then \
@@ -160,6 +167,16 @@ check ci:
 		else \
 			failed=$$((failed + 1)); echo "=== $$step: FAIL"; \
 		fi; \
+	done; \
+	set -- $$pids; \
+	for step in $(CI_BACKGROUND); do \
+		echo "=== $$step"; \
+		if wait $$1; then \
+			cat $(BUILD)/ci/$$step.log; passed=$$((passed + 1)); echo "=== $$step: pass"; \
+		else \
+			cat $(BUILD)/ci/$$step.log; failed=$$((failed + 1)); echo "=== $$step: FAIL"; \
+		fi; \
+		shift; \
 	done; \
 	$(if $(FLOW_CI_STEPS),,failed=$$((failed + 1)); echo "=== flow: FAIL (flow/flow.mk gives no steps)";) \
 	$(if $(FLOORPLAN_CHECK_STEP),,failed=$$((failed + 1)); echo "=== floorplan check: FAIL (flow/flow.mk gives no step)";) \

@@ -49,6 +49,15 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
 proc centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -153,7 +162,7 @@ proc tree_depth {x y taps} {
 # tap's sense. The trunk's inverters must come in pairs, so a column behind an even count takes
 # one more stage.
 proc column_taps {net x y column depth} {
-  global tap_nets register_nets register_points trunk_index clock_trunk_buffer
+  global tap_nets register_nets register_points trunk_index clock_trunk_buffer hop
   if {$depth % 2 == 0} {
     set net [trunk_stage clock_trunk_[incr trunk_index] $net $x $y]
   }
@@ -167,8 +176,15 @@ proc column_taps {net x y column depth} {
     if {![dict exists $register_feeds $point_x]} {
       dict set register_feeds $point_x [trunk_stage clock_register_feed_$index $net $x $y $clock_trunk_buffer]
     }
-    dict set register_nets $index \
-      [trunk_stage clock_register_tap_$index [dict get $register_feeds $point_x] $point_x $point_y]
+    set feed [dict get $register_feeds $point_x]
+    # An outer tap lies a slice height down its channel, so inverter pairs carry the feed there.
+    if {[string match outer_* [lindex $point 4]]} {
+      set path [list [list $x $y] [list $point_x $y] [list $point_x $point_y]]
+      set count [expr {int(ceil([path_length $path] / $hop))}]
+      set count [expr {$count + $count % 2}]
+      set feed [trunk_path $feed $path [expr {$count + 1}] $count]
+    }
+    dict set register_nets $index [trunk_stage clock_register_tap_$index $feed $point_x $point_y]
   }
 }
 
@@ -208,6 +224,8 @@ if {[info exists clock_trunk] && $clock_trunk} {
   set spine_centres {}
   set spine_half 0
   set channel_edges [list [$core xMin]]
+  set south_low [$core yMax]
+  set north_high [$core yMin]
   foreach column [lsort -integer [dict keys $columns]] {
     set slices [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
       [dict get $columns $column]]
@@ -215,6 +233,8 @@ if {[info exists clock_trunk] && $clock_trunk} {
     lappend spine_centres [expr {([[$south getBBox] yMax] + [[$north getBBox] yMin]) / 2.0}]
     set spine_half [expr {max($spine_half, ([[$north getBBox] yMin] - [[$south getBBox] yMax]) / 2.0)}]
     lappend channel_edges [[$south getBBox] xMin] [[$south getBBox] xMax]
+    set south_low [expr {min($south_low, [[$south getBBox] yMin])}]
+    set north_high [expr {max($north_high, [[$north getBBox] yMax])}]
     set pins_x 0
     foreach slice $slices {
       set pins_x [expr {$pins_x + [lindex [centre [$slice findITerm $block_clock_pin]] 0]}]
@@ -222,14 +242,17 @@ if {[info exists clock_trunk] && $clock_trunk} {
     lappend taps [list [expr {double($pins_x) / [llength $slices]}] 0 [llength $taps] $slices]
   }
   lappend channel_edges [$core xMax]
+  set outer_south_y [expr {([$core yMin] + $south_low) / 2.0}]
+  set outer_north_y [expr {($north_high + [$core yMax]) / 2.0}]
   set spine_y [expr {[tcl::mathop::+ {*}$spine_centres] / [llength $spine_centres]}]
   set taps [lmap tap $taps {lreplace $tap 1 1 $spine_y}]
   set head_x [expr {([lindex $channel_edges 0] + [lindex $channel_edges 1]) / 2.0}]
   set root_x [expr {([lindex $taps 0 0] + [lindex $taps end 0]) / 2.0}]
 
   # Register taps
-  # One stands at each column in the spine, and two where each vertical channel meets the spine,
-  # one for either half of the channel. Each is fed from the nearest column.
+  # One stands at each column in the spine, two where each vertical channel meets the spine, one
+  # for either half of the channel, and two where it meets the outer channels, for the writeback
+  # chain stages there. Each is fed from the nearest column.
   set register_points {}
   foreach tap $taps {
     lappend register_points [list [lindex $tap 0] $spine_y [lindex $tap 2] [llength $register_points] spine]
@@ -245,6 +268,9 @@ if {[info exists clock_trunk] && $clock_trunk} {
     }
     foreach side {south north} {
       lappend register_points [list $x $spine_y $pick [llength $register_points] $side]
+    }
+    foreach side {south north} y [list $outer_south_y $outer_north_y] {
+      lappend register_points [list $x $y $pick [llength $register_points] outer_$side]
     }
   }
 
@@ -286,16 +312,16 @@ if {[info exists clock_trunk] && $clock_trunk} {
       $iterm connect [dict get $tap_nets [dict get $slice_columns $inst]]
       continue
     }
-    # Sinks off the spine reach it through a vertical channel, so they take a channel's tap.
+    # Sinks off the spine take the nearest tap of their half: a channel's, or an outer one.
     lassign [centre $iterm] x y
     set pick {}
     set in_spine [expr {abs($y - $spine_y) <= $spine_half}]
     set side [expr {$y < $spine_y ? "south" : "north"}]
     foreach point $register_points {
-      if {[lindex $point 4] ni [list $side [expr {$in_spine ? "spine" : $side}]]} {
+      if {[lindex $point 4] ni [list $side [expr {$in_spine ? "spine" : "outer_$side"}]]} {
         continue
       }
-      set distance [expr {abs($x - [lindex $point 0])}]
+      set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
       if {$pick eq {} || $distance < $nearest} {
         set pick [lindex $point 3]
         set nearest $distance
@@ -314,9 +340,27 @@ if {[info exists clock_trunk] && $clock_trunk} {
   foreach point $register_points {
     lassign $point x y column index
     set net [dict get $register_nets $index]
-    lappend register_tree_nets [$net getName]
+    set count [expr {[dict exists $moved $index] ? [dict get $moved $index] : 0}]
     puts [format "clock: register tap %d of column %d at x %.1f um (%s), %d sinks" $index $column [micron $x] \
-      [lindex $point 4] [expr {[dict exists $moved $index] ? [dict get $moved $index] : 0}]]
+      [lindex $point 4] $count]
+    if {$count > 0} {
+      lappend register_tree_nets [$net getName]
+      continue
+    }
+    # A tap with no sinks goes, with the cells that fed only it, up to a shared feed.
+    dict unset register_nets $index
+    set inst [driver_inst $net]
+    while {$inst ne {} && [regexp {^clock_(trunk|register_tap|register_feed)_} [$inst getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {[llength [$output getITerms]] > 1} {
+        break
+      }
+      set input [[$inst findITerm A] getNet]
+      set trunk_cells [lsearch -all -inline -not -exact $trunk_cells $inst]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      set inst [driver_inst $input]
+    }
   }
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -431,15 +475,6 @@ proc tree_sinks {net} {
     }
   }
   return $sinks
-}
-
-proc driver_inst {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return {}
 }
 
 proc mean {values} {

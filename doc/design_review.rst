@@ -4,7 +4,8 @@ Jalandhar-RAST design review
 These findings are the result of reading the architecture plan against the requirements and working concrete cases through it, and the plan was corrected for each one before the work that depends on it.
 R1 to R11 come from the first reading and R12 to R17 from a second one.
 R18 came from a failing bench run after the reset distribution had been built as the plan described, and changed the plan.
-R19 came from the first routing of the top and is open.
+R19 came from the first routing of the top.
+R20 to R24 come from a review of the plan's revision after the first full pass, which sets the sizing parameter to 2, moves the writeback chains to the outer channels, spreads the slice pins along their edges and budgets the tracks of each channel.
 
 .. list-table::
    :header-rows: 1
@@ -143,6 +144,38 @@ R19 came from the first routing of the top and is open.
      - high
      - Open. Clock gates replaced the storage's load multiplexers, every channel takes 12 um and the chain stages moved beside the spine (run R6); the remaining fault is the spine's bus width, which only a change of the plan mends, such as narrower chain links or the buses taken over the slices on assigned M6 tracks.
      - Runs R4 and R6 (global route overflow and router violations of the top)
+   * - R20
+     - At 2 pixels per clock the blend takes a return every other cycle, but ``sh_r_ready`` stayed 1 outside reset.
+       Six quads sent on cycles 0 to 10 and returned on cycles 40 to 45 left three returns waiting at cycle 45 behind a skid of one or two entries, so a return was overwritten, its pending bit never cleared and the bin never finished.
+     - high
+     - Returns enter a small queue, ``sh_r_ready`` comes from a flip-flop and falls when the queue cannot take what the ready round trip may still bring, and the shader cluster holds a return while ready is low.
+     - ``test=return_burst`` at 2 and 4 pixels per clock: the shader model holds 64 quads and returns them on consecutive cycles in reverse order; tiles match the model and every bin finishes.
+       Slice assertion on a return taken with no free queue entry.
+   * - R21
+     - The track rule counted pin ends as load on a channel cut and gave the outer channel, which has slices on one side only, the spine's capacity.
+       At the south outer channel between columns 1 and 2 this gave 882 against 744 tracks, so the rule could not be met and said nothing about where the route would overflow.
+     - high
+     - A slice pin's register or buffer stands in the channel in front of the pin, so pin nets cross the channel and load no cut.
+       Only nets that run along a channel count, against the tracks that cross the cut, with one slice edge for an outer channel.
+     - Track budget check on the placed top, seen to fail on a bad floorplan; global route of the top with no overflow in either outer channel.
+   * - R22
+     - The plan's own figures put the spine at 85% of its tracks (300 nets and 2 x 300 pin ends against 1,056), not the 50% it stated, and at 105% with bin commands and frame state as separate lines.
+     - medium
+     - With pin nets crossing the channel, a spine cut carries the record bus with its type and slice select, credits, status and the reset tree, about 30% of 1,056 tracks, or about 45% at the west end with separate bin and frame-state lines.
+     - Track budget check at every spine cut; global route of the top with no overflow in the spine.
+   * - R23
+     - The track rule counted M2 to M7 horizontal tracks for every cut, so it counted M2 under the channel's cells and, for a west-channel cut, layers that run parallel to the cut and can never fail.
+       The chains now run about 170 um up the west channel to the gather head.
+     - medium
+     - A cut's capacity is the tracks of the layers that cross it: M4 and M6 for the spine and outer channels, M5 and M7 for the west and column channels, with M6 or M7 over the adjacent slice edges.
+       M2 and M3 are left to the channels' cells, and the fabric pins are placed so that each west-channel cut stays within 60%.
+     - Track budget check at the west-channel cuts of both rows, against the layer usage of the top's global route there.
+   * - R24
+     - The writeback gather text still put the chain stages on the spine, so its credit rule covered no outer-channel or corner hop.
+     - low
+     - Every hop of the record bus and of both writeback chains, the corner hops included, uses credits, never a combinational ready.
+     - Floorplan check that no writeback chain stage stands in the spine.
+       ``test=write_stall``: ``fab_wready`` held low in bursts while all eight slices write back, with no word lost.
 
 The ``test=`` runs are those of the verification note (Jalandhar-RAST verification, Runs).
 All eleven pass on the RTL, in the sign-off bench check at both levels.

@@ -24,6 +24,8 @@ SIM_LIST = $(SIM) --build-threads $(SIM_THREADS) --timescale 1ns/1ps -f {files} 
 # Netlists with the kit's cell models run with zero delays and without timing checks.
 SIM_NETLIST_LIST = $(SIM_LIST) -nospecify
 SIM_VERILATE = $(SIM_TOOL) verilate --binary --timing --timescale 1ns/1ps -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style
+# A macro definition on any of these command lines, followed by NAME=VALUE.
+SIM_DEFINE := +define+
 
 # EQUIVALENCE
 EQUIV_TOOL := eqcheck

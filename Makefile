@@ -40,33 +40,48 @@ synth-rast_slice: $(BUILD)/rast_slice/synth/rast_slice.v
 synth-rast_top: $(BUILD)/rast_top/synth/rast_top.v
 
 # BENCH
-# A quick run of every bench case in the simulator's Verilator mode, as sign-off runs them.
+# Every bench run in the simulator's Verilator mode, as sign-off runs them: once at the design's own
+# PIXELS_PER_CLOCK and once more at the other value that the slice is built at.
 BENCH_DIR := $(BUILD)/bench
+BENCH_OTHER_DIR := $(BUILD)/bench-ppc4
+BENCH_OTHER_DEFINES := RAST_PIXELS_PER_CLOCK=4
 BENCH_MODELS := $(filter-out $(BENCH_FILES),$(wildcard tb/macros/*.sv tb/cells/*.sv))
 
-$(BENCH_DIR)/inputs.sha256: FORCE
-	@mkdir -p $(dir $@)
-	@{ $(SIM_TOOL) --version; sha256sum tools/tools.mk $(RTL_rast_top) $(BENCH_MODELS) $(BENCH_FILES); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# A bench is rebuilt when the hash of its inputs and defines changes: FOLDER, DEFINES
+define bench_rules
+$(1)/inputs.sha256: FORCE
+	@mkdir -p $$(dir $$@)
+	@{ $(SIM_TOOL) --version; echo '$(2)'; sha256sum tools/tools.mk $(RTL_rast_top) $(BENCH_MODELS) $(BENCH_FILES); } \
+		| sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(BENCH_DIR)/obj/Vrast_tb: $(BENCH_DIR)/inputs.sha256
-	rm -rf $(BENCH_DIR)/obj
-	$(SIM_VERILATE) --top-module rast_tb -Mdir $(BENCH_DIR)/obj $(RTL_rast_top) $(BENCH_MODELS) $(BENCH_FILES) \
-		> $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+$(1)/obj/Vrast_tb: $(1)/inputs.sha256
+	rm -rf $(1)/obj
+	$(SIM_VERILATE) $(addprefix $(SIM_DEFINE),$(2)) --top-module rast_tb -Mdir $(1)/obj \
+		$(RTL_rast_top) $(BENCH_MODELS) $(BENCH_FILES) > $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }
+endef
 
-.PHONY: bench
-bench: $(BENCH_DIR)/obj/Vrast_tb
-	@status=0; \
+$(eval $(call bench_rules,$(BENCH_DIR),))
+$(eval $(call bench_rules,$(BENCH_OTHER_DIR),$(BENCH_OTHER_DEFINES)))
+
+# Runs of one bench: FOLDER, LABEL
+bench_runs = \
 	while read -r run; do \
 		name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
-		$(BENCH_DIR)/obj/Vrast_tb $$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$name.log 2>&1; \
-		if [ "$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -1)" = "BENCH PASS" ] \
-			&& ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log; then \
-			echo "bench $$name: pass"; \
+		$(1)/obj/Vrast_tb $$run +period_ns=$(BENCH_PERIOD_NS) > $(1)/$$name.log 2>&1; \
+		if [ "$$(grep -v '^- ' $(1)/$$name.log | tail -1)" = "BENCH PASS" ] \
+			&& ! grep -q 'BENCH FAIL' $(1)/$$name.log; then \
+			echo "bench$(2) $$name: pass"; \
 		else \
-			echo "bench $$name: FAIL ($(BENCH_DIR)/$$name.log)"; status=1; \
+			echo "bench$(2) $$name: FAIL ($(1)/$$name.log)"; status=1; \
 		fi; \
-	done < <(python3 -c 'import json; [print(r) for r in json.load(open("designs/rast_top.json"))["bench"]["plusargs"]]'); \
+	done < <(python3 -c 'import json; [print(r) for r in json.load(open("designs/rast_top.json"))["bench"]["plusargs"]]')
+
+.PHONY: bench
+bench: $(BENCH_DIR)/obj/Vrast_tb $(BENCH_OTHER_DIR)/obj/Vrast_tb
+	@status=0; \
+	$(call bench_runs,$(BENCH_DIR),); \
+	$(call bench_runs,$(BENCH_OTHER_DIR), ($(BENCH_OTHER_DEFINES))); \
 	exit $$status
 
 # EQUIVALENCE

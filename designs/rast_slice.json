@@ -65,8 +65,7 @@
     "instance": "dut.g_slice[0].u_slice",
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random +seed=1 +seeds=2",
       "+test=hazard",
       "+test=directed",
       "+test=frames",
@@ -74,7 +73,9 @@
       "+test=functions",
       "+test=errors",
       "+test=reset",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=return_burst",
+      "+test=write_stall"
     ]
   },
   "spec": "doc/spec.rst",

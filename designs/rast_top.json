@@ -76,8 +76,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random +seed=1 +seeds=2",
       "+test=hazard",
       "+test=directed",
       "+test=frames",
@@ -85,7 +84,9 @@
       "+test=functions",
       "+test=errors",
       "+test=reset",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=return_burst",
+      "+test=write_stall"
     ]
   },
   "spec": "doc/spec.rst",

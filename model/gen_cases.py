@@ -520,6 +520,24 @@ def case_store():
     return case
 
 
+# RETURN BURSTS (design review R20)
+
+def case_burst():
+    case = Case("burst", 61)
+    rng = case.rng
+    frame = Frame(clear_color=0x10203040, clear_depth=MASK32, depth_function=3, depth_write=1,
+                  blend=blend_word(1, 6, 7, 1, 7, 0, 0))
+    bins = []
+    for tile_x, tile_y in tiles(4, 4):
+        records = [Record([(0, 0, 0)] * 3, 0xE0000000, rng.randint(-64, 64), rng.randint(-64, 64), 0x80)]
+        records += [triangle(rng, rng.choice((24, 40)), (0x40000000, 0xD0000000), slope=2000)
+                    for _ in range(2)]
+        records.append(Record([(0, 0, 0)] * 3, 0x30000000, 0, 0, 0xA0 | rng.randrange(4)))
+        bins.append((tile_x, tile_y, records))
+    case.add_frame(frame, bins, 128, 128, depth_store=1)
+    return case
+
+
 # DEPTH FUNCTIONS AND BLEND EQUATIONS
 
 def case_functions():
@@ -859,6 +877,7 @@ CASES = {
     "hazard": case_hazard,
     "frames": case_frames,
     "store": case_store,
+    "burst": case_burst,
     "functions": case_functions,
     "errors": case_errors,
     "reset": case_reset,

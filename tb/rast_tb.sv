@@ -3,6 +3,10 @@
 module rast_tb;
   import rast_tb_pkg::*;
 
+  // The design's own size, as built; the bench follows it.
+  localparam int PIXELS_PER_CLOCK = rast_pkg::PIXELS_PER_CLOCK;
+  localparam int SLICES = 8;
+
   // CLOCKS AND RESETS
   real period_ns;
   logic clk;
@@ -389,6 +393,19 @@ module rast_tb;
     g_shader[5].u_shader.clear_bins();
     g_shader[6].u_shader.clear_bins();
     g_shader[7].u_shader.clear_bins();
+  endfunction
+
+  function automatic longint link_count(input int link, input int what);
+    case (link)
+      0: return g_shader[0].u_shader.count(what, 0);
+      1: return g_shader[1].u_shader.count(what, 0);
+      2: return g_shader[2].u_shader.count(what, 0);
+      3: return g_shader[3].u_shader.count(what, 0);
+      4: return g_shader[4].u_shader.count(what, 0);
+      5: return g_shader[5].u_shader.count(what, 0);
+      6: return g_shader[6].u_shader.count(what, 0);
+      default: return g_shader[7].u_shader.count(what, 0);
+    endcase
   endfunction
 
   function automatic bit link_took(input int link, input int tag);
@@ -1054,19 +1071,78 @@ module rast_tb;
           fail($sformatf("workload: slice %0d idle in the window", link));
       end
       $display("FIGURE pixels_per_clock %0.3f", real'(window_pixels) / real'(WINDOW));
+
+      // A slice retires PIXELS_PER_CLOCK pixels per cycle outside writeback.
+      if (real'(window_pixels) / real'(WINDOW) < 0.97 * real'(SLICES * PIXELS_PER_CLOCK))
+        fail($sformatf("workload: %0.3f pixels per clock, below %0d at %0d pixels per slice",
+                       real'(window_pixels) / real'(WINDOW), SLICES * PIXELS_PER_CLOCK, PIXELS_PER_CLOCK));
     end
   endtask
 
-  task automatic test_random(input int seed);
-    int variant;
-    variant = (seed - 1) % 4 + 1;
-    load_case($sformatf("random%0d", variant));
-    set_fabric(30 + (seed * 17) % 60, 40 + (seed * 23) % 60, 24);
-    set_shaders(SHADER_RANDOM, 30 + (seed * 13) % 70, (seed * 7) % 50, 1, 40);
-    u_ring.traffic_percent = 30;
+  // Seeds seed to seed + seeds - 1, each from its own power-on, as one run.
+  task automatic test_random(input int seed, input int seeds);
+    for (int current = seed; current < seed + seeds; current++) begin
+      int variant;
+      variant = (current - 1) % 4 + 1;
+      $display("random: seed %0d", current);
+      seed_models(current);
+      load_case($sformatf("random%0d", variant));
+      set_fabric(30 + (current * 17) % 60, 40 + (current * 23) % 60, 24);
+      set_shaders(SHADER_RANDOM, 30 + (current * 13) % 70, (current * 7) % 50, 1, 40);
+      u_ring.traffic_percent = 30;
+      power_on();
+      for (int frame = 0; frame < int'(cfg[0]); frame++)
+        run_frame(frame);
+    end
+  endtask
+
+  // Returns held 64 at a time and sent back newest first on consecutive cycles. At 2 pixels per
+  // clock the blend takes one every other cycle, so the slice must lower sh_r_ready.
+  task automatic test_return_burst();
+    longint bursts;
+    longint held;
+    load_case("burst");
+    set_fabric(100, 100, 4);
+    set_shaders(SHADER_BURST, 100, 0, 0, 0);
     power_on();
     for (int frame = 0; frame < int'(cfg[0]); frame++)
       run_frame(frame);
+    bursts = shader_count(COUNT_FULL_BURSTS, 0);
+    held = shader_count(COUNT_HELD_RETURNS, 0);
+    $display("return_burst: %0d bursts of %0d returns, %0d cycles with a return held by r_ready low",
+             bursts, BURST_QUADS, held);
+    for (int link = 0; link < 8; link++)
+      if (link_count(link, COUNT_FULL_BURSTS) < 4)
+        fail($sformatf("return_burst: only %0d full bursts on link %0d", link_count(link, COUNT_FULL_BURSTS),
+                       link));
+    if (PIXELS_PER_CLOCK < 4 && held == 0)
+      fail("return_burst: r_ready never fell, so no return was held");
+  endtask
+
+  // Write data held off in bursts of 1 to 40 cycles, on and off, while every slice writes back.
+  task automatic test_write_stall();
+    int unstalled;
+    load_case("store");
+    set_fabric(100, 100, 0);
+    set_shaders(SHADER_ORDERED, 100, 0, 2, 2);
+    u_memory.w_stall_max = 40;
+    power_on();
+    configure(0);
+    start_frame(0);
+    wait_frame(100000);
+    unstalled = 0;
+    foreach (u_memory.tile_beats_expected[tile])
+      if (!u_memory.tile_stalls.exists(tile))
+        unstalled++;
+    $display("write_stall: %0d cycles with a write beat held, %0d of %0d tile passes never held",
+             u_memory.stall_cycles, unstalled, u_memory.tile_beats_expected.size());
+    if (unstalled != 0)
+      fail($sformatf("write_stall: %0d tile passes written without a stall", unstalled));
+    check_frame(0);
+    set_fabric(80, 90, 6);
+    set_shaders(SHADER_RANDOM, 80, 10, 1, 12);
+    run_frame(1);
+    u_memory.w_stall_max = 0;
   endtask
 
   function automatic void shader_statistics(output longint reordered, output longint adjacent);
@@ -1559,6 +1635,7 @@ module rast_tb;
   // MAIN
   string test_name;
   int seed;
+  int seeds;
 
   initial begin
     // Settle the models' own initial blocks before setting them up.
@@ -1576,6 +1653,8 @@ module rast_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    seeds = 1;
+    void'($value$plusargs("seeds=%d", seeds));
     seed_models(seed);
     u_memory.clear_frame();
     u_memory.read_error_count = 0;
@@ -1589,11 +1668,19 @@ module rast_tb;
     if (quad_signature(12'd5, 16'd7, 8'h23, 4'hA) != 32'h98201956
         || quad_signature(12'd4095, 16'd65535, 8'd255, 4'hF) != 32'hEC339BE0)
       fail("quad signature differs from the model's");
-    $display("test %s seed %0d clock %0.3f ns", test_name, seed, period_ns);
+    $display("test %s seed %0d clock %0.3f ns, %0d pixels per slice per clock", test_name, seed, period_ns,
+             PIXELS_PER_CLOCK);
+`ifdef RAST_PIXELS_PER_CLOCK
+    if (`RAST_PIXELS_PER_CLOCK != PIXELS_PER_CLOCK)
+      fail($sformatf("built with RAST_PIXELS_PER_CLOCK=%0d, but the design package gives %0d",
+                     `RAST_PIXELS_PER_CLOCK, PIXELS_PER_CLOCK));
+`endif
 
     case (test_name)
       "workload": test_workload();
-      "random": test_random(seed);
+      "random": test_random(seed, seeds);
+      "return_burst": test_return_burst();
+      "write_stall": test_write_stall();
       "hazard": test_hazard();
       "frames": test_frames();
       "store": test_store();

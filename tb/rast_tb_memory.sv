@@ -55,6 +55,8 @@ module rast_tb_memory
   int b_valid_percent;
   int read_latency_max;
   int write_latency_max;
+  int record_latency;                 // fixed latency of record reads, or 0 for the random one
+  int w_stall_max;                    // wready held low and high in turns of 1 to this many cycles, or 0
   logic [63:0] random_state;
 
   // ERROR INJECTION
@@ -91,6 +93,8 @@ module rast_tb_memory
   longint write_responses;
   longint error_responses;
   int open_tiles;
+  longint stall_cycles;              // cycles with a write beat offered and wready low
+  int tile_stalls [int];
   bit measure;
   longint overlap_cycles;            // cycles with two tile passes open
   longint overlap_beats;
@@ -117,6 +121,8 @@ module rast_tb_memory
   logic [511:0] last_wdata;
   logic [63:0] last_wstrb;
   logic last_wlast;
+  bit w_open;
+  int w_turn_left;
 
   initial begin
     errors = 0;
@@ -129,6 +135,9 @@ module rast_tb_memory
     measure = 1'b0;
     overlap_cycles = 0;
     overlap_beats = 0;
+    stall_cycles = 0;
+    record_latency = 0;
+    w_stall_max = 0;
   end
 
   function automatic bit roll(input int percent);
@@ -179,6 +188,7 @@ module rast_tb_memory
     tile_first.delete();
     tile_last.delete();
     tile_address.delete();
+    tile_stalls.delete();
     read_count.delete();
     read_cycle.delete();
     last_table_read = -1;
@@ -271,7 +281,10 @@ module rast_tb_memory
         end
         read_address.push_back(fab_araddr);
         read_length.push_back(int'(fab_arlen) + 1);
-        read_due.push_back(cycle + 64'(pick(read_latency_max)));
+        if (record_latency > 0 && (first < table_start || first >= table_start + table_words))
+          read_due.push_back(cycle + 64'(record_latency));
+        else
+          read_due.push_back(cycle + 64'(pick(read_latency_max)));
       end
       held_ar = fab_arvalid && !fab_arready;
       last_araddr = fab_araddr;
@@ -334,6 +347,8 @@ module rast_tb_memory
       response_due.delete();
       held_aw = 1'b0;
       held_w = 1'b0;
+      w_open = 1'b0;
+      w_turn_left = 0;
     end else begin
       logic bvalid_next;
       bit beat;
@@ -419,6 +434,11 @@ module rast_tb_memory
         if (beat)
           overlap_beats++;
       end
+      if (fab_wvalid && !fab_wready && write_address.size() > 0 && burst_tile.exists(write_address[0])) begin
+        stall_cycles++;
+        tile_stalls[burst_tile[write_address[0]]] = tile_stalls.exists(burst_tile[write_address[0]])
+                                                     ? tile_stalls[burst_tile[write_address[0]]] + 1 : 1;
+      end
       held_w = fab_wvalid && !fab_wready;
       last_wdata = fab_wdata;
       last_wstrb = fab_wstrb;
@@ -446,7 +466,14 @@ module rast_tb_memory
 
       // A beat is taken only behind its address, which AXI allows the slave.
       fab_awready <= roll(aw_ready_percent);
-      fab_wready <= write_address.size() > 0 && roll(w_ready_percent);
+      if (w_stall_max > 0) begin
+        if (w_turn_left == 0) begin
+          w_open = !w_open;
+          w_turn_left = 1 + pick(w_stall_max - 1);
+        end
+        w_turn_left--;
+      end
+      fab_wready <= write_address.size() > 0 && roll(w_ready_percent) && (w_stall_max == 0 || w_open);
     end
   end
 

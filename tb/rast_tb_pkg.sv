@@ -55,6 +55,8 @@ package rast_tb_pkg;
   localparam int SHADER_MINIMUM = 2;
   localparam int SHADER_REORDER = 3;
   localparam int SHADER_SWEEP = 4;          // latency steps from latency_min to latency_max, quad by quad
+  localparam int SHADER_BURST = 5;          // holds BURST_QUADS quads, then returns them newest first, back to back
+  localparam int BURST_QUADS = 64;
 
   // SHADER COUNTS
   localparam int COUNT_REORDERED = 0;       // returns that overtook an older quad
@@ -64,6 +66,8 @@ package rast_tb_pkg;
   localparam int COUNT_PROBE_PAIRS = 4;     // consecutive probe quads of the directed case
   localparam int COUNT_PROBES_APART = 5;    // of those, pairs not taken on consecutive cycles
   localparam int COUNT_BINS = 6;
+  localparam int COUNT_HELD_RETURNS = 7;    // cycles with a return offered and r_ready low
+  localparam int COUNT_FULL_BURSTS = 8;     // bursts that held BURST_QUADS quads
 
   // Color of pixel k of a quad, as the model's shade().
   function automatic logic [31:0] shade(input logic [11:0] tag, input logic [15:0] record_index,

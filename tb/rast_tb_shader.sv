@@ -50,6 +50,8 @@ module rast_tb_shader
   longint pixels_returned;
   longint returns;
   longint reordered;                    // returns that overtook an older quad
+  longint held_returns;                 // cycles with a return offered and r_ready low
+  longint full_bursts;                  // bursts of BURST_QUADS returns released together
   longint close_adjacent;               // quads next to one sent up to 4 cycles before
   longint reused;
   longint returned_at [256];
@@ -77,6 +79,8 @@ module rast_tb_shader
     pixels_returned = 0;
     returns = 0;
     reordered = 0;
+    held_returns = 0;
+    full_bursts = 0;
     close_adjacent = 0;
     reused = 0;
     foreach (returned_at[i])
@@ -139,6 +143,8 @@ module rast_tb_shader
               total++;
           end
       COUNT_BINS: total = longint'(first_quad.size());
+      COUNT_HELD_RETURNS: total = held_returns;
+      COUNT_FULL_BURSTS: total = full_bursts;
       default: total = 0;
     endcase
     return total;
@@ -161,6 +167,18 @@ module rast_tb_shader
           if (cycle >= due[order[i]])
             return i;
         return -1;
+      end
+      SHADER_BURST: begin
+        if (!releasing) begin
+          if (order.size() >= BURST_QUADS || idle_cycles >= 16) begin
+            releasing = 1'b1;
+            if (order.size() >= BURST_QUADS)
+              full_bursts++;
+          end else begin
+            return -1;
+          end
+        end
+        return order.size() - 1;
       end
       SHADER_REORDER: begin
         if (!releasing) begin
@@ -243,13 +261,15 @@ module rast_tb_shader
             break;
           end
         r_busy = 1'b0;
-        if (mode == SHADER_REORDER && order.size() == 0) begin
+        if ((mode == SHADER_REORDER || mode == SHADER_BURST) && order.size() == 0) begin
           releasing = 1'b0;
+          if (mode == SHADER_BURST)
+            idle_cycles = 0;
           burst_target = pick(2, 8);
         end
       end
-      if (live && !r_ready)
-        report("r_ready low outside reset");
+      if (r_valid && !r_ready)
+        held_returns++;
 
       // quad taken
       if (live && held_q) begin
@@ -305,7 +325,7 @@ module rast_tb_shader
       held_q = q_valid && !q_ready;
       last_q_data = q_data;
 
-      // next return
+      // next return; a return not taken stays on the link unchanged
       if (!r_busy) begin
         index = choose();
         if (index >= 0) begin
@@ -324,7 +344,11 @@ module rast_tb_shader
           r_valid <= 1'b0;
         end
       end
-      q_ready <= roll(ready_percent);
+      // A burst holds exactly BURST_QUADS quads and takes no more until it has been returned.
+      if (mode == SHADER_BURST)
+        q_ready <= !releasing && order.size() < BURST_QUADS;
+      else
+        q_ready <= roll(ready_percent);
     end
   end
 

@@ -498,6 +498,14 @@ def case_frames():
         count = rng.randint(257, 262) if number < 16 and number % 2 == 0 else rng.randint(0, 6)
         bins.append((x, y, [triangle(rng, rng.choice((4, 8)), (0x10000000, 0x80000000)) for _ in range(count)]))
     case.add_frame(frame, bins, 192, 128, depth_surface=False)
+
+    frame = Frame(clear_color=0x0A0B0C0D, clear_depth=0xFFFFFFFF, depth_function=7, depth_write=0, blend=0)
+
+    # One bin of one record, on slice 0 alone. The bench runs it twice, with the record arriving
+    # inside and after the clear pass.
+    record = triangle(rng, 16)
+    for _ in range(2):
+        case.add_frame(frame, [(1, 1, [record])], 64, 64)
     return case
 
 

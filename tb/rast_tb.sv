@@ -331,6 +331,26 @@ module rast_tb;
           fail($sformatf("shader link %0d offers quad %h outside a frame", link, sh_q_data[link]));
   end
 
+  // rready and bready are 1 except in reset, and a reset that is caught lasts two cycles at least.
+  int rready_low;
+  int bready_low;
+
+  initial begin
+    rready_low = 0;
+    bready_low = 0;
+  end
+
+  always @(posedge clk) begin
+    if (cycle > 4) begin
+      if (fab_rready && rready_low == 1)
+        fail("fab_rready low for one cycle only: a reset that is caught is held for two");
+      if (fab_bready && bready_low == 1)
+        fail("fab_bready low for one cycle only: a reset that is caught is held for two");
+    end
+    rready_low = fab_rready ? 0 : rready_low + 1;
+    bready_low = fab_bready ? 0 : bready_low + 1;
+  end
+
   always @(posedge ring_clk) begin
     if (ring_history[11:2] == '0 && ring_out_valid)
       fail("ring_out_valid high in ring reset");
@@ -610,6 +630,7 @@ module rast_tb;
   longint bursts_before;
   longint error_responses_before;
   logic [31:0] extra_flags;             // flags the scenario raises on top of the frame's own
+  logic [31:0] busy_cycles;             // change of BUSY_CYCLES over the last frame checked
   bit tile_written [int];
 
   function automatic bit descriptor_failed(input int word);
@@ -867,6 +888,7 @@ module rast_tb;
       if (i < 5 && value[i] != want[i])
         fail($sformatf("%s: register %02h reads %h, expected %h", name, index[i], value[i], want[i]));
     end
+    busy_cycles = value[5] - busy_before;
     if (value[5] == busy_before || value[5] - busy_before > 32'(frame_end_cycle - frame_start_cycle + 64))
       fail($sformatf("%s: BUSY_CYCLES went from %0d to %0d over %0d cycles", name, busy_before, value[5],
                      frame_end_cycle - frame_start_cycle));
@@ -1253,6 +1275,36 @@ module rast_tb;
     // 24 bins, with one of more than 256 records on every slice, the fabric always ready
     set_fabric(100, 100, 2);
     run_frame(5);
+
+    check_busy_span();
+  endtask
+
+  // A slice holds its bin without a break from the frame's clear pass to its last writeback word,
+  // whether the record arrives inside the clear pass or long after it. BUSY_CYCLES therefore keeps
+  // one distance to the span from the frame's first read to its last write beat.
+  task automatic check_busy_span();
+    longint span [2];
+    longint offset [2];
+    set_fabric(100, 100, 0);
+    set_shaders(SHADER_ORDERED, 100, 0, 2, 2);
+    for (int variant = 0; variant < 2; variant++) begin
+      longint last_beat;
+      u_memory.record_latency = variant == 0 ? 0 : 300;
+      run_frame(6 + variant);
+      last_beat = 0;
+      foreach (u_memory.tile_last[tile])
+        if (u_memory.tile_last[tile] > last_beat)
+          last_beat = u_memory.tile_last[tile];
+      span[variant] = last_beat - u_memory.read_cycle[u_memory.table_start];
+      offset[variant] = longint'(busy_cycles) - span[variant];
+    end
+    u_memory.record_latency = 0;
+    $display("frames: BUSY_CYCLES less the span from first read to last write beat: %0d with the record in the clear pass, %0d after it",
+             offset[0], offset[1]);
+    if (span[1] < span[0] + 200)
+      fail("frames: the late record did not delay the frame");
+    if (offset[0] != offset[1])
+      fail("frames: BUSY_CYCLES shows a break in a slice's busy time");
   endtask
 
   task automatic test_store();

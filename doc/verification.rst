@@ -15,7 +15,7 @@ file                      contents
 ``tb/rast_tb.sv``         clocks and resets, the design, the runs, frame set-up and result checks, figures
 ``tb/rast_tb_pkg.sv``     case file layout, register indices, the shader function, the random generator
 ``tb/rast_tb_memory.sv``  2 MB fabric memory with random ready and latency, AXI4 checks on both ports
-``tb/rast_tb_shader.sv``  shader cluster of one slice, five return orders, link checks
+``tb/rast_tb_shader.sv``  shader cluster of one slice, six return orders, link checks
 ``tb/rast_tb_ring.sv``    ring neighbour: requests, other nodes' traffic, forwarding checks
 ========================  ================================================================================
 
@@ -78,6 +78,9 @@ The shader model returns quads in one of five orders:
 * in any order, with random latency and gaps
 * held until a few are outstanding or the link has been idle for eight cycles, then newest first with gaps of 0 to 3 cycles
 * in order of readiness, with a latency that steps through a range quad by quad
+* held until 64 are outstanding (or the link has been idle for 16 cycles), then newest first on consecutive cycles, taking no quad until all are returned
+
+A return that the slice does not take stays on the link unchanged until ``sh_r_ready`` is 1.
 
 Checks
 ------
@@ -96,10 +99,12 @@ The models check the ports all the time:
 
 * AXI4: fixed attributes, burst length, 4 KB boundaries, reads inside the frame's table and records, stable address and data while waiting, ``wlast`` on the second beat, exact strobes, the address no later than the first data beat, and ``rready`` and ``bready`` at 1 outside reset.
   The memory takes a data beat only behind its address.
-* Shader links: a non-empty mask, no quad offered while a quad at its position is outstanding (a return taken on the same edge does not count), a stable quad while waiting, ``sh_r_ready`` at 1 outside reset, and no quad outside a frame.
+* Shader links: a non-empty mask, no quad offered while a quad at its position is outstanding (a return taken on the same edge does not count), a stable quad while waiting, and no quad outside a frame.
+  ``sh_r_ready`` may fall at any time outside reset.
 * Ring: a flit taken on one edge leaves the node's output register on the next, unchanged or replaced by the response to a request for node 0x21, with the same index and tag and, for a write, the written data.
   Requests and responses are matched by tag.
 * Reset: the core's valid and ready outputs are 0 from ten cycles into a long reset, and on the first three edges after any reset of three cycles or more.
+  ``fab_rready`` and ``fab_bready`` never fall for a single cycle, since a reset that is caught is held for two.
   ``ring_out_valid`` is 0 from ten cycles into a long ring reset until the third edge after it.
   The first edges of a reset are left free, since the reset passes a synchronizer first.
 
@@ -111,7 +116,8 @@ run                         what it covers                                      
 ==========================  ==============================================================================  ===============
 ``test=workload``           16 bins of 12 full-cover records, two on every slice, fabric and shaders        7,700
                             always ready, pixel throughput figure and result image
-``test=random +seed=1,2``   three frames each of random triangles, clipped regions, full regions and        9,300 to 14,000
+``test=random +seed=1``     seeds 1 and 2 (``+seeds=2``), each from its own power-on: three frames each of   23,600
+``+seeds=2``                random triangles, clipped regions, full regions and
                             extreme planes, random depth function, blend and clear values, surfaces with
                             width and height not multiples of 32, tiles beyond the width, random ready and
                             latency on the fabric and the shader links, returns in random order, other
@@ -126,7 +132,9 @@ run                         what it covers                                      
                             color, clear depth and depth function and a partly covered first bin on every
                             slice, BIN_COUNT 0, bins of 0, 1, 2, 63, 64, 65, 129 and 150 records, then
                             24 bins, so that slots are freed and taken again, with a bin of 257 to 262
-                            records on every slice
+                            records on every slice, then one bin of one record with the record read
+                            inside and 300 cycles after the clear pass, whose BUSY_CYCLES must keep one
+                            offset to the span from the first read to the last write beat
 ``test=store``              depth store with all slices writing at once and the writeback figures, then     11,800
                             depth store on and off and depth write off on a 100 by 70 surface
 ``test=functions``          the eight depth functions, blend equations 0 to 7 on color and alpha, all       22,500
@@ -142,9 +150,17 @@ run                         what it covers                                      
 ``test=reset_sweep``        core resets of 1 to 40 cycles, in a frame at varied times after the start       47,000
                             and while idle at varied times after the end, each followed by STATUS,
                             ERROR_FLAGS and a full frame compared with the ring's status
+``test=return_burst``       16 bins of a whole-tile record, two triangles and a 16x16 block, blended, with  4,100
+                            the shader model holding 64 quads and returning them newest first on
+                            consecutive cycles; at least four full bursts on every link, and below 4
+                            pixels per clock ``sh_r_ready`` must have held a return at least once
+``test=write_stall``        the ``test=store`` case, frame 0 (every slice writing back at once, depth       8,800
+                            store) with ``fab_wready`` held low and high in turns of 1 to 40 cycles, and
+                            every tile pass stalled at least once, then frame 1 with random ready
 ==========================  ==============================================================================  ===============
 
-The eleven runs take about 30 s together in Verilator on this machine, 8 s of it in ``test=reset_sweep`` and 4 s in ``test=directed``.
+The twelve runs are built and run once at the design's own ``PIXELS_PER_CLOCK`` and, by ``make bench``, once more at 4 (``RAST_PIXELS_PER_CLOCK=4``); sign-off runs only the first build.
+The bench takes the value from ``rast_pkg`` and fails when a define given to the build disagrees with it.
 A one-cycle core reset may be missed, as the interface note allows, so after one in a frame the bench accepts either an abort or a frame finished and correct.
 
 Directed hazards
@@ -208,7 +224,7 @@ It fails above 136 cycles or below 0.9.
 Coverage
 --------
 
-Sign-off's coverage check counts line and branch points of the RTL over all eleven runs, and it is part of the quick sign-off run in CI.
+Sign-off's coverage check counts line and branch points of the RTL over all runs, and it is part of the quick sign-off run in CI.
 At commit ``d0c6c98`` for the slice and ``784eb6f`` for the top every counted line is hit at both levels, and every counted branch but two of the top.
 
 ==========  ===============  ===============  ==================
@@ -228,13 +244,54 @@ Points are left out only where the configuration gives a reason:
 Known gaps
 ----------
 
-The sign-off mutant check passes at both levels, but these mutants survive every run and still need a test that catches them:
+Surviving mutants
+~~~~~~~~~~~~~~~~~
 
-* slice draw: the bin queue's write activity with the slot valid bit inverted (``rast_bin_queue``), the front end's busy without the record set-up (``rast_front``), and a row buffer clock gate enable stuck at 1 (``rast_writeback``), which changes power only and was not proved so
-* top draw: blend reading the other bank pair for one return (``rast_blend``, the data is never used), the settle window one cycle short (``rast_reset_tree``), the front end's busy without the record store (``rast_front``), and the record store's last-record flag taken on the wrong read (``rast_record_store``)
+The sign-off mutant check passes at both levels.
+The mutants that survived its draws are answered below, either by a check that now catches them or by a reason why no port or register can show them.
+We applied each by hand to a scratch copy of the RTL, in every slice rather than in the one drawn, and ran the named run on it and on the real RTL.
+
+================================================  ===============================================  ==========================
+mutant                                            answer                                           by hand
+================================================  ===============================================  ==========================
+front end's busy without the record set-up        ``test=frames``: BUSY_CYCLES offset of the       caught (-5 and -8)
+(``rast_front``)                                  one-record bin, inside and after the clear pass
+front end's busy without the record store         the same check                                   caught (-5 and -8)
+(``rast_front``)
+core reset stretch of the head's copy stuck at    ``test=reset_sweep``: ``fab_rready`` and         caught
+1 (``rast_reset_sync``)                           ``fab_bready`` low for one cycle only
+blend reading the other bank pair for an odd      no port shows it: the extra read of bank 0 is    caught only through the
+return (``rast_blend``)                           never used; it can meet a write of the even      bank's read and write
+                                                  neighbour's word, which the bank wrapper's       assertion, in
+                                                  assertion reports                                ``test=functions``
+record store's last-record flag loaded on the     equivalent: a read is never issued on two        survives
+wrong edge (``rast_record_store``)                edges in a row, and the read slot's count does
+                                                  not change on the edge before an issue, so the
+                                                  flag loaded then is the same; an empty bin's
+                                                  token does not use the flag
+bin queue's write activity with the slot valid    equivalent under the slice port rules: it only   survives (the queue's own
+bit inverted (``rast_bin_queue``)                 delays the write side's skip of an empty bin     assertion, which sign-off
+                                                  until that bin is read, and no record of a       leaves out, fires)
+                                                  later bin can arrive before that, since its
+                                                  bin command waits for a bin credit
+row buffer slot 2 clock gate enable stuck at 1    equivalent within ``rast_top``: the gather       survives ``test=store`` and
+(``rast_writeback``)                              grants a pass's credits without a gap, so reads  ``test=write_stall``
+                                                  only wait at a group boundary (index 0 of 8)
+                                                  and slot 2 never loads without a read; power
+                                                  only
+settle window one cycle short                     equivalent at the ports: a start reaches the     survives ``test=reset``,
+(``rast_reset_tree``)                             head through the crossing's reset handshake,     ``test=reset_sweep``,
+                                                  several ring cycles after a core reset, and a    ``test=frames``
+                                                  slice raises no event during its 128-cycle
+                                                  clear pass
+================================================  ===============================================  ==========================
+
+The top's latest draw has two more survivors.
+A writeback stage entry's clock gate enable stuck at 0 (``rast_wb_stage``, entry 2) hangs ``test=write_stall`` when applied to every stage with the stage's assertions removed, as sign-off removes them, but we did not repeat it on the one stage drawn.
+The gather head's address credit with bit 1 inverted (``rast_gather_head``) lets write data move ahead of an accepted address, which only a fabric that takes data before its address can show; the memory model takes a data beat only behind its address, so this one is still open.
 
 Two branches of the writeback row are never taken: a tile position pushed on the same edge as a pop while exactly one position is queued (``rast_wb_row``, the ``tile_push && tile_count == 1`` arm of the pop).
 No run yet brings a slice's next tile announcement into the row on the edge its only queued tile leaves.
 
-BUSY_CYCLES is checked only loosely after a reset, so a busy term that is always covered by another one does not show.
+BUSY_CYCLES is checked exactly only as the offset between two one-bin frames, and loosely elsewhere.
 The bench checks idle link outputs from ten cycles into a long reset, which is looser than the interface note's third edge after assertion and fourth after release.

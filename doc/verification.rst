@@ -154,7 +154,7 @@ run                         what it covers                                      
                             the shader model holding 64 quads and returning them newest first on
                             consecutive cycles; at least four full bursts on every link, and below 4
                             pixels per clock ``sh_r_ready`` must have held a return at least once
-``test=write_stall``        the ``test=store`` case, frame 0 (every slice writing back at once, depth       8,800
+``test=write_stall``        the ``test=store`` case, frame 0 (every slice writing back at once, depth       9,700
                             store) with ``fab_wready`` held low and high in turns of 1 to 40 cycles, and
                             every tile pass stalled at least once, then frame 1 with random ready
 ==========================  ==============================================================================  ===============

@@ -498,6 +498,14 @@ def case_frames():
         count = rng.randint(257, 262) if number < 16 and number % 2 == 0 else rng.randint(0, 6)
         bins.append((x, y, [triangle(rng, rng.choice((4, 8)), (0x10000000, 0x80000000)) for _ in range(count)]))
     case.add_frame(frame, bins, 192, 128, depth_surface=False)
+
+    frame = Frame(clear_color=0x0A0B0C0D, clear_depth=0xFFFFFFFF, depth_function=7, depth_write=0, blend=0)
+
+    # One bin of one record, on slice 0 alone. The bench runs it twice, with the record arriving
+    # inside and after the clear pass.
+    record = triangle(rng, 16)
+    for _ in range(2):
+        case.add_frame(frame, [(1, 1, [record])], 64, 64)
     return case
 
 
@@ -517,6 +525,24 @@ def case_store():
         bins = [(x, y, [triangle(rng, rng.choice((8, 24, 48)), (0x40000000, 0xB0000000), slope=2000)
                         for _ in range(rng.randint(1, 6))]) for x, y in places]
         case.add_frame(frame, bins, 100, 70, depth_store=store, color_pitch=640, depth_pitch=512)
+    return case
+
+
+# RETURN BURSTS (design review R20)
+
+def case_burst():
+    case = Case("burst", 61)
+    rng = case.rng
+    frame = Frame(clear_color=0x10203040, clear_depth=MASK32, depth_function=3, depth_write=1,
+                  blend=blend_word(1, 6, 7, 1, 7, 0, 0))
+    bins = []
+    for tile_x, tile_y in tiles(4, 4):
+        records = [Record([(0, 0, 0)] * 3, 0xE0000000, rng.randint(-64, 64), rng.randint(-64, 64), 0x80)]
+        records += [triangle(rng, rng.choice((24, 40)), (0x40000000, 0xD0000000), slope=2000)
+                    for _ in range(2)]
+        records.append(Record([(0, 0, 0)] * 3, 0x30000000, 0, 0, 0xA0 | rng.randrange(4)))
+        bins.append((tile_x, tile_y, records))
+    case.add_frame(frame, bins, 128, 128, depth_store=1)
     return case
 
 
@@ -859,6 +885,7 @@ CASES = {
     "hazard": case_hazard,
     "frames": case_frames,
     "store": case_store,
+    "burst": case_burst,
     "functions": case_functions,
     "errors": case_errors,
     "reset": case_reset,

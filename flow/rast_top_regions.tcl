@@ -1,57 +1,45 @@
 # MODULES
 # Registers take the first label whose pattern matches their name. The head holds the port
 # registers, the feeder, the writeback gather and the frame control. Spine registers get the
-# column of the slice that they serve.
+# column of the slice that they serve, and writeback chain stages the row and column of theirs.
 set region_patterns {
   ring    {u_ring_node.*}
   reset   {u_core_reset.*}
   head    {
     u_feeder.* u_gather.* u_crossing.* u_frame_ctrl.* u_ring_reset.*
-    u_event_spine.bin_credit* u_event_spine.rec_credit* u_event_spine.wb_req* u_event_spine.busy*
+    u_event_spine.bin_credit* u_event_spine.rec_credit* u_event_spine.busy*
     u_event_spine.pixels* u_reset_tree.head_rst_n* u_reset_tree.settle*
   }
-  spine   {g_slice*.u_wb_stage.own_q_* g_slice*.u_wb_stage.slice_credit* g_slice*.u_wb_stage.credit_out_*}
-  store   {g_slice*.u_wb_stage.*}
-  spine   {
-    u_rec_spine.* u_event_spine.stage_event* g_slice*.u_wb_stage.* u_reset_tree.spine_rst_n*
-    u_reset_tree.column_rst_n*
-  }
+  chain   {g_slice*.u_wb_stage.*}
+  spine   {u_rec_spine.* u_event_spine.stage_event* u_reset_tree.spine_rst_n* u_reset_tree.column_rst_n*}
 }
 
 # REGIONS BY CHANNEL
-# The head's logic is more than twice the area of the west channel, so the head takes every
-# channel around column 0: the west channel, the spine stretch, the column channel and the two
-# outer channels. Column 0's spine stages join it, since they feed it and their words enter it.
-# The other spine stages take their own stretch of the spine and the column channel east of it,
-# beside their slices' pins, since their writeback buffers no longer fit the stretch alone. The
-# ring node runs at 5 ns with 2.5 ns port budgets, so it takes column 1's region. The core reset
-# synchronizer reaches every top register and slice in one cycle through a buffer tree, so it
-# stands in column 1's region, which ends at the middle of the die.
-#
-# The writeback chain stages, but for the registers beside their slice's pins, fill the half of
-# the column channel east of their slice that is next to the spine, on their row's side. In the
-# spine they took most of the rows that the record and writeback buses need to climb to M6 and
-# M7 over the slices, and column 0's stages spread over the whole head, with clock trees behind
-# their entry gates 250 ps slower than the rest. Column 0's stages, with twice the entries, take
-# the whole column channel.
+# The head's logic, with the gather's beat buffers, is about twice the area of the west channel,
+# so the head takes every channel around column 0: the west channel, the spine stretch, the column
+# channel and the two outer channels, where column 0's chain stages join it, since their words
+# enter it. Each later chain stage takes its row's outer channel in front of its slice's outer
+# edge, where the slice's writeback pins are. Each spine stage takes its own stretch of the spine,
+# beside its slices' spine pins. The ring node runs at 5 ns with 2.5 ns port budgets, so it takes
+# column 1's region, which also holds the core reset synchronizer, since that reaches every top
+# register and slice in one cycle through a buffer tree and column 1 ends at the middle of the
+# die. The other column channels stay free for the repeaters of the long top nets.
 set region_channels {
-  head    {west spine0 south0 north0}
-  store0s {column0_south_inner column0_south_outer}
-  store0n {column0_north_inner column0_north_outer}
-  spine1  {spine1 column1_south_outer column1_north_outer}
-  store1s {column1_south_inner}
-  store1n {column1_north_inner}
-  spine2  {spine2 column2_south_outer column2_north_outer}
-  store2s {column2_south_inner}
-  store2n {column2_north_inner}
-  spine3  {spine3 east_south_outer east_north_outer}
-  store3s {east_south_inner}
-  store3n {east_north_inner}
+  head    {west spine0 south0 north0 column0_south_inner column0_south_outer column0_north_inner column0_north_outer}
+  spine1  {spine1 column1_south_inner column1_north_inner}
+  spine2  {spine2}
+  spine3  {spine3}
+  chain1s {south1}
+  chain1n {north1}
+  chain2s {south2}
+  chain2n {north2}
+  chain3s {south3}
+  chain3n {north3}
 }
 set region_of_label {
   head head ring spine1 reset spine1 spine0 head spine1 spine1 spine2 spine2 spine3 spine3
-  store0s store0s store0n store0n store1s store1s store1n store1n
-  store2s store2s store2n store2n store3s store3s store3n store3n
+  chain0s head chain0n head chain1s chain1s chain1n chain1n
+  chain2s chain2s chain2n chain2n chain3s chain3s chain3n chain3n
 }
 
 # CHANNEL BOXES
@@ -243,10 +231,10 @@ proc assign_registers {} {
     }
     if {$label eq "spine"} {
       lappend spine $inst
-    } elseif {$label eq "store"} {
+    } elseif {$label eq "chain"} {
       regexp {^g_slice\[([0-9]+)\]\.} $name -> slice
       set side [expr {$slice < $::slice_columns ? "s" : "n"}]
-      dict set labels $inst store[expr {$slice % $::slice_columns}]$side
+      dict set labels $inst chain[expr {$slice % $::slice_columns}]$side
     } else {
       dict set labels $inst $label
     }

@@ -1,4 +1,4 @@
-// Return of slice credits, writeback requests and status west along the spine, one stage per column.
+// Return of slice credits and status west along the spine, one stage per column.
 module rast_event_spine
   import rast_pkg::*;
 (
@@ -10,26 +10,23 @@ module rast_event_spine
   // FROM THE SLICES
   input  logic [SLICES-1:0]          bin_credit_in,
   input  logic [SLICES-1:0]          rec_credit_in,
-  input  logic [SLICES-1:0]          wb_req_in,
   input  logic [SLICES-1:0]          busy_in,
   input  logic [3*SLICES-1:0]        pixels_in,
 
   // AT THE HEAD
   output logic [SLICES-1:0]          bin_credit,
   output logic [SLICES-1:0]          rec_credit,
-  output logic [SLICES-1:0]          wb_req,
   output logic [SLICES-1:0]          busy,
   output logic [3*SLICES-1:0]        pixels
 );
 
-  localparam int EVENT_W = 7;              // {pixels[2:0], busy, wb_req, rec_credit, bin_credit}
+  localparam int EVENT_W = 6;              // {pixels[2:0], busy, rec_credit, bin_credit}
 
   logic [EVENT_W-1:0] slice_event [SLICES];
   logic [EVENT_W-1:0] stage_event [SLICE_COLUMNS+1][SLICES];
 
   for (genvar s = 0; s < SLICES; s++) begin : g_pack
-    assign slice_event[s] = {pixels_in[3*s +: 3], busy_in[s], wb_req_in[s], rec_credit_in[s],
-                             bin_credit_in[s]};
+    assign slice_event[s] = {pixels_in[3*s +: 3], busy_in[s], rec_credit_in[s], bin_credit_in[s]};
     assign stage_event[SLICE_COLUMNS][s] = '0;
   end
 
@@ -57,16 +54,14 @@ module rast_event_spine
     if (!rst_n || !settled) begin
       bin_credit <= '0;
       rec_credit <= '0;
-      wb_req <= '0;
       busy <= '0;
       pixels <= '0;
     end else begin
       for (int s = 0; s < SLICES; s++) begin
         bin_credit[s] <= stage_event[0][s][0];
         rec_credit[s] <= stage_event[0][s][1];
-        wb_req[s] <= stage_event[0][s][2];
-        busy[s] <= stage_event[0][s][3];
-        pixels[3*s +: 3] <= stage_event[0][s][6:4];
+        busy[s] <= stage_event[0][s][2];
+        pixels[3*s +: 3] <= stage_event[0][s][5:3];
       end
     end
   end

@@ -288,7 +288,6 @@ module rast_top
   logic                write_error;
   logic [SLICES-1:0]   head_bin_credit;
   logic [SLICES-1:0]   head_rec_credit;
-  logic [SLICES-1:0]   head_wb_req;
   logic [SLICES-1:0]   head_busy;
   logic [3*SLICES-1:0] head_pixels;
 
@@ -405,7 +404,6 @@ module rast_top
 
   logic [SLICES-1:0]   slice_bin_credit;
   logic [SLICES-1:0]   slice_rec_credit;
-  logic [SLICES-1:0]   slice_wb_req;
   logic [SLICES-1:0]   slice_busy;
   logic [3*SLICES-1:0] slice_pixels;
 
@@ -416,12 +414,10 @@ module rast_top
     .settled       (settled),
     .bin_credit_in (slice_bin_credit),
     .rec_credit_in (slice_rec_credit),
-    .wb_req_in     (slice_wb_req),
     .busy_in       (slice_busy),
     .pixels_in     (slice_pixels),
     .bin_credit    (head_bin_credit),
     .rec_credit    (head_rec_credit),
-    .wb_req        (head_wb_req),
     .busy          (head_busy),
     .pixels        (head_pixels)
   );
@@ -429,23 +425,19 @@ module rast_top
   // ===========================================================================
   // WRITEBACK GATHER
   // ===========================================================================
-  // Beats buffered per row at the head, and words buffered by each chain stage
-  localparam int HEAD_ENTRIES = 4;
-  localparam int HEAD_STAGE_DEPTH = 6;
-  localparam int STAGE_DEPTH = 3;
+  // Beats buffered per row at the head
+  localparam int HEAD_ENTRIES = 11;
 
+  logic [SLICES-1:0] head_wb_req;
   logic [1:0]        head_credit_valid;
   logic [1:0]        head_credit_column [2];
   logic [1:0]        head_word_valid;
   logic [WB_W-1:0]   head_word_data [2];
   logic [1:0]        head_word_last;
   logic [1:0]        head_word_depth;
-  logic [1:0]        head_hop_credit [2];
 
   rast_gather_head #(
-    .ENTRIES          (HEAD_ENTRIES),
-    .HEAD_STAGE_DEPTH (HEAD_STAGE_DEPTH),
-    .STAGE_DEPTH      (STAGE_DEPTH)
+    .ENTRIES        (HEAD_ENTRIES)
   ) u_gather (
     .clk            (clk),
     .rst_n          (core_rst_n),
@@ -468,7 +460,6 @@ module rast_top
     .word_data      (head_word_data),
     .word_last      (head_word_last),
     .word_depth     (head_word_depth),
-    .hop_credit     (head_hop_credit),
     .fab_awvalid    (fab_awvalid),
     .fab_awready    (fab_awready),
     .fab_awid       (fab_awid),
@@ -553,16 +544,17 @@ module rast_top
   logic [SLICES-1:0] wb_last;
   logic [SLICES-1:0] wb_depth;
   logic [SLICES-1:0] wb_credit;
+  logic [SLICES-1:0] slice_wb_req;
   logic [SLICES-1:0] chain_valid;
   logic [WB_W-1:0]   chain_data [SLICES];
   logic [SLICES-1:0] chain_last;
   logic [SLICES-1:0] chain_depth;
+  logic [SLICE_COLUMNS-1:0] chain_req [SLICES];
   /* verilator lint_off UNUSEDSIGNAL */
   // The easternmost stage of each row has no stage to pass credits to, and the slices'
   // scan outputs are joined only when the chains are stitched.
   logic [SLICES-1:0] chain_credit_valid;
   logic [1:0]        chain_credit_column [SLICES];
-  logic [SLICES-1:0] chain_hop_credit;
   logic [7:0]        slice_scan_out [SLICES];
   logic              scan_in_ring;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -577,26 +569,30 @@ module rast_top
     logic [WB_W-1:0] east_data;
     logic            east_last;
     logic            east_depth;
+    logic [SLICE_COLUMNS-1:0] east_req;
     logic            west_credit_valid;
     logic [1:0]      west_credit_column;
-    logic [1:0]      west_hop_credit;
 
     if (COLUMN == SLICE_COLUMNS - 1) begin : g_east_end
       assign east_valid = 1'b0;
       assign east_data = '0;
       assign east_last = 1'b0;
       assign east_depth = 1'b0;
+      assign east_req = '0;
     end else begin : g_east_link
       assign east_valid = chain_valid[n+1];
       assign east_data = chain_data[n+1];
       assign east_last = chain_last[n+1];
       assign east_depth = chain_depth[n+1];
+      assign east_req = chain_req[n+1];
     end
 
+    // The chains enter the head at the west ends of the outer channels. The head ignores
+    // requests during its settle window after reset, as for the other slice events.
     if (COLUMN == 0) begin : g_head_link
       assign west_credit_valid = head_credit_valid[ROW];
       assign west_credit_column = head_credit_column[ROW];
-      assign west_hop_credit = head_hop_credit[ROW];
+      assign head_wb_req[ROW*SLICE_COLUMNS +: SLICE_COLUMNS] = settled ? chain_req[n] : '0;
       assign head_word_valid[ROW] = chain_valid[n];
       assign head_word_data[ROW] = chain_data[n];
       assign head_word_last[ROW] = chain_last[n];
@@ -604,24 +600,21 @@ module rast_top
     end else begin : g_west_link
       assign west_credit_valid = chain_credit_valid[n-1];
       assign west_credit_column = chain_credit_column[n-1];
-      assign west_hop_credit = {1'b0, chain_hop_credit[n-1]};
     end
 
     rast_wb_stage #(
-      .COLUMN     (COLUMN),
-      .DEPTH      (COLUMN == 0 ? HEAD_STAGE_DEPTH : STAGE_DEPTH),
-      .WEST_SLOTS (COLUMN == 0 ? 2 * HEAD_ENTRIES : (COLUMN == 1 ? HEAD_STAGE_DEPTH : STAGE_DEPTH))
+      .COLUMN            (COLUMN)
     ) u_wb_stage (
       .clk               (clk),
       .rst_n             (spine_rst_n[COLUMN]),
-      .scan_en           (scan_en),
       .credit_in_valid   (west_credit_valid),
       .credit_in_column  (west_credit_column),
       .credit_out_valid  (chain_credit_valid[n]),
       .credit_out_column (chain_credit_column[n]),
       .slice_credit      (wb_credit[n]),
-      .hop_credit_in     (west_hop_credit),
-      .hop_credit_out    (chain_hop_credit[n]),
+      .own_req           (slice_wb_req[n]),
+      .east_req          (east_req),
+      .west_req          (chain_req[n]),
       .east_valid        (east_valid),
       .east_data         (east_data),
       .east_last         (east_last),

@@ -2,12 +2,11 @@
 module rast_wb_row
   import rast_pkg::*;
 #(
-  parameter int ENTRIES = 4,               // beats of two words, a power of two
-  parameter int HEAD_STAGE_DEPTH = 4,      // words buffered by the chain stage of column 0
-  parameter int STAGE_DEPTH = 3            // words buffered by each other chain stage
+  parameter int ENTRIES = 11               // beats of two words
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // FRAME
   input  logic [ADDR_W-1:0]    color_base,
@@ -32,7 +31,6 @@ module rast_wb_row
   input  logic [WB_W-1:0]      word_data,
   input  logic                 word_last,
   input  logic                 word_depth,
-  output logic [1:0]           hop_credit,
 
   // BURST ADDRESSES
   output logic                 aw_want,
@@ -52,16 +50,7 @@ module rast_wb_row
 
   localparam int COLUMNS = SLICE_COLUMNS;
   localparam int PASS_ENTRIES = WB_WORDS / 2;
-  localparam int SPACE_W = 6;
-
-  // Words that the chain can hold for a pass of each column, on top of the head's buffer. The
-  // granted column's own stage counts whole, every stage west of it one word short, which
-  // covers a slot credit still on its way east when the stage ahead stops.
-  function automatic logic [SPACE_W-1:0] chain_words(input logic [1:0] column);
-    if (column == 2'd0)
-      return SPACE_W'(HEAD_STAGE_DEPTH);
-    return SPACE_W'(HEAD_STAGE_DEPTH - 1 + STAGE_DEPTH) + SPACE_W'(column - 2'd1) * SPACE_W'(STAGE_DEPTH - 1);
-  endfunction
+  localparam int SPACE_W = $clog2(2 * ENTRIES + 1);
 
   // ===========================================================================
   // TILES AND REQUESTS PER COLUMN
@@ -79,7 +68,7 @@ module rast_wb_row
   // previous pass, so the chain never carries two slices' words at once.
   logic        pass_open;
   logic [7:0]  credits_left;
-  logic [SPACE_W-1:0] space;               // head and chain words not yet promised to a credit
+  logic [SPACE_W-1:0] space;               // buffer words not yet promised to a credit
   logic [1:0]  rr_next;
   logic [1:0]  grant_column;
   logic        grant_found;
@@ -94,7 +83,6 @@ module rast_wb_row
   logic        entry_pop;
   logic        credit_issue;
   logic        pass_end;
-  logic [1:0]  pass_column;
 
   // The chain is reset on the head's edge, so a word never arrives before the head is ready.
   assign word_in = word_valid;
@@ -170,8 +158,8 @@ module rast_wb_row
     end
   end
 
-  // The chain's words are added to the space at the grant and taken off again when the last
-  // word of the pass reaches the head, since the chain is empty from then on.
+  // Credits are issued only against free words of the buffer, so a credited word never waits in
+  // the chain and the chain stages need no storage of their own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_open <= 1'b0;
@@ -180,14 +168,12 @@ module rast_wb_row
       credit_valid <= 1'b0;
       space <= SPACE_W'(2 * ENTRIES);
       pass_kind <= 1'b0;
-      pass_column <= '0;
     end else begin
       if (grant) begin
         pass_open <= 1'b1;
         credits_left <= 8'(WB_WORDS);
         rr_next <= grant_column + 2'd1;
         pass_kind <= grant_kind;
-        pass_column <= grant_column;
       end else begin
         if (pass_end)
           pass_open <= 1'b0;
@@ -195,17 +181,8 @@ module rast_wb_row
           credits_left <= credits_left - 8'd1;
       end
       credit_valid <= credit_issue;
-      space <= space - SPACE_W'(credit_issue) + (entry_pop ? SPACE_W'(2) : '0)
-               + (grant ? chain_words(grant_column) : '0) - (pass_end ? chain_words(pass_column) : '0);
+      space <= space - SPACE_W'(credit_issue) + (entry_pop ? SPACE_W'(2) : '0);
     end
-  end
-
-  // SLOT CREDITS TO THE CHAIN
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      hop_credit <= '0;
-    else
-      hop_credit <= entry_pop ? 2'd2 : 2'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -224,20 +201,45 @@ module rast_wb_row
   // WORD BUFFER
   // ===========================================================================
   // Two consecutive words of a tile row form one 512-bit beat; a pass is 64 entries.
-  logic [WB_W-1:0] buffer_low  [ENTRIES];
-  logic [WB_W-1:0] buffer_high [ENTRIES];
   localparam int BUFFER_POINTER_W = $clog2(ENTRIES);
 
   logic [BUFFER_POINTER_W-1:0] buffer_wr;
   logic [BUFFER_POINTER_W-1:0] buffer_rd;
-  logic            buffer_half;
+  logic                        buffer_half;
   logic [BUFFER_POINTER_W:0]   buffer_count;
+  logic [ENTRIES-1:0][2*WB_W-1:0] beat;
 
-  always_ff @(posedge clk) begin
-    if (word_in && !buffer_half)
-      buffer_low[buffer_wr] <= word_data;
-    if (word_in && buffer_half)
-      buffer_high[buffer_wr] <= word_data;
+  // Each half of each entry is a register of its own behind its own clock gate, in place of a
+  // load multiplexer on every bit.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic            low_clk;
+    logic            high_clk;
+    logic [WB_W-1:0] low;
+    logic [WB_W-1:0] high;
+
+    rast_clock_gate u_low_gate (
+      .clk     (clk),
+      .enable  (word_in && !buffer_half && buffer_wr == BUFFER_POINTER_W'(i)),
+      .test_en (scan_en),
+      .gclk    (low_clk)
+    );
+
+    rast_clock_gate u_high_gate (
+      .clk     (clk),
+      .enable  (word_in && buffer_half && buffer_wr == BUFFER_POINTER_W'(i)),
+      .test_en (scan_en),
+      .gclk    (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      low <= word_data;
+    end
+
+    always_ff @(posedge high_clk) begin
+      high <= word_data;
+    end
+
+    assign beat[i] = {high, low};
   end
 
   always_ff @(posedge clk) begin
@@ -250,9 +252,9 @@ module rast_wb_row
       if (word_in)
         buffer_half <= !buffer_half;
       if (word_in && buffer_half)
-        buffer_wr <= buffer_wr + 1'b1;
+        buffer_wr <= (buffer_wr == BUFFER_POINTER_W'(ENTRIES - 1)) ? '0 : buffer_wr + 1'b1;
       if (entry_pop)
-        buffer_rd <= buffer_rd + 1'b1;
+        buffer_rd <= (buffer_rd == BUFFER_POINTER_W'(ENTRIES - 1)) ? '0 : buffer_rd + 1'b1;
       buffer_count <= buffer_count + (BUFFER_POINTER_W+1)'(word_in && buffer_half)
                       - (BUFFER_POINTER_W+1)'(entry_pop);
     end
@@ -454,7 +456,7 @@ module rast_wb_row
   assign row_written = {1'b0, w_row} < ctx_rows[w_slot];
   assign drop = head_ok && !row_written;
   assign w_want = head_ok && row_written;
-  assign w_data = {buffer_high[buffer_rd], buffer_low[buffer_rd]};
+  assign w_data = beat[buffer_rd];
   assign w_last = w_beat;
   assign pixel_mask = w_beat ? ctx_mask[w_slot][31:16] : ctx_mask[w_slot][15:0];
   assign entry_pop = drop || w_take;

@@ -1,48 +1,42 @@
-// Writeback chain stage of one slice column: buffers the stream from the east or its own slice's words.
+// Writeback chain stage of one slice column in the outer channel: passes words, credits and requests.
 module rast_wb_stage
   import rast_pkg::*;
 #(
-  parameter int COLUMN = 0,
-  parameter int DEPTH = 3,                 // words buffered here
-  parameter int WEST_SLOTS = 3             // words buffered by the next stage west, or the head
+  parameter int COLUMN = 0
 ) (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              scan_en,
+  input  logic                     clk,
+  input  logic                     rst_n,
 
   // PASS CREDITS FROM THE WEST
-  input  logic              credit_in_valid,
-  input  logic [1:0]        credit_in_column,
-  output logic              credit_out_valid,
-  output logic [1:0]        credit_out_column,
-  output logic              slice_credit,
+  input  logic                     credit_in_valid,
+  input  logic [1:0]               credit_in_column,
+  output logic                     credit_out_valid,
+  output logic [1:0]               credit_out_column,
+  output logic                     slice_credit,
 
-  // SLOT CREDITS OF THE LINK TO THE WEST, AND OF THE LINK FROM THE EAST
-  input  logic [1:0]        hop_credit_in,
-  output logic              hop_credit_out,
+  // WRITEBACK REQUESTS
+  input  logic                     own_req,
+  input  logic [SLICE_COLUMNS-1:0] east_req,
+  output logic [SLICE_COLUMNS-1:0] west_req,
 
   // WORDS FROM THE EAST
-  input  logic              east_valid,
-  input  logic [WB_W-1:0]   east_data,
-  input  logic              east_last,
-  input  logic              east_depth,
+  input  logic                     east_valid,
+  input  logic [WB_W-1:0]          east_data,
+  input  logic                     east_last,
+  input  logic                     east_depth,
 
   // WORDS OF THIS COLUMN'S SLICE
-  input  logic              own_valid,
-  input  logic [WB_W-1:0]   own_data,
-  input  logic              own_last,
-  input  logic              own_depth,
+  input  logic                     own_valid,
+  input  logic [WB_W-1:0]          own_data,
+  input  logic                     own_last,
+  input  logic                     own_depth,
 
   // WORDS TO THE WEST
-  output logic              west_valid,
-  output logic [WB_W-1:0]   west_data,
-  output logic              west_last,
-  output logic              west_depth
+  output logic                     west_valid,
+  output logic [WB_W-1:0]          west_data,
+  output logic                     west_last,
+  output logic                     west_depth
 );
-
-  localparam int WORD_W = WB_W + 3;        // {from_east, depth, last, data}
-  localparam int POINTER_W = $clog2(DEPTH);
-  localparam int SLOT_W = $clog2(WEST_SLOTS + 1);
 
   logic credit_here;
 
@@ -63,8 +57,25 @@ module rast_wb_stage
     credit_out_column <= credit_in_column;
   end
 
+  // REQUESTS
+  // Bit c of west_req carries the request of column c, so the head sees one line per slice.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      west_req <= '0;
+    end else begin
+      for (int c = 0; c < SLICE_COLUMNS; c++) begin
+        if (c == COLUMN)
+          west_req[c] <= own_req;
+        else if (c > COLUMN)
+          west_req[c] <= east_req[c];
+        else
+          west_req[c] <= 1'b0;
+      end
+    end
+  end
+
   // OWN WORD REGISTER
-  // The slice's valid arrives late in the cycle, so its words are registered before any select.
+  // The slice's valid arrives late in the cycle, so its words are registered before the select.
   logic            own_q_valid;
   logic [WB_W-1:0] own_q_data;
   logic            own_q_last;
@@ -83,90 +94,21 @@ module rast_wb_stage
     own_q_depth <= own_depth;
   end
 
-  // INPUT SELECT
-  // The head credits one pass of a row at a time, so the two inputs are never valid together.
-  logic              in_valid;
-  logic [WORD_W-1:0] in_word;
-
-  assign in_valid = own_q_valid || east_valid;
-  assign in_word = own_q_valid ? {1'b0, own_q_depth, own_q_last, own_q_data}
-                               : {1'b1, east_depth, east_last, east_data};
-
-  // WORD BUFFER
-  // A word goes straight to the west register when the buffer is empty. Words from the east
-  // only come against slot credits; the slice's own words come against the pass credits that
-  // the head counts over the whole chain, so they always find room.
-  logic [WORD_W-1:0]    entries [DEPTH];
-  logic [POINTER_W-1:0] write_pointer;
-  logic [POINTER_W-1:0] read_pointer;
-  logic [POINTER_W:0]   count;
-  logic [SLOT_W-1:0]    west_slots;
-  logic                 have_slot;
-  logic                 send;
-  logic                 bypass;
-  logic                 push;
-  logic                 pop;
-  logic [WORD_W-1:0]    out_word;
-
-  assign have_slot = west_slots != '0 || hop_credit_in != 2'd0;
-  assign bypass = count == '0;
-  assign send = have_slot && (in_valid || !bypass);
-  assign pop = send && !bypass;
-  assign push = in_valid && !(send && bypass);
-  assign out_word = bypass ? in_word : entries[read_pointer];
-
-  // The free entry at the write pointer takes the input word on every cycle in which the buffer
-  // has room, so the write enables do not wait for the valid from the east, which comes a slice
-  // width away. A word is kept by moving the pointer. No word arrives while the buffer is full,
-  // since east words come against slot credits and the slice's against the head's pass credits
-  // (asserted below).
-  // Each entry has its own clock gate in place of a load multiplexer on every bit.
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_clk;
-
-    rast_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (count != (POINTER_W+1)'(DEPTH) && write_pointer == POINTER_W'(i)),
-      .test_en (scan_en),
-      .gclk    (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entries[i] <= in_word;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      count <= '0;
-      west_slots <= SLOT_W'(WEST_SLOTS);
-    end else begin
-      if (push)
-        write_pointer <= (write_pointer == POINTER_W'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
-      if (pop)
-        read_pointer <= (read_pointer == POINTER_W'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-      count <= count + (POINTER_W+1)'(push) - (POINTER_W+1)'(pop);
-      west_slots <= west_slots + SLOT_W'(hop_credit_in) - SLOT_W'(send);
-    end
-  end
-
   // WORDS TO THE WEST
+  // The head credits one pass of a row at a time, and only against room in its own buffer, so
+  // the two inputs are never valid together and no word ever waits here.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       west_valid <= 1'b0;
-      hop_credit_out <= 1'b0;
-    end else begin
-      west_valid <= send;
-      hop_credit_out <= send && out_word[WORD_W-1];
-    end
+    else
+      west_valid <= own_q_valid || east_valid;
   end
 
-  // The word registers load on every cycle: the stage to the west reads them only in the cycle
-  // after a send, when west_valid is 1, so only the valid waits for the slot credits.
   always_ff @(posedge clk) begin
-    {west_depth, west_last, west_data} <= out_word[WORD_W-2:0];
+    if (own_q_valid)
+      {west_depth, west_last, west_data} <= {own_q_depth, own_q_last, own_q_data};
+    else
+      {west_depth, west_last, west_data} <= {east_depth, east_last, east_data};
   end
 
   // Assertions wait until two reset edges in a row load this key, since flops and the reset start arbitrary.
@@ -181,8 +123,6 @@ module rast_wb_stage
     if (rst_n && check_key == 32'hA5C3_A5C3) begin
       assert (!(own_q_valid && east_valid))
         else $error("writeback words from two slices meet at column %0d", COLUMN);
-      assert (!(push && count == (POINTER_W+1)'(DEPTH)))
-        else $error("writeback stage word arrives at a full buffer at column %0d", COLUMN);
     end
   end
 

@@ -163,12 +163,15 @@ port               dir    description
 ``shN_q_ready``    in     the shader cluster takes it
 ``shN_q_data``     out    [39:0] quad payload
 ``shN_r_valid``    in     a return is offered
-``shN_r_ready``    out    the slice takes it; 1 except in reset
+``shN_r_ready``    out    the slice can take a return; from a flip-flop, 0 in reset
 ``shN_r_data``     in     [135:0] return payload
 =================  =====  =====================================
 
 Both are valid/ready links: a word moves on a rising edge with valid and ready both 1, and a valid word is held unchanged until it moves.
 The cluster returns exactly one return for each quad, in any order.
+``shN_r_ready`` may fall at any time outside reset, and the cluster then holds its return until ready is 1 again.
+The slice takes returns into a queue and lowers ready when the queue cannot take all the returns that may still arrive before the cluster sees ready low.
+At 4 pixels per clock the blend takes a return every cycle, so ready stays 1 outside reset; at 2 it takes one every other cycle.
 At most one quad per position is outstanding, because a quad whose position is pending waits in the slice.
 
 Slice ports
@@ -208,7 +211,7 @@ port                 dir    description
 * A bin is finished in the slice when its last record has left the evaluator, no quad of it is between the evaluator and the scoreboard, and the scoreboard is empty.
   The slice then pulses ``wb_req`` once for the color pass and, with depth store on, once more for the depth pass, and sends each pass's 128 words in order, one for each ``wb_credit``.
   Each word read is replaced in the banks by the clear value behind the read: color in the color pass, and depth in the color pass when depth store is off, or in the depth pass when it is on.
-* The top grants credits to one pass at a time in each row, so a slice's pass is never interleaved with another's on the spine.
+* The top grants credits to one pass at a time in each row, so a slice's pass is never interleaved with another's on the row's writeback chain.
 * Rendering stops while a pass is sent.
 
 Scan

@@ -205,7 +205,11 @@ Inside a written row, byte strobes are low for pixels with ``X >= WIDTH``.
 Throughput
 ----------
 
-Outside tile writeback, a slice retires one quad (four pixels) per cycle, and the block 32 pixels per clock.
+The sizing parameter ``PIXELS_PER_CLOCK`` (``rast_pkg``) is the number of pixels a slice retires per cycle outside tile writeback.
+It is 2 in this design, and the RTL also builds and passes its testbench at 4.
+At 4 a slice retires one quad per cycle and the block 32 pixels per clock.
+At 2 the depth interpolator and the blend are two pixels wide, a quad passes each of them in two cycles, and a slice retires a quad every other cycle, 16 pixels per clock for the block.
+The edge evaluator, record store, scoreboard, banks and writeback passes are the same at both values.
 The testbench figure ``pixels_per_clock`` is the number of pixels blended across the eight slices over a window of 2,048 core cycles in which every slice renders full-cover triangles, the shader model is always ready, and no slice writes back, divided by 2,048.
 It counts the pixels of the surviving masks of the returns accepted on the eight ``shN_r`` ports in the window.
 
@@ -258,6 +262,36 @@ Back end
   The pending bit clears at that write, so a second return for one position never overlaps the first in the blend pipeline.
 * Writeback reads all four color banks at one address per cycle (four pixels of each of two rows) into a row buffer and emits the rows in linear order, eight pixels per cycle.
   The depth pass reads the depth banks the same way.
+
+Top pipeline
+------------
+
+Records and bin commands reach the slices on the record bus along the spine, with one register stage for each slice column and a valid for each slice.
+Frame state travels beside it, with the same stages.
+No hop of the record bus stalls: the feeder sends a bin command only against a bin credit and a record only against a record buffer credit of the target slice, and those credits return on the spine's event stages.
+
+Each slice row has a writeback chain along its outer channel, with one stage per column in front of the slice's outer edge, where its ``wb_`` pins are.
+A stage registers its slice's word and request, and passes on either that word or the word from the east, one hop per cycle.
+Column 0's stage turns into the west channel at the row's corner and feeds the gather head at the middle of the west edge.
+Flow control is one credit loop for each row: the head grants one pass at a time in each row, and sends a word credit east along the chain to the slice that holds the grant only when its own beat buffer has room for that word.
+So a credited word never waits at a hop, and no hop has a ready or a queue.
+A slice's ``wb_req`` pulses travel west on the same chain, one request line for each column, so no ``wb_`` signal uses the spine.
+
+The head packs two words of one row into a 512-bit beat, writes one AXI4 burst of two beats for each 32-pixel tile row, and alternates the two rows' bursts, so the write port can take a beat every cycle.
+Each buffer's depth follows from the loop it covers, at one word per cycle for each row:
+
+==========================  ==============================================================  ======  ==================
+buffer                      loop it covers                                                  cycles  depth
+==========================  ==============================================================  ======  ==================
+head beat buffer, each row  word credit from the head to column 3 and the word back, with      21      11 beats (22 words)
+                            the head's beat assembly, address issue and burst pairing
+chain stage                 none, since a credited word never waits                         0       one register
+write data skid             one beat taken in the cycle that ``fab_wready`` falls           1       one beat
+write address skid          the same for ``fab_awready``                                    1       one address
+==========================  ==============================================================  ======  ==================
+
+Column ``c`` returns a credited word to the head after ``7 + 2c`` cycles, and the head adds eight cycles from a word's arrival to the return of its room.
+With ten beats a row a tile pass took 134 cycles and the write port was busy 98.8% of the time; with eleven, 128 cycles and 100% (``test=store``, run S2).
 
 Resets
 ------

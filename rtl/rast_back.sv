@@ -50,6 +50,7 @@ module rast_back
   localparam int INPUT_DEPTH = 2;
   localparam int SURVIVOR_DEPTH = 8;
   localparam int SURVIVOR_W = 1 + BIN_TAG_W + REC_INDEX_W + QUAD_POS_W + 4;
+  localparam int RETURN_DEPTH = 2;
 
   // FRAME STATE REGISTERS
   logic                   frame_start;
@@ -91,10 +92,22 @@ module rast_back
   // SHADER LINK
   logic                   quad_valid;
   logic                   quad_ready;
+  logic                   quad_issue_ready;
   logic [SH_Q_W-1:0]      quad_data;
   logic                   return_valid;
   logic [SH_R_W-1:0]      return_data;
   logic [3:0]             return_mask;
+  logic                   return_take;
+
+  // RETURN QUEUE
+  logic                   pin_valid;
+  logic [SH_R_W-1:0]      pin_data;
+  logic                   stored_valid;
+  logic [SH_R_W-1:0]      stored_data;
+  logic [$clog2(RETURN_DEPTH):0] stored_count;
+  logic                   stored_push;
+  logic                   stored_pop;
+  logic [2:0]             return_load;
 
   // BANK ACCESS AND STATUS
   logic                   color_read;
@@ -235,7 +248,7 @@ module rast_back
     .in_pos      (survivor_head[QUAD_POS_W+4-1 -: QUAD_POS_W]),
     .in_mask     (survivor_head[3:0]),
     .out_valid   (quad_valid),
-    .out_ready   (quad_ready),
+    .out_ready   (quad_issue_ready),
     .out_data    (quad_data),
     .lookup_pos  (return_data[7:0]),
     .lookup_mask (return_mask),
@@ -260,19 +273,70 @@ module rast_back
     .out_data  (sh_q_data)
   );
 
-  // Blend takes a return every cycle, so the return skid never fills.
-  rast_skid #(
-    .WIDTH (SH_R_W)
-  ) u_return_skid (
-    .clk       (clk),
-    .rst_n     (link_rst_n),
-    .in_valid  (sh_r_valid),
-    .in_ready  (sh_r_ready),
-    .in_data   (sh_r_data),
-    .out_valid (return_valid),
-    .out_ready (1'b1),
-    .out_data  (return_data)
+  // QUAD RATE
+  // At two pixels per clock the scoreboard issues at most every other cycle, the rate at
+  // which blend takes returns.
+  if (PIXELS_PER_CLOCK == 4) begin : g_quad_rate
+    assign quad_issue_ready = quad_ready;
+  end else begin : g_half_rate
+    logic quad_issued;
+
+    always_ff @(posedge clk) begin
+      if (!score_rst_n)
+        quad_issued <= 1'b0;
+      else
+        quad_issued <= quad_valid;
+    end
+
+    assign quad_issue_ready = quad_ready & ~quad_issued;
+  end
+
+  // RETURN PORT
+  // A return is taken when valid and ready are both high, and goes straight into the pin
+  // register, which loads every cycle.
+  always_ff @(posedge clk) begin
+    if (!link_rst_n)
+      pin_valid <= 1'b0;
+    else
+      pin_valid <= sh_r_valid & sh_r_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    pin_data <= sh_r_data;
+  end
+
+  // RETURN QUEUE
+  // The pin register passes straight to blend when the queue is empty and blend takes it.
+  assign stored_push = pin_valid & (stored_valid | ~return_take);
+  assign stored_pop = stored_valid & return_take;
+  assign return_valid = stored_valid | pin_valid;
+  assign return_data = stored_valid ? stored_data : pin_data;
+
+  rast_queue #(
+    .WIDTH (SH_R_W),
+    .DEPTH (RETURN_DEPTH)
+  ) u_return_queue (
+    .clk        (clk),
+    .rst_n      (link_rst_n),
+    .push       (stored_push),
+    .push_data  (pin_data),
+    .pop        (stored_pop),
+    .head_valid (stored_valid),
+    .head_data  (stored_data),
+    .count      (stored_count)
   );
+
+  // Ready for the next cycle is judged from flops alone. The entries still held after this
+  // cycle, and a return that this cycle's ready may bring, must leave an entry free for a
+  // return taken in the next cycle.
+  assign return_load = 3'(stored_count) + 3'(pin_valid) + 3'(sh_r_ready) - 3'(return_take);
+
+  always_ff @(posedge clk) begin
+    if (!link_rst_n)
+      sh_r_ready <= 1'b0;
+    else
+      sh_r_ready <= return_load < 3'(RETURN_DEPTH);
+  end
 
   // BLEND
   rast_blend u_blend (
@@ -281,6 +345,7 @@ module rast_back
     .ret_valid     (return_valid),
     .ret_data      (return_data),
     .ret_mask      (return_mask),
+    .ret_take      (return_take),
     .blend_control (blend_control),
     .clear_valid   (blend_clear_valid),
     .clear_pos     (blend_clear_pos),
@@ -366,6 +431,8 @@ module rast_back
         else $error("writeback pass started with quads in flight");
       assert (!(pass_start && !hold) && !(hold && fq_ready))
         else $error("quad stream open during a writeback pass");
+      assert (!(pin_valid && stored_count == ($clog2(RETURN_DEPTH)+1)'(RETURN_DEPTH) && !return_take))
+        else $error("return taken with no free queue entry");
     end
   end
 

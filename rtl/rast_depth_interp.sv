@@ -33,10 +33,6 @@ module rast_depth_interp
   output logic                   busy
 );
 
-  // The whole quad pipeline holds while the output word waits, and fq_ready comes from a
-  // flip-flop of the back end, so this enable is one gate deep.
-  assign advance = ~fq_valid | fq_ready;
-
   // QUAD ORIGIN
   // Slopes carry 256 depth units, so only depth bits [31:8] change across a record.
   logic                   origin_valid;
@@ -50,6 +46,11 @@ module rast_depth_interp
   logic [23:0]            origin_zx;
   logic [23:0]            origin_zy;
   logic [23:0]            origin_zxy;
+  logic                   output_free;
+
+  // The output word and the quad pipeline hold while the back end is not ready. fq_ready
+  // comes from a flip-flop of the back end, so this enable is one gate deep.
+  assign output_free = ~fq_valid | fq_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -74,24 +75,68 @@ module rast_depth_interp
   end
 
   // PIXEL DEPTHS
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      fq_valid <= 1'b0;
-    else if (advance)
-      fq_valid <= origin_valid;
-  end
+  if (PIXELS_PER_CLOCK == 4) begin : g_quad_rate
+    assign advance = output_free;
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      fq_end          <= origin_end;
-      fq_tag          <= origin_tag;
-      fq_rec          <= origin_index;
-      fq_pos          <= origin_pos;
-      fq_mask         <= origin_mask;
-      fq_z[31:0]      <= {origin_z, origin_z_low};
-      fq_z[63:32]     <= {origin_z + origin_zx, origin_z_low};
-      fq_z[95:64]     <= {origin_z + origin_zy, origin_z_low};
-      fq_z[127:96]    <= {origin_z + origin_zxy, origin_z_low};
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        fq_valid <= 1'b0;
+      else if (advance)
+        fq_valid <= origin_valid;
+    end
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        fq_end          <= origin_end;
+        fq_tag          <= origin_tag;
+        fq_rec          <= origin_index;
+        fq_pos          <= origin_pos;
+        fq_mask         <= origin_mask;
+        fq_z[31:0]      <= {origin_z, origin_z_low};
+        fq_z[63:32]     <= {origin_z + origin_zx, origin_z_low};
+        fq_z[95:64]     <= {origin_z + origin_zy, origin_z_low};
+        fq_z[127:96]    <= {origin_z + origin_zxy, origin_z_low};
+      end
+    end
+  end else begin : g_half_rate
+    // The upper row is written into the output word as the previous quad leaves it, and
+    // the lower row a cycle later together with the rest of the quad. The word is invalid
+    // between the two, so the second cycle never waits and the quad split sees only flops.
+    logic        lower_row;
+    logic [23:0] left_step;
+    logic [23:0] right_step;
+    logic [23:0] left_z;
+    logic [23:0] right_z;
+
+    assign advance = ~origin_valid | lower_row;
+
+    assign left_step = lower_row ? origin_zy : 24'd0;
+    assign right_step = lower_row ? origin_zxy : origin_zx;
+    assign left_z = origin_z + left_step;
+    assign right_z = origin_z + right_step;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lower_row <= 1'b0;
+        fq_valid <= 1'b0;
+      end else if (output_free) begin
+        if (origin_valid)
+          lower_row <= ~lower_row;
+        fq_valid <= origin_valid & lower_row;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (output_free && origin_valid && !lower_row)
+        fq_z[63:0] <= {right_z, origin_z_low, left_z, origin_z_low};
+      if (lower_row) begin
+        fq_end          <= origin_end;
+        fq_tag          <= origin_tag;
+        fq_rec          <= origin_index;
+        fq_pos          <= origin_pos;
+        fq_mask         <= origin_mask;
+        fq_z[127:64]    <= {right_z, origin_z_low, left_z, origin_z_low};
+      end
     end
   end
 

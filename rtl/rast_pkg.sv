@@ -1,8 +1,13 @@
 // Shared sizes, field positions and codes of the rasterizer.
+`ifndef RAST_PIXELS_PER_CLOCK
+`define RAST_PIXELS_PER_CLOCK 2
+`endif
+
 package rast_pkg;
 
   // SIZING
-  localparam int PIXELS_PER_CLOCK = 4;     // per slice; a quad per cycle at 4
+  localparam int PIXELS_PER_CLOCK = `RAST_PIXELS_PER_CLOCK;   // per slice, 2 or 4
+  localparam int QUAD_BEATS = 4 / PIXELS_PER_CLOCK;            // cycles a quad spends in blend and depth
   localparam int SLICES = 8;
   localparam int SLICE_COLUMNS = 4;
   localparam logic [5:0] RING_NODE_ID = 6'h21;

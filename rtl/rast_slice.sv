@@ -66,6 +66,10 @@ module rast_slice
   logic                   score_rst_n;
   logic                   blend_rst_n;
 
+  if (PIXELS_PER_CLOCK != 2 && PIXELS_PER_CLOCK != 4) begin : g_bad_rate
+    $error("PIXELS_PER_CLOCK must be 2 or 4");
+  end
+
   // Scan chains are stitched after placement.
   assign scan_out = '0;
 

@@ -45,7 +45,6 @@ module rast_depth_interp
   logic [7:0]             origin_z_low;
   logic [23:0]            origin_zx;
   logic [23:0]            origin_zy;
-  logic [23:0]            origin_zxy;
   logic                   output_free;
 
   // The output word and the quad pipeline hold while the back end is not ready. fq_ready
@@ -66,17 +65,24 @@ module rast_depth_interp
       origin_index <= quad_index;
       origin_pos   <= quad_pos;
       origin_mask  <= quad_mask;
-      origin_z     <= quad_z + quad_offset;
       origin_z_low <= quad_z_low;
       origin_zx    <= quad_zx;
       origin_zy    <= quad_zy;
-      origin_zxy   <= quad_zxy;
     end
   end
 
   // PIXEL DEPTHS
   if (PIXELS_PER_CLOCK == 4) begin : g_quad_rate
+    logic [23:0] origin_zxy;
+
     assign advance = output_free;
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        origin_z   <= quad_z + quad_offset;
+        origin_zxy <= quad_zxy;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n)
@@ -100,20 +106,23 @@ module rast_depth_interp
     end
   end else begin : g_half_rate
     // The upper row is written into the output word as the previous quad leaves it, and
-    // the lower row a cycle later together with the rest of the quad. The word is invalid
-    // between the two, so the second cycle never waits and the quad split sees only flops.
+    // the origin steps down a row. The lower row follows a cycle later with the rest of the
+    // quad. The word is invalid between the two, so the second cycle never waits and the
+    // quad split sees only flops.
     logic        lower_row;
-    logic [23:0] left_step;
-    logic [23:0] right_step;
-    logic [23:0] left_z;
+    logic        upper_step;
     logic [23:0] right_z;
 
     assign advance = ~origin_valid | lower_row;
+    assign upper_step = output_free & origin_valid & ~lower_row;
+    assign right_z = origin_z + origin_zx;
 
-    assign left_step = lower_row ? origin_zy : 24'd0;
-    assign right_step = lower_row ? origin_zxy : origin_zx;
-    assign left_z = origin_z + left_step;
-    assign right_z = origin_z + right_step;
+    always_ff @(posedge clk) begin
+      if (advance)
+        origin_z <= quad_z + quad_offset;
+      else if (upper_step)
+        origin_z <= origin_z + origin_zy;
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -127,15 +136,15 @@ module rast_depth_interp
     end
 
     always_ff @(posedge clk) begin
-      if (output_free && origin_valid && !lower_row)
-        fq_z[63:0] <= {right_z, origin_z_low, left_z, origin_z_low};
+      if (upper_step)
+        fq_z[63:0] <= {right_z, origin_z_low, origin_z, origin_z_low};
       if (lower_row) begin
         fq_end          <= origin_end;
         fq_tag          <= origin_tag;
         fq_rec          <= origin_index;
         fq_pos          <= origin_pos;
         fq_mask         <= origin_mask;
-        fq_z[127:64]    <= {right_z, origin_z_low, left_z, origin_z_low};
+        fq_z[127:64]    <= {right_z, origin_z_low, origin_z, origin_z_low};
       end
     end
   end

@@ -92,7 +92,6 @@ module rast_back
   // SHADER LINK
   logic                   quad_valid;
   logic                   quad_ready;
-  logic                   quad_issue_ready;
   logic [SH_Q_W-1:0]      quad_data;
   logic                   return_valid;
   logic [SH_R_W-1:0]      return_data;
@@ -248,7 +247,7 @@ module rast_back
     .in_pos      (survivor_head[QUAD_POS_W+4-1 -: QUAD_POS_W]),
     .in_mask     (survivor_head[3:0]),
     .out_valid   (quad_valid),
-    .out_ready   (quad_issue_ready),
+    .out_ready   (quad_ready),
     .out_data    (quad_data),
     .lookup_pos  (return_data[7:0]),
     .lookup_mask (return_mask),
@@ -260,35 +259,37 @@ module rast_back
   );
 
   // SHADER LINK PORTS
-  rast_skid #(
-    .WIDTH (SH_Q_W)
-  ) u_quad_skid (
-    .clk       (clk),
-    .rst_n     (link_rst_n),
-    .in_valid  (quad_valid),
-    .in_ready  (quad_ready),
-    .in_data   (quad_data),
-    .out_valid (sh_q_valid),
-    .out_ready (sh_q_ready),
-    .out_data  (sh_q_data)
-  );
-
-  // QUAD RATE
-  // At two pixels per clock the scoreboard issues at most every other cycle, the rate at
-  // which blend takes returns.
-  if (PIXELS_PER_CLOCK == 4) begin : g_quad_rate
-    assign quad_issue_ready = quad_ready;
-  end else begin : g_half_rate
-    logic quad_issued;
-
+  if (PIXELS_PER_CLOCK == 4) begin : g_quad_port
+    rast_skid #(
+      .WIDTH (SH_Q_W)
+    ) u_quad_skid (
+      .clk       (clk),
+      .rst_n     (link_rst_n),
+      .in_valid  (quad_valid),
+      .in_ready  (quad_ready),
+      .in_data   (quad_data),
+      .out_valid (sh_q_valid),
+      .out_ready (sh_q_ready),
+      .out_data  (sh_q_data)
+    );
+  end else begin : g_half_rate_port
+    // A quad is issued only into an empty port register, so quads leave at most every
+    // other cycle, the rate at which blend takes returns.
     always_ff @(posedge clk) begin
-      if (!score_rst_n)
-        quad_issued <= 1'b0;
+      if (!link_rst_n)
+        sh_q_valid <= 1'b0;
+      else if (sh_q_valid)
+        sh_q_valid <= ~sh_q_ready;
       else
-        quad_issued <= quad_valid;
+        sh_q_valid <= quad_valid;
     end
 
-    assign quad_issue_ready = quad_ready & ~quad_issued;
+    always_ff @(posedge clk) begin
+      if (!sh_q_valid)
+        sh_q_data <= quad_data;
+    end
+
+    assign quad_ready = ~sh_q_valid;
   end
 
   // RETURN PORT

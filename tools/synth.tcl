@@ -1,4 +1,4 @@
-set options [dict create blackbox {} lib {}]
+set options [dict create blackbox {} lib {} define {}]
 set sources {}
 foreach word $argv {
     if {[regexp {^(\w+)=(.*)$} $word -> key value]} {
@@ -59,6 +59,7 @@ set_layout_estimate -figures {leak_price 0.08}
 # DESIGN
 set read_words [list -top $top]
 foreach box $boxes { lappend read_words -blackbox $box }
+foreach define [dict get $options define] { lappend read_words -define $define }
 read_rtl {*}$read_words {*}$sources
 link_design $top
 

@@ -245,7 +245,8 @@ Front end
 * The fine stage tests one 4x4 block per cycle: 16 samples against three edges, with block origins stepped by additions only.
   Blocks of a fully covered 16x16 block, or of a full-cover record, are not tested.
 * The quad splitter emits the non-empty quads of each block, one quad per cycle.
-* The depth interpolator computes the four depths of each quad from the depth plane, by additions only.
+* The depth interpolator computes the four depths of each quad from the depth plane, by additions only, ``PIXELS_PER_CLOCK`` depths a cycle.
+  At 2 it computes the upper row and then the lower row, and the quad splitter waits for it.
 
 Back end
 ~~~~~~~~
@@ -257,9 +258,16 @@ Back end
 * The scoreboard holds a pending bit and the surviving mask for each of the 256 positions.
   A quad whose position is pending waits, and the quads behind it wait too, so blends at one position happen in record order.
   Otherwise the quad sets its position pending and leaves on the shader link.
-* Both shader link directions have a two-entry skid buffer at the port.
+* The quad direction of the shader link has a two-entry skid buffer at the port.
+  At 2 pixels per clock the scoreboard issues a quad only into an empty port register, so quads leave at most every other cycle.
+* A return is taken when ``sh_r_valid`` and ``sh_r_ready`` are both 1, straight into a port register.
+  Behind it a return queue of two entries holds one return for the one that this cycle's ready may still bring, and one spare.
+  ``sh_r_ready`` comes from a flip-flop and is 1 in the next cycle only if the entries held after this cycle, with a return that this cycle's ready may bring, leave one entry free.
+  A return taken with no free entry fails an assertion.
 * A return reads the destination colors of its quad, blends them with the frame's factors and equations, and writes the surviving pixels.
-  The pending bit clears at that write, so a second return for one position never overlaps the first in the blend pipeline.
+  At 4 pixels per clock a return is blended in one cycle.
+  At 2 it is blended in two beats, the upper row (bank 0 or 2) and then the lower row (bank 1 or 3), each one bank word, and it leaves the return queue with its second beat.
+  The pending bit clears at the quad's last write, so a second return for one position never overlaps the first in the blend pipeline.
 * Writeback reads all four color banks at one address per cycle (four pixels of each of two rows) into a row buffer and emits the rows in linear order, eight pixels per cycle.
   The depth pass reads the depth banks the same way.
 

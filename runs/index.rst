@@ -250,3 +250,25 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - 0
      - 72,673
      - 24,795 core
+   * - S2
+     - rast_slice
+     - e407793
+     - synthesis at 2 pixels per clock (53,757 at 4)
+     - met (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 45,338
+     - 12,829
+   * - S2
+     - rast_top
+     - 067eefd
+     - synthesis with the writeback chain in the outer channels
+     - met (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 52,102
+     - 9,805 own

@@ -135,3 +135,35 @@ ir-split-bad:
 	fi
 	@grep -q '^FAIL  rast_top drop' $(CHECKS_DIR)/ir_split_bad.log || { cat $(CHECKS_DIR)/ir_split_bad.log; exit 1; }
 	@echo "ir split rejects the top report over its share"
+
+# TRACK BUDGET
+# Nets that run along each channel of the placed top against the tracks that cross each cut.
+TRACK_TECH_LEF := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef
+TRACK_DEF_rast_top ?= $(PLACED_DEF_rast_top)
+TRACK_BLOCKS_rast_top ?= $(SLICE_LEF)
+track_budget = python3 scripts/check_tracks.py --tech-lef $(TRACK_TECH_LEF) --def $(1) $(foreach lef,$(2),--block-lef $(lef))
+
+$(BUILD)/rast_top/flow/6_repair.def: $(BUILD)/rast_top/flow/6_repair.odb ;
+
+.PHONY: track-budget track-budget-rast_top track-budget-bad
+track-budget: track-budget-rast_top track-budget-bad
+
+track-budget-rast_top: $(TRACK_DEF_rast_top) $(TRACK_BLOCKS_rast_top)
+	$(call track_budget,$(TRACK_DEF_rast_top),$(TRACK_BLOCKS_rast_top))
+
+# The case generator places eight slice-sized blocks with their pin registers either in front of
+# the pins or at the head. The check must pass the first and fail the spine of the second.
+TRACK_CASE_DIR := $(CHECKS_DIR)/track_case
+
+track-budget-bad:
+	@python3 tests/cases/track_budget_case.py front $(TRACK_CASE_DIR)/front
+	@python3 tests/cases/track_budget_case.py head $(TRACK_CASE_DIR)/head
+	@$(call track_budget,$(TRACK_CASE_DIR)/front/top.def,$(TRACK_CASE_DIR)/front/block.lef) > $(TRACK_CASE_DIR)/front.log 2>&1 \
+		|| { cat $(TRACK_CASE_DIR)/front.log; echo "track budget failed the registers in front of their pins"; exit 1; }
+	@if $(call track_budget,$(TRACK_CASE_DIR)/head/top.def,$(TRACK_CASE_DIR)/head/block.lef) > $(TRACK_CASE_DIR)/head.log 2>&1; then \
+		cat $(TRACK_CASE_DIR)/head.log; echo "track budget passed the pin registers at the head"; exit 1; \
+	fi
+	@grep -E '^(spine .* over|FAIL)' $(TRACK_CASE_DIR)/head.log
+	@grep -q '^FAIL  track budget: ' $(TRACK_CASE_DIR)/head.log
+	@! grep ' over$$' $(TRACK_CASE_DIR)/head.log | grep -qv '^spine '
+	@echo "track budget passes the pin registers in front of their pins and rejects them at the head"

@@ -46,6 +46,7 @@ set scan_pin_edge W
 set scan_clock_chains {clk {0 1 2 3 4 5 6 7} ring_clk {8}}
 set scan_block_order {0 1 2 3 7 6 5 4}  ;# south row west to east, then north row back
 set scan_block_chains {0 1 2 3 4 5 6 7}
+set scan_blocks_first 1              ;# slices ahead of the top's own flops, which end at the west edge
 set sync_first_stage {*.stage1$*}
 
 # PLACEMENT

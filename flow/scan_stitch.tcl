@@ -125,30 +125,47 @@ if {[llength $scan_block_order] > 0} {
 }
 
 # STITCHING
-set report [open $results/scan_chains.txt w]
-puts $report "chain clock flops inversions first last"
-foreach chain [lsort -integer [dict keys $chains]] {
-  lassign [dict get $chains $chain] clock order
-  set previous [port_net scan_in\[$chain\]]
+proc stitch_flops {order previous} {
   foreach inst $order {
     set si [$inst findITerm SI]
     $si disconnect
     $si connect $previous
     set previous [output_net $inst]
   }
-  foreach inst [expr {$chain in $scan_block_chains ? $blocks : {}}] {
-    set instance_name [$inst getName]
+  return $previous
+}
+
+# The first block keeps the scan input that the netlist gives it where that is the chain's port.
+proc stitch_blocks {blocks chain previous} {
+  set block [ord::get_db_block]
+  foreach inst $blocks {
     set pin_in [$inst findITerm scan_in\[$chain\]]
-    $pin_in disconnect
-    $pin_in connect $previous
+    if {[$pin_in getNet] ne $previous} {
+      $pin_in disconnect
+      $pin_in connect $previous
+    }
     set pin_out [$inst findITerm scan_out\[$chain\]]
     set old [$pin_out getNet]
     $pin_out disconnect
     if {$old ne "NULL" && $old ne "" && [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
       odb::dbNet_destroy $old
     }
-    set previous [odb::dbNet_create $block ${instance_name}_scan_out_$chain]
+    set previous [odb::dbNet_create $block [$inst getName]_scan_out_$chain]
     $pin_out connect $previous
+  }
+  return $previous
+}
+
+set report [open $results/scan_chains.txt w]
+puts $report "chain clock flops inversions first last"
+foreach chain [lsort -integer [dict keys $chains]] {
+  lassign [dict get $chains $chain] clock order
+  set previous [port_net scan_in\[$chain\]]
+  set chain_blocks [expr {$chain in $scan_block_chains ? $blocks : {}}]
+  if {[info exists scan_blocks_first] && $scan_blocks_first} {
+    set previous [stitch_flops $order [stitch_blocks $chain_blocks $chain $previous]]
+  } else {
+    set previous [stitch_blocks $chain_blocks $chain [stitch_flops $order $previous]]
   }
 
   # scan_out leaves its tie cell for the end of the chain

@@ -516,9 +516,9 @@ proc report_regions {} {
 # A port register takes its D from a west port or drives one from its output, through at most
 # one buffer or inverter. Each is put by script on the free sites nearest its pin, the west
 # ports' registers packed from the die edge, and held there through global placement, so that
-# neither the head's density nor register spreading can pull it away. Registers that take a
-# slice pin or drive one alone go beside that pin in the spine, and registers that a ready input
-# reaches go behind the port registers at its pin.
+# neither the head's density nor register spreading can pull it away. Registers on slice pins go
+# in front of those pins, and registers that a ready input reaches go behind the port registers
+# at its pin.
 set port_register_depth 6.5          ;# um from the west edge kept for port registers
 set port_search_rows 60
 set centre_registers {u_core_reset.u_sync.stage2* u_core_reset.g_stretch.held*}
@@ -586,8 +586,9 @@ proc port_registers_of {bterm} {
   return [lsort -unique [launching_registers $net]]
 }
 
-# free sites by row, with the fixed cells and the slices taken out
-proc site_map {} {
+# free sites by row, with the fixed cells and the slices taken out, or every placed cell but those
+# to be moved
+proc site_map {{moving {}}} {
   global site_rows site_taken
   set block [ord::get_db_block]
   set site_rows [dict create]
@@ -601,7 +602,7 @@ proc site_map {} {
   set ys [lsort -integer [dict keys $site_rows]]
   set bottom [lindex $ys 0]
   foreach inst [$block getInsts] {
-    if {![$inst isFixed]} {
+    if {$moving eq {} ? ![$inst isFixed] : (![$inst isPlaced] || [dict exists $moving $inst])} {
       continue
     }
     set box [$inst getBBox]
@@ -742,43 +743,7 @@ proc place_port_registers {} {
 
   set channel_end [lindex [dict get [slice_boxes] 0] 0]
 
-  # registers alone on a slice pin
-  set beside 0
-  set worst 0
-  foreach inst [$block getInsts] {
-    if {![is_block $inst]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [signal_net $iterm]
-      if {$net eq {}} {
-        continue
-      }
-      set blocks 0
-      foreach other [$net getITerms] {
-        if {[is_block [$other getInst]]} {
-          incr blocks
-        }
-      }
-      if {$blocks != 1} {
-        continue
-      }
-      set registers [expr {[$iterm isOutputSignal] ? [capturing_registers $net] : [launching_registers $net]}]
-      if {[llength $registers] != 1 || [[lindex $registers 0] isFixed]} {
-        continue
-      }
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} {
-        continue
-      }
-      set moved [pack_near [lindex $registers 0] $x $y [$core xMin] [$core xMax]]
-      if {$moved >= 0} {
-        incr beside
-        set worst [expr {max($worst, $moved)}]
-      }
-    }
-  }
-  puts "ports: $beside registers beside their slice pins, the farthest [format %.2f [micron $worst]] um off"
+  place_pin_registers
 
   # registers that a ready input reaches, behind its port registers
   set behind 0
@@ -810,6 +775,99 @@ proc place_port_registers {} {
       }
     }
   }
+}
+
+# SLICE PIN REGISTERS
+# A register whose D or Q net reaches a slice pin, through at most one buffer or inverter, is
+# put on the free sites in front of that pin, so the pin's net crosses its channel and does not
+# run along it. A register that serves the same pin of both slices of a column goes between the
+# two pins. A register that serves more than one column is a broadcast stage and stays with its
+# region. The registers leave their regions, since the register in front of an outer-edge pin
+# stands in no region of its column.
+set pin_register_pins {rec_* bin_* cfg_* stat_* wb_* sh_*}
+
+proc slice_pin_registers {} {
+  set found [dict create]
+  set bare {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_block $inst]} {
+      continue
+    }
+    set column [block_column $inst]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![pin_listed $pin]} {
+        continue
+      }
+      set net [signal_net $iterm]
+      if {$net eq {}} {
+        continue
+      }
+      lassign [$iterm getAvgXY] located x y
+      if {!$located} {
+        continue
+      }
+      set registers [expr {[$iterm isOutputSignal] ? [capturing_registers $net] : [launching_registers $net]}]
+      if {[llength $registers] == 0} {
+        lappend bare $pin
+      }
+      foreach register [lsort -unique $registers] {
+        dict lappend found $register [list $column $x $y]
+      }
+    }
+  }
+  return [list $found $bare]
+}
+
+proc pin_listed {pin} {
+  foreach pattern $::pin_register_pins {
+    if {[string match $pattern $pin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc place_pin_registers {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set placed 0
+  set broadcast 0
+  set worst 0
+  lassign [slice_pin_registers] found bare
+  dict for {register pins} $found {
+    if {[$register isFixed]} {
+      continue
+    }
+    if {[llength [lsort -unique [lmap pin $pins {lindex $pin 0}]]] > 1} {
+      incr broadcast
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set x [expr {$x + [lindex $pin 1]}]
+      set y [expr {$y + [lindex $pin 2]}]
+    }
+    set x [expr {round($x / [llength $pins])}]
+    set y [expr {round($y / [llength $pins])}]
+    set group [$register getGroup]
+    if {$group ne "NULL"} {
+      $group removeInst $register
+    }
+    if {[pack_near $register $x $y [$core xMin] [$core xMax]] < 0} {
+      continue
+    }
+    incr placed
+    set box [$register getBBox]
+    foreach pin $pins {
+      set distance [expr {abs([$box xCenter] - [lindex $pin 1]) + abs([$box yCenter] - [lindex $pin 2])}]
+      set worst [expr {max($worst, $distance)}]
+    }
+  }
+  puts "ports: $placed registers in front of their slice pins, the farthest [format %.2f [micron $worst]] um from a pin"
+  puts "ports: $broadcast registers on slice pins of more than one column left to their regions"
+  set groups [lsort -unique [lmap pin $bare {regsub {\[\d+\]$} $pin {}}]]
+  puts "ports: [llength $bare] slice pins meet no register through one buffer: [join $groups {, }]"
 }
 
 # Registers whose inputs a net reaches through at most depth gates.
@@ -844,6 +902,102 @@ proc release_port_registers {} {
       $inst setPlacementStatus PLACED
     }
   }
+}
+
+# PORT BUFFERS BESIDE THEIR PINS
+# Every port of the top meets one buffer. The port buffering puts each on its pin, and legal
+# placement then pushes it aside in the crowded head, while the buffers that electrical repair
+# had already put on a port net stand wherever repair put them. After legal placement every
+# buffer farther than port_buffer_reach from its pin goes to the free site nearest the pin,
+# where that is nearer.
+set port_buffer_reach 5.0            ;# um
+
+proc port_buffer {bterm} {
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+      return $inst
+    }
+  }
+  return {}
+}
+
+# Clock inputs and tied outputs take no buffer.
+proc unbuffered_port {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || $net eq "" || [llength [$net getITerms]] == 0} {
+    return 1
+  }
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] eq [$bterm getName]} {
+        return 1
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^TIE} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc place_port_buffers {} {
+  global port_buffer_reach
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set reach [expr {round($port_buffer_reach * [$block getDbUnitsPerMicron])}]
+  set wanted {}
+  set moving [dict create]
+  set bare {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [unbuffered_port $bterm]} {
+      continue
+    }
+    set buffer [port_buffer $bterm]
+    if {$buffer eq {}} {
+      lappend bare [$bterm getName]
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set box [$buffer getBBox]
+    set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+    lappend wanted [list $buffer $x $y $distance]
+    if {$distance > $reach} {
+      dict set moving $buffer 1
+    }
+  }
+
+  site_map $moving
+  set moved 0
+  set worst 0
+  foreach entry $wanted {
+    lassign $entry buffer x y distance
+    if {[dict exists $moving $buffer]} {
+      set location [$buffer getLocation]
+      set orient [$buffer getOrient]
+      if {[pack_near $buffer $x $y [$core xMin] [$core xMax]] >= 0} {
+        set box [$buffer getBBox]
+        set now [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+        if {$now < $distance} {
+          set distance $now
+          incr moved
+        } else {
+          $buffer setPlacementStatus PLACED
+          $buffer setOrient $orient
+          $buffer setLocation {*}$location
+        }
+      }
+      $buffer setPlacementStatus PLACED
+    }
+    set worst [expr {max($worst, $distance)}]
+  }
+  puts "ports: [llength $wanted] port buffers, $moved of [dict size $moving] beyond [format %.1f $port_buffer_reach] um moved nearer, the farthest [format %.2f [micron $worst]] um from its pin"
+  puts "ports: [llength $bare] ports with loads meet no buffer[expr {[llength $bare] ? ": [join [lrange $bare 0 9] {, }]" : ""}]"
 }
 
 # READY TREES

@@ -586,9 +586,8 @@ proc port_registers_of {bterm} {
   return [lsort -unique [launching_registers $net]]
 }
 
-# free sites by row, with the fixed cells and the slices taken out, or every placed cell but those
-# to be moved
-proc site_map {{moving {}}} {
+# free sites by row, with the fixed cells and the slices taken out, or with every placed cell
+proc site_map {{taken fixed}} {
   global site_rows site_taken
   set block [ord::get_db_block]
   set site_rows [dict create]
@@ -602,7 +601,7 @@ proc site_map {{moving {}}} {
   set ys [lsort -integer [dict keys $site_rows]]
   set bottom [lindex $ys 0]
   foreach inst [$block getInsts] {
-    if {$moving eq {} ? ![$inst isFixed] : (![$inst isPlaced] || [dict exists $moving $inst])} {
+    if {$taken eq "fixed" ? ![$inst isFixed] : ![$inst isPlaced]} {
       continue
     }
     set box [$inst getBBox]
@@ -909,7 +908,8 @@ proc release_port_registers {} {
 # placement then pushes it aside in the crowded head, while the buffers that electrical repair
 # had already put on a port net stand wherever repair put them. After legal placement every
 # buffer farther than port_buffer_reach from its pin goes to the free site nearest the pin,
-# where that is nearer.
+# where that is nearer. Its old site is not offered again, so a buffer that stays never finds
+# another on its site.
 set port_buffer_reach 5.0            ;# um
 
 proc port_buffer {bterm} {
@@ -972,7 +972,7 @@ proc place_port_buffers {} {
     }
   }
 
-  site_map $moving
+  site_map placed
   set moved 0
   set worst 0
   foreach entry $wanted {

@@ -135,12 +135,32 @@ proc stitch_flops {order previous} {
   return $previous
 }
 
+# Whether a net is the source net or hangs on it through buffers, as placement may have put them.
+proc buffered_from {net source} {
+  while {$net ne "NULL" && $net ne ""} {
+    if {$net eq $source} {
+      return 1
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 # The first block keeps the scan input that the netlist gives it where that is the chain's port.
 proc stitch_blocks {blocks chain previous} {
   set block [ord::get_db_block]
   foreach inst $blocks {
     set pin_in [$inst findITerm scan_in\[$chain\]]
-    if {[$pin_in getNet] ne $previous} {
+    if {![buffered_from [$pin_in getNet] $previous]} {
       $pin_in disconnect
       $pin_in connect $previous
     }

@@ -4,11 +4,12 @@ import re
 import sys
 
 # TRACK RULE
-# Channels along x are cut at the middle of every column and of every gap between columns,
-# channels along y at the middle of every row. A net loads a cut when it has a pin in the
-# channel and the box of its pins crosses the cut line, so a slice pin's net that only crosses
-# the channel to a register in front of the pin loads none. M2 and M3 are left to the channels'
-# own cells.
+# Channels along x are cut at their west end and at the middle of every column and of every gap
+# between columns, channels along y at the middle of every row. A cut's tracks are those of the
+# layers that cross it, in the channel and over the slice edge on each side that has a slice.
+# A net loads a cut when it has a pin in the channel and the box of its pins crosses the cut
+# line, so a slice pin's net that only crosses the channel to a register in front of the pin
+# loads none. M2 and M3 are left to the channels' own cells.
 LAYERS = {
     "x": {"channel": ("M4", "M6"), "slice_edge": ("M6",)},
     "y": {"channel": ("M5", "M7"), "slice_edge": ("M7",)},

@@ -175,3 +175,6 @@ model:
 	@echo "model: murphi/model.mk is missing" >&2
 	@exit 1
 endif
+
+# B0 STEPPING
+include eco/eco.mk

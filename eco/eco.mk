@@ -1,0 +1,120 @@
+# B0 STEPPING
+# The B0 ECO starts from each level's routed A0 database and builds into LEVEL-b0, beside it.
+# The slice comes first, and the top reads the B0 slice's views and layout.
+B0_LEVELS := rast_slice rast_top
+b0 = $(BUILD)/$(1)-b0
+B0_SLICE_VIEWS := $(BUILD)/rast_slice-b0/views
+B0_SLICE_LEF := $(B0_SLICE_VIEWS)/rast_slice.lef
+B0_SLICE_LIBS := $(foreach corner,$(FLOW_CORNERS),$(B0_SLICE_VIEWS)/rast_slice_$(corner).lib)
+B0_SLICE_GDS := $(BUILD)/rast_slice-b0/final/rast_slice.gds
+
+B0_BLOCKS_rast_slice :=
+B0_BLOCKS_rast_top := $(B0_SLICE_LEF) $(B0_SLICE_LIBS)
+B0_BLOCK_ENV_rast_slice :=
+B0_BLOCK_ENV_rast_top := FLOW_BLOCK_LEF=$(B0_SLICE_LEF) \
+	$(foreach corner,$(FLOW_CORNERS),FLOW_BLOCK_LIB_$(FLOW_CORNER_$(corner))=$(B0_SLICE_VIEWS)/rast_slice_$(corner).lib)
+B0_GDS_LEFS_rast_slice := $(FLOW_GDS_LEFS)
+B0_GDS_CELLS_rast_slice := $(FLOW_GDS_CELLS)
+B0_GDS_LEFS_rast_top := $(FLOW_GDS_LEFS) $(B0_SLICE_LEF)
+B0_GDS_CELLS_rast_top := $(FLOW_GDS_CELLS) $(B0_SLICE_GDS)
+B0_GDS_BLOCKS_rast_top := $(B0_SLICE_LEF) $(B0_SLICE_GDS)
+
+# The A0 stages' scripts run on the B0 folders, with the B0 constraints.
+b0_env = $(call flow_env,$(1)) FLOW_RESULTS=$(call b0,$(1))/flow FLOW_FINAL=$(call b0,$(1))/final \
+	FLOW_SDC=constraints/$(1)-b0.func.sdc $(B0_BLOCK_ENV_$(1))
+
+b0_run = $(call b0_env,$(1)) $(4) $(PNR) $(2) > $(call b0,$(1))/flow/$(3).log 2>&1 \
+	|| { tail -20 $(call b0,$(1))/flow/$(3).log; exit 1; }
+
+define b0_stamps
+$(eval $(call stamp_rule,$(1)-b0-eco,eco/eco.tcl $(FLOW_SETTINGS_$(1)) constraints/$(1).func.sdc constraints/$(1)-b0.func.sdc))
+$(eval $(call stamp_rule,$(1)-b0-finish,flow/finish.tcl $(FLOW_SETTINGS_$(1))))
+$(eval $(call stamp_rule,$(1)-b0-final_timing,flow/final_timing.tcl flow/common.tcl constraints/$(1)-b0.func.sdc))
+endef
+
+$(foreach level,$(B0_LEVELS),$(eval $(call b0_stamps,$(level))))
+
+define b0_rules
+$(call b0,$(1))/flow/11_eco.odb: $(BUILD)/$(1)/flow/11_eco.odb $(B0_BLOCKS_$(1)) $$(call stamp,$(1)-b0-eco)
+	@mkdir -p $$(dir $$@)
+	$$(call b0_run,$(1),eco/eco.tcl,11_eco,ECO_START=$(BUILD)/$(1)/flow/11_eco.odb)
+	@cat $(call b0,$(1))/flow/reports/b0_before.rpt $(call b0,$(1))/flow/reports/b0_after.rpt
+	@grep '^eco: ' $(call b0,$(1))/flow/11_eco.log
+
+$(call b0,$(1))/flow/12_final.odb $(call b0,$(1))/final/$(1).def $(call b0,$(1))/final/$(1).spef &: $(call b0,$(1))/flow/11_eco.odb $$(call stamp,$(1)-b0-finish)
+	@mkdir -p $(call b0,$(1))/final
+	$$(call b0_run,$(1),flow/finish.tcl,12_final)
+
+$(call b0,$(1))/final/$(1).gds: $(call b0,$(1))/final/$(1).def $$(call stamp,$(1)-gds) $(B0_GDS_BLOCKS_$(1))
+	FLOW_GDS_LEFS="$(B0_GDS_LEFS_$(1))" FLOW_GDS_CELLS="$(B0_GDS_CELLS_$(1))" FLOW_GDS_ALLOW_EMPTY='$(FLOW_GDS_ALLOW_EMPTY)' \
+		$(PYTHON_EXE) flow/gds.py $(FLOW_PLATFORM)/KLayout/asap7.lyt $$< $(1) $$@ > $(call b0,$(1))/flow/gds.log 2>&1 \
+		|| { tail -20 $(call b0,$(1))/flow/gds.log; exit 1; }
+
+$(call b0,$(1))/flow/reports/12_final_timing_%.rpt: $(call b0,$(1))/flow/12_final.odb $$(call stamp,$(1)-b0-final_timing)
+	$$(call b0_run,$(1),flow/final_timing.tcl,12_final_timing_$$*,FLOW_CORNER=$$(FLOW_CORNER_$$*))
+	@sed -n '1,6p' $$@
+
+.PHONY: eco-b0-$(1) eco-figures-$(1) eco-b0-frozen-$(1) signoff-$(1)-b0
+eco-b0-$(1): $(call b0,$(1))/final/$(1).gds $(call b0,$(1))/flow/reports/12_final_timing_ss.rpt \
+	$(call b0,$(1))/flow/reports/12_final_timing_ff.rpt
+
+# Moved instances, hold buffer and SLVT shares and setup at SS of the B0 layout, and the
+# configuration's list of moved cells against the layout's
+eco-figures-$(1): $(call b0,$(1))/final/$(1).def $(call b0,$(1))/flow/reports/12_final_timing_ss.rpt
+	python3 eco/b0_figures.py --start $(BUILD)/$(1)/flow/11_eco.def --final $$< --lef $(B0_GDS_LEFS_$(1)) \
+		--timing $(call b0,$(1))/flow/reports/12_final_timing_ss.rpt --config signoff/$(1)-b0.toml \
+		--moved-list $(call b0,$(1))/flow/reports/b0_moved.txt
+
+# Writes the moved cells into the [frozen] except list of signoff/LEVEL-b0.toml, to be committed
+eco-b0-frozen-$(1): $(call b0,$(1))/final/$(1).def
+	python3 eco/b0_figures.py --write-except --start $(BUILD)/$(1)/flow/11_eco.def --final $$< \
+		--config signoff/$(1)-b0.toml
+
+signoff-$(1)-b0:
+	signoff run signoff/$(1)-b0.toml -j $(SIGNOFF_CORES)
+endef
+
+$(foreach level,$(B0_LEVELS),$(eval $(call b0_rules,$(level))))
+
+# B0 SLICE VIEWS
+# As the A0 views, one corner a session, from the B0 constraints without set_driving_cell.
+$(B0_SLICE_VIEWS)/rast_slice.sdc: constraints/rast_slice-b0.func.sdc $(CONSTRAINTS_rast_slice)
+	@mkdir -p $(dir $@)
+	{ grep -v '^ *set_driving_cell' $(CONSTRAINTS_rast_slice); grep -v '^source constraints/' $<; } > $@
+
+$(B0_SLICE_LEF): $(BUILD)/rast_slice-b0/flow/12_final.odb $(call stamp,rast_slice-abstract) $(B0_SLICE_VIEWS)/rast_slice.sdc
+	$(call b0_env,rast_slice) FLOW_SDC=$(B0_SLICE_VIEWS)/rast_slice.sdc FLOW_VIEWS=$(B0_SLICE_VIEWS) FLOW_CORNER=LEF \
+		$(PNR) flow/abstract.tcl > $(B0_SLICE_VIEWS)/lef.log 2>&1 || { tail -20 $(B0_SLICE_VIEWS)/lef.log; exit 1; }
+
+$(B0_SLICE_VIEWS)/rast_slice_%.lib: $(BUILD)/rast_slice-b0/flow/12_final.odb $(call stamp,rast_slice-abstract) $(B0_SLICE_VIEWS)/rast_slice.sdc
+	$(call b0_env,rast_slice) FLOW_SDC=$(B0_SLICE_VIEWS)/rast_slice.sdc FLOW_VIEWS=$(B0_SLICE_VIEWS) \
+		FLOW_CORNER=$(FLOW_CORNER_$*) $(PNR) flow/abstract.tcl > $(B0_SLICE_VIEWS)/$*.log 2>&1 \
+		|| { tail -20 $(B0_SLICE_VIEWS)/$*.log; exit 1; }
+
+.PHONY: views-rast_slice-b0
+views-rast_slice-b0: $(B0_SLICE_LEF) $(B0_SLICE_LIBS)
+eco-b0-rast_slice: views-rast_slice-b0
+
+# BAD CASE
+# A small layout with one of four cells moved, a large hold buffer, SLVT cells and a failing
+# setup report must fail every figure.
+B0_BAD := tests/cases/b0_figures_bad
+B0_BAD_FIGURES := instances_moved hold_buffers SLVT_cells setup_at_SS
+
+.PHONY: eco-figures-bad
+eco-figures-bad:
+	@mkdir -p $(BUILD)
+	@if python3 eco/b0_figures.py --start $(B0_BAD)/start.def --final $(B0_BAD)/final.def --lef $(B0_BAD)/cells.lef \
+			--timing $(B0_BAD)/timing_ss.rpt > $(BUILD)/b0_figures_bad.log 2>&1; then \
+		cat $(BUILD)/b0_figures_bad.log; echo "b0 figures passed the bad case"; exit 1; \
+	fi
+	@for figure in $(B0_BAD_FIGURES); do \
+		grep -q "^FAIL  $$(echo $$figure | tr _ ' ')$$" $(BUILD)/b0_figures_bad.log \
+			|| { cat $(BUILD)/b0_figures_bad.log; echo "eco-figures-bad: no failure of $$figure"; exit 1; }; \
+	done
+	@echo "b0 figures fail all $(words $(B0_BAD_FIGURES)) figures of the bad case"
+
+# SIGN-OFF AND CI
+SIGNOFF_BUILD += eco-b0-rast_slice eco-b0-rast_top
+SIGNOFF_SCRIPTS += signoff-rast_slice-b0 signoff-rast_top-b0 eco-figures-rast_slice eco-figures-rast_top eco-figures-bad
+CI_STEPS += eco-figures-bad

@@ -1,0 +1,80 @@
+include = "signoff/rast_slice.limits.toml"
+design = "designs/rast_slice.json"
+
+# The B0 stepping keeps the frozen A0 netlist, and its layout is the ECO's on the A0 database.
+[files]
+synth = "build/rast_slice/synth/rast_slice.v"
+def = "build/rast_slice-b0/final/rast_slice.def"
+gds = "build/rast_slice-b0/final/rast_slice.gds"
+
+# Logic, ports, pins, outline, clock tree and the placement of every A0 cell are frozen. The
+# start is the A0 database before fill, since the ECO fills the die again. The except list is
+# written by make eco-b0-frozen-rast_slice from the two layouts, and make eco-figures-rast_slice
+# fails while it differs from the cells that the ECO moved.
+[frozen]
+start = "build/rast_slice/flow/11_eco.def"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = [
+]
+reason = "cells that the ECO resized and the placer moved to make room for them"
+
+# The B0 hold uncertainty of 10 ps; the data transition limit of 90 ps is set by the constraints.
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.709
+uncertainty_ns = [0.010, 0.020]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.020]
+
+# Budgets derived from the top's. The shader link adds the top's port buffer and outer
+# channel wire, and the spine ports count from a spine register beside the slice.
+[[timing.port]]
+name = "sh_*"
+input_ns = [0.0, 0.325]
+output_ns = [0.0, 0.325]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.160]
+output_ns = [0.0, 0.160]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rast_slice-b0.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rast_slice-b0.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
+
+[[coverage.exclude]]
+module = "rast_back_ctrl"
+text = ["if (!end_pending && back_idle) begin", "if (clear_wanted) begin", "state <= clear_wanted ? CLEAR_WAIT : RENDER;"]
+reason = "the top's head sends cfg_frame_start only while every slice's stat_busy is low, and a slice holds stat_busy through its clear pass and its writeback passes, so a start never meets a clear or a pass, and the wait for the clear ends on the next edge because no bin of the new frame has arrived by then"
+
+[[coverage.exclude]]
+module = "rast_back_ctrl"
+text = ["default: begin"]
+reason = "the sequencer loads only its five state codes"

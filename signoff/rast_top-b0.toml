@@ -1,0 +1,138 @@
+include = "signoff/rast_top.limits.toml"
+design = "designs/rast_top.json"
+# The top holds eight slices and 121,000 cells of its own, so every tool gets three times its time.
+patience = 3
+
+# The B0 stepping keeps the frozen A0 netlist, and its layout is the ECO's on the A0 database,
+# with the B0 slice in place of the A0 one.
+[files]
+synth = "build/rast_top/synth/rast_top.v"
+def = "build/rast_top-b0/final/rast_top.def"
+gds = "build/rast_top-b0/final/rast_top.gds"
+
+# Logic, ports, pins, outline, clock tree and the placement of every A0 cell are frozen. The
+# start is the A0 database before fill, since the ECO fills the die again. The except list is
+# written by make eco-b0-frozen-rast_top from the two layouts, and make eco-figures-rast_top
+# fails while it differs from the cells that the ECO moved.
+[frozen]
+start = "build/rast_top/flow/11_eco.def"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = [
+]
+reason = "cells that the ECO resized and the placer moved to make room for them"
+
+# The B0 hold uncertainty of 10 ps; the data transition limit of 90 ps is set by the constraints.
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.709
+uncertainty_ns = [0.010, 0.020]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.010, 0.020]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.020]
+
+# Ports that the specification gives no budget (clocks, resets, scan) and every port in shift mode.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rast_top-b0.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rast_top-b0.shift.sdc"]
+
+[[macro]]
+name = "rast_slice"
+lef = "build/rast_slice-b0/views/rast_slice.lef"
+gds = "build/rast_slice-b0/final/rast_slice.gds"
+lib = { slow = "build/rast_slice-b0/views/rast_slice_ss.lib", typical = "build/rast_slice-b0/views/rast_slice_tt.lib", fast = "build/rast_slice-b0/views/rast_slice_ff.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asserted asynchronously and enters only the two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.core_flag*", "u_crossing.ring_flag*", "u_crossing.start_req*", "u_crossing.start_ack*",
+        "u_crossing.status_req*", "u_crossing.status_ack*", "u_crossing.u_sync_core_flag.stage2",
+        "u_crossing.u_sync_ring_flag.stage2"]
+modes = ["func"]
+reason = "request, acknowledge, reset-flag and echo bits of the frame start and status handshakes, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.*"]
+modes = ["func"]
+reason = "frame registers and frame number, held while the start request is high and loaded into the shadow registers under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.hold_*"]
+modes = ["func"]
+reason = "status words, held while the status request is high and loaded by the ring node under the synchronized request"
+
+[[coverage.exclude]]
+module = "rast_back_ctrl"
+text = ["if (!end_pending && back_idle) begin", "if (clear_wanted) begin", "state <= clear_wanted ? CLEAR_WAIT : RENDER;"]
+reason = "the head sends a frame start only while every slice reports not busy, and a slice is busy through its clear pass and its writeback passes, so a start never meets a clear or a pass, and the wait for the clear ends on the next edge because no bin of the new frame has arrived by then"
+
+[[coverage.exclude]]
+module = "rast_back_ctrl"
+text = ["default: begin"]
+reason = "the sequencer loads only its five state codes"
+
+[[coverage.exclude]]
+module = "rast_cfg_crossing"
+text = ["start_state <= start_req_seen ? START_CHECK2 : START_IDLE;", "start_state <= start_req_seen ? START_CHECK3 : START_IDLE;", "if (start_req_seen) begin"]
+reason = "the ring drops a start request before its acknowledge only in a ring reset, on the same edge that raises the ring's reset flag, and both pass through identical two-flop synchronizers, so in simulation the flag, which takes priority, arrives on the edge on which the request falls; the checks cover a metastable synchronizer resolving a cycle late"
+
+[[coverage.exclude]]
+module = "rast_feeder"
+text = ["if (desc_free < desc_len_next)"]
+reason = "the descriptor queue has 8 entries, fewer than the 16-beat burst limit, so its free count always limits a descriptor burst"
+
+[[coverage.exclude]]
+module = "rast_ring_node"
+text = ["default: ;"]
+reason = "the frame register decode admits only the indices 0x02 to 0x0F, and each of them has its own case item"
+
+[[allow]]
+what = "constant_output"
+names = ["fab_arid*", "fab_arsize*", "fab_arburst*", "fab_arcache*", "fab_arprot*", "fab_awid*", "fab_awlen*", "fab_awsize*", "fab_awburst*", "fab_awcache*", "fab_awprot*"]
+reason = "AXI4 fields that the interface specification fixes: ID 0 on both ports, full-width beats of 32 and 64 bytes, INCR bursts, normal non-cacheable bufferable memory, unprivileged secure data access, and write bursts of two beats"
+
+[[allow]]
+what = "unread_input"
+names = ["fab_rid*", "fab_bid*", "fab_rlast", "fab_rresp[0]"]
+reason = "every read and write is issued with ID 0, so responses return in issue order and the IDs carry nothing; the feeder counts each burst's beats and the bench asserts that rlast agrees; SLVERR and DECERR both count as an error and OKAY and EXOKAY both as success, so only bit 1 of RRESP is read"

@@ -15,6 +15,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+# Sign-off holds the scan enable's own tree to the slew limit in both modes, which case analysis
+# hides from the timer, so the enable is left free here, as in the A0 repairs behind the tree.
+unset_case_analysis [get_ports $scan_enable_port]
 set extraction_rules $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 set block [ord::get_db_block]
@@ -111,8 +114,11 @@ proc report_b0 {name} {
 
 report_b0 before
 
-# No slew or hold miss left at either corner
+# No setup, slew or hold miss left at either corner
 proc clean {} {
+  if {[sta::worst_slack -max] < 0} {
+    return 0
+  }
   foreach corner {SS FF} {
     if {[llength [violators report_check_types -max_slew -violators -corner $corner]] > 0
         || [llength [violators report_checks -path_delay min -corner $corner -slack_max 0 -group_path_count 1 -format end]] > 0} {

@@ -115,6 +115,9 @@ eco-figures-bad:
 	@echo "b0 figures fail all $(words $(B0_BAD_FIGURES)) figures of the bad case"
 
 # SIGN-OFF AND CI
-SIGNOFF_BUILD += eco-b0-rast_slice eco-b0-rast_top
-SIGNOFF_SCRIPTS += signoff-rast_slice-b0 signoff-rast_top-b0 eco-figures-rast_slice eco-figures-rast_top eco-figures-bad
+# The top's B0 build is a counted step of its own, so that a top which does not close still
+# leaves the other checks to run.
+SIGNOFF_BUILD += eco-b0-rast_slice
+SIGNOFF_SCRIPTS += signoff-rast_slice-b0 eco-b0-rast_top signoff-rast_top-b0 eco-figures-rast_slice \
+	eco-figures-rast_top eco-figures-bad
 CI_STEPS += eco-figures-bad

@@ -213,8 +213,10 @@ def plan_slice_macros(facts, settings, grid):
             placement.put(macro, x, y, orient)
             top = y
 
-    # depth banks on the south edge as two facing pairs
+    # depth banks as two facing pairs in the middle, lifted off the south edge so that the outer
+    # pins can use all of it
     banks = [find_macro(macros, name) for name in settings["depth_banks"]]
+    lift = settings.get("pin_access_depth", 0.0)
     width = banks[0]["width"]
     channel = settings["depth_pair_channel"]
     group = 4 * width + 2 * channel
@@ -225,7 +227,7 @@ def plan_slice_macros(facts, settings, grid):
     x = snap_down(core[0] + (core[2] - core[0] - group) / 2, step, core[0])
     for index, bank in enumerate(banks):
         macro, orient = oriented(facts, bank, "E" if index % 2 == 0 else "W")
-        y = grid.macro_y(core[1], macro, orient, 1)
+        y = grid.macro_y(core[1] + lift, macro, orient, 1)
         box = placement.put(macro, x + (settings["depth_west_wall_shift"] if index % 2 else 0), y, orient)
         x = box[2] + (channel if index % 2 == 0 else 0)
         x = snap_up(x, step, core[0])
@@ -339,18 +341,19 @@ def strap_exclusions(grid, settings, high):
 
 
 def macro_exclusions(placement, side, grid):
-    """Stretches of an edge covered by a macro that stands flush against it."""
+    """Stretches of an edge behind a macro that stands within the pin access depth of it."""
     zones = []
+    halo = grid.settings["macro_halo"]
+    depth = max(halo, grid.settings.get("pin_access_depth", 0.0))
     for placed in placement.placed:
         x1, y1, x2, y2 = placed["box"]
-        halo = grid.settings["macro_halo"]
-        if side == "S" and y1 - grid.die[1] < halo:
+        if side == "S" and y1 - grid.die[1] < depth:
             zones.append((x1 - halo, x2 + halo))
-        if side == "N" and grid.die[3] - y2 < halo:
+        if side == "N" and grid.die[3] - y2 < depth:
             zones.append((x1 - halo, x2 + halo))
-        if side == "W" and x1 - grid.die[0] < halo:
+        if side == "W" and x1 - grid.die[0] < depth:
             zones.append((y1 - halo, y2 + halo))
-        if side == "E" and grid.die[2] - x2 < halo:
+        if side == "E" and grid.die[2] - x2 < depth:
             zones.append((y1 - halo, y2 + halo))
     return zones
 
@@ -367,24 +370,79 @@ def pin_command(name, edge, position, grid):
             f"-location {{{location}}} -force_to_die_boundary")
 
 
+def slice_edges(grid, settings, placement, side):
+    """One edge per pin layer, the preferred layer first; straps block only their own layer."""
+    high = grid.die[2] if side in ("N", "S") else grid.die[3]
+    edges = {}
+    for layer in settings["pin_layers"]:
+        zones = macro_exclusions(placement, side, grid)
+        if layer == settings.get("strap_layer"):
+            zones += strap_exclusions(grid, settings, high)
+        edges[layer] = Edge(grid, side, layer, zones)
+    return edges
+
+
+def ordered_spread(edges, count, low, high):
+    """Positions for count pins in order between low and high, spread evenly over the free stretches.
+
+    The first layer takes every pin if it can; otherwise each pin goes to the layer whose next free
+    slot comes first, so the order along the edge holds across both layers.
+    """
+    layers = list(edges)
+    first = edges[layers[0]]
+    scale = [s for s in first.slots if low <= s <= high and first.free(s)]
+    if count == 0:
+        return []
+    if not scale:
+        raise FloorplanError(f"no free pin slot between {fmt(low)} and {fmt(high)} on the {first.side} edge")
+    for used in (layers[:1], layers):
+        taken = {layer: [] for layer in used}
+        positions = []
+        previous = low - 1.0
+        for index in range(count):
+            target = max(scale[int(index * len(scale) / count)], previous + 1e-6)
+            best = None
+            for layer in used:
+                edge = edges[layer]
+                start = bisect.bisect_left(edge.slots, target - 1e-9)
+                for slot in edge.slots[start:]:
+                    if slot > high:
+                        break
+                    if edge.free(slot) and all(abs(slot - t) >= edge.min_distance - 1e-6 for t in taken[layer][-1:]):
+                        if best is None or slot < best[1]:
+                            best = (layer, slot)
+                        break
+            if best is None:
+                positions = None
+                break
+            taken[best[0]].append(best[1])
+            positions.append(best)
+            previous = best[1]
+        if positions is not None:
+            for layer, slot in positions:
+                edges[layer].used.append(slot)
+            return positions
+    raise FloorplanError(f"{count} pins do not fit between {fmt(low)} and {fmt(high)} on the {first.side} edge "
+                         f"on {' and '.join(layers)}")
+
+
 def plan_slice_pins(facts, settings, grid, placement):
     names = [p["name"] for p in facts["ports"]]
     taken = set()
     die = grid.die
-    vertical = settings["pin_layer_vertical"]
-    # The record SRAMs close M1 to M4 under the north corners, so no pin stands above them.
-    north = Edge(grid, "N", vertical, strap_exclusions(grid, settings, die[2])
-                 + macro_exclusions(placement, "N", grid))
-    south = Edge(grid, "S", vertical, strap_exclusions(grid, settings, die[2])
-                 + macro_exclusions(placement, "S", grid))
+    # No pin stands behind a macro near its edge, and only the straps' layer avoids the straps.
+    north = slice_edges(grid, settings, placement, "N")
+    south = slice_edges(grid, settings, placement, "S")
+    preferred = settings["pin_layers"][0]
     lines = []
 
     middle = expand_patterns(settings["pins_north_middle"], names, taken)
     centre = (die[0] + die[2]) / 2
     for name in middle:
-        lines.append(pin_command(name, north, north.nearest(centre), grid))
+        lines.append(pin_command(name, north[preferred], north[preferred].nearest(centre), grid))
+    clock = north[preferred].used[0]
 
-    # one scan pair above each chain's stripe
+    # one scan pair above each chain's stripe, or beside the macro that covers it
     scan = expand_patterns(settings["pins_scan"], names, taken)
     chains = settings["scan_chains"]
     stripe = (die[2] - die[0]) / chains
@@ -394,22 +452,21 @@ def plan_slice_pins(facts, settings, grid, placement):
             if name not in scan:
                 raise FloorplanError(f"no port {name}")
             target = die[0] + (chain + 0.5) * stripe + offset
-            lines.append(pin_command(name, north, north.nearest(target), grid))
+            lines.append(pin_command(name, north[preferred], north[preferred].nearest(target), grid))
     if len(scan) != 2 * chains:
         raise FloorplanError("scan ports do not match the chain count")
 
     west = expand_patterns(settings["pins_north_west"], names, taken)
     east = expand_patterns(settings["pins_north_east"], names, taken)
-    clock = north.used[0]
-    gap = 2 * north.min_distance
-    for name, position in zip(west, north.spread(len(west), die[0], clock - gap)):
-        lines.append(pin_command(name, north, position, grid))
-    for name, position in zip(east, north.spread(len(east), clock + gap, die[2])):
-        lines.append(pin_command(name, north, position, grid))
+    gap = 2 * north[preferred].min_distance
+    for name, (layer, position) in zip(west, ordered_spread(north, len(west), die[0], clock - gap)):
+        lines.append(pin_command(name, north[layer], position, grid))
+    for name, (layer, position) in zip(east, ordered_spread(north, len(east), clock + gap, die[2])):
+        lines.append(pin_command(name, north[layer], position, grid))
 
-    shader = expand_patterns(settings["pins_south"], names, taken)
-    for name, position in zip(shader, south.spread(len(shader), die[0], die[2])):
-        lines.append(pin_command(name, south, position, grid))
+    outer = expand_patterns(settings["pins_south"], names, taken)
+    for name, (layer, position) in zip(outer, ordered_spread(south, len(outer), die[0], die[2])):
+        lines.append(pin_command(name, south[layer], position, grid))
 
     missing = [name for name in names if name not in taken]
     if missing:

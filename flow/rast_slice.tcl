@@ -21,13 +21,18 @@ set pin_wall_blockage_density 40
 set row_min_width 14.0               ;# shorter row pieces get no tap, so they get no cells
 
 # PINS
+# The north edge faces the spine and the south edge the outer channel. Each side's pins are spread
+# over its whole free length, on M5 alone where three tracks a pin fit and on M3 as well where not.
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
-set pin_min_tracks 2                  ;# the north pins fit between the record SRAMs only at two tracks
-set pins_north_west {wb_data[0:127] wb_req wb_credit wb_valid wb_last wb_depth bin_* rec_data[0:127] rec_valid}
+set pin_layers {M5 M3}
+set pin_min_tracks 3
+set pin_access_depth 15.0            ;# no pin behind a macro nearer its edge than this, so the depth banks stand this far up
+set pin_wire_limit 60.0              ;# pin to the first cell on its net, after placement
+set pins_north_west {cfg_clear_color bin_* stat_* rec_credit rec_valid rec_data[0:127]}
 set pins_north_middle {clk}
-set pins_north_east {rec_data[128:255] rec_credit cfg_* stat_* rst_n scan_en wb_data[128:255]}
-set pins_south {sh_r_data[0:67] sh_r_valid sh_r_ready sh_q_* sh_r_data[68:135]}
+set pins_north_east {rst_n scan_en cfg_* rec_data[128:255]}
+set pins_south {wb_data[0:127] wb_req wb_credit wb_valid wb_last wb_depth sh_r_data[0:67] sh_r_valid sh_r_ready sh_q_* sh_r_data[68:135] wb_data[128:255]}
 set pins_scan {scan_in scan_out}       ;# one pair above each chain's stripe
 set scan_pin_edge N
 

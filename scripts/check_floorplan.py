@@ -20,6 +20,11 @@ TARGETS = {
         "orientations": {"N", "FN", "FS", "S"},
         "pin_channel": 15.0,
         "chains": 8,
+        "pin_sides": {"bin_": "N", "rec_": "N", "cfg_": "N", "stat_": "N", "clk": "N", "rst_n": "N", "scan_": "N",
+                      "wb_": "S", "sh_": "S"},
+        "pin_tracks": 3,
+        "pin_access_depth": 15.0,
+        "pin_wire": 60.0,
     },
     "rast_top": {
         "top_layer": "M7",
@@ -70,6 +75,17 @@ def read_lef_sizes(paths):
             masters[name] = {"width": float(size.group(1)), "height": float(size.group(2)),
                              "class": kind.group(1) if kind else "", "pin_box": box}
     return masters
+
+
+def read_pitches(path):
+    pitches = {}
+    with open(path) as handle:
+        text = handle.read()
+    for match in re.finditer(r"^LAYER (\S+)(.*?)^END \1", text, re.S | re.M):
+        pitch = re.search(r"^\s*PITCH ([\d.]+)", match.group(2), re.M)
+        if pitch:
+            pitches[match.group(1)] = float(pitch.group(1))
+    return pitches
 
 
 # DEF
@@ -131,7 +147,7 @@ def parse_section(design, section, body):
         elif section == "PINS":
             words = statement.split()
             name = words[1]
-            layer = re.search(r"\+ LAYER (\S+)", statement)
+            layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
             placed = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
             use = re.search(r"\+ USE (\w+)", statement)
             design["pins"][name] = {
@@ -139,6 +155,7 @@ def parse_section(design, section, body):
                 "x": int(placed.group(2)) if placed else None,
                 "y": int(placed.group(3)) if placed else None,
                 "use": use.group(1) if use else "SIGNAL",
+                "shape": [int(v) for v in layer.groups()[1:]] if layer else [0, 0, 0, 0],
             }
         elif section == "NETS":
             name = statement.split()[1]
@@ -314,6 +331,98 @@ def check_pins(level, design, settings, boxes, report):
         report.check(not beside, "shader pins beside their slice", " ".join(beside[:4]))
 
 
+def pin_edge(pin, die, dbu):
+    x, y = pin["x"] / dbu, pin["y"] / dbu
+    gaps = {"W": x - die[0], "E": die[2] - x, "S": y - die[1], "N": die[3] - y}
+    return min(gaps, key=gaps.get)
+
+
+def check_pin_walls(design, boxes, targets, pitches, report):
+    dbu = design["dbu"]
+    die = [v / dbu for v in design["die"]]
+    signal = {n: p for n, p in design["pins"].items() if p["use"] not in ("POWER", "GROUND") and p["x"] is not None}
+
+    # sides by prefix
+    wrong = []
+    for name in sorted(signal):
+        side = next((s for prefix, s in targets["pin_sides"].items() if name.startswith(prefix)), None)
+        if side is not None and pin_edge(signal[name], die, dbu) != side:
+            wrong.append(f"{name} on {pin_edge(signal[name], die, dbu)}")
+    report.check(not wrong, "pin sides by prefix", f"{len(wrong)} pins off their edge, such as {', '.join(wrong[:4])}")
+
+    # tracks per pin on each edge and layer
+    rows = {}
+    for name, pin in signal.items():
+        side = pin_edge(pin, die, dbu)
+        along = pin["x"] if side in ("N", "S") else pin["y"]
+        rows.setdefault((side, pin["layer"]), []).append((along / dbu, name))
+    unknown = sorted({layer for _, layer in rows if layer not in pitches})
+    report.check(not unknown, "pin layers have a pitch", " ".join(str(layer) for layer in unknown))
+    for (side, layer), row in sorted(rows.items(), key=lambda item: (item[0][0], str(item[0][1]))):
+        if layer not in pitches or len(row) < 2:
+            continue
+        row.sort()
+        gap, first, second = min((b[0] - a[0], a[1], b[1]) for a, b in zip(row, row[1:]))
+        tracks = gap / pitches[layer]
+        report.check(tracks >= targets["pin_tracks"] - 1e-3, f"pin spacing on the {side} edge on {layer}",
+                     f"{first} and {second} {tracks:.2f} tracks apart, under {targets['pin_tracks']}")
+        print(f"      {side} edge {layer}: {len(row)} pins from {row[0][0]:.2f} to {row[-1][0]:.2f} um, "
+              f"closest {tracks:.2f} tracks")
+
+    # no pin behind a macro that stands within the access depth of its edge
+    depth = targets["pin_access_depth"]
+    behind = []
+    for name, pin in sorted(signal.items()):
+        side = pin_edge(pin, die, dbu)
+        shape = pin["shape"]
+        if side in ("N", "S"):
+            low, high = (pin["x"] + shape[0]) / dbu, (pin["x"] + shape[2]) / dbu
+        else:
+            low, high = (pin["y"] + shape[1]) / dbu, (pin["y"] + shape[3]) / dbu
+        for macro, box in boxes.items():
+            gap = {"N": die[3] - box[3], "S": box[1] - die[1], "W": box[0] - die[0], "E": die[2] - box[2]}[side]
+            span = (box[0], box[2]) if side in ("N", "S") else (box[1], box[3])
+            if gap < depth and low < span[1] and span[0] < high:
+                behind.append(f"{name} behind {macro.split('.')[-2] if '.' in macro else macro}")
+    report.check(not behind, "no pin behind a macro", f"{len(behind)} pins, such as {', '.join(behind[:3])}")
+
+
+def check_pin_wires(design, masters, settings, targets, report):
+    """Distance from each pin to the cells on its net, which stand before any other wire of the slice."""
+    dbu = design["dbu"]
+    clock = settings.get("clock_port")
+    lengths = []
+    unplaced = []
+    for net, members in design["nets"].items():
+        pins = [pin for component, pin in members if component == "PIN"]
+        for name in pins:
+            pin = design["pins"].get(name)
+            if pin is None or pin["x"] is None or name == clock or pin["use"] in ("POWER", "GROUND"):
+                continue
+            far = 0.0
+            for component, _ in members:
+                if component == "PIN":
+                    continue
+                placed = design["components"].get(component)
+                master = masters.get(placed["master"]) if placed else None
+                if master is None or placed["status"] == "UNPLACED":
+                    unplaced.append(component)
+                    continue
+                box = box_of(placed, master, dbu)
+                x, y = pin["x"] / dbu, pin["y"] / dbu
+                dx = max(box[0] - x, 0.0, x - box[2])
+                dy = max(box[1] - y, 0.0, y - box[3])
+                far = max(far, dx + dy)
+            lengths.append((far, name))
+    report.check(not unplaced, "cells on pin nets are placed", " ".join(unplaced[:4]))
+    lengths.sort(reverse=True)
+    over = [f"{name} {length:.1f} um" for length, name in lengths if length > targets["pin_wire"]]
+    report.check(bool(lengths) and not over, "pin wires", f"{len(over)} pins over {targets['pin_wire']} um, "
+                 f"such as {', '.join(over[:4])}")
+    if lengths:
+        print(f"      longest pin wires: {', '.join(f'{name} {length:.1f} um' for length, name in lengths[:5])}")
+
+
 def check_channels(design, boxes, targets, report):
     dbu = design["dbu"]
     die = [v / dbu for v in design["die"]]
@@ -418,6 +527,9 @@ def main():
     missing = [path for path in lefs if not os.path.exists(path)]
     report.check(not missing, "views present", " ".join(missing))
     masters = read_lef_sizes([path for path in lefs if os.path.exists(path)])
+    tech = os.path.join(platform, "asap7_tech_1x_201209.lef")
+    report.check(os.path.exists(tech), "technology view present", tech)
+    pitches = read_pitches(tech) if os.path.exists(tech) else {}
     design = read_def(args.def_file)
 
     check_settings(settings, targets, report)
@@ -425,6 +537,9 @@ def main():
     if "placed_utilization" in targets:
         check_utilization(design, masters, targets, report)
     check_pins(args.level, design, settings, boxes, report)
+    if "pin_sides" in targets:
+        check_pin_walls(design, boxes, targets, pitches, report)
+        check_pin_wires(design, masters, settings, targets, report)
     if "max_channel" in targets:
         check_channels(design, boxes, targets, report)
     layers = sorted(design["special_layers"], key=layer_index)

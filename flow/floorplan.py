@@ -193,11 +193,12 @@ def plan_slice_macros(facts, settings, grid):
     core = grid.core
     placement = Placement(grid)
 
-    # record SRAMs in the northern corners, pin walls facing the central strip
+    # record SRAMs at the west and east edges near the north, pin walls facing the central strip,
+    # and far enough down that the north pins can use the whole edge
     buffer0 = find_macro(macros, settings["record_buffers"][0])
     buffer1 = find_macro(macros, settings["record_buffers"][1])
     macro, orient = oriented(facts, buffer0, "E")
-    y = grid.macro_y(core[3] - macro["height"], macro, orient, -1)
+    y = grid.macro_y(core[3] - settings.get("pin_access_depth", 0.0) - macro["height"], macro, orient, -1)
     record_box = placement.put(macro, grid.macro_x(core[0], macro, orient, 1), y, orient)
     macro, orient = oriented(facts, buffer1, "W")
     placement.put(macro, grid.macro_x(core[2] - macro["width"], macro, orient, -1), y, orient)

@@ -17,7 +17,7 @@ FLOW_BLOCK_ENV_rast_slice :=
 FLOW_BLOCK_ENV_rast_top := FLOW_BLOCK_LEF=$(SLICE_LEF) \
 	$(foreach corner,$(FLOW_CORNERS),FLOW_BLOCK_LIB_$(FLOW_CORNER_$(corner))=$(SLICE_VIEWS)/rast_slice_$(corner).lib)
 
-FLOW_SETTINGS_rast_slice := flow/common.tcl flow/rast_slice.tcl
+FLOW_SETTINGS_rast_slice := flow/common.tcl flow/rast_slice.tcl flow/rast_slice_regions.tcl
 FLOW_SETTINGS_rast_top := flow/common.tcl flow/rast_top.tcl flow/rast_top_regions.tcl
 
 flow_env = PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1)/flow \

@@ -27,7 +27,7 @@ set pin_layer_vertical M5
 set pin_layer_horizontal M4
 set pin_layers {M5 M3}
 set pin_min_tracks 3
-set pin_access_depth 15.0            ;# no pin behind a macro nearer its edge than this, so the depth banks stand this far up
+set pin_access_depth 15.0            ;# no pin behind a macro nearer its edge than this, so the record SRAMs and depth banks stand this far in
 set pin_wire_limit 60.0              ;# pin to the first cell on its net, after placement
 set pins_north_west {cfg_clear_color bin_* stat_* rec_credit rec_valid rec_data[0:127]}
 set pins_north_middle {clk}
@@ -55,6 +55,8 @@ set sync_first_stage {*.stage1$*}
 
 # PLACEMENT
 set place_density 0.85                ;# a dense start kept the late paths of the back end short
+set port_cell_limit 4                 ;# cells on a pin's net that are held beside the pin
+set port_band_depth 6.0
 
 # TIMING REPAIR
 set placement_setup_margin 5

@@ -217,8 +217,8 @@ images: $(addprefix image-,$(LEVELS))
 
 # FLOORPLAN CHECK
 # The bad case must fail the check, so the check is seen to catch a turned macro and a narrow pin channel.
-.PHONY: floorplan-check floorplan-check-bad
-floorplan-check: $(addprefix floorplan-check-,$(LEVELS)) floorplan-check-bad
+.PHONY: floorplan-check floorplan-check-bad floorplan-check-pins-bad
+floorplan-check: $(addprefix floorplan-check-,$(LEVELS)) floorplan-check-bad floorplan-check-pins-bad
 
 floorplan-check-bad:
 	@mkdir -p $(BUILD)
@@ -230,6 +230,23 @@ floorplan-check-bad:
 	@grep -q 'FAIL  orientation of .* R90' $(BUILD)/floorplan_bad.log
 	@grep -q 'FAIL  pin channel of' $(BUILD)/floorplan_bad.log
 	@echo "floorplan check rejects the turned macro and the narrow channel of the bad case"
+
+# The pin bad case puts a writeback pin on the spine edge, two record pins two tracks apart, a bin
+# pin behind the record SRAM and a shader pin far from its register, and each must fail.
+FLOORPLAN_PIN_FAULTS := 'pin sides by prefix' 'pin spacing on the N edge on M5' 'no pin behind a macro' 'pin wires'
+
+floorplan-check-pins-bad:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/check_floorplan.py rast_slice tests/cases/floorplan_rast_slice_pins_bad.def \
+			> $(BUILD)/floorplan_pins_bad.log 2>&1; then \
+		echo "floorplan check passed the pin bad case"; exit 1; \
+	fi
+	@for fault in $(FLOORPLAN_PIN_FAULTS); do \
+		grep -q "^FAIL  $$fault:" $(BUILD)/floorplan_pins_bad.log \
+			|| { echo "floorplan-check-pins-bad: no failure of $$fault"; exit 1; }; \
+	done
+	@grep -E '^FAIL  (pin|no pin)' $(BUILD)/floorplan_pins_bad.log
+	@echo "floorplan check rejects the pin side, spacing, macro shadow and wire of the pin bad case"
 
 # LAYOUT CHECK, BAD CASE
 # The routed slice against limits far under its figures must fail every target that it judges.
@@ -253,4 +270,4 @@ layout-checks-bad: $(BUILD)/rast_slice/flow/12_final.odb scripts/check_layout.tc
 # CONTINUOUS INTEGRATION
 FLOW_CI_STEPS := flow-rast_slice final-rast_slice final-timing-rast_slice layout-checks-rast_slice views-rast_slice \
 	flow-rast_top final-rast_top final-timing-rast_top layout-checks-rast_top
-FLOORPLAN_CHECK_STEP := floorplan-check-bad
+FLOORPLAN_CHECK_STEP := floorplan-check-bad floorplan-check-pins-bad

@@ -6,7 +6,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout import (expand_patterns, fmt, orient_box, orient_facing, overlaps, pin_side,
+from layout import (bit_of, expand_patterns, fmt, orient_box, orient_facing, overlaps, pin_side,
                     read_json, read_settings, snap_down, snap_near, snap_up, tcl_name)
 
 
@@ -214,10 +214,8 @@ def plan_slice_macros(facts, settings, grid):
             placement.put(macro, x, y, orient)
             top = y
 
-    # depth banks as two facing pairs in the middle, lifted off the south edge so that the outer
-    # pins can use all of it
+    # depth banks on the south edge as two facing pairs
     banks = [find_macro(macros, name) for name in settings["depth_banks"]]
-    lift = settings.get("pin_access_depth", 0.0)
     width = banks[0]["width"]
     channel = settings["depth_pair_channel"]
     group = 4 * width + 2 * channel
@@ -228,7 +226,7 @@ def plan_slice_macros(facts, settings, grid):
     x = snap_down(core[0] + (core[2] - core[0] - group) / 2, step, core[0])
     for index, bank in enumerate(banks):
         macro, orient = oriented(facts, bank, "E" if index % 2 == 0 else "W")
-        y = grid.macro_y(core[1] + lift, macro, orient, 1)
+        y = grid.macro_y(core[1], macro, orient, 1)
         box = placement.put(macro, x + (settings["depth_west_wall_shift"] if index % 2 else 0), y, orient)
         x = box[2] + (channel if index % 2 == 0 else 0)
         x = snap_up(x, step, core[0])
@@ -383,7 +381,7 @@ def slice_edges(grid, settings, placement, side):
     return edges
 
 
-def ordered_spread(edges, count, low, high):
+def ordered_spread(edges, count, low, high, commit=True):
     """Positions for count pins in order between low and high, spread evenly over the free stretches.
 
     The first layer takes every pin if it can; otherwise each pin goes to the layer whose next free
@@ -420,8 +418,9 @@ def ordered_spread(edges, count, low, high):
             positions.append(best)
             previous = best[1]
         if positions is not None:
-            for layer, slot in positions:
-                edges[layer].used.append(slot)
+            if commit:
+                for layer, slot in positions:
+                    edges[layer].used.append(slot)
             return positions
     raise FloorplanError(f"{count} pins do not fit between {fmt(low)} and {fmt(high)} on the {first.side} edge "
                          f"on {' and '.join(layers)}")
@@ -443,27 +442,41 @@ def plan_slice_pins(facts, settings, grid, placement):
         lines.append(pin_command(name, north[preferred], north[preferred].nearest(centre), grid))
     clock = north[preferred].used[0]
 
-    # one scan pair above each chain's stripe, or beside the macro that covers it
-    scan = expand_patterns(settings["pins_scan"], names, taken)
-    chains = settings["scan_chains"]
-    stripe = (die[2] - die[0]) / chains
-    for chain in range(chains):
-        for offset, prefix in ((-1.0, "scan_in"), (1.0, "scan_out")):
-            name = f"{prefix}[{chain}]"
-            if name not in scan:
-                raise FloorplanError(f"no port {name}")
-            target = die[0] + (chain + 0.5) * stripe + offset
-            lines.append(pin_command(name, north[preferred], north[preferred].nearest(target), grid))
-    if len(scan) != 2 * chains:
-        raise FloorplanError("scan ports do not match the chain count")
-
     west = expand_patterns(settings["pins_north_west"], names, taken)
     east = expand_patterns(settings["pins_north_east"], names, taken)
     gap = 2 * north[preferred].min_distance
-    for name, (layer, position) in zip(west, ordered_spread(north, len(west), die[0], clock - gap)):
-        lines.append(pin_command(name, north[layer], position, grid))
-    for name, (layer, position) in zip(east, ordered_spread(north, len(east), clock + gap, die[2])):
-        lines.append(pin_command(name, north[layer], position, grid))
+    spans = ((west, die[0], clock - gap), (east, clock + gap, die[2]))
+
+    # Each scan pair goes between two buses, at the boundary nearest its chain's stripe, so that
+    # no bus is split.
+    scan = expand_patterns(settings["pins_scan"], names, taken)
+    chains = settings["scan_chains"]
+    if len(scan) != 2 * chains:
+        raise FloorplanError("scan ports do not match the chain count")
+    boundaries = []
+    for group, low, high in spans:
+        trial = [position for _, position in ordered_spread(north, len(group), low, high, commit=False)]
+        for index in range(len(group) + 1):
+            if 0 < index < len(group) and bit_of(group[index - 1])[0] == bit_of(group[index])[0]:
+                continue
+            left = trial[index - 1] if index > 0 else low
+            right = trial[index] if index < len(group) else high
+            boundaries.append(((left + right) / 2, group, index))
+    inserts = []
+    stripe = (die[2] - die[0]) / chains
+    for chain in range(chains):
+        pair = [f"scan_in[{chain}]", f"scan_out[{chain}]"]
+        if any(name not in scan for name in pair):
+            raise FloorplanError(f"no port {pair[0]} or {pair[1]}")
+        target = die[0] + (chain + 0.5) * stripe
+        position, group, index = min(boundaries, key=lambda boundary: abs(boundary[0] - target))
+        inserts.append((id(group), index, chain, group, pair))
+    for _, index, _, group, pair in sorted(inserts, key=lambda entry: (entry[0], -entry[1], -entry[2])):
+        group[index:index] = pair
+
+    for group, low, high in spans:
+        for name, (layer, position) in zip(group, ordered_spread(north, len(group), low, high)):
+            lines.append(pin_command(name, north[layer], position, grid))
 
     outer = expand_patterns(settings["pins_south"], names, taken)
     for name, (layer, position) in zip(outer, ordered_spread(south, len(outer), die[0], die[2])):

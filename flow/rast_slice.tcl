@@ -27,13 +27,13 @@ set pin_layer_vertical M5
 set pin_layer_horizontal M4
 set pin_layers {M5 M3}
 set pin_min_tracks 3
-set pin_access_depth 15.0            ;# no pin behind a macro nearer its edge than this, so the record SRAMs and depth banks stand this far in
+set pin_access_depth 15.0            ;# no pin behind a macro nearer its edge than this, so the record SRAMs stand this far down
 set pin_wire_limit 60.0              ;# pin to the first cell on its net, after placement
 set pins_north_west {cfg_clear_color bin_* stat_* rec_credit rec_valid rec_data[0:127]}
 set pins_north_middle {clk}
 set pins_north_east {rst_n scan_en cfg_* rec_data[128:255]}
 set pins_south {wb_data[0:127] wb_req wb_credit wb_valid wb_last wb_depth sh_r_data[0:67] sh_r_valid sh_r_ready sh_q_* sh_r_data[68:135] wb_data[128:255]}
-set pins_scan {scan_in scan_out}       ;# one pair above each chain's stripe
+set pins_scan {scan_in scan_out}       ;# each pair between two buses, near its chain's stripe
 set scan_pin_edge N
 
 # POWER
@@ -57,6 +57,7 @@ set sync_first_stage {*.stage1$*}
 set place_density 0.85                ;# a dense start kept the late paths of the back end short
 set port_cell_limit 4                 ;# cells on a pin's net that are held beside the pin
 set port_band_depth 6.0
+set port_pull_limit 40.0              ;# farthest cell on a pin's net before legalization
 
 # TIMING REPAIR
 set placement_setup_margin 5

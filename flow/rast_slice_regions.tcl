@@ -1,10 +1,47 @@
 # The slice has no fences. Its hooks hold the cells that each input pin meets beside that pin
 # through global placement, because timing-driven placement pulled a frame-state register 77 um in
 # towards the blend it feeds. Output registers stay free, since held at the south edge the
-# writeback registers spread their row buffer's select logic and lost 70 ps.
+# writeback registers spread their row buffer's select logic and failed setup. Buffers that
+# placement and repair put on a pin's net are drawn back towards the pin before legalization.
 proc create_regions {} {}
 
-proc settle_regions {} {}
+proc settle_regions {} {
+  pull_port_cells
+}
+
+# Cells on a pin's net that stand farther from the pin than the pull limit move along the line
+# to the pin until they are that far.
+proc pull_port_cells {} {
+  global clock_port port_cell_limit port_pull_limit
+  set block [ord::get_db_block]
+  set limit [expr {round($port_pull_limit * [$block getDbUnitsPerMicron])}]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq $clock_port || $net eq "NULL"
+        || [llength [$net getITerms]] > $port_cell_limit} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set dx [expr {([$box xMin] + [$box xMax]) / 2 - $x}]
+      set dy [expr {([$box yMin] + [$box yMax]) / 2 - $y}]
+      set distance [expr {abs($dx) + abs($dy)}]
+      if {$distance <= $limit} {
+        continue
+      }
+      set scale [expr {double($limit) / $distance}]
+      $inst setLocation [expr {round($x + $dx * $scale - [$box dx] / 2)}] [expr {round($y + $dy * $scale - [$box dy] / 2)}]
+      incr moved
+    }
+  }
+  puts "ports: $moved cells drawn to within [format %.0f $port_pull_limit] um of their pins"
+}
 
 proc edge_rows {side depth} {
   set block [ord::get_db_block]
@@ -128,4 +165,5 @@ proc release_port_registers {} {
   foreach inst $::held_port_cells {
     $inst setPlacementStatus PLACED
   }
+  pull_port_cells
 }

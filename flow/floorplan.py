@@ -354,7 +354,16 @@ def macro_exclusions(placement, side, grid):
             zones.append((y1 - halo, y2 + halo))
         if side == "E" and grid.die[2] - x2 < depth:
             zones.append((y1 - halo, y2 + halo))
-    return zones
+
+    # A narrow gap between two such macros is a dead end that all its nets leave by one mouth.
+    pocket = grid.settings.get("pin_pocket_width", 0.0)
+    merged = []
+    for zone in sorted(zones):
+        if merged and zone[0] - merged[-1][1] < pocket:
+            merged[-1] = (merged[-1][0], max(merged[-1][1], zone[1]))
+        else:
+            merged.append(zone)
+    return merged
 
 
 def pin_command(name, edge, position, grid):

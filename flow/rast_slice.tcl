@@ -29,7 +29,6 @@ set pin_layers {M5 M3}
 set pin_min_tracks 3
 set pin_access_depth 15.0            ;# no pin behind a macro nearer its edge than this, so the record SRAMs stand this far down
 set pin_pocket_width 20.0            ;# nor in a narrower gap between two such macros
-set pin_wire_limit 60.0              ;# pin to the first cell on its net, after placement
 set pins_north_west {cfg_clear_color bin_* stat_* rec_credit rec_valid rec_data[0:127]}
 set pins_north_middle {clk}
 set pins_north_east {rst_n scan_en cfg_* rec_data[128:255]}

@@ -6,7 +6,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout import (expand_patterns, fmt, orient_box, orient_facing, overlaps, pin_side,
+from layout import (bit_of, expand_patterns, fmt, orient_box, orient_facing, overlaps, pin_side,
                     read_json, read_settings, snap_down, snap_near, snap_up, tcl_name)
 
 
@@ -193,11 +193,12 @@ def plan_slice_macros(facts, settings, grid):
     core = grid.core
     placement = Placement(grid)
 
-    # record SRAMs in the northern corners, pin walls facing the central strip
+    # record SRAMs at the west and east edges near the north, pin walls facing the central strip,
+    # and far enough down that the north pins can use the whole edge
     buffer0 = find_macro(macros, settings["record_buffers"][0])
     buffer1 = find_macro(macros, settings["record_buffers"][1])
     macro, orient = oriented(facts, buffer0, "E")
-    y = grid.macro_y(core[3] - macro["height"], macro, orient, -1)
+    y = grid.macro_y(core[3] - settings.get("pin_access_depth", 0.0) - macro["height"], macro, orient, -1)
     record_box = placement.put(macro, grid.macro_x(core[0], macro, orient, 1), y, orient)
     macro, orient = oriented(facts, buffer1, "W")
     placement.put(macro, grid.macro_x(core[2] - macro["width"], macro, orient, -1), y, orient)
@@ -339,20 +340,30 @@ def strap_exclusions(grid, settings, high):
 
 
 def macro_exclusions(placement, side, grid):
-    """Stretches of an edge covered by a macro that stands flush against it."""
+    """Stretches of an edge behind a macro that stands within the pin access depth of it."""
     zones = []
+    halo = grid.settings["macro_halo"]
+    depth = max(halo, grid.settings.get("pin_access_depth", 0.0))
     for placed in placement.placed:
         x1, y1, x2, y2 = placed["box"]
-        halo = grid.settings["macro_halo"]
-        if side == "S" and y1 - grid.die[1] < halo:
+        if side == "S" and y1 - grid.die[1] < depth:
             zones.append((x1 - halo, x2 + halo))
-        if side == "N" and grid.die[3] - y2 < halo:
+        if side == "N" and grid.die[3] - y2 < depth:
             zones.append((x1 - halo, x2 + halo))
-        if side == "W" and x1 - grid.die[0] < halo:
+        if side == "W" and x1 - grid.die[0] < depth:
             zones.append((y1 - halo, y2 + halo))
-        if side == "E" and grid.die[2] - x2 < halo:
+        if side == "E" and grid.die[2] - x2 < depth:
             zones.append((y1 - halo, y2 + halo))
-    return zones
+
+    # A narrow gap between two such macros is a dead end that all its nets leave by one mouth.
+    pocket = grid.settings.get("pin_pocket_width", 0.0)
+    merged = []
+    for zone in sorted(zones):
+        if merged and zone[0] - merged[-1][1] < pocket:
+            merged[-1] = (merged[-1][0], max(merged[-1][1], zone[1]))
+        else:
+            merged.append(zone)
+    return merged
 
 
 def pin_command(name, edge, position, grid):
@@ -367,49 +378,118 @@ def pin_command(name, edge, position, grid):
             f"-location {{{location}}} -force_to_die_boundary")
 
 
+def slice_edges(grid, settings, placement, side):
+    """One edge per pin layer, the preferred layer first; straps block only their own layer."""
+    high = grid.die[2] if side in ("N", "S") else grid.die[3]
+    edges = {}
+    for layer in settings["pin_layers"]:
+        zones = macro_exclusions(placement, side, grid)
+        if layer == settings.get("strap_layer"):
+            zones += strap_exclusions(grid, settings, high)
+        edges[layer] = Edge(grid, side, layer, zones)
+    return edges
+
+
+def ordered_spread(edges, count, low, high, commit=True):
+    """Positions for count pins in order between low and high, spread evenly over the free stretches.
+
+    The first layer takes every pin if it can; otherwise each pin goes to the layer whose next free
+    slot comes first, so the order along the edge holds across both layers.
+    """
+    layers = list(edges)
+    first = edges[layers[0]]
+    scale = [s for s in first.slots if low <= s <= high and first.free(s)]
+    if count == 0:
+        return []
+    if not scale:
+        raise FloorplanError(f"no free pin slot between {fmt(low)} and {fmt(high)} on the {first.side} edge")
+    for used in (layers[:1], layers):
+        taken = {layer: [] for layer in used}
+        positions = []
+        previous = low - 1.0
+        for index in range(count):
+            target = max(scale[int(index * len(scale) / count)], previous + 1e-6)
+            best = None
+            for layer in used:
+                edge = edges[layer]
+                start = bisect.bisect_left(edge.slots, target - 1e-9)
+                for slot in edge.slots[start:]:
+                    if slot > high:
+                        break
+                    if edge.free(slot) and all(abs(slot - t) >= edge.min_distance - 1e-6 for t in taken[layer][-1:]):
+                        if best is None or slot < best[1]:
+                            best = (layer, slot)
+                        break
+            if best is None:
+                positions = None
+                break
+            taken[best[0]].append(best[1])
+            positions.append(best)
+            previous = best[1]
+        if positions is not None:
+            if commit:
+                for layer, slot in positions:
+                    edges[layer].used.append(slot)
+            return positions
+    raise FloorplanError(f"{count} pins do not fit between {fmt(low)} and {fmt(high)} on the {first.side} edge "
+                         f"on {' and '.join(layers)}")
+
+
 def plan_slice_pins(facts, settings, grid, placement):
     names = [p["name"] for p in facts["ports"]]
     taken = set()
     die = grid.die
-    vertical = settings["pin_layer_vertical"]
-    # The record SRAMs close M1 to M4 under the north corners, so no pin stands above them.
-    north = Edge(grid, "N", vertical, strap_exclusions(grid, settings, die[2])
-                 + macro_exclusions(placement, "N", grid))
-    south = Edge(grid, "S", vertical, strap_exclusions(grid, settings, die[2])
-                 + macro_exclusions(placement, "S", grid))
+    # No pin stands behind a macro near its edge, and only the straps' layer avoids the straps.
+    north = slice_edges(grid, settings, placement, "N")
+    south = slice_edges(grid, settings, placement, "S")
+    preferred = settings["pin_layers"][0]
     lines = []
 
     middle = expand_patterns(settings["pins_north_middle"], names, taken)
     centre = (die[0] + die[2]) / 2
     for name in middle:
-        lines.append(pin_command(name, north, north.nearest(centre), grid))
-
-    # one scan pair above each chain's stripe
-    scan = expand_patterns(settings["pins_scan"], names, taken)
-    chains = settings["scan_chains"]
-    stripe = (die[2] - die[0]) / chains
-    for chain in range(chains):
-        for offset, prefix in ((-1.0, "scan_in"), (1.0, "scan_out")):
-            name = f"{prefix}[{chain}]"
-            if name not in scan:
-                raise FloorplanError(f"no port {name}")
-            target = die[0] + (chain + 0.5) * stripe + offset
-            lines.append(pin_command(name, north, north.nearest(target), grid))
-    if len(scan) != 2 * chains:
-        raise FloorplanError("scan ports do not match the chain count")
+        lines.append(pin_command(name, north[preferred], north[preferred].nearest(centre), grid))
+    clock = north[preferred].used[0]
 
     west = expand_patterns(settings["pins_north_west"], names, taken)
     east = expand_patterns(settings["pins_north_east"], names, taken)
-    clock = north.used[0]
-    gap = 2 * north.min_distance
-    for name, position in zip(west, north.spread(len(west), die[0], clock - gap)):
-        lines.append(pin_command(name, north, position, grid))
-    for name, position in zip(east, north.spread(len(east), clock + gap, die[2])):
-        lines.append(pin_command(name, north, position, grid))
+    gap = 2 * north[preferred].min_distance
+    spans = ((west, die[0], clock - gap), (east, clock + gap, die[2]))
 
-    shader = expand_patterns(settings["pins_south"], names, taken)
-    for name, position in zip(shader, south.spread(len(shader), die[0], die[2])):
-        lines.append(pin_command(name, south, position, grid))
+    # Each scan pair goes between two buses, at the boundary nearest its chain's stripe, so that
+    # no bus is split.
+    scan = expand_patterns(settings["pins_scan"], names, taken)
+    chains = settings["scan_chains"]
+    if len(scan) != 2 * chains:
+        raise FloorplanError("scan ports do not match the chain count")
+    boundaries = []
+    for group, low, high in spans:
+        trial = [position for _, position in ordered_spread(north, len(group), low, high, commit=False)]
+        for index in range(len(group) + 1):
+            if 0 < index < len(group) and bit_of(group[index - 1])[0] == bit_of(group[index])[0]:
+                continue
+            left = trial[index - 1] if index > 0 else low
+            right = trial[index] if index < len(group) else high
+            boundaries.append(((left + right) / 2, group, index))
+    inserts = []
+    stripe = (die[2] - die[0]) / chains
+    for chain in range(chains):
+        pair = [f"scan_in[{chain}]", f"scan_out[{chain}]"]
+        if any(name not in scan for name in pair):
+            raise FloorplanError(f"no port {pair[0]} or {pair[1]}")
+        target = die[0] + (chain + 0.5) * stripe
+        position, group, index = min(boundaries, key=lambda boundary: abs(boundary[0] - target))
+        inserts.append((id(group), index, chain, group, pair))
+    for _, index, _, group, pair in sorted(inserts, key=lambda entry: (entry[0], -entry[1], -entry[2])):
+        group[index:index] = pair
+
+    for group, low, high in spans:
+        for name, (layer, position) in zip(group, ordered_spread(north, len(group), low, high)):
+            lines.append(pin_command(name, north[layer], position, grid))
+
+    outer = expand_patterns(settings["pins_south"], names, taken)
+    for name, (layer, position) in zip(outer, ordered_spread(south, len(outer), die[0], die[2])):
+        lines.append(pin_command(name, south[layer], position, grid))
 
     missing = [name for name in names if name not in taken]
     if missing:

@@ -34,16 +34,27 @@ Narrower channels in the depth pairs left row pieces under 14 um, which get no t
 Slice pins
 ----------
 
-=======  =====  =====================================================================
-edge     pins   interfaces
-=======  =====  =====================================================================
-north    665    ``bin_`` 30, ``rec_`` 258, ``cfg_`` 93, ``wb_`` 261, ``stat_`` 4, clock, reset and scan 19
-south    180    ``sh_q_`` 42, ``sh_r_`` 138
-=======  =====  =====================================================================
+Slice pins stand on the two long edges only, spread over each edge's free length in bus order, so a bus's bits lie side by side and every slice has them at the same places.
+Every pin has at least three tracks of its own layer to itself.
+Pins go on M5, and on M3 where M5 runs out.
+No pin stands behind a macro that lies within 15 um of its edge, nor in a gap narrower than 20 um between two such macros, since such a gap is a dead end for routing.
+The record SRAMs stand 15 um below the north edge, so that edge is free along its whole length.
+The cells on an input pin's net are held beside the pin through global placement, and the floorplan check measures every pin's wire to the cells on its net against 60 um.
 
-Pins are on M5.
-The record SRAMs close M1 to M4 under the north corners, so the north pins stand between the two SRAMs only, two tracks apart; wires from pins above the SRAMs reached 210 ps of transition.
-The clock pin is at the middle of the north edge, where the top's column tap reaches it.
+=======  ==============  ==========================================================================================  =========
+edge     faces           pins, west to east                                                                          layer
+=======  ==============  ==========================================================================================  =========
+north    spine           ``cfg_clear_color``, ``bin_*``, ``stat_*``, ``rec_credit``, ``rec_valid``, ``rec_data[0:127]``,  M5
+                         ``clk`` at the middle, ``rst_n``, ``scan_en``, the other ``cfg_*``, ``rec_data[128:255]``;
+                         each ``scan_in`` and ``scan_out`` pair between two buses near its chain's stripe
+south    outer channel   ``wb_data[0:127]``, ``wb_req``, ``wb_credit``, ``wb_valid``, ``wb_last``, ``wb_depth``,          M5, and M3
+                         ``sh_r_data[0:67]``, ``sh_r_valid``, ``sh_r_ready``, ``sh_q_*``, ``sh_r_data[68:135]``,          where M5
+                         ``wb_data[128:255]``; none in front of the depth banks                                      runs out
+=======  ==============  ==========================================================================================  =========
+
+The north edge has 404 pins and the south edge 441.
+The south edge is the tighter one, since the depth banks close about half of it: at three tracks a pin M5 takes 472 pins there on a 157 um slice, and 431 on a 151 um slice, where 118 of the south pins go to M3.
+An earlier plan put all 665 of the spine's and the writeback chain's pins on the north edge, two tracks apart between the record SRAMs, with wires from pins over the SRAMs up to 77 um long.
 
 Top outline
 -----------

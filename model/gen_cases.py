@@ -611,7 +611,7 @@ class QuadBin:
     the bin is fetched while it runs. Probes are passing quads on consecutive records in quad
     row 14, which the bench must see on the shader link on consecutive cycles."""
 
-    def __init__(self, lead_z=None, filler_z=MASK32, probe_z=10):
+    def __init__(self, lead_z=None, filler_z=MASK32, probe_z=10, opening=None):
         self.records = []
         self.expected = {}
         self.lead_z = lead_z
@@ -619,10 +619,34 @@ class QuadBin:
         self.probe_z = probe_z
         self.fillers = 0
         self.used = set()
+        lead_survivors = {}
+        self.closing = opening is None
+        if opening is not None:
+            lead_survivors = self.open(opening)
         if lead_z is not None:
+            self.expected[len(self.records)] = lead_survivors
             self.records.append(Record([(0, 0, 0)] * 3, lead_z, 0, 0, 0x80))
-            self.expected[0] = {}
             self.probe(GROUP_RECORDS, probe_z)
+
+    def open(self, quads):
+        """Quads on consecutive records at the start of the bin, as (position, mask, z, surviving mask).
+
+        In a slice's first bin of a frame these wait in the back end's input queue during the clear
+        pass, so at 2 pixels per clock the first three reach early depth on consecutive cycles and
+        the fourth two cycles later. An entry ("lead", position, mask) names the pixels at
+        which the whole-tile record behind them passes; it returns those as {position: mask}."""
+        places = {}
+        lead = {}
+        for entry in quads:
+            if entry[0] == "lead":
+                qx, qy = places[entry[1]]
+                lead[qy << 4 | qx] = entry[2]
+                continue
+            name, mask, z, survivors = entry
+            if name not in places:
+                places[name] = self.position()
+            self.quad(*places[name], mask, z, survivors)
+        return lead
 
     def quad(self, qx, qy, mask, z, survivors):
         self.expected[len(self.records)] = {qy << 4 | qx: survivors} if survivors else {}
@@ -668,8 +692,9 @@ class QuadBin:
             last = cycle
 
     def finish(self):
-        # the closing probes reuse the opening probes' positions with a depth that passes again
-        if self.lead_z is not None:
+        # The closing probes reuse the opening probes' positions with a depth that passes again.
+        # A bin with an opening has none, so that it fits one 16-record burst.
+        if self.lead_z is not None and self.closing:
             self.spacer()
             self.probe(GROUP_RECORDS, self.probe_z // 2)
         return self.records
@@ -687,14 +712,20 @@ def check_outcome(frame, bins):
             assert seen.get(record_index, {}) == want, (tag, record_index, want, seen.get(record_index))
 
 
-def spread(groups, count, make_bin, spaced):
+def spread(groups, count, make_bin, spaced, openings=()):
     """Gives every pair of bins, which one slice renders, all the groups between them.
 
-    Each group is a function of a bin that returns its quads."""
-    bins = [make_bin() for _ in range(count)]
+    Each group is a function of a bin that returns its quads. With openings, the first bin of
+    each pair, which its slice renders first, holds only the next of the openings and is short,
+    so that every slice has it in time, and the second bin takes all the groups."""
+    if openings:
+        bins = [make_bin(openings[index // 2 % len(openings)] if index % 2 == 0 else None)
+                for index in range(count)]
+    else:
+        bins = [make_bin() for _ in range(count)]
     for index, group in enumerate(groups):
         for pair in range(0, count, 2):
-            quad_bin = bins[pair + (index + pair // 2) % 2]
+            quad_bin = bins[pair + (1 if openings else (index + pair // 2) % 2)]
             quad_bin.group(group(quad_bin), spaced)
     return bins
 
@@ -796,7 +827,18 @@ def case_directed():
         groups.append(one_position((0, 0xF, 500, 0xF), (first, 0xF, 600, 0x0), (end, 0xF, 550, 0x0)))
         groups.append(one_position((0, 0xF, 500, 0xF), (first, 0xF, 600, 0x0), (end, 0xF, 400, 0xF)))
         groups.append(one_position((0, 0xF, 500, 0xF), (first, 0x9, 300, 0x9), (end, 0xF, 400, 0x6)))
-    bins = spread(groups, 16, lambda: QuadBin(lead_z=MASK32), True)
+    # Openings meet early depth at t, t+1, t+2 and t+4 at 2 pixels per clock, and at t to t+3 at 4.
+    openings = [
+        [("p", 0xF, 500, 0xF), ("p", 0xF, 600, 0x0), ("p", 0xF, 550, 0x0), ("p", 0xF, 400, 0xF)],
+        [("p", 0xF, 500, 0xF), ("p", 0xF, 300, 0xF), ("p", 0xF, 400, 0x0), ("p", 0xF, 350, 0x0)],
+        [("p", 0xF, 500, 0xF), ("q", 0xF, 300, 0xF), ("p", 0xF, 600, 0x0), ("q", 0xF, 400, 0x0)],
+        [("p", 0xF, 500, 0xF), ("q", 0xF, 300, 0xF), ("q", 0xF, 400, 0x0), ("p", 0xF, 450, 0xF)],
+        [("p", 0x3, 500, 0x3), ("p", 0x6, 600, 0x4), ("p", 0xF, 550, 0xC), ("p", 0xF, 580, 0x0)],
+        [("p", 0xF, 500, 0xF), ("q", 0xF, 300, 0xF), ("p", 0xF, 450, 0xF), ("q", 0xF, 350, 0x0)],
+        [("p", 0xF, 500, 0xF), ("p", 0x9, 300, 0x9), ("p", 0xF, 400, 0x6), ("p", 0xF, 320, 0x6)],
+        [("p", 0xF, 100, 0xF), ("q", 0xF, 500, 0xF), ("p", 0xF, 300, 0x0), ("q", 0xF, 600, 0x0)],
+    ]
+    bins = spread(groups, 16, lambda opening: QuadBin(lead_z=MASK32, opening=opening), True, openings)
     add(frame, [(x, y, b) for (x, y), b in zip(places, bins)], depth_store=1)
     # bin 0 starts with quads (0,0) and (1,0) three cycles apart
     first = [index for index, quads in sorted(bins[0].expected.items()) if set(quads) & {0x00, 0x01}]
@@ -811,7 +853,11 @@ def case_directed():
     groups.append(one_position((0, 0xF, 100, 0xF), (1, 0xF, 500, 0xF), (2, 0xF, 300, 0xF)))
     groups.append(one_position((0, 0xF, 100, 0xF), (1, 0x3, 500, 0x3), (2, 0xF, 300, 0xF)))
     groups.append(one_position((0, 0xF, 500, 0xF), (1, 0xF, 300, 0xF), (3, 0xF, 400, 0xF)))
-    bins = spread(groups, 16, lambda: QuadBin(lead_z=MASK32), True)
+    openings = [
+        [("p", 0xF, 500, 0xF), ("p", 0xF, 600, 0xF), ("p", 0xF, 1000, 0x0), ("p", 0xF, 999, 0xF)],
+        [("p", 0xF, 100, 0xF), ("q", 0xF, 1000, 0x0), ("p", 0xF, 700, 0xF), ("q", 0xF, 900, 0xF)],
+    ]
+    bins = spread(groups, 16, lambda opening: QuadBin(lead_z=MASK32, opening=opening), True, openings)
     add(frame, [(x, y, b) for (x, y), b in zip(places, bins)])
 
     # 6: NOTEQUAL, so the third quad compares against the second's depth
@@ -824,7 +870,14 @@ def case_directed():
         end = first + second
         groups.append(one_position((0, 0xF, 500, 0xF), (first, 0xF, 300, 0xF), (end, 0xF, 300, 0x0)))
         groups.append(one_position((0, 0xF, 500, 0xF), (first, 0xF, 300, 0xF), (end, 0xF, 500, 0xF)))
-    bins = spread(groups, 16, lambda: QuadBin(lead_z=1000, filler_z=1000), True)
+    openings = [
+        [("p", 0xF, 500, 0xF), ("p", 0xF, 300, 0xF), ("p", 0xF, 300, 0x0), ("p", 0xF, 1000, 0xF)],
+        [("p", 0xF, 500, 0xF), ("p", 0xF, 500, 0x0), ("p", 0xF, 1000, 0xF), ("p", 0xF, 1000, 0x0)],
+        [("p", 0xF, 500, 0xF), ("p", 0x3, 1000, 0x3), ("q", 0xF, 1000, 0x0), ("p", 0xF, 500, 0x3),
+         ("lead", "p", 0xF)],
+    ]
+    bins = spread(groups, 16, lambda opening: QuadBin(lead_z=1000, filler_z=1000, opening=opening), True,
+                  openings)
     add(frame, [(x, y, b) for (x, y), b in zip(places, bins)], depth_store=1)
 
     # 7: LESS, clear 100, first quad 50, the next 70 fails
@@ -834,7 +887,11 @@ def case_directed():
         groups.append(one_position((0, 0xF, 50, 0xF), (gap, 0xF, 70, 0x0)))
         groups.append(one_position((0, 0xF, 50, 0xF), (gap, 0xF, 40, 0xF)))
         groups.append(one_position((0, 0x8, 50, 0x8), (gap, 0xC, 70, 0x4)))
-    bins = spread(groups, 16, lambda: QuadBin(lead_z=MASK32), True)
+    openings = [
+        [("p", 0xF, 50, 0xF), ("p", 0xF, 70, 0x0), ("q", 0xF, 50, 0xF), ("p", 0xF, 60, 0x0)],
+        [("p", 0xF, 50, 0xF), ("q", 0xF, 40, 0xF), ("p", 0xF, 45, 0xF), ("q", 0xF, 45, 0x0)],
+    ]
+    bins = spread(groups, 16, lambda opening: QuadBin(lead_z=MASK32, opening=opening), True, openings)
     add(frame, [(x, y, b) for (x, y), b in zip(places, bins)])
 
     # 8: one long bin beside short ones (design review R14)

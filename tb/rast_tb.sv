@@ -5,6 +5,8 @@ module rast_tb;
 
   // The design's own size, as built; the bench follows it.
   localparam int PIXELS_PER_CLOCK = rast_pkg::PIXELS_PER_CLOCK;
+  localparam int PROBE_SPACING = 4 / PIXELS_PER_CLOCK;   // cycles between quads of one slice
+  localparam int OPENING_MARGIN = 48;     // cycles from a bin's last record to its first quad
   localparam int SLICES = 8;
 
   // CLOCKS AND RESETS
@@ -438,6 +440,19 @@ module rast_tb;
       5: return g_shader[5].u_shader.first_quad.exists(tag);
       6: return g_shader[6].u_shader.first_quad.exists(tag);
       default: return g_shader[7].u_shader.first_quad.exists(tag);
+    endcase
+  endfunction
+
+  function automatic longint link_first_quad(input int link, input int tag);
+    case (link)
+      0: return g_shader[0].u_shader.first_quad.exists(tag) ? g_shader[0].u_shader.first_quad[tag] : -1;
+      1: return g_shader[1].u_shader.first_quad.exists(tag) ? g_shader[1].u_shader.first_quad[tag] : -1;
+      2: return g_shader[2].u_shader.first_quad.exists(tag) ? g_shader[2].u_shader.first_quad[tag] : -1;
+      3: return g_shader[3].u_shader.first_quad.exists(tag) ? g_shader[3].u_shader.first_quad[tag] : -1;
+      4: return g_shader[4].u_shader.first_quad.exists(tag) ? g_shader[4].u_shader.first_quad[tag] : -1;
+      5: return g_shader[5].u_shader.first_quad.exists(tag) ? g_shader[5].u_shader.first_quad[tag] : -1;
+      6: return g_shader[6].u_shader.first_quad.exists(tag) ? g_shader[6].u_shader.first_quad[tag] : -1;
+      default: return g_shader[7].u_shader.first_quad.exists(tag) ? g_shader[7].u_shader.first_quad[tag] : -1;
     endcase
   endfunction
 
@@ -1141,7 +1156,7 @@ module rast_tb;
       fail("return_burst: r_ready never fell, so no return was held");
   endtask
 
-  // Write data held off in bursts of 1 to 40 cycles, on and off, while every slice writes back.
+  // Write data held off for 1 to 40 cycles at a time, with 1 to 10 between, while every slice writes back.
   task automatic test_write_stall();
     int unstalled;
     load_case("store");
@@ -1628,6 +1643,34 @@ module rast_tb;
       fail($sformatf("long bin: %0d tiles of other slices written after it or not at all", late_tiles));
   endtask
 
+  // The opening quads of a slice's first bin wait in the slice through the clear pass when the
+  // bin's last record arrives well before its first quad leaves (about 30 cycles without a
+  // wait), and then meet early depth on consecutive cycles. Only the slices whose bins are read
+  // early in the frame get them in time, so three of eight must.
+  task automatic check_openings(input int frame);
+    logic [255:0] desc;
+    int word;
+    longint margin;
+    int waited;
+    waited = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      desc = u_memory.words[table_word(frame) + 2 * slice];
+      word = int'((desc[71:32] - MEM_BASE) / 32) + int'(desc[31:16]) - 1;
+      if (!u_memory.data_cycle.exists(word) || link_first_quad(slice, 2 * slice) < 0) begin
+        fail($sformatf("directed frame %0d: opening of slice %0d never read or never sent", frame, slice));
+        continue;
+      end
+      margin = link_first_quad(slice, 2 * slice) - u_memory.data_cycle[word];
+      if (margin >= OPENING_MARGIN)
+        waited++;
+      $display("directed frame %0d: slice %0d opening arrived %0d cycles before its first quad", frame, slice,
+               margin);
+    end
+    if (waited < 3)
+      fail($sformatf("directed frame %0d: %0d openings arrived %0d cycles or more before their first quad",
+                     frame, waited, OPENING_MARGIN));
+  endtask
+
   // Counterexamples of the scoreboard and early-depth models, each against the reference model.
   task automatic test_directed();
     longint earlier;
@@ -1666,15 +1709,19 @@ module rast_tb;
     set_shaders(SHADER_SWEEP, 100, 0, 0, 12);
     run_frame(3);
 
-    // early depth, with probes that show the spacing held
+    // early depth, with probes that show the spacing held: a quad per cycle at 4 pixels per
+    // clock, and one every other cycle at 2
     set_shaders(SHADER_MINIMUM, 100, 0, 0, 0);
     log_quads(1'b1);
     for (int frame = 4; frame <= 7; frame++) begin
       run_frame(frame);
       count = shader_count(COUNT_PROBE_PAIRS, 0);
-      if (count != 16 * 8 || shader_count(COUNT_PROBES_APART, 0) != 0)
-        fail($sformatf("directed frame %0d: %0d of %0d probe pairs not on consecutive cycles", frame,
-                       shader_count(COUNT_PROBES_APART, 0), count));
+      // four probe pairs after each bin's lead record, four more at the end of the bins
+      // without an opening
+      if (count != 16 * 4 + 8 * 4 || shader_count(COUNT_PROBES_APART, PROBE_SPACING) != 0)
+        fail($sformatf("directed frame %0d: %0d of %0d probe pairs not %0d cycles apart", frame,
+                       shader_count(COUNT_PROBES_APART, PROBE_SPACING), count, PROBE_SPACING));
+      check_openings(frame);
     end
     log_quads(1'b0);
 

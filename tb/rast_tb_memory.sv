@@ -56,7 +56,7 @@ module rast_tb_memory
   int read_latency_max;
   int write_latency_max;
   int record_latency;                 // fixed latency of record reads, or 0 for the random one
-  int w_stall_max;                    // wready held low and high in turns of 1 to this many cycles, or 0
+  int w_stall_max;                    // wready held low for 1 to this many cycles, high for a quarter of that, or 0
   logic [63:0] random_state;
 
   // ERROR INJECTION
@@ -73,6 +73,7 @@ module rast_tb_memory
   int table_words;
   int read_count [int];             // reads of each word in the frame
   longint read_cycle [int];         // cycle of the first read address of each word
+  longint data_cycle [int];         // cycle of the first data beat of each word
   int last_table_read;
   int surface_width;
   int burst_column [logic [39:0]];  // first pixel column of each expected burst
@@ -191,6 +192,7 @@ module rast_tb_memory
     tile_stalls.delete();
     read_count.delete();
     read_cycle.delete();
+    data_cycle.delete();
     last_table_read = -1;
     open_tiles = 0;
   endfunction
@@ -295,6 +297,9 @@ module rast_tb_memory
       // data beats, in request order
       rvalid_next = fab_rvalid;
       if (fab_rvalid && fab_rready) begin
+        if (word_of(read_address[0] + 40'(32 * read_beat)) >= 0
+            && !data_cycle.exists(word_of(read_address[0] + 40'(32 * read_beat))))
+          data_cycle[word_of(read_address[0] + 40'(32 * read_beat))] = cycle;
         read_beats++;
         read_beat++;
         rvalid_next = 1'b0;
@@ -469,7 +474,7 @@ module rast_tb_memory
       if (w_stall_max > 0) begin
         if (w_turn_left == 0) begin
           w_open = !w_open;
-          w_turn_left = 1 + pick(w_stall_max - 1);
+          w_turn_left = 1 + pick((w_open ? w_stall_max / 4 : w_stall_max) - 1);
         end
         w_turn_left--;
       end

@@ -64,7 +64,7 @@ package rast_tb_pkg;
   localparam int COUNT_QUICK_BINS = 2;      // bins whose first return came sooner than a limit after their first quad
   localparam int COUNT_DRAINED_BINS = 3;    // bins with no return outstanding when their last quad was taken
   localparam int COUNT_PROBE_PAIRS = 4;     // consecutive probe quads of the directed case
-  localparam int COUNT_PROBES_APART = 5;    // of those, pairs not taken on consecutive cycles
+  localparam int COUNT_PROBES_APART = 5;    // of those, pairs not taken limit cycles apart
   localparam int COUNT_BINS = 6;
   localparam int COUNT_HELD_RETURNS = 7;    // cycles with a return offered and r_ready low
   localparam int COUNT_FULL_BURSTS = 8;     // bursts that held BURST_QUADS quads

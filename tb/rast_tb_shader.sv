@@ -136,10 +136,10 @@ module rast_tb_shader
           if (!first_return.exists(tag) || first_return[tag] <= last_quad[tag])
             total++;
       COUNT_PROBE_PAIRS, COUNT_PROBES_APART:
-        // probes sit in quad row 14 on consecutive records and positions
+        // probes sit in quad row 14 on consecutive records and positions, limit cycles apart
         foreach (taken_cycle[key])
           if (key[7:4] == 4'hE && key[3:0] != 4'hF && taken_cycle.exists(key + 64'h101)) begin
-            if (what == COUNT_PROBE_PAIRS || taken_cycle[key + 64'h101] != taken_cycle[key] + 1)
+            if (what == COUNT_PROBE_PAIRS || taken_cycle[key + 64'h101] != taken_cycle[key] + limit)
               total++;
           end
       COUNT_BINS: total = longint'(first_quad.size());

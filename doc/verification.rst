@@ -111,54 +111,58 @@ The models check the ports all the time:
 Runs
 ----
 
-==========================  ==============================================================================  ===============
-run                         what it covers                                                                  core cycles
-==========================  ==============================================================================  ===============
-``test=workload``           16 bins of 12 full-cover records, two on every slice, fabric and shaders        7,700
+The core cycles are those of the last ``make bench`` at commit ``560c439``, at 2 pixels per clock and in the build at 4.
+
+==========================  ===========================================================================  ======  ======
+run                         what it covers                                                               at 2    at 4
+==========================  ===========================================================================  ======  ======
+``test=workload``           16 bins of 12 full-cover records, two on every slice, fabric and shaders     13,825  7,684
                             always ready, pixel throughput figure and result image
-``test=random +seed=1``     seeds 1 and 2 (``+seeds=2``), each from its own power-on: three frames each of   23,600
-``+seeds=2``                random triangles, clipped regions, full regions and
-                            extreme planes, random depth function, blend and clear values, surfaces with
-                            width and height not multiples of 32, tiles beyond the width, random ready and
+``test=random +seed=1``     seeds 1 and 2 (``+seeds=2``), each from its own power-on: three frames each  29,487  23,149
+``+seeds=2``                of random triangles, clipped regions, full regions and extreme planes,
+                            random depth function, blend and clear values, surfaces with width and
+                            height not multiples of 32, tiles beyond the width, random ready and
                             latency on the fabric and the shader links, returns in random order, other
                             nodes' ring traffic
-``test=hazard``             single-quad records at equal and adjacent positions close together, shader      7,700
+``test=hazard``             single-quad records at equal and adjacent positions close together, shader   8,206   7,783
                             returns held and sent back newest first with gaps of 0 to 3 cycles, then
                             one-record bins with the shader at its minimum latency of one cycle
-``test=directed``           the scoreboard and early-depth models' counterexamples, below                   25,300
-``test=frames``             register reset values, unused bits, unknown and read-only registers, the        18,100
+``test=directed``           the scoreboard and early-depth models' counterexamples, below                30,135  24,501
+``test=frames``             register reset values, unused bits, unknown and read-only registers, the     19,804  19,635
                             first frame after reset, a start and frame register writes while busy
                             (rejected, the start flagged), two frames back to back with other clear
-                            color, clear depth and depth function and a partly covered first bin on every
-                            slice, BIN_COUNT 0, bins of 0, 1, 2, 63, 64, 65, 129 and 150 records, then
-                            24 bins, so that slots are freed and taken again, with a bin of 257 to 262
-                            records on every slice, then one bin of one record with the record read
+                            color, clear depth and depth function and a partly covered first bin on
+                            every slice, BIN_COUNT 0, bins of 0, 1, 2, 63, 64, 65, 129 and 150 records,
+                            then 24 bins, so that slots are freed and taken again, with a bin of 257 to
+                            262 records on every slice, then one bin of one record with the record read
                             inside and 300 cycles after the clear pass, whose BUSY_CYCLES must keep one
                             offset to the span from the first read to the last write beat
-``test=store``              depth store with all slices writing at once and the writeback figures, then     11,800
+``test=store``              depth store with all slices writing at once and the writeback figures, then  11,452  11,396
                             depth store on and off and depth write off on a 100 by 70 surface
-``test=functions``          the eight depth functions, blend equations 0 to 7 on color and alpha, all       22,500
+``test=functions``          the eight depth functions, blend equations 0 to 7 on color and alpha, all    30,558  22,276
                             16 factor codes, blend off
-``test=errors``             read errors on four records (the first of a bin, one in the second chunk of     5,800
+``test=errors``             read errors on four records (the first of a bin, one in the second chunk of  5,917   5,692
                             64, the last) and on one descriptor, error responses on a color and a depth
                             burst, then a clean frame
-``test=reset``              a core reset alone in mid-frame with ring accesses during it (STATUS, a         8,100
-                            rejected start and frame register write, ID), the next frame started as soon
-                            as STATUS shows the core idle, then a ring reset alone in mid-frame with a
-                            request dropped in it, a request on the first edge that may take one, and
-                            the frame finished from the shadow copy
-``test=reset_sweep``        core resets of 1 to 40 cycles, in a frame at varied times after the start       47,000
+``test=reset``              a core reset alone in mid-frame with ring accesses during it (STATUS, a      7,994   7,959
+                            rejected start and frame register write, ID), the next frame started as
+                            soon as STATUS shows the core idle, then a ring reset alone in mid-frame
+                            with a request dropped in it, a request on the first edge that may take
+                            one, and the frame finished from the shadow copy
+``test=reset_sweep``        core resets of 1 to 40 cycles, in a frame at varied times after the start    55,015  55,015
                             and while idle at varied times after the end, each followed by STATUS,
                             ERROR_FLAGS and a full frame compared with the ring's status
-``test=return_burst``       16 bins of a whole-tile record, two triangles and a 16x16 block, blended, with  4,100
-                            the shader model holding 64 quads and returning them newest first on
+``test=return_burst``       16 bins of a whole-tile record, two triangles and a 16x16 block, blended,    5,375   4,051
+                            with the shader model holding 64 quads and returning them newest first on
                             consecutive cycles; at least four full bursts on every link, and below 4
                             pixels per clock ``sh_r_ready`` must have held a return at least once
-``test=write_stall``        the ``test=store`` case, frame 0 (every slice writing back at once, depth       9,700
-                            store) with ``fab_wready`` held low and high in turns of 1 to 40 cycles, and
-                            every tile pass stalled at least once, then frame 1 with random ready
-==========================  ==============================================================================  ===============
+``test=write_stall``        the ``test=store`` case, frame 0 (every slice writing back at once, depth    17,607  18,283
+                            store) with ``fab_wready`` held low for 1 to 40 cycles at a time and high
+                            for 1 to 10 between, and every tile pass stalled at least once, then frame
+                            1 with random ready
+==========================  ===========================================================================  ======  ======
 
+The twelve runs together take 20.6 s at 2 pixels per clock on one thread of this machine (each run timed alone), within the 40 s that sign-off allows.
 The twelve runs are built and run once at the design's own ``PIXELS_PER_CLOCK`` and, by ``make bench``, once more at 4 (``RAST_PIXELS_PER_CLOCK=4``); sign-off runs only the first build.
 The bench takes the value from ``rast_pkg`` and fails when a define given to the build disagrees with it.
 A one-cycle core reset may be missed, as the interface note allows, so after one in a frame the bench accepts either an abort or a frame finished and correct.
@@ -168,7 +172,8 @@ Directed hazards
 
 ``test=directed`` turns the counterexamples of the scoreboard and early-depth models into nine frames of 16 bins on a 128 by 128 surface, with the fabric always ready and the shader links always taking quads.
 Every frame gets the checks above, and the generator asserts for each directed quad the mask that the model sends, so a case cannot silently lose its point.
-In frames 0, 1 and 3 to 7, bins 2k and 2k+1 share every group of the frame between them, so every slice meets every case.
+In frames 0, 1 and 3, bins 2k and 2k+1 share every group of the frame between them, so every slice meets every case.
+In frames 4 to 7 bin 2k holds only a short opening, described below, and bin 2k+1 takes every group.
 
 =====  =======================  ========================================================================
 frame  shader returns           content
@@ -183,24 +188,41 @@ frame  shader returns           content
 3      latency 0 to 12, steps   28 pairs at one position on every slice, the first quad of each pair
                                 returned after each latency from 0 to 12 cycles
 4      minimum latency          LESS with depth write, clear 1000, depth stored: pairs at one pixel 1 to 4
-                                cycles apart (the second passing or failing, whole quads, one pixel,
-                                overlapping masks), x and y neighbours 1 to 4 cycles apart, starting with
-                                (0,0) and (1,0) three cycles apart, z = 100, 500, 300 (the third fails
-                                against 100) with and without a middle quad that covers only the upper
-                                row, z = 500, 300, 400 at t, t+1, t+3 (the third fails against 300), and
-                                triples at other gaps up to a span of 4 cycles
-5      minimum latency          the same without depth write, so every quad compares against 1000
+                                records apart (the second passing or failing, whole quads, one pixel,
+                                overlapping masks), x and y neighbours 1 to 4 records apart, starting
+                                with (0,0) and (1,0) three records apart, z = 100, 500, 300 (the third
+                                fails against 100) with and without a middle quad that covers only the
+                                upper row, z = 500, 300, 400 on records r, r+1, r+3 (the third fails
+                                against 300), and triples at other gaps up to a span of 4 records;
+                                eight openings, one on each slice
+5      minimum latency          the same without depth write, so every quad compares against 1000; two
+                                openings
 6      minimum latency          NOTEQUAL, depth stored: 500, 300, then 300 (fails against the second) or
-                                500 (passes against the second), at gaps up to 4 cycles
-7      minimum latency          LESS, clear 100: 50 and then 70 (fails) 1 to 4 cycles apart
+                                500 (passes against the second), at gaps up to 4 records; three
+                                openings, one with the whole-tile record passing behind it
+7      minimum latency          LESS, clear 100: 50 and then 70 (fails) 1 to 4 records apart; two
+                                openings
 8      in order, 4 cycles       bin 0 of 192 full-cover records, beside 15 bins of 1 to 6 triangles
 =====  =======================  ========================================================================
 
-A quad k cycles behind another at early depth is k single-quad records behind it, with fillers between them that fail the depth test (depth 0xFFFFFFFF under LESS, the clear depth at a position never written under NOTEQUAL).
-The front end sends such records one per cycle only while it holds a few of them ahead, and one every two cycles after that.
+A slice sends single-quad records to early depth one quad every ``4 / PIXELS_PER_CLOCK`` cycles once the front end holds a few of them ahead, so a quad k records behind another is k cycles behind it at 4 and 2k cycles at 2.
+The groups of frames 4 to 7 put quads 1 to 4 records apart, with fillers between them that fail the depth test (depth 0xFFFFFFFF under LESS, the clear depth at a position never written under NOTEQUAL).
+The front end sends such records at full rate only while it holds a few of them ahead, and more slowly after that.
 Each group of tested quads therefore follows two spacer records, each the full-cover 4x4 block at quad rows and columns 14 and 15, which fail everywhere and give the front end time to fetch five records ahead.
-A whole-tile record that fails everywhere opens each bin, so that its records are in the slice in time.
-Five probe quads on consecutive records in quad row 14 follow that record and again the last spacer, and the run fails unless every probe pair reaches the shader link on consecutive cycles.
+A whole-tile record that fails everywhere follows the opening, or opens the bin, so that the rest of the bin is in the slice in time.
+Five probe quads on consecutive records in quad row 14 follow that record, and in the bins without an opening five more follow the last spacer.
+The run fails unless every probe pair reaches the shader link ``4 / PIXELS_PER_CLOCK`` cycles apart, one cycle at 4 and two at 2, so the groups keep their spacing.
+
+At 2 the groups meet early depth two, four, six and eight cycles apart, which leaves out the forwarding distances of one and three cycles, among them the one-cycle loop from a D2 result to the next D2 compare.
+Those distances occur at 2 only when quads have queued in front of early depth.
+The opening of each slice's first bin provides this: four single-quad records at one or two positions, in a bin short enough (ten records) to fit one burst of the feeder.
+When their data reaches the slice during the clear pass of the frame, the first three quads wait in the back end's input queue and its quad register and reach early depth on consecutive cycles, and the fourth two cycles later.
+So the openings test distances 1, 2 and 3 at 2 (and 1 to 3 at 4), with depth values at which a wrong forwarding source changes the surviving mask.
+Only the slices whose bins come early in the descriptor table get their opening before the clear pass ends.
+The bench cannot see the input queue, so it measures from the ports instead: the data beat of the opening bin's last record must reach the fabric port at least 48 cycles before the bin's first quad leaves on the shader link, where a bin that does not wait takes 26 to 30 cycles, and at least three slices in each frame must show this.
+We measured 38 to 122 cycles for the slices that waited and 27 to 30 for the rest, and in a scratch copy of the bench that reads the early-depth input directly we saw the three quads taken on consecutive cycles exactly where the margin was 38 or more.
+With the opening records moved to the end of a long bin that check fails in all four frames.
+We also ran the directed run at 2 on a scratch copy of the RTL with the one-cycle forwarding match forced off: the opening frames fail (wrong masks, signature and image in frame 4), and ``test=hazard`` fails as well, while the directed run of the commit before the openings passed its result checks.
 
 The run adds these checks:
 
@@ -216,10 +238,12 @@ Figures
 ``FIGURE pixels_per_clock`` comes from ``test=workload``.
 The window opens 32 cycles after every shader link has taken its first return and lasts 2,048 core cycles.
 It counts the pixels of the surviving masks of the returns taken on the eight ``shN_r`` ports and divides them by 2,048.
-The run fails if a write address or data beat moves in the window or a slice blends nothing in it.
+The run fails if a write address or data beat moves in the window or a slice blends nothing in it, or if the figure is below 97% of eight times ``PIXELS_PER_CLOCK``.
+In the runs of the table above it reads 16.000 at 2 pixels per clock and 32.000 at 4.
 
 ``test=store`` prints ``FIGURE writeback_tile_cycles``, the longest span from the first to the last write beat of one tile pass, and ``FIGURE write_port_occupancy``, the share of cycles with a write beat while two tile passes are open at once.
 It fails above 136 cycles or below 0.9.
+Both builds print 128 cycles and 1.000.
 
 Coverage
 --------

@@ -249,13 +249,14 @@ Coverage
 --------
 
 Sign-off's coverage check counts line and branch points of the RTL over all runs, and it is part of the quick sign-off run in CI.
-At commit ``d0c6c98`` for the slice and ``784eb6f`` for the top every counted line is hit at both levels, and every counted branch but two of the top.
+In the quick sign-off runs at commit ``560c439`` every counted line is hit at both levels, and every counted branch but two of the top.
+The top's line and branch counts are those of commit ``784eb6f``; the run at ``560c439`` left out 17 of 1,105 points and missed the same two branches.
 
 ==========  ===============  ===============  ==================
 level       lines            branches         points left out
 ==========  ===============  ===============  ==================
-rast_slice  1,033 of 1,033   378 of 378       8 of 535
-rast_top    1,954 of 1,954   803 of 805       17 of 1,097
+rast_slice  1,051 of 1,051   392 of 392       8 of 554
+rast_top    1,954 of 1,954   803 of 805       17 of 1,105
 ==========  ===============  ===============  ==================
 
 Points are left out only where the configuration gives a reason:
@@ -271,48 +272,37 @@ Known gaps
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The sign-off mutant check passes at both levels.
-The mutants that survived its draws are answered below, either by a check that now catches them or by a reason why no port or register can show them.
-We applied each by hand to a scratch copy of the RTL, in every slice rather than in the one drawn, and ran the named run on it and on the real RTL.
+The quick sign-off run at commit ``560c439`` (``make signoff-quick-rast_slice``) caught 27 of 30 mutants of the slice's main draw, with one more proved equivalent, and 20 of 20 of its control draw.
+Its three survivors are listed below.
+We applied each by hand to a scratch copy of the RTL, in every slice, built the bench with assertions off as sign-off does, and ran the named runs at 2 pixels per clock.
 
 ================================================  ===============================================  ==========================
 mutant                                            answer                                           by hand
 ================================================  ===============================================  ==========================
-front end's busy without the record set-up        ``test=frames``: BUSY_CYCLES offset of the       caught (-5 and -8)
-(``rast_front``)                                  one-record bin, inside and after the clear pass
-front end's busy without the record store         the same check                                   caught (-5 and -8)
-(``rast_front``)
-core reset stretch of the head's copy stuck at    ``test=reset_sweep``: ``fab_rready`` and         caught
-1 (``rast_reset_sync``)                           ``fab_bready`` low for one cycle only
-blend reading the other bank pair for an odd      no port shows it: the extra read of bank 0 is    caught only through the
-return (``rast_blend``)                           never used; it can meet a write of the even      bank's read and write
-                                                  neighbour's word, which the bank wrapper's       assertion, in
-                                                  assertion reports                                ``test=functions``
-record store's last-record flag loaded on the     equivalent: a read is never issued on two        survives
-wrong edge (``rast_record_store``)                edges in a row, and the read slot's count does
-                                                  not change on the edge before an issue, so the
-                                                  flag loaded then is the same; an empty bin's
-                                                  token does not use the flag
-bin queue's write activity with the slot valid    equivalent under the slice port rules: it only   survives (the queue's own
-bit inverted (``rast_bin_queue``)                 delays the write side's skip of an empty bin     assertion, which sign-off
-                                                  until that bin is read, and no record of a       leaves out, fires)
-                                                  later bin can arrive before that, since its
-                                                  bin command waits for a bin credit
-row buffer slot 2 clock gate enable stuck at 1    equivalent within ``rast_top``: the gather       survives ``test=store`` and
-(``rast_writeback``)                              grants a pass's credits without a gap, so reads  ``test=write_stall``
-                                                  only wait at a group boundary (index 0 of 8)
-                                                  and slot 2 never loads without a read; power
-                                                  only
-settle window one cycle short                     equivalent at the ports: a start reaches the     survives ``test=reset``,
-(``rast_reset_tree``)                             head through the crossing's reset handshake,     ``test=reset_sweep``,
-                                                  several ring cycles after a core reset, and a    ``test=frames``
-                                                  slice raises no event during its 128-cycle
-                                                  clear pass
+bin queue's write activity with the slot valid    equivalent under the slice port rules: it only   not repeated at this draw
+bit inverted (``rast_bin_queue``, line 77)        delays the write side's skip of an empty bin     (survived by hand at the
+                                                  until that bin is read, and no record of a       earlier one, where the
+                                                  later bin can arrive before that, since its      queue's own assertion
+                                                  bin command waits for a bin credit               fires)
+row buffer slot 2 clock gate enable with the      open: no run shows it, and we have no proof.     survives ``test=store``,
+registered read valid stuck at 1                  Slot 2 then also loads while the read pointer    ``test=write_stall``,
+(``rast_writeback``, line 227)                    rests at an index with low bits 2, which would   ``test=functions``,
+                                                  spoil an upper word not yet sent if reads ever   ``test=random``, and a
+                                                  paused there; the runs show no such pause, even  scratch ``write_stall``
+                                                  with the write port held off in ``write_stall``  with the workload frame
+                                                                                                   added under the stalls
+scoreboard pending bit of position 0x8D never     open: the second quad at a position waits        caught by ``test=hazard``
+set (``rast_scoreboard``, line 152, the row 8     behind this bit only when it reaches the         and ``test=return_burst``
+compare of column 13)                             scoreboard's head while the first is still out,  when the whole row 8 is
+                                                  and only ``test=hazard`` and                     hit (positions 0x88 and
+                                                  ``test=return_burst`` make that happen, at       0x80); survives every run
+                                                  positions other than 0x8D                        for 0x8D alone
 ================================================  ===============================================  ==========================
 
-The top's latest draw has two more survivors.
-A writeback stage entry's clock gate enable stuck at 0 (``rast_wb_stage``, entry 2) hangs ``test=write_stall`` when applied to every stage with the stage's assertions removed, as sign-off removes them, but we did not repeat it on the one stage drawn.
-The gather head's address credit with bit 1 inverted (``rast_gather_head``) lets write data move ahead of an accepted address, which only a fabric that takes data before its address can show; the memory model takes a data beat only behind its address, so this one is still open.
+For the scoreboard we tried a fourth hazard frame with every position of every slice rendered twice, the second quad one record behind the first quad of the next position, with the shader returning in order after 16 and then 32 cycles.
+It still passed with the mutant, because each second quad reached the scoreboard's head only after its first quad had returned: the chain of held quads runs at one position per 53 cycles with a 32-cycle return latency, so the blend delay and not the pending bit sets the pace.
+That frame was left out of the bench.
+A check that catches this mutant needs a return order in which the first quad of each position stays out while the quads ahead of the second one return, for example newest first within a position pair.
 
 Two branches of the writeback row are never taken: a tile position pushed on the same edge as a pop while exactly one position is queued (``rast_wb_row``, the ``tile_push && tile_count == 1`` arm of the pop).
 No run yet brings a slice's next tile announcement into the row on the edge its only queued tile leaves.

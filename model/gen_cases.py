@@ -828,20 +828,25 @@ def case_directed():
         groups.append(one_position((0, 0xF, 500, 0xF), (first, 0xF, 600, 0x0), (end, 0xF, 400, 0xF)))
         groups.append(one_position((0, 0xF, 500, 0xF), (first, 0x9, 300, 0x9), (end, 0xF, 400, 0x6)))
     # Openings meet early depth at t, t+1, t+2 and t+4 at 2 pixels per clock, and at t to t+3 at 4.
+    # Slices 0 to 3 get theirs in time, so the first four are the ones that matter most. The
+    # first, repeated here and in frame 7 for slices 2 and 3, has a quad that writes no pixel
+    # of the one ahead of it, whose old depths the next quad must take.
     openings = [
+        [("p", 0x3, 500, 0x3), ("p", 0x3, 600, 0x0), ("p", 0x4, 700, 0x4), ("p", 0xF, 650, 0xC)],
+        [("p", 0x3, 500, 0x3), ("p", 0x3, 600, 0x0), ("p", 0x4, 700, 0x4), ("p", 0xF, 650, 0xC)],
         [("p", 0xF, 500, 0xF), ("p", 0xF, 600, 0x0), ("p", 0xF, 550, 0x0), ("p", 0xF, 400, 0xF)],
+        [("p", 0x3, 500, 0x3), ("p", 0x6, 600, 0x4), ("p", 0xF, 550, 0xC), ("p", 0xF, 580, 0x0)],
         [("p", 0xF, 500, 0xF), ("p", 0xF, 300, 0xF), ("p", 0xF, 400, 0x0), ("p", 0xF, 350, 0x0)],
         [("p", 0xF, 500, 0xF), ("q", 0xF, 300, 0xF), ("p", 0xF, 600, 0x0), ("q", 0xF, 400, 0x0)],
         [("p", 0xF, 500, 0xF), ("q", 0xF, 300, 0xF), ("q", 0xF, 400, 0x0), ("p", 0xF, 450, 0xF)],
-        [("p", 0x3, 500, 0x3), ("p", 0x6, 600, 0x4), ("p", 0xF, 550, 0xC), ("p", 0xF, 580, 0x0)],
         [("p", 0xF, 500, 0xF), ("q", 0xF, 300, 0xF), ("p", 0xF, 450, 0xF), ("q", 0xF, 350, 0x0)],
         [("p", 0xF, 500, 0xF), ("p", 0x9, 300, 0x9), ("p", 0xF, 400, 0x6), ("p", 0xF, 320, 0x6)],
         [("p", 0xF, 100, 0xF), ("q", 0xF, 500, 0xF), ("p", 0xF, 300, 0x0), ("q", 0xF, 600, 0x0)],
     ]
     bins = spread(groups, 16, lambda opening: QuadBin(lead_z=MASK32, opening=opening), True, openings)
     add(frame, [(x, y, b) for (x, y), b in zip(places, bins)], depth_store=1)
-    # bin 0 starts with quads (0,0) and (1,0) three cycles apart
-    first = [index for index, quads in sorted(bins[0].expected.items()) if set(quads) & {0x00, 0x01}]
+    # bin 1, the first with groups, starts with quads (0,0) and (1,0) three records apart
+    first = [index for index, quads in sorted(bins[1].expected.items()) if set(quads) & {0x00, 0x01}]
     assert first[:2] == [first[0], first[0] + 3], first
 
     # 5: the same with depth write off
@@ -890,6 +895,8 @@ def case_directed():
     openings = [
         [("p", 0xF, 50, 0xF), ("p", 0xF, 70, 0x0), ("q", 0xF, 50, 0xF), ("p", 0xF, 60, 0x0)],
         [("p", 0xF, 50, 0xF), ("q", 0xF, 40, 0xF), ("p", 0xF, 45, 0xF), ("q", 0xF, 45, 0x0)],
+        [("p", 0x3, 50, 0x3), ("p", 0x3, 60, 0x0), ("p", 0x4, 70, 0x4), ("p", 0xF, 65, 0xC)],
+        [("p", 0x3, 50, 0x3), ("p", 0x3, 60, 0x0), ("p", 0x4, 70, 0x4), ("p", 0xF, 65, 0xC)],
     ]
     bins = spread(groups, 16, lambda opening: QuadBin(lead_z=MASK32, opening=opening), True, openings)
     add(frame, [(x, y, b) for (x, y), b in zip(places, bins)])

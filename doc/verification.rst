@@ -194,13 +194,13 @@ frame  shader returns           content
                                 fails against 100) with and without a middle quad that covers only the
                                 upper row, z = 500, 300, 400 on records r, r+1, r+3 (the third fails
                                 against 300), and triples at other gaps up to a span of 4 records;
-                                eight openings, one on each slice
+                                an opening on each slice
 5      minimum latency          the same without depth write, so every quad compares against 1000; two
                                 openings
 6      minimum latency          NOTEQUAL, depth stored: 500, 300, then 300 (fails against the second) or
                                 500 (passes against the second), at gaps up to 4 records; three
                                 openings, one with the whole-tile record passing behind it
-7      minimum latency          LESS, clear 100: 50 and then 70 (fails) 1 to 4 records apart; two
+7      minimum latency          LESS, clear 100: 50 and then 70 (fails) 1 to 4 records apart; four
                                 openings
 8      in order, 4 cycles       bin 0 of 192 full-cover records, beside 15 bins of 1 to 6 triangles
 =====  =======================  ========================================================================
@@ -218,6 +218,7 @@ Those distances occur at 2 only when quads have queued in front of early depth.
 The opening of each slice's first bin provides this: four single-quad records at one or two positions, in a bin short enough (ten records) to fit one burst of the feeder.
 When their data reaches the slice during the clear pass of the frame, the first three quads wait in the back end's input queue and its quad register and reach early depth on consecutive cycles, and the fourth two cycles later.
 So the openings test distances 1, 2 and 3 at 2 (and 1 to 3 at 4), with depth values at which a wrong forwarding source changes the surviving mask.
+On slices 0 and 1 in frame 4 and slices 2 and 3 in frame 7 the opening's second quad writes no pixel of the quad one cycle ahead of it, and the third quad passes only against the old depth that the second carries on.
 Only the slices whose bins come early in the descriptor table get their opening before the clear pass ends.
 The bench cannot see the input queue, so it measures from the ports instead: the data beat of the opening bin's last record must reach the fabric port at least 48 cycles before the bin's first quad leaves on the shader link, where a bin that does not wait takes 26 to 30 cycles, and at least three slices in each frame must show this.
 We measured 38 to 122 cycles for the slices that waited and 27 to 30 for the rest, and in a scratch copy of the bench that reads the early-depth input directly we saw the three quads taken on consecutive cycles exactly where the margin was 38 or more.
@@ -250,13 +251,12 @@ Coverage
 
 Sign-off's coverage check counts line and branch points of the RTL over all runs, and it is part of the quick sign-off run in CI.
 In the quick sign-off runs at commit ``560c439`` every counted line is hit at both levels, and every counted branch but two of the top.
-The top's line and branch counts are those of commit ``784eb6f``; the run at ``560c439`` left out 17 of 1,105 points and missed the same two branches.
 
 ==========  ===============  ===============  ==================
 level       lines            branches         points left out
 ==========  ===============  ===============  ==================
 rast_slice  1,051 of 1,051   392 of 392       8 of 554
-rast_top    1,954 of 1,954   803 of 805       17 of 1,105
+rast_top    1,952 of 1,952   807 of 809       17 of 1,105
 ==========  ===============  ===============  ==================
 
 Points are left out only where the configuration gives a reason:
@@ -297,6 +297,37 @@ compare of column 13)                             scoreboard's head while the fi
                                                   and only ``test=hazard`` and                     hit (positions 0x88 and
                                                   ``test=return_burst`` make that happen, at       0x80); survives every run
                                                   positions other than 0x8D                        for 0x8D alone
+================================================  ===============================================  ==========================
+
+The quick sign-off run of the top at the same commit caught 26 of 30 of its main draw, with one more proved equivalent, and 18 of 20 of its control draw, so its main draw is at its bar.
+Its mutants sit in one instance each, and six survived:
+
+================================================  ===============================================  ==========================
+mutant                                            answer                                           by hand
+================================================  ===============================================  ==========================
+early depth's old depth from the quad ahead       caught since commit ``b2ef5c9``: the             caught by ``test=directed``
+with pixel 2's write mask stuck at 1, slice 1     openings in which the middle quad writes no      (frames 4 and 7), applied
+(``rast_early_depth``, line 311)                  pixel of the quad ahead and the next quad        to every slice
+                                                  compares against its old depth
+early depth's old depth from the quad ahead,      open: only slices 0 to 3 meet quads one cycle    not tried
+bit 7 stuck at 0, slice 7 (``rast_early_depth``,  apart at early depth at 2 pixels per clock,
+line 308)                                         since slice 7's opening never arrives before
+                                                  the clear pass ends
+gather head's address credit, bit 1 inverted      open: it lets write data move ahead of an        not tried
+(``rast_gather_head``)                            accepted address, which only a fabric that
+                                                  takes data before its address can show, and
+                                                  the memory model takes a beat only behind its
+                                                  address
+core reset stretch, copy 0 held stuck at 1        open: ``test=reset_sweep`` caught the head's     not tried
+(``rast_reset_sync``)                             copy in an earlier draw, not this one
+front end's busy without the record store,        open: the BUSY_CYCLES offset check of            not tried
+slice 3 (``rast_front``)                          ``test=frames`` uses a one-bin frame, which
+                                                  only slice 0 renders
+record store's last-record flag with its load     equivalent by the argument given for the         not tried
+condition inverted, slice 2                       flag loaded on the wrong edge in the earlier
+(``rast_record_store``)                           draw: a read is never issued on two edges in a
+                                                  row and the read slot's count does not change
+                                                  on the edge before an issue
 ================================================  ===============================================  ==========================
 
 For the scoreboard we tried a fourth hazard frame with every position of every slice rendered twice, the second quad one record behind the first quad of the next position, with the shader returning in order after 16 and then 32 cycles.

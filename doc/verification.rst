@@ -111,54 +111,58 @@ The models check the ports all the time:
 Runs
 ----
 
-==========================  ==============================================================================  ===============
-run                         what it covers                                                                  core cycles
-==========================  ==============================================================================  ===============
-``test=workload``           16 bins of 12 full-cover records, two on every slice, fabric and shaders        7,700
+The core cycles are those of the last ``make bench`` at commit ``560c439``, at 2 pixels per clock and in the build at 4.
+
+==========================  ===========================================================================  ======  ======
+run                         what it covers                                                               at 2    at 4
+==========================  ===========================================================================  ======  ======
+``test=workload``           16 bins of 12 full-cover records, two on every slice, fabric and shaders     13,825  7,684
                             always ready, pixel throughput figure and result image
-``test=random +seed=1``     seeds 1 and 2 (``+seeds=2``), each from its own power-on: three frames each of   23,600
-``+seeds=2``                random triangles, clipped regions, full regions and
-                            extreme planes, random depth function, blend and clear values, surfaces with
-                            width and height not multiples of 32, tiles beyond the width, random ready and
+``test=random +seed=1``     seeds 1 and 2 (``+seeds=2``), each from its own power-on: three frames each  29,487  23,149
+``+seeds=2``                of random triangles, clipped regions, full regions and extreme planes,
+                            random depth function, blend and clear values, surfaces with width and
+                            height not multiples of 32, tiles beyond the width, random ready and
                             latency on the fabric and the shader links, returns in random order, other
                             nodes' ring traffic
-``test=hazard``             single-quad records at equal and adjacent positions close together, shader      7,700
+``test=hazard``             single-quad records at equal and adjacent positions close together, shader   8,206   7,783
                             returns held and sent back newest first with gaps of 0 to 3 cycles, then
                             one-record bins with the shader at its minimum latency of one cycle
-``test=directed``           the scoreboard and early-depth models' counterexamples, below                   25,300
-``test=frames``             register reset values, unused bits, unknown and read-only registers, the        18,100
+``test=directed``           the scoreboard and early-depth models' counterexamples, below                30,135  24,501
+``test=frames``             register reset values, unused bits, unknown and read-only registers, the     19,804  19,635
                             first frame after reset, a start and frame register writes while busy
                             (rejected, the start flagged), two frames back to back with other clear
-                            color, clear depth and depth function and a partly covered first bin on every
-                            slice, BIN_COUNT 0, bins of 0, 1, 2, 63, 64, 65, 129 and 150 records, then
-                            24 bins, so that slots are freed and taken again, with a bin of 257 to 262
-                            records on every slice, then one bin of one record with the record read
+                            color, clear depth and depth function and a partly covered first bin on
+                            every slice, BIN_COUNT 0, bins of 0, 1, 2, 63, 64, 65, 129 and 150 records,
+                            then 24 bins, so that slots are freed and taken again, with a bin of 257 to
+                            262 records on every slice, then one bin of one record with the record read
                             inside and 300 cycles after the clear pass, whose BUSY_CYCLES must keep one
                             offset to the span from the first read to the last write beat
-``test=store``              depth store with all slices writing at once and the writeback figures, then     11,800
+``test=store``              depth store with all slices writing at once and the writeback figures, then  11,452  11,396
                             depth store on and off and depth write off on a 100 by 70 surface
-``test=functions``          the eight depth functions, blend equations 0 to 7 on color and alpha, all       22,500
+``test=functions``          the eight depth functions, blend equations 0 to 7 on color and alpha, all    30,558  22,276
                             16 factor codes, blend off
-``test=errors``             read errors on four records (the first of a bin, one in the second chunk of     5,800
+``test=errors``             read errors on four records (the first of a bin, one in the second chunk of  5,917   5,692
                             64, the last) and on one descriptor, error responses on a color and a depth
                             burst, then a clean frame
-``test=reset``              a core reset alone in mid-frame with ring accesses during it (STATUS, a         8,100
-                            rejected start and frame register write, ID), the next frame started as soon
-                            as STATUS shows the core idle, then a ring reset alone in mid-frame with a
-                            request dropped in it, a request on the first edge that may take one, and
-                            the frame finished from the shadow copy
-``test=reset_sweep``        core resets of 1 to 40 cycles, in a frame at varied times after the start       47,000
+``test=reset``              a core reset alone in mid-frame with ring accesses during it (STATUS, a      7,994   7,959
+                            rejected start and frame register write, ID), the next frame started as
+                            soon as STATUS shows the core idle, then a ring reset alone in mid-frame
+                            with a request dropped in it, a request on the first edge that may take
+                            one, and the frame finished from the shadow copy
+``test=reset_sweep``        core resets of 1 to 40 cycles, in a frame at varied times after the start    55,015  55,015
                             and while idle at varied times after the end, each followed by STATUS,
                             ERROR_FLAGS and a full frame compared with the ring's status
-``test=return_burst``       16 bins of a whole-tile record, two triangles and a 16x16 block, blended, with  4,100
-                            the shader model holding 64 quads and returning them newest first on
+``test=return_burst``       16 bins of a whole-tile record, two triangles and a 16x16 block, blended,    5,375   4,051
+                            with the shader model holding 64 quads and returning them newest first on
                             consecutive cycles; at least four full bursts on every link, and below 4
                             pixels per clock ``sh_r_ready`` must have held a return at least once
-``test=write_stall``        the ``test=store`` case, frame 0 (every slice writing back at once, depth       9,700
-                            store) with ``fab_wready`` held low and high in turns of 1 to 40 cycles, and
-                            every tile pass stalled at least once, then frame 1 with random ready
-==========================  ==============================================================================  ===============
+``test=write_stall``        the ``test=store`` case, frame 0 (every slice writing back at once, depth    17,607  18,283
+                            store) with ``fab_wready`` held low for 1 to 40 cycles at a time and high
+                            for 1 to 10 between, and every tile pass stalled at least once, then frame
+                            1 with random ready
+==========================  ===========================================================================  ======  ======
 
+The twelve runs together take 20.6 s at 2 pixels per clock on one thread of this machine (each run timed alone), within the 40 s that sign-off allows.
 The twelve runs are built and run once at the design's own ``PIXELS_PER_CLOCK`` and, by ``make bench``, once more at 4 (``RAST_PIXELS_PER_CLOCK=4``); sign-off runs only the first build.
 The bench takes the value from ``rast_pkg`` and fails when a define given to the build disagrees with it.
 A one-cycle core reset may be missed, as the interface note allows, so after one in a frame the bench accepts either an abort or a frame finished and correct.
@@ -168,7 +172,8 @@ Directed hazards
 
 ``test=directed`` turns the counterexamples of the scoreboard and early-depth models into nine frames of 16 bins on a 128 by 128 surface, with the fabric always ready and the shader links always taking quads.
 Every frame gets the checks above, and the generator asserts for each directed quad the mask that the model sends, so a case cannot silently lose its point.
-In frames 0, 1 and 3 to 7, bins 2k and 2k+1 share every group of the frame between them, so every slice meets every case.
+In frames 0, 1 and 3, bins 2k and 2k+1 share every group of the frame between them, so every slice meets every case.
+In frames 4 to 7 bin 2k holds only a short opening, described below, and bin 2k+1 takes every group.
 
 =====  =======================  ========================================================================
 frame  shader returns           content
@@ -183,24 +188,42 @@ frame  shader returns           content
 3      latency 0 to 12, steps   28 pairs at one position on every slice, the first quad of each pair
                                 returned after each latency from 0 to 12 cycles
 4      minimum latency          LESS with depth write, clear 1000, depth stored: pairs at one pixel 1 to 4
-                                cycles apart (the second passing or failing, whole quads, one pixel,
-                                overlapping masks), x and y neighbours 1 to 4 cycles apart, starting with
-                                (0,0) and (1,0) three cycles apart, z = 100, 500, 300 (the third fails
-                                against 100) with and without a middle quad that covers only the upper
-                                row, z = 500, 300, 400 at t, t+1, t+3 (the third fails against 300), and
-                                triples at other gaps up to a span of 4 cycles
-5      minimum latency          the same without depth write, so every quad compares against 1000
+                                records apart (the second passing or failing, whole quads, one pixel,
+                                overlapping masks), x and y neighbours 1 to 4 records apart, starting
+                                with (0,0) and (1,0) three records apart, z = 100, 500, 300 (the third
+                                fails against 100) with and without a middle quad that covers only the
+                                upper row, z = 500, 300, 400 on records r, r+1, r+3 (the third fails
+                                against 300), and triples at other gaps up to a span of 4 records;
+                                an opening on each slice
+5      minimum latency          the same without depth write, so every quad compares against 1000; two
+                                openings
 6      minimum latency          NOTEQUAL, depth stored: 500, 300, then 300 (fails against the second) or
-                                500 (passes against the second), at gaps up to 4 cycles
-7      minimum latency          LESS, clear 100: 50 and then 70 (fails) 1 to 4 cycles apart
+                                500 (passes against the second), at gaps up to 4 records; three
+                                openings, one with the whole-tile record passing behind it
+7      minimum latency          LESS, clear 100: 50 and then 70 (fails) 1 to 4 records apart; four
+                                openings
 8      in order, 4 cycles       bin 0 of 192 full-cover records, beside 15 bins of 1 to 6 triangles
 =====  =======================  ========================================================================
 
-A quad k cycles behind another at early depth is k single-quad records behind it, with fillers between them that fail the depth test (depth 0xFFFFFFFF under LESS, the clear depth at a position never written under NOTEQUAL).
-The front end sends such records one per cycle only while it holds a few of them ahead, and one every two cycles after that.
+A slice sends single-quad records to early depth one quad every ``4 / PIXELS_PER_CLOCK`` cycles once the front end holds a few of them ahead, so a quad k records behind another is k cycles behind it at 4 and 2k cycles at 2.
+The groups of frames 4 to 7 put quads 1 to 4 records apart, with fillers between them that fail the depth test (depth 0xFFFFFFFF under LESS, the clear depth at a position never written under NOTEQUAL).
+The front end sends such records at full rate only while it holds a few of them ahead, and more slowly after that.
 Each group of tested quads therefore follows two spacer records, each the full-cover 4x4 block at quad rows and columns 14 and 15, which fail everywhere and give the front end time to fetch five records ahead.
-A whole-tile record that fails everywhere opens each bin, so that its records are in the slice in time.
-Five probe quads on consecutive records in quad row 14 follow that record and again the last spacer, and the run fails unless every probe pair reaches the shader link on consecutive cycles.
+A whole-tile record that fails everywhere follows the opening, or opens the bin, so that the rest of the bin is in the slice in time.
+Five probe quads on consecutive records in quad row 14 follow that record, and in the bins without an opening five more follow the last spacer.
+The run fails unless every probe pair reaches the shader link ``4 / PIXELS_PER_CLOCK`` cycles apart, one cycle at 4 and two at 2, so the groups keep their spacing.
+
+At 2 the groups meet early depth two, four, six and eight cycles apart, which leaves out the forwarding distances of one and three cycles, among them the one-cycle loop from a D2 result to the next D2 compare.
+Those distances occur at 2 only when quads have queued in front of early depth.
+The opening of each slice's first bin provides this: four single-quad records at one or two positions, in a bin short enough (ten records) to fit one burst of the feeder.
+When their data reaches the slice during the clear pass of the frame, the first three quads wait in the back end's input queue and its quad register and reach early depth on consecutive cycles, and the fourth two cycles later.
+So the openings test distances 1, 2 and 3 at 2 (and 1 to 3 at 4), with depth values at which a wrong forwarding source changes the surviving mask.
+On slices 0 and 1 in frame 4 and slices 2 and 3 in frame 7 the opening's second quad writes no pixel of the quad one cycle ahead of it, and the third quad passes only against the old depth that the second carries on.
+Only the slices whose bins come early in the descriptor table get their opening before the clear pass ends.
+The bench cannot see the input queue, so it measures from the ports instead: the data beat of the opening bin's last record must reach the fabric port at least 48 cycles before the bin's first quad leaves on the shader link, where a bin that does not wait takes 26 to 30 cycles, and at least three slices in each frame must show this.
+We measured 38 to 122 cycles for the slices that waited and 27 to 30 for the rest, and in a scratch copy of the bench that reads the early-depth input directly we saw the three quads taken on consecutive cycles exactly where the margin was 38 or more.
+With the opening records moved to the end of a long bin that check fails in all four frames.
+We also ran the directed run at 2 on a scratch copy of the RTL with the one-cycle forwarding match forced off: the opening frames fail (wrong masks, signature and image in frame 4), and ``test=hazard`` fails as well, while the directed run of the commit before the openings passed its result checks.
 
 The run adds these checks:
 
@@ -216,22 +239,24 @@ Figures
 ``FIGURE pixels_per_clock`` comes from ``test=workload``.
 The window opens 32 cycles after every shader link has taken its first return and lasts 2,048 core cycles.
 It counts the pixels of the surviving masks of the returns taken on the eight ``shN_r`` ports and divides them by 2,048.
-The run fails if a write address or data beat moves in the window or a slice blends nothing in it.
+The run fails if a write address or data beat moves in the window or a slice blends nothing in it, or if the figure is below 97% of eight times ``PIXELS_PER_CLOCK``.
+In the runs of the table above it reads 16.000 at 2 pixels per clock and 32.000 at 4.
 
 ``test=store`` prints ``FIGURE writeback_tile_cycles``, the longest span from the first to the last write beat of one tile pass, and ``FIGURE write_port_occupancy``, the share of cycles with a write beat while two tile passes are open at once.
 It fails above 136 cycles or below 0.9.
+Both builds print 128 cycles and 1.000.
 
 Coverage
 --------
 
 Sign-off's coverage check counts line and branch points of the RTL over all runs, and it is part of the quick sign-off run in CI.
-At commit ``d0c6c98`` for the slice and ``784eb6f`` for the top every counted line is hit at both levels, and every counted branch but two of the top.
+In the quick sign-off runs at commit ``560c439`` every counted line is hit at both levels, and every counted branch but two of the top.
 
 ==========  ===============  ===============  ==================
 level       lines            branches         points left out
 ==========  ===============  ===============  ==================
-rast_slice  1,033 of 1,033   378 of 378       8 of 535
-rast_top    1,954 of 1,954   803 of 805       17 of 1,097
+rast_slice  1,051 of 1,051   392 of 392       8 of 554
+rast_top    1,952 of 1,952   807 of 809       17 of 1,105
 ==========  ===============  ===============  ==================
 
 Points are left out only where the configuration gives a reason:
@@ -247,48 +272,68 @@ Known gaps
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The sign-off mutant check passes at both levels.
-The mutants that survived its draws are answered below, either by a check that now catches them or by a reason why no port or register can show them.
-We applied each by hand to a scratch copy of the RTL, in every slice rather than in the one drawn, and ran the named run on it and on the real RTL.
+The quick sign-off run at commit ``560c439`` (``make signoff-quick-rast_slice``) caught 27 of 30 mutants of the slice's main draw, with one more proved equivalent, and 20 of 20 of its control draw.
+Its three survivors are listed below.
+We applied each by hand to a scratch copy of the RTL, in every slice, built the bench with assertions off as sign-off does, and ran the named runs at 2 pixels per clock.
 
 ================================================  ===============================================  ==========================
 mutant                                            answer                                           by hand
 ================================================  ===============================================  ==========================
-front end's busy without the record set-up        ``test=frames``: BUSY_CYCLES offset of the       caught (-5 and -8)
-(``rast_front``)                                  one-record bin, inside and after the clear pass
-front end's busy without the record store         the same check                                   caught (-5 and -8)
-(``rast_front``)
-core reset stretch of the head's copy stuck at    ``test=reset_sweep``: ``fab_rready`` and         caught
-1 (``rast_reset_sync``)                           ``fab_bready`` low for one cycle only
-blend reading the other bank pair for an odd      no port shows it: the extra read of bank 0 is    caught only through the
-return (``rast_blend``)                           never used; it can meet a write of the even      bank's read and write
-                                                  neighbour's word, which the bank wrapper's       assertion, in
-                                                  assertion reports                                ``test=functions``
-record store's last-record flag loaded on the     equivalent: a read is never issued on two        survives
-wrong edge (``rast_record_store``)                edges in a row, and the read slot's count does
-                                                  not change on the edge before an issue, so the
-                                                  flag loaded then is the same; an empty bin's
-                                                  token does not use the flag
-bin queue's write activity with the slot valid    equivalent under the slice port rules: it only   survives (the queue's own
-bit inverted (``rast_bin_queue``)                 delays the write side's skip of an empty bin     assertion, which sign-off
-                                                  until that bin is read, and no record of a       leaves out, fires)
-                                                  later bin can arrive before that, since its
-                                                  bin command waits for a bin credit
-row buffer slot 2 clock gate enable stuck at 1    equivalent within ``rast_top``: the gather       survives ``test=store`` and
-(``rast_writeback``)                              grants a pass's credits without a gap, so reads  ``test=write_stall``
-                                                  only wait at a group boundary (index 0 of 8)
-                                                  and slot 2 never loads without a read; power
-                                                  only
-settle window one cycle short                     equivalent at the ports: a start reaches the     survives ``test=reset``,
-(``rast_reset_tree``)                             head through the crossing's reset handshake,     ``test=reset_sweep``,
-                                                  several ring cycles after a core reset, and a    ``test=frames``
-                                                  slice raises no event during its 128-cycle
-                                                  clear pass
+bin queue's write activity with the slot valid    equivalent under the slice port rules: it only   not repeated at this draw
+bit inverted (``rast_bin_queue``, line 77)        delays the write side's skip of an empty bin     (survived by hand at the
+                                                  until that bin is read, and no record of a       earlier one, where the
+                                                  later bin can arrive before that, since its      queue's own assertion
+                                                  bin command waits for a bin credit               fires)
+row buffer slot 2 clock gate enable with the      open: no run shows it, and we have no proof.     survives ``test=store``,
+registered read valid stuck at 1                  Slot 2 then also loads while the read pointer    ``test=write_stall``,
+(``rast_writeback``, line 227)                    rests at an index with low bits 2, which would   ``test=functions``,
+                                                  spoil an upper word not yet sent if reads ever   ``test=random``, and a
+                                                  paused there; the runs show no such pause, even  scratch ``write_stall``
+                                                  with the write port held off in ``write_stall``  with the workload frame
+                                                                                                   added under the stalls
+scoreboard pending bit of position 0x8D never     open: the second quad at a position waits        caught by ``test=hazard``
+set (``rast_scoreboard``, line 152, the row 8     behind this bit only when it reaches the         and ``test=return_burst``
+compare of column 13)                             scoreboard's head while the first is still out,  when the whole row 8 is
+                                                  and only ``test=hazard`` and                     hit (positions 0x88 and
+                                                  ``test=return_burst`` make that happen, at       0x80); survives every run
+                                                  positions other than 0x8D                        for 0x8D alone
 ================================================  ===============================================  ==========================
 
-The top's latest draw has two more survivors.
-A writeback stage entry's clock gate enable stuck at 0 (``rast_wb_stage``, entry 2) hangs ``test=write_stall`` when applied to every stage with the stage's assertions removed, as sign-off removes them, but we did not repeat it on the one stage drawn.
-The gather head's address credit with bit 1 inverted (``rast_gather_head``) lets write data move ahead of an accepted address, which only a fabric that takes data before its address can show; the memory model takes a data beat only behind its address, so this one is still open.
+The quick sign-off run of the top at the same commit caught 26 of 30 of its main draw, with one more proved equivalent, and 18 of 20 of its control draw, so its main draw is at its bar.
+Its mutants sit in one instance each, and six survived:
+
+================================================  ===============================================  ==========================
+mutant                                            answer                                           by hand
+================================================  ===============================================  ==========================
+early depth's old depth from the quad ahead       caught since commit ``b2ef5c9``: the             caught by ``test=directed``
+with pixel 2's write mask stuck at 1, slice 1     openings in which the middle quad writes no      (frames 4 and 7), applied
+(``rast_early_depth``, line 311)                  pixel of the quad ahead and the next quad        to every slice
+                                                  compares against its old depth
+early depth's old depth from the quad ahead,      open: only slices 0 to 3 meet quads one cycle    not tried
+bit 7 stuck at 0, slice 7 (``rast_early_depth``,  apart at early depth at 2 pixels per clock,
+line 308)                                         since slice 7's opening never arrives before
+                                                  the clear pass ends
+gather head's address credit, bit 1 inverted      open: it lets write data move ahead of an        not tried
+(``rast_gather_head``)                            accepted address, which only a fabric that
+                                                  takes data before its address can show, and
+                                                  the memory model takes a beat only behind its
+                                                  address
+core reset stretch, copy 0 held stuck at 1        open: ``test=reset_sweep`` caught the head's     not tried
+(``rast_reset_sync``)                             copy in an earlier draw, not this one
+front end's busy without the record store,        open: the BUSY_CYCLES offset check of            not tried
+slice 3 (``rast_front``)                          ``test=frames`` uses a one-bin frame, which
+                                                  only slice 0 renders
+record store's last-record flag with its load     equivalent by the argument given for the         not tried
+condition inverted, slice 2                       flag loaded on the wrong edge in the earlier
+(``rast_record_store``)                           draw: a read is never issued on two edges in a
+                                                  row and the read slot's count does not change
+                                                  on the edge before an issue
+================================================  ===============================================  ==========================
+
+For the scoreboard we tried a fourth hazard frame with every position of every slice rendered twice, the second quad one record behind the first quad of the next position, with the shader returning in order after 16 and then 32 cycles.
+It still passed with the mutant, because each second quad reached the scoreboard's head only after its first quad had returned: the chain of held quads runs at one position per 53 cycles with a 32-cycle return latency, so the blend delay and not the pending bit sets the pace.
+That frame was left out of the bench.
+A check that catches this mutant needs a return order in which the first quad of each position stays out while the quads ahead of the second one return, for example newest first within a position pair.
 
 Two branches of the writeback row are never taken: a tile position pushed on the same edge as a pop while exactly one position is queued (``rast_wb_row``, the ``tile_push && tile_count == 1`` arm of the pop).
 No run yet brings a slice's next tile announcement into the row on the edge its only queued tile leaves.

@@ -71,9 +71,34 @@ With the R5 slice the die is 687.312 x 351 um (run R6).
 
 The top's logic is fenced by channel through global placement:
 
-* the head (ports, feeder, gather head, crossing, frame control, and column 0's chain stages) takes the west channel, the spine over column 0, both column channels east of column 0 and the outer channels over column 0;
-* each later column's spine stage takes its spine stretch and the outer halves of the column channels east of its slices, with the ring node and the core reset synchronizer in column 1;
-* each later column's writeback chain stage, but for the registers beside its slice's pins, takes the half of the column channel east of its slice that lies next to the spine, on its row's side, so the spine keeps rows for the buses that climb to M6 and M7.
+* the head (ports, feeder, gather head with its beat buffers, crossing, frame control, and column 0's writeback chain stages) takes the west channel, the spine over column 0, column 0's column channel and the outer channels over column 0;
+* each later column's spine stage takes its spine stretch, with the ring node and the core reset synchronizer in column 1, which also takes the spine halves of column 1's column channel;
+* each later column's writeback chain stage takes its row's outer channel in front of its slice's south edge, where the slice's ``wb_`` pins are;
+* the other column channels stay free for the repeaters of the long top nets.
+
+Before global placement each register that takes or drives a slice pin is placed in the channel directly in front of that pin, or between the two pins where one spine register serves both slices of a column, and every top port gets a buffer, which is moved beside its pin after legal placement.
+So a slice pin's net crosses its channel and does not run along it.
+
+Track budget
+------------
+
+The nets that run along a channel and cross a cut through it must stay within 60% of the tracks that cross that cut.
+The spine and the outer channels are cut at each column boundary, at each column's middle and at their west end, and the west, east and column channels at each row's middle.
+A cut's capacity is the tracks of the layers that cross it in the channel, with the same upper layer over the 20 um of slice edge beside it: M4 and M6 in the spine and outer channels with M6 over the slices, M5 and M7 in the vertical channels with M7 over the slices.
+M2 and M3 are left to the channels' own cells.
+
+=============================  ================================================  ======
+channel                        tracks                                            total
+=============================  ================================================  ======
+spine (11.88 um)               247 M4 + 185 M6, and 2 x 312 M6 over two slices   1,056
+outer channel (11.88 um)       247 M4 + 185 M6, and 312 M6 over one slice        744
+west or east (11.664 um)       243 M5 + 182 M7, and 312 M7 over one slice        737
+column channel (11.664 um)     243 M5 + 182 M7, and 2 x 312 M7 over two slices   1,049
+=============================  ================================================  ======
+
+A net loads a cut when it has a pin in the channel and the box of its pins crosses the cut line; slice pins count as standing on the slice edge.
+The check reads the placed top and the technology LEF and fails when any cut is over 60%.
+Its bad case, eight slice-sized blocks whose 265-bit spine bus has its registers at the head instead of in front of the pins, fails seven spine cuts at up to 227%, while the same blocks with the registers in front of their pins stay under 26%.
 
 Port budgets
 ------------

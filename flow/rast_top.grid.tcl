@@ -35,6 +35,36 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 
 # SLICES
-# The slice's supply pins are its vertical M5 straps, reached from the horizontal M6 straps above them.
+# The slice's supply pins are its vertical M5 straps, reached from the M6 straps above them.
+# Static analysis feeds a block's current in at the middle of each supply pin, and with the core
+# mesh 1.6 to 3.8 um away from that line the 0.12 um pins alone dropped 33 mV. Over each slice the
+# M6 straps therefore come in VDD and VSS pairs at the mesh pitch, one pair astride the pins'
+# midline, and a second pair just outside it gives each net a strap on both sides of the line.
+set mesh_layer [lindex $mesh_layers 0]
+set mesh_width [lindex $mesh_widths 0]
+set mesh_pitch [lindex $mesh_pitches 0]
+set midlines {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $block_master} {
+    continue
+  }
+  foreach pin {VDD VSS} {
+    set pins [[$inst findITerm $pin] getBBox]
+    lappend midlines [expr {([$pins yMin] + [$pins yMax]) / 2 - [[$inst getBBox] yMin]}]
+  }
+}
+# pdngen measures a macro grid's offsets from the bottom of each instance, whatever its orientation,
+# so one offset serves every slice only while the pins are centred alike.
+if {[llength [lsort -unique $midlines]] != 1} {
+  error "slice supply pins are centred at different heights: $midlines"
+}
+set midline [ord::dbu_to_microns [lindex $midlines 0]]
+set pair_step [expr {$mesh_width + $slice_pair_spacing}]
+
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $block_master -halo $macro_halo
-add_pdn_connect -grid slices -layers [list $strap_layer [lindex $mesh_layers 0]]
+add_pdn_stripe -grid slices -layer $mesh_layer -width $mesh_width -spacing $slice_pair_spacing \
+  -pitch $mesh_pitch -offset [expr {fmod($midline - $pair_step / 2.0, $mesh_pitch)}]
+add_pdn_stripe -grid slices -layer $mesh_layer -width $mesh_width -spacing [expr {2 * $slice_outer_pair - $mesh_width}] \
+  -pitch $mesh_pitch -offset [expr {$midline - $slice_outer_pair}] -starts_with POWER -number_of_straps 2
+add_pdn_connect -grid slices -layers [list $strap_layer $mesh_layer]
+add_pdn_connect -grid slices -layers $mesh_layers -cut_pitch {0.34 0.08}

@@ -38,8 +38,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # The slice's supply pins are its vertical M5 straps, reached from the M6 straps above them.
 # Static analysis feeds a block's current in at the middle of each supply pin, and with the core
 # mesh 1.6 to 3.8 um away from that line the 0.12 um pins alone dropped 33 mV. Over each slice the
-# M6 straps therefore come in VDD and VSS pairs at the mesh pitch, one pair astride the pins'
-# midline, and a second pair just outside it gives each net a strap on both sides of the line.
+# M6 straps therefore come in VDD and VSS pairs at the mesh pitch, with one pair astride the pins'
+# midline, and further pairs outside it make a band in which each net has straps on both sides.
 set mesh_layer [lindex $mesh_layers 0]
 set mesh_width [lindex $mesh_widths 0]
 set mesh_pitch [lindex $mesh_pitches 0]
@@ -64,7 +64,17 @@ set pair_step [expr {$mesh_width + $slice_pair_spacing}]
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $block_master -halo $macro_halo
 add_pdn_stripe -grid slices -layer $mesh_layer -width $mesh_width -spacing $slice_pair_spacing \
   -pitch $mesh_pitch -offset [expr {fmod($midline - $pair_step / 2.0, $mesh_pitch)}]
-add_pdn_stripe -grid slices -layer $mesh_layer -width $mesh_width -spacing [expr {2 * $slice_outer_pair - $mesh_width}] \
-  -pitch $mesh_pitch -offset [expr {$midline - $slice_outer_pair}] -starts_with POWER -number_of_straps 2
+
+# BAND
+# Each further pair of the band, one strap on each side of the midline, flips the order of the nets,
+# so that the band alternates VSS and VDD.
+set distance [expr {$pair_step / 2.0}]
+set first POWER
+for {set pair 1} {$pair < $slice_band_pairs} {incr pair} {
+  set distance [expr {$distance + $slice_band_step}]
+  add_pdn_stripe -grid slices -layer $mesh_layer -width $mesh_width -spacing [expr {2 * $distance - $mesh_width}] \
+    -pitch $mesh_pitch -offset [expr {$midline - $distance}] -starts_with $first -number_of_straps 2
+  set first [expr {$first eq "POWER" ? "GROUND" : "POWER"}]
+}
 add_pdn_connect -grid slices -layers [list $strap_layer $mesh_layer]
 add_pdn_connect -grid slices -layers $mesh_layers -cut_pitch {0.34 0.08}

@@ -38,8 +38,9 @@ set mesh_layers {M6 M7}
 set mesh_widths {0.288 0.288}
 set mesh_pitches {10.8 10.8}
 set mesh_offsets {2.7 2.7}
-set slice_pair_spacing 0.072         ;# wide-metal M6 spacing within a pair over a slice
-set slice_outer_pair 0.64            ;# from the slice pins' midline; pdngen drops straps nearer the inner pair
+set slice_pair_spacing 0.072          ;# wide-metal M6 spacing within a pair over a slice
+set slice_band_pairs 3                ;# pairs of M6 straps along the slice pins' midline
+set slice_band_step 0.46              ;# pdngen drops a strap of a second stripe set nearer than 0.17 um to the first
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 

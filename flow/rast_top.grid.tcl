@@ -50,15 +50,16 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   foreach pin {VDD VSS} {
     set pins [[$inst findITerm $pin] getBBox]
-    lappend midlines [expr {([$pins yMin] + [$pins yMax]) / 2 - [[$inst getBBox] yMin]}]
+    lappend midlines [ord::dbu_to_microns [expr {([$pins yMin] + [$pins yMax]) / 2 - [[$inst getBBox] yMin]}]]
   }
 }
 # pdngen measures a macro grid's offsets from the bottom of each instance, whatever its orientation,
-# so one offset serves every slice only while the pins are centred alike.
-if {[llength [lsort -unique $midlines]] != 1} {
+# so one offset serves every slice only while their pins are centred alike.
+set midlines [lsort -real $midlines]
+if {[lindex $midlines end] - [lindex $midlines 0] > 0.05} {
   error "slice supply pins are centred at different heights: $midlines"
 }
-set midline [ord::dbu_to_microns [lindex $midlines 0]]
+set midline [lindex $midlines 0]
 set pair_step [expr {$mesh_width + $slice_pair_spacing}]
 
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $block_master -halo $macro_halo

@@ -32,7 +32,7 @@ set pin_pocket_width 20.0            ;# nor in a narrower gap between two such m
 set pins_north_west {cfg_clear_color bin_* stat_* rec_credit rec_valid rec_data[0:127]}
 set pins_north_middle {clk}
 set pins_north_east {rst_n scan_en cfg_* rec_data[128:255]}
-set pins_south {wb_data[0:63] wb_data[128:191] wb_req wb_credit wb_valid wb_last wb_depth sh_r_data[0:67] sh_r_valid sh_r_ready sh_q_* sh_r_data[68:135] wb_data[64:127] wb_data[192:255]}
+set pins_south {wb_data[0:127] wb_req wb_credit wb_valid wb_last wb_depth sh_r_data[0:67] sh_r_valid sh_r_ready sh_q_* sh_r_data[68:135] wb_data[128:255]}
 set pins_scan {scan_in scan_out}       ;# each pair between two buses, near its chain's stripe
 set scan_pin_edge N
 

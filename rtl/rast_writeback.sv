@@ -72,19 +72,14 @@ module rast_writeback
   // and 2g+1 (lower chunk), with j = r mod 8. Upper rows share one buffer.
   // Lower rows alternate between two, since a lower row waits behind its own
   // upper row while the next quad row is already being read.
-  logic [63:0]            upper_even [8];      // pixels of even quads, from banks 0 and 1
-  logic [63:0]            upper_odd [8];       // pixels of odd quads, from banks 2 and 3
-  logic [63:0]            lower_even [2][8];
-  logic [63:0]            lower_odd [2][8];
+  logic [127:0]           upper_buffer [8];
+  logic [127:0]           lower_buffer [2][8];
   logic [255:0]           read_data;
   logic [127:0]           upper_chunk;
   logic [127:0]           lower_chunk;
-  logic [7:0]             upper_even_clock;
-  logic [7:0]             upper_odd_clock;
-  logic [15:0]            lower_even_clock;
-  logic [15:0]            lower_odd_clock;
-  logic                   even_word_clock;
-  logic                   odd_word_clock;
+  logic [7:0]             upper_clock;
+  logic [15:0]            lower_clock;
+  logic                   word_clock;
 
   logic                   emit;
   logic [6:0]             emit_word;
@@ -113,11 +108,11 @@ module rast_writeback
 
   always_comb begin
     if (emit_word[2]) begin
-      first_chunk = {lower_odd[emit_word[3]][{emit_word[1:0], 1'b0}], lower_even[emit_word[3]][{emit_word[1:0], 1'b0}]};
-      second_chunk = {lower_odd[emit_word[3]][{emit_word[1:0], 1'b1}], lower_even[emit_word[3]][{emit_word[1:0], 1'b1}]};
+      first_chunk = lower_buffer[emit_word[3]][{emit_word[1:0], 1'b0}];
+      second_chunk = lower_buffer[emit_word[3]][{emit_word[1:0], 1'b1}];
     end else begin
-      first_chunk = {upper_odd[{emit_word[1:0], 1'b0}], upper_even[{emit_word[1:0], 1'b0}]};
-      second_chunk = {upper_odd[{emit_word[1:0], 1'b1}], upper_even[{emit_word[1:0], 1'b1}]};
+      first_chunk = upper_buffer[{emit_word[1:0], 1'b0}];
+      second_chunk = upper_buffer[{emit_word[1:0], 1'b1}];
     end
   end
 
@@ -225,63 +220,37 @@ module rast_writeback
   end
 
   // BUFFER WRITE
-  // Each half slot has its own clock gate in place of a load enable. Pixels of even and odd quads
-  // come from banks on opposite sides of the slice and leave on pins on those sides, so each
-  // half's registers and gate stay on one side.
+  // Each 128-bit slot has its own clock gate in place of a load enable.
   for (genvar j = 0; j < 8; j++) begin : gen_upper
-    rast_clock_gate u_even_gate (
+    rast_clock_gate u_gate (
       .clk     (clk),
       .enable  (registered_valid && registered_index[2:0] == j),
       .test_en (test_en),
-      .gclk    (upper_even_clock[j])
+      .gclk    (upper_clock[j])
     );
 
-    rast_clock_gate u_odd_gate (
-      .clk     (clk),
-      .enable  (registered_valid && registered_index[2:0] == j),
-      .test_en (test_en),
-      .gclk    (upper_odd_clock[j])
-    );
+    logic [127:0] slot;
 
-    logic [63:0] even_slot;
-    logic [63:0] odd_slot;
+    always_ff @(posedge upper_clock[j])
+      slot <= upper_chunk;
 
-    always_ff @(posedge upper_even_clock[j])
-      even_slot <= upper_chunk[63:0];
-
-    always_ff @(posedge upper_odd_clock[j])
-      odd_slot <= upper_chunk[127:64];
-
-    assign upper_even[j] = even_slot;
-    assign upper_odd[j] = odd_slot;
+    assign upper_buffer[j] = slot;
   end
 
   for (genvar i = 0; i < 16; i++) begin : gen_lower
-    rast_clock_gate u_even_gate (
+    rast_clock_gate u_gate (
       .clk     (clk),
       .enable  (registered_valid && registered_index == i),
       .test_en (test_en),
-      .gclk    (lower_even_clock[i])
+      .gclk    (lower_clock[i])
     );
 
-    rast_clock_gate u_odd_gate (
-      .clk     (clk),
-      .enable  (registered_valid && registered_index == i),
-      .test_en (test_en),
-      .gclk    (lower_odd_clock[i])
-    );
+    logic [127:0] slot;
 
-    logic [63:0] even_slot;
-    logic [63:0] odd_slot;
+    always_ff @(posedge lower_clock[i])
+      slot <= lower_chunk;
 
-    always_ff @(posedge lower_even_clock[i])
-      even_slot <= lower_chunk[63:0];
-
-    always_ff @(posedge lower_odd_clock[i])
-      odd_slot <= lower_chunk[127:64];
-
-    assign lower_even[i / 8][i % 8] = even_slot;
-    assign lower_odd[i / 8][i % 8] = odd_slot;
+    assign lower_buffer[i / 8][i % 8] = slot;
   end
 
   // CREDITS
@@ -308,31 +277,15 @@ module rast_writeback
     end
   end
 
-  // Even quads' pixels of the word leave on the west pins and odd quads' on the east pins, each
-  // half behind a gate of its own.
-  rast_clock_gate u_even_word_gate (
+  rast_clock_gate u_word_gate (
     .clk     (clk),
     .enable  (emit),
     .test_en (test_en),
-    .gclk    (even_word_clock)
+    .gclk    (word_clock)
   );
 
-  rast_clock_gate u_odd_word_gate (
-    .clk     (clk),
-    .enable  (emit),
-    .test_en (test_en),
-    .gclk    (odd_word_clock)
-  );
-
-  always_ff @(posedge even_word_clock) begin
-    wb_data[63:0] <= first_chunk[63:0];
-    wb_data[191:128] <= second_chunk[63:0];
-  end
-
-  always_ff @(posedge odd_word_clock) begin
-    wb_data[127:64] <= first_chunk[127:64];
-    wb_data[255:192] <= second_chunk[127:64];
-  end
+  always_ff @(posedge word_clock)
+    wb_data <= {second_chunk, first_chunk};
 
   assign busy = clearing | passing;
 

@@ -134,12 +134,20 @@ The gather row buffers load through multiplexers rather than clock gates, becaus
 Power grid and IR drop
 ----------------------
 
-The static IR limit of 2.5% of 0.63 V is shared as 1.0% (6.3 mV) in the slice and 1.5% (9.45 mV) at the top, since the drops add.
+The static IR limit of 2.5% of the supply is shared as 1.0% in the slice and 1.5% at the top, since the drops add; the sign-off analysis runs at the typical corner, 0.7 V, where these are 7 mV and 10.5 mV.
 Macro power for the analysis is 2.5 mW for each bank and 3.5 mW for each record SRAM, 27 mW for each slice.
 The slice grid has M1 and M2 followpins joined along their length, and vertical M5 straps 0.12 um wide at 2.592 um for each net, centred on M5 tracks, which are its supply pins and cross the macros' M4 supply bars three times for each net.
 An earlier grid of M1 rails and 0.216 um straps at 7.2 um dropped 3.7% on VDD and 4.8% on VSS at the clock buffers beside the macro halos and under the pin rows, and the new one drops 0.58% and 0.57% (runs R1 and R2).
-The top grid has horizontal M6 and vertical M7 straps 0.288 um wide at 10.8 um over the whole die, joined to the slices' M5 straps.
+The top grid has horizontal M6 and vertical M7 straps 0.288 um wide at 10.8 um, and the M7 straps are the top's supply pins.
 In the channels the top's rows have M1 and M2 followpins and vertical M5 straps 0.12 um wide at 3.456 um for each net, on M5 tracks, with the shader pins kept 0.072 um clear of them.
+The slices' supply pins are their 60 VDD and 61 VSS M5 straps over the slice's full height.
+
+The static analysis treats a slice as one node joined to the middle of each of its supply pins, so a slice's whole current (about 200 mA at 141 mW) enters the grid along the pins' midline.
+With the mesh alone over the slices, the nearest M6 strap lay 3.78 um (VDD) and 1.62 um (VSS) from that line, and the current ran that far along the 0.12 um pins, which gave 6.04% on VDD and 4.37% on VSS at the slices' nodes (run W2).
+We therefore draw the M6 straps over each slice as VDD and VSS pairs, 0.072 um apart at the 10.8 um pitch, with a band of three pairs along the midline, which gives each net three straps within 1.1 um of it.
+The grid script finds the midline from the placed slices' supply pins, so the band follows the slices when the floorplan changes.
+On the R7 layout the slices' nodes then drop 1.07% on VDD and 1.13% on VSS (run I1).
+The worst node of the top's own cells, 1.527% on VDD, is at the west end of the east channel's rows, 3.43 um of rail from the nearest VDD strap, since the column pitch is not a multiple of the strap pitch and rows beside a slice halo get a strap only where the pattern falls (run I1).
 The first top grid, with M1 rails and 0.216 um straps at 7.2 um, dropped 3.12% on VDD and 2.95% on VSS at sign-off (run W1).
 Rebuilt on that layout and solved with the same instance power and layer resistances, the new grid drops 0.88% and 0.80%; without M2 rails no strap pattern came below 1.46%.
 The M2 rails take 2 of the 7.5 M2 tracks of each row, and the straps 30 M5 tracks in each 11.664 um channel.

@@ -432,6 +432,15 @@ if {$best_diameter != $diameter || $best_leaf ne $leaf} {
   build_tree $best_diameter $best_leaf
 }
 
+# LONG TREE WIRES
+# Below a clock gate whose registers lie at both ends of the block, the tree builder's upper
+# levels run long wires whose loads see a slow edge once routed. Buffers on those wires keep the
+# edges within the limit. A trunk's wires are laid out by hand, so a level with one skips this.
+if {[info exists clock_repair_wire] && $clock_repair_wire > 0} {
+  repair_clock_nets -max_wire_length $clock_repair_wire
+  estimate_parasitics -placement
+}
+
 # BALANCE WITH THE SLICES
 # A slice's registers are clocked its own latency after its clock pin, as the max_clock_tree_path
 # arc of its timing view gives it at the pin's slew. Each register tap's tree and each column's

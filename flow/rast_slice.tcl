@@ -69,7 +69,6 @@ set clock_min_layer M4
 set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 40
-set clock_repair_wire 60               ;# longest unbuffered tree wire, um
 set clock_latency_aim 250             ;# last flip-flop, with OCV
 set clock_tree_trials {30 BUFx16f_ASAP7_75t_SL 30 BUFx12_ASAP7_75t_SL 100 BUFx12_ASAP7_75t_SL 60 BUFx24_ASAP7_75t_SL}   ;# cluster diameter and leaf buffer
 set clock_gate_sizes {0 ICGx4_ASAP7_75t_L 32 ICGx5_ASAP7_75t_L 96 ICGx8DC_ASAP7_75t_L}   ;# least flip-flops behind the gate, and its cell

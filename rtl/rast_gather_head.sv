@@ -2,7 +2,9 @@
 module rast_gather_head
   import rast_pkg::*;
 #(
-  parameter int ENTRIES = 11
+  parameter int ENTRIES = 6,
+  parameter int HEAD_STAGE_DEPTH = 6,
+  parameter int STAGE_DEPTH = 2
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -31,6 +33,7 @@ module rast_gather_head
   input  logic [WB_W-1:0]      word_data [2],
   input  logic [1:0]           word_last,
   input  logic [1:0]           word_depth,
+  output logic [1:0]           hop_credit [2],
 
   // AXI4 WRITE ADDRESS
   output logic                 fab_awvalid,
@@ -85,7 +88,9 @@ module rast_gather_head
 
   for (genvar r = 0; r < 2; r++) begin : g_row
     rast_wb_row #(
-      .ENTRIES        (ENTRIES)
+      .ENTRIES          (ENTRIES),
+      .HEAD_STAGE_DEPTH (HEAD_STAGE_DEPTH),
+      .STAGE_DEPTH      (STAGE_DEPTH)
     ) u_row (
       .clk            (clk),
       .rst_n          (rst_n),
@@ -108,6 +113,7 @@ module rast_gather_head
       .word_data      (word_data[r]),
       .word_last      (word_last[r]),
       .word_depth     (word_depth[r]),
+      .hop_credit     (hop_credit[r]),
       .aw_want        (aw_want[r]),
       .aw_addr        (row_aw_addr[r]),
       .aw_tile_last   (aw_tile_last[r]),

@@ -425,8 +425,10 @@ module rast_top
   // ===========================================================================
   // WRITEBACK GATHER
   // ===========================================================================
-  // Beats buffered per row at the head
-  localparam int HEAD_ENTRIES = 11;
+  // Beats buffered per row at the head, and words queued by each chain stage
+  localparam int HEAD_ENTRIES = 6;
+  localparam int HEAD_STAGE_DEPTH = 6;
+  localparam int STAGE_DEPTH = 2;
 
   logic [SLICES-1:0] head_wb_req;
   logic [1:0]        head_credit_valid;
@@ -435,9 +437,12 @@ module rast_top
   logic [WB_W-1:0]   head_word_data [2];
   logic [1:0]        head_word_last;
   logic [1:0]        head_word_depth;
+  logic [1:0]        head_hop_credit [2];
 
   rast_gather_head #(
-    .ENTRIES        (HEAD_ENTRIES)
+    .ENTRIES          (HEAD_ENTRIES),
+    .HEAD_STAGE_DEPTH (HEAD_STAGE_DEPTH),
+    .STAGE_DEPTH      (STAGE_DEPTH)
   ) u_gather (
     .clk            (clk),
     .rst_n          (core_rst_n),
@@ -460,6 +465,7 @@ module rast_top
     .word_data      (head_word_data),
     .word_last      (head_word_last),
     .word_depth     (head_word_depth),
+    .hop_credit     (head_hop_credit),
     .fab_awvalid    (fab_awvalid),
     .fab_awready    (fab_awready),
     .fab_awid       (fab_awid),
@@ -555,6 +561,7 @@ module rast_top
   // scan outputs are joined only when the chains are stitched.
   logic [SLICES-1:0] chain_credit_valid;
   logic [1:0]        chain_credit_column [SLICES];
+  logic [SLICES-1:0] chain_hop_credit;
   logic [7:0]        slice_scan_out [SLICES];
   logic              scan_in_ring;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -572,6 +579,7 @@ module rast_top
     logic [SLICE_COLUMNS-1:0] east_req;
     logic            west_credit_valid;
     logic [1:0]      west_credit_column;
+    logic [1:0]      west_hop_credit;
 
     if (COLUMN == SLICE_COLUMNS - 1) begin : g_east_end
       assign east_valid = 1'b0;
@@ -592,6 +600,7 @@ module rast_top
     if (COLUMN == 0) begin : g_head_link
       assign west_credit_valid = head_credit_valid[ROW];
       assign west_credit_column = head_credit_column[ROW];
+      assign west_hop_credit = head_hop_credit[ROW];
       assign head_wb_req[ROW*SLICE_COLUMNS +: SLICE_COLUMNS] = settled ? chain_req[n] : '0;
       assign head_word_valid[ROW] = chain_valid[n];
       assign head_word_data[ROW] = chain_data[n];
@@ -600,18 +609,24 @@ module rast_top
     end else begin : g_west_link
       assign west_credit_valid = chain_credit_valid[n-1];
       assign west_credit_column = chain_credit_column[n-1];
+      assign west_hop_credit = {1'b0, chain_hop_credit[n-1]};
     end
 
     rast_wb_stage #(
-      .COLUMN            (COLUMN)
+      .COLUMN            (COLUMN),
+      .DEPTH             (COLUMN == 0 ? HEAD_STAGE_DEPTH : STAGE_DEPTH),
+      .WEST_SLOTS        (COLUMN == 0 ? 2 * HEAD_ENTRIES : (COLUMN == 1 ? HEAD_STAGE_DEPTH : STAGE_DEPTH))
     ) u_wb_stage (
       .clk               (clk),
       .rst_n             (spine_rst_n[COLUMN]),
+      .scan_en           (scan_en),
       .credit_in_valid   (west_credit_valid),
       .credit_in_column  (west_credit_column),
       .credit_out_valid  (chain_credit_valid[n]),
       .credit_out_column (chain_credit_column[n]),
       .slice_credit      (wb_credit[n]),
+      .hop_credit_in     (west_hop_credit),
+      .hop_credit_out    (chain_hop_credit[n]),
       .own_req           (slice_wb_req[n]),
       .east_req          (east_req),
       .west_req          (chain_req[n]),

@@ -2,7 +2,9 @@
 module rast_wb_row
   import rast_pkg::*;
 #(
-  parameter int ENTRIES = 11               // beats of two words
+  parameter int ENTRIES = 6,               // beats of two words
+  parameter int HEAD_STAGE_DEPTH = 6,      // words queued by the chain stage of column 0
+  parameter int STAGE_DEPTH = 2            // words queued by each other chain stage
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -31,6 +33,7 @@ module rast_wb_row
   input  logic [WB_W-1:0]      word_data,
   input  logic                 word_last,
   input  logic                 word_depth,
+  output logic [1:0]           hop_credit,
 
   // BURST ADDRESSES
   output logic                 aw_want,
@@ -50,7 +53,17 @@ module rast_wb_row
 
   localparam int COLUMNS = SLICE_COLUMNS;
   localparam int PASS_ENTRIES = WB_WORDS / 2;
-  localparam int SPACE_W = $clog2(2 * ENTRIES + 1);
+  localparam int CHAIN_WORDS = HEAD_STAGE_DEPTH + (COLUMNS - 1) * (STAGE_DEPTH - 1);
+  localparam int SPACE_W = $clog2(2 * ENTRIES + CHAIN_WORDS + 1);
+
+  // Words that the chain can hold for a pass of each column, on top of the head's buffer. The
+  // granted column's own stage counts whole, every stage west of it one word short, which
+  // covers a slot credit still on its way east when the stage ahead stops.
+  function automatic logic [SPACE_W-1:0] chain_words(input logic [1:0] column);
+    if (column == 2'd0)
+      return SPACE_W'(HEAD_STAGE_DEPTH);
+    return SPACE_W'(HEAD_STAGE_DEPTH - 1 + STAGE_DEPTH) + SPACE_W'(column - 2'd1) * SPACE_W'(STAGE_DEPTH - 1);
+  endfunction
 
   // ===========================================================================
   // TILES AND REQUESTS PER COLUMN
@@ -68,7 +81,7 @@ module rast_wb_row
   // previous pass, so the chain never carries two slices' words at once.
   logic        pass_open;
   logic [7:0]  credits_left;
-  logic [SPACE_W-1:0] space;               // buffer words not yet promised to a credit
+  logic [SPACE_W-1:0] space;               // head and chain words not yet promised to a credit
   logic [1:0]  rr_next;
   logic [1:0]  grant_column;
   logic        grant_found;
@@ -83,6 +96,7 @@ module rast_wb_row
   logic        entry_pop;
   logic        credit_issue;
   logic        pass_end;
+  logic [1:0]  pass_column;
 
   // The chain is reset on the head's edge, so a word never arrives before the head is ready.
   assign word_in = word_valid;
@@ -158,8 +172,8 @@ module rast_wb_row
     end
   end
 
-  // Credits are issued only against free words of the buffer, so a credited word never waits in
-  // the chain and the chain stages need no storage of their own.
+  // The chain's words are added to the space at the grant and taken off again when the last
+  // word of the pass reaches the head, since the chain is empty from then on.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_open <= 1'b0;
@@ -168,12 +182,14 @@ module rast_wb_row
       credit_valid <= 1'b0;
       space <= SPACE_W'(2 * ENTRIES);
       pass_kind <= 1'b0;
+      pass_column <= '0;
     end else begin
       if (grant) begin
         pass_open <= 1'b1;
         credits_left <= 8'(WB_WORDS);
         rr_next <= grant_column + 2'd1;
         pass_kind <= grant_kind;
+        pass_column <= grant_column;
       end else begin
         if (pass_end)
           pass_open <= 1'b0;
@@ -181,8 +197,17 @@ module rast_wb_row
           credits_left <= credits_left - 8'd1;
       end
       credit_valid <= credit_issue;
-      space <= space - SPACE_W'(credit_issue) + (entry_pop ? SPACE_W'(2) : '0);
+      space <= space - SPACE_W'(credit_issue) + (entry_pop ? SPACE_W'(2) : '0)
+               + (grant ? chain_words(grant_column) : '0) - (pass_end ? chain_words(pass_column) : '0);
     end
+  end
+
+  // SLOT CREDITS TO COLUMN 0
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      hop_credit <= '0;
+    else
+      hop_credit <= entry_pop ? 2'd2 : 2'd0;
   end
 
   always_ff @(posedge clk) begin

@@ -1,11 +1,14 @@
-// Writeback chain stage of one slice column in the outer channel: passes words, credits and requests.
+// Writeback chain stage of one slice column in the outer channel: queues words and passes credits and requests.
 module rast_wb_stage
   import rast_pkg::*;
 #(
-  parameter int COLUMN = 0
+  parameter int COLUMN = 0,
+  parameter int DEPTH = 2,                 // words queued here
+  parameter int WEST_SLOTS = 2             // words queued by the next stage west, or the head
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   // PASS CREDITS FROM THE WEST
   input  logic                     credit_in_valid,
@@ -13,6 +16,10 @@ module rast_wb_stage
   output logic                     credit_out_valid,
   output logic [1:0]               credit_out_column,
   output logic                     slice_credit,
+
+  // SLOT CREDITS OF THE HOP TO THE WEST, AND OF THE HOP FROM THE EAST
+  input  logic [1:0]               hop_credit_in,
+  output logic                     hop_credit_out,
 
   // WRITEBACK REQUESTS
   input  logic                     own_req,
@@ -37,6 +44,10 @@ module rast_wb_stage
   output logic                     west_last,
   output logic                     west_depth
 );
+
+  localparam int WORD_W = WB_W + 3;        // {from_east, depth, last, data}
+  localparam int POINTER_W = $clog2(DEPTH);
+  localparam int SLOT_W = $clog2(WEST_SLOTS + 1);
 
   logic credit_here;
 
@@ -94,21 +105,91 @@ module rast_wb_stage
     own_q_depth <= own_depth;
   end
 
-  // WORDS TO THE WEST
-  // The head credits one pass of a row at a time, and only against room in its own buffer, so
-  // the two inputs are never valid together and no word ever waits here.
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      west_valid <= 1'b0;
-    else
-      west_valid <= own_q_valid || east_valid;
+  // INPUT SELECT
+  // The head credits one pass of a row at a time, so the two inputs are never valid together.
+  logic              in_valid;
+  logic [WORD_W-1:0] in_word;
+
+  assign in_valid = own_q_valid || east_valid;
+  assign in_word = own_q_valid ? {1'b0, own_q_depth, own_q_last, own_q_data}
+                               : {1'b1, east_depth, east_last, east_data};
+
+  // WORD QUEUE
+  // A word goes straight to the west register when the queue is empty and the hop has a slot.
+  // Words from the east come only against this stage's slot credits, and the slice's own words
+  // against the pass credits that the head counts over the whole chain, so both find room.
+  logic [DEPTH-1:0][WORD_W-1:0] stored;
+  logic [POINTER_W-1:0] write_pointer;
+  logic [POINTER_W-1:0] read_pointer;
+  logic [POINTER_W:0]   count;
+  logic [SLOT_W-1:0]    west_slots;
+  logic                 have_slot;
+  logic                 send;
+  logic                 bypass;
+  logic                 push;
+  logic                 pop;
+  logic [WORD_W-1:0]    out_word;
+
+  assign have_slot = west_slots != '0 || hop_credit_in != 2'd0;
+  assign bypass = count == '0;
+  assign send = have_slot && (in_valid || !bypass);
+  assign pop = send && !bypass;
+  assign push = in_valid && !(send && bypass);
+  assign out_word = bypass ? in_word : stored[read_pointer];
+
+  // The free entry at the write pointer takes the input word in every cycle in which the queue
+  // has room, so its clock gate does not wait for the valid from the east, which comes a slice
+  // width away. A word is kept by moving the pointer.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic              entry_clk;
+    logic [WORD_W-1:0] entry;
+
+    rast_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (count != (POINTER_W+1)'(DEPTH) && write_pointer == POINTER_W'(i)),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= in_word;
+    end
+
+    assign stored[i] = entry;
   end
 
   always_ff @(posedge clk) begin
-    if (own_q_valid)
-      {west_depth, west_last, west_data} <= {own_q_depth, own_q_last, own_q_data};
-    else
-      {west_depth, west_last, west_data} <= {east_depth, east_last, east_data};
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+      west_slots <= SLOT_W'(WEST_SLOTS);
+    end else begin
+      if (push)
+        write_pointer <= (write_pointer == POINTER_W'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      if (pop)
+        read_pointer <= (read_pointer == POINTER_W'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      count <= count + (POINTER_W+1)'(push) - (POINTER_W+1)'(pop);
+      west_slots <= west_slots + SLOT_W'(hop_credit_in) - SLOT_W'(send);
+    end
+  end
+
+  // WORDS TO THE WEST
+  // A slot is returned east only for a word that came from the east.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      west_valid <= 1'b0;
+      hop_credit_out <= 1'b0;
+    end else begin
+      west_valid <= send;
+      hop_credit_out <= send && out_word[WORD_W-1];
+    end
+  end
+
+  // The word registers load in every cycle: the next stage reads them only in the cycle after a
+  // send, when west_valid is 1, so only the valid waits for the slot credits.
+  always_ff @(posedge clk) begin
+    {west_depth, west_last, west_data} <= out_word[WORD_W-2:0];
   end
 
   // Assertions wait until two reset edges in a row load this key, since flops and the reset start arbitrary.
@@ -123,6 +204,8 @@ module rast_wb_stage
     if (rst_n && check_key == 32'hA5C3_A5C3) begin
       assert (!(own_q_valid && east_valid))
         else $error("writeback words from two slices meet at column %0d", COLUMN);
+      assert (!(push && count == (POINTER_W+1)'(DEPTH)))
+        else $error("writeback word arrives at a full queue at column %0d", COLUMN);
     end
   end
 

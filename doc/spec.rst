@@ -280,10 +280,16 @@ No hop of the record bus stalls: the feeder sends a bin command only against a b
 
 Each slice row has a writeback chain along its outer channel, with one stage per column in front of the slice's outer edge, where its ``wb_`` pins are.
 A stage registers its slice's word and request, and passes on either that word or the word from the east, one hop per cycle.
-Column 0's stage turns into the west channel at the row's corner and feeds the gather head at the middle of the west edge.
-Flow control is one credit loop for each row: the head grants one pass at a time in each row, and sends a word credit east along the chain to the slice that holds the grant only when its own beat buffer has room for that word.
-So a credited word never waits at a hop, and no hop has a ready or a queue.
+Column 0's stage turns into the west channel at the row's corner and feeds the gather head at the middle of the west edge, about 235 um away, so this corner hop takes one cycle each way.
 A slice's ``wb_req`` pulses travel west on the same chain, one request line for each column, so no ``wb_`` signal uses the spine.
+
+Every hop, the corner hop into the head included, is credited.
+A stage sends a word west only against a slot credit of the stage or head west of it, and returns the slot one cycle after the word has moved on.
+The head returns two slots with each beat it sends.
+A word that finds no slot waits in the stage's queue, and a word that finds the queue empty and a slot free goes straight to the west register.
+The slice's own words enter the queue without a slot check, so the head counts them instead.
+It grants one pass at a time in each row and sends word credits east to the granted slice only against the free words of its beat buffer plus the words the chain can hold for that column.
+The granted column's stage counts whole, and every stage west of it counts one word short, which covers a slot credit still on its way east when the stage ahead stops.
 
 The head packs two words of one row into a 512-bit beat, writes one AXI4 burst of two beats for each 32-pixel tile row, and alternates the two rows' bursts, so the write port can take a beat every cycle.
 Each buffer's depth follows from the loop it covers, at one word per cycle for each row:
@@ -291,15 +297,21 @@ Each buffer's depth follows from the loop it covers, at one word per cycle for e
 ==========================  ==============================================================  ======  ==================
 buffer                      loop it covers                                                  cycles  depth
 ==========================  ==============================================================  ======  ==================
-head beat buffer, each row  word credit from the head to column 3 and the word back, with      21      11 beats (22 words)
-                            the head's beat assembly, address issue and burst pairing
-chain stage                 none, since a credited word never waits                         0       one register
+head beat buffer, each row  word over the corner hop (1), the head's beat assembly, address  10      6 beats (12 words)
+                            issue and burst pairing (8), slot back over the corner hop (1)
+chain stage, columns 1-3    word one hop west and its slot one hop east                     2       2 words
+chain stage, column 0       word credit from the head to column 3 and the word back, less   21      6 words
+                            the head's 12 words and one word for each of columns 1 to 3
 write data skid             one beat taken in the cycle that ``fab_wready`` falls           1       one beat
 write address skid          the same for ``fab_awready``                                    1       one address
 ==========================  ==============================================================  ======  ==================
 
 Column ``c`` returns a credited word to the head after ``7 + 2c`` cycles, and the head adds eight cycles from a word's arrival to the return of its room.
-With ten beats a row a tile pass took 134 cycles and the write port was busy 98.8% of the time; with eleven, 128 cycles and 100% (``test=store``, run S2).
+So the loop of a pass grows by two cycles for each column east of column 0, while a stage of two words adds one word to what the head may credit.
+Column 0's stage makes up the difference for column 3, and the nearer columns have room to spare.
+The beat buffer needs one beat more than its loop, since with five beats the bench's ``test=store`` lost 0.6% of the write port's cycles.
+With the depths of the table, ``test=store`` takes 128 cycles a tile pass and the write port is busy 100% of the time, at both values of the sizing parameter.
+With five words at column 0 it took 134 cycles.
 
 Resets
 ------

@@ -120,7 +120,7 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/$$*/synth/$$*.v
 # if one before it failed, and the summary line counts them.
 SIGNOFF_BUILD := final-rast_slice views-rast_slice final-rast_top
 SIGNOFF_SCRIPTS := layout-checks-rast_slice layout-checks-rast_top layout-checks-bad floorplan-check \
-	scan-shift four-state flat-timing ir-split ir-split-bad
+	scan-shift four-state flat-timing ir-split ir-split-bad track-budget
 
 .PHONY: signoff signoff-rast_slice signoff-rast_top
 signoff-rast_slice signoff-rast_top: signoff-%:
@@ -165,7 +165,8 @@ slack-bad:
 CI_BACKGROUND = signoff-quick-rast_slice signoff-quick-rast_top
 CI_STEPS = synth-rast_slice synth-rast_top \
 	$(FLOW_CI_STEPS) slack-rast_slice slack-rast_top slack-bad layout-checks-bad ir-split-bad scan-shift-rast_slice scan-shift-bad \
-	four-state equiv-rast_slice equiv-rast_top early-rast_slice early-rast_top $(FLOORPLAN_CHECK_STEP)
+	four-state equiv-rast_slice equiv-rast_top early-rast_slice early-rast_top $(FLOORPLAN_CHECK_STEP) \
+	track-budget-rast_top track-budget-bad
 
 .PHONY: check ci
 check ci:

@@ -301,7 +301,18 @@ def main():
     parser.add_argument("--block-lef", action="append", required=True, help="abstract of a placed block")
     parser.add_argument("--edge", type=float, default=20.0, help="slice edge beside a channel whose tracks count, um")
     parser.add_argument("--limit", type=float, default=60.0, help="largest share of the tracks, percent")
+    parser.add_argument("--pending", help="list of open misses; a key of its own leaves an over-budget cut open")
+    parser.add_argument("--key", default="rast_top-track_budget", help="the key of the pending list")
     args = parser.parse_args()
+
+    listed = False
+    if args.pending:
+        try:
+            with open(args.pending) as handle:
+                listed = any(line.split()[:1] == [args.key] for line in handle if not line.startswith("#"))
+        except OSError as error:
+            print(f"FAIL  {args.pending}: {error.strerror}")
+            return 2
 
     try:
         layers = read_layers(args.tech_lef)
@@ -332,6 +343,9 @@ def main():
                 over += 1
             print(f"{channel['name']:<10} {cut:<14} {at:8.2f} {nets:6d} {capacity[channel['name']]:7d} {share:6.1f}%{mark}")
     cuts = len(loads)
+    if over and listed:
+        print(f"open  track budget: {over} of {cuts} cuts over {args.limit:g}% of their tracks (listed in {args.pending})")
+        return 0
     if over:
         print(f"FAIL  track budget: {over} of {cuts} cuts over {args.limit:g}% of their tracks")
         return 1

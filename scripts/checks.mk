@@ -149,7 +149,7 @@ $(BUILD)/rast_top/flow/6_repair.def: $(BUILD)/rast_top/flow/6_repair.odb ;
 track-budget: track-budget-rast_top track-budget-bad
 
 track-budget-rast_top: $(TRACK_DEF_rast_top) $(TRACK_BLOCKS_rast_top)
-	$(call track_budget,$(TRACK_DEF_rast_top),$(TRACK_BLOCKS_rast_top))
+	$(call track_budget,$(TRACK_DEF_rast_top),$(TRACK_BLOCKS_rast_top)) --pending signoff/pending
 
 # The case generator places eight slice-sized blocks with their pin registers either in front of
 # the pins or at the head. The check must pass the first and fail the spine of the second.

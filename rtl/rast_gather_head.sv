@@ -94,7 +94,6 @@ module rast_gather_head
     ) u_row (
       .clk            (clk),
       .rst_n          (rst_n),
-      .scan_en        (scan_en),
       .color_base     (color_base),
       .color_pitch    (color_pitch),
       .depth_base     (depth_base),

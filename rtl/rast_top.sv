@@ -619,7 +619,6 @@ module rast_top
     ) u_wb_stage (
       .clk               (clk),
       .rst_n             (spine_rst_n[COLUMN]),
-      .scan_en           (scan_en),
       .credit_in_valid   (west_credit_valid),
       .credit_in_column  (west_credit_column),
       .credit_out_valid  (chain_credit_valid[n]),

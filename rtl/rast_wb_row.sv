@@ -8,7 +8,6 @@ module rast_wb_row
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 scan_en,
 
   // FRAME
   input  logic [ADDR_W-1:0]    color_base,
@@ -234,34 +233,20 @@ module rast_wb_row
   logic [BUFFER_POINTER_W:0]   buffer_count;
   logic [ENTRIES-1:0][2*WB_W-1:0] beat;
 
-  // Each half of each entry is a register of its own behind its own clock gate, in place of a
-  // load multiplexer on every bit.
+  // Each half of each entry is a register of its own with a load enable. Clock gates in their
+  // place spread one tree each over the head and clocked these registers far after the rest.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    logic            low_clk;
-    logic            high_clk;
     logic [WB_W-1:0] low;
     logic [WB_W-1:0] high;
 
-    rast_clock_gate u_low_gate (
-      .clk     (clk),
-      .enable  (word_in && !buffer_half && buffer_wr == BUFFER_POINTER_W'(i)),
-      .test_en (scan_en),
-      .gclk    (low_clk)
-    );
-
-    rast_clock_gate u_high_gate (
-      .clk     (clk),
-      .enable  (word_in && buffer_half && buffer_wr == BUFFER_POINTER_W'(i)),
-      .test_en (scan_en),
-      .gclk    (high_clk)
-    );
-
-    always_ff @(posedge low_clk) begin
-      low <= word_data;
+    always_ff @(posedge clk) begin
+      if (word_in && !buffer_half && buffer_wr == BUFFER_POINTER_W'(i))
+        low <= word_data;
     end
 
-    always_ff @(posedge high_clk) begin
-      high <= word_data;
+    always_ff @(posedge clk) begin
+      if (word_in && buffer_half && buffer_wr == BUFFER_POINTER_W'(i))
+        high <= word_data;
     end
 
     assign beat[i] = {high, low};

@@ -8,7 +8,6 @@ module rast_wb_stage
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic                     scan_en,
 
   // PASS CREDITS FROM THE WEST
   input  logic                     credit_in_valid,
@@ -138,21 +137,14 @@ module rast_wb_stage
   assign out_word = bypass ? in_word : stored[read_pointer];
 
   // The free entry at the write pointer takes the input word in every cycle in which the queue
-  // has room, so its clock gate does not wait for the valid from the east, which comes a slice
+  // has room, so its load enable does not wait for the valid from the east, which comes a slice
   // width away. A word is kept by moving the pointer.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic              entry_clk;
     logic [WORD_W-1:0] entry;
 
-    rast_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (count != (POINTER_W+1)'(DEPTH) && write_pointer == POINTER_W'(i)),
-      .test_en (scan_en),
-      .gclk    (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry <= in_word;
+    always_ff @(posedge clk) begin
+      if (count != (POINTER_W+1)'(DEPTH) && write_pointer == POINTER_W'(i))
+        entry <= in_word;
     end
 
     assign stored[i] = entry;

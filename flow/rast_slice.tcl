@@ -96,6 +96,7 @@ set route_repair 1
 set route_setup_margin 3
 set eco_rounds 3
 set eco_setup_margin 2
+set clock_edge_margin 3                ;# routed clock nets whose loads see an edge within this of the limit get a buffer
 set route_slew_margin 20
 
 # FINISH

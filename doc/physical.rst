@@ -16,16 +16,15 @@ item                                   area
 =====================================  ==================
 2 record SRAMs, 33.25 x 46.80 um       3,112 um2
 8 banks, 8.36 x 33.60 um               2,247 um2
-standard cells and scan (run R1)       about 9,930 um2
-total                                  about 15,290 um2
-core at 62%                            about 24,795 um2
+standard cells and scan (run R8)       about 8,700 um2
+total                                  about 14,060 um2
+core at 62%                            about 22,800 um2
 =====================================  ==================
 
-The core is square on the placement grid, 157.248 x 157.68 um, at 61.7% (run R1).
-This is larger than the plan's 128 x 128 um because the slice synthesized to 53,000 cells with 17,000 flip-flops against 37,000 planned (runs S1 and R1).
-The parameter ``PIXELS_PER_CLOCK`` stays at 4, because the throughput goal of the block is 32 pixels per clock and at 2 the block gives 16.
+The core is square on the placement grid, 150.768 x 151.2 um, at 61.7% (run R8).
+At 4 pixels per clock the slice synthesized to 53,000 cells and took 157.248 x 157.68 um (runs S1 and R5); at 2, which the design uses, it synthesizes to 45,338 cells (run S2), above the plan's 37,000 because only the blend and the depth interpolator follow the pixel rate.
 
-The record SRAMs stand in the two northern corners, buffer 0 mirrored, so both pin walls face the central strip where the record write path and the coefficient registers sit.
+The record SRAMs stand at the west and east edges 15 um below the north edge, buffer 0 mirrored, so both pin walls face the central strip where the record write path and the coefficient registers sit, and the north edge is free for pins along its whole length.
 The color banks stand in two stacks of two on the west and east edges below the record SRAMs, pins facing inward, beside the blend.
 The depth banks stand along the middle of the south edge as two facing pairs with a 20 um channel in each pair, beside the shader link pins.
 Every pin wall has a routing channel of at least 15 um in front of it.

@@ -210,6 +210,7 @@ It is 2 in this design, and the RTL also builds and passes its testbench at 4.
 At 4 a slice retires one quad per cycle and the block 32 pixels per clock.
 At 2 the depth interpolator and the blend are two pixels wide, a quad passes each of them in two cycles, and a slice retires a quad every other cycle, 16 pixels per clock for the block.
 The edge evaluator, record store, scoreboard, banks and writeback passes are the same at both values.
+The slice's planned size is the count synthesized at 2, 45,338 cells (53,757 at 4, run S2).
 The testbench figure ``pixels_per_clock`` is the number of pixels blended across the eight slices over a window of 2,048 core cycles in which every slice renders full-cover triangles, the shader model is always ready, and no slice writes back, divided by 2,048.
 It counts the pixels of the surviving masks of the returns accepted on the eight ``shN_r`` ports in the window.
 

@@ -18,6 +18,7 @@ A3    row buffer slots gated in halves (RTL)        +32.6     +21.2       53.7  
 A4    as A3, half-slot gates ICGx8DC                +15.2     +21.8       64.9       244.6-309.5 113.7        30.6-44.2
 A5    A1 with tree wires buffered above 60 um       -25.9     +17.5       64.5       232.0-296.5 66.5         26.4-52.6
 A6    A1 again                                      +25.0     +12.7/+2.1  36.3       206.8-243.1 62.7         23.6-52.0
+A7    A6 with the routed clock edge repair (ECO)    +17.5     +12.6/+2.7  58.6       206.8-265.5 55.5         23.6-52.0
 ====  ============================================  ========  ==========  =========  ==========  ===========  ==============
 
 Setup and hold are the worst slacks in ps at SS on extracted wires after the flow's ECO stage, skew and insertion in ps at the flip-flops at SS, the clock edge the slowest transition in ps on any clock pin at SS (limit 60 ps), and the macro lead the range in ps by which the macro clock pins come ahead of the register mean (aim 25 to 55 ps).
@@ -27,22 +28,28 @@ Each 128-bit slot of that buffer takes half its bits from the west banks and hal
 Sizing the far-reaching tree buffers up (A2) loaded the gates' outputs, and the following repair and legalization broke the tree.
 Gating each slot in halves by quad parity, with the writeback pins of even quads' pixels on the west and odd quads' on the east (A3, A4), should have kept each half on one side, but the tree builder made deeper trees under the 54 gates, 250 to 310 ps, with edges up to 114 ps; that change was taken back.
 Buffering the long tree wires (A5) added 30 to 50 ps of latency and broke the skew.
-A6 is the layout that stands; its clock edge and macro lead are open.
+A6 is A1 again, the same layout to the bit.
+
+A second reading of A6 found why the edge is slow: the first-level net under that gate, ``clknet_1_0__f__016315_``, drives six leaf buffers over 48 x 46 um, 94 um of half-perimeter but 111 um routed on M4 and M5, and its driver's own edge is 43 ps, so the wire makes most of the 62.7 ps.
+Placement's estimate had put that net at 51 ps, and routing detours such tree nets by 20 to 35% beyond what the tree builder sees, differently from run to run.
+So the repair belongs on the routed database: the ECO stage (A7) now reads the routed clock nets, and a net whose loads see an edge within 3 ps of the limit moves its far loads, those beyond half its reach from the driver, behind a new tree buffer at their centre, and both nets are routed again with every other cell and wire kept.
+On A6 it moved 3 of the 6 leaf buffers behind ``clock_edge_1``, and the slowest clock edge fell to 55.5 ps.
+Those leaves' registers are clocked about 22 ps later, which takes the latest flip-flop to 265.5 ps (278.7 ps with OCV), over the slice's own 250 ps share of the insertion budget, and the skew to 58.6 ps.
+A7 is the layout that stands; its insertion share and its macro lead are open.
 
 ==========================================  ===============
-figure (A6, commit of this record)          value
+figure (A7)                                 value
 ==========================================  ===============
 global route                                no edge short of tracks (1,763 tracks over on 1,648 edges in the last pass)
-setup WNS / TNS at SS, extracted            +25.0 ps / 0
-hold WNS at SS / FF, extracted              +12.7 / +2.1 ps
+setup WNS / TNS at SS, extracted            +17.5 ps / 0
+hold WNS at SS / FF, extracted              +12.6 / +2.7 ps
 router markers                              0
-flip-flop skew at SS                        36.3 ps (70.4 ps with OCV)
-insertion delay at SS                       206.8 to 243.1 ps, 255.2 ps with OCV
-clock gate outputs                          41.1 ps
-slowest clock edge at SS                    62.7 ps against 60 ps
-hold buffers                                3.37 % of cell area
-SLVT cells                                  6.1 %
-cells (layout check count)                  63,246
+flip-flop skew at SS                        58.6 ps (93.9 ps with OCV)
+insertion delay at SS                       206.8 to 265.5 ps, 278.7 ps with OCV
+clock gate outputs                          40.3 ps
+slowest clock edge at SS                    55.5 ps
+hold buffers                                3.39 % of cell area
+SLVT cells                                  6.1 % (3,883 of 63,267 cells)
 utilization                                 61.7 % at start, 69.0 % final
 longest pin wire                            43.3 um (``sh_q_data[20]``)
 ==========================================  ===============

@@ -63,3 +63,21 @@ ports                  budget
 
 Every output comes from a flip-flop and every data and valid input goes into a flip-flop.
 The ready inputs (``fab_arready``, ``fab_awready``, ``fab_wready`` and ``shN_q_ready``) are the exception: each drives the load enable of its channel's output registers, because a sender must know in the same cycle that its word was taken.
+
+Scan
+----
+
+``scan_in[7:0]`` and ``scan_out[7:0]`` carry eight ``clk`` chains, and ``scan_in[8]`` and ``scan_out[8]`` one ``ring_clk`` chain, all on the west edge.
+Each ``clk`` chain enters the south row's slices from west to east, then the north row's from east to west, and then the top's own flip-flops, ending at ``scan_out`` on the west edge, so each slice's scan input is driven as in the RTL.
+ASAP7's scan flip-flop has an inverting output, so a chain may invert; the scan shift simulation gives each chain's length and sense.
+
+Steppings
+---------
+
+A0 is the design as built.
+B0 is an ECO on each level's routed A0 database for a later reliability review, which raises the hold uncertainty from 5 ps to 10 ps and lowers the data transition limit from 120 ps to 90 ps; the clock transition limit stays at 60 ps, and the setup targets are unchanged.
+Logic, macros, outlines, pins, pin order and the clock tree are the same in both steppings, so a top integrates either slice in the same place, and the B0 netlist is the A0 netlist with cells added, resized or changed in threshold voltage.
+
+* The B0 constraints (``constraints/LEVEL-b0.MODE.sdc``) read the A0 constraints and tighten them; modes and port budgets are unchanged.
+* The B0 views (LEF, and Liberty at SS, TT and FF) are written from the B0 layout with the B0 constraints, and a top built for B0 reads them with the B0 slice's GDS.
+* Each stepping has its own sign-off configuration, ``signoff/LEVEL.toml`` and ``signoff/LEVEL-b0.toml``, with the same limits; the B0 one holds a frozen table against the A0 database.

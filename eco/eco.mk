@@ -115,9 +115,8 @@ eco-figures-bad:
 	@echo "b0 figures fail all $(words $(B0_BAD_FIGURES)) figures of the bad case"
 
 # SIGN-OFF AND CI
-# The top's B0 build is a counted step of its own, so that a top which does not close still
-# leaves the other checks to run.
-SIGNOFF_BUILD += eco-b0-rast_slice
-SIGNOFF_SCRIPTS += signoff-rast_slice-b0 eco-b0-rast_top signoff-rast_top-b0 eco-figures-rast_slice \
-	eco-figures-rast_top eco-figures-bad
+# Each level's B0 build is a counted step of its own, so that an ECO which does not close still
+# leaves the A0 sign-off and the other checks to run.
+SIGNOFF_SCRIPTS += eco-b0-rast_slice signoff-rast_slice-b0 eco-b0-rast_top signoff-rast_top-b0 \
+	eco-figures-rast_slice eco-figures-rast_top eco-figures-bad
 CI_STEPS += eco-figures-bad

@@ -57,4 +57,4 @@ longest pin wire                            43.3 um (``sh_q_data[20]``)
 After global route the setup slack was -74.9 ps (TNS -169 ps), on the early-depth bank data into the write register and on the writeback emit pointer into ``wb_data``; the routed repair and the ECO stage brought it to +25.0 ps.
 The old plan with every spine and writeback pin on the north edge gave +11.0 ps at global route on the netlist at 4 pixels per clock, with pin wires up to 76.6 um (``cfg_blend[1]``).
 
-The routed picture is ``R8_rast_slice_routed.png``.
+The routed picture is ``R8_rast_slice_routed.png``; the layout is that of commit ``5518e31``.

@@ -272,3 +272,47 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - n/a
      - 52,102
      - 9,805 own
+   * - R8
+     - rast_slice
+     - 5518e31
+     - routed at 2 pixels per clock with the revised pin walls (A7)
+     - +17.5
+     - 0
+     - +2.7 (FF)
+     - none short of tracks
+     - 0
+     - 63,267
+     - 22,796 core
+   * - W5
+     - rast_slice
+     - c1f8002
+     - whole sign-off of the R8 slice, SIGNOFF PASS
+     - +30.3
+     - 0
+     - +2.0 (FF)
+     - none short of tracks
+     - 0
+     - 45,328 synthesized
+     - 22,796 core
+   * - I1
+     - rast_top
+     - 42d7660
+     - IR only, on the R7 route with the strap band drawn in
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 241,247 core
+   * - R9
+     - rast_top
+     - 6a8d116
+     - global route (B3); detailed route stopped at pin access
+     - -368.9
+     - n/a
+     - -136.6 (SS)
+     - 8% of the die over capacity, up to 191%
+     - n/a
+     - 77,188 synthesized
+     - 223,577 core

@@ -110,7 +110,7 @@ set routing_adjustment 0.25
 # goes on to detailed route and sign-off with the overflow, so that every class of violation is
 # known, and the router's passes are bounded.
 set route_allow_congestion 1
-set route_iterations 12
+set route_iterations 4                ;# each pass takes about 3.5 minutes on the unclosed route
 # Repair on the overflowed global routes ran for over 35 minutes without an end, so the top
 # goes to detailed route with its placement repair, and the ECO stage repairs on extracted wires.
 set route_repair 0

@@ -142,8 +142,9 @@ R20 to R24 come from a review of the plan's revision after the first full pass, 
        With the storage on clock gates, every channel at 12 um and the chain stages beside the spine, the top has 108,662 cells and its regions are 10 to 58% full at placement, but global route still overflows 9% of the die and the router leaves 136,167 markers, 85% of them in the spine and over the slices within 30 um of it (run R6).
        About 1,100 top nets span each column boundary west of the middle within 20 um of the spine, mostly the record bus with its configuration fields (about 360 bits) and the two writeback chains (2 x 259 bits), against about 430 horizontal tracks on M4 and M6 in an 11.88 um spine, beside 665 slice pins on each of its edges.
      - high
-     - Open. Clock gates replaced the storage's load multiplexers, every channel takes 12 um and the chain stages moved beside the spine (run R6); the remaining fault is the spine's bus width, which only a change of the plan mends, such as narrower chain links or the buses taken over the slices on assigned M6 tracks.
-     - Runs R4 and R6 (global route overflow and router violations of the top)
+     - Open. The plan's revision after the first full pass (findings R20 to R24) takes the writeback chains out of the spine into the outer channels, spreads the slice pins along both long edges and budgets each channel's tracks.
+       With it the spine east of column 1 is within 45% of its tracks, but the head's logic still fills the channels around column 0 and global route overflows there and in the spine over column 1 (runs R9 and R10).
+     - Runs R4, R6, R9 and R10 (global route overflow and router violations of the top); track budget check
    * - R20
      - At 2 pixels per clock the blend takes a return every other cycle, but ``sh_r_ready`` stayed 1 outside reset.
        Six quads sent on cycles 0 to 10 and returned on cycles 40 to 45 left three returns waiting at cycle 45 behind a skid of one or two entries, so a return was overwritten, its pending bit never cleared and the bin never finished.

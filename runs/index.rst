@@ -316,3 +316,14 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - n/a
      - 77,188 synthesized
      - 223,577 core
+   * - R10
+     - rast_top
+     - 83fdc81
+     - routed to GDS with four detailed routing passes
+     - -373.5
+     - n/a
+     - -134.7 (SS)
+     - 11.5% of the die over capacity, up to 312%
+     - 227,433
+     - 117,551
+     - 223,577 core

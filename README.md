@@ -4,67 +4,70 @@ Jalandhar-RAST is the tile rasterizer and color/depth tile buffer of a GPU.
 It fetches binned, set-up triangles over a 256-bit AXI4 read port, renders each 32x32 tile in one of eight identical slices (edge evaluation, early depth, shading over valid/ready links to the shader clusters, RGBA8 blend) and writes finished tiles back over a 512-bit AXI4 write port.
 A register ring at 200 MHz configures it.
 The target is ASAP7 at 1.41 GHz (709 ps), built as a hardened slice (`rast_slice`, ten SRAM macros) placed eight times in the top (`rast_top`, 80 SRAMs in all).
+The sizing parameter `PIXELS_PER_CLOCK` is 2, so the block retires 16 pixels per clock outside tile writeback.
 
-<img src="runs/R7_rast_top_routed.png" alt="Routed top with its eight slices, run R7" width="480">
+<img src="runs/R10_rast_top_routed.png" alt="Routed top with its eight slices, run R10" width="480">
 
-Figures come from commit `263817d` for the top (layout R7, flat timing F2, whole sign-off W2) and from commit `efa6efe` for the slice's layout (R5), whose whole sign-off W1 ran at `f8fc478`; the table names the run of each figure.
+The picture is the routed top of run R10, whose route does not close.
+Slice figures come from commit `5518e31` (layout R8) and its whole sign-off W5 at `c1f8002`; the revised top's from `83fdc81` (R10); the table names the run of each figure.
 
 **The design is not signed off.**
-The slice is signed off: its whole sign-off run gives SIGNOFF PASS (29 checks passed), first in run W1 at commit `f8fc478` and again in W3 at `19bf699`, after the top's RTL change, since the slice's bench runs the whole design.
-The top is routed to GDS with the plan's clock trunk, but its route does not close: about 1,100 top nets run along the 12 um spine, which holds about 430 horizontal tracks, and global route overflows there and over the slice edges beside it (design review R19, open).
-The B0 ECO has not started.
+The slice is signed off: the whole sign-off run W5 gives SIGNOFF PASS (28 checks) on the slice at 2 pixels per clock with its revised pin walls, and its figures are recorded in `runs/signoff.csv`.
+The top does not close: with the writeback chains in the outer channels and the storage in their stages, global route still overflows 11.5% of the die, around the head and the spine over columns 0 and 1, where the head's logic (the feeder and the gather's beat buffers) fills the channels around column 0, and the top's flip-flops are clocked up to 120 ps after the slices' (run R10).
+The B0 ECO is written for both levels; on the revised slice its routing left 33 router violations and the extraction 93 shorts, so no B0 layout stands.
 
-**RTL freeze.** The RTL is frozen at commit `63097c5`.
-A later RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
-Since the freeze, R19 has led to clock gates on the writeback chain entries and the write-data skid in the top (`0c488a5`, `784eb6f`); the slice's RTL is unchanged.
+**RTL.** The RTL froze at commit `63097c5` and was opened again for the plan's revision after the first full pass: the sizing parameter, the return queue of the shader link, the writeback chains in the outer channels with their storage and credits, and load enables in place of per-entry clock gates on the top's storage.
+It is not frozen again.
 
 ## Targets and results
 
-Layout figures are from runs R5 (slice) and R7 (top), flat timing from F2, and sign-off figures from the whole runs W1 and W3 (slice, `f8fc478` and `19bf699`) and W2 (top, `263817d`); their records, with layout pictures and report excerpts, are in `runs/`. `runs/signoff.csv` holds the slice's recorded sign-off figures, written by the sign-off command's `--record`.
+Slice figures are from the layout R8 and the whole sign-off W5; top figures from the layout R10 and the IR run I1; the earlier top's whole sign-off W2 (R7 layout) is kept in `runs/` for its classes of violation.
+Run records, with layout pictures and report excerpts, are in `runs/`.
 
 | target | limit | rast_slice | rast_top |
 |---|---|---|---|
-| setup at SS, 5% OCV | 709 ps, 20 ps uncertainty | +19.7 ps in func at sign-off (W1) | -334.7 ps in func, -199.2 ps in shift at sign-off (W2); -337.6 ps, TNS -208.3 ns routed (R7); flat -337.6 ps (F2) |
-| hold at SS and FF | 5 ps uncertainty | +21.9 ps SS, +6.7 ps FF at sign-off (W1) | -105.0 ps SS, -96.1 ps FF at sign-off (W2); flat -156.6 ps SS, -135.8 ps FF (F2) |
-| max transition | 120 ps data, 60 ps clock | passes at sign-off (W1) | 5,471 pins over at SS, worst 364.3 ps (W2); 125.6 ps on clock nets (R7) |
-| insertion delay | 650 ps at SS | 188 to 211 ps, 221 ps with OCV (R5) | 593.7 to 720.7 ps at the top's flip-flops (R7), 558.5 to 720.7 ps over all flip-flops (F2) |
-| skew | 60 ps in a slice, 120 ps in all | 22.5 ps, 55.0 ps with OCV (R5) | 162.2 ps across the hierarchy at SS, 136.3 ps at FF (F2) |
-| hold buffers | under 7% of cell area | 3.35% (R5) | 0.43% (R7) |
-| SLVT cells | at most 25% | 5.8% (R5) | 15.7% (R7) |
-| slice utilization | 62% at start | 61.7% start, 68.6% final (R5) | |
-| channels | at most 12 um | | 11.664 to 11.88 um (R7) |
-| static IR drop | 2.5% (slice 1.0%, top 1.5%) | 0.71% VDD, 0.52% VSS at sign-off (W1) | 6.04% VDD, 4.37% VSS at sign-off, at the slices' supply nodes; the top's own cells 1.53% and 1.12% (W2) |
-| DRC and LVS | clean | pass at sign-off (W1) | LVS: 1,491 shorts and 1 open; DRC run to its end on 497 windows, 9 rule classes fail (W2) |
-| router violations | 0 | 0 (R5) | 130,524 (R7) |
-| global route overflow | none | no edge short of tracks (R5) | 11% of the die over capacity, up to 233% (R7) |
-| throughput | 32 pixels per clock | 32.0 (`test=workload`) | 32.0 |
-| coverage | 90% of lines and branches | 100% and 100% | 100% and 99.75% (803 of 805 branches) |
-| cells | 37,000 slice, 28,000 top own (plan) | 53,245 synthesized, 72,673 routed (R5) | 65,469 synthesized, 113,284 routed (R7) |
-| outline | | 157.248 x 157.68 um | 687.312 x 351 um (R7) |
+| setup at SS, 5% OCV | 709 ps, 20 ps uncertainty | +30.3 ps in func at sign-off (W5); +17.5 ps on the flow's extraction (R8) | -373.5 ps on the flow's extraction (R10) |
+| hold at SS and FF | 5 ps uncertainty | +12.4 ps SS, +2.0 ps FF at sign-off (W5) | -134.7 ps SS, -123.4 ps FF on the flow's extraction (R10) |
+| max transition | 120 ps data, 60 ps clock | no data pin over at sign-off, worst 114.3 ps (W5); clock pins 55.5 ps at SS (R8), 32.5 ps at TT (W5) | clock edges up to 160.6 ps (R10) |
+| insertion delay | 650 ps at SS | 206.8 to 265.5 ps, 278.7 ps with OCV, over the slice's 250 ps share (R8) | 643.8 to 871.9 ps, 915.5 ps with OCV (R10) |
+| skew | 60 ps in a slice, 120 ps in all | 58.6 ps, 93.9 ps with OCV (R8) | 228.1 ps at the flip-flops (R10) |
+| hold buffers | under 7% of cell area | 3.39% (R8) | 1.24% (R10) |
+| SLVT cells | at most 25% | 6.1% (R8) | 10.8% (R10) |
+| slice utilization | 62% at start | 61.7% start, 69.0% final (R8) | |
+| channels | at most 12 um | | 11.664 to 11.88 um (R10) |
+| static IR drop | 2.5% (slice 1.0%, top 1.5%) | 0.68% VDD, 0.51% VSS at sign-off (W5) | at the slices' nodes 1.07% VDD, 1.13% VSS, the top's own cells 1.53% VDD, on the R7 route with the revised grid (I1) |
+| DRC and LVS | clean | pass at sign-off (W5) | not run on R10 |
+| router violations | 0 | 0 (R8) | 227,433 markers after four passes (R10) |
+| global route overflow | none | no edge short of tracks (R8) | 11.5% of the die over capacity, up to 312% (R10) |
+| track budget | 60% at every cut | | 14 of 34 cuts over, worst 123.2% (R10) |
+| throughput | 16 pixels per clock | 16.0 (`test=workload`, W5) | 16.0 |
+| coverage | 90% of lines and branches | 100% and 100% (W5) | 100% lines, 807 of 809 branches |
+| cells | 45,338 slice (measured at 2), 28,000 top own (plan) | 45,338 synthesized (S2), 63,267 routed (R8) | 77,188 synthesized, 117,551 routed (R10) |
+| outline | die area 24,800 um2 slice, 241,300 um2 top | 150.768 x 151.2 um, 22,796 um2 | 661.392 x 338.04 um, 223,577 um2 |
 
 ## What is closed and what is open
 
 Closed:
 
-* Specification, interface note, floorplan and clocking note, integration notes, verification note and design review table in `doc/`.
+* Specification, interface note, floorplan and clocking note, integration notes, verification note and design review table (R1 to R24) in `doc/`.
 * Python reference model and case generator (`model/`); Murphi models of the scoreboard and the early-depth pipeline, with broken variants (`make model`).
-* RTL of both levels (`rtl/`) and the self-checking top-level testbench (`tb/`): all eleven runs pass, 32.0 pixels per clock; mutants and coverage pass at both levels.
-* The slice, signed off in W1 and again in W3: flow from synthesis to GDS and views, with an ECO stage on the routed database; its clock tree meets its targets (R3, R5).
-* Top flow from synthesis to GDS with the plan's clock trunk (R7), 12 um channels and a grid of M1 and M2 followpins (R6).
-* Scan shift through every chain of the routed slice and of the routed top with all eight routed slices, the four-state reset check, flat timing across the hierarchy, the layout, floorplan, IR split and flow slack checks, each with its bad case.
-* Equivalence of both levels' routed netlists, with their scan chains, to the RTL.
-* A whole sign-off run of the top, DRC included (W2); its levels check, which failed there on the slice's stale run, passes on its own after W3.
+* RTL of both levels (`rtl/`) with `PIXELS_PER_CLOCK` at 2, also built and run at 4, and the self-checking top-level testbench (`tb/`): all twelve runs pass at both values, 16.0 pixels per clock at 2 and 32.0 at 4; the R20 run (returns held and sent back in bursts in reverse order) and the R24 run (`fab_wready` low in bursts while all slices write back) among them.
+* The slice at 2 pixels per clock with its pins on both long edges at three tracks or more, signed off (W5), with a routed clock edge repair in its ECO stage (R8).
+* The top's IR drop at the slices' supply nodes: cause found and fixed in the grid (I1).
+* Track budget check of the placed top, in CI, with its bad case.
+* Scan chains through the slices first and the top's flops last; a buffer beside every top port.
+* Scan shift, four-state, flat timing, layout, floorplan, IR split, track budget and flow slack checks, each with its bad case.
+* Equivalence of the slice's routed netlist, with its scan chains, to the RTL (W5 and `make equiv-rast_slice`).
 
 Open, each listed in `signoff/pending` with its figure:
 
-* The top's route (design review R19): about 1,100 top nets cross the spine at each column boundary; setup, hold, slew, router violations, DRC and LVS of the top follow from it.
-* The top's clock tree after routing: the trunk clocks every flip-flop of the block by 567 ps at the clock tree stage, but its routes through the overflowed spine bring insertion to 721 ps and skew across the hierarchy to 162 ps (R7, F2).
-* 56 shader output ports are driven by slice pins with no buffer between (W2): the flow buffers the input ports only.
-* The top's static IR drop: 6.04% on VDD at the slices' supply nodes (W2), against 0.88% when the same grid was rebuilt on the R4 layout; the cause in the wider R7 floorplan is not yet found. The top's own cells drop 1.53%.
-* One write-data port register behind its clock gate is clocked 67 ps off the port registers' mean, against 35.5 ps (W2).
-* The top's RTL check does not run: its reader takes the chain stage entries, each written through a clock gate of its own, as a memory with several write clocks.
-* Sign-off's equivalence check cannot take the slices' scan inputs as rewired by the chains (a `tool:` row, tried again with sign-off 1.6d); the project's own proof of the routed top stands in.
-* The B0 ECO.
+* The top's route and timing (R10): global route overflows around the head and the spine over columns 0 and 1; the track budget fails there; setup, hold, slew, router violations of the top follow, and the top's DRC and LVS were not run on this layout.
+* The top's clock: its flip-flops come up to about 120 ps after the slices' at the clock tree stage (R10).
+* The top's own logic is 77,188 cells against the plan's 28,000 (S2, R9).
+* The slice's insertion delay is over its own 250 ps share of the 650 ps budget (278.7 ps with OCV) and its macro clock lead 1.4 ps short of the flow's aim (R8).
+* The top's own cells drop 1.53% against the top's 1.5% share (I1).
+* The B0 ECO of both levels.
+* Surviving mutants of the verification note without a catching check.
 
 ## Tools and commands
 
@@ -74,10 +77,11 @@ The flow's scripts use OpenROAD's commands and variables.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutant and coverage checks at both levels, synthesis and the flow at full size through detailed routing at both levels, slack, layout, scan shift, four-state, equivalence, early sign-off and floorplan checks |
-| `make bench` | every testbench run in Verilator |
-| `make signoff` | both levels built to GDS, the whole sign-off of the slice and then of the top, and the project's own checks (layout, floorplan, scan shift, four-state, flat timing, IR split) |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks at both levels beside the flow; synthesis and the flow at full size through detailed routing at both levels (the top's route with four passes, since it does not close); slack, layout, scan shift, four-state, equivalence, early sign-off, floorplan and track budget checks, and the B0 figures' bad case. It takes about an hour, since the top's flow waits for the slice's views and its routing alone takes about half of it |
+| `make bench` | every testbench run in Verilator, at `PIXELS_PER_CLOCK` 2 and again at 4 |
+| `make signoff` | both levels built to GDS, the whole sign-off of the slice and then of the top, the B0 ECO and sign-off of both levels, and the project's own checks (layout, floorplan, scan shift, four-state, flat timing, IR split, track budget) |
 | `make flat-timing` | the routed top with all eight routed slices, at SS and FF in both modes |
+| `make eco-b0-rast_slice`, `make eco-b0-rast_top` | the B0 ECO on each level's routed A0 database |
 | `make model` | the Murphi models (outside CI) |
 
-Folders: `rtl/` design, `tb/` testbench and macro models, `model/` reference model, `tests/cases/` generated cases and bad inputs of the checks, `constraints/` SDC by level and mode, `flow/` layout scripts, `scripts/` own checks, `signoff/` sign-off configurations and the pending list, `doc/` documents, `runs/` run records, `murphi/` models.
+Folders: `rtl/` design, `tb/` testbench and macro models, `model/` reference model, `tests/cases/` generated cases and bad inputs of the checks, `constraints/` SDC by level, mode and stepping, `flow/` layout scripts, `eco/` the B0 ECO, `scripts/` own checks, `signoff/` sign-off configurations and the pending list, `doc/` documents, `runs/` run records, `murphi/` models.

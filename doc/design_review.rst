@@ -179,6 +179,6 @@ R20 to R24 come from a review of the plan's revision after the first full pass, 
        ``test=write_stall``: ``fab_wready`` held low in bursts while all eight slices write back, with no word lost.
 
 The ``test=`` runs are those of the verification note (Jalandhar-RAST verification, Runs).
-All eleven pass on the RTL, in the sign-off bench check at both levels.
+All twelve pass on the RTL at 2 and at 4 pixels per clock, and in the sign-off bench check at both levels (run W5 for the slice).
 The timing, clock tree and floorplan checks for R8 to R11 were run on the first routed databases of both levels.
 The scoreboard and early-depth models (``make model``) have been run and pass.

@@ -77,7 +77,7 @@ The flow's scripts use OpenROAD's commands and variables.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutant and coverage checks at both levels beside the flow; synthesis and the flow at full size through detailed routing at both levels (the top's route with four passes, since it does not close); slack, layout, scan shift, four-state, equivalence, early sign-off, floorplan and track budget checks, and the B0 figures' bad case. It takes about an hour, since the top's flow waits for the slice's views and its routing alone takes about half of it |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks at both levels beside the flow; synthesis and the flow at full size through detailed routing at both levels (the top's route with four passes, since it does not close); slack, layout, scan shift, four-state, equivalence, early sign-off, floorplan and track budget checks, and the B0 figures' bad case. A clean-clone run took 34 minutes on this machine; the top's flow waits for the slice's views, so the two levels' flows cannot overlap |
 | `make bench` | every testbench run in Verilator, at `PIXELS_PER_CLOCK` 2 and again at 4 |
 | `make signoff` | both levels built to GDS, the whole sign-off of the slice and then of the top, the B0 ECO and sign-off of both levels, and the project's own checks (layout, floorplan, scan shift, four-state, flat timing, IR split, track budget) |
 | `make flat-timing` | the routed top with all eight routed slices, at SS and FF in both modes |

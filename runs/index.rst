@@ -327,3 +327,14 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - 227,433
      - 117,551
      - 223,577 core
+   * - V1
+     - rast_slice-b0
+     - c1f8002
+     - B0 ECO on the R8 slice; routing not closed, extraction refused
+     - -64.5
+     - n/a
+     - +1.4 (FF)
+     - n/a
+     - 135
+     - +2,242 cells
+     - 22,796 core

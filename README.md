@@ -14,7 +14,7 @@ Slice figures come from commit `5518e31` (layout R8) and its whole sign-off W5 a
 **The design is not signed off.**
 The slice is signed off: the whole sign-off run W5 gives SIGNOFF PASS (28 checks) on the slice at 2 pixels per clock with its revised pin walls, and its figures are recorded in `runs/signoff.csv`.
 The top does not close: with the writeback chains in the outer channels and the storage in their stages, global route still overflows 11.5% of the die, around the head and the spine over columns 0 and 1, where the head's logic (the feeder and the gather's beat buffers) fills the channels around column 0, and the top's flip-flops are clocked up to 120 ps after the slices' (run R10).
-The B0 ECO is written for both levels; on the revised slice its routing left 33 router violations and the extraction 93 shorts, so no B0 layout stands.
+The B0 ECO is written for both levels; on the revised slice it added 2,242 cells, its rounds' routing left up to 135 router violations and the extraction 93 shorts, so no B0 layout stands (run V1).
 
 **RTL.** The RTL froze at commit `63097c5` and was opened again for the plan's revision after the first full pass: the sizing parameter, the return queue of the shader link, the writeback chains in the outer channels with their storage and credits, and load enables in place of per-entry clock gates on the top's storage.
 It is not frozen again.

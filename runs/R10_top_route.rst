@@ -35,5 +35,15 @@ The top's equivalence proof of the routed netlist with its chains passes (``make
 
 What limits the top now is the head's size: the feeder (10,148 cells), the gather head (4,828) and the two beat buffers (15,446, with load enables about 24,000) sit in channels of at most 12 um around column 0, and their own nets fill the cuts there.
 The next step is to shrink the head's logic or spread it over the spine's idle stretches east of column 1, and to give the head's register taps more points along the long channels.
-Not run on R10: the whole sign-off, flat timing and the scan shift simulation of the top.
+Sign-off's slack and electrical checks alone (``--only slack,electrical,clocks``) on R10:
+
+::
+
+  fail setup/func/SS: -0.37269 ns, g_slice[4].u_wb_stage.own_q_data[46] to g_slice[4].u_wb_stage.west_data[46]; 5556 of 53630 endpoints miss
+  fail hold/func/FF: -0.13962 ns, g_slice[5].u_wb_stage.g_entry[1].entry[173] to g_slice[5].u_wb_stage.west_data[186]/SI; 4575 of 53620 endpoints miss
+  fail setup/func/TT: -0.13568 ns, scan_in[6] to g_slice[0].u_slice/scan_in[6]; 563 of 53630 endpoints miss
+  fail slew/func/SS: 4104 pins over; worst load_slew66600/A 0.314 ns (at most 0.12)
+
+Both are open on the pending list; the output ports pass the check for a buffer at each port.
+Not run on R10: the rest of the whole sign-off, flat timing and the scan shift simulation of the top.
 The routed picture is ``R10_rast_top_routed.png``.

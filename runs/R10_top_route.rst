@@ -44,6 +44,6 @@ Sign-off's slack and electrical checks alone (``--only slack,electrical,clocks``
   fail setup/func/TT: -0.13568 ns, scan_in[6] to g_slice[0].u_slice/scan_in[6]; 563 of 53630 endpoints miss
   fail slew/func/SS: 4104 pins over; worst load_slew66600/A 0.314 ns (at most 0.12)
 
-Both are open on the pending list; the output ports pass the check for a buffer at each port.
+Both are open on the pending list; of the electrical check only the six slew items (two modes, three corners) fail.
 Not run on R10: the rest of the whole sign-off, flat timing and the scan shift simulation of the top.
 The routed picture is ``R10_rast_top_routed.png``.

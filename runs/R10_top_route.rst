@@ -45,5 +45,6 @@ Sign-off's slack and electrical checks alone (``--only slack,electrical,clocks``
   fail slew/func/SS: 4104 pins over; worst load_slew66600/A 0.314 ns (at most 0.12)
 
 Both are open on the pending list; of the electrical check only the six slew items (two modes, three corners) fail.
+The clocks check passes but for port skew: 8 of 945 port registers are more than 35.45 ps off their mean, the worst a feeder address register 53.8 ps after it at SS.
 Not run on R10: the rest of the whole sign-off, flat timing and the scan shift simulation of the top.
 The routed picture is ``R10_rast_top_routed.png``.

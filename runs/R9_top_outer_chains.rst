@@ -41,3 +41,4 @@ The 944 pins are the 118 south-edge pins of each slice that went on M3 because M
 The slice's abstract closes each layer in use 0.023 um past the slice's edge, and with M2 and M4 closed over the pin an M3 pin can only be reached in its own layer from outside, through that margin.
 The abstract's M3 blockage is now cut back to the slice's edge.
 Two other ways were tried and dropped: a slice 0.95 or 0.92 times as high as wide still did not take the south pins on M5 alone, and depth bank pairs 16 um apart did, but their slice's global route came to -230 ps.
+The layouts B1 to B3 were not kept to the end of routing, so R9 has no routed picture of its own; B3's netlist is the one that R10 lays out again with the revised slice abstract, whose picture is ``R10_rast_top_routed.png``.

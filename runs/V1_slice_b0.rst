@@ -22,3 +22,4 @@ The ECO added 983, 859 and 400 cells in its three rounds (2,242 in all, none res
 After the third round setup stood at -64.5 ps and 40 pins at SS were still over 90 ps, worst by 66.7 ps, and the finish stage's extraction refused the layout (``RCX-0577``, 93 faults, nets touching metal of another net), so no B0 slice stands.
 On the slice at 4 pixels per clock the same ECO had needed 581 buffers and routed clean (0 of 75,756 instances moved).
 The revised slice has four times the slew misses, most on buffers of long nets, and its buffers land in denser regions; the next attempt sizes drivers up before it adds buffers and closes the route before each round's extraction.
+The picture of its last routed round is ``V1_rast_slice_b0_routed.png`` (database ``11_eco``).

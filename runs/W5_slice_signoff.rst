@@ -35,3 +35,4 @@ die                                          22,796 um2 (150.768 x 151.2 um)
 
 The run before it (W4, the same layout without ``--record``) passed every check but ``record``, whose figures were still those of the slice at 4 pixels per clock (32 pixels per clock, 53,245 cells, 24,795 um2).
 ``runs/signoff.csv`` now holds this run's figures.
+The layout it judged is pictured in ``R8_rast_slice_routed.png``.

@@ -9,7 +9,7 @@ The sizing parameter `PIXELS_PER_CLOCK` is 2, so the block retires 16 pixels per
 <img src="runs/R10_rast_top_routed.png" alt="Routed top with its eight slices, run R10" width="480">
 
 The picture is the routed top of run R10, whose route does not close.
-Slice figures come from commit `5518e31` (layout R8) and its whole sign-off W5 at `c1f8002`; the revised top's from `83fdc81` (R10); the table names the run of each figure.
+Slice figures come from commit `5518e31` (layout R8) and its whole sign-off W5 at `c1f8002`; the revised top's from `83fdc81` (layout R10, whose flow is unchanged at the head of main); the table names the run of each figure.
 
 **The design is not signed off.**
 The slice is signed off: the whole sign-off run W5 gives SIGNOFF PASS (28 checks) on the slice at 2 pixels per clock with its revised pin walls, and its figures are recorded in `runs/signoff.csv`.
@@ -61,7 +61,7 @@ Closed:
 
 Open, each listed in `signoff/pending` with its figure:
 
-* The top's route and timing (R10): global route overflows around the head and the spine over columns 0 and 1; the track budget fails there; setup, hold, slew, router violations of the top follow, and the top's DRC and LVS were not run on this layout.
+* The top's route and timing (R10): global route overflows around the head and the spine over columns 0 and 1; the track budget fails there; setup, hold, slew and router violations of the top follow. Sign-off's slack, electrical and clocks checks on R10 give setup -372.7 ps, hold -150.7 ps at SS and -139.6 ps at FF, 4,104 pins over the transition limit at SS and 8 of 945 port registers up to 53.8 ps off their mean; the rest of the top's whole sign-off (DRC, LVS, IR) was not run on this layout.
 * The top's clock: its flip-flops come up to about 120 ps after the slices' at the clock tree stage (R10).
 * The top's own logic is 77,188 cells against the plan's 28,000 (S2, R9).
 * The slice's insertion delay is over its own 250 ps share of the 650 ps budget (278.7 ps with OCV) and its macro clock lead 1.4 ps short of the flow's aim (R8).

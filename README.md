@@ -66,6 +66,7 @@ Open, each listed in `signoff/pending` with its figure:
 * The top's own logic is 77,188 cells against the plan's 28,000 (S2, R9).
 * The slice's insertion delay is over its own 250 ps share of the 650 ps budget (278.7 ps with OCV) and its macro clock lead 1.4 ps short of the flow's aim (R8).
 * The top's own cells drop 1.53% against the top's 1.5% share (I1).
+* The top's equivalence and RTL checks on R10: the scan inputs of slices 1 to 7 differ from the RTL, which ties every slice's scan input to the top's port and is to chain the slices itself; the RTL check also leaves 11 gather registers undecided. The project's own proof of the routed top passes.
 * The B0 ECO of both levels.
 * Surviving mutants of the verification note without a catching check.
 

@@ -218,6 +218,7 @@ Scan
 ----
 
 In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz.
-Chains 0 to 7 each run through the top's own ``clk`` flops and then through the same chain of every slice.
+Chains 0 to 7 each run through the same chain of every slice, the south row from west to east and the north row back, and then through the top's own ``clk`` flops.
+The RTL joins the slices' chains in this order, so a slice's ``scan_in`` has the same driver in the RTL and in the netlist.
 Chain 8 holds the ``ring_clk`` flops.
 No chain ends on the first stage of a synchronizer.

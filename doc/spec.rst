@@ -300,19 +300,21 @@ buffer                      loop it covers                                      
 ==========================  ==============================================================  ======  ==================
 head beat buffer, each row  word over the corner hop (1), the head's beat assembly, address  10      6 beats (12 words)
                             issue and burst pairing (8), slot back over the corner hop (1)
-chain stage, columns 1-3    word one hop west and its slot one hop east                     2       2 words
-chain stage, column 0       word credit from the head to column 3 and the word back, less   21      6 words
-                            the head's 12 words and one word for each of columns 1 to 3
+chain stage, columns 1-3    word credit from the head to column 3 and the word back, less   21      3 words
+                            the head's 12 words, shared by the four stages
+chain stage, column 0       as above, and one word of margin for the loop of column 0      15      4 words
 write data skid             one beat taken in the cycle that ``fab_wready`` falls           1       one beat
 write address skid          the same for ``fab_awready``                                    1       one address
 ==========================  ==============================================================  ======  ==================
 
 Column ``c`` returns a credited word to the head after ``7 + 2c`` cycles, and the head adds eight cycles from a word's arrival to the return of its room.
-So the loop of a pass grows by two cycles for each column east of column 0, while a stage of two words adds one word to what the head may credit.
-Column 0's stage makes up the difference for column 3, and the nearer columns have room to spare.
-The beat buffer needs one beat more than its loop, since with five beats the bench's ``test=store`` lost 0.6% of the write port's cycles.
-With the depths of the table, ``test=store`` takes 128 cycles a tile pass and the write port is busy 100% of the time, at both values of the sizing parameter.
-With five words at column 0 it took 134 cycles.
+So a pass of column ``c`` needs ``15 + 2c`` words of credit.
+It may credit the head's 12 words, its own stage whole and every stage west of it one word short, which is ``15 + 2c`` words with three words in every stage, so every column's loop is covered exactly.
+The hop between two stages needs only two slots for its own loop, so the third word of a stage pays for the two cycles that its column adds.
+With exactly three words everywhere the bench's ``test=store`` took 1% more cycles than with a word to spare, so column 0's stage holds four.
+An earlier sizing kept six words at column 0 and two at the other columns; it covers the same loops but puts the chain's storage beside the head, where the channels around column 0 are full.
+The beat buffer needs one beat more than its loop, since with five beats ``test=store`` lost 0.6% of the write port's cycles.
+With the depths of the table, ``test=store`` takes at most 127 cycles from the first to the last beat of a tile pass, the write port carries a beat in 99.4% of the cycles in which two passes are open, and the whole test takes the same 11,537 cycles as with the earlier sizing.
 
 Resets
 ------

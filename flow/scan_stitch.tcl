@@ -155,7 +155,8 @@ proc buffered_from {net source} {
   return 0
 }
 
-# The first block keeps the scan input that the netlist gives it where that is the chain's port.
+# Each block keeps the scan input that the netlist gives it where that is the chain's port or the
+# block before it.
 proc stitch_blocks {blocks chain previous} {
   set block [ord::get_db_block]
   foreach inst $blocks {
@@ -166,6 +167,11 @@ proc stitch_blocks {blocks chain previous} {
     }
     set pin_out [$inst findITerm scan_out\[$chain\]]
     set old [$pin_out getNet]
+    # A chain joined in the netlist keeps its net, so the next block's input keeps its driver.
+    if {$old ne "NULL" && $old ne "" && [llength [$old getITerms]] > 1} {
+      set previous $old
+      continue
+    }
     $pin_out disconnect
     if {$old ne "NULL" && $old ne "" && [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
       odb::dbNet_destroy $old

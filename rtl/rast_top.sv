@@ -427,8 +427,8 @@ module rast_top
   // ===========================================================================
   // Beats buffered per row at the head, and words queued by each chain stage
   localparam int HEAD_ENTRIES = 6;
-  localparam int HEAD_STAGE_DEPTH = 6;
-  localparam int STAGE_DEPTH = 2;
+  localparam int HEAD_STAGE_DEPTH = 4;
+  localparam int STAGE_DEPTH = 3;
 
   logic [SLICES-1:0] head_wb_req;
   logic [1:0]        head_credit_valid;
@@ -538,7 +538,8 @@ module rast_top
   // ===========================================================================
   // SCAN
   // ===========================================================================
-  // Chains are stitched after placement; in RTL the scan inputs and slice chain outputs are open.
+  // The slices' chains are joined in RTL, south row west to east and north row back, and the
+  // top's own flops are stitched behind slice 4 after placement, so scan_out is open here.
   assign scan_out = '0;
 
   // ===========================================================================
@@ -557,16 +558,27 @@ module rast_top
   logic [SLICES-1:0] chain_depth;
   logic [SLICE_COLUMNS-1:0] chain_req [SLICES];
   /* verilator lint_off UNUSEDSIGNAL */
-  // The easternmost stage of each row has no stage to pass credits to, and the slices'
-  // scan outputs are joined only when the chains are stitched.
+  // The easternmost stage of each row has no stage to pass credits to, and the last slice's
+  // scan outputs reach the top's flops only when the chains are stitched.
   logic [SLICES-1:0] chain_credit_valid;
   logic [1:0]        chain_credit_column [SLICES];
   logic [SLICES-1:0] chain_hop_credit;
   logic [7:0]        slice_scan_out [SLICES];
   logic              scan_in_ring;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]        slice_scan_in [SLICES];
 
   assign scan_in_ring = scan_in[8];
+
+  // SLICE SCAN ORDER
+  assign slice_scan_in[0] = scan_in[7:0];
+  assign slice_scan_in[1] = slice_scan_out[0];
+  assign slice_scan_in[2] = slice_scan_out[1];
+  assign slice_scan_in[3] = slice_scan_out[2];
+  assign slice_scan_in[7] = slice_scan_out[3];
+  assign slice_scan_in[6] = slice_scan_out[7];
+  assign slice_scan_in[5] = slice_scan_out[6];
+  assign slice_scan_in[4] = slice_scan_out[5];
 
   for (genvar n = 0; n < SLICES; n++) begin : g_slice
     localparam int COLUMN = n % SLICE_COLUMNS;
@@ -647,7 +659,7 @@ module rast_top
       .clk             (clk),
       .rst_n           (column_rst_n[COLUMN]),
       .scan_en         (scan_en),
-      .scan_in         (scan_in[7:0]),
+      .scan_in         (slice_scan_in[n]),
       .scan_out        (slice_scan_out[n]),
       .bin_valid       (slice_bin_valid[n]),
       .bin_tag         (column_bin_tag[COLUMN]),

@@ -211,3 +211,6 @@ endif
 
 # B0 STEPPING
 include eco/eco.mk
+
+# HAND-OFF
+include flow/handoff.mk

@@ -70,6 +70,13 @@ Open, each listed in `signoff/pending` with its figure:
 * The B0 ECO of both levels.
 * Surviving mutants of the verification note without a catching check.
 
+## Hand-off
+
+`make handoff` writes each level and stepping into `BUILD/handoff/rast_slice`, `rast_slice-b0`, `rast_top` and `rast_top-b0`, and fails on any file that is missing or empty.
+Each folder holds the GDS, the LEF abstract, Liberty views at SS, TT and FF, the final netlist with and without physical-only cells, SPEF for each corner and SDC for the `func` and `shift` modes.
+`make handoff-rast_slice` was run on the R8 slice and passes; `make handoff-rast_top` was not run, and the B0 folders need a B0 layout, which run V1 did not give.
+`doc/integration.rst` gives what chip integration needs from them.
+
 ## Tools and commands
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS counts as signed off.
@@ -78,11 +85,12 @@ The flow's scripts use OpenROAD's commands and variables.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutant and coverage checks at both levels beside the flow; synthesis and the flow at full size through detailed routing at both levels (the top's route with four passes, since it does not close); slack, layout, scan shift, four-state, equivalence, early sign-off, floorplan and track budget checks, and the B0 figures' bad case. A clean-clone run took 34 minutes on this machine; the top's flow waits for the slice's views, so the two levels' flows cannot overlap |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks at both levels beside the flow; synthesis and the flow at full size through detailed routing at both levels (the top's route with four passes, since it does not close); slack, layout, scan shift, four-state, equivalence, early sign-off, floorplan and track budget checks, and the bad cases of the B0 figures and the hand-off check. A clean-clone run took 34 minutes on this machine; the top's flow waits for the slice's views, so the two levels' flows cannot overlap |
 | `make bench` | every testbench run in Verilator, at `PIXELS_PER_CLOCK` 2 and again at 4 |
-| `make signoff` | both levels built to GDS, the whole sign-off of the slice and then of the top, the B0 ECO and sign-off of both levels, and the project's own checks (layout, floorplan, scan shift, four-state, flat timing, IR split, track budget) |
+| `make signoff` | both levels built to GDS, the whole sign-off of the slice and then of the top, the B0 ECO and sign-off of both levels, the project's own checks (layout, floorplan, scan shift, four-state, flat timing, IR split, track budget) and the hand-off files |
 | `make flat-timing` | the routed top with all eight routed slices, at SS and FF in both modes |
 | `make eco-b0-rast_slice`, `make eco-b0-rast_top` | the B0 ECO on each level's routed A0 database |
+| `make handoff`, `make handoff-rast_slice` | the hand-off files of every level and stepping, or of one, each checked for presence |
 | `make model` | the Murphi models (outside CI) |
 
 Folders: `rtl/` design, `tb/` testbench and macro models, `model/` reference model, `tests/cases/` generated cases and bad inputs of the checks, `constraints/` SDC by level, mode and stepping, `flow/` layout scripts, `eco/` the B0 ECO, `scripts/` own checks, `signoff/` sign-off configurations and the pending list, `doc/` documents, `runs/` run records, `murphi/` models.

@@ -36,6 +36,11 @@ endef
 $(eval $(call top_view_rules,$(BUILD)/rast_top,flow_env))
 $(eval $(call top_view_rules,$(BUILD)/rast_top-b0,b0_env))
 
+# Named here, the views are kept as targets of their own rather than removed as intermediate files.
+.PHONY: views-rast_top views-rast_top-b0
+views-rast_top: $(addprefix $(BUILD)/rast_top/views/,rast_top.lef $(foreach corner,$(FLOW_CORNERS),rast_top_$(corner).lib))
+views-rast_top-b0: $(addprefix $(BUILD)/rast_top-b0/views/,rast_top.lef $(foreach corner,$(FLOW_CORNERS),rast_top_$(corner).lib))
+
 # FILES OF ONE LEVEL AND STEPPING: LEVEL, STEPPING SUFFIX, ENVIRONMENT
 # The platform's extraction rules hold one process corner, and the flow's timing reads that one
 # extraction at every corner, so each corner's SPEF is that file.

@@ -75,8 +75,7 @@ In scan shift both clocks run at 100 MHz with ``scan_en`` at 1, and at-speed cap
 The timing views give each clock pin's latency to the level's sequential pins as its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 The values below are for a rising clock edge with 20 ps of transition at the pin.
 The views' corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at 0.77 V and 0 C.
-The slice's views were written by ``make handoff-rast_slice`` from the R8 layout.
-The top's views were written by the same view script and settings that ``make handoff-rast_top`` runs, from the R10 layout, whose route does not close.
+The slice's views were written by ``make handoff-rast_slice`` from the R8 layout, and the top's by ``make handoff-rast_top`` from the R10 layout, whose route does not close.
 
 ============  ============  ======  ===========  ===========
 level         clock         corner  min (ps)     max (ps)

@@ -74,7 +74,7 @@ Open, each listed in `signoff/pending` with its figure:
 
 `make handoff` writes each level and stepping into `BUILD/handoff/rast_slice`, `rast_slice-b0`, `rast_top` and `rast_top-b0`, and fails on any file that is missing or empty.
 Each folder holds the GDS, the LEF abstract, Liberty views at SS, TT and FF, the final netlist with and without physical-only cells, SPEF for each corner and SDC for the `func` and `shift` modes.
-`make handoff-rast_slice` was run on the R8 slice and passes; `make handoff-rast_top` was not run, and the B0 folders need a B0 layout, which run V1 did not give.
+`make handoff-rast_slice` and `make handoff-rast_top` were run on the R8 slice and the unclosed R10 top and pass; the B0 folders need a B0 layout, which run V1 did not give.
 `doc/integration.rst` gives what chip integration needs from them.
 
 ## Tools and commands

@@ -116,7 +116,8 @@ Port timing
 -----------
 
 Input and output delays are counted from the mean clock arrival at the block's port registers, with a minimum of 0.
-The hand-off SDC writes that reference as the clock pin of one register whose latency is nearest the mean, so a chip-level timer counts the block's own clock latency on both sides of a port.
+The hand-off SDC names that reference as the clock pin of the register whose latency is nearest the mean (``-reference_pin``), so the budgets move with the block's own clock latency when the chip is timed.
+Read back on the routed layouts, the hand-off SDC gives the flow's own SS figures (setup +17.5 ps and hold +12.6 ps on R8, setup -373.5 ps and hold -134.7 ps on R10).
 The block's own constraints drive every input with ``BUFx4_ASAP7_75t_R`` and load every output with 10 fF.
 
 ===================================  ============  ================================================

@@ -200,6 +200,7 @@ chain   clock         order from ``scan_in`` to ``scan_out``
 8       ``ring_clk``  the top's ring flip-flops only
 ======  ============  =====================================================================
 
+The RTL joins the slices' chains in this order, so each slice's scan input has the same driver in the RTL and in the netlist, and the top's own flip-flops are stitched behind slice 4 after placement.
 Each slice's eight chains enter and leave on its north edge, each pair near its chain's stripe.
 In the R8 slice each chain holds 1,908 or 1,909 flip-flops.
 In the R10 top the top's own part of chains 0 to 7 holds 3,016 or 3,017 flip-flops, and chain 8 holds 577.

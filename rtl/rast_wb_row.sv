@@ -235,21 +235,47 @@ module rast_wb_row
 
   // Each half of each entry is a register of its own with a load enable. Clock gates in their
   // place spread one tree each over the head and clocked these registers far after the rest.
+  // The free half at the write pointer takes the chain's word in every cycle, so its enable does
+  // not wait for the word's valid, and a word is kept by moving the pointer. The enables and the
+  // read selects are one-hot registers, so no pointer decode lies ahead of their wide fanout.
+  logic [ENTRIES-1:0] load_low;
+  logic [ENTRIES-1:0] load_high;
+  (* fsm_encoding = "none" *) logic [ENTRIES-1:0] read_select;
+
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic [WB_W-1:0] low;
     logic [WB_W-1:0] high;
 
     always_ff @(posedge clk) begin
-      if (word_in && !buffer_half && buffer_wr == BUFFER_POINTER_W'(i))
+      if (load_low[i])
         low <= word_data;
     end
 
     always_ff @(posedge clk) begin
-      if (word_in && buffer_half && buffer_wr == BUFFER_POINTER_W'(i))
+      if (load_high[i])
         high <= word_data;
     end
 
     assign beat[i] = {high, low};
+  end
+
+  always_comb begin
+    w_data = '0;
+    for (int i = 0; i < ENTRIES; i++)
+      w_data = w_data | ({2*WB_W{read_select[i]}} & beat[i]);
+  end
+
+  logic [BUFFER_POINTER_W-1:0] buffer_wr_next;
+  logic                        buffer_half_next;
+  logic [BUFFER_POINTER_W:0]   buffer_count_next;
+
+  always_comb begin
+    buffer_half_next = buffer_half ^ word_in;
+    buffer_wr_next = buffer_wr;
+    if (word_in && buffer_half)
+      buffer_wr_next = (buffer_wr == BUFFER_POINTER_W'(ENTRIES - 1)) ? '0 : buffer_wr + 1'b1;
+    buffer_count_next = buffer_count + (BUFFER_POINTER_W+1)'(word_in && buffer_half)
+                        - (BUFFER_POINTER_W+1)'(entry_pop);
   end
 
   always_ff @(posedge clk) begin
@@ -258,15 +284,22 @@ module rast_wb_row
       buffer_rd <= '0;
       buffer_half <= 1'b0;
       buffer_count <= '0;
+      read_select <= ENTRIES'(1);
+      load_low <= ENTRIES'(1);
+      load_high <= '0;
     end else begin
-      if (word_in)
-        buffer_half <= !buffer_half;
-      if (word_in && buffer_half)
-        buffer_wr <= (buffer_wr == BUFFER_POINTER_W'(ENTRIES - 1)) ? '0 : buffer_wr + 1'b1;
-      if (entry_pop)
+      buffer_half <= buffer_half_next;
+      buffer_wr <= buffer_wr_next;
+      if (entry_pop) begin
         buffer_rd <= (buffer_rd == BUFFER_POINTER_W'(ENTRIES - 1)) ? '0 : buffer_rd + 1'b1;
-      buffer_count <= buffer_count + (BUFFER_POINTER_W+1)'(word_in && buffer_half)
-                      - (BUFFER_POINTER_W+1)'(entry_pop);
+        read_select <= {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
+      end
+      buffer_count <= buffer_count_next;
+      for (int i = 0; i < ENTRIES; i++) begin
+        load_low[i] <= !buffer_half_next && buffer_wr_next == BUFFER_POINTER_W'(i)
+                       && buffer_count_next != (BUFFER_POINTER_W+1)'(ENTRIES);
+        load_high[i] <= buffer_half_next && buffer_wr_next == BUFFER_POINTER_W'(i);
+      end
     end
   end
 
@@ -466,7 +499,6 @@ module rast_wb_row
   assign row_written = {1'b0, w_row} < ctx_rows[w_slot];
   assign drop = head_ok && !row_written;
   assign w_want = head_ok && row_written;
-  assign w_data = beat[buffer_rd];
   assign w_last = w_beat;
   assign pixel_mask = w_beat ? ctx_mask[w_slot][31:16] : ctx_mask[w_slot][15:0];
   assign entry_pop = drop || w_take;
@@ -501,6 +533,10 @@ module rast_wb_row
         else $error("pass data finished before its addresses");
       assert (!(word_in && buffer_half && buffer_count == (BUFFER_POINTER_W+1)'(ENTRIES)))
         else $error("writeback buffer overflow");
+      assert (read_select == ENTRIES'(1) << buffer_rd)
+        else $error("writeback buffer read select off its pointer");
+      assert (!word_in || (buffer_half ? load_high : load_low) == ENTRIES'(1) << buffer_wr)
+        else $error("writeback word arrives with no buffer half loading it");
     end
   end
 

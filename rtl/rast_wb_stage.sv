@@ -130,11 +130,20 @@ module rast_wb_stage
   logic [WORD_W-1:0]    out_word;
 
   assign have_slot = west_slots != '0 || hop_credit_in != 2'd0;
-  assign bypass = count == '0;
   assign send = have_slot && (in_valid || !bypass);
   assign pop = send && !bypass;
   assign push = in_valid && !(send && bypass);
-  assign out_word = bypass ? in_word : stored[read_pointer];
+
+  // The bypass, the read selects and the entries' load enables are one-hot registers kept with
+  // the pointers, so no pointer decode lies ahead of their fanout over the word's bits.
+  logic [DEPTH-1:0] load_entry;
+  (* fsm_encoding = "none" *) logic [DEPTH-1:0] read_select;
+
+  always_comb begin
+    out_word = bypass ? in_word : '0;
+    for (int i = 0; i < DEPTH; i++)
+      out_word = out_word | ({WORD_W{read_select[i] && !bypass}} & stored[i]);
+  end
 
   // The free entry at the write pointer takes the input word in every cycle in which the queue
   // has room, so its load enable does not wait for the valid from the east, which comes a slice
@@ -143,25 +152,39 @@ module rast_wb_stage
     logic [WORD_W-1:0] entry;
 
     always_ff @(posedge clk) begin
-      if (count != (POINTER_W+1)'(DEPTH) && write_pointer == POINTER_W'(i))
+      if (load_entry[i])
         entry <= in_word;
     end
 
     assign stored[i] = entry;
   end
 
+  logic [POINTER_W-1:0] write_pointer_next;
+  logic [POINTER_W:0]   count_next;
+
+  assign write_pointer_next = push ? ((write_pointer == POINTER_W'(DEPTH - 1)) ? '0 : write_pointer + 1'b1)
+                                   : write_pointer;
+  assign count_next = count + (POINTER_W+1)'(push) - (POINTER_W+1)'(pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      bypass <= 1'b1;
+      read_select <= DEPTH'(1);
+      load_entry <= DEPTH'(1);
       west_slots <= SLOT_W'(WEST_SLOTS);
     end else begin
-      if (push)
-        write_pointer <= (write_pointer == POINTER_W'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
-      if (pop)
+      write_pointer <= write_pointer_next;
+      if (pop) begin
         read_pointer <= (read_pointer == POINTER_W'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-      count <= count + (POINTER_W+1)'(push) - (POINTER_W+1)'(pop);
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      end
+      count <= count_next;
+      bypass <= count_next == '0;
+      for (int i = 0; i < DEPTH; i++)
+        load_entry[i] <= count_next != (POINTER_W+1)'(DEPTH) && write_pointer_next == POINTER_W'(i);
       west_slots <= west_slots + SLOT_W'(hop_credit_in) - SLOT_W'(send);
     end
   end
@@ -198,6 +221,8 @@ module rast_wb_stage
         else $error("writeback words from two slices meet at column %0d", COLUMN);
       assert (!(push && count == (POINTER_W+1)'(DEPTH)))
         else $error("writeback word arrives at a full queue at column %0d", COLUMN);
+      assert (bypass == (count == '0) && read_select == DEPTH'(1) << read_pointer)
+        else $error("writeback queue selects off their pointers at column %0d", COLUMN);
     end
   end
 

@@ -338,3 +338,14 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - 135
      - +2,242 cells
      - 22,796 core
+   * - R11
+     - rast_top
+     - 8bfa0bd
+     - final layout, route not closed
+     - -265.7
+     - -139,276
+     - -113.0
+     - 5.5% of the die over capacity, up to 150%
+     - 15,556
+     - 113,265
+     - 223,577 core

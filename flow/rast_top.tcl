@@ -66,13 +66,13 @@ set placement_setup_margin 5
 # after the slice pins. The ring clock gets its tree from its port, as without a trunk. The trunk
 # and the register trees use SLVT cells, which keep the insertion delay under 500 ps.
 set clock_port clk
-set clock_wire_layer M7
+set clock_wire_layer M5                ;# the register trees route low in the channels, not on M7
 set clock_min_layer M4
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 60
 set clock_latency_aim 650
-set clock_tree_trials {60 BUFx12_ASAP7_75t_L}
+set clock_tree_trials {30 BUFx12_ASAP7_75t_L 60 BUFx12_ASAP7_75t_L}
 set clock_gate_sizes {0 ICGx4_ASAP7_75t_L 32 ICGx5_ASAP7_75t_L 96 ICGx8DC_ASAP7_75t_L}
 set clock_trunk 1
 set clock_trunk_cell INVx13_ASAP7_75t_SL

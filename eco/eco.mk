@@ -82,9 +82,12 @@ $(B0_SLICE_VIEWS)/rast_slice.sdc: constraints/rast_slice-b0.func.sdc $(CONSTRAIN
 	@mkdir -p $(dir $@)
 	{ grep -v '^ *set_driving_cell' $(CONSTRAINTS_rast_slice); grep -v '^source constraints/' $<; } > $@
 
-$(B0_SLICE_LEF): $(BUILD)/rast_slice-b0/flow/12_final.odb $(call stamp,rast_slice-abstract) $(B0_SLICE_VIEWS)/rast_slice.sdc
+$(B0_SLICE_LEF): $(BUILD)/rast_slice-b0/flow/12_final.odb $(BUILD)/rast_slice-b0/final/rast_slice.def \
+		$(call stamp,rast_slice-abstract) $(call stamp,rast_slice-notch) $(B0_SLICE_VIEWS)/rast_slice.sdc
 	$(call b0_env,rast_slice) FLOW_SDC=$(B0_SLICE_VIEWS)/rast_slice.sdc FLOW_VIEWS=$(B0_SLICE_VIEWS) FLOW_CORNER=LEF \
 		$(PNR) flow/abstract.tcl > $(B0_SLICE_VIEWS)/lef.log 2>&1 || { tail -20 $(B0_SLICE_VIEWS)/lef.log; exit 1; }
+	python3 flow/notch_abstract.py --lef $@ --def $(BUILD)/rast_slice-b0/final/rast_slice.def >> $(B0_SLICE_VIEWS)/lef.log 2>&1 \
+		|| { tail -5 $(B0_SLICE_VIEWS)/lef.log; exit 1; }
 
 $(B0_SLICE_VIEWS)/rast_slice_%.lib: $(BUILD)/rast_slice-b0/flow/12_final.odb $(call stamp,rast_slice-abstract) $(B0_SLICE_VIEWS)/rast_slice.sdc
 	$(call b0_env,rast_slice) FLOW_SDC=$(B0_SLICE_VIEWS)/rast_slice.sdc FLOW_VIEWS=$(B0_SLICE_VIEWS) \

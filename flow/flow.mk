@@ -56,6 +56,7 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call stamp_rules,$(level))))
 $(eval $(call stamp_rule,rast_slice-abstract,flow/abstract.tcl flow/common.tcl flow/rast_slice.tcl))
+$(eval $(call stamp_rule,rast_slice-notch,flow/notch_abstract.py))
 
 define flow_rules
 $(BUILD)/$(1)/flow/1_floorplan.odb: $(BUILD)/$(1)/synth/$(1).v $(FLOW_BLOCKS_$(1)) $$(call stamp,$(1)-floorplan)
@@ -202,9 +203,14 @@ $(SLICE_VIEWS)/rast_slice.sdc: $(CONSTRAINTS_rast_slice)
 	@mkdir -p $(dir $@)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(SLICE_LEF): $(BUILD)/rast_slice/flow/12_final.odb $(call stamp,rast_slice-abstract) $(SLICE_VIEWS)/rast_slice.sdc
+# The abstract's M5 blockage is opened in front of the M5 pins where the routed slice allows it.
+$(SLICE_LEF): $(BUILD)/rast_slice/flow/12_final.odb $(FLOW_FINAL_rast_slice)/rast_slice.def \
+		$(call stamp,rast_slice-abstract) $(call stamp,rast_slice-notch) $(SLICE_VIEWS)/rast_slice.sdc
 	$(call flow_env,rast_slice) FLOW_SDC=$(SLICE_VIEWS)/rast_slice.sdc FLOW_VIEWS=$(SLICE_VIEWS) FLOW_CORNER=LEF \
 		$(PNR) flow/abstract.tcl > $(SLICE_VIEWS)/lef.log 2>&1 || { tail -20 $(SLICE_VIEWS)/lef.log; exit 1; }
+	python3 flow/notch_abstract.py --lef $@ --def $(FLOW_FINAL_rast_slice)/rast_slice.def >> $(SLICE_VIEWS)/lef.log 2>&1 \
+		|| { tail -5 $(SLICE_VIEWS)/lef.log; exit 1; }
+	@tail -1 $(SLICE_VIEWS)/lef.log
 
 $(SLICE_VIEWS)/rast_slice_%.lib: $(BUILD)/rast_slice/flow/12_final.odb $(call stamp,rast_slice-abstract) $(SLICE_VIEWS)/rast_slice.sdc
 	$(call flow_env,rast_slice) FLOW_SDC=$(SLICE_VIEWS)/rast_slice.sdc FLOW_VIEWS=$(SLICE_VIEWS) \

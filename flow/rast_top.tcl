@@ -72,7 +72,7 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 60
 set clock_latency_aim 650
-set clock_tree_trials {60 BUFx12_ASAP7_75t_L}
+set clock_tree_trials {30 BUFx12_ASAP7_75t_L 60 BUFx12_ASAP7_75t_L}
 set clock_gate_sizes {0 ICGx4_ASAP7_75t_L 32 ICGx5_ASAP7_75t_L 96 ICGx8DC_ASAP7_75t_L}
 set clock_trunk 1
 set clock_trunk_cell INVx13_ASAP7_75t_SL

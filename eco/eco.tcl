@@ -3,8 +3,8 @@ set start $::env(ECO_START)
 file mkdir $results/reports
 
 # A0 DATABASE UNDER THE B0 CONSTRAINTS
-# The clocks are propagated and the port budgets read again on the built tree, as in the A0
-# stages behind the clock tree, and then the routed wires are extracted.
+# The clocks are propagated, the routed wires extracted, and the constraints read again, so that
+# the port budgets count from the register that sign-off takes as the mean on extracted wires.
 read_corners {SS FF}
 read_db $start
 source $platform/setRC.tcl
@@ -12,14 +12,18 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-# Sign-off holds the scan enable's own tree to the slew limit in both modes, which case analysis
-# hides from the timer, so the enable is left free here, as in the A0 repairs behind the tree.
-unset_case_analysis [get_ports $scan_enable_port]
 set extraction_rules $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $extraction_rules
+
+# Sign-off holds the scan enable's own tree to the slew limit in both modes, which case analysis
+# hides from the timer, so the enable is left free here, as in the A0 repairs behind the tree.
+proc read_constraints {} {
+  global scan_enable_port
+  read_sdc $::env(FLOW_SDC)
+  unset_case_analysis [get_ports $scan_enable_port]
+}
+read_constraints
 set block [ord::get_db_block]
 
 # CLASSES
@@ -138,12 +142,14 @@ foreach inst [$block getInsts] {
 # FROZEN CLOCK TREE
 # Tree buffers, macro branch buffers, clock gates and the registers keep their cells, and the
 # clock nets their wires, so no clock net changes its loads or its route.
+set frozen {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set tree [regexp {^(clkbuf|clock_)} [$inst getName]]
   if {!$tree && ![regexp {^(ICG|SDF|DFF)} $master]} {
     continue
   }
+  dict set frozen [$inst getName] 1
   set_dont_touch [get_cells [$inst getName]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -153,17 +159,206 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CELL CHOICES
+# Kit cells are named FUNCTIONxDRIVE_ASAP7_75t_VT. The three threshold flavours of a cell share its
+# layout, so a threshold swap keeps every pin and wire where it is.
+proc cell_parts {master} {
+  if {[regexp {^(.+?)x([0-9p]+f?)_ASAP7_75t_(R|L|SL)$} $master -> function drive vt]} {
+    return [list $function $drive $vt]
+  }
+  return {}
+}
+
+proc usable {master} {
+  global dont_use_cells
+  foreach pattern $dont_use_cells {
+    if {[string match $pattern $master]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set drive_sizes {}
+foreach lib_cell [get_lib_cells *] {
+  set name [get_name $lib_cell]
+  set parts [cell_parts $name]
+  if {$parts eq {} || ![usable $name]} {
+    continue
+  }
+  lassign $parts function drive vt
+  set master [odb::dbDatabase_findMaster [ord::get_db] $name]
+  if {$master ne "NULL"} {
+    dict set drive_sizes "$function $vt" $name [$master getWidth]
+  }
+}
+
+# Same function and flavour, wider than the cell now, narrowest first
+proc larger_cells {master} {
+  global drive_sizes
+  lassign [cell_parts $master] function drive vt
+  set width [[odb::dbDatabase_findMaster [ord::get_db] $master] getWidth]
+  set larger {}
+  dict for {name other_width} [dict get $drive_sizes "$function $vt"] {
+    if {$other_width > $width} {
+      lappend larger [list $other_width $name]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $larger] {lindex $entry 1}]
+}
+
+# Worst slew on the pins of a net, at any corner
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net] {
+    foreach property {slew_max_rise slew_max_fall} {
+      set value [get_property $pin $property]
+      if {$value ne "" && $value > $worst} {
+        set worst $value
+      }
+    }
+  }
+  return $worst
+}
+
+# Drivers of the nets with a slew miss, by instance, that the ECO may change
+proc slew_drivers {} {
+  global block frozen
+  set drivers {}
+  foreach {pin slack} [violators report_check_types -max_slew -violators] {
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst ne "NULL" && ![dict exists $frozen [$inst getName]] && ![$inst isDoNotTouch]} {
+        dict set drivers [$inst getName] [list $cell $net]
+      }
+    }
+  }
+  return $drivers
+}
+
+# ROUND STEPS
+# Slew misses are taken first by threshold swaps of their drivers, which move no wire, then by
+# larger drivers, and only what is left gets buffers. The repairs see a limit tightened by the
+# slew margin, and the constraints are read again after them.
+proc swap_thresholds {} {
+  global block
+  set swapped 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set count 0
+    dict for {name objects} [slew_drivers] {
+      set master [[[$block findInst $name] getMaster] getName]
+      lassign [cell_parts $master] function drive vt
+      if {$vt in {R L} && [usable ${function}x${drive}_ASAP7_75t_SL]} {
+        replace_cell [lindex $objects 0] ${function}x${drive}_ASAP7_75t_SL
+        incr count
+      }
+    }
+    incr swapped $count
+    if {$count == 0} {
+      break
+    }
+  }
+  return $swapped
+}
+
+# A larger driver stays only where it clears its net and its own input nets keep their limit. On
+# a net whose slew comes from the wire's own resistance no size clears it, and a buffer follows.
+proc size_drivers {limit} {
+  global block
+  set sized {}
+  dict for {name objects} [slew_drivers] {
+    lassign $objects cell net
+    set master [[[$block findInst $name] getMaster] getName]
+    if {[cell_parts $master] eq {}} {
+      continue
+    }
+    set inputs [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+    set best $master
+    foreach candidate [larger_cells $master] {
+      replace_cell $cell $candidate
+      set slew [net_slew $net]
+      set inputs_fit 1
+      foreach input $inputs {
+        if {[net_slew $input] > $limit} {
+          set inputs_fit 0
+        }
+      }
+      if {$inputs_fit && $slew <= $limit} {
+        set best $candidate
+        break
+      }
+    }
+    replace_cell $cell $best
+    if {$best ne $master} {
+      dict set sized $name $best
+    }
+  }
+  return $sized
+}
+
+# Nets whose cells changed pins or place lose their wires and are routed again, with every other
+# wire kept; markers left by the router cost their nets' wires and another pass.
+proc route_changed {nets name} {
+  global block results route_iterations eco_route_passes
+  global_route -start_incremental
+  foreach net_name $nets {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  for {set pass 1} {$pass <= $eco_route_passes} {incr pass} {
+    set report $results/reports/eco_drc_${name}_$pass.rpt
+    detailed_route -output_drc $report -droute_end_iter $route_iterations
+    set marked {}
+    set markers 0
+    set handle [open $report]
+    foreach line [split [read $handle] \n] {
+      if {[string match "violation type:*" $line]} {
+        incr markers
+      }
+      foreach source [regexp -all -inline {net:\S+} $line] {
+        set net_name [string range $source 4 end]
+        if {$net_name ni {VDD VSS}} {
+          dict set marked $net_name 1
+        }
+      }
+    }
+    close $handle
+    puts [format "eco route %s pass %d: %d markers on %d nets" $name $pass $markers [dict size $marked]]
+    if {$markers == 0} {
+      return 0
+    }
+    global_route -start_incremental
+    dict for {net_name -} $marked {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+  }
+  return $markers
+}
+
 # ROUNDS
-# Each round repairs on extracted wires, legalizes what it changed, and routes again only the
-# nets of changed cells. Logic stays as synthesized: no pin swaps, clones, rebuilt cones or
-# removed buffers. Every cell is locked while the repairs run and while the placer legalizes,
-# but for the cells that the round added or resized, so unchanged cells stay where they are.
+# Logic stays as synthesized: no pin swaps, clones, rebuilt cones or removed buffers. Every cell is
+# locked while buffers go in and while the placer legalizes, but for the cells that the round added
+# or sized, so unchanged cells stay where they are.
 set_opt_config -keep_logic 1
-set eco_slew_margin 10
-set eco_rounds 3
-# On the A0 slice the flow's hold slack read 0.4 to 0.9 ps above sign-off's, so hold is padded to
-# more than the A0 margin.
-set eco_hold_margin [expr {$hold_margin + 2}]
+set eco_rounds 5
+set eco_route_passes 3
+set eco_slew_limit 84.0
+set eco_b0_setup_margin 6
+# Hold is padded beyond the B0 margin, since hold inside the slice reads a few ps worse in the
+# top's flat timing than in the slice alone.
+set eco_hold_margin 5
 set changed {}
 set moved {}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -172,32 +367,64 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
     dict set statuses [$inst getName] [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
   }
 
-  global_route -start_incremental
-  repair_design -slew_margin $eco_slew_margin
-  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_remap \
-    -skip_buffer_removal -skip_cell_moves -skip_placing_again
+  set_max_transition $eco_slew_limit [current_design]
+  set_max_transition -data_path $eco_slew_limit [get_clocks clk]
+  set swapped [swap_thresholds]
+  set sized [size_drivers $eco_slew_limit]
+  puts [format "eco round %d: %d drivers to SLVT, %d drivers larger" $round $swapped [dict size $sized]]
 
-  # Cells of this round may move in legalization
+  foreach inst [$block getInsts] {
+    $inst setPlacementStatus LOCKED
+  }
+  global_route -start_incremental
+  repair_design
+  read_constraints
+
+  # Setup by threshold swaps alone, on cells outside the clock tree
+  foreach inst [$block getInsts] {
+    if {![dict exists $frozen [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  repair_timing -setup -setup_margin $eco_b0_setup_margin -sequence vt_swap -skip_placing_again
+  foreach inst [$block getInsts] {
+    $inst setPlacementStatus LOCKED
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
+  global_route -end_incremental
+
+  # Cells of this round that changed their footprint may move in legalization
   set round_cells {}
+  set swaps 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      dict set round_cells $name 1
-      $inst setPlacementStatus PLACED
-      if {[dict exists $start_cells $name]} {
-        dict set changed $name 1
+    set master [[$inst getMaster] getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq $master} {
+      continue
+    }
+    if {[dict exists $start_cells $name]} {
+      dict set changed $name 1
+    }
+    if {[dict exists $masters $name]} {
+      set before [cell_parts [dict get $masters $name]]
+      set after [cell_parts $master]
+      if {[lrange $before 0 1] eq [lrange $after 0 1]} {
+        incr swaps
+        continue
       }
     }
+    dict set round_cells $name 1
+    $inst setPlacementStatus PLACED
   }
   detailed_placement
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $statuses $name]} {
       $inst setPlacementStatus [dict get $statuses $name]
+    } else {
+      $inst setPlacementStatus PLACED
     }
   }
   check_placement
@@ -213,29 +440,30 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
 
-  # Nets of the round's cells lose their wires and are routed again; all other wires stay.
   set touched {}
   dict for {name -} $round_cells {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set touched [$net getName] $net
+        dict set touched [$net getName] 1
       }
     }
   }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set touched [$net getName] 1
     }
   }
-  puts [format "eco round %d: %d cells added or resized, %d nets routed again" $round [dict size $round_cells] [dict size $touched]]
-  global_route -end_incremental
-  detailed_route -output_drc $results/reports/eco_drc.rpt -droute_end_iter $route_iterations
+  puts [format "eco round %d: %d threshold swaps, %d cells added or sized, %d nets routed again" \
+    $round $swaps [dict size $round_cells] [dict size $touched]]
+  set markers [route_changed [dict keys $touched] round$round]
+  write_db $results/11_eco_round$round.odb
 
   extract_parasitics -for_timing -ext_model_file $extraction_rules
+  read_constraints
   report_b0 round$round
-  if {[dict size $round_cells] == 0 || [clean]} {
+  if {$markers == 0 && ([dict size $round_cells] + $swaps == 0 || [clean])} {
     break
   }
 }

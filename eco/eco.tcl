@@ -268,18 +268,64 @@ proc swap_thresholds {} {
 
 # A larger driver stays only where it clears its net and its own input nets keep their limit. On
 # a net whose slew comes from the wire's own resistance no size clears it, and a buffer follows.
+# It must also fit the free gap in its row around the cell, so that legalization moves it within
+# that gap; a driver carried away from its net would lengthen the wires that it was to speed up.
+proc row_cells {} {
+  global block
+  set rows {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    if {[[$inst getMaster] isBlock]} {
+      foreach row [$block getRows] {
+        set y [[$row getBBox] yMin]
+        if {$y > [$box yMin] && $y < [$box yMax]} {
+          dict lappend rows $y [list [$box xMin] [$box xMax] [$inst getName]]
+        }
+      }
+    }
+  }
+  return $rows
+}
+
+proc free_gap {rows inst} {
+  global block
+  set box [$inst getBBox]
+  set row_box [[lindex [$block getRows] 0] getBBox]
+  set left [$row_box xMin]
+  set right [$row_box xMax]
+  foreach other [dict get $rows [$box yMin]] {
+    lassign $other x_min x_max name
+    if {$name eq [$inst getName]} {
+      continue
+    }
+    if {$x_max <= [$box xMin]} {
+      set left [expr {max($left, $x_max)}]
+    } elseif {$x_min >= [$box xMin]} {
+      set right [expr {min($right, $x_min)}]
+    }
+  }
+  return [expr {$right - $left}]
+}
+
 proc size_drivers {limit} {
   global block
   set sized {}
+  set rows [row_cells]
   dict for {name objects} [slew_drivers] {
     lassign $objects cell net
-    set master [[[$block findInst $name] getMaster] getName]
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
     if {[cell_parts $master] eq {}} {
       continue
     }
     set inputs [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+    set gap [free_gap $rows $inst]
     set best $master
     foreach candidate [larger_cells $master] {
+      if {[[odb::dbDatabase_findMaster [ord::get_db] $candidate] getWidth] > $gap} {
+        break
+      }
       replace_cell $cell $candidate
       set slew [net_slew $net]
       set inputs_fit 1
@@ -296,9 +342,59 @@ proc size_drivers {limit} {
     replace_cell $cell $best
     if {$best ne $master} {
       dict set sized $name $best
+      set box [$inst getBBox]
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $name]
     }
   }
   return $sized
+}
+
+# A net that no size or buffering of the repair clears, a long wire between two buffers mostly,
+# gets a buffer halfway to its far loads, those beyond half its reach from the driver.
+proc pin_point {pin} {
+  global block
+  set box [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_nets {buffer_cell} {
+  set count 0
+  dict for {name objects} [slew_drivers] {
+    lassign $objects cell net
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    lassign [pin_point $driver] driver_x driver_y
+    set loads {}
+    set reach 0
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      lassign [pin_point $pin] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      lappend loads [list $pin $distance $x $y]
+      set reach [expr {max($reach, $distance)}]
+    }
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign $load pin distance x y
+      if {$distance > $reach / 2.0} {
+        lappend far $pin
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {$far eq {}} {
+      continue
+    }
+    set x [micron [expr {($driver_x + $sum_x / [llength $far]) / 2}]]
+    set y [micron [expr {($driver_y + $sum_y / [llength $far]) / 2}]]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $far -location [list $x $y] \
+      -buffer_name eco_split -net_name eco_split
+    incr count
+  }
+  return $count
 }
 
 # Nets whose cells changed pins or place lose their wires and are routed again, with every other
@@ -347,6 +443,28 @@ proc route_changed {nets name} {
   return $markers
 }
 
+# BAND OVER THE DEPTH BANKS
+# The channels between the banks on the south edge open into the core along the banks' top edge,
+# where the router led new wires round by up to 15 times their length. While a round places its
+# cells, a placement blockage keeps them out of that band; it is taken away before the layout is
+# checked and saved.
+proc bank_band {height} {
+  global block
+  set die [$block getDieArea]
+  set x_min [$die xMax]
+  set x_max [$die xMin]
+  set top [$die yMin]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box yMin] == [$die yMin]} {
+      set x_min [expr {min($x_min, [$box xMin])}]
+      set x_max [expr {max($x_max, [$box xMax])}]
+      set top [expr {max($top, [$box yMax])}]
+    }
+  }
+  return [list $x_min $top $x_max [expr {$top + int($height * [$block getDbUnitsPerMicron])}]]
+}
+
 # ROUNDS
 # Logic stays as synthesized: no pin swaps, clones, rebuilt cones or removed buffers. Every cell is
 # locked while buffers go in and while the placer legalizes, but for the cells that the round added
@@ -356,6 +474,9 @@ set eco_rounds 5
 set eco_route_passes 3
 set eco_slew_limit 84.0
 set eco_b0_setup_margin 6
+set eco_split_buffer BUFx4f_ASAP7_75t_SL
+set eco_band_height 7.4
+set band [bank_band $eco_band_height]
 # Hold is padded beyond the B0 margin, since hold inside the slice reads a few ps worse in the
 # top's flat timing than in the slice alone.
 set eco_hold_margin 5
@@ -372,30 +493,42 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set_max_transition $eco_slew_limit [current_design]
   set_max_transition -data_path $eco_slew_limit [get_clocks clk]
   set swapped [swap_thresholds]
-  set sized [size_drivers $eco_slew_limit]
-  puts [format "eco round %d: %d drivers to SLVT, %d drivers larger" $round $swapped [dict size $sized]]
 
-  foreach inst [$block getInsts] {
-    $inst setPlacementStatus LOCKED
-  }
-  global_route -start_incremental
-  repair_design
-  read_constraints
-
-  # Setup by threshold swaps alone, on cells outside the clock tree
+  # Setup by threshold swaps alone, on cells outside the clock tree. It runs before any cell
+  # grows, since the repair legalizes overlaps by moving neighbours.
   foreach inst [$block getInsts] {
     if {![dict exists $frozen [$inst getName]]} {
       $inst setPlacementStatus PLACED
     }
   }
   repair_timing -setup -setup_margin $eco_b0_setup_margin -sequence vt_swap -skip_placing_again
+
+  # A larger cell overlaps its neighbours until legalization, which moves the larger cell alone.
   foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
+  set sized [size_drivers $eco_slew_limit]
+  puts [format "eco round %d: %d drivers to SLVT, %d drivers larger" $round $swapped [dict size $sized]]
+  if {[dict size $sized] > 0} {
+    dict for {name -} $sized {
+      [$block findInst $name] setPlacementStatus PLACED
+    }
+    detailed_placement
+    dict for {name -} $sized {
+      [$block findInst $name] setPlacementStatus LOCKED
+    }
+  }
+
+  # New cells are placed and legalized outside the band over the depth banks.
+  set band_blockage [odb::dbBlockage_create $block {*}$band]
+  global_route -start_incremental
+  repair_design
+  set split [split_nets $eco_split_buffer]
+  read_constraints
   repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
   global_route -end_incremental
 
-  # Cells of this round that changed their footprint may move in legalization
+  # Cells of this round that changed their footprint are routed again
   set round_cells {}
   set swaps 0
   foreach inst [$block getInsts] {
@@ -416,9 +549,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       }
     }
     dict set round_cells $name 1
-    $inst setPlacementStatus PLACED
+    if {![dict exists $masters $name]} {
+      $inst setPlacementStatus PLACED
+    }
   }
   detailed_placement
+  odb::dbBlockage_destroy $band_blockage
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $statuses $name]} {
@@ -429,15 +565,22 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   check_placement
 
-  # Moved start cells, against the A0 database
+  # Moved start cells, against the A0 database; a cell of its start size must not move
+  set strays 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $start_cells $name]} {
-      lassign [dict get $start_cells $name] location orient
+      lassign [dict get $start_cells $name] location orient master
       if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
         dict set moved $name 1
+        if {[lrange [cell_parts $master] 0 1] eq [lrange [cell_parts [[$inst getMaster] getName]] 0 1]} {
+          incr strays
+        }
       }
     }
+  }
+  if {$strays > 0} {
+    error "eco round $round: $strays cells of their start size moved"
   }
 
   set touched {}
@@ -455,8 +598,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       dict set touched [$net getName] 1
     }
   }
-  puts [format "eco round %d: %d threshold swaps, %d cells added or sized, %d nets routed again" \
-    $round $swaps [dict size $round_cells] [dict size $touched]]
+  puts [format "eco round %d: %d threshold swaps, %d cells added or sized, %d long nets split, %d nets routed again" \
+    $round $swaps [dict size $round_cells] $split [dict size $touched]]
   set markers [route_changed [dict keys $touched] round$round]
   write_db $results/11_eco_round$round.odb
 

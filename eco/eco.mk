@@ -54,7 +54,14 @@ $(call b0,$(1))/flow/reports/12_final_timing_%.rpt: $(call b0,$(1))/flow/12_fina
 	$$(call b0_run,$(1),flow/final_timing.tcl,12_final_timing_$$*,FLOW_CORNER=$$(FLOW_CORNER_$$*))
 	@sed -n '1,6p' $$@
 
-.PHONY: eco-b0-$(1) eco-figures-$(1) eco-b0-frozen-$(1) signoff-$(1)-b0
+# The routed B0 layout, drawn as the A0 pictures are
+image-routed-$(1)-b0: $(call b0,$(1))/final/$(1).def flow/image.tcl
+	$(call b0_env,$(1)) FLOW_IMAGE_DEF=$$< FLOW_IMAGE=runs/$(1)-b0_routed.png \
+		FLOW_IMAGE_RESOLUTION=$(FLOW_ROUTED_IMAGE_RESOLUTION_$(1)) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -threads $(PNR_THREADS) -exit flow/image.tcl > $(call b0,$(1))/flow/image_routed.log 2>&1 \
+		|| { tail -20 $(call b0,$(1))/flow/image_routed.log; exit 1; }
+
+.PHONY: eco-b0-$(1) eco-figures-$(1) eco-b0-frozen-$(1) signoff-$(1)-b0 image-routed-$(1)-b0
 eco-b0-$(1): $(call b0,$(1))/final/$(1).gds $(call b0,$(1))/flow/reports/12_final_timing_ss.rpt \
 	$(call b0,$(1))/flow/reports/12_final_timing_ff.rpt
 

@@ -338,3 +338,14 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - 135
      - +2,242 cells
      - 22,796 core
+   * - V2
+     - rast_slice-b0
+     - 3ef9e9a
+     - B0 ECO on the R8 slice, five rounds routed clean; whole sign-off passes all but record
+     - +6.3 (sign-off +20.0)
+     - 0
+     - +4.8 (FF; sign-off +3.8)
+     - n/a
+     - 0
+     - +1,066 cells
+     - 22,796 core

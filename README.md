@@ -14,7 +14,7 @@ Slice figures come from commit `5518e31` (layout R8) and its whole sign-off W5 a
 **The design is not signed off.**
 The slice is signed off: the whole sign-off run W5 gives SIGNOFF PASS (28 checks) on the slice at 2 pixels per clock with its revised pin walls, and its figures are recorded in `runs/signoff.csv`.
 The top does not close: with the writeback chains in the outer channels and the storage in their stages, global route still overflows 11.5% of the die, around the head and the spine over columns 0 and 1, where the head's logic (the feeder and the gather's beat buffers) fills the channels around column 0, and the top's flip-flops are clocked up to 120 ps after the slices' (run R10).
-The B0 ECO is written for both levels; on the revised slice it added 2,242 cells, its rounds' routing left up to 135 router violations and the extraction 93 shorts, so no B0 layout stands (run V1).
+The B0 ECO is written for both levels. On the slice it closes in five rounds (1,066 cells added, 384 resized, none moved), and the B0 slice passes every check of its whole sign-off run but `record`, which has no B0 figures until a run with `--record` (run V2). The top's B0 has not been built.
 
 **RTL.** The RTL froze at commit `63097c5` and was opened again for the plan's revision after the first full pass: the sizing parameter, the return queue of the shader link, the writeback chains in the outer channels with their storage and credits, and load enables in place of per-entry clock gates on the top's storage.
 It is not frozen again.
@@ -58,6 +58,7 @@ Closed:
 * Scan chains through the slices first and the top's flops last; a buffer beside every top port.
 * Scan shift, four-state, flat timing, layout, floorplan, IR split, track budget and flow slack checks, each with its bad case.
 * Equivalence of the slice's routed netlist, with its scan chains, to the RTL (W5 and `make equiv-rast_slice`).
+* The B0 ECO of the slice: routed clean in five rounds, 1,066 cells added, 384 resized, none moved, and every check of its whole sign-off passed but `record` (V2).
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -67,7 +68,7 @@ Open, each listed in `signoff/pending` with its figure:
 * The slice's insertion delay is over its own 250 ps share of the 650 ps budget (278.7 ps with OCV) and its macro clock lead 1.4 ps short of the flow's aim (R8).
 * The top's own cells drop 1.53% against the top's 1.5% share (I1).
 * The top's equivalence and RTL checks on R10: the scan inputs of slices 1 to 7 differ from the RTL, which ties every slice's scan input to the top's port and is to chain the slices itself; the RTL check also leaves 11 gather registers undecided. The project's own proof of the routed top passes.
-* The B0 ECO of both levels.
+* The B0 ECO of the top, and the B0 slice's first sign-off figures in `runs/signoff.csv`, which need a whole run with `--record` (V2). Hold at FF on the B0 slice is +3.8 ps at sign-off, under the 4 to 6 ps that the top's flat timing may take from it.
 * Surviving mutants of the verification note without a catching check.
 
 ## Tools and commands

@@ -470,7 +470,7 @@ proc bank_band {height} {
 # locked while buffers go in and while the placer legalizes, but for the cells that the round added
 # or sized, so unchanged cells stay where they are.
 set_opt_config -keep_logic 1
-set eco_rounds 5
+set eco_rounds 7
 set eco_route_passes 3
 set eco_slew_limit 84.0
 set eco_b0_setup_margin 6

@@ -42,7 +42,7 @@ Each round of the ECO now takes the cheapest repair first, and routes and extrac
 
 The repairs aim at 84 ps of slew and 6 ps of setup.
 
-The ECO ran five rounds (about 8 minutes of detailed routing, 4 threads):
+The ECO ran five rounds in about 8 minutes on 4 threads, most of them in the first round's detailed routing:
 
 =====  ==========  ======  ===========  =====  ======  ===========  ============  =======  ===========  =========
 round  slew to     larger  slew         split  hold    setup        nets routed   router   setup after  slew pins
@@ -69,6 +69,7 @@ Setup swings between rounds because a few rerouted nets near the banks take long
   ...
   eco: 1066 cells added, 384 resized, 0 moved
 
+A second run of the ECO from the same A0 database, at the same thread count, wrote the same DEF, and so did the run after the round limit went from five to seven (commit of this record); its GDS differs from the judged one in time stamps only.
 The finish stage then filled the die, found 0 router check violations and 0 antenna violations, and extracted without a fault.
 
 Results
@@ -135,7 +136,8 @@ The lock check was not applicable in the run's checkout, which has no locked lim
 What is open
 ------------
 
-* Hold at FF is +3.8 ps at sign-off. Flat timing across the top may take 4 to 6 ps from hold inside a block, so some scan-input paths of the writeback row buffer may miss in the top's flat timing. Flat timing of the B0 top was not run, and the B0 top was not built.
-* Setup swings by tens of ps between rounds and is closed by the last round's swaps. A change to the A0 layout can leave a miss after the fifth round.
+* Hold at FF is +3.8 ps at sign-off, about 1 ps under the ECO's own reading. Flat timing across the top may take 4 to 6 ps from hold inside a block, so some scan-input paths of the writeback row buffer may miss in the top's flat timing. Flat timing of the B0 top was not run, and the B0 top was not built.
+* A larger hold margin did not close. With 6 ps the first round found 1,128 hold endpoints, and after five rounds setup stood at -40.7 ps, which threshold swaps could not mend (``RSZ-0062``). With 7.5 ps it found 1,829, and three rounds each left 5 to 21 router markers near the corners of depth bank 3, with setup near -85 ps. Both ran from the same A0 database in a scratch folder; the second was stopped in its fourth round.
+* Setup swings by tens of ps between rounds, because a few rerouted nets near the banks take long detours, and is closed by the later rounds' swaps. The script allows seven rounds; this layout was clean after five. Routing the detoured nets again first (``detailed_route -first_nets``) shortened them but pushed others round, and was not kept.
 
 The picture of the B0 layout is ``V2_rast_slice_b0_routed.png``, from ``make image-routed-rast_slice-b0``.

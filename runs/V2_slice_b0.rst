@@ -42,7 +42,7 @@ Each round of the ECO now takes the cheapest repair first, and routes and extrac
 
 The repairs aim at 84 ps of slew and 6 ps of setup.
 
-The ECO ran five rounds in about 8 minutes on 4 threads, most of them in the first round's detailed routing:
+The ECO ran five rounds in about 8 minutes on 4 threads, most of it in the first round's detailed routing:
 
 =====  ==========  ======  ===========  =====  ======  ===========  ============  =======  ===========  =========
 round  slew to     larger  slew         split  hold    setup        nets routed   router   setup after  slew pins
@@ -69,7 +69,7 @@ Setup swings between rounds because a few rerouted nets near the banks take long
   ...
   eco: 1066 cells added, 384 resized, 0 moved
 
-A second run of the ECO from the same A0 database, at the same thread count, wrote the same DEF, and so did the run after the round limit went from five to seven (commit of this record); its GDS differs from the judged one in time stamps only.
+A second run of the ECO from the same A0 database, at the same thread count, wrote the same DEF, and so did the run after the round limit went from five to seven; its GDS differs from the judged one in time stamps only.
 The finish stage then filled the die, found 0 router check violations and 0 antenna violations, and extracted without a fault.
 
 Results
@@ -130,6 +130,7 @@ The whole sign-off run, ``signoff run signoff/rast_slice-b0.toml -j 8 --out buil
 
 Every other check passed, among them equiv, rtl, bench, gatesim, mutants, coverage, placement, macros and power.
 Its slack items give setup +20.0 ps at SS (``write_mask[3]`` into depth bank 1's write mask), hold +15.0 ps at SS, +8.2 ps at TT and +3.8 ps at FF (``write_addr[3]`` into a writeback slot's scan input), and every slew under 90 ps (worst 81.9 ps at ``rebuffer6815/A``, SS).
+The run was repeated on the layout of the seven-round script (``--out build/signoff/rast_slice-b0-head``, 18.8 minutes) with the same verdict and figures.
 The figures become the check's reference once the run is repeated with ``--record``.
 The lock check was not applicable in the run's checkout, which has no locked limits beside it.
 
@@ -137,7 +138,7 @@ What is open
 ------------
 
 * Hold at FF is +3.8 ps at sign-off, about 1 ps under the ECO's own reading. Flat timing across the top may take 4 to 6 ps from hold inside a block, so some scan-input paths of the writeback row buffer may miss in the top's flat timing. Flat timing of the B0 top was not run, and the B0 top was not built.
-* A larger hold margin did not close. With 6 ps the first round found 1,128 hold endpoints, and after five rounds setup stood at -40.7 ps, which threshold swaps could not mend (``RSZ-0062``). With 7.5 ps it found 1,829, and three rounds each left 5 to 21 router markers near the corners of depth bank 3, with setup near -85 ps. Both ran from the same A0 database in a scratch folder; the second was stopped in its fourth round.
+* A larger hold margin did not close. With 6 ps the first round found 1,128 hold endpoints, and after five rounds setup stood at -40.7 ps, which threshold swaps could not mend (``RSZ-0062``). With 7.5 ps it found 1,829, and three rounds each left 5 to 21 router markers near the corners of depth bank 3, with setup near -85 ps. A third try at 6 ps, with the band 10 um high and 10 um wider on each side, left 22 router markers after the first round's second pass. All three ran from the same A0 database in a scratch folder; the last two were stopped early.
 * Setup swings by tens of ps between rounds, because a few rerouted nets near the banks take long detours, and is closed by the later rounds' swaps. The script allows seven rounds; this layout was clean after five. Routing the detoured nets again first (``detailed_route -first_nets``) shortened them but pushed others round, and was not kept.
 
 The picture of the B0 layout is ``V2_rast_slice_b0_routed.png``, from ``make image-routed-rast_slice-b0``.

@@ -462,6 +462,9 @@ proc bank_band {height} {
       set top [expr {max($top, [$box yMax])}]
     }
   }
+  if {$x_min >= $x_max} {
+    return {}
+  }
   return [list $x_min $top $x_max [expr {$top + int($height * [$block getDbUnitsPerMicron])}]]
 }
 
@@ -520,7 +523,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
 
   # New cells are placed and legalized outside the band over the depth banks.
-  set band_blockage [odb::dbBlockage_create $block {*}$band]
+  if {$band ne {}} {
+    set band_blockage [odb::dbBlockage_create $block {*}$band]
+  }
   global_route -start_incremental
   repair_design
   set split [split_nets $eco_split_buffer]
@@ -554,7 +559,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
   detailed_placement
-  odb::dbBlockage_destroy $band_blockage
+  if {$band ne {}} {
+    odb::dbBlockage_destroy $band_blockage
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $statuses $name]} {

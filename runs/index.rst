@@ -360,3 +360,14 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - 0
      - +1,066 cells
      - 22,796 core
+   * - R14
+     - rast_top
+     - 10bde8c
+     - final layout, route not closed
+     - -213.3
+     - -125,983
+     - -117.8
+     - 6.0% of the die over capacity, up to 148%
+     - 16,607
+     - 114,189
+     - 223,577 core

@@ -231,7 +231,9 @@ The target then fails on any file that is missing or empty and names it.
 file                   content
 =====================  =================================================================================
 ``LEVEL.gds``          layout, with the kit's cells and, in the top, the slice's layout merged in
-``LEVEL.lef``          abstract: outline, signal and supply pins, and a blockage over every layer in use
+``LEVEL.lef``          abstract: outline, signal and supply pins, and a blockage over every layer in use,
+                       cut back to the edge on M3 and, in the slice, opened 0.12 um deep in front of
+                       its M5 edge pins where no other net of the slice comes near
 ``LEVEL_CORNER.lib``   timing view at SS, TT or FF, of the routed level with its extracted parasitics,
                        each corner written alone from the functional constraints without
                        ``set_driving_cell``

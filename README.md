@@ -6,44 +6,46 @@ A register ring at 200 MHz configures it.
 The target is ASAP7 at 1.41 GHz (709 ps), built as a hardened slice (`rast_slice`, ten SRAM macros) placed eight times in the top (`rast_top`, 80 SRAMs in all).
 The sizing parameter `PIXELS_PER_CLOCK` is 2, so the block retires 16 pixels per clock outside tile writeback.
 
-<img src="runs/R10_rast_top_routed.png" alt="Routed top with its eight slices, run R10" width="480">
+<img src="runs/R14_rast_top_routed.png" alt="Routed top with its eight slices, run R14" width="480">
 
-The picture is the routed top of run R10, whose route does not close.
-Slice figures come from commit `5518e31` (layout R8) and its whole sign-off W5 at `c1f8002`; the revised top's from `83fdc81` (layout R10, whose flow is unchanged at the head of main); the table names the run of each figure.
+The picture is the routed top of run R14, whose route does not close.
+Slice figures come from commit `5518e31` (layout R8) and its whole sign-off W5 at `c1f8002`; the B0 slice's from the ECO of commit `8c0c839` (run V2) and its whole sign-off at `02e5134`; the top's from the flow of commit `10bde8c` (layout R14, whose flow and RTL are unchanged at the head of main) and sign-off's checks on it; the table names the run of each figure.
 
 **The design is not signed off.**
 The slice is signed off: the whole sign-off run W5 gives SIGNOFF PASS (28 checks) on the slice at 2 pixels per clock with its revised pin walls, and its figures are recorded in `runs/signoff.csv`.
-The top does not close: with the writeback chains in the outer channels and the storage in their stages, global route still overflows 11.5% of the die, around the head and the spine over columns 0 and 1, where the head's logic (the feeder and the gather's beat buffers) fills the channels around column 0, and the top's flip-flops are clocked up to 120 ps after the slices' (run R10).
-The B0 ECO is written for both levels. On the slice it closes in five rounds (1,066 cells added, 384 resized, none moved), and the B0 slice passes every check of its whole sign-off run but `record`, which has no B0 figures until a run with `--record` (run V2). The top's B0 has not been built.
+The B0 slice is signed off too: its ECO routes clean in five rounds with no cell moved (V2), and its whole sign-off run gives SIGNOFF PASS with its figures recorded.
+The top does not close: the head's logic (the feeder and the gather's beat buffers, about 50,000 cells) fills the channels around column 0, global route overflows 6.0% of the die there, and the router leaves 16,607 markers; setup misses by 213.3 ps at SS on the write data port behind the beat buffers' selects, and the top's registers are clocked up to about 150 ps apart (run R14).
+The top's B0 has not been built, since its A0 layout does not close.
 
-**RTL.** The RTL froze at commit `63097c5` and was opened again for the plan's revision after the first full pass: the sizing parameter, the return queue of the shader link, the writeback chains in the outer channels with their storage and credits, and load enables in place of per-entry clock gates on the top's storage.
+**RTL.** The RTL froze at commit `63097c5` and was opened again for the plan's revision after the first full pass: the sizing parameter, the return queue of the shader link, the writeback chains in the outer channels with their storage and credits, load enables in place of per-entry clock gates on the top's storage, the chain storage moved out of the head, one-hot selects of the writeback buffers, and the slices' scan chains joined in the RTL.
 It is not frozen again.
 
 ## Targets and results
 
-Slice figures are from the layout R8 and the whole sign-off W5; top figures from the layout R10 and the IR run I1; the earlier top's whole sign-off W2 (R7 layout) is kept in `runs/` for its classes of violation.
+Slice figures are from the layout R8 and the whole sign-off W5, the B0 slice's from V2 and its sign-off; top figures from the layout R14 and sign-off's slack, electrical, clocks, equiv and rtl checks on it (the rest of the top's whole sign-off was not run on R14), and the IR run I1 of an earlier route.
 Run records, with layout pictures and report excerpts, are in `runs/`.
 
-| target | limit | rast_slice | rast_top |
-|---|---|---|---|
-| setup at SS, 5% OCV | 709 ps, 20 ps uncertainty | +30.3 ps in func at sign-off (W5); +17.5 ps on the flow's extraction (R8) | -373.5 ps on the flow's extraction (R10) |
-| hold at SS and FF | 5 ps uncertainty | +12.4 ps SS, +2.0 ps FF at sign-off (W5) | -134.7 ps SS, -123.4 ps FF on the flow's extraction (R10) |
-| max transition | 120 ps data, 60 ps clock | no data pin over at sign-off, worst 114.3 ps (W5); clock pins 55.5 ps at SS (R8), 32.5 ps at TT (W5) | clock edges up to 160.6 ps (R10) |
-| insertion delay | 650 ps at SS | 206.8 to 265.5 ps, 278.7 ps with OCV, over the slice's 250 ps share (R8) | 643.8 to 871.9 ps, 915.5 ps with OCV (R10) |
-| skew | 60 ps in a slice, 120 ps in all | 58.6 ps, 93.9 ps with OCV (R8) | 228.1 ps at the flip-flops (R10) |
-| hold buffers | under 7% of cell area | 3.39% (R8) | 1.24% (R10) |
-| SLVT cells | at most 25% | 6.1% (R8) | 10.8% (R10) |
-| slice utilization | 62% at start | 61.7% start, 69.0% final (R8) | |
-| channels | at most 12 um | | 11.664 to 11.88 um (R10) |
-| static IR drop | 2.5% (slice 1.0%, top 1.5%) | 0.68% VDD, 0.51% VSS at sign-off (W5) | at the slices' nodes 1.07% VDD, 1.13% VSS, the top's own cells 1.53% VDD, on the R7 route with the revised grid (I1) |
-| DRC and LVS | clean | pass at sign-off (W5) | not run on R10 |
-| router violations | 0 | 0 (R8) | 227,433 markers after four passes (R10) |
-| global route overflow | none | no edge short of tracks (R8) | 11.5% of the die over capacity, up to 312% (R10) |
-| track budget | 60% at every cut | | 14 of 34 cuts over, worst 123.2% (R10) |
-| throughput | 16 pixels per clock | 16.0 (`test=workload`, W5) | 16.0 |
-| coverage | 90% of lines and branches | 100% and 100% (W5) | 100% lines, 807 of 809 branches |
-| cells | 45,338 slice (measured at 2), 28,000 top own (plan) | 45,338 synthesized (S2), 63,267 routed (R8) | 77,188 synthesized, 117,551 routed (R10) |
-| outline | die area 24,800 um2 slice, 241,300 um2 top | 150.768 x 151.2 um, 22,796 um2 | 661.392 x 338.04 um, 223,577 um2 |
+| target | limit | rast_slice A0 | rast_slice B0 | rast_top A0 |
+|---|---|---|---|---|
+| setup at SS, 5% OCV | 709 ps, 20 ps uncertainty | +30.3 ps in func at sign-off (W5); +17.5 ps on the flow's extraction (R8) | +20.0 ps at sign-off; +6.3 ps on the flow's extraction (V2) | TOP_SETUP |
+| hold at SS and FF | 5 ps uncertainty (B0 10 ps) | +12.4 ps SS, +2.0 ps FF at sign-off (W5) | +15.0 ps SS, +3.8 ps FF at sign-off (V2) | TOP_HOLD |
+| max transition | 120 ps data (B0 90 ps), 60 ps clock | no data pin over at sign-off, worst 114.3 ps (W5); clock pins 55.5 ps at SS (R8), 32.5 ps at TT (W5) | worst data 81.9 ps at SS; clock pins 32.5 ps at TT (V2) | TOP_SLEW |
+| insertion delay | 650 ps at SS | 206.8 to 265.5 ps, 278.7 ps with OCV, over the slice's 250 ps share (R8) | clock tree frozen | 622.1 to 799.3 ps, 839.3 ps with OCV (R14) |
+| skew | 60 ps in a slice, 120 ps in all | 58.6 ps, 93.9 ps with OCV (R8) | clock tree frozen | 177.2 ps at the flip-flops (R14); TOP_FLAT_SKEW |
+| hold buffers | under 7% of cell area | 3.39% (R8) | 3.94% (V2) | 0.63% (R14) |
+| SLVT cells | at most 25% | 6.1% (R8) | 6.7% (V2) | 9.2% (R14) |
+| instances moved by the ECO | at most 3% | | 0 of 66,225 (V2) | |
+| slice utilization | 62% at start | 61.7% start, 69.0% final (R8) | | |
+| channels | at most 12 um | | | 11.664 to 11.88 um (R14) |
+| static IR drop | 2.5% (slice 1.0%, top 1.5%) | 0.68% VDD, 0.51% VSS at sign-off (W5) | passes at sign-off (V2) | at the slices' nodes 1.07% VDD, 1.13% VSS, the top's own cells 1.53% VDD, on the R7 route with the revised grid (I1) |
+| DRC and LVS | clean | pass at sign-off (W5) | pass at sign-off (V2) | not run on R14 |
+| router violations | 0 | 0 (R8) | 0 (V2) | 16,607 markers (R14) |
+| global route overflow | none | no edge short of tracks (R8) | | 6.0% of the die over capacity, up to 148% (R14) |
+| track budget | 60% at every cut | | | 17 of 34 cuts over, worst 129.7% (R14) |
+| throughput | 16 pixels per clock | 16.0 (`test=workload`, W5) | same logic | 16.0 |
+| coverage | 90% of lines and branches | 100% and 100% (W5) | | 100% lines, 807 of 809 branches |
+| cells | 45,338 slice (measured at 2), 28,000 top own (plan) | 45,338 synthesized (S2), 63,267 routed (R8) | 1,066 added, 384 resized (V2) | 75,784 synthesized (R11), 114,189 routed (R14) |
+| outline | die area 24,800 um2 slice, 241,300 um2 top | 150.768 x 151.2 um, 22,796 um2 | same | 661.392 x 338.04 um, 223,577 um2 |
 
 ## What is closed and what is open
 
@@ -53,29 +55,31 @@ Closed:
 * Python reference model and case generator (`model/`); Murphi models of the scoreboard and the early-depth pipeline, with broken variants (`make model`).
 * RTL of both levels (`rtl/`) with `PIXELS_PER_CLOCK` at 2, also built and run at 4, and the self-checking top-level testbench (`tb/`): all twelve runs pass at both values, 16.0 pixels per clock at 2 and 32.0 at 4; the R20 run (returns held and sent back in bursts in reverse order) and the R24 run (`fab_wready` low in bursts while all slices write back) among them.
 * The slice at 2 pixels per clock with its pins on both long edges at three tracks or more, signed off (W5), with a routed clock edge repair in its ECO stage (R8).
+* The B0 ECO of the slice, signed off: routed clean in five rounds, 1,066 cells added, 384 resized, none moved (V2).
 * The top's IR drop at the slices' supply nodes: cause found and fixed in the grid (I1).
+* Equivalence and the RTL check of the routed top: sign-off's equiv and rtl checks pass on R11 and R14, since the RTL joins the slices' scan chains in the stitched order.
+* The top's port registers within their skew: sign-off's clocks check passes on R11 and R14.
 * Track budget check of the placed top, in CI, with its bad case.
 * Scan chains through the slices first and the top's flops last; a buffer beside every top port.
 * Scan shift, four-state, flat timing, layout, floorplan, IR split, track budget and flow slack checks, each with its bad case.
 * Equivalence of the slice's routed netlist, with its scan chains, to the RTL (W5 and `make equiv-rast_slice`).
-* The B0 ECO of the slice: routed clean in five rounds, 1,066 cells added, 384 resized, none moved, and every check of its whole sign-off passed but `record` (V2).
+* Hand-off files of the A0 and B0 slice and of the (unclosed) A0 top, `make handoff-LEVEL`.
 
 Open, each listed in `signoff/pending` with its figure:
 
-* The top's route and timing (R10): global route overflows around the head and the spine over columns 0 and 1; the track budget fails there; setup, hold, slew and router violations of the top follow. Sign-off's slack, electrical and clocks checks on R10 give setup -372.7 ps, hold -150.7 ps at SS and -139.6 ps at FF, 4,104 pins over the transition limit at SS and 8 of 945 port registers up to 53.8 ps off their mean; the rest of the top's whole sign-off (DRC, LVS, IR) was not run on this layout.
-* The top's clock: its flip-flops come up to about 120 ps after the slices' at the clock tree stage (R10).
-* The top's own logic is 77,188 cells against the plan's 28,000 (S2, R9).
+* The top's route and timing (R14): global route overflows 6.0% of the die around the head and the track budget fails 17 of 34 cuts there; setup, hold, slew, clock and router violations of the top follow. TOP_SIGNOFF_OPEN The rest of the top's whole sign-off (DRC, LVS, IR) was not run on this layout.
+* The top's clock: its registers are clocked 622 to 799 ps at SS once routed, up to about 150 ps apart, while the tree stage balanced them to within 100 ps of the slices' 527 ps (R14).
+* The top's own logic is 75,784 cells against the plan's 28,000 (R11).
 * The slice's insertion delay is over its own 250 ps share of the 650 ps budget (278.7 ps with OCV) and its macro clock lead 1.4 ps short of the flow's aim (R8).
 * The top's own cells drop 1.53% against the top's 1.5% share (I1).
-* The top's equivalence and RTL checks on R10: the scan inputs of slices 1 to 7 differ from the RTL, which ties every slice's scan input to the top's port and is to chain the slices itself; the RTL check also leaves 11 gather registers undecided. The project's own proof of the routed top passes.
-* The B0 ECO of the top, and the B0 slice's first sign-off figures in `runs/signoff.csv`, which need a whole run with `--record` (V2). Hold at FF on the B0 slice is +3.8 ps at sign-off, under the 4 to 6 ps that the top's flat timing may take from it.
+* The B0 ECO of the top, which waits for a closed A0 top. Hold at FF on the B0 slice is +3.8 ps at sign-off, under the 4 to 6 ps that the top's flat timing may take from it.
 * Surviving mutants of the verification note without a catching check.
 
 ## Hand-off
 
 `make handoff` writes each level and stepping into `BUILD/handoff/rast_slice`, `rast_slice-b0`, `rast_top` and `rast_top-b0`, and fails on any file that is missing or empty.
 Each folder holds the GDS, the LEF abstract, Liberty views at SS, TT and FF, the final netlist with and without physical-only cells, SPEF for each corner and SDC for the `func` and `shift` modes.
-`make handoff-rast_slice` and `make handoff-rast_top` were run on the R8 slice and the unclosed R10 top and pass; the B0 folders need a B0 layout, which run V1 did not give.
+`make handoff-rast_slice` and `make handoff-rast_slice-b0` pass on the R8 slice and the V2 B0 slice, and `make handoff-rast_top` passed on the unclosed R10 top; the top's B0 folder needs a B0 top, which has not been built.
 `doc/integration.rst` gives what chip integration needs from them.
 
 ## Tools and commands
@@ -86,7 +90,7 @@ The flow's scripts use OpenROAD's commands and variables.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutant and coverage checks at both levels beside the flow; synthesis and the flow at full size through detailed routing at both levels (the top's route with four passes, since it does not close); slack, layout, scan shift, four-state, equivalence, early sign-off, floorplan and track budget checks, and the bad cases of the B0 figures and the hand-off check. A clean-clone run took 34 minutes on this machine; the top's flow waits for the slice's views, so the two levels' flows cannot overlap |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks at both levels beside the flow; synthesis and the flow at full size through detailed routing at both levels (the top's route with four passes, since it does not close); slack, layout, scan shift, four-state, equivalence, early sign-off, floorplan and track budget checks, and the bad cases of the B0 figures and the hand-off check. CI took 29 minutes on a clean clone at the last landed commit (1,737 s); the top's flow waits for the slice's views, so the two levels' flows cannot overlap |
 | `make bench` | every testbench run in Verilator, at `PIXELS_PER_CLOCK` 2 and again at 4 |
 | `make signoff` | both levels built to GDS, the whole sign-off of the slice and then of the top, the B0 ECO and sign-off of both levels, the project's own checks (layout, floorplan, scan shift, four-state, flat timing, IR split, track budget) and the hand-off files |
 | `make flat-timing` | the routed top with all eight routed slices, at SS and FF in both modes |

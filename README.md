@@ -27,11 +27,11 @@ Run records, with layout pictures and report excerpts, are in `runs/`.
 
 | target | limit | rast_slice A0 | rast_slice B0 | rast_top A0 |
 |---|---|---|---|---|
-| setup at SS, 5% OCV | 709 ps, 20 ps uncertainty | +30.3 ps in func at sign-off (W5); +17.5 ps on the flow's extraction (R8) | +20.0 ps at sign-off; +6.3 ps on the flow's extraction (V2) | TOP_SETUP |
-| hold at SS and FF | 5 ps uncertainty (B0 10 ps) | +12.4 ps SS, +2.0 ps FF at sign-off (W5) | +15.0 ps SS, +3.8 ps FF at sign-off (V2) | TOP_HOLD |
-| max transition | 120 ps data (B0 90 ps), 60 ps clock | no data pin over at sign-off, worst 114.3 ps (W5); clock pins 55.5 ps at SS (R8), 32.5 ps at TT (W5) | worst data 81.9 ps at SS; clock pins 32.5 ps at TT (V2) | TOP_SLEW |
+| setup at SS, 5% OCV | 709 ps, 20 ps uncertainty | +30.3 ps in func at sign-off (W5); +17.5 ps on the flow's extraction (R8) | +20.0 ps at sign-off; +6.3 ps on the flow's extraction (V2) | -209.4 ps at sign-off's slack check; -213.3 ps on the flow's extraction; -256.4 ps flat with the slices (R14) |
+| hold at SS and FF | 5 ps uncertainty (B0 10 ps) | +12.4 ps SS, +2.0 ps FF at sign-off (W5) | +15.0 ps SS, +3.8 ps FF at sign-off (V2) | -121.9 ps SS, -122.7 ps FF at sign-off's slack check; -192.7 ps SS, -170.9 ps FF flat (R14) |
+| max transition | 120 ps data (B0 90 ps), 60 ps clock | no data pin over at sign-off, worst 114.3 ps (W5); clock pins 55.5 ps at SS (R8), 32.5 ps at TT (W5) | worst data 81.9 ps at SS; clock pins 32.5 ps at TT (V2) | 1,702 data pins over at SS, worst 346.6 ps, at sign-off; clock edges up to 162.1 ps (R14) |
 | insertion delay | 650 ps at SS | 206.8 to 265.5 ps, 278.7 ps with OCV, over the slice's 250 ps share (R8) | clock tree frozen | 622.1 to 799.3 ps, 839.3 ps with OCV (R14) |
-| skew | 60 ps in a slice, 120 ps in all | 58.6 ps, 93.9 ps with OCV (R8) | clock tree frozen | 177.2 ps at the flip-flops (R14); TOP_FLAT_SKEW |
+| skew | 60 ps in a slice, 120 ps in all | 58.6 ps, 93.9 ps with OCV (R8) | clock tree frozen | 177.2 ps at the flip-flops (R14); 229.1 ps flat across 146,863 flip-flops (R14) |
 | hold buffers | under 7% of cell area | 3.39% (R8) | 3.94% (V2) | 0.63% (R14) |
 | SLVT cells | at most 25% | 6.1% (R8) | 6.7% (V2) | 9.2% (R14) |
 | instances moved by the ECO | at most 3% | | 0 of 66,225 (V2) | |
@@ -67,7 +67,7 @@ Closed:
 
 Open, each listed in `signoff/pending` with its figure:
 
-* The top's route and timing (R14): global route overflows 6.0% of the die around the head and the track budget fails 17 of 34 cuts there; setup, hold, slew, clock and router violations of the top follow. TOP_SIGNOFF_OPEN The rest of the top's whole sign-off (DRC, LVS, IR) was not run on this layout.
+* The top's route and timing (R14): global route overflows 6.0% of the die around the head and the track budget fails 17 of 34 cuts there; setup, hold, slew, clock and router violations of the top follow. Sign-off's slack and electrical checks on R14 give setup -209.4 ps at SS, hold -121.9 ps at SS and -122.7 ps at FF, and 1,702 pins over the transition limit at SS. The rest of the top's whole sign-off (DRC, LVS, IR) was not run on this layout.
 * The top's clock: its registers are clocked 622 to 799 ps at SS once routed, up to about 150 ps apart, while the tree stage balanced them to within 100 ps of the slices' 527 ps (R14).
 * The top's own logic is 75,784 cells against the plan's 28,000 (R11).
 * The slice's insertion delay is over its own 250 ps share of the 650 ps budget (278.7 ps with OCV) and its macro clock lead 1.4 ps short of the flow's aim (R8).

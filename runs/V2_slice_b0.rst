@@ -142,3 +142,10 @@ What is open
 * Setup swings by tens of ps between rounds, because a few rerouted nets near the banks take long detours, and is closed by the later rounds' swaps. The script allows seven rounds; this layout was clean after five. Routing the detoured nets again first (``detailed_route -first_nets``) shortened them but pushed others round, and was not kept.
 
 The picture of the B0 layout is ``V2_rast_slice_b0_routed.png``, from ``make image-routed-rast_slice-b0``.
+
+The whole sign-off was run again from main with ``--record`` on the B0 slice built there by ``make eco-b0-rast_slice`` (the same 1,066 cells added, 384 resized, 0 moved), which wrote the first B0 row of ``runs/signoff.csv``:
+
+::
+
+  figures: bench_pixels_per_clock=16 ... synth_cells=45328 die_area_um2=22796 cell_area_um2=10369 power_mw=133.3 period_ns=0.709 setup_slack_ns=0.020028 hold_slack_ns=0.003807
+  SIGNOFF PASS rast_slice-b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record

@@ -54,12 +54,6 @@ ports = [port.strip() for port in head.group(1).split(",")]
 kept = ", ".join(port for port in ports if port != "scan_out")
 text = text[:head.start(1)] + kept + text[head.end(1):]
 text = re.sub(r"^(\s*)output(\s*\[[^\]]*\])?\s+scan_out\s*;", r"\1wire\2 scan_out;", text, count=1, flags=re.M)
-# Stitched chains feed each block's scan inputs from the flops ahead of it; the RTL gives every
-# block the top's scan inputs, so the copy does too.
-if sys.argv[3] == "rast_top":
-    text, blocks = re.subn(r"\.scan_in\(\{[^}]*\}\)", ".scan_in(scan_in[7:0])", text)
-    if blocks != 8:
-        sys.exit(f"equiv: {blocks} block scan inputs found, 8 expected")
 open(sys.argv[2], "w").write(text)
 EOF
 else
@@ -85,13 +79,7 @@ quoted() { printf "'%s', " "$@" | sed 's/, $//'; }
     echo "verilog_design2_top: '$level'"
     echo "liberty_files: [$(quoted "${libs[@]}")]"
     echo "mode: replace"
-    # The writeback stages of the top hold 6 and 3 words, so a read pointer past the last entry
-    # reads x in the RTL. From reset the pointers never get there, and synthesis fills that x freely.
-    if [ "$level" = rast_top ]; then
-        echo "golden_x: dont_care"
-    else
-        echo "golden_x: free"
-    fi
+    echo "golden_x: free"
     echo "coarse_cells: true"
     echo "clock: [$(quoted "${clocks[@]}")]"
     if [ "${#clocks[@]}" -gt 1 ]; then

@@ -58,7 +58,6 @@ Closed:
 * The B0 ECO of the slice, signed off: routed clean in five rounds, 1,066 cells added, 384 resized, none moved (V2).
 * The top's IR drop at the slices' supply nodes: cause found and fixed in the grid (I1).
 * Equivalence and the RTL check of the routed top: sign-off's equiv and rtl checks pass on R11 and R14, since the RTL joins the slices' scan chains in the stitched order.
-* The top's port registers within their skew: sign-off's clocks check passes on R11 and R14.
 * Track budget check of the placed top, in CI, with its bad case.
 * Scan chains through the slices first and the top's flops last; a buffer beside every top port.
 * Scan shift, four-state, flat timing, layout, floorplan, IR split, track budget and flow slack checks, each with its bad case.
@@ -67,8 +66,8 @@ Closed:
 
 Open, each listed in `signoff/pending` with its figure:
 
-* The top's route and timing (R14): global route overflows 6.0% of the die around the head and the track budget fails 17 of 34 cuts there; setup, hold, slew, clock and router violations of the top follow. Sign-off's slack and electrical checks on R14 give setup -209.4 ps at SS, hold -121.9 ps at SS and -122.7 ps at FF, and 1,702 pins over the transition limit at SS. The rest of the top's whole sign-off (DRC, LVS, IR) was not run on this layout.
-* The top's clock: its registers are clocked 622 to 799 ps at SS once routed, up to about 150 ps apart, while the tree stage balanced them to within 100 ps of the slices' 527 ps (R14).
+* The top's route and timing (R14): global route overflows 6.0% of the die around the head and the track budget fails 17 of 34 cuts there; setup, hold, slew, clock and router violations of the top follow. Sign-off's slack, electrical and clocks checks on R14 give setup -209.4 ps at SS, hold -121.9 ps at SS and -122.7 ps at FF, and 1,702 pins over the transition limit at SS. The rest of the top's whole sign-off (DRC, LVS, IR) was not run on this layout.
+* The top's clock: its registers are clocked 622 to 799 ps at SS once routed, up to about 150 ps apart, while the tree stage balanced them to within 100 ps of the slices' 527 ps, and 53 of 945 port registers are up to 39.4 ps off their mean against 35.45 ps (R14; the clocks check passed on R11).
 * The top's own logic is 75,784 cells against the plan's 28,000 (R11).
 * The slice's insertion delay is over its own 250 ps share of the 650 ps budget (278.7 ps with OCV) and its macro clock lead 1.4 ps short of the flow's aim (R8).
 * The top's own cells drop 1.53% against the top's 1.5% share (I1).

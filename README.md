@@ -57,7 +57,7 @@ Closed:
 * The slice at 2 pixels per clock with its pins on both long edges at three tracks or more, signed off (W5), with a routed clock edge repair in its ECO stage (R8).
 * The B0 ECO of the slice, signed off: routed clean in five rounds, 1,066 cells added, 384 resized, none moved (V2).
 * The top's IR drop at the slices' supply nodes: cause found and fixed in the grid (I1).
-* Equivalence and the RTL check of the routed top: sign-off's equiv and rtl checks pass on R11 and R14, since the RTL joins the slices' scan chains in the stitched order.
+* Equivalence and the RTL check of the routed top: sign-off's equiv and rtl checks pass on R11 and R14, and the project's own proof (`make equiv-rast_top`) gives EQUIVALENT on the routed top of the head of main, since the RTL joins the slices' scan chains in the stitched order.
 * Track budget check of the placed top, in CI, with its bad case.
 * Scan chains through the slices first and the top's flops last; a buffer beside every top port.
 * Scan shift, four-state, flat timing, layout, floorplan, IR split, track budget and flow slack checks, each with its bad case.

@@ -32,3 +32,18 @@ The runs differ in global route by more than the settings explain, so the placem
 
 Of R14's 16,607 markers, 8,380 lie in the west channel and over column 0, 5,535 over column 1 and 2,732 east of it; 2,551 are shorts with a supply net and 3,723 between signal nets.
 The routed picture is ``R14_rast_top_routed.png``.
+
+Sign-off's slack, electrical, clocks, equiv and rtl checks on R14 (``--only``, 54 minutes at 6 threads):
+
+::
+
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          6 of 6 items passed
+  fail setup/func/SS: -0.20943 ns, u_gather.g_row[1].u_row.read_select[0]$_DFFE_PP_/QN to u_gather.fab_wdata[449]$_DFFE_PP_/D; 2217 of 54830 endpoints miss
+  fail hold/func/FF: -0.12269 ns, u_gather.aw_skid_addr[13]$_DFFE_PP_/QN to u_gather.w_skid_data[165]$_DFF_P_/SI; 3783 of 54820 endpoints miss
+  fail slew/func/SS: 1702 pins over; worst rebuffer14541/A 0.3466 ns (at most 0.12)
+  fail port_skew/func/SS/clk: 0.039389 ns (at most 0.03545), u_gather.fab_wdata[255]$_DFFE_PP_/CLK at 0.7156, mean 0.6762; 53 of 945 port registers over
+
+The same checks on R11 passed clocks (port skew within 35.45 ps) and failed setup by 257.3 ps and hold by 120.1 ps at SS.
+The hold misses at FF are scan inputs of the write skid, whose registers sit behind the top's one clock gate and are clocked last (780 to 800 ps at SS on R11).
+Flat timing on R14 (``make flat-timing``): setup -256.4 ps at SS and -71.9 ps at FF in func, hold -192.7 ps at SS and -170.9 ps at FF, skew 229.1 ps over 146,863 flip-flops.

@@ -31,7 +31,7 @@ The M5 estimate gains about 50 ps of setup at SS, but with 30 um clusters the tr
 The runs differ in global route by more than the settings explain, so the placement's own variation is of the same size as these changes, and none of them moves the top near closure: the head's logic still fills the channels around column 0 (track budget: 17 of 34 cuts over 60% on R14).
 
 Of R14's 16,607 markers, 8,380 lie in the west channel and over column 0, 5,535 over column 1 and 2,732 east of it; 2,551 are shorts with a supply net and 3,723 between signal nets.
-The routed picture is ``R14_rast_top_routed.png``.
+The routed picture is ``R14_rast_top_routed.png``; R12 and R13 were laid out in the same scratch build before R14 and their databases were not kept, so they have figures but no picture.
 
 Sign-off's slack, electrical, clocks, equiv and rtl checks on R14 (``--only``, 54 minutes at 6 threads):
 

@@ -360,6 +360,28 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - 0
      - +1,066 cells
      - 22,796 core
+   * - R12
+     - rast_top
+     - 9ea8932
+     - final layout, route not closed (figures only, database not kept)
+     - -213.0
+     - -119,066
+     - -138.7
+     - 5.3% of the die over capacity, up to 149%
+     - 12,886
+     - 113,349
+     - 223,577 core
+   * - R13
+     - rast_top
+     - 73f74a0
+     - final layout, route not closed (figures only, database not kept)
+     - -230.3
+     - -161,866
+     - -125.0
+     - 7.1% of the die over capacity, up to 151%
+     - 36,251
+     - n/a
+     - 223,577 core
    * - R14
      - rast_top
      - 10bde8c

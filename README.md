@@ -9,7 +9,7 @@ The sizing parameter `PIXELS_PER_CLOCK` is 2, so the block retires 16 pixels per
 <img src="runs/R14_rast_top_routed.png" alt="Routed top with its eight slices, run R14" width="480">
 
 The picture is the routed top of run R14, whose route does not close.
-Slice figures come from commit `5518e31` (layout R8) and its whole sign-off W5 at `c1f8002`; the B0 slice's from the ECO of commit `8c0c839` (run V2) and its whole sign-off at `02e5134`; the top's from the flow of commit `10bde8c` (layout R14, whose flow and RTL are unchanged at the head of main) and sign-off's checks on it; the table names the run of each figure.
+Slice figures come from commit `5518e31` (layout R8) and its whole sign-off W5 at `c1f8002`; the B0 slice's from the ECO of commit `8c0c839` (run V2) and its whole sign-off with `--record` on the design of `02e5134` (the commits before that run added run records only); the top's from the flow of commit `10bde8c` (layout R14, whose flow and RTL are unchanged at the head of main) and sign-off's checks on it; the table names the run of each figure.
 
 **The design is not signed off.**
 The slice is signed off: the whole sign-off run W5 gives SIGNOFF PASS (28 checks) on the slice at 2 pixels per clock with its revised pin walls, and its figures are recorded in `runs/signoff.csv`.

@@ -21,7 +21,7 @@ BENCH_PERIOD_NS := $(call design_value,designs/rast_top.json,clocks 0 period_ns)
 CONSTRAINTS_rast_slice := constraints/rast_slice.func.sdc
 CONSTRAINTS_rast_top := constraints/rast_top.func.sdc
 
-# The top is built around the slice as a black box, with the slice's slow view once it exists.
+# The top is built around the slice as a black box, with the slice's slow view, which flow/flow.mk makes first.
 SYNTH_OPTIONS_rast_top := blackbox=rast_slice
 SYNTH_LIB_rast_top := $(BUILD)/rast_slice/views/rast_slice_ss.lib
 

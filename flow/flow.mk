@@ -10,6 +10,10 @@ SLICE_VIEWS := $(BUILD)/rast_slice/views
 SLICE_LEF := $(SLICE_VIEWS)/rast_slice.lef
 SLICE_LIBS := $(foreach corner,$(FLOW_CORNERS),$(SLICE_VIEWS)/rast_slice_$(corner).lib)
 
+# The top's synthesis reads the slice's slow view, so a build from a clean checkout makes the view
+# first; otherwise the top's first netlist would be timed without the slice.
+$(BUILD)/rast_top/synth/inputs.sha256: $(SLICE_VIEWS)/rast_slice_ss.lib
+
 # The top reads the placed slice through its abstract and its timing views.
 FLOW_BLOCKS_rast_slice :=
 FLOW_BLOCKS_rast_top := $(SLICE_LEF) $(SLICE_LIBS)

@@ -128,7 +128,7 @@ A slice's registers are clocked the latency of its timing view (about 205 ps at 
 The tree builder balances no gated branch against the rest of its tap, so each clock gate's registers are measured too: an early gate gets delay cells ahead of it and a late one moves up its tap's tree.
 The first tree, built from the southwest pin by the tree builder alone, clocked the top's flip-flops at 629 to 676 ps, over the 650 ps limit (run R4).
 With the trunk, the slices' registers are clocked at 478 to 481 ps and the top's register groups at 489 to 567 ps at the clock tree stage, but the routed trunk and trees detour through the overflowed spine, and the top's flip-flops are clocked at 594 to 721 ps after routing, 162 ps apart across the hierarchy (runs R7 and F2).
-The gather's beat buffers and the chain stages' word queues load through enables rather than clock gates, because each gate's tree spread over its region and clocked its registers up to 350 ps after the rest (runs R7 and R9).
+The gather's beat buffers, its write data skid and the chain stages' word queues load through enables rather than clock gates, because each gate's tree spread over its region and clocked its registers up to 350 ps after the rest (runs R7 and R9), and the skid's gate clocked it last in run R14.
 The chain stages in the outer channels hang on register taps where each vertical channel meets an outer channel, fed by inverter pairs down the channel from the column's tap.
 With the revised floorplan the slices' registers are clocked at 528 ps and the top's register trees at 534 to 651 ps at the clock tree stage, the late ones under the head's taps; after routing through the overflowed channels around column 0 the top's flip-flops reach 872 ps (run R10).
 

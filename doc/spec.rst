@@ -298,23 +298,29 @@ Each buffer's depth follows from the loop it covers, at one word per cycle for e
 ==========================  ==============================================================  ======  ==================
 buffer                      loop it covers                                                  cycles  depth
 ==========================  ==============================================================  ======  ==================
-head beat buffer, each row  word over the corner hop (1), the head's beat assembly, address  10      6 beats (12 words)
-                            issue and burst pairing (8), slot back over the corner hop (1)
+head beat buffer, each row  word over the corner hop (1), the head's beat assembly, address  10      5 beats (10 words)
+                            issue and burst pairing (8), slot back over the corner hop (1)  +1      and the row output
+                            with one cycle more through the row output stage                        stage's one beat
 chain stage, columns 1-3    word credit from the head to column 3 and the word back, less   21      3 words
-                            the head's 12 words, shared by the four stages
+                            the head's words, shared by the four stages
 chain stage, column 0       as above, and one word of margin for the loop of column 0      15      4 words
 write data skid             one beat taken in the cycle that ``fab_wready`` falls           1       one beat
 write address skid          the same for ``fab_awready``                                    1       one address
 ==========================  ==============================================================  ======  ==================
 
-Column ``c`` returns a credited word to the head after ``7 + 2c`` cycles, and the head adds eight cycles from a word's arrival to the return of its room.
-So a pass of column ``c`` needs ``15 + 2c`` words of credit.
-It may credit the head's 12 words, its own stage whole and every stage west of it one word short, which is ``15 + 2c`` words with three words in every stage, so every column's loop is covered exactly.
+Column ``c`` returns a credited word to the head after ``7 + 2c`` cycles.
+The head adds six cycles from a word's arrival to the return of its room, since the row output stage takes a beat out of the buffer one beat, two cycles, before the port would.
+So a pass of column ``c`` needs ``13 + 2c`` words of credit.
+It may credit the head's 10 words, its own stage whole and every stage west of it one word short, which is ``13 + 2c`` words with three words in every stage, so every column's loop is covered exactly.
 The hop between two stages needs only two slots for its own loop, so the third word of a stage pays for the two cycles that its column adds.
 With exactly three words everywhere the bench's ``test=store`` took 1% more cycles than with a word to spare, so column 0's stage holds four.
 An earlier sizing kept six words at column 0 and two at the other columns; it covers the same loops but puts the chain's storage beside the head, where the channels around column 0 are full.
-The beat buffer needs one beat more than its loop, since with five beats ``test=store`` lost 0.6% of the write port's cycles.
-With the depths of the table, ``test=store`` takes at most 127 cycles from the first to the last beat of a tile pass, the write port carries a beat in 99.4% of the cycles in which two passes are open, and the whole test takes the same 11,537 cycles as with the earlier sizing.
+
+The row output stage sits between each row's beat buffer and the port multiplexers, so the buffer's read multiplexer and the port's row and skid multiplexers each get a cycle over the head's channels.
+It loads whenever it is empty or its beat leaves, and the head takes beats from the stages in address order.
+The write data skid loads whenever it is empty, so it needs no clock gate and its registers share the head's clock tree.
+Without the stage the beat buffer needed six beats, since with five ``test=store`` lost 0.6% of the write port's cycles.
+With the stage and five beats, the same storage, ``test=store`` takes at most 126 cycles from the first to the last beat of a tile pass, the write port carries a beat in every cycle in which two passes are open, and the whole test takes 11,565 cycles, 0.2% more than the 11,537 of six beats without the stage.
 
 Resets
 ------

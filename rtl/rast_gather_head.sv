@@ -8,7 +8,6 @@ module rast_gather_head
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 scan_en,
 
   // FRAME
   input  logic [ADDR_W-1:0]    color_base,
@@ -173,16 +172,49 @@ module rast_gather_head
       aw_take[aw_row] = 1'b1;
   end
 
+  // ROW OUTPUT STAGES
+  // Each row's next beat waits in a register stage of its own between the row's beat buffer and
+  // the port, so the buffer's read multiplexer and the port's row and skid multiplexers each
+  // take a cycle of their own over the head's channels. A stage loads whenever it is empty or
+  // its beat leaves, so its enable does not wait for the row's beat, and the row counts its beat
+  // as taken when the stage takes it.
+  logic [1:0]   q_valid;
+  logic [511:0] q_data [2];
+  logic [63:0]  q_strb [2];
+  logic [1:0]   q_last;
+  logic [1:0]   q_take;
+  logic [1:0]   q_load;
+
+  for (genvar r = 0; r < 2; r++) begin : g_stage
+    assign q_load[r] = !q_valid[r] || q_take[r];
+    assign w_take[r] = w_want[r] && q_load[r];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        q_valid[r] <= 1'b0;
+      else if (q_load[r])
+        q_valid[r] <= w_want[r];
+    end
+
+    always_ff @(posedge clk) begin
+      if (q_load[r]) begin
+        q_data[r] <= row_w_data[r];
+        q_strb[r] <= row_w_strb[r];
+        q_last[r] <= row_w_last[r];
+      end
+    end
+  end
+
   // The head row selects the 1,154 port and skid multiplexers, so it comes straight from a
   // register that always holds order_row[order_rd]: the entry that the read pointer moves to,
   // or the row being queued into that entry in the same cycle.
   logic [1:0] order_rd_next;
   logic       order_pop;
 
-  assign order_pop = w_push && row_w_last[head_row];
+  assign order_pop = w_push && q_last[head_row];
   assign order_rd_next = order_rd + 2'(order_pop);
 
-  // Both outcomes are formed ahead of the pop, which comes late from the rows' data valids.
+  // Both outcomes are formed ahead of the pop, which comes late from the stages' valids.
   logic head_if_stay;
   logic head_if_pop;
 
@@ -195,13 +227,13 @@ module rast_gather_head
     else
       head_row <= order_pop ? head_if_pop : head_if_stay;
   end
-  assign w_push = order_count != 3'd0 && w_want[head_row] && !w_skid_valid
-                  && (row_w_last[head_row] || address_credit != 3'd0);
+  assign w_push = order_count != 3'd0 && q_valid[head_row] && !w_skid_valid
+                  && (q_last[head_row] || address_credit != 3'd0);
 
   always_comb begin
-    w_take = '0;
+    q_take = '0;
     if (w_push)
-      w_take[head_row] = 1'b1;
+      q_take[head_row] = 1'b1;
   end
 
   // Registered, so fab_awready reaches only the address port; a beat may wait one cycle longer.
@@ -240,7 +272,7 @@ module rast_gather_head
       if (response)
         response_rd <= response_rd + 5'd1;
       response_count <= response_count + 6'(aw_push) - 6'(response);
-      address_credit <= address_credit + 3'(aw_accepted) - 3'(w_push && !row_w_last[head_row]);
+      address_credit <= address_credit + 3'(aw_accepted) - 3'(w_push && !q_last[head_row]);
     end
   end
 
@@ -299,25 +331,20 @@ module rast_gather_head
 
   always_ff @(posedge clk) begin
     if (w_load) begin
-      fab_wdata <= w_skid_valid ? w_skid_data : row_w_data[head_row];
-      fab_wstrb <= w_skid_valid ? w_skid_strb : row_w_strb[head_row];
-      fab_wlast <= w_skid_valid ? w_skid_last : w_push && row_w_last[head_row];
+      fab_wdata <= w_skid_valid ? w_skid_data : q_data[head_row];
+      fab_wstrb <= w_skid_valid ? w_skid_strb : q_strb[head_row];
+      fab_wlast <= w_skid_valid ? w_skid_last : w_push && q_last[head_row];
     end
   end
 
-  logic w_skid_clk;
-
-  rast_clock_gate u_w_skid_gate (
-    .clk     (clk),
-    .enable  (w_push),
-    .test_en (scan_en),
-    .gclk    (w_skid_clk)
-  );
-
-  always_ff @(posedge w_skid_clk) begin
-    w_skid_data <= row_w_data[head_row];
-    w_skid_strb <= row_w_strb[head_row];
-    w_skid_last <= row_w_last[head_row];
+  // The skid loads in every cycle in which it is empty, so its enable is its own valid and its
+  // registers share the head's clock tree; it holds a beat only once w_skid_valid is set.
+  always_ff @(posedge clk) begin
+    if (!w_skid_valid) begin
+      w_skid_data <= q_data[head_row];
+      w_skid_strb <= q_strb[head_row];
+      w_skid_last <= q_last[head_row];
+    end
   end
 
   // ===========================================================================
@@ -371,6 +398,12 @@ module rast_gather_head
     if (rst_n && check_key == 32'hA5C3_A5C3 && order_count != 3'd0) begin
       assert (head_row == order_row[order_rd])
         else $error("registered head row differs from the order queue");
+    end
+    if (rst_n && check_key == 32'hA5C3_A5C3) begin
+      assert ((q_take & ~q_valid) == 2'b00)
+        else $error("beat taken from an empty row output stage");
+      assert (!(w_skid_valid && w_push))
+        else $error("beat pushed while the write skid is full");
     end
     if (rst_n && response && check_key == 32'hA5C3_A5C3) begin
       assert (response_count != 6'd0)

@@ -426,7 +426,7 @@ module rast_top
   // WRITEBACK GATHER
   // ===========================================================================
   // Beats buffered per row at the head, and words queued by each chain stage
-  localparam int HEAD_ENTRIES = 6;
+  localparam int HEAD_ENTRIES = 5;
   localparam int HEAD_STAGE_DEPTH = 4;
   localparam int STAGE_DEPTH = 3;
 
@@ -446,7 +446,6 @@ module rast_top
   ) u_gather (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
     .color_base     (color_base),
     .color_pitch    (color_pitch),
     .depth_base     (depth_base),

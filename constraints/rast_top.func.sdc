@@ -56,6 +56,15 @@ set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 390 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 
+# Scan setup in functional mode
+# With scan_en at 0 no slice selects its scan inputs, so the chains between the scan ports and the
+# slices carry nothing here and their setup is timed in the shift mode alone. Hold stays, as it
+# holds in both modes. The equivalence proof of the routed netlist with scan_en at 0 against the
+# RTL, whose slices read no scan input, shows that these paths reach no register or port.
+set_false_path -setup -from $core_scan_in
+set_false_path -setup -to $core_scan_out
+set_false_path -setup -to [get_pins {g_slice*/scan_in*}]
+
 # RING_CLK INTERFACES
 set ring [at_mean_arrival ring_clk]
 

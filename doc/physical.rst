@@ -109,6 +109,12 @@ The slice's own budgets follow from them:
 * Spine ports (``bin_``, ``rec_``, ``cfg_``, ``wb_``, ``stat_``): the spine register beside the slice, with a clock-to-output of about 100 ps at SS with derate, 30 ps of channel wire and one repeater, and 30 ps of clock offset, so 160 ps.
 * Core reset: the synchronizer at the head reaches every slice in one cycle through a buffer tree across the top, about 650 um of repeated wire (350 ps at SS) and 50 ps of clock offset, so 400 ps.
 
+The synchronizer sits at the middle of the spine, so the slices' reset crosses at most half the die.
+With its repeaters spaced for the lower layers it reached the east slices 220 ps past this budget (run H2), so the top routes that net on M6 and M7.
+
+The scan ports and the slices' scan pins have no budget in the functional mode: with ``scan_en`` at 0 no slice selects its scan inputs, so their setup is timed in the shift mode alone and only their hold in both.
+The equivalence proof of the routed top with ``scan_en`` at 0 stands for this exception, since the RTL's slices read no scan input.
+
 Clock tree
 ----------
 

@@ -1121,3 +1121,51 @@ proc build_ready_trees {} {
     }
   }
 }
+
+# SLICE RESET ON THE UPPER LAYERS
+# The slices' reset runs from the synchronizer at the middle of the die to all eight slices in one
+# cycle, within the slices' 400 ps input budget. Repair spaced its repeaters for the lower layers,
+# about 20 um apart, and the reset reached the east slices 220 ps late. The buffers that placement
+# put on it go, and the net takes the upper layers, so that repair and the routers keep it there
+# and new buffers on it inherit them.
+set upper_layer_pins {g_slice*/rst_n}
+set upper_layers M6-M7
+
+proc buffer_root {net} {
+  while 1 {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq {}} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc route_upper_nets {} {
+  global upper_layer_pins upper_layers
+  set roots [dict create]
+  foreach pattern $upper_layer_pins {
+    foreach pin [get_pins $pattern] {
+      set net [buffer_root [[sta::sta_to_db_pin $pin] getNet]]
+      dict set roots [$net getName] [get_full_name $pin]
+    }
+  }
+  dict for {name pin} $roots {
+    lassign [flat_loads [[ord::get_db_block] findNet $name]] loads buffers
+    if {[llength $buffers] > 0} {
+      remove_buffers [lmap inst $buffers {$inst getName}]
+    }
+    set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+    {*}$::env(PNR_NET_LAYERS) $upper_layers [get_nets [$net getName]]
+    puts "upper layers: [$net getName], [llength $loads] loads on $upper_layers, [llength $buffers] placement buffers removed"
+  }
+}

@@ -13,6 +13,9 @@ estimate_parasitics -placement
 if {[info procs build_ready_trees] ne {}} {
   build_ready_trees
 }
+if {[info procs route_upper_nets] ne {}} {
+  route_upper_nets
+}
 repair_design
 
 # A level that fenced its logic legalizes it in the fences first.

@@ -2,6 +2,8 @@ source [file join [file dirname [info script]] common.tcl]
 set corner $::env(FLOW_CORNER)
 open_tree_stage 12_final $corner
 read_spef $::env(FLOW_FINAL)/$level.spef
+# Port budgets count from the mean clock arrival, which is taken again on the extracted wires.
+read_sdc $::env(FLOW_SDC)
 set report $results/reports/12_final_timing_[string tolower $corner].rpt
 
 # SUMMARY

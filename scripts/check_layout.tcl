@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 open_tree_stage 12_final SS
 read_spef $::env(FLOW_FINAL)/$level.spef
+# Port budgets count from the mean clock arrival, which is taken again on the extracted wires.
+read_sdc $::env(FLOW_SDC)
 set block [ord::get_db_block]
 set failed 0
 

@@ -221,24 +221,11 @@ module rast_gather_head
   assign head_if_stay = (aw_push && order_wr == order_rd) ? aw_row : order_row[order_rd];
   assign head_if_pop = (aw_push && order_wr == order_rd + 2'd1) ? aw_row : order_row[order_rd + 2'd1];
 
-  // Each 64 bits of the port and skid multiplexers take their own copies of the head row and of
-  // the skid's valid, so no select register fans out over all 1,154 of them.
-  localparam int GROUPS = 9;                 // eight 64-bit groups of data, then strobes and last
-
-  logic              head_row_next;
-  logic [GROUPS-1:0] head_row_copy;
-  logic [GROUPS-1:0] skid_full_copy;
-
-  assign head_row_next = order_pop ? head_if_pop : head_if_stay;
-
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       head_row <= 1'b0;
-      head_row_copy <= '0;
-    end else begin
-      head_row <= head_row_next;
-      head_row_copy <= {GROUPS{head_row_next}};
-    end
+    else
+      head_row <= order_pop ? head_if_pop : head_if_stay;
   end
   assign w_push = order_count != 3'd0 && q_valid[head_row] && !w_skid_valid
                   && (q_last[head_row] || address_credit != 3'd0);
@@ -328,53 +315,34 @@ module rast_gather_head
 
   assign w_load = !fab_wvalid || fab_wready;
 
-  logic w_skid_next;
-
-  always_comb begin
-    w_skid_next = w_skid_valid;
-    if (w_load)
-      w_skid_next = 1'b0;
-    else if (w_push)
-      w_skid_next = 1'b1;
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fab_wvalid <= 1'b0;
       w_skid_valid <= 1'b0;
-      skid_full_copy <= '0;
     end else begin
       if (w_load)
         fab_wvalid <= w_skid_valid || w_push;
-      w_skid_valid <= w_skid_next;
-      skid_full_copy <= {GROUPS{w_skid_next}};
-    end
-  end
-
-  // The skid loads in every cycle in which it is empty, so its enable is its own valid and its
-  // registers share the head's clock tree; it holds a beat only once w_skid_valid is set.
-  for (genvar g = 0; g < GROUPS - 1; g++) begin : g_port
-    always_ff @(posedge clk) begin
       if (w_load)
-        fab_wdata[64*g +: 64] <= skid_full_copy[g] ? w_skid_data[64*g +: 64] : q_data[head_row_copy[g]][64*g +: 64];
-    end
-
-    always_ff @(posedge clk) begin
-      if (!skid_full_copy[g])
-        w_skid_data[64*g +: 64] <= q_data[head_row_copy[g]][64*g +: 64];
+        w_skid_valid <= 1'b0;
+      else if (w_push)
+        w_skid_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (w_load) begin
-      fab_wstrb <= skid_full_copy[GROUPS-1] ? w_skid_strb : q_strb[head_row_copy[GROUPS-1]];
+      fab_wdata <= w_skid_valid ? w_skid_data : q_data[head_row];
+      fab_wstrb <= w_skid_valid ? w_skid_strb : q_strb[head_row];
       fab_wlast <= w_skid_valid ? w_skid_last : w_push && q_last[head_row];
     end
   end
 
+  // The skid loads in every cycle in which it is empty, so its enable is its own valid and its
+  // registers share the head's clock tree; it holds a beat only once w_skid_valid is set.
   always_ff @(posedge clk) begin
-    if (!skid_full_copy[GROUPS-1]) begin
-      w_skid_strb <= q_strb[head_row_copy[GROUPS-1]];
+    if (!w_skid_valid) begin
+      w_skid_data <= q_data[head_row];
+      w_skid_strb <= q_strb[head_row];
       w_skid_last <= q_last[head_row];
     end
   end
@@ -436,8 +404,6 @@ module rast_gather_head
         else $error("beat taken from an empty row output stage");
       assert (!(w_skid_valid && w_push))
         else $error("beat pushed while the write skid is full");
-      assert (head_row_copy == {GROUPS{head_row}} && skid_full_copy == {GROUPS{w_skid_valid}})
-        else $error("port select copies differ from their source");
     end
     if (rst_n && response && check_key == 32'hA5C3_A5C3) begin
       assert (response_count != 6'd0)

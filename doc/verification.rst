@@ -136,7 +136,9 @@ run                         what it covers                                      
                             then 24 bins, so that slots are freed and taken again, with a bin of 257 to
                             262 records on every slice, then one bin of one record with the record read
                             inside and 300 cycles after the clear pass, whose BUSY_CYCLES must keep one
-                            offset to the span from the first read to the last write beat
+                            offset to the span from the first read to the last write beat, and the same
+                            pair again behind six empty bins, so that slice 3 renders the record, with
+                            the late record 2000 cycles after the read, once the other slices are idle
 ``test=store``              depth store with all slices writing at once and the writeback figures, then  11,452  11,396
                             depth store on and off and depth write off on a 100 by 70 surface
 ``test=functions``          the eight depth functions, blend equations 0 to 7 on color and alpha, all    30,558  22,276
@@ -320,9 +322,11 @@ gather head's address credit, bit 1 inverted      open: it lets write data move 
                                                   address
 core reset stretch, copy 0 held stuck at 1        open: ``test=reset_sweep`` caught the head's     not tried
 (``rast_reset_sync``)                             copy in an earlier draw, not this one
-front end's busy without the record store,        open: the BUSY_CYCLES offset check of            not tried
-slice 3 (``rast_front``)                          ``test=frames`` uses a one-bin frame, which
-                                                  only slice 0 renders
+front end's busy without the record store,        caught by ``test=frames``: the BUSY_CYCLES       fails ``test=frames`` at 2
+slice 3 (``rast_front``)                          offset check now also runs on frames 8 and 9,    and at 4 (offset -4 with
+                                                  where slice 3 renders the lone record behind     the record in the clear
+                                                  six empty bins, and its busy shows a break of    pass, -7 after it), which
+                                                  three cycles when the record arrives late        passes on the design
 record store's last-record flag with its load     equivalent by the argument given for the         not tried
 condition inverted, slice 2                       flag loaded on the wrong edge in the earlier
 (``rast_record_store``)                           draw: a read is never issued on two edges in a
@@ -338,5 +342,5 @@ A check that catches this mutant needs a return order in which the first quad of
 Two branches of the writeback row are never taken: a tile position pushed on the same edge as a pop while exactly one position is queued (``rast_wb_row``, the ``tile_push && tile_count == 1`` arm of the pop).
 No run yet brings a slice's next tile announcement into the row on the edge its only queued tile leaves.
 
-BUSY_CYCLES is checked exactly only as the offset between two one-bin frames, and loosely elsewhere.
+BUSY_CYCLES is checked exactly only as the offset between the two frames of a pair with one record, on slices 0 and 3, and loosely elsewhere.
 The bench checks idle link outputs from ten cycles into a long reset, which is looser than the interface note's third edge after assertion and fourth after release.

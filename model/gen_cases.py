@@ -506,6 +506,12 @@ def case_frames():
     record = triangle(rng, 16)
     for _ in range(2):
         case.add_frame(frame, [(1, 1, [record])], 64, 64)
+
+    # The same record behind six empty bins, so that slice 3 renders it while slices 0 to 2 only
+    # clear and write back their tiles. The bench runs this one twice as well.
+    bins = [(x, y, []) for x, y in tiles(4, 2)[:6]] + [(2, 1, [record])]
+    for _ in range(2):
+        case.add_frame(frame, bins, 128, 64)
     return case
 
 

@@ -1291,21 +1291,27 @@ module rast_tb;
     set_fabric(100, 100, 2);
     run_frame(5);
 
-    check_busy_span();
+    check_busy_span(6, 0, 300);
+    check_busy_span(8, 3, 2000);
   endtask
 
   // A slice holds its bin without a break from the frame's clear pass to its last writeback word,
   // whether the record arrives inside the clear pass or long after it. BUSY_CYCLES therefore keeps
-  // one distance to the span from the frame's first read to its last write beat.
-  task automatic check_busy_span();
+  // one distance to the span from the frame's first read to its last write beat. The pair of
+  // frames from FIRST renders one record on SLICE, and LATE must outlast the other slices' writeback.
+  task automatic check_busy_span(input int first, input int slice, input int late);
     longint span [2];
     longint offset [2];
+    int lone_bin;
+    lone_bin = 2 * slice;
     set_fabric(100, 100, 0);
     set_shaders(SHADER_ORDERED, 100, 0, 2, 2);
     for (int variant = 0; variant < 2; variant++) begin
       longint last_beat;
-      u_memory.record_latency = variant == 0 ? 0 : 300;
-      run_frame(6 + variant);
+      u_memory.record_latency = variant == 0 ? 0 : late;
+      run_frame(first + variant);
+      if (!link_took(slice, lone_bin))
+        fail($sformatf("frames: frame %0d not rendered on slice %0d", first + variant, slice));
       last_beat = 0;
       foreach (u_memory.tile_last[tile])
         if (u_memory.tile_last[tile] > last_beat)
@@ -1314,12 +1320,12 @@ module rast_tb;
       offset[variant] = longint'(busy_cycles) - span[variant];
     end
     u_memory.record_latency = 0;
-    $display("frames: BUSY_CYCLES less the span from first read to last write beat: %0d with the record in the clear pass, %0d after it",
-             offset[0], offset[1]);
+    $display("frames: slice %0d, BUSY_CYCLES less the span from first read to last write beat: %0d with the record in the clear pass, %0d after it",
+             slice, offset[0], offset[1]);
     if (span[1] < span[0] + 200)
-      fail("frames: the late record did not delay the frame");
+      fail($sformatf("frames: the late record did not delay the frame on slice %0d", slice));
     if (offset[0] != offset[1])
-      fail("frames: BUSY_CYCLES shows a break in a slice's busy time");
+      fail($sformatf("frames: BUSY_CYCLES shows a break in slice %0d's busy time", slice));
   endtask
 
   task automatic test_store();

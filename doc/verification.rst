@@ -126,7 +126,8 @@ run                         what it covers                                      
                             nodes' ring traffic
 ``test=hazard``             single-quad records at equal and adjacent positions close together, shader   8,206   7,783
                             returns held and sent back newest first with gaps of 0 to 3 cycles, then
-                            one-record bins with the shader at its minimum latency of one cycle
+                            one-record bins with the shader at its minimum latency of one cycle, then
+                            every position of every slice twice in a row, returned after 12 cycles
 ``test=directed``           the scoreboard and early-depth models' counterexamples, below                30,135  24,501
 ``test=frames``             register reset values, unused bits, unknown and read-only registers, the     19,804  19,635
                             first frame after reset, a start and frame register writes while busy
@@ -293,12 +294,12 @@ registered read valid stuck at 1                  Slot 2 then also loads while t
                                                   paused there; the runs show no such pause, even  scratch ``write_stall``
                                                   with the write port held off in ``write_stall``  with the workload frame
                                                                                                    added under the stalls
-scoreboard pending bit of position 0x8D never     open: the second quad at a position waits        caught by ``test=hazard``
-set (``rast_scoreboard``, line 152, the row 8     behind this bit only when it reaches the         and ``test=return_burst``
-compare of column 13)                             scoreboard's head while the first is still out,  when the whole row 8 is
-                                                  and only ``test=hazard`` and                     hit (positions 0x88 and
-                                                  ``test=return_burst`` make that happen, at       0x80); survives every run
-                                                  positions other than 0x8D                        for 0x8D alone
+scoreboard pending bit of position 0x8D never     caught by ``test=hazard``, frame 3: every        fails ``test=hazard`` at 2
+set (``rast_scoreboard``, line 152, the row 8     slice renders every position twice in a row,     and at 4 on every link
+compare of column 13)                             with the shader returning in order after 12      (quad at 8d offered while
+                                                  cycles, so the second quad reaches the           a quad at that position
+                                                  scoreboard's head while the first is out, and    is outstanding), applied
+                                                  the link check sees it offered                   to every slice
 ================================================  ===============================================  ==========================
 
 The quick sign-off run of the top at the same commit caught 26 of 30 of its main draw, with one more proved equivalent, and 18 of 20 of its control draw, so its main draw is at its bar.
@@ -334,10 +335,12 @@ condition inverted, slice 2                       flag loaded on the wrong edge 
                                                   on the edge before an issue
 ================================================  ===============================================  ==========================
 
-For the scoreboard we tried a fourth hazard frame with every position of every slice rendered twice, the second quad one record behind the first quad of the next position, with the shader returning in order after 16 and then 32 cycles.
-It still passed with the mutant, because each second quad reached the scoreboard's head only after its first quad had returned: the chain of held quads runs at one position per 53 cycles with a 32-cycle return latency, so the blend delay and not the pending bit sets the pace.
-That frame was left out of the bench.
-A check that catches this mutant needs a return order in which the first quad of each position stays out while the quads ahead of the second one return, for example newest first within a position pair.
+For the scoreboard we first tried a hazard frame with every position of every slice rendered twice, the second quad one record behind the first quad of the next position, with the shader returning in order after 16 and then 32 cycles.
+It passed with the mutant, because each second quad reached the scoreboard's head only after its first quad had returned.
+The chain of held quads ran at one position per 53 cycles with a 32-cycle return latency, so the blend delay and not the pending bit set the pace.
+Frame 3 of ``test=hazard`` now puts the two quads of a position on consecutive records instead, so that nothing stands between them in the scoreboard.
+Every second quad then waits at the head for its first quad's blend, and the run requires that all 2048 of them are taken within 16 cycles of that return, so the frame cannot lose its point.
+The frame adds about 9,000 core cycles to the run.
 
 Two branches of the writeback row are never taken: a tile position pushed on the same edge as a pop while exactly one position is queued (``rast_wb_row``, the ``tile_push && tile_count == 1`` arm of the pop).
 No run yet brings a slice's next tile announcement into the row on the edge its only queued tile leaves.

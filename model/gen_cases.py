@@ -459,6 +459,22 @@ def case_hazard():
     for x, y in tiles(4, 4):
         one.append((x, y, [triangle(rng, rng.choice((4, 8, 24)), (0x40000000, 0x80000000))]))
     case.add_frame(frame, one, 128, 128)
+
+    # Every position of every slice twice in a row: bin 2k holds quad rows 0 to 7 and bin 2k+1
+    # rows 8 to 15, each quad followed by a second one at its position.
+    frame = Frame(clear_color=0x3C5A7896, clear_depth=0x60000000, depth_function=7, depth_write=1,
+                  blend=blend_word(1, 6, 7, 9, 4, 0, 0))
+    pairs = []
+    for number, (x, y) in enumerate(tiles(4, 4)):
+        rows = range(0, 8) if number % 2 == 0 else range(8, 16)
+        records = []
+        for qy in rows:
+            for qx in range(16):
+                z = rng.randint(0x20000000, 0xE0000000)
+                records.append(quad_record(qx, qy, 0xF, z))
+                records.append(quad_record(qx, qy, 0xF, z + 0x100))
+        pairs.append((x, y, records))
+    case.add_frame(frame, pairs, 128, 128)
     return case
 
 

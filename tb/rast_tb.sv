@@ -1196,6 +1196,8 @@ module rast_tb;
   task automatic test_hazard();
     longint reordered;
     longint adjacent;
+    longint earlier;
+    longint waited;
     load_case("hazard");
     set_fabric(70, 80, 8);
     set_shaders(SHADER_REORDER, 100, 0, 1, 1);
@@ -1211,6 +1213,15 @@ module rast_tb;
     set_fabric(100, 100, 0);
     set_shaders(SHADER_MINIMUM, 100, 0, 0, 0);
     run_frame(2);
+
+    // every position twice in a row, the second quad waiting at the scoreboard's head
+    set_shaders(SHADER_ORDERED, 100, 0, 12, 12);
+    earlier = shader_count(COUNT_REUSED, 0);
+    run_frame(3);
+    waited = shader_count(COUNT_REUSED, 0) - earlier;
+    $display("hazard: %0d of 2048 second quads taken within 16 cycles of the first one's return", waited);
+    if (waited < 2048)
+      fail("hazard: a second quad did not wait at the scoreboard's head for the first one");
   endtask
 
   task automatic check_registers();

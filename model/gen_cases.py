@@ -959,6 +959,10 @@ def case_sweep():
                   blend=blend_word(1, 6, 7, 1, 7, 0, 0))
     records = [triangle(rng, 8, (0, 0x3F000000)), triangle(rng, 16, (0, 0x3F000000))]
     case.add_frame(frame, [(1, 0, records)], 64, 32)
+
+    # Records stream to every slice for a long time, to be cut by one-cycle resets.
+    bins = [(x, y, [triangle(rng, 4, (0, 0x3F000000)) for _ in range(64)]) for x, y in tiles(4, 4)]
+    case.add_frame(frame, bins, 128, 128)
     return case
 
 

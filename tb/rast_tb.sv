@@ -1539,6 +1539,42 @@ module rast_tb;
       end
     end
 
+    // One-cycle core resets while records stream to the slices. A reset that is caught must
+    // reach the head and the slices alike, or a slice that leaves it first takes a stale word
+    // from the record spine.
+    configure(1);
+    for (int step = 0; step < 6; step++) begin
+      int streamed;
+      refill(1);
+      start_frame(1);
+      repeat (60 + 97 * step) @(posedge clk);
+      core_reset(1, 0.75);
+      streamed = 0;
+      foreach (u_memory.read_cycle[word])
+        if (u_memory.read_cycle[word] >= reset_cycle - 16 && u_memory.read_cycle[word] < reset_cycle)
+          streamed++;
+      if (streamed == 0)
+        fail("sweep: a one-cycle reset came with no records streaming");
+      repeat (20) @(posedge ring_clk);
+      wait_idle(6000, "sweep: core reset of 1 cycle with records streaming");
+      ring_read(REG_ERROR_FLAGS, flags);
+      $display("sweep: core reset of 1 cycle from cycle %0d, %0d words read in the 16 cycles before it, %s",
+               reset_cycle, streamed, flags == 0 ? "missed" : "caught");
+      if (flags != 32'h10 && flags != 32'h0)
+        fail($sformatf("sweep: ERROR_FLAGS %h after a core reset of 1 cycle with records streaming", flags));
+      if (flags != 0)
+        ring_write(REG_ERROR_FLAGS, flags, 1'b0);
+      if (flags == 0) begin
+        frame_end_cycle = cycle;
+        check_frame(1);
+      end
+      u_memory.frame_active = 1'b0;
+      refill(1);
+      start_frame(1);
+      wait_frame(20000);
+      check_frame(1);
+    end
+
     // ring resets of 1 to 6 cycles while idle and in a frame, with other nodes' traffic
     u_ring.traffic_percent = 30;
     for (int width = 1; width <= 6; width++) begin

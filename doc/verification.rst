@@ -111,25 +111,25 @@ The models check the ports all the time:
 Runs
 ----
 
-The core cycles are those of the last ``make bench`` at commit ``560c439``, at 2 pixels per clock and in the build at 4.
+The core cycles are those of the last ``make bench`` at commit ``89ee659``, at 2 pixels per clock and in the build at 4.
 
 ==========================  ===========================================================================  ======  ======
 run                         what it covers                                                               at 2    at 4
 ==========================  ===========================================================================  ======  ======
 ``test=workload``           16 bins of 12 full-cover records, two on every slice, fabric and shaders     13,825  7,684
                             always ready, pixel throughput figure and result image
-``test=random +seed=1``     seeds 1 and 2 (``+seeds=2``), each from its own power-on: three frames each  29,487  23,149
+``test=random +seed=1``     seeds 1 and 2 (``+seeds=2``), each from its own power-on: three frames each  29,544  23,262
 ``+seeds=2``                of random triangles, clipped regions, full regions and extreme planes,
                             random depth function, blend and clear values, surfaces with width and
                             height not multiples of 32, tiles beyond the width, random ready and
                             latency on the fabric and the shader links, returns in random order, other
                             nodes' ring traffic
-``test=hazard``             single-quad records at equal and adjacent positions close together, shader   8,206   7,783
+``test=hazard``             single-quad records at equal and adjacent positions close together, shader   17,621  16,354
                             returns held and sent back newest first with gaps of 0 to 3 cycles, then
                             one-record bins with the shader at its minimum latency of one cycle, then
                             every position of every slice twice in a row, returned after 12 cycles
-``test=directed``           the scoreboard and early-depth models' counterexamples, below                30,135  24,501
-``test=frames``             register reset values, unused bits, unknown and read-only registers, the     19,804  19,635
+``test=directed``           the scoreboard and early-depth models' counterexamples, below                30,135  24,417
+``test=frames``             register reset values, unused bits, unknown and read-only registers, the     24,128  24,044
                             first frame after reset, a start and frame register writes while busy
                             (rejected, the start flagged), two frames back to back with other clear
                             color, clear depth and depth function and a partly covered first bin on
@@ -140,32 +140,35 @@ run                         what it covers                                      
                             offset to the span from the first read to the last write beat, and the same
                             pair again behind six empty bins, so that slice 3 renders the record, with
                             the late record 2000 cycles after the read, once the other slices are idle
-``test=store``              depth store with all slices writing at once and the writeback figures, then  11,452  11,396
+``test=store``              depth store with all slices writing at once and the writeback figures, then  11,565  11,565
                             depth store on and off and depth write off on a 100 by 70 surface
-``test=functions``          the eight depth functions, blend equations 0 to 7 on color and alpha, all    30,558  22,276
+``test=functions``          the eight depth functions, blend equations 0 to 7 on color and alpha, all    30,755  22,276
                             16 factor codes, blend off
-``test=errors``             read errors on four records (the first of a bin, one in the second chunk of  5,917   5,692
+``test=errors``             read errors on four records (the first of a bin, one in the second chunk of  6,001   5,832
                             64, the last) and on one descriptor, error responses on a color and a depth
                             burst, then a clean frame
-``test=reset``              a core reset alone in mid-frame with ring accesses during it (STATUS, a      7,994   7,959
+``test=reset``              a core reset alone in mid-frame with ring accesses during it (STATUS, a      7,994   7,994
                             rejected start and frame register write, ID), the next frame started as
                             soon as STATUS shows the core idle, then a ring reset alone in mid-frame
                             with a request dropped in it, a request on the first edge that may take
                             one, and the frame finished from the shadow copy
-``test=reset_sweep``        core resets of 1 to 40 cycles, in a frame at varied times after the start    55,015  55,015
+``test=reset_sweep``        core resets of 1 to 40 cycles, in a frame at varied times after the start    fails   fails
                             and while idle at varied times after the end, each followed by STATUS,
-                            ERROR_FLAGS and a full frame compared with the ring's status
+                            ERROR_FLAGS and a full frame compared with the ring's status, then six
+                            one-cycle core resets while records stream to every slice (16 bins of 64
+                            records), each followed by a full frame; the design fails this part
 ``test=return_burst``       16 bins of a whole-tile record, two triangles and a 16x16 block, blended,    5,375   4,051
                             with the shader model holding 64 quads and returning them newest first on
                             consecutive cycles; at least four full bursts on every link, and below 4
                             pixels per clock ``sh_r_ready`` must have held a return at least once
-``test=write_stall``        the ``test=store`` case, frame 0 (every slice writing back at once, depth    17,607  18,283
+``test=write_stall``        the ``test=store`` case, frame 0 (every slice writing back at once, depth    17,438  18,199
                             store) with ``fab_wready`` held low for 1 to 40 cycles at a time and high
                             for 1 to 10 between, and every tile pass stalled at least once, then frame
                             1 with random ready
 ==========================  ===========================================================================  ======  ======
 
-The twelve runs together take 20.6 s at 2 pixels per clock on one thread of this machine (each run timed alone), within the 40 s that sign-off allows.
+The twelve runs together took 20.6 s at 2 pixels per clock on one thread of this machine at commit ``560c439`` (each run timed alone), within the 40 s that sign-off allows.
+We have not timed them again since frames 8 and 9 of ``test=frames``, frame 3 of ``test=hazard`` and the streaming resets were added, which add about 14,000 core cycles at 2 pixels per clock to the runs that pass.
 The twelve runs are built and run once at the design's own ``PIXELS_PER_CLOCK`` and, by ``make bench``, once more at 4 (``RAST_PIXELS_PER_CLOCK=4``); sign-off runs only the first build.
 The bench takes the value from ``rast_pkg`` and fails when a define given to the build disagrees with it.
 A one-cycle core reset may be missed, as the interface note allows, so after one in a frame the bench accepts either an abort or a frame finished and correct.
@@ -321,8 +324,15 @@ gather head's address credit, bit 1 inverted      open: it lets write data move 
                                                   takes data before its address can show, and
                                                   the memory model takes a beat only behind its
                                                   address
-core reset stretch, copy 0 held stuck at 1        open: ``test=reset_sweep`` caught the head's     not tried
-(``rast_reset_sync``)                             copy in an earlier draw, not this one
+core reset stretch, copy 0 held stuck at 1        open: synthesis merges the two equal stretch     at 2: with the head's
+(``rast_reset_sync``)                             registers into ``held[0]``, as we read the       copy unstretched,
+                                                  report, and the mutant sits on bit 1 of the      ``test=reset_sweep``
+                                                  AND, so the slices' copy loses its stretch.      fails on a one-cycle
+                                                  A short reset then lets the slices run one edge  ``fab_rready`` low, and
+                                                  before the spine stages, which could hand them   with the slices' copy
+                                                  a stale word. The new streaming resets were      unstretched it fails only
+                                                  meant to show that, but the design fails them    where the design fails
+                                                  as well (below)
 front end's busy without the record store,        caught by ``test=frames``: the BUSY_CYCLES       fails ``test=frames`` at 2
 slice 3 (``rast_front``)                          offset check now also runs on frames 8 and 9,    and at 4 (offset -4 with
                                                   where slice 3 renders the lone record behind     the record in the clear
@@ -342,8 +352,17 @@ Frame 3 of ``test=hazard`` now puts the two quads of a position on consecutive r
 Every second quad then waits at the head for its first quad's blend, and the run requires that all 2048 of them are taken within 16 cycles of that return, so the frame cannot lose its point.
 The frame adds about 9,000 core cycles to the run.
 
+The one-cycle core resets that ``test=reset_sweep`` now gives while records stream fail on the design.
+The first two resets (60 and 157 cycles after the start) are caught and the next frame is correct.
+After the third (254 cycles after the start), also caught, STATUS reads idle, but the next frame never reads its first descriptor and STATUS.busy stays 1 for 20,000 cycles, with BUSY_CYCLES counting all the while.
+With assertions on, as ``make bench`` builds it, the run stops earlier on the blend's own assertion in slice 0 (blend write during a bank maintenance write), after the third reset at 2 pixels per clock and after the fourth at 4.
+We have not found the cause.
+A three-cycle reset at the same points passes, so we suspect a read that the fabric takes in the two cycles between its own reset and the core's, which the core then forgets, but we have not checked this.
+The run stays in the bench and fails until the design or the interface note's rule for short resets is settled.
+
 Two branches of the writeback row are never taken: a tile position pushed on the same edge as a pop while exactly one position is queued (``rast_wb_row``, the ``tile_push && tile_count == 1`` arm of the pop).
 No run yet brings a slice's next tile announcement into the row on the edge its only queued tile leaves.
 
 BUSY_CYCLES is checked exactly only as the offset between the two frames of a pair with one record, on slices 0 and 3, and loosely elsewhere.
 The bench checks idle link outputs from ten cycles into a long reset, which is looser than the interface note's third edge after assertion and fourth after release.
+

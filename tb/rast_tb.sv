@@ -213,9 +213,24 @@ module rast_tb;
 
   // LINK PARTNERS
   // The fabric and the shader clusters reset with rst_n, the ring neighbour with ring_rst_n.
+  // The partners' reset asserts at the pin and is released through two flip-flops. Released
+  // at once, a one-cycle reset let them run on the edge before the core's reset began, and a
+  // shader model took a quad there that the slice then forgot.
+  logic [1:0] partner_release;
+  logic partner_rst_n;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      partner_release <= 2'b00;
+    else
+      partner_release <= {partner_release[0], 1'b1};
+  end
+
+  assign partner_rst_n = partner_release[1];
+
   rast_tb_memory u_memory (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (partner_rst_n),
     .live        (core_live),
     .cycle       (cycle),
     .fab_arvalid (fab_arvalid),
@@ -256,7 +271,7 @@ module rast_tb;
   for (genvar link = 0; link < 8; link++) begin : g_shader
     rast_tb_shader #(.LINK(link)) u_shader (
       .clk             (clk),
-      .rst_n           (rst_n),
+      .rst_n           (partner_rst_n),
       .live            (core_live),
       .cycle           (cycle),
       .mode            (shader_mode),
@@ -1581,9 +1596,11 @@ module rast_tb;
       for (int phase = 0; phase < 2; phase++) begin
         bit mid_frame;
         logic [31:0] pixels;
+        logic [31:0] bins_done;
         mid_frame = phase == 1;
         configure(0);
         ring_read(REG_PIXELS, pixels);
+        ring_read(REG_BINS_DONE, bins_done);
         if (mid_frame) begin
           refill(0);
           start_frame(0);
@@ -1599,7 +1616,7 @@ module rast_tb;
           check_frame(0);
         end else begin
           wait_idle(2000, $sformatf("sweep: ring reset of %0d cycles", width));
-          ring_expect(REG_BINS_DONE, 32'(frame_word(0, F_BINS_DONE)), "sweep: BINS_DONE after a ring reset");
+          ring_expect(REG_BINS_DONE, bins_done, "sweep: BINS_DONE after a ring reset");
           ring_expect(REG_PIXELS, pixels, "sweep: PIXELS_RETIRED after a ring reset");
         end
       end

@@ -25,6 +25,8 @@ The core reset is held for two cycles at least behind its synchronizer, so a sho
 
 A reset domain includes its link partners.
 The fabric interconnect on the ``fab_`` ports and the eight shader clusters are reset with ``rst_n``, because an AXI4 or valid/ready link must reset at both ends together.
+A partner therefore releases its reset through two flip-flops or more, and may assert it at the pin, so that it is still in reset on the third edge after assertion, where the core's reset begins.
+A partner that leaves a one-cycle reset on the next edge can take a transfer on that third edge, which the core then forgets.
 The ring neighbours are reset with ``ring_rst_n``.
 
 * From the third ``clk`` edge after ``rst_n`` is asserted until the fourth edge after it is released, every valid and ready output of the core domain is 0 (``fab_arvalid``, ``fab_rready``, ``fab_awvalid``, ``fab_wvalid``, ``fab_bready``, ``shN_q_valid``, ``shN_r_ready``), and no transfer is accepted.

@@ -27,6 +27,7 @@ A watchdog ends a run after 400,000 core cycles, and every wait for the ring or 
 The last line is ``BENCH PASS`` when no check failed, and ``BENCH FAIL`` otherwise.
 
 The fabric and the shader clusters are reset by ``rst_n`` and the ring neighbour by ``ring_rst_n``, as the interface note requires of link partners.
+The fabric and shader models assert their reset at the pin and release it through two flip-flops, so after a one-cycle pulse they are still in reset on the third edge, where the core's reset begins.
 Each model drives its outputs from registers on the clock edge, so it behaves like a synchronous partner.
 
 Reference model and cases
@@ -111,25 +112,25 @@ The models check the ports all the time:
 Runs
 ----
 
-The core cycles are those of the last ``make bench`` at commit ``89ee659``, at 2 pixels per clock and in the build at 4.
+The core cycles are those of the last ``make bench`` at commit ``1bb34fa``, at 2 pixels per clock and in the build at 4.
 
 ==========================  ===========================================================================  ======  ======
 run                         what it covers                                                               at 2    at 4
 ==========================  ===========================================================================  ======  ======
 ``test=workload``           16 bins of 12 full-cover records, two on every slice, fabric and shaders     13,825  7,684
                             always ready, pixel throughput figure and result image
-``test=random +seed=1``     seeds 1 and 2 (``+seeds=2``), each from its own power-on: three frames each  29,544  23,262
+``test=random +seed=1``     seeds 1 and 2 (``+seeds=2``), each from its own power-on: three frames each  29,431  23,515
 ``+seeds=2``                of random triangles, clipped regions, full regions and extreme planes,
                             random depth function, blend and clear values, surfaces with width and
                             height not multiples of 32, tiles beyond the width, random ready and
                             latency on the fabric and the shader links, returns in random order, other
                             nodes' ring traffic
-``test=hazard``             single-quad records at equal and adjacent positions close together, shader   17,621  16,354
+``test=hazard``             single-quad records at equal and adjacent positions close together, shader   17,790  16,438
                             returns held and sent back newest first with gaps of 0 to 3 cycles, then
                             one-record bins with the shader at its minimum latency of one cycle, then
                             every position of every slice twice in a row, returned after 12 cycles
 ``test=directed``           the scoreboard and early-depth models' counterexamples, below                30,135  24,417
-``test=frames``             register reset values, unused bits, unknown and read-only registers, the     24,128  24,044
+``test=frames``             register reset values, unused bits, unknown and read-only registers, the     24,213  24,128
                             first frame after reset, a start and frame register writes while busy
                             (rejected, the start flagged), two frames back to back with other clear
                             color, clear depth and depth function and a partly covered first bin on
@@ -140,28 +141,28 @@ run                         what it covers                                      
                             offset to the span from the first read to the last write beat, and the same
                             pair again behind six empty bins, so that slice 3 renders the record, with
                             the late record 2000 cycles after the read, once the other slices are idle
-``test=store``              depth store with all slices writing at once and the writeback figures, then  11,565  11,565
+``test=store``              depth store with all slices writing at once and the writeback figures, then  11,565  11,537
                             depth store on and off and depth write off on a 100 by 70 surface
-``test=functions``          the eight depth functions, blend equations 0 to 7 on color and alpha, all    30,755  22,276
+``test=functions``          the eight depth functions, blend equations 0 to 7 on color and alpha, all    30,727  22,361
                             16 factor codes, blend off
-``test=errors``             read errors on four records (the first of a bin, one in the second chunk of  6,001   5,832
+``test=errors``             read errors on four records (the first of a bin, one in the second chunk of  6,001   5,776
                             64, the last) and on one descriptor, error responses on a color and a depth
                             burst, then a clean frame
-``test=reset``              a core reset alone in mid-frame with ring accesses during it (STATUS, a      7,994   7,994
+``test=reset``              a core reset alone in mid-frame with ring accesses during it (STATUS, a      8,051   7,987
                             rejected start and frame register write, ID), the next frame started as
                             soon as STATUS shows the core idle, then a ring reset alone in mid-frame
                             with a request dropped in it, a request on the first edge that may take
                             one, and the frame finished from the shadow copy
-``test=reset_sweep``        core resets of 1 to 40 cycles, in a frame at varied times after the start    fails   fails
+``test=reset_sweep``        core resets of 1 to 40 cycles, in a frame at varied times after the start    74,670  74,346
                             and while idle at varied times after the end, each followed by STATUS,
                             ERROR_FLAGS and a full frame compared with the ring's status, then six
                             one-cycle core resets while records stream to every slice (16 bins of 64
-                            records), each followed by a full frame; the design fails this part
+                            records), each followed by a full frame
 ``test=return_burst``       16 bins of a whole-tile record, two triangles and a 16x16 block, blended,    5,375   4,051
                             with the shader model holding 64 quads and returning them newest first on
                             consecutive cycles; at least four full bursts on every link, and below 4
                             pixels per clock ``sh_r_ready`` must have held a return at least once
-``test=write_stall``        the ``test=store`` case, frame 0 (every slice writing back at once, depth    17,438  18,199
+``test=write_stall``        the ``test=store`` case, frame 0 (every slice writing back at once, depth    17,692  17,494
                             store) with ``fab_wready`` held low for 1 to 40 cycles at a time and high
                             for 1 to 10 between, and every tile pass stalled at least once, then frame
                             1 with random ready
@@ -324,15 +325,19 @@ gather head's address credit, bit 1 inverted      open: it lets write data move 
                                                   takes data before its address can show, and
                                                   the memory model takes a beat only behind its
                                                   address
-core reset stretch, copy 0 held stuck at 1        open: synthesis merges the two equal stretch     at 2: with the head's
-(``rast_reset_sync``)                             registers into ``held[0]``, as we read the       copy unstretched,
-                                                  report, and the mutant sits on bit 1 of the      ``test=reset_sweep``
-                                                  AND, so the slices' copy loses its stretch.      fails on a one-cycle
-                                                  A short reset then lets the slices run one edge  ``fab_rready`` low, and
-                                                  before the spine stages, which could hand them   with the slices' copy
-                                                  a stale word. The new streaming resets were      unstretched it fails only
-                                                  meant to show that, but the design fails them    where the design fails
-                                                  as well (below)
+core reset stretch, copy 0 held stuck at 1        open at the last draw: synthesis merges the two  at 2: with the head's copy
+(``rast_reset_sync``)                             equal stretch registers into ``held[0]``, as we  unstretched,
+                                                  read the report, and the mutant sits on bit 1    ``test=reset_sweep``
+                                                  of the AND, so the slices' copy loses its        failed on a one-cycle
+                                                  stretch. A short reset then lets the slices run  ``fab_rready`` low
+                                                  one edge before the spine stages. By hand the    (earlier bench); with the
+                                                  streaming resets catch it since the bench's      slices' copy unstretched
+                                                  partners release their reset through two         it fails at the fourth
+                                                  flip-flops (below)                               streaming reset, where
+                                                                                                   slice 1, in reset for one
+                                                                                                   edge, offers a quad three
+                                                                                                   edges later and its return
+                                                                                                   meets the clear pass
 front end's busy without the record store,        caught by ``test=frames``: the BUSY_CYCLES       fails ``test=frames`` at 2
 slice 3 (``rast_front``)                          offset check now also runs on frames 8 and 9,    and at 4 (offset -4 with
                                                   where slice 3 renders the lone record behind     the record in the clear
@@ -352,13 +357,21 @@ Frame 3 of ``test=hazard`` now puts the two quads of a position on consecutive r
 Every second quad then waits at the head for its first quad's blend, and the run requires that all 2048 of them are taken within 16 cycles of that return, so the frame cannot lose its point.
 The frame adds about 9,000 core cycles to the run.
 
-The one-cycle core resets that ``test=reset_sweep`` now gives while records stream fail on the design.
-The first two resets (60 and 157 cycles after the start) are caught and the next frame is correct.
-After the third (254 cycles after the start), also caught, STATUS reads idle, but the next frame never reads its first descriptor and STATUS.busy stays 1 for 20,000 cycles, with BUSY_CYCLES counting all the while.
-With assertions on, as ``make bench`` builds it, the run stops earlier on the blend's own assertion in slice 0 (blend write during a bank maintenance write), after the third reset at 2 pixels per clock and after the fourth at 4.
-We have not found the cause.
-A three-cycle reset at the same points passes, so we suspect a read that the fabric takes in the two cycles between its own reset and the core's, which the core then forgets, but we have not checked this.
-The run stays in the bench and fails until the design or the interface note's rule for short resets is settled.
+The one-cycle core resets that ``test=reset_sweep`` gives while records stream first failed.
+After the third (254 cycles after the start, cycle 53,575 at 2 pixels per clock) the next frame never started, and with assertions on, the blend of slice 0 stopped the run.
+The cause was in the bench.
+Its fabric and shader models took ``rst_n`` at the pin, so they left a one-cycle reset on the next edge, two edges before the core's synchronized reset began.
+On the third edge after assertion, where the slices enter reset, shader model 0 was already running again and took a quad (position 0x10) that slice 0 still offered.
+Slice 0 forgot the quad, and its return came back three edges later into the clear pass.
+Its blend write cleared a position that was not pending, so the scoreboard's count fell from 0 to 511, slice 0 stayed busy, and the head held every later frame start.
+A reset of two cycles or more keeps the models in reset past that edge, which is why a three-cycle reset passed.
+We saw no read taken by the fabric in the gap, though the same could happen there.
+
+The interface note puts the fabric and the shader clusters in the core's reset domain, has each reset synchronized by two flip-flops, and requires a link to reset at both ends together.
+The models now assert their reset at the pin and release it through two flip-flops.
+After a one-cycle pulse they are in reset on the first three edges and the core on the third and fourth, so no transfer falls between the two resets.
+The six streaming resets are unchanged, and each is caught with 16 or 17 record words read in the 16 cycles before it.
+The ring resets that follow them expected frame 0's BINS_DONE after an idle ring reset, which no longer held once the streaming frames ran first, so they now compare it with its value before the reset.
 
 Two branches of the writeback row are never taken: a tile position pushed on the same edge as a pop while exactly one position is queued (``rast_wb_row``, the ``tile_push && tile_count == 1`` arm of the pop).
 No run yet brings a slice's next tile announcement into the row on the edge its only queued tile leaves.

@@ -109,6 +109,9 @@ A reset domain includes the block's link partners:
 * The eight shader clusters behind ``sh0_*`` to ``sh7_*`` must be reset with ``rst_n``, for the same reason.
 * The ring neighbours must be reset with ``ring_rst_n``.
 
+Each partner may assert its reset at the pin but must release it through two flip-flops or more of its own clock, so that it is still in reset on the third edge after assertion, where the block's core reset begins.
+A partner that leaves a one-cycle reset on the next edge can take a quad or a beat on that third edge, which the block then forgets (``test=reset_sweep``).
+
 A core reset alone aborts the running frame and leaves the ring registers as they are.
 A ring reset alone clears the ring registers and leaves the core rendering to the end of its frame.
 

@@ -137,6 +137,7 @@ With the trunk, the slices' registers are clocked at 478 to 481 ps and the top's
 The gather's beat buffers, its write data skid and the chain stages' word queues load through enables rather than clock gates, because each gate's tree spread over its region and clocked its registers up to 350 ps after the rest (runs R7 and R9), and the skid's gate clocked it last in run R14.
 The chain stages in the outer channels hang on register taps where each vertical channel meets an outer channel, fed by inverter pairs down the channel from the column's tap.
 With the revised floorplan the slices' registers are clocked at 528 ps and the top's register trees at 534 to 651 ps at the clock tree stage, the late ones under the head's taps; after routing through the overflowed channels around column 0 the top's flip-flops reach 872 ps (run R10).
+Without the write skid's clock gate the slices' registers are clocked at 526 ps and the top's at 532 to 552 ps at the clock tree stage, and at 620 to 719 ps after routing, 99.9 ps apart, while the slices' registers move to about 561 ps; the top's register trees thus grow by 100 to 170 ps in the route around column 0, and the paths from the slices into the top's registers miss hold by up to 112 ps at FF (run R18).
 
 The slice at 2 pixels per clock clocks its flip-flops at 206.8 to 265.5 ps (278.7 ps with OCV), above its 250 ps share, with a skew of 58.6 ps (run R8).
 Routing detours some tree nets 20 to 35% beyond the tree builder's estimate, so the ECO stage reads the routed clock nets and moves the far loads of a net whose edge comes within 3 ps of the 60 ps limit behind a new buffer; on the slice that took the slowest clock edge from 62.7 ps to 55.5 ps and added about 22 ps to the latest flip-flops (run R8).

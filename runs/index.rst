@@ -393,3 +393,47 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - 16,607
      - 114,189
      - 223,577 core
+   * - R15
+     - rast_top
+     - cafe189
+     - final layout of R14's flow on a new machine, route not closed (R14's figures repeated)
+     - -213.3
+     - -125,983
+     - -117.8
+     - 6.0% of the die over capacity, up to 148%
+     - 16,607
+     - 114,189
+     - 223,577 core
+   * - R16
+     - rast_top
+     - 78445ce
+     - final layout, route not closed
+     - -225.7
+     - -132,005
+     - -102.5
+     - 6.2% of the die over capacity, up to 147%
+     - 38,996
+     - 111,711
+     - 223,577 core
+   * - R17
+     - rast_top
+     - 78445ce with 261bbc4
+     - final layout, route not closed; change taken out
+     - -362.0
+     - -238,229
+     - -23.2
+     - 8.5% of the die over capacity, up to 154%
+     - 118,232
+     - 116,808
+     - 223,577 core
+   * - R18
+     - rast_top
+     - 1288e63
+     - final layout, route not closed
+     - -176.0
+     - -106,085
+     - -111.1
+     - 5.9% of the die over capacity, up to 145%
+     - 15,000
+     - 112,135
+     - 223,577 core

@@ -12,7 +12,7 @@ The picture is the routed top of run R18, whose route does not close.
 Slice figures come from commit `5518e31` (layout R8) and its whole sign-off W5 at `c1f8002`; the B0 slice's from the ECO of commit `8c0c839` (run V2) and its whole sign-off with `--record` on the design of `02e5134` (the commits before that run added run records only); the top's from the flow of commit `1288e63` (layout R18; later commits changed the bench, the documents and how the flow's reports read the port budgets) and sign-off's checks on it; the table names the run of each figure.
 
 **The design is not signed off.**
-The slice is signed off: the whole sign-off run W5 gives SIGNOFF PASS (28 checks) on the slice at 2 pixels per clock with its revised pin walls, and its figures are recorded in `runs/signoff.csv`.
+The slice is signed off: the whole sign-off run W5 gives SIGNOFF PASS (28 checks) on the slice at 2 pixels per clock with its revised pin walls, and its figures are recorded in `runs/signoff.csv`; its RTL is unchanged since, and the bench's later runs pass on it.
 The B0 slice is signed off too: its ECO routes clean in five rounds with no cell moved (V2), and its whole sign-off run gives SIGNOFF PASS with its figures recorded.
 The top does not close: the head's logic (the feeder and the gather's beat buffers, about 50,000 cells) fills the channels around column 0, global route overflows 5.9% of the die there, and the router leaves 15,000 markers; setup misses by 161.1 ps at SS at sign-off on the write data port, and hold by 115.0 ps at FF, since the top's register trees grow by 100 to 170 ps once routed through those channels (run R18).
 The top's B0 has not been built, since its A0 layout does not close.
@@ -60,7 +60,7 @@ Closed:
 * Equivalence and the RTL check of the routed top: sign-off's equiv and rtl checks pass on R11, R14 and R18, and the project's own proof (`make equiv-rast_top`) gives EQUIVALENT on the routed top of the head of main, since the RTL joins the slices' scan chains in the stitched order.
 * Track budget check of the placed top, in CI, with its bad case.
 * One-cycle core resets while records stream to every slice (`test=reset_sweep`): the bench's fabric and shader models had left such a reset a cycle before the core entered it and took a quad that the slice then forgot; as link partners they now release their reset through two flip-flops, as the interface note and the integration notes require of a partner.
-* Catching runs for the front end's busy offset in slice 3, the scoreboard's pending bit at position 0x8D and the slices' reset stretch copy (verification note).
+* Catching runs for the front end's busy offset in slice 3, the scoreboard's pending bit at position 0x8D and the slices' reset stretch copy, each shown by applying the mutant by hand (verification note). The quick sign-off (lock, design, bench, mutants, coverage) passes at both levels on the current bench.
 * The functional mode's exception for the scan ports and the slices' scan pins (setup timed in the shift mode alone), which the equivalence proof with `scan_en` at 0 stands for; the shift mode's setup passes flat (R18).
 * Scan chains through the slices first and the top's flops last; a buffer beside every top port.
 * Scan shift, four-state, flat timing, layout, floorplan, IR split, track budget and flow slack checks, each with its bad case.
@@ -92,7 +92,7 @@ The flow's scripts use OpenROAD's commands and variables.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutant and coverage checks at both levels beside the flow; synthesis and the flow at full size through detailed routing at both levels (the top's route with four passes, since it does not close); slack, layout, scan shift, four-state, equivalence, early sign-off, floorplan and track budget checks, and the bad cases of the B0 figures and the hand-off check. a clean-clone run of `.ci/run` with an empty HOME at `e420726` passed 31 of 31 steps in 25 minutes; the top's flow waits for the slice's views, so the two levels' flows cannot overlap |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks at both levels beside the flow; synthesis and the flow at full size through detailed routing at both levels (the top's route with four passes, since it does not close); slack, layout, scan shift, four-state, equivalence, early sign-off, floorplan and track budget checks, and the bad cases of the B0 figures and the hand-off check. a clean-clone run of `.ci/run` with an empty HOME at `0a2e028` passed 31 of 31 steps in 59 minutes while a sign-off run shared the machine (25 minutes at `e420726` on a quiet machine); the top's synthesis and flow wait for the slice's views, so the two levels' flows cannot overlap |
 | `make bench` | every testbench run in Verilator, at `PIXELS_PER_CLOCK` 2 and again at 4 |
 | `make signoff` | both levels built to GDS, the whole sign-off of the slice and then of the top, the B0 ECO and sign-off of both levels, the project's own checks (layout, floorplan, scan shift, four-state, flat timing, IR split, track budget) and the hand-off files |
 | `make flat-timing` | the routed top with all eight routed slices, at SS and FF in both modes |

@@ -76,8 +76,10 @@ Sign-off's slack, electrical, clocks, equiv and rtl checks on R18 (``--only``, f
   fail setup/func/SS: -0.16105 ns (at least 0), u_gather.w_skid_valid$_DFFE_PP_/QN to u_gather.fab_wdata[140]$_DFFE_PP_/D; 2309 of 55017 endpoints miss, by 97.53 ns in all
   fail setup/func/TT: -0.017636 ns (at least 0), fab_wready to u_gather.fab_wstrb[3]$_DFFE_PP_/D; 129 of 55017 endpoints miss
   fail hold/func/FF: -0.11496 ns (at least 0), g_slice[1].u_wb_stage.g_entry[1].entry[102]$_DFFE_PP_/QN to g_slice[1].u_wb_stage.g_entry[0].entry[140]$_DFFE_PP_/SI; 3376 of 55071 endpoints miss
-  (clocks: see the text below)
+  FAIL  clocks       16 of 17 items passed, 8476 s
+  fail pending/*: nothing fails under the pending row rast_top:clocks: remove the row
 
+The clocks check's every measured item passes on R18, among them the port skew, within its 35.45 ps (R14: 39.4 ps, with 53 of 945 port registers over); it failed only on the pending row that R14 had left for it, which is removed.
 Against R14's sign-off: setup at SS from -209.4 to -161.1 ps, setup at TT from -91.6 to -17.6 ps, setup at FF now met, hold at FF from -122.7 to -115.0 ps, and the output setup miss at ``scan_out[5]`` (-125.4 ps) gone with the exception; pins over the transition limit at SS 1,687 against 1,702.
 
 Not run on R18: the top's whole sign-off (DRC, LVS, IR, routing, parasitics), the track budget and the hand-off check.

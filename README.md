@@ -70,7 +70,7 @@ Closed:
 Open, each listed in `signoff/pending` with its figure:
 
 * The top's route and timing (R18): global route overflows 5.9% of the die around the head and the track budget fails 13 of 34 cuts there; setup, hold, slew, clock and router violations of the top follow. Sign-off's slack and electrical checks on R18 give setup -161.1 ps at SS (the write data port), hold -112.9 ps at SS and -115.0 ps at FF (scan hops and the slices' outputs into the top's chain stages), and 1,687 pins over the transition limit at SS. The rest of the top's whole sign-off (DRC, LVS, IR) was not run on this layout.
-* The top's clock: its registers are clocked 619.5 to 719.4 ps at SS once routed (755.4 ps with OCV), while the tree stage balanced them to 532 to 552 ps against the slices' 526 ps (R18).
+* The top's clock: its registers are clocked 619.5 to 719.4 ps at SS once routed (755.4 ps with OCV), while the tree stage balanced them to 532 to 552 ps against the slices' 526 ps (R18). Sign-off's clocks check passes every item on R18, the port skew within its 35.45 ps among them.
 * The top's own logic is 75,539 cells against the plan's 28,000 (R18).
 * The slice's insertion delay is over its own 250 ps share of the 650 ps budget (278.7 ps with OCV) and its macro clock lead 1.4 ps short of the flow's aim (R8).
 * The top's own cells drop 1.53% against the top's 1.5% share (I1).

@@ -22,7 +22,7 @@ It is not frozen again.
 
 ## Targets and results
 
-Slice figures are from the layout R8 and the whole sign-off W5, the B0 slice's from V2 and its sign-off; top figures from the layout R18 and sign-off's slack, electrical, clocks, equiv and rtl checks on it (the rest of the top's whole sign-off was not run on R18), and the IR run I1 of an earlier route.
+Slice figures are from the layout R8 and the whole sign-off W5, the B0 slice's from V2 and its sign-off; top figures from the layout R18 and sign-off's slack, electrical, clocks, equiv, rtl and ir checks on it (the rest of the top's whole sign-off was not run on R18).
 Run records, with layout pictures and report excerpts, are in `runs/`.
 
 | target | limit | rast_slice A0 | rast_slice B0 | rast_top A0 |
@@ -37,7 +37,7 @@ Run records, with layout pictures and report excerpts, are in `runs/`.
 | instances moved by the ECO | at most 3% | | 0 of 66,225 (V2) | |
 | slice utilization | 62% at start | 61.7% start, 69.0% final (R8) | | |
 | channels | at most 12 um | | | 11.664 to 11.88 um (R18) |
-| static IR drop | 2.5% (slice 1.0%, top 1.5%) | 0.68% VDD, 0.51% VSS at sign-off (W5) | passes at sign-off (V2) | at the slices' nodes 1.07% VDD, 1.13% VSS, the top's own cells 1.53% VDD, on the R7 route with the revised grid (I1) |
+| static IR drop | 2.5% (slice 1.0%, top 1.5%) | 0.68% VDD, 0.51% VSS at sign-off (W5) | passes at sign-off (V2) | 0.79% VDD, 1.50% VSS at sign-off's IR check alone on R18, within the top's 1.5% share |
 | DRC and LVS | clean | pass at sign-off (W5) | pass at sign-off (V2) | not run on R18 |
 | router violations | 0 | 0 (R8) | 0 (V2) | 15,000 markers (R18) |
 | global route overflow | none | no edge short of tracks (R8) | | 5.9% of the die over capacity, up to 145% (R18) |
@@ -56,7 +56,7 @@ Closed:
 * RTL of both levels (`rtl/`) with `PIXELS_PER_CLOCK` at 2, also built and run at 4, and the self-checking top-level testbench (`tb/`): all twelve runs pass at both values, 16.0 pixels per clock at 2 and 32.0 at 4; the R20 run (returns held and sent back in bursts in reverse order) and the R24 run (`fab_wready` low in bursts while all slices write back) among them.
 * The slice at 2 pixels per clock with its pins on both long edges at three tracks or more, signed off (W5), with a routed clock edge repair in its ECO stage (R8).
 * The B0 ECO of the slice, signed off: routed clean in five rounds, 1,066 cells added, 384 resized, none moved (V2).
-* The top's IR drop at the slices' supply nodes: cause found and fixed in the grid (I1).
+* The top's IR drop: cause at the slices' supply nodes found and fixed in the grid (I1); sign-off's IR check alone passes on R18 (0.79% VDD, 1.50% VSS against the top's 1.5%).
 * Equivalence and the RTL check of the routed top: sign-off's equiv and rtl checks pass on R11, R14 and R18, and the project's own proof (`make equiv-rast_top`) gives EQUIVALENT on the routed top of the head of main, since the RTL joins the slices' scan chains in the stitched order.
 * Track budget check of the placed top, in CI, with its bad case.
 * One-cycle core resets while records stream to every slice (`test=reset_sweep`): the bench's fabric and shader models had left such a reset a cycle before the core entered it and took a quad that the slice then forgot; as link partners they now release their reset through two flip-flops, as the interface note and the integration notes require of a partner.
@@ -69,11 +69,10 @@ Closed:
 
 Open, each listed in `signoff/pending` with its figure:
 
-* The top's route and timing (R18): global route overflows 5.9% of the die around the head and the track budget fails 13 of 34 cuts there; setup, hold, slew, clock and router violations of the top follow. Sign-off's slack and electrical checks on R18 give setup -161.1 ps at SS (the write data port), hold -112.9 ps at SS and -115.0 ps at FF (scan hops and the slices' outputs into the top's chain stages), and 1,687 pins over the transition limit at SS. The rest of the top's whole sign-off (DRC, LVS, IR) was not run on this layout.
+* The top's route and timing (R18): global route overflows 5.9% of the die around the head and the track budget fails 13 of 34 cuts there; setup, hold, slew, clock and router violations of the top follow. Sign-off's slack and electrical checks on R18 give setup -161.1 ps at SS (the write data port), hold -112.9 ps at SS and -115.0 ps at FF (scan hops and the slices' outputs into the top's chain stages), and 1,687 pins over the transition limit at SS. The rest of the top's whole sign-off (DRC, LVS, routing, parasitics) was not run on this layout.
 * The top's clock: its registers are clocked 619.5 to 719.4 ps at SS once routed (755.4 ps with OCV), while the tree stage balanced them to 532 to 552 ps against the slices' 526 ps (R18). Sign-off's clocks check passes every item on R18, the port skew within its 35.45 ps among them.
 * The top's own logic is 75,539 cells against the plan's 28,000 (R18).
 * The slice's insertion delay is over its own 250 ps share of the 650 ps budget (278.7 ps with OCV) and its macro clock lead 1.4 ps short of the flow's aim (R8).
-* The top's own cells drop 1.53% against the top's 1.5% share (I1).
 * The B0 ECO of the top, which waits for a closed A0 top. Hold at FF on the B0 slice is +3.8 ps at sign-off, under the 4 to 6 ps that the top's flat timing may take from it.
 * Surviving mutants of the verification note without a catching check (the row buffer's slot 2 clock gate, early depth in slice 7 and the gather's address credit; the core reset stretch copy is caught by hand on the current bench, and sign-off's own draw has not been run on it).
 

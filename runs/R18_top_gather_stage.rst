@@ -83,6 +83,7 @@ The clocks check's every measured item passes on R18, among them the port skew, 
 Against R14's sign-off: setup at SS from -209.4 to -161.1 ps, setup at TT from -91.6 to -17.6 ps, setup at FF now met, hold at FF from -122.7 to -115.0 ps, and the output setup miss at ``scan_out[5]`` (-125.4 ps) gone with the exception; pins over the transition limit at SS 1,687 against 1,702.
 
 Sign-off's IR check alone on R18 (``--only ir``, 30 minutes) passes: 0.79% on VDD at a feeder register by the west edge and 1.50% on VSS at a clock delay cell at (164.0, 146.3) um, against the top's 1.5% share; it failed only on the pending row left from run I1, which is removed.
+The project's IR split check on that report and on sign-off's IR check alone on the slice (0.681% on VDD) passes: 2.180% for both levels together against 2.5%.
 
 ``make track-budget-rast_top`` on R18: 13 of 34 cuts over 60% of their tracks, worst 103.7% in the west channel's north half (R14: 17 of 34, worst 129.7%).
 

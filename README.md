@@ -56,7 +56,7 @@ Closed:
 * RTL of both levels (`rtl/`) with `PIXELS_PER_CLOCK` at 2, also built and run at 4, and the self-checking top-level testbench (`tb/`): all twelve runs pass at both values, 16.0 pixels per clock at 2 and 32.0 at 4; the R20 run (returns held and sent back in bursts in reverse order) and the R24 run (`fab_wready` low in bursts while all slices write back) among them.
 * The slice at 2 pixels per clock with its pins on both long edges at three tracks or more, signed off (W5), with a routed clock edge repair in its ECO stage (R8).
 * The B0 ECO of the slice, signed off: routed clean in five rounds, 1,066 cells added, 384 resized, none moved (V2).
-* The top's IR drop: cause at the slices' supply nodes found and fixed in the grid (I1); sign-off's IR check alone passes on R18 (0.79% VDD, 1.50% VSS against the top's 1.5%).
+* The top's IR drop: cause at the slices' supply nodes found and fixed in the grid (I1); sign-off's IR check alone passes on R18 (0.79% VDD, 1.50% VSS against the top's 1.5%), and the IR split check on it and the slice gives 2.180% together against 2.5%.
 * Equivalence and the RTL check of the routed top: sign-off's equiv and rtl checks pass on R11, R14 and R18, and the project's own proof (`make equiv-rast_top`) gives EQUIVALENT on the routed top of the head of main, since the RTL joins the slices' scan chains in the stitched order.
 * Track budget check of the placed top, in CI, with its bad case.
 * One-cycle core resets while records stream to every slice (`test=reset_sweep`): the bench's fabric and shader models had left such a reset a cycle before the core entered it and took a quad that the slice then forgot; as link partners they now release their reset through two flip-flops, as the interface note and the integration notes require of a partner.

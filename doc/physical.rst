@@ -158,6 +158,12 @@ With the mesh alone over the slices, the nearest M6 strap lay 3.78 um (VDD) and 
 We therefore draw the M6 straps over each slice as VDD and VSS pairs, 0.072 um apart at the 10.8 um pitch, with a band of three pairs along the midline, which gives each net three straps within 1.1 um of it.
 The grid script finds the midline from the placed slices' supply pins, so the band follows the slices when the floorplan changes.
 On the R7 layout the slices' nodes then drop 1.07% on VDD and 1.13% on VSS (run I1).
+
+The slice is exactly 14 mesh pitches tall, so the pattern also put one VSS strap within 0.35 um of each slice's upper edge, over that edge's pins, and the router could neither drop a via to those pins nor keep its wires clear of the strap.
+On the R18 placement that strap caused about 2,500 shorts on M6 and 2,600 spacing markers on M5 at the pins of the north row's shader edge and the south row's spine edge.
+Any strap of the slices' grid within 1 um of a slice's edge is therefore taken out, with its vias, before global routing.
+It is taken out only then, since the placer reads the grid's blockages: drawn without those straps from the start, the grid gave placements that overflowed 5.9 to 8.9% of the die and left 146,000 to 194,000 markers after the router's first passes (run R19).
+
 The worst node of the top's own cells, 1.527% on VDD, is at the west end of the east channel's rows, 3.43 um of rail from the nearest VDD strap, since the column pitch is not a multiple of the strap pitch and rows beside a slice halo get a strap only where the pattern falls (run I1).
 The first top grid, with M1 rails and 0.216 um straps at 7.2 um, dropped 3.12% on VDD and 2.95% on VSS at sign-off (run W1).
 Rebuilt on that layout and solved with the same instance power and layer resistances, the new grid drops 0.88% and 0.80%; without M2 rails no strap pattern came below 1.46%.

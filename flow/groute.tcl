@@ -4,6 +4,15 @@ open_tree_stage 9_cts_repair {SS FF}
 unset_case_analysis [get_ports $scan_enable_port]
 file mkdir $results/reports
 
+# SUPPLY STRAPS ON BLOCK PIN EDGES
+set region_script $flow_dir/${level}_regions.tcl
+if {[file exists $region_script]} {
+  source $region_script
+}
+if {[info procs clear_pin_edges] ne {}} {
+  clear_pin_edges
+}
+
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 set congestion_option {}

@@ -41,6 +41,7 @@ set mesh_offsets {2.7 2.7}
 set slice_pair_spacing 0.072          ;# wide-metal M6 spacing within a pair over a slice
 set slice_band_pairs 3                ;# pairs of M6 straps along the slice pins' midline
 set slice_band_step 0.46              ;# pdngen drops a strap of a second stripe set nearer than 0.17 um to the first
+set slice_edge_clearance 1.0          ;# from a slice's pin edge to the nearest M6 strap over the slice
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
@@ -110,7 +111,7 @@ set routing_adjustment 0.25
 # goes on to detailed route and sign-off with the overflow, so that every class of violation is
 # known, and the router's passes are bounded.
 set route_allow_congestion 1
-set route_iterations 4                ;# each pass takes about 3.5 minutes on the unclosed route
+set route_iterations 4                ;# the fifth pass alone took 16 minutes on the R18 placement
 # Repair on the overflowed global routes ran for over 35 minutes without an end, so the top
 # goes to detailed route with its placement repair, and the ECO stage repairs on extracted wires.
 set route_repair 0

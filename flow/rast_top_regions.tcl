@@ -1169,3 +1169,63 @@ proc route_upper_nets {} {
     puts "upper layers: [$net getName], [llength $loads] loads on $upper_layers, [llength $buffers] placement buffers removed"
   }
 }
+
+# SUPPLY STRAPS ON THE SLICES' PIN EDGES
+# The slice is a whole number of mesh pitches tall, so one M6 strap of the slices' grid lies over
+# the pins of each slice's upper edge, where the router can neither drop a via to a pin nor keep
+# its wires clear of the strap. Such straps and their vias go before global routing. They go only
+# then, because the placer reads the grid's blockages, and the same grid drawn without them from
+# the start gave placements that overflowed up to 8.9% of the die.
+proc clear_pin_edges {} {
+  global block_master slice_edge_clearance
+  set block [ord::get_db_block]
+  set clearance [ord::microns_to_dbu $slice_edge_clearance]
+  set edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $block_master} {
+      set box [$inst getBBox]
+      lappend edges [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+  set straps {}
+  set vias {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          lappend vias $box
+          continue
+        }
+        if {[[$box getTechLayer] getName] ne "M6"} {
+          continue
+        }
+        foreach edge $edges {
+          lassign $edge x1 x2 y1 y2
+          if {[$box xMin] < $x1 - $clearance || [$box xMax] > $x2 + $clearance} {
+            continue
+          }
+          if {([$box yMin] < $y2 + $clearance && [$box yMax] > $y2 - $clearance)
+              || ([$box yMin] < $y1 + $clearance && [$box yMax] > $y1 - $clearance)} {
+            lappend straps $box
+            break
+          }
+        }
+      }
+    }
+  }
+  set removed_vias 0
+  foreach via $vias {
+    foreach strap $straps {
+      if {[$via xMin] >= [$strap xMin] && [$via xMax] <= [$strap xMax]
+          && [$via yMin] >= [$strap yMin] && [$via yMax] <= [$strap yMax]} {
+        odb::dbSBox_destroy $via
+        incr removed_vias
+        break
+      }
+    }
+  }
+  foreach strap $straps {
+    odb::dbSBox_destroy $strap
+  }
+  puts "pin edges: [llength $straps] M6 straps and $removed_vias vias removed within $slice_edge_clearance um of the slices' edges"
+}

@@ -437,3 +437,14 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - 15,000
      - 112,135
      - 223,577 core
+   * - R19
+     - rast_top
+     - 5f99404
+     - final layout, route not closed
+     - -167.2
+     - -77,680
+     - -128.6
+     - 5.8% of the die over capacity, up to 149%
+     - 13,286
+     - 112,135
+     - 223,577 core

@@ -6,15 +6,15 @@ A register ring at 200 MHz configures it.
 The target is ASAP7 at 1.41 GHz (709 ps), built as a hardened slice (`rast_slice`, ten SRAM macros) placed eight times in the top (`rast_top`, 80 SRAMs in all).
 The sizing parameter `PIXELS_PER_CLOCK` is 2, so the block retires 16 pixels per clock outside tile writeback.
 
-<img src="runs/R18_rast_top_routed.png" alt="Routed top with its eight slices, run R18" width="480">
+<img src="runs/R19_rast_top_routed.png" alt="Routed top with its eight slices, run R19" width="480">
 
-The picture is the routed top of run R18, whose route does not close.
-Slice figures come from commit `5518e31` (layout R8) and its whole sign-off W5 at `c1f8002`; the B0 slice's from the ECO of commit `8c0c839` (run V2) and its whole sign-off with `--record` on the design of `02e5134` (the commits before that run added run records only); the top's from the flow of commit `1288e63` (layout R18; later commits changed the bench, the documents and how the flow's reports read the port budgets) and sign-off's checks on it; the table names the run of each figure.
+The picture is the routed top of run R19, whose route does not close.
+Slice figures come from commit `5518e31` (layout R8) and its whole sign-off W5 at `c1f8002`; the B0 slice's from the ECO of commit `8c0c839` (run V2) and its whole sign-off with `--record` on the design of `02e5134` (the commits before that run added run records only); the top's from the flow of commit `5f99404` (layout R19, on the netlist and placement of R18 from commit `1288e63`) and sign-off's checks on R19 and R18; the table names the run of each figure.
 
 **The design is not signed off.**
 The slice is signed off: the whole sign-off run W5 gives SIGNOFF PASS (28 checks) on the slice at 2 pixels per clock with its revised pin walls, and its figures are recorded in `runs/signoff.csv`; its RTL is unchanged since, and the bench's later runs pass on it.
 The B0 slice is signed off too: its ECO routes clean in five rounds with no cell moved (V2), and its whole sign-off run gives SIGNOFF PASS with its figures recorded.
-The top does not close: the head's logic (the feeder and the gather's beat buffers, about 50,000 cells) fills the channels around column 0, global route overflows 5.9% of the die there, and the router leaves 15,000 markers; setup misses by 161.1 ps at SS at sign-off on the write data port, and hold by 115.0 ps at FF, since the top's register trees grow by 100 to 170 ps once routed through those channels (run R18).
+The top does not close: the head's logic (the feeder and the gather's beat buffers, about 50,000 cells) fills the channels around column 0, global route overflows 5.8% of the die there, and the router leaves 13,286 markers; setup misses by 154.2 ps at SS at sign-off on the write data port, and hold by 128.9 ps at SS and 112.1 ps at FF on the fabric read data port, since the top's register trees grow by 100 to 170 ps once routed through those channels (run R19).
 The top's B0 has not been built, since its A0 layout does not close.
 
 **RTL.** The RTL froze at commit `63097c5` and was opened again for the plan's revision after the first full pass: the sizing parameter, the return queue of the shader link, the writeback chains in the outer channels with their storage and credits, load enables in place of per-entry clock gates on the top's storage, the chain storage moved out of the head, one-hot selects of the writeback buffers, the slices' scan chains joined in the RTL, and a register stage between each beat buffer and the write port with the write skid on an enable.
@@ -22,29 +22,29 @@ It is not frozen again.
 
 ## Targets and results
 
-Slice figures are from the layout R8 and the whole sign-off W5, the B0 slice's from V2 and its sign-off; top figures from the layout R18 and sign-off's slack, electrical, clocks, equiv, rtl and ir checks on it (the rest of the top's whole sign-off was not run on R18).
+Slice figures are from the layout R8 and the whole sign-off W5, the B0 slice's from V2 and its sign-off; top figures from the layout R19 and sign-off's slack, electrical and ir checks on it, and its clocks, equiv and rtl checks on R18, which has the same netlist and placement (the rest of the top's whole sign-off was not run on either).
 Run records, with layout pictures and report excerpts, are in `runs/`.
 
 | target | limit | rast_slice A0 | rast_slice B0 | rast_top A0 |
 |---|---|---|---|---|
-| setup at SS, 5% OCV | 709 ps, 20 ps uncertainty | +30.3 ps in func at sign-off (W5); +17.5 ps on the flow's extraction (R8) | +20.0 ps at sign-off; +6.3 ps on the flow's extraction (V2) | -161.1 ps at sign-off's slack check, -17.6 ps at TT, met at FF; -176.0 ps on the flow's extraction; -176.0 ps flat with the slices (R18) |
-| hold at SS and FF | 5 ps uncertainty (B0 10 ps) | +12.4 ps SS, +2.0 ps FF at sign-off (W5) | +15.0 ps SS, +3.8 ps FF at sign-off (V2) | -112.9 ps SS, -115.0 ps FF at sign-off's slack check; -176.0 ps SS, -147.2 ps FF flat (R18) |
-| max transition | 120 ps data (B0 90 ps), 60 ps clock | no data pin over at sign-off, worst 114.3 ps (W5); clock pins 55.5 ps at SS (R8), 32.5 ps at TT (W5) | worst data 81.9 ps at SS; clock pins 32.5 ps at TT (V2) | 1,687 data pins over at SS, 43 at FF, worst 293.8 ps, at sign-off; clock edges up to 173.3 ps (R18) |
-| insertion delay | 650 ps at SS | 206.8 to 265.5 ps, 278.7 ps with OCV, over the slice's 250 ps share (R8) | clock tree frozen | 619.5 to 719.4 ps, 755.4 ps with OCV (R18) |
-| skew | 60 ps in a slice, 120 ps in all | 58.6 ps, 93.9 ps with OCV (R8) | clock tree frozen | 99.9 ps at the top's flip-flops (R18); 158.7 ps flat across 146,989 flip-flops (R18) |
-| hold buffers | under 7% of cell area | 3.39% (R8) | 3.94% (V2) | 0.41% (R18) |
-| SLVT cells | at most 25% | 6.1% (R8) | 6.7% (V2) | 7.2% (R18) |
+| setup at SS, 5% OCV | 709 ps, 20 ps uncertainty | +30.3 ps in func at sign-off (W5); +17.5 ps on the flow's extraction (R8) | +20.0 ps at sign-off; +6.3 ps on the flow's extraction (V2) | -154.2 ps at sign-off's slack check, -17.5 ps at TT, met at FF; -167.2 ps on the flow's extraction; -167.2 ps flat with the slices (R19) |
+| hold at SS and FF | 5 ps uncertainty (B0 10 ps) | +12.4 ps SS, +2.0 ps FF at sign-off (W5) | +15.0 ps SS, +3.8 ps FF at sign-off (V2) | -128.9 ps SS, -112.1 ps FF at sign-off's slack check; -194.4 ps SS, -165.5 ps FF flat (R19) |
+| max transition | 120 ps data (B0 90 ps), 60 ps clock | no data pin over at sign-off, worst 114.3 ps (W5); clock pins 55.5 ps at SS (R8), 32.5 ps at TT (W5) | worst data 81.9 ps at SS; clock pins 32.5 ps at TT (V2) | 1,626 data pins over at SS, 39 at FF, worst 307.0 ps, at sign-off; clock edges up to 144.8 ps (R19) |
+| insertion delay | 650 ps at SS | 206.8 to 265.5 ps, 278.7 ps with OCV, over the slice's 250 ps share (R8) | clock tree frozen | 642.8 to 735.1 ps, 771.9 ps with OCV (R19) |
+| skew | 60 ps in a slice, 120 ps in all | 58.6 ps, 93.9 ps with OCV (R8) | clock tree frozen | 92.3 ps at the top's flip-flops (R19); 152.8 ps flat across 146,989 flip-flops (R19) |
+| hold buffers | under 7% of cell area | 3.39% (R8) | 3.94% (V2) | 0.41% (R19) |
+| SLVT cells | at most 25% | 6.1% (R8) | 6.7% (V2) | 7.2% (R19) |
 | instances moved by the ECO | at most 3% | | 0 of 66,225 (V2) | |
 | slice utilization | 62% at start | 61.7% start, 69.0% final (R8) | | |
-| channels | at most 12 um | | | 11.664 to 11.88 um (R18) |
-| static IR drop | 2.5% (slice 1.0%, top 1.5%) | 0.68% VDD, 0.51% VSS at sign-off (W5) | passes at sign-off (V2) | 0.79% VDD, 1.50% VSS at sign-off's IR check alone on R18, within the top's 1.5% share |
-| DRC and LVS | clean | pass at sign-off (W5) | pass at sign-off (V2) | not run on R18 |
-| router violations | 0 | 0 (R8) | 0 (V2) | 15,000 markers (R18) |
-| global route overflow | none | no edge short of tracks (R8) | | 5.9% of the die over capacity, up to 145% (R18) |
-| track budget | 60% at every cut | | | 13 of 34 cuts over, worst 103.7% (R18) |
+| channels | at most 12 um | | | 11.664 to 11.88 um (R19) |
+| static IR drop | 2.5% (slice 1.0%, top 1.5%) | 0.68% VDD, 0.51% VSS at sign-off (W5) | passes at sign-off (V2) | 0.79% VDD, 1.496% VSS at sign-off's IR check alone on R19, within the top's 1.5% share |
+| DRC and LVS | clean | pass at sign-off (W5) | pass at sign-off (V2) | not run on R18 or R19 |
+| router violations | 0 | 0 (R8) | 0 (V2) | 13,286 markers (R19) |
+| global route overflow | none | no edge short of tracks (R8) | | 5.8% of the die over capacity, up to 149% (R19) |
+| track budget | 60% at every cut | | | 13 of 34 cuts over, worst 103.7% (R18 and R19, one placement) |
 | throughput | 16 pixels per clock | 16.0 (`test=workload`, W5) | same logic | 16.0 |
 | coverage | 90% of lines and branches | 100% and 100% (W5) | | 100% lines, 807 of 809 branches |
-| cells | 45,338 slice (measured at 2), 28,000 top own (plan) | 45,338 synthesized (S2), 63,267 routed (R8) | 1,066 added, 384 resized (V2) | 75,539 synthesized, 112,135 routed (R18) |
+| cells | 45,338 slice (measured at 2), 28,000 top own (plan) | 45,338 synthesized (S2), 63,267 routed (R8) | 1,066 added, 384 resized (V2) | 75,539 synthesized, 112,135 routed (R19) |
 | outline | die area 24,800 um2 slice, 241,300 um2 top | 150.768 x 151.2 um, 22,796 um2 | same | 661.392 x 338.04 um, 223,577 um2 |
 
 ## What is closed and what is open
@@ -56,12 +56,12 @@ Closed:
 * RTL of both levels (`rtl/`) with `PIXELS_PER_CLOCK` at 2, also built and run at 4, and the self-checking top-level testbench (`tb/`): all twelve runs pass at both values, 16.0 pixels per clock at 2 and 32.0 at 4; the R20 run (returns held and sent back in bursts in reverse order) and the R24 run (`fab_wready` low in bursts while all slices write back) among them.
 * The slice at 2 pixels per clock with its pins on both long edges at three tracks or more, signed off (W5), with a routed clock edge repair in its ECO stage (R8).
 * The B0 ECO of the slice, signed off: routed clean in five rounds, 1,066 cells added, 384 resized, none moved (V2).
-* The top's IR drop: cause at the slices' supply nodes found and fixed in the grid (I1); sign-off's IR check alone passes on R18 (0.79% VDD, 1.50% VSS against the top's 1.5%), and the IR split check on it and the slice gives 2.180% together against 2.5%.
+* The top's IR drop: cause at the slices' supply nodes found and fixed in the grid (I1); sign-off's IR check alone passes on R18 and R19 (0.79% VDD, 1.496% VSS on R19 against the top's 1.5%), and the slice's 0.681% with it gives 2.177% together against 2.5%.
 * Equivalence and the RTL check of the routed top: sign-off's equiv and rtl checks pass on R11, R14 and R18, and the project's own proof (`make equiv-rast_top`) gives EQUIVALENT on the routed top of the head of main, since the RTL joins the slices' scan chains in the stitched order.
 * Track budget check of the placed top, in CI, with its bad case.
 * One-cycle core resets while records stream to every slice (`test=reset_sweep`): the bench's fabric and shader models had left such a reset a cycle before the core entered it and took a quad that the slice then forgot; as link partners they now release their reset through two flip-flops, as the interface note and the integration notes require of a partner.
 * Catching runs for the front end's busy offset in slice 3, the scoreboard's pending bit at position 0x8D and the slices' reset stretch copy, each shown by applying the mutant by hand (verification note). The quick sign-off (lock, design, bench, mutants, coverage) passes at both levels on the current bench.
-* The functional mode's exception for the scan ports and the slices' scan pins (setup timed in the shift mode alone), which the equivalence proof with `scan_en` at 0 stands for; the shift mode's setup passes flat (R18).
+* The functional mode's exception for the scan ports and the slices' scan pins (setup timed in the shift mode alone), which the equivalence proof with `scan_en` at 0 stands for; the shift mode's setup passes flat (R18; +54.9 ps at SS on R19).
 * Scan chains through the slices first and the top's flops last; a buffer beside every top port.
 * Scan shift, four-state, flat timing, layout, floorplan, IR split, track budget and flow slack checks, each with its bad case.
 * Equivalence of the slice's routed netlist, with its scan chains, to the RTL (W5 and `make equiv-rast_slice`).
@@ -69,8 +69,8 @@ Closed:
 
 Open, each listed in `signoff/pending` with its figure:
 
-* The top's route and timing (R18): global route overflows 5.9% of the die around the head and the track budget fails 13 of 34 cuts there; setup, hold, slew, clock and router violations of the top follow. Sign-off's slack and electrical checks on R18 give setup -161.1 ps at SS (the write data port), hold -112.9 ps at SS and -115.0 ps at FF (scan hops and the slices' outputs into the top's chain stages), and 1,687 pins over the transition limit at SS. The rest of the top's whole sign-off (DRC, LVS, routing, parasitics) was not run on this layout.
-* The top's clock: its registers are clocked 619.5 to 719.4 ps at SS once routed (755.4 ps with OCV), while the tree stage balanced them to 532 to 552 ps against the slices' 526 ps (R18). Sign-off's clocks check passes every item on R18, the port skew within its 35.45 ps among them.
+* The top's route and timing (R19): global route overflows 5.8% of the die around the head and the track budget fails 13 of 34 cuts there; setup, hold, slew, clock and router violations of the top follow. Sign-off's slack and electrical checks on R19 give setup -154.2 ps at SS (the write data port), hold -128.9 ps at SS and -112.1 ps at FF (the fabric read data port registers and the slices' outputs into the top's chain stages), and 1,626 pins over the transition limit at SS. Of the router's 13,286 markers, 2,450 stand at the north row's shader pins, where the M6 track grid falls off the pins' middle (R19). ECO rounds on this route undo themselves (R16, R19). The rest of the top's whole sign-off (DRC, LVS, routing, parasitics) was not run on this layout.
+* The top's clock: its registers are clocked 642.8 to 735.1 ps at SS once routed (771.9 ps with OCV, R19), while the tree stage balanced them to 532 to 552 ps against the slices' 526 ps (R18). Sign-off's clocks check passes every item on R18, the port skew within its 35.45 ps among them; it was not run on R19.
 * The top's own logic is 75,539 cells against the plan's 28,000 (R18).
 * The slice's insertion delay is over its own 250 ps share of the 650 ps budget (278.7 ps with OCV) and its macro clock lead 1.4 ps short of the flow's aim (R8).
 * The B0 ECO of the top, which waits for a closed A0 top. Hold at FF on the B0 slice is +3.8 ps at sign-off, under the 4 to 6 ps that the top's flat timing may take from it.

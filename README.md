@@ -80,7 +80,7 @@ Open, each listed in `signoff/pending` with its figure:
 
 `make handoff` writes each level and stepping into `BUILD/handoff/rast_slice`, `rast_slice-b0`, `rast_top` and `rast_top-b0`, and fails on any file that is missing or empty.
 Each folder holds the GDS, the LEF abstract, Liberty views at SS, TT and FF, the final netlist with and without physical-only cells, SPEF for each corner and SDC for the `func` and `shift` modes.
-`make handoff-rast_slice` and `make handoff-rast_slice-b0` pass on the R8 slice and the V2 B0 slice, and `make handoff-rast_top` passed on the unclosed R10 top; the top's B0 folder needs a B0 top, which has not been built.
+`make handoff-rast_slice` and `make handoff-rast_slice-b0` pass on the R8 slice and the V2 B0 slice, and `make handoff-rast_top` passes on the unclosed R19 top (12 of 12 files); the top's B0 folder needs a B0 top, which has not been built.
 `doc/integration.rst` gives what chip integration needs from them.
 
 ## Tools and commands

@@ -934,6 +934,21 @@ def case_directed():
         bins.append((x, y, [triangle(rng, rng.choice((8, 16)), (0x10000000, 0xD0000000))
                             for _ in range(rng.randint(1, 6))]))
     add(frame, bins, quad_bins=False)
+
+    # 9: openings alone, so that every slice has its own before the clear pass ends
+    # The second quad fails everywhere or on two pixels, and the third passes only against the
+    # exact depth that the second carries on from the first, here 0xFFFFFFFE with every bit but
+    # bit 0 set. The fourth passes only against the third's.
+    frame = Frame(clear_color=0x50505050, clear_depth=MASK32, depth_function=1, depth_write=1, blend=SRC_OVER)
+    near = MASK32 - 1
+    openings = [
+        [("p", 0xF, near, 0xF), ("p", 0x6, near - 4, 0x6), ("p", 0xF, near - 1, 0x9),
+         ("p", 0xF, near - 2, 0x9)],
+        [("p", 0xF, near, 0xF), ("p", 0xF, MASK32, 0x0), ("p", 0xF, near - 1, 0xF),
+         ("p", 0xF, near - 2, 0xF)],
+    ]
+    bins = spread([], 16, lambda opening: QuadBin(opening=opening), False, openings)
+    add(frame, [(x, y, b) for (x, y), b in zip(places, bins)])
     return case
 
 

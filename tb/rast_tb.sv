@@ -1715,9 +1715,9 @@ module rast_tb;
 
   // The opening quads of a slice's first bin wait in the slice through the clear pass when the
   // bin's last record arrives well before its first quad leaves (about 30 cycles without a
-  // wait), and then meet early depth on consecutive cycles. Only the slices whose bins are read
-  // early in the frame get them in time, so three of eight must.
-  task automatic check_openings(input int frame);
+  // wait), and then meet early depth on consecutive cycles. Behind long openings only the
+  // slices whose bins are read early in the frame get them in time.
+  task automatic check_openings(input int frame, input int needed);
     logic [255:0] desc;
     int word;
     longint margin;
@@ -1736,7 +1736,7 @@ module rast_tb;
       $display("directed frame %0d: slice %0d opening arrived %0d cycles before its first quad", frame, slice,
                margin);
     end
-    if (waited < 3)
+    if (waited < needed)
       fail($sformatf("directed frame %0d: %0d openings arrived %0d cycles or more before their first quad",
                      frame, waited, OPENING_MARGIN));
   endtask
@@ -1791,9 +1791,13 @@ module rast_tb;
       if (count != 16 * 4 + 8 * 4 || shader_count(COUNT_PROBES_APART, PROBE_SPACING) != 0)
         fail($sformatf("directed frame %0d: %0d of %0d probe pairs not %0d cycles apart", frame,
                        shader_count(COUNT_PROBES_APART, PROBE_SPACING), count, PROBE_SPACING));
-      check_openings(frame);
+      check_openings(frame, 3);
     end
     log_quads(1'b0);
+
+    // openings alone, in time on every slice
+    run_frame(9);
+    check_openings(9, SLICES);
 
     // a long bin beside short ones
     set_shaders(SHADER_ORDERED, 100, 0, 4, 4);

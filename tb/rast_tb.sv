@@ -1174,6 +1174,8 @@ module rast_tb;
   // Write data held off for 1 to 40 cycles at a time, with 1 to 10 between, while every slice writes back.
   task automatic test_write_stall();
     int unstalled;
+    longint ahead;
+    longint waits;
     load_case("store");
     set_fabric(100, 100, 0);
     set_shaders(SHADER_ORDERED, 100, 0, 2, 2);
@@ -1195,6 +1197,20 @@ module rast_tb;
     set_shaders(SHADER_RANDOM, 80, 10, 1, 12);
     run_frame(1);
     u_memory.w_stall_max = 0;
+
+    // write data ready ahead of the addresses, which wait
+    set_fabric(100, 100, 2);
+    u_memory.aw_ready_percent = 25;
+    u_memory.w_ahead = 1'b1;
+    ahead = u_memory.ahead_cycles;
+    waits = u_memory.aw_waits;
+    run_frame(2);
+    u_memory.w_ahead = 1'b0;
+    ahead = u_memory.ahead_cycles - ahead;
+    waits = u_memory.aw_waits - waits;
+    $display("write_stall: %0d cycles with wready ahead of the address, %0d with an address waiting", ahead, waits);
+    if (ahead < 500 || waits < 200)
+      fail("write_stall: the write data channel was too seldom ready ahead of its address");
   endtask
 
   function automatic void shader_statistics(output longint reordered, output longint adjacent);

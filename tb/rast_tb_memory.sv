@@ -57,6 +57,7 @@ module rast_tb_memory
   int write_latency_max;
   int record_latency;                 // fixed latency of record reads, or 0 for the random one
   int w_stall_max;                    // wready held low for 1 to this many cycles, high for a quarter of that, or 0
+  bit w_ahead;                        // wready raised without waiting for an address
   logic [63:0] random_state;
 
   // ERROR INJECTION
@@ -99,6 +100,8 @@ module rast_tb_memory
   bit measure;
   longint overlap_cycles;            // cycles with two tile passes open
   longint overlap_beats;
+  longint ahead_cycles;              // cycles with wready high and the next burst's address not taken
+  longint aw_waits;                  // cycles with awvalid held and wready high
 
   // READ STATE
   logic [39:0] read_address [$];
@@ -109,6 +112,12 @@ module rast_tb_memory
   // WRITE STATE
   logic [39:0] write_address [$];
   int write_beat;
+  logic [511:0] beat_data [$];        // beats taken ahead of their address
+  logic [63:0] beat_strb [$];
+  logic beat_last [$];
+  int offer_beat;                     // beat of the burst on the data channel
+  longint addresses_taken;
+  longint bursts_started;             // bursts whose first beat has been taken
   logic [1:0] response_code [$];
   longint response_due [$];
 
@@ -137,8 +146,11 @@ module rast_tb_memory
     overlap_cycles = 0;
     overlap_beats = 0;
     stall_cycles = 0;
+    ahead_cycles = 0;
+    aw_waits = 0;
     record_latency = 0;
     w_stall_max = 0;
+    w_ahead = 1'b0;
   end
 
   function automatic bit roll(input int percent);
@@ -348,6 +360,12 @@ module rast_tb_memory
       fab_bresp <= '0;
       write_address.delete();
       write_beat = 0;
+      beat_data.delete();
+      beat_strb.delete();
+      beat_last.delete();
+      offer_beat = 0;
+      addresses_taken = 0;
+      bursts_started = 0;
       response_code.delete();
       response_due.delete();
       held_aw = 1'b0;
@@ -357,6 +375,19 @@ module rast_tb_memory
     end else begin
       logic bvalid_next;
       bit beat;
+      bit first_offered;
+
+      // The address of a burst is issued no later than its first data beat, counted burst by
+      // burst, so a beat cannot lean on an address that an earlier burst has used.
+      first_offered = fab_wvalid && offer_beat == 0;
+      if (first_offered && bursts_started >= addresses_taken + longint'(fab_awvalid))
+        report("first write beat before its address");
+      if (first_offered && fab_wready && bursts_started >= addresses_taken + longint'(fab_awvalid && fab_awready))
+        report("first write beat taken before its address");
+      if (fab_wready && offer_beat == 0 && bursts_started >= addresses_taken)
+        ahead_cycles++;
+      if (fab_awvalid && !fab_awready && fab_wready)
+        aw_waits++;
 
       // address
       if (live && held_aw) begin
@@ -380,6 +411,7 @@ module rast_tb_memory
         if (burst_tile.exists(fab_awaddr) && !tile_address.exists(burst_tile[fab_awaddr]))
           tile_address[burst_tile[fab_awaddr]] = cycle;
         write_address.push_back(fab_awaddr);
+        addresses_taken++;
       end
       held_aw = fab_awvalid && !fab_awready;
       last_awaddr = fab_awaddr;
@@ -391,26 +423,38 @@ module rast_tb_memory
         else if (fab_wdata != last_wdata || fab_wstrb != last_wstrb || fab_wlast != last_wlast)
           report("write data changed while waiting for wready");
       end
-      if (fab_wvalid && write_beat == 0 && write_address.size() == 0 && !fab_awvalid)
-        report("first write beat before its address");
       beat = fab_wvalid && fab_wready;
       if (beat) begin
+        if (offer_beat == 0)
+          bursts_started++;
+        offer_beat = fab_wlast ? 0 : offer_beat + 1;
+        beat_data.push_back(fab_wdata);
+        beat_strb.push_back(fab_wstrb);
+        beat_last.push_back(fab_wlast);
+      end
+      while (beat_data.size() > 0 && write_address.size() > 0) begin
         logic [39:0] address;
+        logic [511:0] data;
+        logic [63:0] strb;
+        logic last;
         int word;
         int tile;
         address = write_address[0];
+        data = beat_data.pop_front();
+        strb = beat_strb.pop_front();
+        last = beat_last.pop_front();
         word = word_of(address) + 2 * write_beat;
         write_beats++;
-        if (fab_wlast != (write_beat == 1))
-          report($sformatf("wlast %0d on beat %0d of the burst at %h", fab_wlast, write_beat, address));
-        if (fab_wstrb != expected_strobe(address, write_beat))
-          report($sformatf("strobes %h on beat %0d of the burst at %h, expected %h", fab_wstrb,
+        if (last != (write_beat == 1))
+          report($sformatf("wlast %0d on beat %0d of the burst at %h", last, write_beat, address));
+        if (strb != expected_strobe(address, write_beat))
+          report($sformatf("strobes %h on beat %0d of the burst at %h, expected %h", strb,
                            write_beat, address, expected_strobe(address, write_beat)));
         if (word >= 0 && !in_list(word_of(address), 1'b1)) begin
           for (int half = 0; half < 2; half++)
             for (int byte_index = 0; byte_index < 32; byte_index++)
-              if (fab_wstrb[32 * half + byte_index])
-                words[word + half][8 * byte_index +: 8] = fab_wdata[256 * half + 8 * byte_index +: 8];
+              if (strb[32 * half + byte_index])
+                words[word + half][8 * byte_index +: 8] = data[256 * half + 8 * byte_index +: 8];
         end
         if (burst_tile.exists(address)) begin
           tile = burst_tile[address];
@@ -469,7 +513,8 @@ module rast_tb_memory
         end
       end
 
-      // A beat is taken only behind its address, which AXI allows the slave.
+      // A beat is taken only behind its address unless w_ahead is set, both of which AXI allows
+      // the slave.
       fab_awready <= roll(aw_ready_percent);
       if (w_stall_max > 0) begin
         if (w_turn_left == 0) begin
@@ -478,7 +523,7 @@ module rast_tb_memory
         end
         w_turn_left--;
       end
-      fab_wready <= write_address.size() > 0 && roll(w_ready_percent) && (w_stall_max == 0 || w_open);
+      fab_wready <= (w_ahead || write_address.size() > 0) && roll(w_ready_percent) && (w_stall_max == 0 || w_open);
     end
   end
 

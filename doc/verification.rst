@@ -99,7 +99,8 @@ Every frame is configured over the ring, started, waited for through STATUS.busy
 The models check the ports all the time:
 
 * AXI4: fixed attributes, burst length, 4 KB boundaries, reads inside the frame's table and records, stable address and data while waiting, ``wlast`` on the second beat, exact strobes, the address no later than the first data beat, and ``rready`` and ``bready`` at 1 outside reset.
-  The memory takes a data beat only behind its address.
+  The address rule is counted burst by burst: the first beat of burst n may be offered only while address n is on the port or has been taken, and may be taken only on or after the edge that takes address n.
+  The memory takes a data beat only behind its address, except in frame 2 of ``test=write_stall``, where ``fab_wready`` rises without waiting for an address and the memory holds any beat that it takes until its address arrives.
 * Shader links: a non-empty mask, no quad offered while a quad at its position is outstanding (a return taken on the same edge does not count), a stable quad while waiting, and no quad outside a frame.
   ``sh_r_ready`` may fall at any time outside reset.
 * Ring: a flit taken on one edge leaves the node's output register on the next, unchanged or replaced by the response to a request for node 0x21, with the same index and tag and, for a write, the written data.
@@ -112,7 +113,7 @@ The models check the ports all the time:
 Runs
 ----
 
-The core cycles are those of the last ``make bench`` at commit ``1bb34fa``, at 2 pixels per clock and in the build at 4.
+The core cycles are those of the last ``make bench`` at commit ``933c1dd``, at 2 pixels per clock and in the build at 4.
 
 ==========================  ===========================================================================  ======  ======
 run                         what it covers                                                               at 2    at 4
@@ -129,7 +130,7 @@ run                         what it covers                                      
                             returns held and sent back newest first with gaps of 0 to 3 cycles, then
                             one-record bins with the shader at its minimum latency of one cycle, then
                             every position of every slice twice in a row, returned after 12 cycles
-``test=directed``           the scoreboard and early-depth models' counterexamples, below                30,135  24,417
+``test=directed``           the scoreboard and early-depth models' counterexamples, below                31,945  26,199
 ``test=frames``             register reset values, unused bits, unknown and read-only registers, the     24,213  24,128
                             first frame after reset, a start and frame register writes while busy
                             (rejected, the start flagged), two frames back to back with other clear
@@ -162,14 +163,19 @@ run                         what it covers                                      
                             with the shader model holding 64 quads and returning them newest first on
                             consecutive cycles; at least four full bursts on every link, and below 4
                             pixels per clock ``sh_r_ready`` must have held a return at least once
-``test=write_stall``        the ``test=store`` case, frame 0 (every slice writing back at once, depth    17,692  17,494
+``test=write_stall``        the ``test=store`` case, frame 0 (every slice writing back at once, depth    19,868  19,642
                             store) with ``fab_wready`` held low for 1 to 40 cycles at a time and high
                             for 1 to 10 between, and every tile pass stalled at least once, then frame
-                            1 with random ready
+                            1 with random ready, then frame 2 with ``fab_wready`` high whether or not
+                            an address has been taken and ``fab_awready`` at 25%, which must give at
+                            least 500 cycles with ``fab_wready`` high before the next burst's address
+                            is taken and 200 with an address held
 ==========================  ===========================================================================  ======  ======
 
 The twelve runs together took 20.6 s at 2 pixels per clock on one thread of this machine at commit ``560c439`` (each run timed alone), within the 40 s that sign-off allows.
-We have not timed them again since frames 8 and 9 of ``test=frames``, frame 3 of ``test=hazard`` and the streaming resets were added, which add about 14,000 core cycles at 2 pixels per clock to the runs that pass.
+At commit ``933c1dd`` they took 76.8 s, against 75.8 s for the runs of commit ``61e3564`` timed in turn with them, while other jobs kept the machine's load near 6.
+Frame 9 of ``test=directed`` and frame 2 of ``test=write_stall`` add 3,986 core cycles at 2 pixels per clock, about 1.5% of the runs.
+A single run varied by up to 30% between repeats at that load, so the sum needs timing again on an idle machine against the 40 s limit.
 The twelve runs are built and run once at the design's own ``PIXELS_PER_CLOCK`` and, by ``make bench``, once more at 4 (``RAST_PIXELS_PER_CLOCK=4``); sign-off runs only the first build.
 The bench takes the value from ``rast_pkg`` and fails when a define given to the build disagrees with it.
 A one-cycle core reset may be missed, as the interface note allows, so after one in a frame the bench accepts either an abort or a frame finished and correct.
@@ -177,10 +183,11 @@ A one-cycle core reset may be missed, as the interface note allows, so after one
 Directed hazards
 ----------------
 
-``test=directed`` turns the counterexamples of the scoreboard and early-depth models into nine frames of 16 bins on a 128 by 128 surface, with the fabric always ready and the shader links always taking quads.
+``test=directed`` turns the counterexamples of the scoreboard and early-depth models into ten frames of 16 bins on a 128 by 128 surface, with the fabric always ready and the shader links always taking quads.
 Every frame gets the checks above, and the generator asserts for each directed quad the mask that the model sends, so a case cannot silently lose its point.
 In frames 0, 1 and 3, bins 2k and 2k+1 share every group of the frame between them, so every slice meets every case.
 In frames 4 to 7 bin 2k holds only a short opening, described below, and bin 2k+1 takes every group.
+In frame 9 bin 2k holds its opening alone and bin 2k+1 is empty.
 
 =====  =======================  ========================================================================
 frame  shader returns           content
@@ -210,6 +217,10 @@ frame  shader returns           content
 7      minimum latency          LESS, clear 100: 50 and then 70 (fails) 1 to 4 records apart; four
                                 openings
 8      in order, 4 cycles       bin 0 of 192 full-cover records, beside 15 bins of 1 to 6 triangles
+9      in order, 4 cycles       LESS with depth write, clear 0xFFFFFFFF: openings alone, the third quad
+                                passing only against the exact depth 0xFFFFFFFE that the second carries
+                                on from the first, the fourth only against the third's; two openings,
+                                each on four slices
 =====  =======================  ========================================================================
 
 A slice sends single-quad records to early depth one quad every ``4 / PIXELS_PER_CLOCK`` cycles once the front end holds a few of them ahead, so a quad k records behind another is k cycles behind it at 4 and 2k cycles at 2.
@@ -226,10 +237,15 @@ The opening of each slice's first bin provides this: four single-quad records at
 When their data reaches the slice during the clear pass of the frame, the first three quads wait in the back end's input queue and its quad register and reach early depth on consecutive cycles, and the fourth two cycles later.
 So the openings test distances 1, 2 and 3 at 2 (and 1 to 3 at 4), with depth values at which a wrong forwarding source changes the surviving mask.
 On slices 0 and 1 in frame 4 and slices 2 and 3 in frame 7 the opening's second quad writes no pixel of the quad one cycle ahead of it, and the third quad passes only against the old depth that the second carries on.
-Only the slices whose bins come early in the descriptor table get their opening before the clear pass ends.
-The bench cannot see the input queue, so it measures from the ports instead: the data beat of the opening bin's last record must reach the fabric port at least 48 cycles before the bin's first quad leaves on the shader link, where a bin that does not wait takes 26 to 30 cycles, and at least three slices in each frame must show this.
+In frames 4 to 7 only the slices whose bins come early in the descriptor table get their opening before the clear pass ends, because the ten-record openings of the slices ahead are read first.
+Frame 9 therefore holds the openings alone, four records each, so that the feeder has read all eight of them well before the clear pass ends.
+On slices 1, 3, 5 and 7 its second quad fails everywhere, so the third tests the carried depth on every pixel, and on the other slices the second passes on pixels 1 and 2, so the third tests it on pixels 0 and 3.
+Since 0xFFFFFFFE has every bit set but bit 0, a carried depth that loses any of bits 1 to 31 fails the third quad.
+The bench cannot see the input queue, so it measures from the ports instead: the data beat of the opening bin's last record must reach the fabric port at least 48 cycles before the bin's first quad leaves on the shader link, where a bin that does not wait takes 26 to 30 cycles.
+At least three slices in each of frames 4 to 7, and all eight in frame 9, must show this.
 We measured 38 to 122 cycles for the slices that waited and 27 to 30 for the rest, and in a scratch copy of the bench that reads the early-depth input directly we saw the three quads taken on consecutive cycles exactly where the margin was 38 or more.
-With the opening records moved to the end of a long bin that check fails in all four frames.
+With the opening records moved to the end of a long bin that check fails in all four of frames 4 to 7.
+In frame 9 we measured 94 (slice 7) to 127 cycles (slice 0) in both builds.
 We also ran the directed run at 2 on a scratch copy of the RTL with the one-cycle forwarding match forced off: the opening frames fail (wrong masks, signature and image in frame 4), and ``test=hazard`` fails as well, while the directed run of the commit before the openings passed its result checks.
 
 The run adds these checks:
@@ -291,13 +307,19 @@ bit inverted (``rast_bin_queue``, line 77)        delays the write side's skip o
                                                   until that bin is read, and no record of a       earlier one, where the
                                                   later bin can arrive before that, since its      queue's own assertion
                                                   bin command waits for a bin credit               fires)
-row buffer slot 2 clock gate enable with the      open: no run shows it, and we have no proof.     survives ``test=store``,
-registered read valid stuck at 1                  Slot 2 then also loads while the read pointer    ``test=write_stall``,
-(``rast_writeback``, line 227)                    rests at an index with low bits 2, which would   ``test=functions``,
-                                                  spoil an upper word not yet sent if reads ever   ``test=random``, and a
-                                                  paused there; the runs show no such pause, even  scratch ``write_stall``
-                                                  with the write port held off in ``write_stall``  with the workload frame
-                                                                                                   added under the stalls
+row buffer slot 2 clock gate enable with the      equivalent at the top's ports, open at the       in every slice, with a
+registered read valid stuck at 1                  slice's own. Slot 2 then also loads while the    scratch monitor, all
+(``rast_writeback``, line 227)                    read pointer rests at a read with low bits 2,    twelve runs at 2 and at 4
+                                                  which spoils upper word 1 of a quad row only if  pass; credit stalls came
+                                                  the pass stops for credits before that word for  only before words 0, 2, 4
+                                                  4 cycles or more. The top grants credits in      and 6 of a quad row, the
+                                                  runs of even length, since the head's space,     read pointer rested only
+                                                  each column's chain allowance (4, 6, 8 and 10    at reads 0 and 4, and slot
+                                                  words) and each beat that leaves (2 words) are   2 never loaded outside a
+                                                  even, so a slice stops only before even words.   read
+                                                  The slice port allows any credit pattern, so
+                                                  only a bench on the slice's own ports can show
+                                                  the mutant
 scoreboard pending bit of position 0x8D never     caught by ``test=hazard``, frame 3: every        fails ``test=hazard`` at 2
 set (``rast_scoreboard``, line 152, the row 8     slice renders every position twice in a row,     and at 4 on every link
 compare of column 13)                             with the shader returning in order after 12      (quad at 8d offered while
@@ -316,15 +338,25 @@ early depth's old depth from the quad ahead       caught since commit ``b2ef5c9`
 with pixel 2's write mask stuck at 1, slice 1     openings in which the middle quad writes no      (frames 4 and 7), applied
 (``rast_early_depth``, line 311)                  pixel of the quad ahead and the next quad        to every slice
                                                   compares against its old depth
-early depth's old depth from the quad ahead,      open: only slices 0 to 3 meet quads one cycle    not tried
-bit 7 stuck at 0, slice 7 (``rast_early_depth``,  apart at early depth at 2 pixels per clock,
-line 308)                                         since slice 7's opening never arrives before
-                                                  the clear pass ends
-gather head's address credit, bit 1 inverted      open: it lets write data move ahead of an        not tried
-(``rast_gather_head``)                            accepted address, which only a fabric that
-                                                  takes data before its address can show, and
-                                                  the memory model takes a beat only behind its
-                                                  address
+early depth's old depth from the quad ahead, bit  caught by ``test=directed``, frame 9: every      applied to slice 7 alone,
+7 stuck at 0, slice 7 (``rast_early_depth``,      slice's opening now waits through the clear      on each pixel in turn:
+line 308)                                         pass, and the third quad passes only against     fails ``test=directed`` at
+                                                  the exact depth 0xFFFFFFFE that the second quad  2 in frame 9 (86 pixels
+                                                  carries on from the first                        sent for 88, signature,
+                                                                                                   image) and at 4 in frames
+                                                                                                   4 and 9, which pass on the
+                                                                                                   design; the run of commit
+                                                                                                   ``61e3564`` passes with it
+                                                                                                   at 2
+gather head's address credit, bit 1 inverted      caught by ``test=write_stall``, frame 2: the     fails ``test=write_stall``
+(``rast_gather_head``)                            memory now raises ``fab_wready`` ahead of the    at 2 and at 4 (first write
+                                                  address, with ``fab_awready`` at 25%. The        beat taken before its
+                                                  mutant sends a first beat before its burst's     address, frame 2, cycles
+                                                  address has been taken, and offers the next      18,400 and 18,479), which
+                                                  burst's first beat while only the address ahead  passes on the design; the
+                                                  of it is on the port, which both break the       twelve runs of commit
+                                                  interface note's rule that the address comes no  ``61e3564`` pass with it
+                                                  later than the first data beat                   at 2
 core reset stretch, copy 0 held stuck at 1        open at the last draw: synthesis merges the two  at 2: with the head's copy
 (``rast_reset_sync``)                             equal stretch registers into ``held[0]``, as we  unstretched,
                                                   read the report, and the mutant sits on bit 1    ``test=reset_sweep``
@@ -349,6 +381,20 @@ condition inverted, slice 2                       flag loaded on the wrong edge 
                                                   row and the read slot's count does not change
                                                   on the edge before an issue
 ================================================  ===============================================  ==========================
+
+The report names the early-depth mutant as bit 7 of one pixel's 32-bit select, without the pixel.
+We applied it in the scratch copy to slice 7 alone, chosen by its instance path, and to each of the four pixels in turn, and each of the four fails the same way.
+At 4 pixels per clock the groups of frame 4 meet early depth one cycle apart on every slice, so the mutant was already caught there, but sign-off runs only the build at 2.
+
+For the gather head we inverted bit 1 at the output of the credit register, so that both the wait of the first beat and the count's own update see it.
+Then the count almost never reads 0, and with ``fab_awready`` low the head sends a burst's first beat, and the next burst's beats behind it, while the address still waits on the port.
+The interface note states the order as a rule of the port (the address of a burst is issued no later than its first data beat), and the memory model checks it for the first beat offered and for the first beat taken, burst by burst.
+The mutant breaks both in frame 2, first at cycle 18,400 at 2 pixels per clock.
+Inverting the bit only where the wait reads it is a different mutant: it stops frame 0 of ``test=write_stall`` (a burst never written), which the runs caught before.
+
+For the row buffer we added a monitor to the scratch copy of ``rast_writeback`` that keeps a copy of slot 2 loaded only by valid reads, compares it with the slot whenever upper word 1 is sent, and counts the cycles of credit stalls and read pointer rests by position in the quad row.
+Over the twelve runs at 2 it counted 220,685 credit stall cycles before word 0, 6,390 to 6,848 before each of words 2, 4 and 6, and none before an odd word, and the pointer rested only at reads 0 and 4 of a quad row.
+The runs at 4 gave similar counts.
 
 For the scoreboard we first tried a hazard frame with every position of every slice rendered twice, the second quad one record behind the first quad of the next position, with the shader returning in order after 16 and then 32 cycles.
 It passed with the mutant, because each second quad reached the scoreboard's head only after its first quad had returned.
@@ -375,6 +421,8 @@ The ring resets that follow them expected frame 0's BINS_DONE after an idle ring
 
 Two branches of the writeback row are never taken: a tile position pushed on the same edge as a pop while exactly one position is queued (``rast_wb_row``, the ``tile_push && tile_count == 1`` arm of the pop).
 No run yet brings a slice's next tile announcement into the row on the edge its only queued tile leaves.
+
+The row buffer's slot 2 mutant of the slice can only be shown through a pass that stops for credits before an odd word, which the top never gives, so it needs a bench on the slice's own ports, and we have none.
 
 BUSY_CYCLES is checked exactly only as the offset between the two frames of a pair with one record, on slices 0 and 3, and loosely elsewhere.
 The bench checks idle link outputs from ten cycles into a long reset, which is looser than the interface note's third edge after assertion and fourth after release.

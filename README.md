@@ -74,7 +74,7 @@ Open, each listed in `signoff/pending` with its figure:
 * The top's own logic is 75,539 cells against the plan's 28,000 (R18).
 * The slice's insertion delay is over its own 250 ps share of the 650 ps budget (278.7 ps with OCV) and its macro clock lead 1.4 ps short of the flow's aim (R8).
 * The B0 ECO of the top, which waits for a closed A0 top. Hold at FF on the B0 slice is +3.8 ps at sign-off, under the 4 to 6 ps that the top's flat timing may take from it.
-* Surviving mutants of the verification note without a catching check (the row buffer's slot 2 clock gate, early depth in slice 7 and the gather's address credit; the core reset stretch copy is caught by hand on the current bench, and sign-off's own draw has not been run on it).
+* The slice's row buffer slot 2 clock gate mutant, which the bench cannot show because the top never stops a writeback pass before an odd word; it needs a bench on the slice's own ports. Early depth in slice 7, the gather's address credit and the core reset stretch copy are caught by hand on the current bench, and sign-off's own mutant draw has not been run on it.
 
 ## Hand-off
 

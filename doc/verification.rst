@@ -173,9 +173,9 @@ run                         what it covers                                      
 ==========================  ===========================================================================  ======  ======
 
 The twelve runs together took 20.6 s at 2 pixels per clock on one thread of this machine at commit ``560c439`` (each run timed alone), within the 40 s that sign-off allows.
-At commit ``933c1dd`` they took 76.8 s, against 75.8 s for the runs of commit ``61e3564`` timed in turn with them, while other jobs kept the machine's load near 6.
+Sign-off's bench check at commit ``618e148`` gives 25.15 s of simulation for the twelve runs at the top and 24.04 s at the slice.
+The binaries of ``make bench`` are slower: there the runs took 76.8 s at 2 pixels per clock, against 75.8 s for the runs of commit ``61e3564`` timed in turn with them, while other jobs kept the machine's load near 6, and a single run varied by up to 30% between repeats.
 Frame 9 of ``test=directed`` and frame 2 of ``test=write_stall`` add 3,986 core cycles at 2 pixels per clock, about 1.5% of the runs.
-A single run varied by up to 30% between repeats at that load, so the sum needs timing again on an idle machine against the 40 s limit.
 The twelve runs are built and run once at the design's own ``PIXELS_PER_CLOCK`` and, by ``make bench``, once more at 4 (``RAST_PIXELS_PER_CLOCK=4``); sign-off runs only the first build.
 The bench takes the value from ``rast_pkg`` and fails when a define given to the build disagrees with it.
 A one-cycle core reset may be missed, as the interface note allows, so after one in a frame the bench accepts either an abort or a frame finished and correct.
@@ -267,7 +267,7 @@ In the runs of the table above it reads 16.000 at 2 pixels per clock and 32.000 
 
 ``test=store`` prints ``FIGURE writeback_tile_cycles``, the longest span from the first to the last write beat of one tile pass, and ``FIGURE write_port_occupancy``, the share of cycles with a write beat while two tile passes are open at once.
 It fails above 136 cycles or below 0.9.
-Both builds print 128 cycles and 1.000.
+Both builds print 126 cycles and 1.000, at commit ``61e3564`` as well.
 
 Coverage
 --------

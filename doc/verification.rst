@@ -217,7 +217,7 @@ frame  shader returns           content
 7      minimum latency          LESS, clear 100: 50 and then 70 (fails) 1 to 4 records apart; four
                                 openings
 8      in order, 4 cycles       bin 0 of 192 full-cover records, beside 15 bins of 1 to 6 triangles
-9      in order, 4 cycles       LESS with depth write, clear 0xFFFFFFFF: openings alone, the third quad
+9      minimum latency          LESS with depth write, clear 0xFFFFFFFF: openings alone, the third quad
                                 passing only against the exact depth 0xFFFFFFFE that the second carries
                                 on from the first, the fourth only against the third's; two openings,
                                 each on four slices
@@ -245,7 +245,8 @@ The bench cannot see the input queue, so it measures from the ports instead: the
 At least three slices in each of frames 4 to 7, and all eight in frame 9, must show this.
 We measured 38 to 122 cycles for the slices that waited and 27 to 30 for the rest, and in a scratch copy of the bench that reads the early-depth input directly we saw the three quads taken on consecutive cycles exactly where the margin was 38 or more.
 With the opening records moved to the end of a long bin that check fails in all four of frames 4 to 7.
-In frame 9 we measured 94 (slice 7) to 127 cycles (slice 0) in both builds.
+In frame 9 we measured 94 (slice 7) to 127 cycles (slice 0) in both builds, and in a scratch copy of the RTL that prints early depth's input, every slice took its four opening quads on cycles t, t+1, t+2 and t+4 at 2 pixels per clock.
+The run renders frame 9 after frame 7 and before frame 8.
 We also ran the directed run at 2 on a scratch copy of the RTL with the one-cycle forwarding match forced off: the opening frames fail (wrong masks, signature and image in frame 4), and ``test=hazard`` fails as well, while the directed run of the commit before the openings passed its result checks.
 
 The run adds these checks:

@@ -353,11 +353,11 @@ gather head's address credit, bit 1 inverted      caught by ``test=write_stall``
 (``rast_gather_head``)                            memory now raises ``fab_wready`` ahead of the    at 2 and at 4 (first write
                                                   address, with ``fab_awready`` at 25%. The        beat taken before its
                                                   mutant sends a first beat before its burst's     address, frame 2, cycles
-                                                  address has been taken, and offers the next      18,400 and 18,479), which
-                                                  burst's first beat while only the address ahead  passes on the design; the
-                                                  of it is on the port, which both break the       twelve runs of commit
-                                                  interface note's rule that the address comes no  ``61e3564`` pass with it
-                                                  later than the first data beat                   at 2
+                                                  address has been taken, and offers a first beat  18,400 and 18,479), which
+                                                  whose address is not yet on the port, which      passes on the design; the
+                                                  both break the interface note's rule that the    twelve runs of commit
+                                                  address comes no later than the first data beat  ``61e3564`` pass with it
+                                                                                                   at 2
 core reset stretch, copy 0 held stuck at 1        open at the last draw: synthesis merges the two  at 2: with the head's copy
 (``rast_reset_sync``)                             equal stretch registers into ``held[0]``, as we  unstretched,
                                                   read the report, and the mutant sits on bit 1    ``test=reset_sweep``
@@ -388,9 +388,8 @@ We applied it in the scratch copy to slice 7 alone, chosen by its instance path,
 At 4 pixels per clock the groups of frame 4 meet early depth one cycle apart on every slice, so the mutant was already caught there, but sign-off runs only the build at 2.
 
 For the gather head we inverted bit 1 at the output of the credit register, so that both the wait of the first beat and the count's own update see it.
-Then the count almost never reads 0, and with ``fab_awready`` low the head sends a burst's first beat, and the next burst's beats behind it, while the address still waits on the port.
+Then the count almost never reads 0, so with ``fab_awready`` low the head sends a burst's first beat while its address still waits on the port (cycle 18,400 at 2 pixels per clock), and three cycles later it offers a first beat whose address is not on the port at all.
 The interface note states the order as a rule of the port (the address of a burst is issued no later than its first data beat), and the memory model checks it for the first beat offered and for the first beat taken, burst by burst.
-The mutant breaks both in frame 2, first at cycle 18,400 at 2 pixels per clock.
 Inverting the bit only where the wait reads it is a different mutant: it stops frame 0 of ``test=write_stall`` (a burst never written), which the runs caught before.
 
 For the row buffer we added a monitor to the scratch copy of ``rast_writeback`` that keeps a copy of slot 2 loaded only by valid reads, compares it with the slot whenever upper word 1 is sent, and counts the cycles of credit stalls and read pointer rests by position in the quad row.

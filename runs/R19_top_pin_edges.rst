@@ -63,6 +63,8 @@ Against R18's sign-off: setup at SS from -161.1 to -154.2 ps on 1,873 ends (2,30
 
 What is left at the pin edges: 2,450 M5 spacing markers, all at the north row's shader pins.
 The top's M6 tracks lie at 0.016 + 0.064k um, so at the south row's shader pins (11.88 to 11.964 um) a track runs through the middle of each pin, while at the north row's (326.076 to 326.16 um) the nearest track is at 326.096 um, and the via onto it reaches below the pin to within 0.02 um of the abstract's blockage, which starts 0.12 um inside the slice edge.
-A deeper notch in the slice's abstract, or a north row set on the M6 track grid, would clear them; both change what the placer sees, and so the placement, and neither was run.
+The via's M5 reaches 0.036 um on either side of its track, so a track offset that keeps every edge's via within its pin or outside the slice clears them, and 0.028 um (for the four pin edges at 11.88, 163.08, 174.96 and 326.16 um) is one.
+On R19's global routes with the M6 tracks moved from 0.016 to 0.028 um and the routes redone (four passes, scratch copy), the north row's shader edge fell from 2,715 markers to 206, but the route elsewhere came out different and the total rose from 13,292 to 14,216 (west channel 2,351 to 4,333, x = 120 to 240 um 5,492 to 6,780), so the change is not in the flow yet.
+A deeper notch in the slice's abstract would do the same, but it changes the slice's hand-off views and what the placer sees.
 
 Not run on R19: the top's whole sign-off (DRC, LVS, routing, parasitics), the clocks check and the hand-off check.

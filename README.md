@@ -60,7 +60,7 @@ Closed:
 * Equivalence and the RTL check of the routed top: sign-off's equiv and rtl checks pass on R11, R14 and R18, and the project's own proof (`make equiv-rast_top`) gives EQUIVALENT on the routed top of the head of main, since the RTL joins the slices' scan chains in the stitched order.
 * Track budget check of the placed top, in CI, with its bad case.
 * One-cycle core resets while records stream to every slice (`test=reset_sweep`): the bench's fabric and shader models had left such a reset a cycle before the core entered it and took a quad that the slice then forgot; as link partners they now release their reset through two flip-flops, as the interface note and the integration notes require of a partner.
-* Catching runs for the front end's busy offset in slice 3, the scoreboard's pending bit at position 0x8D and the slices' reset stretch copy, each shown by applying the mutant by hand (verification note). The quick sign-off (lock, design, bench, mutants, coverage) passes at both levels on the current bench.
+* Catching runs for the front end's busy offset in slice 3, the scoreboard's pending bit at position 0x8D, the slices' reset stretch copy, early depth's forwarded old depth in slice 7 (`test=directed`, frame 9, where all eight slices meet quads one cycle apart at early depth) and the gather head's address credit (`test=write_stall`, frame 2, with the fabric ready for write data ahead of the address), each shown by applying the mutant by hand (verification note). The quick sign-off (lock, design, bench, mutants, coverage) passes at both levels on the current bench.
 * The functional mode's exception for the scan ports and the slices' scan pins (setup timed in the shift mode alone), which the equivalence proof with `scan_en` at 0 stands for; the shift mode's setup passes flat (R18; +54.9 ps at SS on R19).
 * Scan chains through the slices first and the top's flops last; a buffer beside every top port.
 * Scan shift, four-state, flat timing, layout, floorplan, IR split, track budget and flow slack checks, each with its bad case.

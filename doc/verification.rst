@@ -113,7 +113,7 @@ The models check the ports all the time:
 Runs
 ----
 
-The core cycles are those of the last ``make bench`` at commit ``933c1dd``, at 2 pixels per clock and in the build at 4.
+The core cycles are those of the last ``make bench`` at commit ``444d3c1``, at 2 pixels per clock and in the build at 4.
 
 ==========================  ===========================================================================  ======  ======
 run                         what it covers                                                               at 2    at 4
@@ -173,7 +173,7 @@ run                         what it covers                                      
 ==========================  ===========================================================================  ======  ======
 
 The twelve runs together took 20.6 s at 2 pixels per clock on one thread of this machine at commit ``560c439`` (each run timed alone), within the 40 s that sign-off allows.
-Sign-off's bench check at commit ``618e148`` gives 25.15 s of simulation for the twelve runs at the top and 24.04 s at the slice.
+Sign-off's bench check at commit ``071a0f3`` gives 25.15 s of simulation for the twelve runs at the top and 24.04 s at the slice.
 The binaries of ``make bench`` are slower: there the runs took 76.8 s at 2 pixels per clock, against 75.8 s for the runs of commit ``61e3564`` timed in turn with them, while other jobs kept the machine's load near 6, and a single run varied by up to 30% between repeats.
 Frame 9 of ``test=directed`` and frame 2 of ``test=write_stall`` add 3,986 core cycles at 2 pixels per clock, about 1.5% of the runs.
 The twelve runs are built and run once at the design's own ``PIXELS_PER_CLOCK`` and, by ``make bench``, once more at 4 (``RAST_PIXELS_PER_CLOCK=4``); sign-off runs only the first build.

@@ -91,7 +91,7 @@ The flow's scripts use OpenROAD's commands and variables.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutant and coverage checks at both levels beside the flow; synthesis and the flow at full size through detailed routing at both levels (the top's route with four passes, since it does not close); slack, layout, scan shift, four-state, equivalence, early sign-off, floorplan and track budget checks, and the bad cases of the B0 figures and the hand-off check. a clean-clone run of `.ci/run` with an empty HOME at `5f99404` passed 31 of 31 steps in 61 minutes while other runs shared the machine (25 minutes at `e420726` on a quiet machine); the later bench changes pass the quick sign-off at both levels and the four-state check; the top's synthesis and flow wait for the slice's views, so the two levels' flows cannot overlap |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks at both levels beside the flow; synthesis and the flow at full size through detailed routing at both levels (the top's route with four passes, since it does not close); slack, layout, scan shift, four-state, equivalence, early sign-off, floorplan and track budget checks, and the bad cases of the B0 figures and the hand-off check. a clean-clone run of `.ci/run` with an empty HOME at `e02957b` passed 31 of 31 steps in 68 minutes, and one at `5f99404` in 61 minutes while other runs shared the machine (25 minutes at `e420726` on a quiet machine); the top's layout in both came out bit-identical to R19; the top's synthesis and flow wait for the slice's views, so the two levels' flows cannot overlap |
 | `make bench` | every testbench run in Verilator, at `PIXELS_PER_CLOCK` 2 and again at 4 |
 | `make signoff` | both levels built to GDS, the whole sign-off of the slice and then of the top, the B0 ECO and sign-off of both levels, the project's own checks (layout, floorplan, scan shift, four-state, flat timing, IR split, track budget) and the hand-off files |
 | `make flat-timing` | the routed top with all eight routed slices, at SS and FF in both modes |

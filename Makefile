@@ -8,7 +8,7 @@ LEVELS := rast_slice rast_top
 SIGNOFF_CORES := 4
 
 # SOURCES
-# The design descriptions in designs/ are the one list of RTL and bench files.
+# The design descriptions in designs/ are the one list of RTL files and of the top bench's files.
 design_value = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])); \
 	[value := value[int(key) if key.isdigit() else key] for key in sys.argv[2:]]; \
 	print(" ".join(value) if isinstance(value, list) else value)' $(1) $(2))
@@ -46,42 +46,65 @@ BENCH_DIR := $(BUILD)/bench
 BENCH_OTHER_DIR := $(BUILD)/bench-ppc4
 BENCH_OTHER_DEFINES := RAST_PIXELS_PER_CLOCK=4
 BENCH_MODELS := $(filter-out $(BENCH_FILES),$(wildcard tb/macros/*.sv tb/cells/*.sv))
+BENCH_PLUSARGS := python3 -c 'import json; [print(r) for r in json.load(open("designs/rast_top.json"))["bench"]["plusargs"]]'
 
-# A bench is rebuilt when the hash of its inputs and defines changes: FOLDER, DEFINES
+# The slice's own bench drives its ports with credit patterns that the top never gives.
+SLICE_BENCH_DIR := $(BUILD)/bench-rast_slice
+SLICE_BENCH_OTHER_DIR := $(BUILD)/bench-rast_slice-ppc4
+SLICE_BENCH_FILES := tb/rast_tb_pkg.sv tb/rast_tb_shader.sv tb/rast_slice_tb.sv
+SLICE_BENCH_PLUSARGS := printf '%s\n' +seed=1 +seed=2
+
+# A bench is rebuilt when the hash of its inputs and defines changes: FOLDER, DEFINES, TOP, FILES
 define bench_rules
 $(1)/inputs.sha256: FORCE
 	@mkdir -p $$(dir $$@)
-	@{ $(SIM_TOOL) --version; echo '$(2)'; sha256sum tools/tools.mk $(RTL_rast_top) $(BENCH_MODELS) $(BENCH_FILES); } \
+	@{ $(SIM_TOOL) --version; echo '$(2)'; sha256sum tools/tools.mk $(4); } \
 		| sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(1)/obj/Vrast_tb: $(1)/inputs.sha256
+$(1)/obj/V$(3): $(1)/inputs.sha256
 	rm -rf $(1)/obj
-	$(SIM_VERILATE) $(addprefix $(SIM_DEFINE),$(2)) --top-module rast_tb -Mdir $(1)/obj \
-		$(RTL_rast_top) $(BENCH_MODELS) $(BENCH_FILES) > $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }
+	$(SIM_VERILATE) $(addprefix $(SIM_DEFINE),$(2)) --top-module $(3) -Mdir $(1)/obj \
+		$(4) > $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }
 endef
 
-$(eval $(call bench_rules,$(BENCH_DIR),))
-$(eval $(call bench_rules,$(BENCH_OTHER_DIR),$(BENCH_OTHER_DEFINES)))
+TOP_BENCH_SOURCES := $(RTL_rast_top) $(BENCH_MODELS) $(BENCH_FILES)
+SLICE_BENCH_SOURCES := $(RTL_rast_slice) $(BENCH_MODELS) $(SLICE_BENCH_FILES)
 
-# Runs of one bench: FOLDER, LABEL
+$(eval $(call bench_rules,$(BENCH_DIR),,rast_tb,$(TOP_BENCH_SOURCES)))
+$(eval $(call bench_rules,$(BENCH_OTHER_DIR),$(BENCH_OTHER_DEFINES),rast_tb,$(TOP_BENCH_SOURCES)))
+$(eval $(call bench_rules,$(SLICE_BENCH_DIR),,rast_slice_tb,$(SLICE_BENCH_SOURCES)))
+$(eval $(call bench_rules,$(SLICE_BENCH_OTHER_DIR),$(BENCH_OTHER_DEFINES),rast_slice_tb,$(SLICE_BENCH_SOURCES)))
+
+# Runs of one bench: FOLDER, LABEL, PROGRAM, COMMAND THAT LISTS THE RUNS
 bench_runs = \
 	while read -r run; do \
 		name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
-		$(1)/obj/Vrast_tb $$run +period_ns=$(BENCH_PERIOD_NS) > $(1)/$$name.log 2>&1; \
+		$(1)/obj/$(3) $$run +period_ns=$(BENCH_PERIOD_NS) > $(1)/$$name.log 2>&1; \
 		if [ "$$(grep -v '^- ' $(1)/$$name.log | tail -1)" = "BENCH PASS" ] \
 			&& ! grep -q 'BENCH FAIL' $(1)/$$name.log; then \
-			echo "bench$(2) $$name: pass"; \
+			echo "$(2) $$name: pass"; \
 		else \
-			echo "bench$(2) $$name: FAIL ($(1)/$$name.log)"; status=1; \
+			echo "$(2) $$name: FAIL ($(1)/$$name.log)"; status=1; \
 		fi; \
-	done < <(python3 -c 'import json; [print(r) for r in json.load(open("designs/rast_top.json"))["bench"]["plusargs"]]')
+	done < <($(4))
 
-.PHONY: bench
-bench: $(BENCH_DIR)/obj/Vrast_tb $(BENCH_OTHER_DIR)/obj/Vrast_tb
+slice_bench_runs = \
+	$(call bench_runs,$(SLICE_BENCH_DIR),slice bench,Vrast_slice_tb,$(SLICE_BENCH_PLUSARGS)); \
+	$(call bench_runs,$(SLICE_BENCH_OTHER_DIR),slice bench ($(BENCH_OTHER_DEFINES)),Vrast_slice_tb,$(SLICE_BENCH_PLUSARGS))
+
+.PHONY: bench bench-rast_slice
+bench: $(BENCH_DIR)/obj/Vrast_tb $(BENCH_OTHER_DIR)/obj/Vrast_tb \
+		$(SLICE_BENCH_DIR)/obj/Vrast_slice_tb $(SLICE_BENCH_OTHER_DIR)/obj/Vrast_slice_tb
 	@status=0; \
-	$(call bench_runs,$(BENCH_DIR),); \
-	$(call bench_runs,$(BENCH_OTHER_DIR), ($(BENCH_OTHER_DEFINES))); \
+	$(call bench_runs,$(BENCH_DIR),bench,Vrast_tb,$(BENCH_PLUSARGS)); \
+	$(call bench_runs,$(BENCH_OTHER_DIR),bench ($(BENCH_OTHER_DEFINES)),Vrast_tb,$(BENCH_PLUSARGS)); \
+	$(slice_bench_runs); \
+	exit $$status
+
+bench-rast_slice: $(SLICE_BENCH_DIR)/obj/Vrast_slice_tb $(SLICE_BENCH_OTHER_DIR)/obj/Vrast_slice_tb
+	@status=0; \
+	$(slice_bench_runs); \
 	exit $$status
 
 # EQUIVALENCE

@@ -1,10 +1,11 @@
 Jalandhar-RAST verification
 ===========================
 
-The block is verified at ``rast_top`` by one self-checking testbench, ``rast_tb``, written from the specification and the interface note and not from the RTL.
+The block is verified at ``rast_top`` by a self-checking testbench, ``rast_tb``, written from the specification and the interface note and not from the RTL.
 It places ``rast_top`` once, as ``dut``, among models of its link partners: a fabric memory on the two AXI4 ports, eight shader clusters and a ring neighbour.
 Expected results come from a Python reference model, which renders each test case ahead of the run and writes the expected surfaces into ``tests/cases``.
 The bench builds with Verilator 5 (``--binary --timing``) and uses no DPI, writes no file and reads no signal inside ``dut``.
+A second, smaller testbench, ``rast_slice_tb``, drives one slice at its own ports with writeback credit patterns that the top cannot give (section Slice testbench).
 
 Testbench
 ---------
@@ -17,6 +18,7 @@ file                      contents
 ``tb/rast_tb_memory.sv``  2 MB fabric memory with random ready and latency, AXI4 checks on both ports
 ``tb/rast_tb_shader.sv``  shader cluster of one slice, six return orders, link checks
 ``tb/rast_tb_ring.sv``    ring neighbour: requests, other nodes' traffic, forwarding checks
+``tb/rast_slice_tb.sv``   one slice at its own ports: stimulus, credit patterns, expected tiles and checks
 ========================  ================================================================================
 
 The SRAM and clock gate models of ``tb/macros`` and ``tb/cells`` are compiled with the RTL.
@@ -270,6 +272,60 @@ In the runs of the table above it reads 16.000 at 2 pixels per clock and 32.000 
 It fails above 136 cycles or below 0.9.
 Both builds print 126 cycles and 1.000, at commit ``61e3564`` as well.
 
+Slice testbench
+---------------
+
+``tb/rast_slice_tb.sv`` places one ``rast_slice`` as ``dut``, with the shader model of the top bench on its link (random order, ready 75% of cycles, latency 1 to 12 cycles).
+The bench takes the top's part on the other ports and keeps the slice port rules of the interface note:
+
+* bin commands against two bin credits, and records in chunks of up to 64 against two buffer credits, each record after its bin's command and never on the cycle of a bin command
+* a frame start only while ``stat_busy`` is low, with the frame's ``cfg_*`` values held from that cycle on
+* 128 writeback credits for each ``wb_req``, granted after the request and for one pass at a time
+
+A run builds one stimulus from ``+seed`` and plays it three times, each from its own reset, with a different pattern of ``wb_credit``:
+
+==========  ==================================================================================
+pattern     credits of a pass
+==========  ==================================================================================
+free        one on every cycle
+odd gaps    4 to 9 idle cycles before the credit of every odd word, none before an even word
+random      before each credit, no gap at 50%, 1 to 3 idle cycles at 30% and 4 to 12 at 20%
+==========  ==================================================================================
+
+The stimulus has two frames.
+Frame 0 tests LESS with depth write and depth store on, in bins of 41, 0, 70 and 3 records, and frame 1 tests GEQUAL against the clear depth with depth write and store off, in bins of 21 and 1 records.
+The first bin of each frame opens with a full-cover record over the whole tile, so that almost every pixel of that tile carries its own shaded color.
+The other records are random triangles over the tile, over a 16x16 block or over a 4x4 block, full-cover blocks and empty records, each with its own depth plane.
+The bin of no record is written back with the clear values only.
+Together this gives 10 passes of 128 words.
+
+The bench draws the expected tiles itself, pixel by pixel in record order with blend off, and requires in every run:
+
+* each writeback word equal to the expected tile's, in order, with ``wb_last`` on word 127 and ``wb_depth`` on the depth passes only
+* each word, ``wb_last`` and ``wb_depth`` of the odd-gap and random runs equal to those of the free run
+* no word without a credit, one ``wb_req`` for each pass, and each ``bin_credit`` after its bin's last word and before any word of the next bin
+* the pixels counted on ``stat_pixels`` equal to the pixels drawn, every quad returned, and two credits of each kind back at every frame end
+* in the odd-gap run, a stall of 4 cycles or more, measured between words at the port, before upper word 1 of quad rows 0 to 14 of every pass (150 stalls in all)
+
+``make bench`` builds the bench at 2 and at 4 pixels per clock and runs ``+seed=1`` and ``+seed=2`` in each build, and ``make bench-rast_slice`` runs these four alone.
+Each run takes under two seconds, and the four take about 7 seconds with both builds.
+At commit ``81337b4`` all four pass:
+
+========  ======================  ======================
+run       core cycles at 2        core cycles at 4
+========  ======================  ======================
+seed=1    44,462                  33,111
+seed=2    43,299                  32,465
+========  ======================  ======================
+
+The bench catches the row buffer's slot 2 mutant below, which no run of the top bench can show.
+We extracted commit ``81337b4`` into a scratch folder outside the repository with ``git archive HEAD | tar -x -C /tmp/slicebench_mutant``, replaced ``registered_valid`` by ``1'b1`` in the clock gate enable of ``gen_upper[2]`` alone (``rast_writeback``, line 227), and ran ``make bench`` there.
+All four slice bench runs fail, and all 24 runs of the top bench pass.
+In each of the four the free run is clean, the odd-gap run has 87 (seed 1) or 88 (seed 2) words wrong and the random run 21 or 11.
+The first report of seed 1 at 2 pixels per clock is upper word 1 of quad row 1 in the first color pass::
+
+   ERROR 20770000 cycle 29253: credits odd_gaps, pass 0 (color) word 9 at cycle 15707: pixel (8, 2) is 59b2d020, expected 28456b73
+
 Coverage
 --------
 
@@ -308,19 +364,18 @@ bit inverted (``rast_bin_queue``, line 77)        delays the write side's skip o
                                                   until that bin is read, and no record of a       earlier one, where the
                                                   later bin can arrive before that, since its      queue's own assertion
                                                   bin command waits for a bin credit               fires)
-row buffer slot 2 clock gate enable with the      equivalent at the top's ports, open at the       in every slice, with a
-registered read valid stuck at 1                  slice's own. Slot 2 then also loads while the    scratch monitor, all
-(``rast_writeback``, line 227)                    read pointer rests at a read with low bits 2,    twelve runs at 2 and at 4
-                                                  which spoils upper word 1 of a quad row only if  pass; credit stalls came
-                                                  the pass stops for credits before that word for  only before words 0, 2, 4
-                                                  4 cycles or more. The top grants credits in      and 6 of a quad row, the
-                                                  runs of even length, since the head's space,     read pointer rested only
-                                                  each column's chain allowance (4, 6, 8 and 10    at reads 0 and 4, and slot
-                                                  words) and each beat that leaves (2 words) are   2 never loaded outside a
-                                                  even, so a slice stops only before even words.   read
-                                                  The slice port allows any credit pattern, so
-                                                  only a bench on the slice's own ports can show
-                                                  the mutant
+row buffer slot 2 clock gate enable with the      caught by the slice testbench, whose odd-gap     fails all four slice bench
+registered read valid stuck at 1                  run stops every pass for 4 to 9 cycles before    runs at 2 and at 4 (87 or
+(``rast_writeback``, line 227)                    each odd word. Slot 2 then also loads while the  88 words wrong with odd
+                                                  read pointer rests at a read with low bits 2,    gaps, 11 or 21 with random
+                                                  which spoils upper word 1 of a quad row once     credits), which pass on
+                                                  the pass has stopped before that word for 4      the design; the top
+                                                  cycles or more. Equivalent at the top's ports:   bench's twelve runs at 2
+                                                  the top grants credits in runs of even length,   and at 4 pass with it, and
+                                                  since the head's space, each column's chain      a scratch monitor there
+                                                  allowance (4, 6, 8 and 10 words) and each beat   saw credit stalls only
+                                                  that leaves (2 words) are even, so a slice       before words 0, 2, 4 and 6
+                                                  stops only before even words                     of a quad row
 scoreboard pending bit of position 0x8D never     caught by ``test=hazard``, frame 3: every        fails ``test=hazard`` at 2
 set (``rast_scoreboard``, line 152, the row 8     slice renders every position twice in a row,     and at 4 on every link
 compare of column 13)                             with the shader returning in order after 12      (quad at 8d offered while
@@ -422,7 +477,8 @@ The ring resets that follow them expected frame 0's BINS_DONE after an idle ring
 Two branches of the writeback row are never taken: a tile position pushed on the same edge as a pop while exactly one position is queued (``rast_wb_row``, the ``tile_push && tile_count == 1`` arm of the pop).
 No run yet brings a slice's next tile announcement into the row on the edge its only queued tile leaves.
 
-The row buffer's slot 2 mutant of the slice can only be shown through a pass that stops for credits before an odd word, which the top never gives, so it needs a bench on the slice's own ports, and we have none.
+The row buffer's slot 2 mutant of the slice can only be shown through a pass that stops for credits before an odd word, which the top never gives.
+The slice testbench shows it, but sign-off runs only the top bench at both levels, so its mutant check will still count this mutant as a survivor.
 
 BUSY_CYCLES is checked exactly only as the offset between the two frames of a pair with one record, on slices 0 and 3, and loosely elsewhere.
 The bench checks idle link outputs from ten cycles into a long reset, which is looser than the interface note's third edge after assertion and fourth after release.

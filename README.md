@@ -53,7 +53,7 @@ Closed:
 
 * Specification, interface note, floorplan and clocking note, integration notes, verification note and design review table (R1 to R24) in `doc/`.
 * Python reference model and case generator (`model/`); Murphi models of the scoreboard and the early-depth pipeline, with broken variants (`make model`).
-* RTL of both levels (`rtl/`) with `PIXELS_PER_CLOCK` at 2, also built and run at 4, and the self-checking top-level testbench (`tb/`): all twelve runs pass at both values, 16.0 pixels per clock at 2 and 32.0 at 4; the R20 run (returns held and sent back in bursts in reverse order) and the R24 run (`fab_wready` low in bursts while all slices write back) among them.
+* RTL of both levels (`rtl/`) with `PIXELS_PER_CLOCK` at 2, also built and run at 4, and the self-checking top-level testbench (`tb/`): all twelve runs pass at both values, 16.0 pixels per clock at 2 and 32.0 at 4; the R20 run (returns held and sent back in bursts in reverse order) and the R24 run (`fab_wready` low in bursts while all slices write back) among them. A slice testbench drives one slice at its own ports with writeback credit gaps that the top never gives, and passes at both values.
 * The slice at 2 pixels per clock with its pins on both long edges at three tracks or more, signed off (W5), with a routed clock edge repair in its ECO stage (R8).
 * The B0 ECO of the slice, signed off: routed clean in five rounds, 1,066 cells added, 384 resized, none moved (V2).
 * The top's IR drop: cause at the slices' supply nodes found and fixed in the grid (I1); sign-off's IR check alone passes on R18 and R19 (0.79% VDD, 1.496% VSS on R19 against the top's 1.5%), and the slice's 0.681% with it gives 2.177% together against 2.5%.
@@ -74,7 +74,7 @@ Open, each listed in `signoff/pending` with its figure:
 * The top's own logic is 75,539 cells against the plan's 28,000 (R18).
 * The slice's insertion delay is over its own 250 ps share of the 650 ps budget (278.7 ps with OCV) and its macro clock lead 1.4 ps short of the flow's aim (R8).
 * The B0 ECO of the top, which waits for a closed A0 top. Hold at FF on the B0 slice is +3.8 ps at sign-off, under the 4 to 6 ps that the top's flat timing may take from it.
-* The slice's row buffer slot 2 clock gate mutant, which the bench cannot show because the top never stops a writeback pass before an odd word; it needs a bench on the slice's own ports. Early depth in slice 7, the gather's address credit and the core reset stretch copy are caught by hand on the current bench, and sign-off's own mutant draw has not been run on it.
+* The slice's row buffer slot 2 clock gate mutant, which the top bench cannot show because the top never stops a writeback pass before an odd word. The slice testbench catches it by hand (verification note), but sign-off runs only the top bench, so its mutant check still counts it. Early depth in slice 7, the gather's address credit and the core reset stretch copy are caught by hand on the current bench, and sign-off's own mutant draw has not been run on it.
 
 ## Hand-off
 
@@ -92,7 +92,7 @@ The flow's scripts use OpenROAD's commands and variables.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutant and coverage checks at both levels beside the flow; synthesis and the flow at full size through detailed routing at both levels (the top's route with four passes, since it does not close); slack, layout, scan shift, four-state, equivalence, early sign-off, floorplan and track budget checks, and the bad cases of the B0 figures and the hand-off check. a clean-clone run of `.ci/run` with an empty HOME at `e02957b` passed 31 of 31 steps in 68 minutes, and one at `5f99404` in 61 minutes while other runs shared the machine (25 minutes at `e420726` on a quiet machine); the top's layout in both came out bit-identical to R19; the top's synthesis and flow wait for the slice's views, so the two levels' flows cannot overlap |
-| `make bench` | every testbench run in Verilator, at `PIXELS_PER_CLOCK` 2 and again at 4 |
+| `make bench` | every testbench run in Verilator, the top bench's and the slice bench's, at `PIXELS_PER_CLOCK` 2 and again at 4; `make bench-rast_slice` runs the slice bench alone |
 | `make signoff` | both levels built to GDS, the whole sign-off of the slice and then of the top, the B0 ECO and sign-off of both levels, the project's own checks (layout, floorplan, scan shift, four-state, flat timing, IR split, track budget) and the hand-off files |
 | `make flat-timing` | the routed top with all eight routed slices, at SS and FF in both modes |
 | `make eco-b0-rast_slice`, `make eco-b0-rast_top` | the B0 ECO on each level's routed A0 database |

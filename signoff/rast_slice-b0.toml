@@ -55,6 +55,12 @@ sdc = ["constraints/rast_slice-b0.func.sdc"]
 name = "shift"
 sdc = ["constraints/rast_slice-b0.shift.sdc"]
 
+# The slice's own bench gives writeback credit gaps before odd words, which the top never does.
+[[extra_bench]]
+top = "rast_slice_tb"
+files = ["tb/rast_tb_pkg.sv", "tb/rast_tb_shader.sv", "tb/rast_slice_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]

@@ -1,4 +1,4 @@
-set options [dict create blackbox {} lib {} define {}]
+set options [dict create blackbox {} lib {} define {} clock_gating 0 clock_gate_except {}]
 set sources {}
 foreach word $argv {
     if {[regexp {^(\w+)=(.*)$} $word -> key value]} {
@@ -37,6 +37,11 @@ set barred {
     DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL*
     SDF* ICG*
 }
+# A level that asks for clock gating may use the kit's gates for its load enables.
+set clock_gating [lindex [dict get $options clock_gating] end]
+if {$clock_gating} {
+    set barred [lsearch -all -inline -not -exact $barred ICG*]
+}
 read_liberty -dont_use $barred {*}$cell_libs {*}$macro_libs {*}$extra_libs
 
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
@@ -72,6 +77,15 @@ read_sdc -read_dir /opt/signoff $sdc
 # Port budgets count from the mean clock arrival at the registers, and the flow balances the
 # tree to them. A zero latency stops the estimate of the tree, so that outputs do not lose its depth.
 set_clock_latency 0 [all_clocks]
+
+# CLOCK GATING
+# Load enables become clock gates, at most 16 registers behind each, so that a gate and its
+# registers stay close enough to need no tree of their own. Registers named in clock_gate_except
+# keep their multiplexers.
+if {$clock_gating} {
+    set except [dict get $options clock_gate_except]
+    set_clock_gating -max_bits 16 {*}[expr {[llength $except] ? [list -except $except] : {}}]
+}
 
 # SYNTHESIS
 synthesize -stages $out/stages -removed $out/removed.txt

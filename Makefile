@@ -22,7 +22,11 @@ CONSTRAINTS_rast_slice := constraints/rast_slice.func.sdc
 CONSTRAINTS_rast_top := constraints/rast_top.func.sdc
 
 # The top is built around the slice as a black box, with the slice's slow view, which flow/flow.mk makes first.
-SYNTH_OPTIONS_rast_top := blackbox=rast_slice
+# The top's storage loads through clock gates, which take about a sixth of its area off the
+# channels around the head. Port registers keep their load multiplexers, so that every register
+# of a port is clocked alike and the ready inputs reach only their own enables.
+SYNTH_OPTIONS_rast_top := blackbox=rast_slice clock_gating=1 \
+	clock_gate_except=u_gather.fab_* clock_gate_except=u_feeder.fab_* clock_gate_except=u_ring_node.ring_out_*
 SYNTH_LIB_rast_top := $(BUILD)/rast_slice/views/rast_slice_ss.lib
 
 # Placed layouts for the early check; the flow may name its own.

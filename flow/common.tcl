@@ -106,8 +106,11 @@ proc read_corners {corners} {
 }
 
 proc open_tree_stage {name corners} {
-  global results platform clock_wire_layer clock_min_layer min_routing_layer max_routing_layer
+  global results platform clock_wire_layer clock_min_layer min_routing_layer max_routing_layer hold_delay_cells
   read_corners $corners
+  if {[info exists hold_delay_cells]} {
+    unset_dont_use [get_lib_cells $hold_delay_cells]
+  }
   read_db $results/$name.odb
   source $platform/setRC.tcl
   set_wire_rc -clock -layer $clock_wire_layer

@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+set balanced_gates {}
 
 # MACRO CLOCK PINS OFF THE TREE
 # The tree builder would give the macros a branch of their own, clocked far ahead of the registers,
@@ -19,6 +20,131 @@ foreach inst [$block getInsts] {
       $iterm disconnect
     }
   }
+}
+
+# GATES BY PLACE
+# Synthesis splits the registers of one enable over small gates in bit order, which the placer
+# then spreads apart: one gate's registers lay up to 195 ps of wire from it. The registers of an
+# enable are therefore shared out again among its gates by place, in groups cut in halves along
+# their longer side until each is small enough and no wider than the span, and each gate moves to
+# the middle of its group. Gates that share an enable and a clock are alike, so a group beyond
+# their number gets a copy of one.
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc place_groups {iterms size span} {
+  set points {}
+  foreach iterm $iterms {
+    lassign [pin_point $iterm] x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $iterms]
+  if {$count <= $size && [micron [expr {max($width, $height)}]] <= $span} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set points [lsort -real -index $axis $points]
+  if {$count > $size} {
+    set groups [expr {($count + $size - 1) / $size}]
+    set cut [expr {$size * (($groups + 1) / 2)}]
+  } else {
+    # A small group that is still too wide is cut at its widest gap.
+    set cut 1
+    set gap -1
+    for {set i 1} {$i < $count} {incr i} {
+      set step [expr {[lindex $points $i $axis] - [lindex $points [expr {$i - 1}] $axis]}]
+      if {$step > $gap} {
+        set gap $step
+        set cut $i
+      }
+    }
+  }
+  set low [lmap point [lrange $points 0 [expr {$cut - 1}]] {lindex $point 0}]
+  set high [lmap point [lrange $points $cut end] {lindex $point 0}]
+  return [concat [place_groups $low $size $span] [place_groups $high $size $span]]
+}
+
+# Repair buffers the enables and the scan enable into trees, so gates are matched by the nets
+# ahead of those buffers.
+proc enable_root {net} {
+  while {1} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+if {[info exists clock_gate_direct_sinks]} {
+  set enables [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      dict lappend enables [list [enable_root [[$inst findITerm ENA] getNet]] [[$inst findITerm CLK] getNet] [enable_root [[$inst findITerm SE] getNet]]] $inst
+    }
+  }
+  set copies 0
+  set dropped 0
+  dict for {key gates} $enables {
+    set clock_pins {}
+    foreach gate $gates {
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend clock_pins $iterm
+        }
+      }
+    }
+    set index 0
+    foreach group [place_groups $clock_pins $clock_gate_direct_sinks $clock_gate_group_span] {
+      if {$index < [llength $gates]} {
+        set gate [lindex $gates $index]
+        set net [[$gate findITerm GCLK] getNet]
+      } else {
+        set model [lindex $gates 0]
+        set gate [odb::dbInst_create $block [$model getMaster] "[$model getName]_copy$index"]
+        [$gate findITerm ENA] connect [[$model findITerm ENA] getNet]
+        [$gate findITerm CLK] connect [[$model findITerm CLK] getNet]
+        [$gate findITerm SE] connect [[$model findITerm SE] getNet]
+        set net [odb::dbNet_create $block "[$model getName]_copy${index}_gclk"]
+        [$gate findITerm GCLK] connect $net
+        incr copies
+      }
+      set total_x 0
+      set total_y 0
+      foreach iterm $group {
+        lassign [pin_point $iterm] x y
+        set total_x [expr {$total_x + $x}]
+        set total_y [expr {$total_y + $y}]
+        if {[$iterm getNet] ne $net} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      set count [llength $group]
+      $gate setLocation [expr {int($total_x / $count)}] [expr {int($total_y / $count)}]
+      $gate setPlacementStatus PLACED
+      incr index
+    }
+    foreach gate [lrange $gates $index end] {
+      set net [[$gate findITerm GCLK] getNet]
+      odb::dbInst_destroy $gate
+      odb::dbNet_destroy $net
+      incr dropped
+    }
+  }
+  puts "clock: registers shared out by place among [dict size $enables] enables' gates, $copies gates copied, $dropped dropped"
+  detailed_placement
 }
 
 # GATE SIZES
@@ -296,6 +422,17 @@ if {[info exists clock_trunk] && $clock_trunk} {
   set register_nets [dict create]
   trunk_tree $net $root_x $spine_y $tree_taps [expr {$count + 1}]
 
+  # Gated taps
+  # A clock gate adds its own delay ahead of its registers, which the tree builder does not see,
+  # so the gates of each register tap hang on a tap of their own beside it. Both are fed alike,
+  # and the balance below measures each at its registers.
+  foreach index [dict keys $register_nets] {
+    set tap [driver_inst [dict get $register_nets $index]]
+    lassign [$tap getLocation] x y
+    dict set register_nets g$index [trunk_stage clock_register_gated_$index [[$tap findITerm A] getNet] $x $y \
+      [[$tap getMaster] getName]]
+  }
+
   # Sinks onto the taps
   set slice_columns [dict create]
   foreach tap $taps {
@@ -327,22 +464,40 @@ if {[info exists clock_trunk] && $clock_trunk} {
         set nearest $distance
       }
     }
-    $iterm connect [dict get $register_nets $pick]
-    dict incr moved $pick
     if {[string match ICG* [[$inst getMaster] getName]]} {
+      set pick g$pick
       dict set gate_taps $inst $pick
     }
+    $iterm connect [dict get $register_nets $pick]
+    dict incr moved $pick
   }
-  # Below a tap the tree builder reaches a clock gate's own net only when it is named as well.
+  # Below a tap the tree builder reaches a clock gate's own net only when it is named as well. A
+  # gate with few registers drives them itself and rides with its tap; a larger one gets a tree
+  # of its own and is balanced by itself.
   dict for {gate index} $gate_taps {
-    lappend register_tree_nets [[[$gate findITerm GCLK] getNet] getName]
+    set net [[$gate findITerm GCLK] getNet]
+    if {[llength [$net getITerms]] - 1 > $clock_gate_direct_sinks} {
+      lappend register_tree_nets [$net getName]
+      lappend ::balanced_gates $gate
+    }
   }
   foreach point $register_points {
     lassign $point x y column index
+    set gated [dict get $register_nets g$index]
+    set count [expr {[dict exists $moved g$index] ? [dict get $moved g$index] : 0}]
+    if {$count > 0} {
+      lappend register_tree_nets [$gated getName]
+    } else {
+      set inst [driver_inst $gated]
+      set trunk_cells [lsearch -all -inline -not -exact $trunk_cells $inst]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $gated
+      dict unset register_nets g$index
+    }
     set net [dict get $register_nets $index]
     set count [expr {[dict exists $moved $index] ? [dict get $moved $index] : 0}]
-    puts [format "clock: register tap %d of column %d at x %.1f um (%s), %d sinks" $index $column [micron $x] \
-      [lindex $point 4] $count]
+    puts [format "clock: register tap %d of column %d at x %.1f um (%s), %d sinks, %d gates beside" $index $column \
+      [micron $x] [lindex $point 4] $count [expr {[dict exists $moved g$index] ? [dict get $moved g$index] : 0}]]
     if {$count > 0} {
       lappend register_tree_nets [$net getName]
       continue
@@ -475,7 +630,11 @@ proc tree_sinks {net} {
       if {[$iterm isOutputSignal]} {
         continue
       }
-      set output [[$iterm getInst] findITerm Y]
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $::balanced_gates} {
+        set output [$inst findITerm GCLK]
+      }
       if {$output ne "NULL" && [$output getNet] ne "NULL"} {
         lappend pending [$output getNet]
       } else {
@@ -502,7 +661,7 @@ if {[llength $register_tree_nets] > 0} {
   # The tree builder balances no gated branch against its tap's other registers, so a gate at a
   # leaf of its tap's tree clocks its registers a gate and a tree later than the rest. A late gate
   # climbs its tap's tree a level a round, and an early one gets delay cells as a tap does.
-  set gates [dict keys $gate_taps]
+  set gates $::balanced_gates
 
   # DELAY CELLS
   set delay_index 0
@@ -584,7 +743,7 @@ if {[llength $register_tree_nets] > 0} {
   }
   # Repair behind the tree must leave the trunk, its taps and the delay cells as they are.
   foreach inst [$block getInsts] {
-    if {[regexp {^clock_(trunk|tap|register_feed|register_tap|delay)_} [$inst getName]]} {
+    if {[regexp {^clock_(trunk|tap|register_feed|register_tap|register_gated|delay)_} [$inst getName]]} {
       set_dont_touch [get_cells [$inst getName]]
     }
   }

@@ -563,6 +563,8 @@ def plan_top_pins(facts, settings, grid, placement):
     south = Edge(grid, "S", vertical, strap_exclusions(grid, settings, die[2]))
     edges = {layer: Edge(grid, "W", layer, mesh_exclusions(grid, settings, layer, die[1], die[3]))
              for layer in settings.get("pin_layers_west", [horizontal])}
+    for edge in edges.values():
+        edge.min_distance = settings.get("pin_min_tracks_west", settings["pin_min_tracks"]) * edge.pitch
     west = edges[horizontal]
     lines = []
 

@@ -51,6 +51,24 @@ exec python3 $flow_dir/floorplan.py size $level $results/floorplan/size.json $re
 source $results/floorplan/size.tcl
 source $platform/openRoad/make_tracks.tcl
 
+# A level may start the tracks of a horizontal layer elsewhere, so that the vias onto them stay
+# within the blocks' pins on every pin edge. The pins are placed on the tracks that stand here.
+if {[info exists signal_track_offsets]} {
+  foreach {layer_name offset} $signal_track_offsets {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    set x_pattern [$grid getGridPatternX 0]
+    lassign [$grid getGridPatternY 0] - - step
+    odb::dbTrackGrid_destroy $grid
+    set grid [odb::dbTrackGrid_create $block $layer]
+    $grid addGridPatternX {*}$x_pattern
+    set die [$block getDieArea]
+    set origin [expr {[$die yMin] + round($offset * [$block getDbUnitsPerMicron])}]
+    $grid addGridPatternY $origin [expr {([$die yMax] - $origin) / $step + 1}] $step
+    puts "tracks: $layer_name from [micron $origin] um, every [micron $step] um"
+  }
+}
+
 # PLACEMENT FACTS
 set handle [open $results/floorplan/place.json w]
 set die [$block getDieArea]

@@ -17,11 +17,19 @@ set allowed_orientations {R0 MX}
 set macro_halo 1.0
 set row_min_width 2.0
 
+# TRACKS
+# The M6 tracks start 0.016 um above the die edge, which put the via onto the nearest track of the
+# north row's shader pins (326.076 to 326.16 um) within 0.02 um of the slice's blockage. A via's M5
+# reaches 0.036 um on either side of its track, and at 0.028 um every pin edge of the slices
+# (11.88, 163.08, 174.96 and 326.16 um) keeps its vias on the pin or clear of the slice.
+set signal_track_offsets {M6 0.028}
+
 # PINS
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 set pin_layers_west {M4 M6}          ;# both horizontal layers, M6 pins clear of the mesh straps
 set pin_min_tracks 2
+set pin_min_tracks_west 3           ;# the port registers beside the fabric pins fill the west channel at 2
 set pins_clock_corner {clk}
 set clock_pin_offset 3.0
 set pins_west {ring_in* scan_* rst_n fab_ar* fab_r* fab_w* fab_aw* fab_b* ring_*}
@@ -55,6 +63,7 @@ set sync_first_stage {*.stage1$*}
 
 # PLACEMENT
 set place_density 0.60
+set west_channel_density 60           ;# percent, in global placement only
 
 # TIMING REPAIR
 set placement_repair_timing 1
@@ -75,6 +84,8 @@ set clock_max_skew 60
 set clock_latency_aim 650
 set clock_tree_trials {30 BUFx12_ASAP7_75t_L 60 BUFx12_ASAP7_75t_L}
 set clock_gate_sizes {0 ICGx4_ASAP7_75t_L 32 ICGx5_ASAP7_75t_L 96 ICGx8DC_ASAP7_75t_L}
+set clock_gate_direct_sinks 16           ;# registers that a gate drives without a tree below it
+set clock_gate_group_span 30             ;# widest spread of such a gate's registers, um
 set clock_trunk 1
 set clock_trunk_cell INVx13_ASAP7_75t_SL
 set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
@@ -104,6 +115,10 @@ set scan_enable_port scan_en
 set tree_setup_margin 5
 set hold_margin 2
 set hold_buffer_percent 10
+# The thin-cell bar also takes the kit's delay cells. The fabric inputs need about 70 ps of hold
+# delay at FF each, and with buffers alone the repair put about 9,000 cells into the head's
+# channels where it puts about 5,300 with these.
+set hold_delay_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ROUTING
 set routing_adjustment 0.25

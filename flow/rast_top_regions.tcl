@@ -208,8 +208,13 @@ proc assign_registers {} {
   global region_patterns
   set labels [dict create]
   set spine {}
+  set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![is_register $inst]} {
+      continue
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
       continue
     }
     # The database keeps the escapes of the netlist's bus brackets.
@@ -295,6 +300,21 @@ proc assign_registers {} {
   }
   foreach inst $open {
     error "spine register [$inst getName] has no column"
+  }
+
+  # Synthesis names its clock gates by number, so each goes with most of the registers behind it.
+  foreach gate $gates {
+    set votes [dict create]
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      set other [$iterm getInst]
+      if {[$iterm isInputSignal] && [dict exists $labels $other]} {
+        dict incr votes [dict get $labels $other]
+      }
+    }
+    if {[dict size $votes] == 0} {
+      error "clock gate [$gate getName] clocks no labelled register"
+    }
+    dict set labels $gate [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
   }
   return $labels
 }
@@ -395,6 +415,16 @@ proc create_regions {} {
   }
   dict for {inst label} $labels {
     [$block findGroup [dict get $region_of_label $label]] addInst $inst
+  }
+
+  # The west channel takes the port registers, the port buffers, the ready trees and, after the
+  # clock tree, the fabric inputs' hold delay, so global placement leaves it room for them. The
+  # blockage only thins out global placement and goes with the others after it.
+  if {[info exists ::west_channel_density]} {
+    foreach box [dict get $boxes west] {
+      set blockage [odb::dbBlockage_create $block {*}$box]
+      $blockage setMaxDensity $::west_channel_density
+    }
   }
   report_regions
 }

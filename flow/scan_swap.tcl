@@ -45,7 +45,52 @@ foreach inst [$block getInsts] {
   $scan rename $name
   incr swapped
 }
+
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of the gates that it puts in low. In shift mode every gate has
+# to pass the clock, so those enables take the scan enable, and ties left without loads go.
+set opened 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq "NULL" || $net eq ""} {
+    $test_enable connect $enable_net
+    incr opened
+    continue
+  }
+  if {[$net getName] eq [$enable_net getName]} {
+    continue
+  }
+  set tie {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      set tie [$iterm getInst]
+    }
+  }
+  if {$tie eq {}} {
+    error "clock gate [$inst getName] has its test enable on [$net getName], which is neither tied low nor the scan enable"
+  }
+  $test_enable disconnect
+  $test_enable connect $enable_net
+  if {$tie ni $ties} {
+    lappend ties $tie
+  }
+  incr opened
+}
+foreach tie $ties {
+  set net [[$tie findITerm L] getNet]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+
 global_connect
 puts "scan: $swapped flops swapped to scan twins, $inverted with an inverter behind QN"
+puts "scan: $opened clock gates take the scan enable on their test enable"
 
 save_stage 3_scan

@@ -78,6 +78,29 @@ The top's logic is fenced by channel through global placement:
 Before global placement each register that takes or drives a slice pin is placed in the channel directly in front of that pin, or between the two pins where one spine register serves both slices of a column, and every top port gets a buffer, which is moved beside its pin after legal placement.
 So a slice pin's net crosses its channel and does not run along it.
 
+The west channel holds the port registers beside the fabric pins, their buffers, the ready trees and, after the clock tree, the hold delay of the fabric inputs (below).
+Global placement therefore sees it through a partial blockage at 60% density, which goes after global placement like the slice's pin wall blockages.
+Without it, the head's other logic filled the west channel to 77 to 95% along its whole height, and the router left 7,378 of its 10,943 markers there (run R21); with it 162 stand there and the markers gather where column 0's column channel meets the spine (run R22).
+
+The head's area
+~~~~~~~~~~~~~~~
+
+Most of the top's storage loads only on some cycles: the gather's beat buffers, row output stages and write skids, the chain stages' word queues, the feeder's queues and the frame state.
+Synthesis turns each such load enable into clock gates of at most 16 registers, and the port registers keep their load multiplexers, so that every register of a port is clocked alike and a ready input reaches only its own port's enables.
+The top then synthesizes to 55,899 cells with 1,139 gates in front of 17,102 of its 25,438 registers, against 75,539 cells with a multiplexer on every such register (runs R19 and R20), and the head's region is 73.9% full after electrical repair instead of 86.5% (runs R19 and R22).
+An enable's registers are in bit order behind its gates, which the placer spreads over the head's channels, so before the tree each enable's registers are shared out again among its gates by place (below).
+
+Tracks and pins at the west edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's M6 tracks start 0.028 um above the die edge instead of the kit's 0.016 um.
+A via's M5 reaches 0.036 um on either side of its M6 track, and at 0.016 um the via onto the nearest track of the north row's shader pins (326.076 to 326.16 um) came within 0.02 um of the slice's blockage, which left 2,448 M5 spacing markers there (run R19).
+At 0.028 um every pin edge of the slices (11.88, 163.08, 174.96 and 326.16 um) keeps its vias on the pin or clear of the slice, and none of them is left (run R22).
+The tracks are set before the pins are placed, since a pin off its layer's tracks is itself a fault (471 at the west edge's M6 pins when the tracks were moved only at routing, run R21).
+
+The 1,136 fabric, ring, scan and reset pins stand on M4 and M6 in the middle of the west edge, three tracks apart on each layer, from 120.7 to 217.2 um, with each ready pin in the middle of its channel.
+Two tracks apart they took 136.7 to 201.3 um, and their port registers filled the west channel there; five tracks apart (89 to 248 um) carried the read address registers so far from the feeder that setup at global route fell to -442.5 ps (runs R19 and R20).
+
 Track budget
 ------------
 
@@ -119,7 +142,7 @@ Clock tree
 ----------
 
 Insertion delay is at most 650 ps at SS with 5% OCV.
-We split it as about 270 ps from the southwest pin along the head and spine to the slice clock pins, 250 ps inside the slice including its clock gates, and about 100 ps of margin for OCV.
+It is split as about 270 ps from the southwest pin along the head and spine to the slice clock pins, 250 ps inside the slice including its clock gates, and about 100 ps of margin for OCV.
 Skew is at most 120 ps across the hierarchy and 60 ps within a slice, counted at flip-flop clock pins.
 The top's own flip-flops are balanced to the slice's internal latency from its timing view, so that spine stages are not clocked far ahead of the slice flops they feed.
 Inside a slice, the macro clock pins are tapped about 40 ps ahead of the register leaves (34 to 45 ps in run R1), which covers most of the macros' 50 ps input hold at the cost of input setup, where the address and data registers have slack.
@@ -131,10 +154,14 @@ Its wires take a rule of twice the width and spacing on M6 and M7.
 Each column ends in a slice tap, which drives only the two slice clock pins at the middle of their spine edges, and beside it in feeds to register taps: one in the spine at the column, and one for each half of each vertical channel where it meets the spine.
 The top's flip-flops hang on the nearest register tap, below which the tree builder builds an SLVT tree.
 A slice's registers are clocked the latency of its timing view (about 205 ps at SS, the ``max_clock_tree_path`` arc at the pin's slew) after its clock pin, and each register tap's tree is held 15 ps after the latest slice registers by delay cells behind the tap.
-The tree builder balances no gated branch against the rest of its tap, so each clock gate's registers are measured too: an early gate gets delay cells ahead of it and a late one moves up its tap's tree.
+The tree builder balances no gated branch against the rest of its tap, so each clock gate with more than 16 registers gets a tree of its own and is measured by itself: an early gate gets delay cells ahead of it and a late one moves up its tap's tree.
+The top's own gates come from synthesis and clock at most 16 registers each (above), which they drive without a tree.
+Before the tree is built, the registers of each enable are shared out among that enable's gates by place, in groups cut in halves along their longer side until each holds at most 16 registers within 30 um, and each gate moves to the middle of its group; a group beyond the gates' number gets a copy of one of them (402 copies, 1,541 gates in all, run R22).
+Each register tap has a tap of gates beside it, fed alike, so the balance measures the gated registers behind their gates apart from the tap's other registers.
 The first tree, built from the southwest pin by the tree builder alone, clocked the top's flip-flops at 629 to 676 ps, over the 650 ps limit (run R4).
 With the trunk, the slices' registers are clocked at 478 to 481 ps and the top's register groups at 489 to 567 ps at the clock tree stage, but the routed trunk and trees detour through the overflowed spine, and the top's flip-flops are clocked at 594 to 721 ps after routing, 162 ps apart across the hierarchy (runs R7 and F2).
-The gather's beat buffers, its write data skid and the chain stages' word queues load through enables rather than clock gates, because each gate's tree spread over its region and clocked its registers up to 350 ps after the rest (runs R7 and R9), and the skid's gate clocked it last in run R14.
+Clock gates written in the RTL, one for each beat buffer half and chain stage entry, spread one tree each over the head's channels and clocked their registers up to 350 ps after the rest (runs R7 and R9), so the RTL loads the top's storage through enables, and the gates of at most 16 registers that synthesis puts in their place are shared out by place as above.
+As synthesized, one gate's registers lay up to 286 ps of wire from it, and the hold repair ran out of buffers at 10,227 (run R20); with a tree below each gate, the balance moved hundreds of gates up their taps and the top's registers reached 893.5 ps (run R20).
 The chain stages in the outer channels hang on register taps where each vertical channel meets an outer channel, fed by inverter pairs down the channel from the column's tap.
 With the revised floorplan the slices' registers are clocked at 528 ps and the top's register trees at 534 to 651 ps at the clock tree stage, the late ones under the head's taps; after routing through the overflowed channels around column 0 the top's flip-flops reach 872 ps (run R10).
 Without the write skid's clock gate the slices' registers are clocked at 526 ps and the top's at 532 to 552 ps at the clock tree stage, and at 620 to 719 ps after routing, 99.9 ps apart, while the slices' registers move to about 561 ps; the top's register trees thus grow by 100 to 170 ps in the route around column 0, and the paths from the slices into the top's registers miss hold by up to 112 ps at FF (run R18).
@@ -155,7 +182,7 @@ The slices' supply pins are their 60 VDD and 61 VSS M5 straps over the slice's f
 
 The static analysis treats a slice as one node joined to the middle of each of its supply pins, so a slice's whole current (about 200 mA at 141 mW) enters the grid along the pins' midline.
 With the mesh alone over the slices, the nearest M6 strap lay 3.78 um (VDD) and 1.62 um (VSS) from that line, and the current ran that far along the 0.12 um pins, which gave 6.04% on VDD and 4.37% on VSS at the slices' nodes (run W2).
-We therefore draw the M6 straps over each slice as VDD and VSS pairs, 0.072 um apart at the 10.8 um pitch, with a band of three pairs along the midline, which gives each net three straps within 1.1 um of it.
+The M6 straps are therefore drawn over each slice as VDD and VSS pairs, 0.072 um apart at the 10.8 um pitch, with a band of three pairs along the midline, which gives each net three straps within 1.1 um of it.
 The grid script finds the midline from the placed slices' supply pins, so the band follows the slices when the floorplan changes.
 On the R7 layout the slices' nodes then drop 1.07% on VDD and 1.13% on VSS (run I1).
 
@@ -173,5 +200,8 @@ Hold buffers and threshold voltage
 ----------------------------------
 
 Hold buffers must stay under 7% of cell area; the first revision aims at 4% to leave room for the second, whose hold uncertainty doubles to 10 ps.
-SLVT cells are at most 25% of cells; we aim at 15%, with LVT as the base for flip-flops and clock buffers and RVT off the critical paths.
+SLVT cells are at most 25% of cells; the aim is 15%, with LVT as the base for flip-flops and clock buffers and RVT off the critical paths.
 At run S1 the slice had 4.5% SLVT cells; the routed slice has 5.8% and 3.35% of its cell area in hold buffers (run R5), and the routed top 15.7% and 0.43% (run R7), its trunk and register trees being SLVT.
+
+A fabric input's budget counts from the early clock of the register nearest the mean arrival, and its port register captures on its own late clock, with no common path credited between the two, so each fabric input needs about 70 ps of hold delay at FF after the tree stage (run R20).
+The top's hold repair may therefore take the kit's delay cells (HB2 to HB4, which the bar on thin cells would leave out) besides buffers: it then put in about 5,300 cells where it had put about 9,000 buffers, most of them in the west channel (run R20).

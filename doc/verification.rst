@@ -245,15 +245,15 @@ On slices 1, 3, 5 and 7 its second quad fails everywhere, so the third tests the
 Since 0xFFFFFFFE has every bit set but bit 0, a carried depth that loses any of bits 1 to 31 fails the third quad.
 The bench cannot see the input queue, so it measures from the ports instead: the data beat of the opening bin's last record must reach the fabric port at least 48 cycles before the bin's first quad leaves on the shader link, where a bin that does not wait takes 26 to 30 cycles.
 At least three slices in each of frames 4 to 7, and all eight in frame 9, must show this.
-We measured 38 to 122 cycles for the slices that waited and 27 to 30 for the rest, and in a scratch copy of the bench that reads the early-depth input directly we saw the three quads taken on consecutive cycles exactly where the margin was 38 or more.
+The runs measured 38 to 122 cycles for the slices that waited and 27 to 30 for the rest, and a scratch copy of the bench that reads the early-depth input directly showed the three quads taken on consecutive cycles exactly where the margin was 38 or more.
 With the opening records moved to the end of a long bin that check fails in all four of frames 4 to 7.
-In frame 9 we measured 94 (slice 7) to 127 cycles (slice 0) in both builds, and in a scratch copy of the RTL that prints early depth's input, every slice took its four opening quads on cycles t, t+1, t+2 and t+4 at 2 pixels per clock.
+Frame 9 measured 94 (slice 7) to 127 cycles (slice 0) in both builds, and in a scratch copy of the RTL that prints early depth's input, every slice took its four opening quads on cycles t, t+1, t+2 and t+4 at 2 pixels per clock.
 The run renders frame 9 after frame 7 and before frame 8.
-We also ran the directed run at 2 on a scratch copy of the RTL with the one-cycle forwarding match forced off: the opening frames fail (wrong masks, signature and image in frame 4), and ``test=hazard`` fails as well, while the directed run of the commit before the openings passed its result checks.
+The directed run was also run at 2 on a scratch copy of the RTL with the one-cycle forwarding match forced off: the opening frames fail (wrong masks, signature and image in frame 4), and ``test=hazard`` fails as well, while the directed run of the commit before the openings passed its result checks.
 
 The run adds these checks:
 
-* frame 0: at least 40 quads taken within 16 cycles of the return at their position (we measured 12 cycles from a return to the next quad at that position)
+* frame 0: at least 40 quads taken within 16 cycles of the return at their position (12 cycles were measured from a return to the next quad at that position)
 * frame 1: at least 16 returns taken ahead of an older quad
 * frame 2: in every bin, the first return at least 200 cycles after the first quad and after the last quad of the bin, and the frame ended within its wait limit
 * frame 8: every record of bins 2 to 15 (slices 1 to 7) read before record 128 of the long bin, and their tiles written completely before the first write of the long bin's tile.
@@ -319,7 +319,7 @@ seed=2    43,299                  32,465
 ========  ======================  ======================
 
 The bench catches the row buffer's slot 2 mutant below, which no run of the top bench can show.
-We extracted commit ``81337b4`` into a scratch folder outside the repository with ``git archive HEAD | tar -x -C /tmp/slicebench_mutant``, replaced ``registered_valid`` by ``1'b1`` in the clock gate enable of ``gen_upper[2]`` alone (``rast_writeback``, line 227), and ran ``make bench`` there.
+Commit ``81337b4`` was extracted into a scratch folder outside the repository with ``git archive HEAD | tar -x -C /tmp/slicebench_mutant``, ``registered_valid`` was replaced by ``1'b1`` in the clock gate enable of ``gen_upper[2]`` alone (``rast_writeback``, line 227), and ``make bench`` was run there.
 All four slice bench runs fail, and all 24 runs of the top bench pass.
 In each of the four the free run is clean, the odd-gap run has 87 (seed 1) or 88 (seed 2) words wrong and the random run 21 or 11.
 The first report of seed 1 at 2 pixels per clock is upper word 1 of quad row 1 in the first color pass::
@@ -354,7 +354,7 @@ Surviving mutants
 
 The quick sign-off run at commit ``560c439`` (``make signoff-quick-rast_slice``) caught 27 of 30 mutants of the slice's main draw, with one more proved equivalent, and 20 of 20 of its control draw.
 Its three survivors are listed below.
-We applied each by hand to a scratch copy of the RTL, in every slice, built the bench with assertions off as sign-off does, and ran the named runs at 2 pixels per clock.
+Each was applied by hand to a scratch copy of the RTL, in every slice, the bench was built with assertions off as sign-off does, and the named runs were run at 2 pixels per clock.
 
 ================================================  ===============================================  ==========================
 mutant                                            answer                                           by hand
@@ -414,8 +414,8 @@ gather head's address credit, bit 1 inverted      caught by ``test=write_stall``
                                                   address comes no later than the first data beat  ``61e3564`` pass with it
                                                                                                    at 2
 core reset stretch, copy 0 held stuck at 1        open at the last draw: synthesis merges the two  at 2: with the head's copy
-(``rast_reset_sync``)                             equal stretch registers into ``held[0]``, as we  unstretched,
-                                                  read the report, and the mutant sits on bit 1    ``test=reset_sweep``
+(``rast_reset_sync``)                             equal stretch registers into ``held[0]``, as the unstretched,
+                                                  report shows, and the mutant sits on bit 1       ``test=reset_sweep``
                                                   of the AND, so the slices' copy loses its        failed on a one-cycle
                                                   stretch. A short reset then lets the slices run  ``fab_rready`` low
                                                   one edge before the spine stages. By hand the    (earlier bench); with the
@@ -439,19 +439,19 @@ condition inverted, slice 2                       flag loaded on the wrong edge 
 ================================================  ===============================================  ==========================
 
 The report names the early-depth mutant as bit 7 of one pixel's 32-bit select, without the pixel.
-We applied it in the scratch copy to slice 7 alone, chosen by its instance path, and to each of the four pixels in turn, and each of the four fails the same way.
+It was applied in the scratch copy to slice 7 alone, chosen by its instance path, and to each of the four pixels in turn, and each of the four fails the same way.
 At 4 pixels per clock the groups of frame 4 meet early depth one cycle apart on every slice, so the mutant was already caught there, but sign-off runs only the build at 2.
 
-For the gather head we inverted bit 1 at the output of the credit register, so that both the wait of the first beat and the count's own update see it.
+For the gather head, bit 1 was inverted at the output of the credit register, so that both the wait of the first beat and the count's own update see it.
 Then the count almost never reads 0, so with ``fab_awready`` low the head sends a burst's first beat while its address still waits on the port (cycle 18,400 at 2 pixels per clock), and three cycles later it offers a first beat whose address is not on the port at all.
 The interface note states the order as a rule of the port (the address of a burst is issued no later than its first data beat), and the memory model checks it for the first beat offered and for the first beat taken, burst by burst.
 Inverting the bit only where the wait reads it is a different mutant: it stops frame 0 of ``test=write_stall`` (a burst never written), which the runs caught before.
 
-For the row buffer we added a monitor to the scratch copy of ``rast_writeback`` that keeps a copy of slot 2 loaded only by valid reads, compares it with the slot whenever upper word 1 is sent, and counts the cycles of credit stalls and read pointer rests by position in the quad row.
+For the row buffer, a monitor was added to the scratch copy of ``rast_writeback`` that keeps a copy of slot 2 loaded only by valid reads, compares it with the slot whenever upper word 1 is sent, and counts the cycles of credit stalls and read pointer rests by position in the quad row.
 Over the twelve runs at 2 it counted 220,685 credit stall cycles before word 0, 6,390 to 6,848 before each of words 2, 4 and 6, and none before an odd word, and the pointer rested only at reads 0 and 4 of a quad row.
 The runs at 4 gave similar counts.
 
-For the scoreboard we first tried a hazard frame with every position of every slice rendered twice, the second quad one record behind the first quad of the next position, with the shader returning in order after 16 and then 32 cycles.
+For the scoreboard, a hazard frame was tried first, with every position of every slice rendered twice, the second quad one record behind the first quad of the next position, with the shader returning in order after 16 and then 32 cycles.
 It passed with the mutant, because each second quad reached the scoreboard's head only after its first quad had returned.
 The chain of held quads ran at one position per 53 cycles with a 32-cycle return latency, so the blend delay and not the pending bit set the pace.
 Frame 3 of ``test=hazard`` now puts the two quads of a position on consecutive records instead, so that nothing stands between them in the scoreboard.
@@ -466,7 +466,7 @@ On the third edge after assertion, where the slices enter reset, shader model 0 
 Slice 0 forgot the quad, and its return came back three edges later into the clear pass.
 Its blend write cleared a position that was not pending, so the scoreboard's count fell from 0 to 511, slice 0 stayed busy, and the head held every later frame start.
 A reset of two cycles or more keeps the models in reset past that edge, which is why a three-cycle reset passed.
-We saw no read taken by the fabric in the gap, though the same could happen there.
+No read taken by the fabric in the gap was seen, though the same could happen there.
 
 The interface note puts the fabric and the shader clusters in the core's reset domain, has each reset synchronized by two flip-flops, and requires a link to reset at both ends together.
 The models now assert their reset at the pin and release it through two flip-flops.
@@ -478,7 +478,7 @@ Two branches of the writeback row are never taken: a tile position pushed on the
 No run yet brings a slice's next tile announcement into the row on the edge its only queued tile leaves.
 
 The row buffer's slot 2 mutant of the slice can only be shown through a pass that stops for credits before an odd word, which the top never gives.
-The slice testbench shows it, but sign-off runs only the top bench at both levels, so its mutant check will still count this mutant as a survivor.
+The slice testbench shows it, and the slice's sign-off configurations of both steppings name it as an extra bench, so that their bench and mutant checks run it beside the top bench; the slice's quick sign-off at commit ``db4dd93`` passed with it (bench 15 of 15 runs, mutants 2 of 2 caught).
 
 BUSY_CYCLES is checked exactly only as the offset between the two frames of a pair with one record, on slices 0 and 3, and loosely elsewhere.
 The bench checks idle link outputs from ten cycles into a long reset, which is looser than the interface note's third edge after assertion and fourth after release.

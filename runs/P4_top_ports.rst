@@ -4,8 +4,8 @@ P4: top port registers, pins and ready trees
 The top was placed again on the reworked RTL, in which each ready input enables only its own channel's port registers and the writeback buffering sits in the chain stages.
 Before this run the placed setup WNS at SS with ideal clocks was -151.6 ps (TNS -26.4 ns, 618 ends).
 Its worst path ran from ``fab_wready`` through a chain of twelve buffers down the west channel to the 577 write data registers, which global placement had spread along the edge, and the write data outputs missed by 79 ps because their registers did not sit beside their pins.
-We changed the pins, the placement of port registers and the buffering of the ready inputs, and tried four further placements.
-None of them meets the placement target of 709 ps within 35 ps, and the last one that we kept is worse than the start in WNS and TNS.
+The run changed the pins, the placement of port registers and the buffering of the ready inputs, and four further placements were tried.
+None of them meets the placement target of 709 ps within 35 ps, and the last one kept is worse than the start in WNS and TNS.
 
 Changes
 -------
@@ -71,7 +71,7 @@ What failed
 -----------
 
 * Steering registers put by script at the middle of the port registers that they select (C) fixed those paths, but the same registers also drive the rows' control, which then missed by up to 207 ps.
-* A reset tree built like the ready trees, with only its leaves kept and the wires above them left to repair (E), made the reset miss by 577 ps. We did not look further into it.
+* A reset tree built like the ready trees, with only its leaves kept and the wires above them left to repair (E), made the reset miss by 577 ps. It was not looked into further.
 * The ready trees are split by y alone, which suits the west edge and not a net across the die.
 
 RTL changes proposed

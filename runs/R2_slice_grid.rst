@@ -31,7 +31,7 @@ Fix
 * M5 straps 0.12 um wide at 2.592 um for each net (1.296 um from VDD to VSS), centred on M5 tracks (offset 1.308 um). No cell is more than 1.3 um of rail from a strap of each net, and every bank has three straps of each net across its M4 bars.
 * The signal pins are hidden from pdngen while the grid is built. pdngen cut every strap 0.072 um short of the pin rows, because the pins stand exactly at the wide-metal spacing, and that left the outermost VSS rail under the north pins without vias over 80 um (1.82%, 12.7 mV at (95.6, 157.7) in the first run with the new straps). With the straps on tracks, the floorplan keeps every pin at least 0.072 um clear of them.
 
-We chose the pattern by rebuilding only the grid of the routed R1 slice and solving the static drop with the R1 workload's instance power and sign-off's layer resistances.
+The pattern was chosen by rebuilding only the grid of the routed R1 slice and solving the static drop with the R1 workload's instance power and sign-off's layer resistances.
 That reproduced sign-off's figures for the R1 grid exactly.
 
 ==========================================================  =========  =========
@@ -45,7 +45,7 @@ M1 and M2 rails, 0.12 um straps at 2.592 um                 0.66%      0.55%
 ==========================================================  =========  =========
 
 The last three rows had the straps running past the pins.
-By our count, straps of 0.216 um at 2.592 um would leave about 670 M5 slots for the 665 north pins between the record SRAMs, so we did not try them.
+By count, straps of 0.216 um at 2.592 um would leave about 670 M5 slots for the 665 north pins between the record SRAMs, so they were not tried.
 
 Results
 -------
@@ -87,7 +87,7 @@ Detailed routing still closed with no marker.
 The clock tree no longer meets the slice's own targets.
 The flow's layout checks fail on flip-flop skew (61.9 ps against 60 ps) and on insertion (270.7 ps with OCV against 250 ps), where the tree builder reached eight levels in all four of its trials.
 A control run of the same netlist and scripts with the R1 grid gave R1's figures exactly, so the change follows from the new placement, since the pins move with the straps and routability-driven placement sees the denser grid.
-We did not separate those two effects.
+Those two effects were not separated.
 The first run with the new straps had met insertion and skew but missed the macro clock offset (29.3 to 58.5 ps) and the clock edge limit (64.7 ps on one macro branch of 122 um), so the tree is sensitive to small changes of the placement in either direction.
 
 Sign-off ran ``ir``, ``drc``, ``lvs``, ``grid``, ``routing`` and ``slack`` on the final layout.

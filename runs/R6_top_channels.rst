@@ -50,7 +50,7 @@ Detailed route
 --------------
 
 The router stopped after six rounds with 136,167 violations, against 130,536 in R4.
-We read the markers by place:
+The markers by place:
 
 ==========================================  ===========
 place                                       markers

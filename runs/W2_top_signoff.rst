@@ -40,8 +40,8 @@ Causes
 * The static drop of the top's own cells is at most 1.53% on VDD and 1.12% on VSS; the worst
   nodes are the eight slices' own supply nodes, all at 6.0% on VDD.
   The same grid, rebuilt on the R4 layout and solved with the W1 inputs, had dropped 0.88% with the
-  slices included, so the slices' connection to the grid in the wider R7 floorplan is suspect; we
-  have not yet found the cause.
+  slices included, so the slices' connection to the grid in the wider R7 floorplan is suspect; the
+  cause was not found in this run.
 * The RTL check did not run: its reader keeps the chain stage entries, each written through a
   clock gate of its own, as one memory with several write clocks, which it cannot map.
   The project's own proof of the routed top with its chains (``make equiv-rast_top``) passes.

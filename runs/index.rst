@@ -448,3 +448,36 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - 13,286
      - 112,135
      - 223,577 core
+   * - R20
+     - rast_top
+     - eb0d04a, flow between it and c787ea0 (record)
+     - detailed routing, route not closed
+     - -255.9 (global route)
+     - n/a
+     - n/a
+     - 4.1% of the die over capacity, up to 150%
+     - 11,637
+     - n/a
+     - 223,577 core
+   * - R21
+     - rast_top
+     - eb0d04a, flow between it and c787ea0 (record)
+     - detailed routing, route not closed
+     - -358.3 (global route)
+     - n/a
+     - n/a
+     - 5.0% of the die over capacity, up to 152%
+     - 10,943
+     - n/a
+     - 223,577 core
+   * - R22
+     - rast_top
+     - c787ea0
+     - final layout, route not closed
+     - -229.7
+     - -134,815
+     - +6.4 (FF -44.0)
+     - 4.8% of the die over capacity, up to 145%
+     - 7,164
+     - 96,151
+     - 223,577 core

@@ -45,6 +45,13 @@ stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["g_slice[*].u_slice.scan_in"]
+modes = ["func"]
+reason = "the top's core scan inputs go straight to the slices' scan inputs, whose registers take them only with scan_en at 1; in the functional mode scan_en is held at 0, the path has no setup check, and the search cannot see the scan muxes inside the slice through its abstract; the slice's equivalence to its RTL with scan_en at 0, in which the scan inputs drive nothing, shows that no register takes them"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]

@@ -6,15 +6,17 @@ A register ring at 200 MHz configures it.
 The target is ASAP7 at 1.41 GHz (709 ps), built as a hardened slice (`rast_slice`, ten SRAM macros) placed eight times in the top (`rast_top`, 80 SRAMs in all).
 The sizing parameter `PIXELS_PER_CLOCK` is 2, so the block retires 16 pixels per clock outside tile writeback.
 
-<img src="runs/R19_rast_top_routed.png" alt="Routed top with its eight slices, run R19" width="480">
+<img src="runs/R22_rast_top_routed.png" alt="Routed top with its eight slices, run R22" width="480">
 
-The picture is the routed top of run R19, whose route does not close.
-Slice figures come from commit `5518e31` (layout R8) and its whole sign-off W5 at `c1f8002`; the B0 slice's from the ECO of commit `8c0c839` (run V2) and its whole sign-off with `--record` on the design of `02e5134` (the commits before that run added run records only); the top's from the flow of commit `5f99404` (layout R19, on the netlist and placement of R18 from commit `1288e63`) and sign-off's checks on R19 and R18; the table names the run of each figure.
+The picture is the routed top of run R22, whose route does not close.
+Slice figures come from commit `5518e31` (layout R8) and its whole sign-off W5 at `c1f8002`; the B0 slice's from the ECO of commit `8c0c839` (run V2) and its whole sign-off with `--record` on the design of `02e5134` (the commits before that run added run records only); the top's from the flow of commit `c787ea0` (layout R22, built again from an empty build folder by `make ci`, with the same router markers and timing) and sign-off's checks on R22, R19 and R18; the table names the run of each figure.
 
 **The design is not signed off.**
 The slice is signed off: the whole sign-off run W5 gives SIGNOFF PASS (28 checks) on the slice at 2 pixels per clock with its revised pin walls, and its figures are recorded in `runs/signoff.csv`; its RTL is unchanged since, and the bench's later runs pass on it.
 The B0 slice is signed off too: its ECO routes clean in five rounds with no cell moved (V2), and its whole sign-off run gives SIGNOFF PASS with its figures recorded.
-The top does not close: the head's logic (the feeder and the gather's beat buffers, about 50,000 cells) fills the channels around column 0, global route overflows 5.8% of the die there, and the router leaves 13,286 markers; setup misses by 154.2 ps at SS at sign-off on the write data port, and hold by 128.9 ps at SS and 112.1 ps at FF on the fabric read data port, since the top's register trees grow by 100 to 170 ps once routed through those channels (run R19).
+The top does not close: with its storage behind clock gates its own logic is 55,899 cells (75,539 before), but the head's logic still crowds the crossing of column 0's column channel with the spine, global route overflows 4.8% of the die, and the router leaves 7,164 markers, about 5,200 of them there (run R22).
+Setup misses by 226.1 ps at SS at sign-off, on the fabric ready inputs into the write address and data port registers; hold is met at SS and misses by 47.7 ps at FF, on the slices' writeback outputs into the chain stages (run R22).
+At the fabric ports no delay meets both setup and hold: a port register's early and late clock arrivals lie 124 ps apart at SS, and the budgets count from another register with no common path credited (run record R20 to R22).
 The top's B0 has not been built, since its A0 layout does not close.
 
 **RTL.** The RTL froze at commit `63097c5` and was opened again for the plan's revision after the first full pass: the sizing parameter, the return queue of the shader link, the writeback chains in the outer channels with their storage and credits, load enables in place of per-entry clock gates on the top's storage, the chain storage moved out of the head, one-hot selects of the writeback buffers, the slices' scan chains joined in the RTL, and a register stage between each beat buffer and the write port with the write skid on an enable.
@@ -22,29 +24,29 @@ It is not frozen again.
 
 ## Targets and results
 
-Slice figures are from the layout R8 and the whole sign-off W5, the B0 slice's from V2 and its sign-off; top figures from the layout R19 and sign-off's slack, electrical and ir checks on it, and its clocks, equiv and rtl checks on R18, which has the same netlist and placement (the rest of the top's whole sign-off was not run on either).
+Slice figures are from the layout R8 and the whole sign-off W5, the B0 slice's from V2 and its sign-off; top figures from the layout R22 and sign-off's slack and electrical checks on it, and, where the table says so, from sign-off's ir check on R19 and its clocks, equiv and rtl checks on R18.
 Run records, with layout pictures and report excerpts, are in `runs/`.
 
 | target | limit | rast_slice A0 | rast_slice B0 | rast_top A0 |
 |---|---|---|---|---|
-| setup at SS, 5% OCV | 709 ps, 20 ps uncertainty | +30.3 ps in func at sign-off (W5); +17.5 ps on the flow's extraction (R8) | +20.0 ps at sign-off; +6.3 ps on the flow's extraction (V2) | -154.2 ps at sign-off's slack check, -17.5 ps at TT, met at FF; -167.2 ps on the flow's extraction; -167.2 ps flat with the slices (R19) |
-| hold at SS and FF | 5 ps uncertainty (B0 10 ps) | +12.4 ps SS, +2.0 ps FF at sign-off (W5) | +15.0 ps SS, +3.8 ps FF at sign-off (V2) | -128.9 ps SS, -112.1 ps FF at sign-off's slack check; -194.4 ps SS, -165.5 ps FF flat (R19) |
-| max transition | 120 ps data (B0 90 ps), 60 ps clock | no data pin over at sign-off, worst 114.3 ps (W5); clock pins 55.5 ps at SS (R8), 32.5 ps at TT (W5) | worst data 81.9 ps at SS; clock pins 32.5 ps at TT (V2) | 1,626 data pins over at SS, 39 at FF, worst 307.0 ps, at sign-off; clock edges up to 144.8 ps (R19) |
-| insertion delay | 650 ps at SS | 206.8 to 265.5 ps, 278.7 ps with OCV, over the slice's 250 ps share (R8) | clock tree frozen | 642.8 to 735.1 ps, 771.9 ps with OCV (R19) |
-| skew | 60 ps in a slice, 120 ps in all | 58.6 ps, 93.9 ps with OCV (R8) | clock tree frozen | 92.3 ps at the top's flip-flops (R19); 152.8 ps flat across 146,989 flip-flops (R19) |
-| hold buffers | under 7% of cell area | 3.39% (R8) | 3.94% (V2) | 0.41% (R19) |
-| SLVT cells | at most 25% | 6.1% (R8) | 6.7% (V2) | 7.2% (R19) |
+| setup at SS, 5% OCV | 709 ps, 20 ps uncertainty | +30.3 ps in func at sign-off (W5); +17.5 ps on the flow's extraction (R8) | +20.0 ps at sign-off; +6.3 ps on the flow's extraction (V2) | -226.1 ps at sign-off's slack check, -93.1 ps at TT, -21.6 ps at FF; -229.7 ps on the flow's extraction; -195.8 ps flat with the slices (R22) |
+| hold at SS and FF | 5 ps uncertainty (B0 10 ps) | +12.4 ps SS, +2.0 ps FF at sign-off (W5) | +15.0 ps SS, +3.8 ps FF at sign-off (V2) | met at SS, -21.1 ps TT, -47.7 ps FF at sign-off's slack check; -47.1 ps SS, -94.3 ps FF flat (R22) |
+| max transition | 120 ps data (B0 90 ps), 60 ps clock | no data pin over at sign-off, worst 114.3 ps (W5); clock pins 55.5 ps at SS (R8), 32.5 ps at TT (W5) | worst data 81.9 ps at SS; clock pins 32.5 ps at TT (V2) | 1,467 data pins over at SS, 44 at FF, worst 242.6 ps, at sign-off; clock edges up to 155.0 ps, clock gate outputs up to 75.6 ps (R22) |
+| insertion delay | 650 ps at SS | 206.8 to 265.5 ps, 278.7 ps with OCV, over the slice's 250 ps share (R8) | clock tree frozen | 618.8 to 698.1 ps, 733.0 ps with OCV (R22) |
+| skew | 60 ps in a slice, 120 ps in all | 58.6 ps, 93.9 ps with OCV (R8) | clock tree frozen | 79.3 ps at the top's flip-flops (R22); 144.5 ps flat across 146,989 flip-flops (R22) |
+| hold buffers | under 7% of cell area | 3.39% (R8) | 3.94% (V2) | 2.52% (R22) |
+| SLVT cells | at most 25% | 6.1% (R8) | 6.7% (V2) | 8.4% (R22) |
 | instances moved by the ECO | at most 3% | | 0 of 66,225 (V2) | |
 | slice utilization | 62% at start | 61.7% start, 69.0% final (R8) | | |
-| channels | at most 12 um | | | 11.664 to 11.88 um (R19) |
-| static IR drop | 2.5% (slice 1.0%, top 1.5%) | 0.68% VDD, 0.51% VSS at sign-off (W5) | passes at sign-off (V2) | 0.79% VDD, 1.496% VSS at sign-off's IR check alone on R19, within the top's 1.5% share |
-| DRC and LVS | clean | pass at sign-off (W5) | pass at sign-off (V2) | not run on R18 or R19 |
-| router violations | 0 | 0 (R8) | 0 (V2) | 13,286 markers (R19) |
-| global route overflow | none | no edge short of tracks (R8) | | 5.8% of the die over capacity, up to 149% (R19) |
-| track budget | 60% at every cut | | | 13 of 34 cuts over, worst 103.7% (R18 and R19, one placement) |
+| channels | at most 12 um | | | 11.664 to 11.88 um (R22) |
+| static IR drop | 2.5% (slice 1.0%, top 1.5%) | 0.68% VDD, 0.51% VSS at sign-off (W5) | passes at sign-off (V2) | 0.79% VDD, 1.496% VSS at sign-off's IR check alone on R19, within the top's 1.5% share; not run on R22 |
+| DRC and LVS | clean | pass at sign-off (W5) | pass at sign-off (V2) | not run on R19 to R22 (last run: W2 on R7, 9 rule classes, 1,491 LVS shorts) |
+| router violations | 0 | 0 (R8) | 0 (V2) | 7,164 markers (R22) |
+| global route overflow | none | no edge short of tracks (R8) | | 4.8% of the die over capacity, up to 145% (R22) |
+| track budget | 60% at every cut | | | 18 of 34 cuts over, worst 97.3% (R22) |
 | throughput | 16 pixels per clock | 16.0 (`test=workload`, W5) | same logic | 16.0 |
 | coverage | 90% of lines and branches | 100% and 100% (W5) | | 100% lines, 807 of 809 branches |
-| cells | 45,338 slice (measured at 2), 28,000 top own (plan) | 45,338 synthesized (S2), 63,267 routed (R8) | 1,066 added, 384 resized (V2) | 75,539 synthesized, 112,135 routed (R19) |
+| cells | 45,338 slice (measured at 2), 28,000 top own (plan) | 45,338 synthesized (S2), 63,267 routed (R8) | 1,066 added, 384 resized (V2) | 55,899 synthesized, 96,151 routed (R22) |
 | outline | die area 24,800 um2 slice, 241,300 um2 top | 150.768 x 151.2 um, 22,796 um2 | same | 661.392 x 338.04 um, 223,577 um2 |
 
 ## What is closed and what is open
@@ -57,7 +59,8 @@ Closed:
 * The slice at 2 pixels per clock with its pins on both long edges at three tracks or more, signed off (W5), with a routed clock edge repair in its ECO stage (R8).
 * The B0 ECO of the slice, signed off: routed clean in five rounds, 1,066 cells added, 384 resized, none moved (V2).
 * The top's IR drop: cause at the slices' supply nodes found and fixed in the grid (I1); sign-off's IR check alone passes on R18 and R19 (0.79% VDD, 1.496% VSS on R19 against the top's 1.5%), and the slice's 0.681% with it gives 2.177% together against 2.5%.
-* Equivalence and the RTL check of the routed top: sign-off's equiv and rtl checks pass on R11, R14 and R18, and the project's own proof (`make equiv-rast_top`) gives EQUIVALENT on the routed top of the head of main, since the RTL joins the slices' scan chains in the stitched order.
+* Equivalence and the RTL check of the routed top: sign-off's equiv and rtl checks pass on R11, R14 and R18, and the project's own proof (`make equiv-rast_top`) gives EQUIVALENT on the synthesized netlist with its clock gates and on the routed top of R22 with its gate copies, since the RTL joins the slices' scan chains in the stitched order.
+* The top's storage behind clock gates: synthesis turns its load enables into gates of at most 16 registers (1,139 gates, 17,102 registers), the flow shares each enable's registers out among its gates by place and balances the gated registers on taps of their own (R22).
 * Track budget check of the placed top, in CI, with its bad case.
 * One-cycle core resets while records stream to every slice (`test=reset_sweep`): the bench's fabric and shader models had left such a reset a cycle before the core entered it and took a quad that the slice then forgot; as link partners they now release their reset through two flip-flops, as the interface note and the integration notes require of a partner.
 * Catching runs for the front end's busy offset in slice 3, the scoreboard's pending bit at position 0x8D, the slices' reset stretch copy, early depth's forwarded old depth in slice 7 (`test=directed`, frame 9, where all eight slices meet quads one cycle apart at early depth) and the gather head's address credit (`test=write_stall`, frame 2, with the fabric ready for write data ahead of the address), each shown by applying the mutant by hand (verification note). The quick sign-off (lock, design, bench, mutants, coverage) passes at both levels on the current bench.
@@ -69,12 +72,12 @@ Closed:
 
 Open, each listed in `signoff/pending` with its figure:
 
-* The top's route and timing (R19): global route overflows 5.8% of the die around the head and the track budget fails 13 of 34 cuts there; setup, hold, slew, clock and router violations of the top follow. Sign-off's slack and electrical checks on R19 give setup -154.2 ps at SS (the write data port), hold -128.9 ps at SS and -112.1 ps at FF (the fabric read data port registers and the slices' outputs into the top's chain stages), and 1,626 pins over the transition limit at SS. Of the router's 13,286 markers, 2,450 stand at the north row's shader pins, where the M6 track grid falls off the pins' middle (R19). ECO rounds on this route undo themselves (R16, R19). The rest of the top's whole sign-off (DRC, LVS, routing, parasitics) was not run on this layout.
-* The top's clock: its registers are clocked 642.8 to 735.1 ps at SS once routed (771.9 ps with OCV, R19), while the tree stage balanced them to 532 to 552 ps against the slices' 526 ps (R18). Sign-off's clocks check passes every item on R18, the port skew within its 35.45 ps among them; it was not run on R19.
-* The top's own logic is 75,539 cells against the plan's 28,000 (R18).
+* The top's route and timing (R22): global route overflows 4.8% of the die, mostly where column 0's column channel meets the spine, and the track budget fails 18 of 34 cuts; setup, hold, slew, clock and router violations of the top follow. Sign-off's slack and electrical checks on R22 give setup -226.1 ps at SS (the fabric ready inputs into the write address and data port registers), hold met at SS and -47.7 ps at FF (the slices' writeback outputs into the chain stages), and 1,467 pins over the transition limit at SS. At the fabric ports the clocks alone take 127 ps of setup at SS and 99 ps of hold at FF, so no delay meets both (run record R20 to R22). The rest of the top's whole sign-off (DRC, LVS, routing, parasitics, IR, clocks) has not been run to its end on R22; a whole run on R22 found one more open item, the core scan inputs into the slices' scan inputs in the functional mode, which the top's configuration now lists as a crossing of scheme `other` with its reason.
+* The top's clock: its registers are clocked 618.8 to 698.1 ps at SS once routed (733.0 ps with OCV, R22), while the tree stage balanced them to 532 to 561 ps; 1,493 clock gate outputs reach up to 75.6 ps of transition against 60 ps.Sign-off's clocks check was last run on R18, where it passed.
+* The top's own logic is 55,899 cells against the plan's 28,000 (R22), 75,539 without clock gates (R19).
 * The slice's insertion delay is over its own 250 ps share of the 650 ps budget (278.7 ps with OCV) and its macro clock lead 1.4 ps short of the flow's aim (R8).
 * The B0 ECO of the top, which waits for a closed A0 top. Hold at FF on the B0 slice is +3.8 ps at sign-off, under the 4 to 6 ps that the top's flat timing may take from it.
-* The slice's row buffer slot 2 clock gate mutant, which the top bench cannot show because the top never stops a writeback pass before an odd word. The slice testbench catches it by hand (verification note), but sign-off runs only the top bench, so its mutant check still counts it. Early depth in slice 7, the gather's address credit and the core reset stretch copy are caught by hand on the current bench, and sign-off's own mutant draw has not been run on it.
+* Surviving mutants of sign-off's draws: the bin queue's slot valid (`rast_bin_queue`, survivor 11 of the slice draw) and the record store's issue condition in slice 2 (`rast_record_store`, survivor 98 of the top draw), each at a 93.3% or better score that passes the bar (quick sign-off in `make ci` at `c787ea0`). The row buffer slot 2 mutant is caught by the slice testbench, which the slice's sign-off now runs beside the top bench.
 
 ## Hand-off
 
@@ -91,7 +94,7 @@ The flow's scripts use OpenROAD's commands and variables.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutant and coverage checks at both levels beside the flow; synthesis and the flow at full size through detailed routing at both levels (the top's route with four passes, since it does not close); slack, layout, scan shift, four-state, equivalence, early sign-off, floorplan and track budget checks, and the bad cases of the B0 figures and the hand-off check. a clean-clone run of `.ci/run` with an empty HOME at `e02957b` passed 31 of 31 steps in 68 minutes, and one at `5f99404` in 61 minutes while other runs shared the machine (25 minutes at `e420726` on a quiet machine); the top's layout in both came out bit-identical to R19; the top's synthesis and flow wait for the slice's views, so the two levels' flows cannot overlap |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks at both levels beside the flow; synthesis and the flow at full size through detailed routing at both levels (the top's route with four passes, since it does not close); slack, layout, scan shift, four-state, equivalence, early sign-off, floorplan and track budget checks, and the bad cases of the B0 figures and the hand-off check. `make ci` from an empty build folder at `c787ea0` (documents and the top's crossing list changed since) passed 31 of 31 steps in 20 minutes on this machine and rebuilt R22 with the same router markers and timing; a clean-clone run of `.ci/run` with an empty HOME at `e02957b` passed 31 of 31 steps in 68 minutes, and one at `5f99404` in 61 minutes while other runs shared the machine (25 minutes at `e420726` on a quiet machine); the top's layout in both came out bit-identical to R19; the top's synthesis and flow wait for the slice's views, so the two levels' flows cannot overlap |
 | `make bench` | every testbench run in Verilator, the top bench's and the slice bench's, at `PIXELS_PER_CLOCK` 2 and again at 4; `make bench-rast_slice` runs the slice bench alone |
 | `make signoff` | both levels built to GDS, the whole sign-off of the slice and then of the top, the B0 ECO and sign-off of both levels, the project's own checks (layout, floorplan, scan shift, four-state, flat timing, IR split, track budget) and the hand-off files |
 | `make flat-timing` | the routed top with all eight routed slices, at SS and FF in both modes |

@@ -73,7 +73,7 @@ Closed:
 Open, each listed in `signoff/pending` with its figure:
 
 * The top's route and timing (R22): global route overflows 4.8% of the die, mostly where column 0's column channel meets the spine, and the track budget fails 18 of 34 cuts; setup, hold, slew, clock and router violations of the top follow. Sign-off's slack and electrical checks on R22 give setup -226.1 ps at SS (the fabric ready inputs into the write address and data port registers), hold met at SS and -47.7 ps at FF (the slices' writeback outputs into the chain stages), and 1,467 pins over the transition limit at SS. At the fabric ports the clocks alone take 127 ps of setup at SS and 99 ps of hold at FF, so no delay meets both (run record R20 to R22). The rest of the top's whole sign-off (DRC, LVS, routing, parasitics, IR, clocks) has not been run to its end on R22; a whole run on R22 found one more open item, the core scan inputs into the slices' scan inputs in the functional mode, which the top's configuration now lists as a crossing of scheme `other` with its reason.
-* The top's clock: its registers are clocked 618.8 to 698.1 ps at SS once routed (733.0 ps with OCV, R22), while the tree stage balanced them to 532 to 561 ps; 1,493 clock gate outputs reach up to 75.6 ps of transition against 60 ps.Sign-off's clocks check was last run on R18, where it passed.
+* The top's clock: its registers are clocked 618.8 to 698.1 ps at SS once routed (733.0 ps with OCV, R22), while the tree stage balanced them to 532 to 561 ps; 1,493 clock gate outputs reach up to 75.6 ps of transition against 60 ps.Sign-off's clocks check passes all 16 items on R22 (its whole run on R22), as do its sdc, constrained and exceptions checks.
 * The top's own logic is 55,899 cells against the plan's 28,000 (R22), 75,539 without clock gates (R19).
 * The slice's insertion delay is over its own 250 ps share of the 650 ps budget (278.7 ps with OCV) and its macro clock lead 1.4 ps short of the flow's aim (R8).
 * The B0 ECO of the top, which waits for a closed A0 top. Hold at FF on the B0 slice is +3.8 ps at sign-off, under the 4 to 6 ps that the top's flat timing may take from it.

@@ -94,5 +94,23 @@ Flat timing on R22 (``make flat-timing``): setup -195.8 ps at SS and +46.7 ps at
 Equivalence: the synthesized netlist with its gates, and the routed netlist of R22 with its scan chains and gate copies, are each proved equal to the RTL with ``scan_en`` at 0 (``make equiv-rast_top``, EQUIVALENT).
 Track budget on R22's placement: 18 of 34 cuts over 60%, worst 97.3% in the spine at column 1's middle and 96.7% in the west channel.
 
-Not run on R22: the top's whole sign-off (DRC, LVS, routing, parasitics, clocks, IR), the hand-off views and the scan shift simulation of the top.
+Whole sign-off run W6 on R22 (``signoff run`` at ``-j 10``, started at commit ``c787ea0`` with the documents of this record; it had not ended when this record was committed):
+
+::
+
+  PASS  equiv        6 of 6 items passed
+  FAIL  crossings    5 of 6 items passed
+        fail unlisted/func: 8 crossings with no [[crossing]] entry: scan_in[7] (asynchronous) to g_slice[0].u_slice.scan_in[7] (clk)
+  FAIL  gatesim      0 of 24 items passed, 722 s
+        fail synth/test=workload: fails from seed1, seed2: BENCH FAIL, after: ERROR 0 cycle 0 memory: first write beat before its address
+  PASS  rtl
+  OPEN  lvs          6 of 7 items passed, 1378 s
+        fail shorts: 787 shorts: fab_rdata[215] to net94774, fab_rdata[241] to fab_wdata[6], ...
+  PASS  ir           2 of 2 items passed, 1493 s
+  PASS  clocks       16 of 16 items passed, 3592 s
+  OPEN  drc          3 of 11 items passed, 3845 s
+        fail rule/M4.S.2: 580 ...  fail rule/M6.S.2: 436 ...  fail rule/V6.S.1-2-3: 374 ...
+
+The crossings item is now listed in the top's configurations as scheme ``other`` with its reason; the gate-level simulation's failure on the gated netlist is open in the pending list, its cause not found.
+The hand-off views were written from R22 (``make handoff-rast_top``, 12 of 12 files); the scan shift simulation of the top was not run on R22.
 The next step is the crossing of column 0's column channel with the spine, and the write address and data port paths.

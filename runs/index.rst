@@ -481,3 +481,14 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - 7,164
      - 96,151
      - 223,577 core
+   * - W6
+     - rast_top
+     - c787ea0 (R22)
+     - whole sign-off, not ended at commit
+     - -226.1
+     - -130,800
+     - met at SS, -47.7 at FF
+     - n/a
+     - 8 rule classes, 787 LVS shorts
+     - 96,151
+     - 223,577 core

@@ -94,7 +94,7 @@ Flat timing on R22 (``make flat-timing``): setup -195.8 ps at SS and +46.7 ps at
 Equivalence: the synthesized netlist with its gates, and the routed netlist of R22 with its scan chains and gate copies, are each proved equal to the RTL with ``scan_en`` at 0 (``make equiv-rast_top``, EQUIVALENT).
 Track budget on R22's placement: 18 of 34 cuts over 60%, worst 97.3% in the spine at column 1's middle and 96.7% in the west channel.
 
-Whole sign-off run W6 on R22 (``signoff run`` at ``-j 10``, started at commit ``c787ea0`` with the documents of this record; it had not ended when this record was committed):
+Whole sign-off run W6 on R22 (``signoff run`` at ``-j 10``, started at commit ``c787ea0`` with the documents of this record, 73 minutes):
 
 ::
 
@@ -111,6 +111,13 @@ Whole sign-off run W6 on R22 (``signoff run`` at ``-j 10``, started at commit ``
   OPEN  drc          3 of 11 items passed, 3845 s
         fail rule/M4.S.2: 580 ...  fail rule/M6.S.2: 436 ...  fail rule/V6.S.1-2-3: 374 ...
 
+  OPEN  routing      4 of 44 items passed, 4393 s
+  FAIL  levels       0 of 1 items passed
+        fail rast_slice: no run of its own has judged this GDS
+  SIGNOFF FAIL rast_top (not signed off): 20 passed; failed: gatesim, crossings, parasitics, levels; open: routing, drc, lvs, slack, electrical, record
+
+Parasitics failed only because its pending row named a fault of R7 that R22 does not have; the row is removed.
+Levels failed because the slice's GDS was rebuilt on this machine and its own whole run had not judged it; ``make signoff`` runs the slice's whole sign-off before the top's.
 The crossings item is now listed in the top's configurations as scheme ``other`` with its reason; the gate-level simulation's failure on the gated netlist is open in the pending list, its cause not found.
 The hand-off views were written from R22 (``make handoff-rast_top``, 12 of 12 files); the scan shift simulation of the top was not run on R22.
 The next step is the crossing of column 0's column channel with the spine, and the write address and data port paths.

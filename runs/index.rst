@@ -484,7 +484,7 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
    * - W6
      - rast_top
      - c787ea0 (R22)
-     - whole sign-off, not ended at commit
+     - whole sign-off, SIGNOFF FAIL (20 checks pass)
      - -226.1
      - -130,800
      - met at SS, -47.7 at FF

@@ -72,7 +72,7 @@ Closed:
 
 Open, each listed in `signoff/pending` with its figure:
 
-* The top's route and timing (R22): global route overflows 4.8% of the die, mostly where column 0's column channel meets the spine, and the track budget fails 18 of 34 cuts; setup, hold, slew, clock and router violations of the top follow. Sign-off's slack and electrical checks on R22 give setup -226.1 ps at SS (the fabric ready inputs into the write address and data port registers), hold met at SS and -47.7 ps at FF (the slices' writeback outputs into the chain stages), and 1,467 pins over the transition limit at SS. At the fabric ports the clocks alone take 127 ps of setup at SS and 99 ps of hold at FF, so no delay meets both (run record R20 to R22). The whole sign-off run W6 on R22 (run record R20 to R22) gives: ir, clocks, equiv, rtl, power, mutants, coverage and bench pass; lvs 787 shorts and drc 8 rule classes on 456 windows, from the unclosed route; gatesim fails all 24 runs on the synthesized netlist with its clock gates at cycle 0 (cause not found; the netlists are proved equivalent); crossings failed on the core scan inputs into the slices' scan inputs in the functional mode, which the top's configuration now lists as scheme `other` with its reason. W6 had not ended when these documents were committed.
+* The top's route and timing (R22): global route overflows 4.8% of the die, mostly where column 0's column channel meets the spine, and the track budget fails 18 of 34 cuts; setup, hold, slew, clock and router violations of the top follow. Sign-off's slack and electrical checks on R22 give setup -226.1 ps at SS (the fabric ready inputs into the write address and data port registers), hold met at SS and -47.7 ps at FF (the slices' writeback outputs into the chain stages), and 1,467 pins over the transition limit at SS. At the fabric ports the clocks alone take 127 ps of setup at SS and 99 ps of hold at FF, so no delay meets both (run record R20 to R22). The whole sign-off run W6 on R22 (run record R20 to R22) gives: ir, clocks, equiv, rtl, power, mutants, coverage and bench pass; lvs 787 shorts and drc 8 rule classes on 456 windows, from the unclosed route; gatesim fails all 24 runs on the synthesized netlist with its clock gates at cycle 0 (cause not found; the netlists are proved equivalent); crossings failed on the core scan inputs into the slices' scan inputs in the functional mode, which the top's configuration now lists as scheme `other` with its reason. W6 ended in SIGNOFF FAIL (20 checks pass, 73 minutes): besides gatesim and crossings, parasitics failed only on its stale pending row, which is removed, and levels because the slice's own whole run had not judged the slice GDS rebuilt on this machine (`make signoff` runs the slice first); routing passes 4 of 44 items.
 * The top's clock: its registers are clocked 618.8 to 698.1 ps at SS once routed (733.0 ps with OCV, R22), while the tree stage balanced them to 532 to 561 ps; 1,493 clock gate outputs reach up to 75.6 ps of transition against 60 ps.Sign-off's clocks check passes all 16 items on R22 (its whole run on R22), as do its sdc, constrained and exceptions checks.
 * The top's own logic is 55,899 cells against the plan's 28,000 (R22), 75,539 without clock gates (R19).
 * The slice's insertion delay is over its own 250 ps share of the 650 ps budget (278.7 ps with OCV) and its macro clock lead 1.4 ps short of the flow's aim (R8).

@@ -22,6 +22,11 @@ markers in the west channel (x < 20 um)     1,947                6,827          
 markers at the north row's shader edge      2,718                2,742                206                  234
 ==========================================  ===================  ===================  ===================  ===================
 
+.. figure:: R22_rast_top_routed.png
+   :width: 600
+
+   The routed top of R22 (``make image-routed-rast_top``).
+
 R22's final layout against R19's (``make final-timing-rast_top layout-checks-rast_top``):
 
 ==========================================  =================  =================

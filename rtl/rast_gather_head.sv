@@ -138,7 +138,7 @@ module rast_gather_head
   logic [4:0]       response_wr;
   logic [4:0]       response_rd;
   logic [5:0]       response_count;
-  logic [2:0]       address_credit;      // addresses accepted by the port and not yet followed by data
+  logic [2:0]       address_credit;      // addresses on the port and not yet followed by data
   logic             aw_skid_valid;
   logic [ADDR_W-1:0] aw_skid_addr;
   logic             w_skid_valid;
@@ -152,7 +152,8 @@ module rast_gather_head
   logic             head_row;
   logic             w_push;
   logic             response;
-  logic             aw_accepted;
+  logic             aw_placed;
+  logic             aw_load;
 
   assign aw_room = !aw_skid_valid && order_count != 3'(ORDER_DEPTH)
                    && response_count != 6'(RESPONSE_DEPTH);
@@ -236,12 +237,14 @@ module rast_gather_head
       q_take[head_row] = 1'b1;
   end
 
-  // Registered, so fab_awready reaches only the address port; a beat may wait one cycle longer.
+  // A burst's first beat waits until its address is on the port, not until the address is taken,
+  // since the slave may wait for write data before it raises fab_awready. Registered, so
+  // fab_awready reaches only the address port; a beat may wait one cycle longer.
   always_ff @(posedge clk) begin
     if (!rst_n)
-      aw_accepted <= 1'b0;
+      aw_placed <= 1'b0;
     else
-      aw_accepted <= fab_awvalid && fab_awready;
+      aw_placed <= aw_load && (aw_skid_valid || aw_push);
   end
 
   always_ff @(posedge clk) begin
@@ -272,15 +275,13 @@ module rast_gather_head
       if (response)
         response_rd <= response_rd + 5'd1;
       response_count <= response_count + 6'(aw_push) - 6'(response);
-      address_credit <= address_credit + 3'(aw_accepted) - 3'(w_push && !q_last[head_row]);
+      address_credit <= address_credit + 3'(aw_placed) - 3'(w_push && !q_last[head_row]);
     end
   end
 
   // ===========================================================================
   // AXI4 WRITE ADDRESS PORT
   // ===========================================================================
-  logic aw_load;
-
   assign aw_load = !fab_awvalid || fab_awready;
 
   always_ff @(posedge clk) begin

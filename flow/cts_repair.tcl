@@ -16,7 +16,10 @@ check_placement
 
 # REGISTERS MOVED OFF THEIR LEAVES
 # Making room for hold buffers can carry a register far from its leaf buffer, past the clock
-# transition limit. Such a register moves to the nearest leaf of its own clock.
+# transition limit. Such a register moves to the nearest leaf of its own clock under its own
+# clock gate.
+source [file join [file dirname [info script]] clock_gates.tcl]
+
 proc register_clocks {inst} {
   return [lmap clock [get_property [get_pins "[$inst getName]/CLK"] clocks] {get_name $clock}]
 }
@@ -38,7 +41,7 @@ foreach net [$block getNets] {
     }
   }
   if {$driver ne {} && $register ne {}} {
-    lappend leaves [list $net {*}[$driver getLocation] [register_clocks $register]]
+    lappend leaves [list $net {*}[$driver getLocation] [register_clocks $register] [clock_gate_of $net]]
   }
 }
 set moved 0
@@ -49,21 +52,24 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   set clocks [register_clocks $inst]
+  set own_net [[$inst findITerm CLK] getNet]
+  set gate [clock_gate_of $own_net]
   set pick {}
   foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y leaf_clocks
+    lassign $leaf net leaf_x leaf_y leaf_clocks leaf_gate
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$leaf_clocks eq $clocks && ($pick eq {} || $distance < $nearest)} {
+    if {$leaf_clocks eq $clocks && $leaf_gate eq $gate && ($pick eq {} || $distance < $nearest)} {
       set pick $net
       set nearest $distance
     }
   }
-  set iterm [$inst findITerm CLK]
-  $iterm disconnect
-  $iterm connect $pick
+  if {$pick eq {} || $pick eq $own_net} {
+    continue
+  }
+  move_register_clock $inst $pick
   incr moved
 }
-puts "clock: $moved registers moved to the nearest leaf"
+puts "clock: $moved registers moved to the nearest leaf under their own gate"
 
 # REPORTS
 estimate_parasitics -placement

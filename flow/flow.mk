@@ -52,8 +52,9 @@ endef
 define stamp_rules
 $(eval $(call stamp_rule,$(1)-floorplan,flow/floorplan.tcl flow/floorplan.py flow/layout.py flow/common.tcl flow/$(1).tcl $(CONSTRAINTS_$(1))))
 $(eval $(call stamp_rule,$(1)-power,flow/power.tcl flow/$(1).grid.tcl $(FLOW_SETTINGS_$(1))))
-$(foreach script,scan_swap place scan_stitch repair timing resize cts cts_repair groute droute eco finish,
+$(foreach script,scan_swap place scan_stitch repair timing resize cts groute droute eco finish,
 $(eval $(call stamp_rule,$(1)-$(script),flow/$(script).tcl $(FLOW_SETTINGS_$(1)))))
+$(eval $(call stamp_rule,$(1)-cts_repair,flow/cts_repair.tcl flow/clock_gates.tcl $(FLOW_SETTINGS_$(1))))
 $(eval $(call stamp_rule,$(1)-final_timing,flow/final_timing.tcl flow/common.tcl))
 $(eval $(call stamp_rule,$(1)-gds,flow/gds.py))
 endef
@@ -281,3 +282,10 @@ layout-checks-bad: $(BUILD)/rast_slice/flow/12_final.odb scripts/check_layout.tc
 FLOW_CI_STEPS := flow-rast_slice final-rast_slice final-timing-rast_slice layout-checks-rast_slice views-rast_slice \
 	flow-rast_top final-rast_top final-timing-rast_top layout-checks-rast_top
 FLOORPLAN_CHECK_STEP := floorplan-check-bad floorplan-check-pins-bad
+
+# The clock repair's register move must refuse a leaf under another clock gate.
+.PHONY: clock-move-bad
+clock-move-bad: $(BUILD)/rast_slice/flow/9_cts_repair.odb
+	$(call flow_env,rast_slice) $(PNR) tests/cases/clock_move_bad.tcl > $(BUILD)/rast_slice/flow/clock_move_bad.log 2>&1 \
+		|| { tail -5 $(BUILD)/rast_slice/flow/clock_move_bad.log; exit 1; }
+	@grep '^clock move bad case' $(BUILD)/rast_slice/flow/clock_move_bad.log

@@ -280,7 +280,7 @@ layout-checks-bad: $(BUILD)/rast_slice/flow/12_final.odb scripts/check_layout.tc
 
 # CONTINUOUS INTEGRATION
 FLOW_CI_STEPS := flow-rast_slice final-rast_slice final-timing-rast_slice layout-checks-rast_slice views-rast_slice \
-	flow-rast_top final-rast_top final-timing-rast_top layout-checks-rast_top
+	flow-rast_top final-rast_top final-timing-rast_top layout-checks-rast_top clock-move-bad
 FLOORPLAN_CHECK_STEP := floorplan-check-bad floorplan-check-pins-bad
 
 # The clock repair's register move must refuse a leaf under another clock gate.

@@ -100,7 +100,7 @@ Resets and link partners
 Each clock domain has its own reset, ``rst_n`` for the core and ``ring_rst_n`` for the ring, active low.
 Assertion may be asynchronous at the pin.
 Release needs no timing relation to the clock, because both resets are synchronized inside.
-A reset pulse of two cycles of its own clock or more always resets its domain completely; a shorter one may be missed, and then has no effect.
+Each reset must be held asserted for two cycles of its own clock or more, since a shorter pulse can fall between two edges and then reset a partner that asserts at the pin but not the block.
 
 A reset domain includes the block's link partners:
 
@@ -110,9 +110,9 @@ A reset domain includes the block's link partners:
 * The ring neighbours must be reset with ``ring_rst_n``.
 
 Each partner may assert its reset at the pin but must release it through two flip-flops or more of its own clock, so that it is still in reset on the third edge after assertion, where the block's core reset begins.
-A partner that leaves a one-cycle reset on the next edge can take a quad or a beat on that third edge, which the block then forgets (``test=reset_sweep``).
+A partner that leaves reset as soon as the pin is released can take a quad or a beat on that third edge, which the block then forgets.
 
-A core reset alone aborts the running frame and leaves the ring registers as they are.
+A core reset alone aborts the running frame, keeps the frame registers and reports the abort in the ring registers.
 A ring reset alone clears the ring registers and leaves the core rendering to the end of its frame.
 
 Port timing
@@ -171,7 +171,9 @@ read field   value                    write field  value
 
 A read burst never crosses a 4 KB boundary.
 ``fab_rready`` and ``fab_bready`` are 1 except in reset.
-Each write burst is one 32-pixel row of one tile, and the address is issued no later than the first data beat.
+Each write burst is one 32-pixel row of one tile.
+Its address is offered at least two cycles before its first beat, and neither waits for a ready of its own burst, so the slave may take them in either order.
+The waits across bursts are given in the interface specification (Jalandhar-RAST interface, Writeback gather).
 Inside a written row, ``fab_wstrb`` is low for the pixels beyond the surface width.
 
 Memory rules for software
@@ -187,7 +189,8 @@ Ring
 ----
 
 The block is ring node 0x21.
-It forwards every flit one ``ring_clk`` cycle later and answers its own requests in the same slot.
+A flit taken on ``ring_in_*`` at one ``ring_clk`` edge is on ``ring_out_*`` from the next edge, so the next node takes it two edges later.
+The block answers its own requests in the same slot.
 
 Scan
 ----

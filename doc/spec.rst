@@ -173,7 +173,7 @@ bits     width  field
 =======  =====  ============================================
 
 A shaded return on ``sh_r_data`` (136 bits) carries the quad position in [7:0] and the colors of pixels 0 to 3 in [39:8], [71:40], [103:72] and [135:104].
-Every quad sent gets exactly one return, in any order.
+Every quad sent gets exactly one return, in any order, and the cluster returns each quad without waiting for later quads.
 Only the pixels of the quad's surviving mask are blended, whatever the return carries for the others.
 
 Bank mapping
@@ -207,11 +207,13 @@ Throughput
 
 The sizing parameter ``PIXELS_PER_CLOCK`` (``rast_pkg``) is the number of pixels a slice retires per cycle outside tile writeback.
 It is 2 in this design, and the RTL also builds and passes its testbench at 4.
-At 4 a slice retires one quad per cycle and the block 32 pixels per clock.
+At 4 a slice retires one quad per cycle and the block 32 pixels per clock, on full-cover records of a 16x16 block or of the whole tile.
 At 2 the depth interpolator and the blend are two pixels wide, a quad passes each of them in two cycles, and a slice retires a quad every other cycle, 16 pixels per clock for the block.
+The read port carries at most one 32-byte record per cycle for all eight slices, so a slice takes a record at most every eight cycles when all eight are busy.
+Full-cover records of one 4x4 block (16 pixels) therefore hold the block to 16 pixels per clock at both values.
 The edge evaluator, record store, scoreboard, banks and writeback passes are the same at both values.
 The slice's planned size is the count synthesized at 2, 45,338 cells (53,757 at 4, run S2).
-The testbench figure ``pixels_per_clock`` is the number of pixels blended across the eight slices over a window of 2,048 core cycles in which every slice renders full-cover triangles, the shader model is always ready, and no slice writes back, divided by 2,048.
+The testbench figure ``pixels_per_clock`` is the number of pixels blended across the eight slices over a window of 2,048 core cycles in which every slice renders full-cover records of the whole tile (block code 0x80), the shader model is always ready, and no slice writes back, divided by 2,048.
 It counts the pixels of the surviving masks of the returns accepted on the eight ``shN_r`` ports in the window.
 
 Slice pipeline

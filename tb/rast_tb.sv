@@ -943,6 +943,9 @@ module rast_tb;
                      u_memory.write_address.size() + u_memory.response_code.size() + int'(fab_bvalid)));
     if (u_memory.read_address.size() != 0)
       fail($sformatf("%s: busy fell with %0d reads outstanding", name, u_memory.read_address.size()));
+    if (u_memory.beat_data.size() != 0)
+      fail($sformatf("%s: busy fell with %0d write beats taken whose address never came", name,
+                     u_memory.beat_data.size()));
 
     for (int surface = 0; surface < 2; surface++)
       if (surface == 0 || frame_word(frame, F_DEPTH_WORDS) > 0)
@@ -1176,6 +1179,10 @@ module rast_tb;
     int unstalled;
     longint ahead;
     longint waits;
+    longint held;
+    longint early;
+    longint bursts;
+    logic [31:0] status;
     load_case("store");
     set_fabric(100, 100, 0);
     set_shaders(SHADER_ORDERED, 100, 0, 2, 2);
@@ -1211,6 +1218,39 @@ module rast_tb;
     $display("write_stall: %0d cycles with wready ahead of the address, %0d with an address waiting", ahead, waits);
     if (ahead < 500 || waits < 200)
       fail("write_stall: the write data channel was too seldom ready ahead of its address");
+
+    // A slave that waits for write data before it raises fab_awready or fab_wready (AXI4 A3.3.1
+    // allows it): both stay low until the first beat of the burst whose address is next has been
+    // offered, and then rise at random, so that a first beat is taken before, with or after its
+    // address. A port whose first beat waits for the address handshake hangs here, so the frame
+    // has a bound of its own, well inside the watchdog and the run's time, and its image is
+    // checked only once it has ended.
+    set_fabric(100, 100, 2);
+    u_memory.aw_ready_percent = 50;
+    u_memory.w_ready_percent = 80;
+    u_memory.aw_after_w = 1'b1;
+    held = u_memory.aw_held_for_w;
+    early = u_memory.beats_ahead;
+    bursts = u_memory.write_bursts;
+    configure(3);
+    start_frame(3);
+    wait_frame(12000);
+    held = u_memory.aw_held_for_w - held;
+    early = u_memory.beats_ahead - early;
+    bursts = u_memory.write_bursts - bursts;
+    $display("write_stall: frame 3 with fab_awready after the first beat: %0d bursts, %0d first beats taken before their address, %0d cycles with an address held for its data, %0d cycles",
+             bursts, early, held, frame_end_cycle - frame_start_cycle);
+    ring_read(REG_STATUS, status);
+    if (status[0]) begin
+      fail($sformatf("write_stall: frame 3, with a slave that raises fab_awready only after the burst's first write beat, did not end in 12000 cycles: %0d of %0d bursts written, fab_awvalid %0d, fab_wvalid %0d; its image is not checked",
+                     bursts, frame_word(3, F_BURSTS), fab_awvalid, fab_wvalid));
+    end else begin
+      if (early < 50 || held < 500)
+        fail($sformatf("write_stall: frame 3 took %0d first beats before their address and held addresses for their data %0d cycles, too few to test the order of the handshakes",
+                       early, held));
+      check_frame(3);
+    end
+    u_memory.aw_after_w = 1'b0;
   endtask
 
   function automatic void shader_statistics(output longint reordered, output longint adjacent);

@@ -58,6 +58,7 @@ module rast_tb_memory
   int record_latency;                 // fixed latency of record reads, or 0 for the random one
   int w_stall_max;                    // wready held low for 1 to this many cycles, high for a quarter of that, or 0
   bit w_ahead;                        // wready raised without waiting for an address
+  bit aw_after_w;                     // awready and wready raised only once the next burst's first beat is offered
   logic [63:0] random_state;
 
   // ERROR INJECTION
@@ -102,6 +103,8 @@ module rast_tb_memory
   longint overlap_beats;
   longint ahead_cycles;              // cycles with wready high and the next burst's address not taken
   longint aw_waits;                  // cycles with awvalid held and wready high
+  longint beats_ahead;               // first beats taken before their burst's address
+  longint aw_held_for_w;             // cycles with awvalid held and awready low for want of a first beat
 
   // READ STATE
   logic [39:0] read_address [$];
@@ -151,6 +154,9 @@ module rast_tb_memory
     record_latency = 0;
     w_stall_max = 0;
     w_ahead = 1'b0;
+    aw_after_w = 1'b0;
+    beats_ahead = 0;
+    aw_held_for_w = 0;
   end
 
   function automatic bit roll(input int percent);
@@ -376,18 +382,25 @@ module rast_tb_memory
       logic bvalid_next;
       bit beat;
       bit first_offered;
+      bit first_seen;
 
-      // The address of a burst is issued no later than its first data beat, counted burst by
-      // burst, so a beat cannot lean on an address that an earlier burst has used.
+      // The address of a burst is valid on the port no later than its first data beat, counted
+      // burst by burst, so a beat cannot lean on an address that an earlier burst has used:
+      // whenever the first beat of burst n is offered, address n is on the port or already taken.
+      // Which of the two handshakes comes first is the slave's choice (AXI4, A3.3.1), and this
+      // slave may take a beat ahead of its address.
       first_offered = fab_wvalid && offer_beat == 0;
       if (first_offered && bursts_started >= addresses_taken + longint'(fab_awvalid))
         report("first write beat before its address");
       if (first_offered && fab_wready && bursts_started >= addresses_taken + longint'(fab_awvalid && fab_awready))
-        report("first write beat taken before its address");
+        beats_ahead++;
       if (fab_wready && offer_beat == 0 && bursts_started >= addresses_taken)
         ahead_cycles++;
       if (fab_awvalid && !fab_awready && fab_wready)
         aw_waits++;
+      if (fab_awvalid && !fab_awready
+          && (bursts_started < addresses_taken || bursts_started == addresses_taken && !first_offered))
+        aw_held_for_w++;
 
       // address
       if (live && held_aw) begin
@@ -514,8 +527,12 @@ module rast_tb_memory
       end
 
       // A beat is taken only behind its address unless w_ahead is set, both of which AXI allows
-      // the slave.
-      fab_awready <= roll(aw_ready_percent);
+      // the slave. With aw_after_w set, the slave waits for write data before either ready: both
+      // rise only once the first beat of the burst whose address is next has been offered (it
+      // is held on the port now) or taken, which AXI also allows.
+      first_seen = bursts_started > addresses_taken
+                   || first_offered && !fab_wready && bursts_started == addresses_taken;
+      fab_awready <= (!aw_after_w || first_seen) && roll(aw_ready_percent);
       if (w_stall_max > 0) begin
         if (w_turn_left == 0) begin
           w_open = !w_open;
@@ -523,7 +540,8 @@ module rast_tb_memory
         end
         w_turn_left--;
       end
-      fab_wready <= (w_ahead || write_address.size() > 0) && roll(w_ready_percent) && (w_stall_max == 0 || w_open);
+      fab_wready <= (w_ahead || write_address.size() > 0 || aw_after_w && first_seen) && roll(w_ready_percent)
+                    && (w_stall_max == 0 || w_open);
     end
   end
 

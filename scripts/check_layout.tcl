@@ -28,10 +28,10 @@ if {[file exists $pending_file]} {
   close $handle
 }
 
-proc judge {name value limit text} {
+proc judge {name value limit text {strict 0}} {
   global failed level pending_keys
   set key "$level-layout-[string map {{ } _} $name]"
-  if {$value <= $limit} {
+  if {$strict ? $value < $limit : $value <= $limit} {
     puts [format "pass  %s" $name]
   } elseif {$key in $pending_keys} {
     puts [format "open  %s (%s is listed in signoff/pending)" $name $key]
@@ -48,6 +48,118 @@ proc arrivals {pins side} {
 
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# CLOCK TREE WALK
+# The pin one step back towards the clock port, with a flag for an inverting cell between them.
+# The walk of get_fanin stops at register clock pins, so a flip-flop's driver is found from its net.
+set clock_parents [dict create]
+proc clock_parent {pin} {
+  global clock_parents
+  set name [get_full_name $pin]
+  if {[dict exists $clock_parents $name]} {
+    return [dict get $clock_parents $name]
+  }
+  set parent {}
+  if {[get_property $pin direction] eq "output"} {
+    foreach from [get_fanin -to $pin -pin_levels 1] {
+      if {$from ne $pin && [llength [get_property $from clocks]] > 0} {
+        set parent [list $from [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_inverter]]
+        break
+      }
+    }
+  } else {
+    set drivers [lsearch -all -inline -not -exact [get_fanin -to $pin -pin_levels 1] $pin]
+    if {$drivers eq {}} {
+      set drivers [lmap from [get_fanin -to [get_nets -of_objects $pin] -pin_levels 1] {
+        expr {[get_property $from direction] eq "output" ? $from : [continue]}
+      }]
+    }
+    if {[llength $drivers] == 1} {
+      set parent [list [lindex $drivers 0] 0]
+    }
+  }
+  dict set clock_parents $name $parent
+  return $parent
+}
+
+# Latest late and earliest early arrival below a tree pin, as {late pin early pin}. Where two
+# branches part, the worst pair across them is the late arrival of one less the early arrival of
+# the other, less the late minus early arrival at the parting pin, which both paths share.
+proc skew_below {node} {
+  global skew_children skew_edges skew_objects skew_worst
+  set object [dict get $skew_objects $node]
+  if {![dict exists $skew_children $node]} {
+    return [list [get_property $object arrival_max_rise] $node [get_property $object arrival_min_rise] $node]
+  }
+  set late {}
+  set early {}
+  set branch 0
+  foreach child [dict get $skew_children $node] {
+    lassign [skew_below $child] child_late late_pin child_early early_pin
+    lappend late [list $child_late $late_pin $branch]
+    lappend early [list $child_early $early_pin $branch]
+    incr branch
+  }
+  set late [lsort -real -decreasing -index 0 $late]
+  set early [lsort -real -increasing -index 0 $early]
+  if {$branch > 1} {
+    set credit 0.0
+    if {$node ne ""} {
+      set credit [tcl::mathfunc::min {*}[lmap edge [dict get $skew_edges $node] {
+        expr {[get_property $object arrival_max_$edge] - [get_property $object arrival_min_$edge]}
+      }]]
+    }
+    set same [expr {[lindex $late 0 2] == [lindex $early 0 2]}]
+    foreach {launch capture} [list [lindex $late 0] [lindex $early $same] [lindex $late $same] [lindex $early 0]] {
+      set skew [expr {[lindex $launch 0] - [lindex $capture 0] - $credit}]
+      if {$skew_worst eq {} || $skew > [lindex $skew_worst 0]} {
+        set skew_worst [list $skew [lindex $launch 1] [lindex $launch 0] [lindex $capture 1] [lindex $capture 0] $node $credit]
+      }
+    }
+  }
+  return [list {*}[lrange [lindex $late 0] 0 1] {*}[lrange [lindex $early 0] 0 1]]
+}
+
+# Worst skew over every pair of the given clock pins, as {skew launch late capture early parting
+# credit}. The pins take the rising edge, and a node reached on both edges gets the smaller credit.
+proc flop_skew {pins} {
+  global skew_children skew_edges skew_objects skew_worst
+  set skew_children [dict create]
+  set skew_edges [dict create]
+  set skew_objects [dict create "" {}]
+  foreach pin $pins {
+    set node [get_full_name $pin]
+    set object $pin
+    set edge rise
+    while {1} {
+      set first [expr {![dict exists $skew_edges $node]}]
+      if {!$first && $edge in [dict get $skew_edges $node]} {
+        break
+      }
+      dict lappend skew_edges $node $edge
+      dict set skew_objects $node $object
+      set parent [clock_parent $object]
+      if {$parent eq {}} {
+        if {$first} {
+          dict lappend skew_children "" $node
+        }
+        break
+      }
+      lassign $parent object inverting
+      if {$inverting} {
+        set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+      }
+      set child $node
+      set node [get_full_name $object]
+      if {$first} {
+        dict lappend skew_children $node $child
+      }
+    }
+  }
+  set skew_worst {}
+  skew_below ""
+  return $skew_worst
 }
 
 # Skew and insertion are judged on the core clock; the ring clock's flip-flops have no path to it.
@@ -79,30 +191,31 @@ set hold [expr {-[sta::worst_slack -min]}]
 judge "setup at SS" $setup 0 [format "worst slack %.1f ps on extracted parasitics" [expr {-$setup}]]
 judge "hold at SS" $hold 0 [format "worst slack %.1f ps on extracted parasitics" [expr {-$hold}]]
 
-# ARRIVALS WITH OCV
-# The spread from the earliest early to the latest late arrival derates the shared root of the
-# tree on both sides, which no path between two flip-flops sees, so it is printed beside the skew
-# and not judged.
+# INSERTION AND SKEW WITH OCV
+# Both are judged with the derates of the constraints. Skew covers every pair of flip-flops on the
+# core clock, one clocked late and the other early, and credits the path that they share.
 set late [arrivals $flops max]
-set early [arrivals $flops min]
-set ocv_spread [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]
-set ocv_insertion [tcl::mathfunc::max {*}$late]
+set insertion [tcl::mathfunc::max {*}$late]
+set latest_flop [get_full_name [lindex $flops [lsearch -exact $late $insertion]]]
+lassign [flop_skew $flops] skew launch launch_late capture capture_early parting credit
+if {$parting eq ""} {
+  set parting "no shared pin"
+}
 
-# INSERTION AND MACRO OFFSET WITHOUT OCV
-# The slice's share of the insertion budget is counted without the derates, which the budget
-# carries on their own line.
+# Nominal arrivals are printed beside them, and the macro offset below is counted without derates.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set nominal [arrivals $flops max]
 set longest [tcl::mathfunc::max {*}$nominal]
 set shortest [tcl::mathfunc::min {*}$nominal]
-set spread [expr {$longest - $shortest}]
-judge "flip-flop skew at SS" $spread $skew_limit \
-  [format "arrival spread %.1f ps at the flip-flop clock pins, limit %.0f ps; %.1f ps from the earliest early to the latest late arrival with OCV" \
-    $spread $skew_limit $ocv_spread]
-judge "insertion delay at SS" $longest $insertion_limit \
-  [format "%.1f ps to %.1f ps at the flip-flops, %.1f ps with OCV, limit %.0f ps" $shortest $longest $ocv_insertion $insertion_limit]
+judge "flip-flop skew at SS" $skew $skew_limit \
+  [format "%.1f ps, worst over every pair of the %d flip-flops on %s, one late against the other early with OCV, less the common path's pessimism, limit %g ps\n      %s late at %.1f ps against %s early at %.1f ps, %.1f ps credited at %s; nominal spread %.1f ps" \
+    $skew [llength $flops] $clock_port $skew_limit $launch $launch_late $capture $capture_early $credit $parting [expr {$longest - $shortest}]]
+judge "insertion delay at SS" $insertion $insertion_limit \
+  [format "latest arrival %.1f ps with OCV at %s, limit %g ps; nominal %.1f to %.1f ps at the flip-flops" \
+    $insertion $latest_flop $insertion_limit $shortest $longest]
 
+# MACRO CLOCK OFFSET
 # The top has no SRAMs of its own, and its slices are balanced by the tree builder.
 set register_mean [mean $nominal]
 if {[llength $macro_clocks] > 0} {
@@ -162,9 +275,11 @@ foreach inst [$block getInsts] {
     incr slvt
   }
 }
-set hold_share [expr {100.0 * $hold_area / $cell_area}]
+# The share must stay under its limit, and is judged as printed, to a hundredth of a percent, so
+# that a share printed as the limit never passes.
+set hold_share [expr {round(10000.0 * $hold_area / $cell_area) / 100.0}]
 judge "hold buffers" $hold_share $hold_share_limit \
-  [format "%.1f um2 of %.1f um2 of cells, %.2f %%, limit %.0f %% (aim %.0f %%)" $hold_area $cell_area $hold_share $hold_share_limit $hold_share_aim]
+  [format "%.1f um2 of %.1f um2 of cells, %.2f %%, limit under %g %% (aim %.0f %%)" $hold_area $cell_area $hold_share $hold_share_limit $hold_share_aim] 1
 set slvt_share [expr {100.0 * $slvt / $cells}]
 judge "SLVT cells" $slvt_share $slvt_share_limit \
   [format "%d of %d cells, %.1f %%, limit %.0f %% (aim %.0f %%)" $slvt $cells $slvt_share $slvt_share_limit $slvt_share_aim]

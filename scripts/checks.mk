@@ -106,7 +106,8 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: $(FLAT_DEPS)
 		> $(FLAT_DIR)/$*.log 2>&1; status=$$?; grep -E '^(pass|open|FAIL|      |flat timing)' $(FLAT_DIR)/$*.log; exit $$status
 
 # The bad case runs the functional constraints with the clock at 500 ps, so the check is seen to
-# fail on setup.
+# fail on setup. A second run takes limits just above the nominal skew and insertion of the first,
+# and must fail both, since they are judged with OCV.
 flat-timing-bad: $(FLAT_DEPS)
 	@mkdir -p $(FLAT_DIR)
 	sed -E 's/^(create_clock .*-period )709\b/\1500/' constraints/rast_top.func.sdc > $(FLAT_DIR)/bad.sdc
@@ -116,6 +117,42 @@ flat-timing-bad: $(FLAT_DEPS)
 		echo "flat timing passed a 500 ps clock"; exit 1; fi
 	@grep -q '^FAIL  setup' $(FLAT_DIR)/bad.log || { tail -5 $(FLAT_DIR)/bad.log; exit 1; }
 	@echo "flat timing rejects the 500 ps clock"
+	@if FLOW_PENDING=$(FLAT_DIR)/no_pending FLOW_FLAT_LIMITS=tests/cases/flat_limits_edge.tcl FLOW_EDGE_FIGURES=$(FLAT_DIR)/bad.log \
+			$(call flat_timing,$(FLAT_DIR)/edge.rpt,constraints/rast_top.func.sdc,func,SS) > $(FLAT_DIR)/edge.log 2>&1; then \
+		echo "flat timing passed limits at its nominal figures"; exit 1; fi
+	@awk '/^(pass|open|FAIL) / {shown = /^FAIL  (skew across the hierarchy|insertion delay)$$/} shown && /^(FAIL|      )/' $(FLAT_DIR)/edge.log
+	@grep -q '^FAIL  skew across the hierarchy$$' $(FLAT_DIR)/edge.log && grep -q '^FAIL  insertion delay$$' $(FLAT_DIR)/edge.log \
+		|| { tail -5 $(FLAT_DIR)/edge.log; echo "flat-timing-bad: skew or insertion passed at its nominal figure"; exit 1; }
+	@echo "flat timing rejects skew and insertion with OCV over limits at their nominal figures"
+
+# LAYOUT CHECK AT THE NOMINAL FIGURES
+# The slice's layout check runs once with its own limits and again with limits just above its
+# nominal skew and insertion and exactly at its hold buffer share, taken from the first log. The
+# second must fail all three, since skew and insertion are judged with OCV and the share must stay
+# under its limit. It runs with the layout check's bad case. The first run fails on the slice's
+# own misses, so only its log is used.
+LAYOUT_EDGE_DIR := $(CHECKS_DIR)/layout_edge
+LAYOUT_EDGE_TARGETS := flip-flop_skew_at_SS insertion_delay_at_SS hold_buffers
+
+.PHONY: layout-checks-edge-bad
+layout-checks-bad: layout-checks-edge-bad
+
+layout-checks-edge-bad: $(BUILD)/rast_slice/flow/12_final.odb scripts/check_layout.tcl tests/cases/layout_limits_edge.tcl
+	@mkdir -p $(LAYOUT_EDGE_DIR)
+	@: > $(LAYOUT_EDGE_DIR)/no_pending
+	@$(call flow_env,rast_slice) FLOW_PENDING=$(LAYOUT_EDGE_DIR)/no_pending $(PNR) scripts/check_layout.tcl \
+		> $(LAYOUT_EDGE_DIR)/figures.log 2>&1 || true
+	@if $(call flow_env,rast_slice) FLOW_LAYOUT_LIMITS=tests/cases/layout_limits_edge.tcl FLOW_PENDING=$(LAYOUT_EDGE_DIR)/no_pending \
+			FLOW_EDGE_FIGURES=$(LAYOUT_EDGE_DIR)/figures.log $(PNR) scripts/check_layout.tcl > $(LAYOUT_EDGE_DIR)/edge.log 2>&1; then \
+		echo "layout check passed limits at its nominal figures"; exit 1; \
+	fi
+	@awk '/^(pass|open|FAIL|n\/a) / {shown = /^FAIL  (flip-flop skew at SS|insertion delay at SS|hold buffers)$$/} shown && /^(FAIL|      )/' \
+		$(LAYOUT_EDGE_DIR)/edge.log
+	@for target in $(LAYOUT_EDGE_TARGETS); do \
+		grep -q "^FAIL  $$(echo $$target | tr _ ' ')$$" $(LAYOUT_EDGE_DIR)/edge.log \
+			|| { tail -5 $(LAYOUT_EDGE_DIR)/edge.log; echo "layout-checks-edge-bad: no failure of $$target"; exit 1; }; \
+	done
+	@echo "layout check fails skew and insertion with OCV, and a hold buffer share at its limit"
 
 # IR DROP SPLIT
 # Each level's static drop from its whole sign-off run, against its share of the block's limit.

@@ -169,21 +169,37 @@ signoff:
 
 # FLOW SLACK
 # Negative slack or router violations of the last stage that the flow ran fail unless signoff/pending lists them.
+# The fast corner is timed on the final layout alone, and its report is read at every level.
 SLACK_REPORT_rast_slice ?= $(BUILD)/rast_slice/flow/reports/12_final_timing_ss.rpt
+SLACK_FAST_REPORT_rast_slice ?= $(BUILD)/rast_slice/flow/reports/12_final_timing_ff.rpt
 SLACK_DRC_rast_slice ?= $(BUILD)/rast_slice/flow/reports/final_drc.rpt
 SLACK_REPORT_rast_top ?= $(BUILD)/rast_top/flow/reports/6_repair_timing_ss.rpt
+SLACK_FAST_REPORT_rast_top ?= $(BUILD)/rast_top/flow/reports/12_final_timing_ff.rpt
 
-.PHONY: slack-rast_slice slack-rast_top slack-bad
+.PHONY: slack-rast_slice slack-rast_top slack-bad slack-ff-bad
 $(addprefix slack-,$(LEVELS)): slack-%:
 	python3 scripts/check_slack.py --pending signoff/pending --level $* --report $(SLACK_REPORT_$*) \
-		$(if $(SLACK_DRC_$*),--drc $(SLACK_DRC_$*))
+		--fast-report $(SLACK_FAST_REPORT_$*) $(if $(SLACK_DRC_$*),--drc $(SLACK_DRC_$*))
 
 # The check must refuse a report with negative slack that nothing lists.
 slack-bad:
 	@: > $(BUILD)/no_pending
 	@if python3 scripts/check_slack.py --pending $(BUILD)/no_pending --level rast_slice \
-		--report tests/cases/slack_bad.rpt; then echo "slack check passed a bad report"; exit 1; \
-	else echo "slack check refused the bad report, as it should"; fi
+		--report tests/cases/slack_bad.rpt --fast-report tests/cases/slack_bad_ff.rpt > $(BUILD)/slack_bad.log; then \
+		cat $(BUILD)/slack_bad.log; echo "slack check passed a bad report"; exit 1; fi
+	@grep '^FAIL' $(BUILD)/slack_bad.log
+	@grep -q '^FAIL  rast_slice-flow-setup ' $(BUILD)/slack_bad.log
+	@echo "slack check refused the bad report, as it should"
+
+# With the setup miss at SS listed, the hold miss at FF alone must still be refused.
+slack-ff-bad:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/check_slack.py --pending tests/cases/slack_ff_pending --level rast_slice \
+		--report tests/cases/slack_bad.rpt --fast-report tests/cases/slack_bad_ff.rpt > $(BUILD)/slack_ff_bad.log; then \
+		cat $(BUILD)/slack_ff_bad.log; echo "slack check passed a hold miss at FF that nothing lists"; exit 1; fi
+	@cat $(BUILD)/slack_ff_bad.log
+	@test "$$(grep -c '^FAIL' $(BUILD)/slack_ff_bad.log)" -eq 1 && grep -q '^FAIL  rast_slice-flow-hold_at_FF ' $(BUILD)/slack_ff_bad.log
+	@echo "slack check refused the unlisted hold miss at FF, as it should"
 
 
 # CONTINUOUS INTEGRATION
@@ -191,7 +207,7 @@ slack-bad:
 # counted at the end. Each step runs whatever failed before it, and the summary line counts them.
 CI_BACKGROUND = signoff-quick-rast_slice signoff-quick-rast_top
 CI_STEPS = synth-rast_slice synth-rast_top \
-	$(FLOW_CI_STEPS) slack-rast_slice slack-rast_top slack-bad layout-checks-bad ir-split-bad scan-shift-rast_slice scan-shift-bad \
+	$(FLOW_CI_STEPS) slack-rast_slice slack-rast_top slack-bad slack-ff-bad layout-checks-bad ir-split-bad scan-shift-rast_slice scan-shift-bad \
 	four-state equiv-rast_slice equiv-rast_top early-rast_slice early-rast_top $(FLOORPLAN_CHECK_STEP) \
 	track-budget-rast_top track-budget-bad
 

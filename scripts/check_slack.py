@@ -15,11 +15,13 @@ def read_pending(path):
     return keys
 
 
-def read_report(path):
+def read_report(path, corner=None):
     try:
         text = open(path).read()
     except OSError as error:
         raise SystemExit(f"FAIL  {path}: {error.strerror}")
+    if corner and not text.startswith(f"corner {corner},"):
+        raise SystemExit(f"FAIL  {path}: not a report of corner {corner}")
     figures = {}
     for name, pattern in (("setup", r"^worst slack max (\S+)"), ("hold", r"^worst slack min (\S+)")):
         match = re.search(pattern, text, re.MULTILINE)
@@ -34,6 +36,7 @@ def main():
     parser.add_argument("--pending", required=True)
     parser.add_argument("--level", required=True)
     parser.add_argument("--report", required=True, help="timing report of the last stage run")
+    parser.add_argument("--fast-report", required=True, help="timing report of the final layout at FF")
     parser.add_argument("--drc", help="router violation report, when the level was routed")
     args = parser.parse_args()
 
@@ -43,6 +46,8 @@ def main():
     # Hold is repaired after the clock tree, so with ideal clocks it is only printed.
     if "clock network delay (ideal)" in open(args.report).read():
         print(f"note  {args.level}-flow-hold {results.pop('hold'):g} with ideal clocks, not judged")
+    for name, value in read_report(args.fast_report, "FF").items():
+        results[f"{name}_at_FF"] = value
     if args.drc:
         # Router violations count against zero, so they are kept as a negative figure.
         results["drc"] = -len(re.findall(r"^violation type:", open(args.drc).read(), re.MULTILINE))

@@ -50,13 +50,15 @@ def read_masters(lef_files):
     return masters
 
 
-def read_setup(report):
+def read_slack(report, side, corner):
     with open(report) as handle:
-        for line in handle:
-            match = re.match(r"worst slack max (-?[0-9.]+)", line)
-            if match:
-                return float(match.group(1))
-    raise ValueError(f"{report}: no line 'worst slack max'")
+        text = handle.read()
+    if not text.startswith(f"corner {corner},"):
+        raise ValueError(f"{report}: not a report of corner {corner}")
+    match = re.search(rf"^worst slack {side} (\S+)", text, re.MULTILINE)
+    if not match:
+        raise ValueError(f"{report}: no line 'worst slack {side}'")
+    return float(match.group(1))
 
 
 # FIGURES
@@ -109,8 +111,11 @@ def figures(args):
     failed |= judge("SLVT cells", slvt_share, args.slvt_limit,
                     f"{slvt} of {cells} cells, {slvt_share:.1f} %, limit {args.slvt_limit:g} %")
 
-    setup = read_setup(args.timing)
+    setup = read_slack(args.timing, "max", "SS")
     failed |= judge("setup at SS", setup, 0.0, f"worst slack {setup:.1f} ps on extracted parasitics", below=True)
+    for name, side in (("setup at FF", "max"), ("hold at FF", "min")):
+        slack = read_slack(args.fast_timing, side, "FF")
+        failed |= judge(name, slack, 0.0, f"worst slack {slack:.1f} ps on extracted parasitics", below=True)
 
     if args.moved_list:
         with open(args.moved_list, "w") as handle:
@@ -147,6 +152,7 @@ def main():
     parser.add_argument("--final", required=True)
     parser.add_argument("--lef", nargs="+", default=[])
     parser.add_argument("--timing")
+    parser.add_argument("--fast-timing")
     parser.add_argument("--config")
     parser.add_argument("--moved-list")
     parser.add_argument("--write-except", action="store_true")
@@ -158,8 +164,8 @@ def main():
         if args.write_except:
             failed = write_except(args)
         else:
-            if not args.lef or not args.timing:
-                raise ValueError("--lef and --timing are needed")
+            if not args.lef or not args.timing or not args.fast_timing:
+                raise ValueError("--lef, --timing and --fast-timing are needed")
             failed = figures(args)
     except (OSError, ValueError, tomllib.TOMLDecodeError, ZeroDivisionError) as error:
         print(f"FAIL  b0 figures: {error}")

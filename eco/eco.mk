@@ -65,11 +65,13 @@ image-routed-$(1)-b0: $(call b0,$(1))/final/$(1).def flow/image.tcl
 eco-b0-$(1): $(call b0,$(1))/final/$(1).gds $(call b0,$(1))/flow/reports/12_final_timing_ss.rpt \
 	$(call b0,$(1))/flow/reports/12_final_timing_ff.rpt
 
-# Moved instances, hold buffer and SLVT shares and setup at SS of the B0 layout, and the
-# configuration's list of moved cells against the layout's
-eco-figures-$(1): $(call b0,$(1))/final/$(1).def $(call b0,$(1))/flow/reports/12_final_timing_ss.rpt
+# Moved instances, hold buffer and SLVT shares, setup at SS and both checks at FF of the B0
+# layout, and the configuration's list of moved cells against the layout's
+eco-figures-$(1): $(call b0,$(1))/final/$(1).def $(call b0,$(1))/flow/reports/12_final_timing_ss.rpt \
+		$(call b0,$(1))/flow/reports/12_final_timing_ff.rpt
 	python3 eco/b0_figures.py --start $(BUILD)/$(1)/flow/11_eco.def --final $$< --lef $(B0_GDS_LEFS_$(1)) \
-		--timing $(call b0,$(1))/flow/reports/12_final_timing_ss.rpt --config signoff/$(1)-b0.toml \
+		--timing $(call b0,$(1))/flow/reports/12_final_timing_ss.rpt \
+		--fast-timing $(call b0,$(1))/flow/reports/12_final_timing_ff.rpt --config signoff/$(1)-b0.toml \
 		--moved-list $(call b0,$(1))/flow/reports/b0_moved.txt
 
 # Writes the moved cells into the [frozen] except list of signoff/LEVEL-b0.toml, to be committed
@@ -106,16 +108,16 @@ views-rast_slice-b0: $(B0_SLICE_LEF) $(B0_SLICE_LIBS)
 eco-b0-rast_slice: views-rast_slice-b0
 
 # BAD CASE
-# A small layout with one of four cells moved, a large hold buffer, SLVT cells and a failing
-# setup report must fail every figure.
+# A small layout with one of four cells moved, a large hold buffer, SLVT cells and failing
+# reports at SS and FF must fail every figure.
 B0_BAD := tests/cases/b0_figures_bad
-B0_BAD_FIGURES := instances_moved hold_buffers SLVT_cells setup_at_SS
+B0_BAD_FIGURES := instances_moved hold_buffers SLVT_cells setup_at_SS setup_at_FF hold_at_FF
 
 .PHONY: eco-figures-bad
 eco-figures-bad:
 	@mkdir -p $(BUILD)
 	@if python3 eco/b0_figures.py --start $(B0_BAD)/start.def --final $(B0_BAD)/final.def --lef $(B0_BAD)/cells.lef \
-			--timing $(B0_BAD)/timing_ss.rpt > $(BUILD)/b0_figures_bad.log 2>&1; then \
+			--timing $(B0_BAD)/timing_ss.rpt --fast-timing $(B0_BAD)/timing_ff.rpt > $(BUILD)/b0_figures_bad.log 2>&1; then \
 		cat $(BUILD)/b0_figures_bad.log; echo "b0 figures passed the bad case"; exit 1; \
 	fi
 	@for figure in $(B0_BAD_FIGURES); do \

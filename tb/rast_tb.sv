@@ -216,6 +216,11 @@ module rast_tb;
   // The partners' reset asserts at the pin and is released through two flip-flops. Released
   // at once, a one-cycle reset let them run on the edge before the core's reset began, and a
   // shader model took a quad there that the slice then forgot.
+  // The assertion is level-sensitive, as at a real flip-flop's reset pin: rst_n is already low
+  // when the simulation starts, so no falling edge clears the release flip-flops then, and from
+  // a random start they could let the models run, and check the ports, on the first edges,
+  // before the core's reset has passed its synchronizer and defined the ports (the interface
+  // note gives them from the third edge after rst_n falls).
   logic [1:0] partner_release;
   logic partner_rst_n;
 
@@ -226,7 +231,7 @@ module rast_tb;
       partner_release <= {partner_release[0], 1'b1};
   end
 
-  assign partner_rst_n = partner_release[1];
+  assign partner_rst_n = partner_release[1] && rst_n;
 
   rast_tb_memory u_memory (
     .clk         (clk),

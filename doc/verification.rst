@@ -30,6 +30,8 @@ The last line is ``BENCH PASS`` when no check failed, and ``BENCH FAIL`` otherwi
 
 The fabric and the shader clusters are reset by ``rst_n`` and the ring neighbour by ``ring_rst_n``, as the interface note requires of link partners.
 The fabric and shader models assert their reset at the pin and release it through two flip-flops, so after a one-cycle pulse they are still in reset on the third edge, where the core's reset begins.
+Their reset is level-sensitive: they are in reset whenever ``rst_n`` is low, also on the first edges of a run, before the core's reset has passed its synchronizer and defined the ports (from the third edge after ``rst_n`` falls), whatever values the simulator starts from.
+Gate-level simulation starts every variable at random or at all ones, and ``rst_n`` may then start at 0 with no falling edge, so release flip-flops cleared only by that edge could start at 1 and let the memory check the ports' random values on the first edge.
 Each model drives its outputs from registers on the clock edge, so it behaves like a synchronous partner.
 
 Reference model and cases
@@ -100,9 +102,12 @@ Every frame is configured over the ring, started, waited for through STATUS.busy
 
 The models check the ports all the time:
 
-* AXI4: fixed attributes, burst length, 4 KB boundaries, reads inside the frame's table and records, stable address and data while waiting, ``wlast`` on the second beat, exact strobes, the address no later than the first data beat, and ``rready`` and ``bready`` at 1 outside reset.
-  The address rule is counted burst by burst: the first beat of burst n may be offered only while address n is on the port or has been taken, and may be taken only on or after the edge that takes address n.
-  The memory takes a data beat only behind its address, except in frame 2 of ``test=write_stall``, where ``fab_wready`` rises without waiting for an address and the memory holds any beat that it takes until its address arrives.
+* AXI4: fixed attributes, burst length, 4 KB boundaries, reads inside the frame's table and records, stable address and data while waiting, ``wlast`` on the second beat, exact strobes, ``fab_awvalid`` of a burst no later than its first ``fab_wvalid``, and ``rready`` and ``bready`` at 1 outside reset.
+  The address rule is counted burst by burst: whenever the first beat of burst n is offered, address n is on the port or has already been taken.
+  Neither valid may wait for a ready, and the order of the two handshakes is the slave's (AXI4, A3.3.1), so the memory does not check it: it may take a first beat before, with or after its address, holds a beat taken ahead of its address until the address arrives, and busy must not fall while it holds one.
+  The memory takes a data beat only behind its address, except in frames 2 and 3 of ``test=write_stall``.
+  In frame 2 ``fab_wready`` rises without waiting for an address.
+  In frame 3 the memory waits for write data before either ready: ``fab_awready`` and ``fab_wready`` stay low until the first beat of the burst whose address is next has been offered, so a port whose first beat waits for ``fab_awready`` hangs there.
 * Shader links: a non-empty mask, no quad offered while a quad at its position is outstanding (a return taken on the same edge does not count), a stable quad while waiting, and no quad outside a frame.
   ``sh_r_ready`` may fall at any time outside reset.
 * Ring: a flit taken on one edge leaves the node's output register on the next, unchanged or replaced by the response to a request for node 0x21, with the same index and tag and, for a write, the written data.
@@ -115,25 +120,25 @@ The models check the ports all the time:
 Runs
 ----
 
-The core cycles are those of the last ``make bench`` at commit ``444d3c1``, at 2 pixels per clock and in the build at 4.
+The core cycles are those of the last ``make bench`` at commit ``953f814``, at 2 pixels per clock and in the build at 4.
 
 ==========================  ===========================================================================  ======  ======
 run                         what it covers                                                               at 2    at 4
 ==========================  ===========================================================================  ======  ======
 ``test=workload``           16 bins of 12 full-cover records, two on every slice, fabric and shaders     13,825  7,684
                             always ready, pixel throughput figure and result image
-``test=random +seed=1``     seeds 1 and 2 (``+seeds=2``), each from its own power-on: three frames each  29,431  23,515
+``test=random +seed=1``     seeds 1 and 2 (``+seeds=2``), each from its own power-on: three frames each  29,515  23,177
 ``+seeds=2``                of random triangles, clipped regions, full regions and extreme planes,
                             random depth function, blend and clear values, surfaces with width and
                             height not multiples of 32, tiles beyond the width, random ready and
                             latency on the fabric and the shader links, returns in random order, other
                             nodes' ring traffic
-``test=hazard``             single-quad records at equal and adjacent positions close together, shader   17,790  16,438
+``test=hazard``             single-quad records at equal and adjacent positions close together, shader   17,537  16,438
                             returns held and sent back newest first with gaps of 0 to 3 cycles, then
                             one-record bins with the shader at its minimum latency of one cycle, then
                             every position of every slice twice in a row, returned after 12 cycles
-``test=directed``           the scoreboard and early-depth models' counterexamples, below                31,945  26,199
-``test=frames``             register reset values, unused bits, unknown and read-only registers, the     24,213  24,128
+``test=directed``           the scoreboard and early-depth models' counterexamples, below                31,889  26,199
+``test=frames``             register reset values, unused bits, unknown and read-only registers, the     23,987  23,903
                             first frame after reset, a start and frame register writes while busy
                             (rejected, the start flagged), two frames back to back with other clear
                             color, clear depth and depth function and a partly covered first bin on
@@ -144,19 +149,19 @@ run                         what it covers                                      
                             offset to the span from the first read to the last write beat, and the same
                             pair again behind six empty bins, so that slice 3 renders the record, with
                             the late record 2000 cycles after the read, once the other slices are idle
-``test=store``              depth store with all slices writing at once and the writeback figures, then  11,565  11,537
+``test=store``              depth store with all slices writing at once and the writeback figures, then  11,396  11,283
                             depth store on and off and depth write off on a 100 by 70 surface
-``test=functions``          the eight depth functions, blend equations 0 to 7 on color and alpha, all    30,727  22,361
+``test=functions``          the eight depth functions, blend equations 0 to 7 on color and alpha, all    30,558  22,276
                             16 factor codes, blend off
-``test=errors``             read errors on four records (the first of a bin, one in the second chunk of  6,001   5,776
+``test=errors``             read errors on four records (the first of a bin, one in the second chunk of  5,917   5,663
                             64, the last) and on one descriptor, error responses on a color and a depth
                             burst, then a clean frame
-``test=reset``              a core reset alone in mid-frame with ring accesses during it (STATUS, a      8,051   7,987
+``test=reset``              a core reset alone in mid-frame with ring accesses during it (STATUS, a      7,966   7,959
                             rejected start and frame register write, ID), the next frame started as
                             soon as STATUS shows the core idle, then a ring reset alone in mid-frame
                             with a request dropped in it, a request on the first edge that may take
                             one, and the frame finished from the shadow copy
-``test=reset_sweep``        core resets of 1 to 40 cycles, in a frame at varied times after the start    74,670  74,346
+``test=reset_sweep``        core resets of 1 to 40 cycles, in a frame at varied times after the start    74,523  74,346
                             and while idle at varied times after the end, each followed by STATUS,
                             ERROR_FLAGS and a full frame compared with the ring's status, then six
                             one-cycle core resets while records stream to every slice (16 bins of 64
@@ -165,19 +170,25 @@ run                         what it covers                                      
                             with the shader model holding 64 quads and returning them newest first on
                             consecutive cycles; at least four full bursts on every link, and below 4
                             pixels per clock ``sh_r_ready`` must have held a return at least once
-``test=write_stall``        the ``test=store`` case, frame 0 (every slice writing back at once, depth    19,868  19,642
+``test=write_stall``        the ``test=store`` case, frame 0 (every slice writing back at once, depth    23,649  22,917
                             store) with ``fab_wready`` held low for 1 to 40 cycles at a time and high
                             for 1 to 10 between, and every tile pass stalled at least once, then frame
                             1 with random ready, then frame 2 with ``fab_wready`` high whether or not
                             an address has been taken and ``fab_awready`` at 25%, which must give at
                             least 500 cycles with ``fab_wready`` high before the next burst's address
-                            is taken and 200 with an address held
+                            is taken and 200 with an address held, then frame 3 (14 tiles, both rows,
+                            depth store) with a slave that raises ``fab_awready`` (50%) and
+                            ``fab_wready`` (80%) only once the burst's first beat has been offered:
+                            the frame must end within 12,000 cycles, else the run fails with its own
+                            message and without the image check, and must take 50 first beats before
+                            their address and hold addresses 500 cycles for their data
 ==========================  ===========================================================================  ======  ======
 
 The twelve runs together took 20.6 s at 2 pixels per clock on one thread of this machine at commit ``560c439`` (each run timed alone), within the 40 s that sign-off allows.
 Sign-off's bench check at commit ``071a0f3`` gives 25.15 s of simulation for the twelve runs at the top and 24.04 s at the slice.
 The binaries of ``make bench`` are slower: there the runs took 76.8 s at 2 pixels per clock, against 75.8 s for the runs of commit ``61e3564`` timed in turn with them, while other jobs kept the machine's load near 6, and a single run varied by up to 30% between repeats.
 Frame 9 of ``test=directed`` and frame 2 of ``test=write_stall`` add 3,986 core cycles at 2 pixels per clock, about 1.5% of the runs.
+Frame 3 of ``test=write_stall`` adds 3,211 core cycles at 2 (3,212 at 4), and the run takes 2.5 s in the binary of ``make bench``; the gather head of commit ``9c02ea1``, whose first beat waited for ``fab_awready``, hangs in that frame at 2 and at 4 (no burst written, ``fab_awvalid`` 1 and ``fab_wvalid`` 0 after 12,028 cycles), and the run ends in ``BENCH FAIL`` after 3.3 to 4.5 s.
 The twelve runs are built and run once at the design's own ``PIXELS_PER_CLOCK`` and, by ``make bench``, once more at 4 (``RAST_PIXELS_PER_CLOCK=4``); sign-off runs only the first build.
 The bench takes the value from ``rast_pkg`` and fails when a define given to the build disagrees with it.
 A one-cycle core reset may be missed, as the interface note allows, so after one in a frame the bench accepts either an abort or a frame finished and correct.
@@ -404,18 +415,18 @@ line 308)                                         pass, and the third quad passe
                                                                                                    design; the run of commit
                                                                                                    ``61e3564`` passes with it
                                                                                                    at 2
-gather head's address credit, bit 1 inverted      caught by ``test=write_stall``, frame 2: the     fails ``test=write_stall``
-(``rast_gather_head``)                            memory now raises ``fab_wready`` ahead of the    at 2 and at 4 (first write
-                                                  address, with ``fab_awready`` at 25%. The        beat taken before its
-                                                  mutant sends a first beat before its burst's     address, frame 2, cycles
-                                                  address has been taken, and offers a first beat  18,400 and 18,479), which
-                                                  whose address is not yet on the port, which      passes on the design; the
-                                                  both break the interface note's rule that the    twelve runs of commit
-                                                  address comes no later than the first data beat  ``61e3564`` pass with it
-                                                                                                   at 2
+gather head's address credit, bit 1 inverted      caught by ``test=write_stall``, frame 2: the     applied again to the head
+(``rast_gather_head``)                            memory raises ``fab_wready`` ahead of the        of commit ``e52cdcd``:
+                                                  address, with ``fab_awready`` at 25%, and the    fails ``test=write_stall``
+                                                  mutant offers first beats whose address is not   at 2 and at 4 (first write
+                                                  yet on the port, which breaks the rule that a    beat before its address,
+                                                  burst's ``fab_awvalid`` rises no later than      frame 2, from cycles
+                                                  its first ``fab_wvalid``                         18,573 and 18,822; 209 and
+                                                                                                   186 errors), which passes
+                                                                                                   on the design
 core reset stretch, copy 0 held stuck at 1        open at the last draw: synthesis merges the two  at 2: with the head's copy
-(``rast_reset_sync``)                             equal stretch registers into ``held[0]``, as the unstretched,
-                                                  report shows, and the mutant sits on bit 1       ``test=reset_sweep``
+(``rast_reset_sync``)                             equal stretch registers into ``held[0]``, as     unstretched,
+                                                  the report shows, and the mutant sits on bit 1   ``test=reset_sweep``
                                                   of the AND, so the slices' copy loses its        failed on a one-cycle
                                                   stretch. A short reset then lets the slices run  ``fab_rready`` low
                                                   one edge before the spine stages. By hand the    (earlier bench); with the
@@ -443,9 +454,10 @@ It was applied in the scratch copy to slice 7 alone, chosen by its instance path
 At 4 pixels per clock the groups of frame 4 meet early depth one cycle apart on every slice, so the mutant was already caught there, but sign-off runs only the build at 2.
 
 For the gather head, bit 1 was inverted at the output of the credit register, so that both the wait of the first beat and the count's own update see it.
-Then the count almost never reads 0, so with ``fab_awready`` low the head sends a burst's first beat while its address still waits on the port (cycle 18,400 at 2 pixels per clock), and three cycles later it offers a first beat whose address is not on the port at all.
-The interface note states the order as a rule of the port (the address of a burst is issued no later than its first data beat), and the memory model checks it for the first beat offered and for the first beat taken, burst by burst.
-Inverting the bit only where the wait reads it is a different mutant: it stops frame 0 of ``test=write_stall`` (a burst never written), which the runs caught before.
+The credit counts addresses placed on the port (commit ``e52cdcd``); with the mutant it almost never reads 0, so while ``fab_awready`` keeps addresses waiting the head offers first beats whose address is not on the port at all (cycle 18,573 at 2 pixels per clock, 18,822 at 4).
+That breaks the port's rule that ``fab_awvalid`` of a burst rises no later than its first ``fab_wvalid``, which the memory model checks burst by burst for every first beat offered.
+A first beat taken while its address still waits on the port is no error, since the order of the two handshakes is the slave's, and the memory does not report it.
+Inverting the bit only where the wait reads it is a different mutant: it stops frame 0 of ``test=write_stall`` (a burst never written, the frame not ended after 100,000 cycles), on the head of ``e52cdcd`` as before.
 
 For the row buffer, a monitor was added to the scratch copy of ``rast_writeback`` that keeps a copy of slot 2 loaded only by valid reads, compares it with the slot whenever upper word 1 is sent, and counts the cycles of credit stalls and read pointer rests by position in the quad row.
 Over the twelve runs at 2 it counted 220,685 credit stall cycles before word 0, 6,390 to 6,848 before each of words 2, 4 and 6, and none before an odd word, and the pointer rested only at reads 0 and 4 of a quad row.

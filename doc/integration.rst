@@ -6,7 +6,7 @@ Both levels are handed over as layout, abstract, timing views, netlists, parasit
 Port behaviour is in the interface specification (Jalandhar-RAST interface), and record, descriptor and surface formats are in the specification.
 
 Figures of the slice come from its signed-off layout R8.
-The top's layout does not close yet, and its figures come from run R22, whose route still leaves router violations (see the README).
+The top's layout does not close yet, and its figures come from run R23, whose route still leaves router violations (see the README).
 Its timing will change when the route closes, so the top's timing should be taken from the views of the run that closes it.
 
 Outline and pins
@@ -15,7 +15,7 @@ Outline and pins
 ==============  ===================  ==============  ===========  ======
 level           outline              routing layers  supply pins  layout
 ==============  ===================  ==============  ===========  ======
-``rast_top``    661.392 x 338.04 um  M1 to M7        M7 straps    R22
+``rast_top``    661.392 x 338.04 um  M1 to M7        M7 straps    R23
 ``rast_slice``  150.768 x 151.2 um   M1 to M5        M5 straps    R8
 ==============  ===================  ==============  ===========  ======
 
@@ -49,7 +49,7 @@ Supply and power grid
 ---------------------
 
 The block has one supply, ``VDD`` and ``VSS``, with no power domains and no switches.
-The chip grid connects to the top's vertical M7 straps, 0.288 um wide at 10.8 um for each net, which run the full height of the macro (61 of each net in the R22 abstract).
+The chip grid connects to the top's vertical M7 straps, 0.288 um wide at 10.8 um for each net, which run the full height of the macro (61 of each net in the R23 abstract).
 Under them the top has horizontal M6 straps at the same width and pitch, drawn over each slice as VDD and VSS pairs with a band of three pairs along the slice's midline.
 In the channels the top's rows have M1 and M2 followpins joined along their length and vertical M5 straps 0.12 um wide at 3.456 um for each net.
 
@@ -75,7 +75,7 @@ In scan shift both clocks run at 100 MHz with ``scan_en`` at 1, and at-speed cap
 The timing views give each clock pin's latency to the level's sequential pins as its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 The values below are for a rising clock edge with 20 ps of transition at the pin.
 The views' corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at 0.77 V and 0 C.
-The slice's views were written by ``make handoff-rast_slice`` from the R8 layout, and the top's by ``make handoff-rast_top`` from the R22 layout, whose route does not close.
+The slice's views were written by ``make handoff-rast_slice`` from the R8 layout, and the top's by ``make handoff-rast_top`` from the R23 layout, whose route does not close.
 
 ============  ============  ======  ===========  ===========
 level         clock         corner  min (ps)     max (ps)
@@ -83,16 +83,16 @@ level         clock         corner  min (ps)     max (ps)
 rast_slice    ``clk``       SS      155.2        260.7
 rast_slice    ``clk``       TT      123.5        206.4
 rast_slice    ``clk``       FF      106.6        177.5
-rast_top      ``clk``       SS      451.6        679.3
-rast_top      ``clk``       TT      383.0        583.0
-rast_top      ``clk``       FF      350.4        540.7
-rast_top      ``ring_clk``  SS      245.8        275.9
-rast_top      ``ring_clk``  TT      191.4        217.3
-rast_top      ``ring_clk``  FF      159.2        183.3
+rast_top      ``clk``       SS      484.1        725.5
+rast_top      ``clk``       TT      412.8        630.3
+rast_top      ``clk``       FF      379.8        590.9
+rast_top      ``ring_clk``  SS      297.9        344.5
+rast_top      ``ring_clk``  TT      235.2        270.3
+rast_top      ``ring_clk``  FF      197.8        227.6
 ============  ============  ======  ===========  ===========
 
 The specification allows 650 ps of insertion delay at SS and 120 ps of skew across the hierarchy.
-The R22 top is over both, and the chip's clock budget must not be set from it.
+The R23 top is over both, and the chip's clock budget must not be set from it.
 
 Resets and link partners
 ------------------------
@@ -209,7 +209,7 @@ chain   clock         order from ``scan_in`` to ``scan_out``
 The RTL joins the slices' chains in this order, so each slice's scan input has the same driver in the RTL and in the netlist, and the top's own flip-flops are stitched behind slice 4 after placement.
 Each slice's eight chains enter and leave on its north edge, each pair near its chain's stripe.
 In the R8 slice each chain holds 1,908 or 1,909 flip-flops.
-In the R22 top the top's own part of chains 0 to 7 holds 3,107 or 3,108 flip-flops, and chain 8 holds 577.
+In the R23 top the top's own part of chains 0 to 7 holds 3,107 or 3,108 flip-flops, and chain 8 holds 577.
 No chain ends on the first stage of a synchronizer.
 ASAP7's scan flip-flop has an inverting output, so a chain may invert; the scan shift simulation gives each chain's length and sense.
 

@@ -191,7 +191,8 @@ Frame 9 of ``test=directed`` and frame 2 of ``test=write_stall`` add 3,986 core 
 Frame 3 of ``test=write_stall`` adds 3,211 core cycles at 2 (3,212 at 4), and the run takes 2.5 s in the binary of ``make bench``; the gather head of commit ``9c02ea1``, whose first beat waited for ``fab_awready``, hangs in that frame at 2 and at 4 (no burst written, ``fab_awvalid`` 1 and ``fab_wvalid`` 0 after 12,028 cycles), and the run ends in ``BENCH FAIL`` after 3.3 to 4.5 s.
 The twelve runs are built and run once at the design's own ``PIXELS_PER_CLOCK`` and, by ``make bench``, once more at 4 (``RAST_PIXELS_PER_CLOCK=4``); sign-off runs only the first build.
 The bench takes the value from ``rast_pkg`` and fails when a define given to the build disagrees with it.
-A one-cycle core reset may be missed, as the interface note allows, so after one in a frame the bench accepts either an abort or a frame finished and correct.
+The interface note requires each reset to be held for two cycles of its clock or more.
+The sweep gives one-cycle core resets as well, below that minimum, and after one in a frame the bench accepts either an abort or a frame finished and correct.
 
 Directed hazards
 ----------------

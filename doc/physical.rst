@@ -144,6 +144,7 @@ Clock tree
 Insertion delay is at most 650 ps at SS with 5% OCV.
 It is split as about 270 ps from the southwest pin along the head and spine to the slice clock pins, 250 ps inside the slice including its clock gates, and about 100 ps of margin for OCV.
 Skew is at most 120 ps across the hierarchy and 60 ps within a slice, counted at flip-flop clock pins.
+Both are judged with the derates: insertion delay at the latest late arrival, and skew as the worst over every pair of flip-flops of one clock, one late against the other early, less the pessimism of the path that they share.
 The top's own flip-flops are balanced to the slice's internal latency from its timing view, so that spine stages are not clocked far ahead of the slice flops they feed.
 Inside a slice, the macro clock pins are tapped about 40 ps ahead of the register leaves (34 to 45 ps in run R1), which covers most of the macros' 50 ps input hold at the cost of input setup, where the address and data registers have slack.
 Every clock gate of the slice drives 129 to 585 flip-flops and is sized to ICGx8DC before the tree is built, so it drives the leaf buffers itself and its output stays within the 60 ps clock transition (51 ps in run R1).
@@ -165,8 +166,11 @@ As synthesized, one gate's registers lay up to 286 ps of wire from it, and the h
 The chain stages in the outer channels hang on register taps where each vertical channel meets an outer channel, fed by inverter pairs down the channel from the column's tap.
 With the revised floorplan the slices' registers are clocked at 528 ps and the top's register trees at 534 to 651 ps at the clock tree stage, the late ones under the head's taps; after routing through the overflowed channels around column 0 the top's flip-flops reach 872 ps (run R10).
 Without the write skid's clock gate the slices' registers are clocked at 526 ps and the top's at 532 to 552 ps at the clock tree stage, and at 620 to 719 ps after routing, 99.9 ps apart, while the slices' registers move to about 561 ps; the top's register trees thus grow by 100 to 170 ps in the route around column 0, and the paths from the slices into the top's registers miss hold by up to 112 ps at FF (run R18).
+The top rebuilt for the write port's address credit clocks its flip-flops at 646.3 to 744.2 ps after routing (781.4 ps with OCV), with a skew of 175.0 ps with OCV among the top's flip-flops and 221.9 ps across the hierarchy (run R23).
 
-The slice at 2 pixels per clock clocks its flip-flops at 206.8 to 265.5 ps (278.7 ps with OCV), above its 250 ps share, with a skew of 58.6 ps (run R8).
+The slice at 2 pixels per clock clocks its flip-flops at 206.8 to 265.5 ps (278.7 ps with OCV), above its 250 ps share (run R8).
+Its skew is 85.5 ps with OCV against 60 ps, from a writeback row buffer register late at 278.7 ps against an edge evaluator register early at 184.8 ps, whose paths part at the tree's second level, with 8.4 ps credited.
+The nominal spread is 58.6 ps.
 Routing detours some tree nets 20 to 35% beyond the tree builder's estimate, so the ECO stage reads the routed clock nets and moves the far loads of a net whose edge comes within 3 ps of the 60 ps limit behind a new buffer; on the slice that took the slowest clock edge from 62.7 ps to 55.5 ps and added about 22 ps to the latest flip-flops (run R8).
 
 Power grid and IR drop

@@ -44,6 +44,11 @@ The head's region is 75.8% full after electrical repair.
 The small change of netlist gave another placement, and its route is worse than R22's at the spine's west end and in the west channel.
 The figures below come from ``make final-timing-rast_top`` and ``make layout-checks-rast_top``.
 
+.. figure:: R23_rast_top_routed.png
+   :width: 600
+
+   The routed top of R23 (``make image-routed-rast_top``).
+
 ====================================  =======================  =======================
 figure                                R22                      R23
 ====================================  =======================  =======================

@@ -40,16 +40,16 @@ No pin stands behind a macro that lies within 15 um of its edge, nor in a gap na
 The record SRAMs stand 15 um below the north edge, so that edge is free along its whole length.
 The cells on an input pin's net are held beside the pin through global placement, and the floorplan check measures every pin's wire to the cells on its net against 60 um.
 
-=======  ==============  ==========================================================================================  =========
-edge     faces           pins, west to east                                                                          layer
-=======  ==============  ==========================================================================================  =========
+=======  ==============  ===============================================================================================  ==========
+edge     faces           pins, west to east                                                                               layer
+=======  ==============  ===============================================================================================  ==========
 north    spine           ``cfg_clear_color``, ``bin_*``, ``stat_*``, ``rec_credit``, ``rec_valid``, ``rec_data[0:127]``,  M5
                          ``clk`` at the middle, ``rst_n``, ``scan_en``, the other ``cfg_*``, ``rec_data[128:255]``;
                          each ``scan_in`` and ``scan_out`` pair between two buses near its chain's stripe
 south    outer channel   ``wb_data[0:127]``, ``wb_req``, ``wb_credit``, ``wb_valid``, ``wb_last``, ``wb_depth``,          M5, and M3
                          ``sh_r_data[0:67]``, ``sh_r_valid``, ``sh_r_ready``, ``sh_q_*``, ``sh_r_data[68:135]``,          where M5
-                         ``wb_data[128:255]``; none in front of the depth banks                                      runs out
-=======  ==============  ==========================================================================================  =========
+                         ``wb_data[128:255]``; none in front of the depth banks                                           runs out
+=======  ==============  ===============================================================================================  ==========
 
 The north edge has 404 pins and the south edge 441.
 The south edge is the tighter one, since the depth banks close about half of it: at three tracks a pin M5 takes 472 pins there on a 157 um slice, and 431 on a 151 um slice, where 118 of the south pins go to M3.

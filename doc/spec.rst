@@ -297,18 +297,18 @@ The granted column's stage counts whole, and every stage west of it counts one w
 The head packs two words of one row into a 512-bit beat, writes one AXI4 burst of two beats for each 32-pixel tile row, and alternates the two rows' bursts, so the write port can take a beat every cycle.
 Each buffer's depth follows from the loop it covers, at one word per cycle for each row:
 
-==========================  ==============================================================  ======  ==================
-buffer                      loop it covers                                                  cycles  depth
-==========================  ==============================================================  ======  ==================
+==========================  ===============================================================  ======  ==================
+buffer                      loop it covers                                                   cycles  depth
+==========================  ===============================================================  ======  ==================
 head beat buffer, each row  word over the corner hop (1), the head's beat assembly, address  10      5 beats (10 words)
-                            issue and burst pairing (8), slot back over the corner hop (1)  +1      and the row output
-                            with one cycle more through the row output stage                        stage's one beat
-chain stage, columns 1-3    word credit from the head to column 3 and the word back, less   21      3 words
+                            issue and burst pairing (8), slot back over the corner hop (1)   +1      and the row output
+                            with one cycle more through the row output stage                         stage's one beat
+chain stage, columns 1-3    word credit from the head to column 3 and the word back, less    21      3 words
                             the head's words, shared by the four stages
-chain stage, column 0       as above, and one word of margin for the loop of column 0      15      4 words
-write data skid             one beat taken in the cycle that ``fab_wready`` falls           1       one beat
-write address skid          the same for ``fab_awready``                                    1       one address
-==========================  ==============================================================  ======  ==================
+chain stage, column 0       as above, and one word of margin for the loop of column 0        15      4 words
+write data skid             one beat taken in the cycle that ``fab_wready`` falls            1       one beat
+write address skid          the same for ``fab_awready``                                     1       one address
+==========================  ===============================================================  ======  ==================
 
 Column ``c`` returns a credited word to the head after ``7 + 2c`` cycles.
 The head adds six cycles from a word's arrival to the return of its room, since the row output stage takes a beat out of the buffer one beat, two cycles, before the port would.

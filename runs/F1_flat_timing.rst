@@ -7,15 +7,15 @@ The constraints are the top's own; they are read again once the clock tree's arr
 since the port budgets count from the mean arrival at the port registers.
 Each session takes about half a minute.
 
-==================================  ================  ================  ================  ================
-figure                              func, SS          func, FF          shift, SS         shift, FF
-==================================  ================  ================  ================  ================
-setup WNS / TNS                     -171.0 / -132.2 ns  +40.7 / 0       -41.2 / -0.12 ns  +325.2 / 0
-hold WNS / TNS                      -7.8 / -0.02 ns   -17.4 / -9.09 ns  -7.8 / -0.02 ns   -17.4 / -9.09 ns
-flip-flop arrivals on clk           615.7 to 675.9    407.1 to 451.9    as func           as func
-skew, nominal / with OCV            60.2 / 148.0      44.8 / 102.7      as func           as func
-insertion, nominal / with OCV       675.9 / 709.7     451.9 / 474.5     as func           as func
-==================================  ================  ================  ================  ================
+==================================  ==================  ================  ================  ================
+figure                              func, SS            func, FF          shift, SS         shift, FF
+==================================  ==================  ================  ================  ================
+setup WNS / TNS                     -171.0 / -132.2 ns  +40.7 / 0         -41.2 / -0.12 ns  +325.2 / 0
+hold WNS / TNS                      -7.8 / -0.02 ns     -17.4 / -9.09 ns  -7.8 / -0.02 ns   -17.4 / -9.09 ns
+flip-flop arrivals on clk           615.7 to 675.9      407.1 to 451.9    as func           as func
+skew, nominal / with OCV            60.2 / 148.0        44.8 / 102.7      as func           as func
+insertion, nominal / with OCV       675.9 / 709.7       451.9 / 474.5     as func           as func
+==================================  ==================  ================  ================  ================
 
 The eight slices' 17,048 flip-flops each are clocked 615.7 to 654.4 ps at SS, 22.5 ps apart within a
 slice, and the top's own flip-flops 629.0 to 675.9 ps, so the tree builder's balance of the slices by

@@ -14,20 +14,20 @@ Global route:
 With the M3 pins open to the top, the overflow moved from the spine over column 1 (8%, up to 191% in B3) to the west channel, where the head's logic and the routes to the slices' pins of column 0 meet.
 The track budget of the placed top fails 14 of 34 cuts, all around column 0 and in the spine over column 1 (west channel north half 123.2%, spine west end 116.9%, spine at column 1's middle 84.4%); the spine east of column 1 stays within 44%.
 
-=======================================  ==============================================
+=========================================  ==============================================
 figure (layout check on the final layout)  R10
-=======================================  ==============================================
-setup WNS at SS, extracted               -373.5 ps
-hold WNS at SS / FF, extracted           -134.7 / -123.4 ps
-router markers                           227,433
-flip-flop skew at SS                     228.1 ps (358.9 ps with OCV)
-insertion delay at SS                    643.8 to 871.9 ps, 915.5 ps with OCV
-slowest clock edge                       160.6 ps
-hold buffers                             1.24% of cell area
-SLVT cells                               10.8% (12,650 of 117,551 cells)
-cells synthesized / routed               77,188 / 117,551
-utilization                              87.9% of 223,577 um2 with the slices
-=======================================  ==============================================
+=========================================  ==============================================
+setup WNS at SS, extracted                 -373.5 ps
+hold WNS at SS / FF, extracted             -134.7 / -123.4 ps
+router markers                             227,433
+flip-flop skew at SS                       228.1 ps (358.9 ps with OCV)
+insertion delay at SS                      643.8 to 871.9 ps, 915.5 ps with OCV
+slowest clock edge                         160.6 ps
+hold buffers                               1.24% of cell area
+SLVT cells                                 10.8% (12,650 of 117,551 cells)
+cells synthesized / routed                 77,188 / 117,551
+utilization                                87.9% of 223,577 um2 with the slices
+=========================================  ==============================================
 
 At the clock tree stage the trunk clocked the slices' registers at 527.4 to 528.8 ps and the top's register trees at 534.0 to 650.9 ps after four rounds of balancing; the late ones are the taps of the head, whose 57,000 cells spread over the west channel, the spine over column 0 and column 0's channels.
 The routed clock nets detour through the overflowed channels, so insertion and skew grow further after routing.

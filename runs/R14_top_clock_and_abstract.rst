@@ -9,21 +9,21 @@ Three layouts of the R11 netlist followed, each changing the flow only:
 * R13: the M5 estimate with 60 um clusters, and the slice abstract's M5 blockage opened in front of the M5 edge pins (``flow/notch_abstract.py``: a notch 0.12 um deep and one spacing wider than the pin on either side, left closed at 19 of 727 pins where another net's M5 wire of the routed slice comes within a spacing);
 * R14: the M5 estimate with 30 um clusters first, and the notched abstract. R14 is the layout of the flow at the commit of this record.
 
-============================================  =================  =================  =================  =================
-figure                                        R11                R12                R13                R14
-============================================  =================  =================  =================  =================
-global route over capacity                    5.5%, up to 150%   5.3%, up to 149%   7.1%, up to 151%   6.0%, up to 148%
-router markers                                15,556             12,886             36,251             16,607
-shorts with a slice's blockage                1,419              not counted        0                  61
-setup WNS / TNS at SS                         -265.7 / -139.3 ns -213.0 / -119.1 ns -230.3 / -161.9 ns -213.3 / -126.0 ns
-setup WNS at FF                               -25.0 ps           -42.7 ps           -63.1 ps           -49.9 ps
-hold WNS at SS / FF                           -113.0 / -113.7    -138.7 / -133.0    -125.0 / -122.4    -117.8 / -122.0
-flip-flop skew at SS                          146.6 ps           177.1 ps           not checked        177.2 ps
-insertion delay at SS with OCV                800.4 ps           854.1 ps           not checked        839.3 ps
-slowest clock edge                            133.7 ps           164.3 ps           not checked        162.1 ps
-hold buffers / SLVT                           0.25% / 8.4%       0.41% / 9.8%       not checked        0.63% / 9.2%
-cells routed                                  113,265            113,349            not counted        114,189
-============================================  =================  =================  =================  =================
+============================================  ==================  ==================  ==================  ==================
+figure                                        R11                 R12                 R13                 R14
+============================================  ==================  ==================  ==================  ==================
+global route over capacity                    5.5%, up to 150%    5.3%, up to 149%    7.1%, up to 151%    6.0%, up to 148%
+router markers                                15,556              12,886              36,251              16,607
+shorts with a slice's blockage                1,419               not counted         0                   61
+setup WNS / TNS at SS                         -265.7 / -139.3 ns  -213.0 / -119.1 ns  -230.3 / -161.9 ns  -213.3 / -126.0 ns
+setup WNS at FF                               -25.0 ps            -42.7 ps            -63.1 ps            -49.9 ps
+hold WNS at SS / FF                           -113.0 / -113.7     -138.7 / -133.0     -125.0 / -122.4     -117.8 / -122.0
+flip-flop skew at SS                          146.6 ps            177.1 ps            not checked         177.2 ps
+insertion delay at SS with OCV                800.4 ps            854.1 ps            not checked         839.3 ps
+slowest clock edge                            133.7 ps            164.3 ps            not checked         162.1 ps
+hold buffers / SLVT                           0.25% / 8.4%        0.41% / 9.8%        not checked         0.63% / 9.2%
+cells routed                                  113,265             113,349             not counted         114,189
+============================================  ==================  ==================  ==================  ==================
 
 The figures are the flow's final timing on extracted wires and the layout checks (``make layout-checks-rast_top``).
 The notch removes the slice-edge shorts (61 remain, at the 19 pins left closed and their neighbours).

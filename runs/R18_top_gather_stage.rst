@@ -1,5 +1,5 @@
 R15 to R18: the gather's row output stage, the scan setup exception and the slices' reset on M6 and M7
-=====================================================================================================
+======================================================================================================
 
 R14 left the top with setup at -213.3 ps at SS, from the head row's read selects into the write data port register through the beat buffers' read multiplexers and the port's row and skid multiplexers in one cycle, and with its registers clocked up to 177 ps apart, the latest the write skid behind the top's one clock gate.
 This set of runs changes the gather head, then the constraints and the slices' reset net.
@@ -10,21 +10,21 @@ All four were laid out on a new machine, from a clean build, at four threads.
 * R17: R16's commit with a copy of the head row and of the skid's valid for each 64 bits of the port (the change of commit ``261bbc4``, taken out again in ``38dbb7f``).
 * R18 (commit ``1288e63``): R16, with the setup of the paths from the scan ports into the slices' scan pins timed in the shift mode alone, and the slices' reset net on M6 and M7 from electrical repair on (``route_upper_nets`` in the top's region script).
 
-==========================================  =================  =================  =================  =================
-figure                                      R15 (as R14)       R16                R17                R18
-==========================================  =================  =================  =================  =================
-global route over capacity                  6.0%, up to 148%   6.2%, up to 147%   8.5%, up to 154%   5.9%, up to 145%
-setup WNS at SS after global route          -270.3 ps          -289.0 ps          -397.4 ps          -239.9 ps
-router markers                              16,607             38,996             118,232            15,000
-setup WNS / TNS at SS                       -213.3 / -126.0 ns -225.7 / -132.0 ns -362.0 / -238.2 ns -176.0 / -106.1 ns
-setup WNS at FF                             -49.9 ps           -30.4 ps           -125.2 ps          +35.5 ps
-hold WNS at SS / FF                         -117.8 / -122.0    -102.5 / -107.4    -23.2 / -63.2      -111.1 / -112.1
-flip-flop skew at SS                        177.2 ps           81.1 ps            100.2 ps           99.9 ps
-insertion delay at SS, with OCV             799.3, 839.3 ps    692.0, 726.6 ps    734.6, 771.3 ps    719.4, 755.4 ps
-slowest clock edge                          162.1 ps           126.3 ps           147.4 ps           173.3 ps
-hold buffers / SLVT                         0.63% / 9.2%       0.37% / 8.2%       1.78% / 8.7%       0.41% / 7.2%
-cells routed                                114,189            111,711            116,808            112,135
-==========================================  =================  =================  =================  =================
+==========================================  ==================  ==================  ==================  ==================
+figure                                      R15 (as R14)        R16                 R17                 R18
+==========================================  ==================  ==================  ==================  ==================
+global route over capacity                  6.0%, up to 148%    6.2%, up to 147%    8.5%, up to 154%    5.9%, up to 145%
+setup WNS at SS after global route          -270.3 ps           -289.0 ps           -397.4 ps           -239.9 ps
+router markers                              16,607              38,996              118,232             15,000
+setup WNS / TNS at SS                       -213.3 / -126.0 ns  -225.7 / -132.0 ns  -362.0 / -238.2 ns  -176.0 / -106.1 ns
+setup WNS at FF                             -49.9 ps            -30.4 ps            -125.2 ps           +35.5 ps
+hold WNS at SS / FF                         -117.8 / -122.0     -102.5 / -107.4     -23.2 / -63.2       -111.1 / -112.1
+flip-flop skew at SS                        177.2 ps            81.1 ps             100.2 ps            99.9 ps
+insertion delay at SS, with OCV             799.3, 839.3 ps     692.0, 726.6 ps     734.6, 771.3 ps     719.4, 755.4 ps
+slowest clock edge                          162.1 ps            126.3 ps            147.4 ps            173.3 ps
+hold buffers / SLVT                         0.63% / 9.2%        0.37% / 8.2%        1.78% / 8.7%        0.41% / 7.2%
+cells routed                                114,189             111,711             116,808             112,135
+==========================================  ==================  ==================  ==================  ==================
 
 The figures are the flow's final timing on extracted wires and the layout checks.
 R18's final timing and layout checks read the constraints again after the extraction (commits ``a33f9e1`` and ``ce29665``), so that the port budgets count from the mean clock arrival on the routed wires; read before it, as for R15 to R17, the reference register was taken from estimated clock wires, and R18 showed a hold miss of -150.2 ps and a setup TNS of -81.0 ns instead.

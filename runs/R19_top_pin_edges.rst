@@ -22,21 +22,21 @@ All on the R18 netlist and flow, four threads, at commit ``5f99404`` unless name
 * R19: the straps go before global route, on the R18 placement.
 * ECO rounds on R19's route (three rounds of the ECO stage, as the slice takes them, in a scratch copy): the rounds' routes left 12,260, 27,866, 17,857 and 45,572 violations, and timing ended at setup -170.3 ps (TNS -135.7 ns) and hold -108.2 ps. The top keeps no ECO rounds, as after run R16.
 
-==========================================  =================  =================
-figure                                      R18                R19
-==========================================  =================  =================
-global route over capacity                  5.9%, up to 145%   5.8%, up to 149%
-setup WNS at SS after global route          -239.9 ps          -221.1 ps
-router markers                              15,000             13,286
-setup WNS / TNS at SS                       -176.0 / -106.1 ns -167.2 / -77.7 ns
-setup WNS at FF                             +35.5 ps           +36.4 ps
-hold WNS at SS / FF                         -111.1 / -112.1    -128.6 / -110.2
-flip-flop skew at SS                        99.9 ps            92.3 ps
-insertion delay at SS, with OCV             719.4, 755.4 ps    735.1, 771.9 ps
-slowest clock edge                          173.3 ps           144.8 ps
-hold buffers / SLVT                         0.41% / 7.2%       0.41% / 7.2%
-cells routed                                112,135            112,135
-==========================================  =================  =================
+==========================================  ==================  =================
+figure                                      R18                 R19
+==========================================  ==================  =================
+global route over capacity                  5.9%, up to 145%    5.8%, up to 149%
+setup WNS at SS after global route          -239.9 ps           -221.1 ps
+router markers                              15,000              13,286
+setup WNS / TNS at SS                       -176.0 / -106.1 ns  -167.2 / -77.7 ns
+setup WNS at FF                             +35.5 ps            +36.4 ps
+hold WNS at SS / FF                         -111.1 / -112.1     -128.6 / -110.2
+flip-flop skew at SS                        99.9 ps             92.3 ps
+insertion delay at SS, with OCV             719.4, 755.4 ps     735.1, 771.9 ps
+slowest clock edge                          173.3 ps            144.8 ps
+hold buffers / SLVT                         0.41% / 7.2%        0.41% / 7.2%
+cells routed                                112,135             112,135
+==========================================  ==================  =================
 
 The figures are the flow's final timing on extracted wires and the layout checks (``make final-timing-rast_top layout-checks-rast_top``).
 R19's worst hold path at SS runs from ``fab_rdata[71]`` into ``u_feeder.r_data[71]``: the input's budget counts from the early arrival of the register nearest the mean (606.7 ps), and the port register is clocked late (751.3 ps), 145 ps apart with the 5% derates, as the top's register trees grow once routed (R18).

@@ -9,17 +9,17 @@ Flow figures
 
 The layout runs were made at the same thread count and repeat exactly; each row changes one thing against A1.
 
-====  ============================================  ========  ==========  =========  ==========  ===========  ==============
-run   change                                        setup     hold SS/FF  skew       insertion   clock edge   macro lead
-====  ============================================  ========  ==========  =========  ==========  ===========  ==============
-A1    pins and macros of the revised plan           +25.0     +12.7/+2.1  36.3       206.8-243.1 62.7         23.6-52.0
-A2    far-reaching tree buffers sized to BUFx24     -199.4    -7.8        76.8       207.6-284.4 183.4        29.5-54.5
-A3    row buffer slots gated in halves (RTL)        +32.6     +21.2       53.7       252.4-306.1 107.9        24.1-49.4
-A4    as A3, half-slot gates ICGx8DC                +15.2     +21.8       64.9       244.6-309.5 113.7        30.6-44.2
-A5    A1 with tree wires buffered above 60 um       -25.9     +17.5       64.5       232.0-296.5 66.5         26.4-52.6
-A6    A1 again                                      +25.0     +12.7/+2.1  36.3       206.8-243.1 62.7         23.6-52.0
-A7    A6 with the routed clock edge repair (ECO)    +17.5     +12.6/+2.7  58.6       206.8-265.5 55.5         23.6-52.0
-====  ============================================  ========  ==========  =========  ==========  ===========  ==============
+====  ============================================  ========  ==========  =========  ===========  ===========  ==============
+run   change                                        setup     hold SS/FF  skew       insertion    clock edge   macro lead
+====  ============================================  ========  ==========  =========  ===========  ===========  ==============
+A1    pins and macros of the revised plan           +25.0     +12.7/+2.1  36.3       206.8-243.1  62.7         23.6-52.0
+A2    far-reaching tree buffers sized to BUFx24     -199.4    -7.8        76.8       207.6-284.4  183.4        29.5-54.5
+A3    row buffer slots gated in halves (RTL)        +32.6     +21.2       53.7       252.4-306.1  107.9        24.1-49.4
+A4    as A3, half-slot gates ICGx8DC                +15.2     +21.8       64.9       244.6-309.5  113.7        30.6-44.2
+A5    A1 with tree wires buffered above 60 um       -25.9     +17.5       64.5       232.0-296.5  66.5         26.4-52.6
+A6    A1 again                                      +25.0     +12.7/+2.1  36.3       206.8-243.1  62.7         23.6-52.0
+A7    A6 with the routed clock edge repair (ECO)    +17.5     +12.6/+2.7  58.6       206.8-265.5  55.5         23.6-52.0
+====  ============================================  ========  ==========  =========  ===========  ===========  ==============
 
 Setup and hold are the worst slacks in ps at SS on extracted wires after the flow's ECO stage, skew and insertion in ps at the flip-flops at SS, the clock edge the slowest transition in ps on any clock pin at SS (limit 60 ps), and the macro lead the range in ps by which the macro clock pins come ahead of the register mean (aim 25 to 55 ps).
 

@@ -5,15 +5,15 @@ The top was laid out with the plan's revision: each row's writeback chain in its
 The slices are those of run R8, 150.768 x 151.2 um, so the die is 661.392 x 338.04 um (223,577 um2).
 Three layouts were made, each on a changed RTL of the top's writeback storage; none reached the end of detailed routing.
 
-=====  ==============================================  ===================  ============  =========================  =============================
+=====  ==============================================  ===================  ============  =========================  ==============================
 run    writeback storage                               cells synthesized    head region   top registers at the tree  global route
-=====  ==============================================  ===================  ============  =========================  =============================
+=====  ==============================================  ===================  ============  =========================  ==============================
 B1     one register a hop, head beat buffers of 11     52,036               72%           557 to 1,043 ps            stopped, 190,000 tracks over
        beats a row, each half beat behind a gate
 B2     word queues in the stages, 6 beats a row,       57,901               66%           511 to 882 ps              stopped, 2.5 million tracks
-       each entry behind a gate                                                                                     over after repair broke
+       each entry behind a gate                                                                                      over after repair broke
 B3     as B2, entries with load enables                77,188               77.5%         533 to 634 ps              8% of the die over, up to 191%
-=====  ==============================================  ===================  ============  =========================  =============================
+=====  ==============================================  ===================  ============  =========================  ==============================
 
 B1 put all the writeback storage in the head: 12,468 flip-flops in the two rows' beat buffers, since with a single credit loop from the head the buffer covers the 21 cycles to column 3 and back (run S2).
 The head region (west channel, spine over column 0, column 0's channel and the outer channels over column 0) held 43,000 cells at 72%, and the track budget failed 15 of 34 cuts, worst in the west channel (145%) and at the spine's west end (113%), all on the head's own nets, while the chain regions in the outer channels were 12% full.

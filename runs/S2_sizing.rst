@@ -10,13 +10,13 @@ Slice at both values
 The slice was synthesized flat at 2 (commit ``e407793``, ``make synth-rast_slice``) and at 4 (the same RTL with ``RAST_PIXELS_PER_CLOCK=4``).
 Counts by unit come from two more runs with the unit modules kept as hierarchy, which stops optimization across their boundaries, so their totals are higher (48,194 at 2 and 56,006 at 4).
 
-==========================  ==========  ===========  ============  ============
-level and value             cells       registers    area (um2)    estimate
-==========================  ==========  ===========  ============  ============
-slice at 4, before (S1 RTL) 53,255      17,048       13,938.5      met, 2 ps
-slice at 4                  53,757      17,187       14,013.0      met, 4 ps
-slice at 2                  45,338      15,266       12,828.8      met, 2 ps
-==========================  ==========  ===========  ============  ============
+===========================  ==========  ===========  ============  ============
+level and value              cells       registers    area (um2)    estimate
+===========================  ==========  ===========  ============  ============
+slice at 4, before (S1 RTL)  53,255      17,048       13,938.5      met, 2 ps
+slice at 4                   53,757      17,187       14,013.0      met, 4 ps
+slice at 2                   45,338      15,266       12,828.8      met, 2 ps
+===========================  ==========  ===========  ============  ============
 
 ==========================  =========  ==========  =========  ==========
 unit                        cells @2   flops @2    cells @4   flops @4

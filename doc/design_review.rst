@@ -6,6 +6,7 @@ R1 to R11 come from the first reading and R12 to R17 from a second one.
 R18 came from a failing bench run after the reset distribution had been built as the plan described, and changed the plan.
 R19 came from the first routing of the top.
 R20 to R24 come from a review of the plan's revision after the first full pass, which sets the sizing parameter to 2, moves the writeback chains to the outer channels, spreads the slice pins along their edges and budgets the tracks of each channel.
+R25 came from working the write port against the AXI4 handshake rules with a slave that the plan had not considered.
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +182,13 @@ R20 to R24 come from a review of the plan's revision after the first full pass, 
      - Every hop of the record bus and of both writeback chains, the corner hops included, uses credits, never a combinational ready.
      - Floorplan check that no writeback chain stage stands in the spine.
        ``test=write_stall``: ``fab_wready`` held low in bursts while all eight slices write back, with no word lost.
+   * - R25
+     - A write slave that raises ``fab_awready`` only after it has seen ``fab_wvalid`` of the burst, as AXI4 allows (AMBA AXI and ACE Protocol Specification, A3.3.1), hung the block: the first beat of a burst waited for the address handshake, so ``fab_awvalid`` stayed 1 and ``fab_wvalid`` 0 once the first tile was rendered.
+       The plan's rule that the address comes no later than the first data beat had been read as the order of the handshakes.
+     - high
+     - A burst's first beat waits only until its address is on the port, so ``fab_awvalid`` rises at least two cycles ahead of the burst's first ``fab_wvalid`` and neither valid waits for a ready of its own burst.
+       The order of the two handshakes is the slave's.
+     - ``test=write_stall``, frame 3, at 2 and at 4 pixels per clock: the slave waits for write data before it takes the address, and the frame must end within 12,000 cycles.
 
 The ``test=`` runs are those of the verification note (Jalandhar-RAST verification, Runs).
 All twelve pass on the RTL at 2 and at 4 pixels per clock, and in the sign-off bench check at both levels (run W5 for the slice).

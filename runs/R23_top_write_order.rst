@@ -98,3 +98,46 @@ Every one of these misses stands in the pending list.
 
 Flat timing on R23 (``make flat-timing``): setup -198.8 ps at SS in func (TNS -80.4 ns), +51.7 ps at FF; hold -119.8 ps at SS and -125.2 ps at FF, on ``fab_wready`` into the write data port registers; shift setup -7.3 ps at SS on one of the crossing's shadow registers.
 The bad cases of the flat timing refuse the 500 ps clock and the edge limits just above the nominal figures.
+
+Whole sign-off W7
+-----------------
+
+Both levels were run through sign-off again on this build, the slice first (commit ``1d30d94``, four cores) and then the top (commit ``aeb2d72``, ten cores, 81 minutes); the commits between them changed documents and the pending list only.
+The slice gives SIGNOFF PASS with 29 checks and the figures of W5 (setup +30.3 ps at SS, hold +2.0 ps at FF, 16 pixels per clock).
+The top gives SIGNOFF OPEN for the first time: every check that fails is a miss that the pending list names, and 24 pass, among them gatesim (24 of 24 runs), crossings, clocks (16 of 16), equiv, rtl, ir and levels.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 663 s
+   OPEN  slack        26 of 36 items passed, 943 s
+         fail setup/func/SS: -0.19639 ns (at least 0), u_gather.g_row[0].u_row.ctx_rows[0][4]$_DFFE_PP_/QN
+           to u_gather.fab_awaddr[16]$_DFFE_PP_/D; 2143 of 56485 endpoints miss, by 113.8 ns in all
+         fail hold/func/SS: -0.051206 ns (at least 0), fab_wready to u_gather.fab_wdata[470]$_DFFE_PP_/D
+         fail hold/func/FF: -0.067071 ns (at least 0), g_slice[4].u_slice/wb_data[176] to
+           g_slice[4].u_wb_stage.own_q_data[176]$_DFF_P_/D; 3266 of 56260 endpoints miss
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 1114 pins over; worst _062763_/B1 0.3307 ns (at most 0.12)
+   OPEN  lvs          6 of 7 items passed
+         fail shorts: 881 shorts: fab_araddr[0] to net79244 to scan_out[1] to scan_out[5], ...
+   PASS  ir           drop/VDD 1.2681 % (at most 1.5), drop/VSS 1.2196 % (at most 1.5)
+   OPEN  drc          3 of 12 items passed (M4.S.2 734, V6.S.1-2-3 759, M6.S.2 558, M5.S.2 268, ...)
+   OPEN  routing      4 of 46 items passed (3801 shorts)
+   PASS  levels       1 of 1 items passed
+   SIGNOFF OPEN rast_top (not signed off): 24 passed; open: routing, drc, lvs, slack, electrical, record
+
+==============================  ==========================  ==========================
+figure                          W6 on R22                   W7 on R23
+==============================  ==========================  ==========================
+verdict                         FAIL, 20 checks pass        OPEN, 24 checks pass
+setup at SS / TT / FF           -226.1 / -93.1 / -21.6 ps   -196.4 / -24.3 ps / met
+hold at SS / TT / FF            met / -21.1 / -47.7 ps      -51.2 / -56.7 / -67.1 ps
+pins over 120 ps at SS          1,467, worst 242.6 ps       1,114, worst 330.7 ps
+LVS shorts                      787                         881
+DRC rule classes                8                           9
+gatesim                         0 of 24                     24 of 24
+IR drop of the top, VDD / VSS   passes                      1.268% / 1.220%
+==============================  ==========================  ==========================
+
+With the slice's 0.681% the two levels drop 1.949% together against 2.5% (``make ir-split``).
+The project's own checks were run one by one on this build and pass or are open on listed rows: layout checks of both levels, floorplan, scan shift, four-state, flat timing, IR split, track budget, both equivalence proofs and the top's hand-off files (12 of 12).
+``make signoff`` was not run as one command, and the B0 ECO of the slice was not run again, since the slice's layout is unchanged.

@@ -492,3 +492,25 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - 8 rule classes, 787 LVS shorts
      - 96,151
      - 223,577 core
+   * - W7
+     - rast_slice
+     - 1d30d94 (R8 rebuilt)
+     - whole sign-off, SIGNOFF PASS (29 checks)
+     - +30.3
+     - 0
+     - +2.0 (FF)
+     - n/a
+     - 0
+     - 45,328 synthesized
+     - 22,796 core
+   * - W7
+     - rast_top
+     - aeb2d72 (R23)
+     - whole sign-off, SIGNOFF OPEN (24 checks pass, every miss listed)
+     - -196.4
+     - -113,800
+     - -51.2 at SS, -67.1 at FF
+     - n/a
+     - 9 rule classes, 881 LVS shorts
+     - 98,788
+     - 223,577 core

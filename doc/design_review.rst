@@ -149,7 +149,8 @@ R25 came from working the write port against the AXI4 handshake rules with a sla
        With a register stage between each beat buffer and the port, no clock gate on the write skid and the slices' reset on M6 and M7, 5.9% and 15,000, and 13 of 34 cuts over 60%, the worst at 103.7% in the west channel (run R18); copies of the port selects added wiring there and made it worse (run R17).
        With the slices' grid straps taken off their upper pin edges before global routing, 5.8% and 13,286, of which 6,158 lie between x = 120 and 240 um and 2,450 at the north row's shader pins (run R19).
        With the top's storage loaded through clock gates from synthesis (55,899 cells against 75,539), the M6 tracks clear of the slices' pin edges and the west channel held to 60% in global placement, 4.8% (up to 145%) and 7,164, of which about 5,200 lie between x = 120 and 200 um where column 0's column channel meets the spine, and 18 of 34 cuts over 60% (run R22).
-     - Runs R4, R6, R9, R10, R11, R14, R17, R18, R19 and R22 (global route overflow and router violations of the top); track budget check
+       Rebuilt after the write port fix, another placement of almost the same netlist gives 4.5% (up to 138%) and 12,596 markers, 11,736 of them at the spine's west end and in the west channel, and 17 of 34 cuts over 60% (run R23).
+     - Runs R4, R6, R9, R10, R11, R14, R17, R18, R19, R22 and R23 (global route overflow and router violations of the top); track budget check
    * - R20
      - At 2 pixels per clock the blend takes a return every other cycle, but ``sh_r_ready`` stayed 1 outside reset.
        Six quads sent on cycles 0 to 10 and returned on cycles 40 to 45 left three returns waiting at cycle 45 behind a skid of one or two entries, so a return was overwritten, its pending bit never cleared and the bin never finished.

@@ -76,7 +76,7 @@ Closed:
 * Equivalence of the slice's routed netlist, with its scan chains, to the RTL (W5, W7 and `make equiv-rast_slice`).
 * Hand-off files of the A0 and B0 slice and of the (unclosed) A0 top, `make handoff-LEVEL`.
 
-Open, each listed in `signoff/pending` with its figure:
+Open. The misses of the first three items are listed in `signoff/pending`, one row each with its figure; the last four are not failures of a check, so the list has no row for them:
 
 * The top's route and timing (R23): global route overflows 4.5% of the die, mostly at the spine's west end and in the west channel, where the head's logic stands, and the track budget fails 17 of 34 cuts; setup, hold, slew, clock and router violations of the top follow. The whole sign-off run W7 on R23 gives setup -196.4 ps at SS (the write row contexts through the address skid into the write address port registers), hold -51.2 ps at SS and -67.1 ps at FF (`fab_wready` into the write data port registers, and the slices' writeback outputs into the chain stages), 1,114 pins over the transition limit at SS, 881 LVS shorts and 9 DRC rule classes on the 456 windows that the deck judged, all from the unclosed route. W7 ends in SIGNOFF OPEN: 24 checks pass, among them gatesim (24 of 24 runs), crossings, clocks, equiv, rtl, ir and levels, and every check that fails (routing, drc, lvs, slack, electrical, record) is a miss that the pending list names (run record R23).
 * The top's clock: its flip-flops are clocked at 646.3 to 744.2 ps at SS once routed, 781.4 ps with OCV against 650 ps, while the tree stage balanced them to 532 to 551 ps; skew is 175.0 ps with OCV among the top's flip-flops and 221.9 ps across the hierarchy (R23).

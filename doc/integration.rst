@@ -5,7 +5,7 @@ The block is delivered as ``rast_top``, a hard macro that holds the fabric ports
 Both levels are handed over as layout, abstract, timing views, netlists, parasitics and constraints, for the A0 and the B0 stepping.
 Port behaviour is in the interface specification (Jalandhar-RAST interface), and record, descriptor and surface formats are in the specification.
 
-Figures of the slice come from its signed-off layout R8.
+Figures of the slice come from its layout R8, which passes the sign-off command (SIGNOFF PASS) but misses its skew and insertion targets, so it is not signed off.
 The top's layout does not close yet, and its figures come from run R23, whose route still leaves router violations (see the README).
 Its timing will change when the route closes, so the top's timing should be taken from the views of the run that closes it.
 

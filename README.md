@@ -12,9 +12,10 @@ The picture is the routed top of run R23, whose route does not close.
 Slice figures come from commit `5518e31` (layout R8), rebuilt on this machine with the same figures, and its whole sign-off W7 at `1d30d94`; the B0 slice's from the ECO of commit `8c0c839` (run V2) and its whole sign-off with `--record` on the design of `02e5134`; the top's from the RTL and flow of commit `617ffef` (layout R23, rebuilt bit-identical by a clean-clone run of `.ci/run` at `aeb2d72`) and the whole sign-off W7 of the top at `aeb2d72`; the table names the run of each figure.
 
 **The design is not signed off.**
-The slice is signed off: its whole sign-off run W7 gives SIGNOFF PASS (29 checks) on the slice at 2 pixels per clock, with the same figures as W5 and as `runs/signoff.csv` records.
-The B0 slice is signed off too: its ECO routes clean in five rounds with no cell moved (V2), and its whole sign-off run gives SIGNOFF PASS with its figures recorded.
-The slice misses two clock targets that sign-off does not measure: its skew is 85.5 ps with OCV against 60 ps, and its latest flip-flop is clocked at 278.7 ps with OCV against its 250 ps share of the insertion delay (R8).
+A level is signed off when one whole run of the sign-off command gives SIGNOFF PASS and the project's own checks pass; no level is signed off yet.
+The slice passes the sign-off command: its whole run W7 gives SIGNOFF PASS (29 checks) on the slice at 2 pixels per clock, with the same figures as W5 and as `runs/signoff.csv` records.
+The B0 slice passes it too: its ECO routes clean in five rounds with no cell moved (V2), and its whole run gives SIGNOFF PASS with its figures recorded.
+Neither is signed off, since both miss two clock targets that the command does not measure and the project's layout check fails: the slice's skew is 85.5 ps with OCV against 60 ps, and its latest flip-flop is clocked at 278.7 ps with OCV against its 250 ps share of the insertion delay (R8); the B0 slice keeps the same clock tree.
 The top does not close: the head's logic fills the spine's west end and the west channel, global route overflows 4.5% of the die, and the router leaves 12,596 markers, 11,736 of them there (run R23).
 At sign-off (W7 on R23) setup misses by 196.4 ps at SS, into the write address port registers, and hold by 51.2 ps at SS and 67.1 ps at FF, on `fab_wready` into the write data port registers and on the slices' writeback outputs into the chain stages.
 At the fabric ports no delay meets both setup and hold: a port register's early and late clock arrivals lie far apart, and the budgets count from another register with no common path credited (run records R20 to R22 and R23).
@@ -63,8 +64,8 @@ Closed:
 * The write port's address order (design review R25): a burst's first beat waits only until its address is on the port, so a slave that takes the address only after it has seen write data, as AXI4 allows, no longer hangs the block. Frame 3 of `test=write_stall` uses such a slave and fails on the earlier gather head at 2 and at 4 (no burst written after 12,028 cycles) and passes on this one (run record R23).
 * The clock tree repair stage moves a register off its leaf only to a leaf under its own clock gate and stops if a move would change the gate; `make clock-move-bad`, in CI, shows the refusal on a gated register of the slice (run record R23).
 * Gate-level simulation: sign-off's gatesim check passes all 24 runs on the synthesized and routed top (W7) since the bench's link partners are held in reset while `rst_n` is low, whatever state the simulation starts from.
-* The slice at 2 pixels per clock with its pins on both long edges at three tracks or more, signed off (W5, and again W7 on the slice rebuilt on this machine), with a routed clock edge repair in its ECO stage (R8).
-* The B0 ECO of the slice, signed off: routed clean in five rounds, 1,066 cells added, 384 resized, none moved (V2).
+* The slice at 2 pixels per clock with its pins on both long edges at three tracks or more, passing the sign-off command (SIGNOFF PASS in W5, and again in W7 on the slice rebuilt on this machine), with a routed clock edge repair in its ECO stage (R8); it misses its skew and insertion targets (open below), so it is not signed off.
+* The B0 ECO of the slice, passing the sign-off command (SIGNOFF PASS): routed clean in five rounds, 1,066 cells added, 384 resized, none moved (V2); its frozen clock tree misses the same two targets, so it is not signed off.
 * The top's IR drop: cause at the slices' supply nodes found and fixed in the grid (I1); sign-off's ir check passes on R23 (W7), and on R19 the top's own drop was 0.79% VDD and 1.496% VSS against its 1.5%.
 * Equivalence and the RTL check of the routed top: sign-off's equiv and rtl checks pass on R23 (W7), and the project's own proof (`make equiv-rast_top`) gives EQUIVALENT on the routed top of R23.
 * The top's storage behind clock gates: synthesis turns its load enables into gates of at most 16 registers, the flow shares each enable's registers out among its gates by place and balances the gated registers on taps of their own (R22, R23).
@@ -80,7 +81,7 @@ Open. The misses of the first three items are listed in `signoff/pending`, one r
 
 * The top's route and timing (R23): global route overflows 4.5% of the die, mostly at the spine's west end and in the west channel, where the head's logic stands, and the track budget fails 17 of 34 cuts; setup, hold, slew, clock and router violations of the top follow. The whole sign-off run W7 on R23 gives setup -196.4 ps at SS (the write row contexts through the address skid into the write address port registers), hold -51.2 ps at SS and -67.1 ps at FF (`fab_wready` into the write data port registers, and the slices' writeback outputs into the chain stages), 1,114 pins over the transition limit at SS, 881 LVS shorts and 9 DRC rule classes on the 456 windows that the deck judged, all from the unclosed route. W7 ends in SIGNOFF OPEN: 24 checks pass, among them gatesim (24 of 24 runs), crossings, clocks, equiv, rtl, ir and levels, and every check that fails (routing, drc, lvs, slack, electrical, record) is a miss that the pending list names (run record R23).
 * The top's clock: its flip-flops are clocked at 646.3 to 744.2 ps at SS once routed, 781.4 ps with OCV against 650 ps, while the tree stage balanced them to 532 to 551 ps; skew is 175.0 ps with OCV among the top's flip-flops and 221.9 ps across the hierarchy (R23).
-* The slice's clock (R8): skew 85.5 ps with OCV against 60 ps (58.6 ps nominal), and the latest flip-flop at 278.7 ps with OCV over its 250 ps share; its macro clock lead is 1.4 ps short of the flow's aim.
+* The slice's clock (R8), which keeps the slice and the B0 slice from being signed off: skew 85.5 ps with OCV against 60 ps (58.6 ps nominal), and the latest flip-flop at 278.7 ps with OCV over its 250 ps share; its macro clock lead is 1.4 ps short of the flow's aim.
 * The top's own logic is 55,955 cells against the plan's 28,000 (R23).
 * The B0 ECO of the top, which waits for a closed A0 top. Hold at FF on the B0 slice is +3.8 ps at sign-off, under the 4 to 6 ps that the top's flat timing may take from it.
 * Surviving mutants of sign-off's draws: the bin queue's slot valid (`rast_bin_queue`, survivor 11 of the slice draw) and the record store's issue condition in slice 2 (`rast_record_store`, survivor 98 of the top's control draw), each in a draw whose score passes the bar (quick sign-off in the clean-clone CI run at `aeb2d72`); the verification note gives the argument that each is equivalent under the slice's port rules.
@@ -94,7 +95,7 @@ Each folder holds the GDS, the LEF abstract, Liberty views at SS, TT and FF, the
 
 ## Tools and commands
 
-The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS counts as signed off.
+The project needs the installed `signoff` command, which is its sign-off. A level counts as signed off only when one whole run of it gives SIGNOFF PASS and the project's own checks (layout, floorplan, scan shift, four-state, flat timing, IR split, track budget) pass as well.
 Synthesis, place and route, simulation and equivalence run through the make variables of `tools/tools.mk`; `tools/README.rst` names the tools, their versions and which step each runs.
 The flow's scripts use OpenROAD's commands and variables.
 

@@ -846,6 +846,10 @@ for {set round 0} {$round <= $macro_clock_rounds} {incr round} {
         lassign $tap tap_net tap_arrival pins
         foreach tap_pin $pins {
           set tap_distance [micron [expr {abs([lindex $tap_pin 0] - $x) + abs([lindex $tap_pin 1] - $y)}]]
+          # A longer branch wire gives the macro buffer a slow edge once routed.
+          if {[info exists macro_tap_reach] && $tap_distance > $macro_tap_reach} {
+            continue
+          }
           set delay [expr {[dict get $branch_delay $inst] + $macro_wire_delay * ($tap_distance - [dict get $branch_distance $inst])}]
           set miss [expr {abs($tap_arrival + $delay - $target) + $macro_tap_cost * $tap_distance}]
           if {$pick eq {} || $miss < [lindex $pick 0]} {

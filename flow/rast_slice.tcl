@@ -71,13 +71,20 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 40
 set clock_latency_aim 250             ;# last flip-flop, with OCV
 set clock_tree_trials {30 BUFx16f_ASAP7_75t_SL 30 BUFx12_ASAP7_75t_SL 100 BUFx12_ASAP7_75t_SL 60 BUFx24_ASAP7_75t_SL}   ;# cluster diameter and leaf buffer
-set clock_gate_sizes {0 ICGx4_ASAP7_75t_L 32 ICGx5_ASAP7_75t_L 96 ICGx8DC_ASAP7_75t_L}   ;# least flip-flops behind the gate, and its cell
+# Each enable's registers are shared out by place among copies of its gate, at most 16 within
+# 30 um to a copy, which drives them without a tree of its own. Behind a gate of up to 96
+# registers the tree builder put two or three buffer levels, which the whole tree was balanced to,
+# and the slice missed its 250 ps share of the insertion delay and its 60 ps of skew.
+set clock_gate_direct_sinks 16          ;# registers that a gate drives without a tree below it
+set clock_gate_group_span 30            ;# widest spread of such a gate's registers, um
+set clock_gate_sizes {0 ICGx8DC_ASAP7_75t_L}   ;# least flip-flops behind the gate, and its cell
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx16f_ASAP7_75t_SL
 set macro_tap_buffer BUFx12_ASAP7_75t_SL
 set macro_clock_lead 40               ;# macro clock pins ahead of the register mean, for the macros' input hold
 set macro_branch_guess 60
 set macro_tap_cost 0.1                ;# ps per um, to keep the branches short
+set macro_tap_reach 90                ;# longest branch wire, um; an 83 um one reached a 57 ps edge at its buffer once routed
 set macro_wire_delay 0.25             ;# ps per um of branch wire, for the first guess
 set macro_clock_rounds 6
 set macro_clock_tolerance 5

@@ -61,7 +61,13 @@ image-routed-$(1)-b0: $(call b0,$(1))/final/$(1).def flow/image.tcl
 		openroad -no_init -no_splash -threads $(PNR_THREADS) -exit flow/image.tcl > $(call b0,$(1))/flow/image_routed.log 2>&1 \
 		|| { tail -20 $(call b0,$(1))/flow/image_routed.log; exit 1; }
 
-.PHONY: eco-b0-$(1) eco-figures-$(1) eco-b0-frozen-$(1) signoff-$(1)-b0 image-routed-$(1)-b0
+# The layout check on the B0 layout, with the A0 floorplan's sizes: its clock tree is the A0's,
+# frozen, but the ECO's cells load it.
+layout-checks-$(1)-b0: $(call b0,$(1))/flow/12_final.odb scripts/check_layout.tcl
+	$(call b0_env,$(1)) FLOW_FLOORPLAN=$(BUILD)/$(1)/flow/floorplan $(PNR) scripts/check_layout.tcl \
+		| tee $(call b0,$(1))/flow/layout_checks.log | grep -E '^(pass|open|FAIL|n/a|      )'; test $$$${PIPESTATUS[0]} -eq 0
+
+.PHONY: eco-b0-$(1) eco-figures-$(1) eco-b0-frozen-$(1) signoff-$(1)-b0 image-routed-$(1)-b0 layout-checks-$(1)-b0
 eco-b0-$(1): $(call b0,$(1))/final/$(1).gds $(call b0,$(1))/flow/reports/12_final_timing_ss.rpt \
 	$(call b0,$(1))/flow/reports/12_final_timing_ff.rpt
 
@@ -129,6 +135,6 @@ eco-figures-bad:
 # SIGN-OFF AND CI
 # Each level's B0 build is a counted step of its own, so that an ECO which does not close still
 # leaves the A0 sign-off and the other checks to run.
-SIGNOFF_SCRIPTS += eco-b0-rast_slice signoff-rast_slice-b0 eco-b0-rast_top signoff-rast_top-b0 \
+SIGNOFF_SCRIPTS += eco-b0-rast_slice signoff-rast_slice-b0 layout-checks-rast_slice-b0 eco-b0-rast_top signoff-rast_top-b0 \
 	eco-figures-rast_slice eco-figures-rast_top eco-figures-bad
 CI_STEPS += eco-figures-bad

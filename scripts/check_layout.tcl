@@ -287,7 +287,12 @@ judge "SLVT cells" $slvt_share $slvt_share_limit \
 # UTILIZATION
 # The start counts the synthesized cells with their scan twins and the macros, as the floorplan
 # was sized; the final figure counts every placed cell but fill.
-set handle [open $results/floorplan/size.json]
+# A B0 layout keeps the A0 floorplan, whose folder FLOW_FLOORPLAN then names.
+set floorplan $results/floorplan
+if {[info exists ::env(FLOW_FLOORPLAN)]} {
+  set floorplan $::env(FLOW_FLOORPLAN)
+}
+set handle [open $floorplan/size.json]
 set facts [read $handle]
 close $handle
 regexp {"cell_area": ([0-9.eE+-]+)} $facts -> start_cells

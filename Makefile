@@ -117,7 +117,20 @@ EQUIV_NETLIST_rast_slice ?= $(BUILD)/rast_slice/synth/rast_slice.v
 EQUIV_NETLIST_rast_top ?= $(BUILD)/rast_top/synth/rast_top.v
 
 .PHONY: equiv $(addprefix equiv-,$(LEVELS))
-equiv: $(addprefix equiv-,$(LEVELS))
+equiv: $(addprefix equiv-,$(LEVELS)) equiv-bad
+
+# The proof must refuse the routed slice with one clock gate on another gate's enable, which
+# the fold of alike clock gates then groups with that other gate's copies.
+.PHONY: equiv-bad
+equiv-bad: $(EQUIV_NETLIST_rast_slice)
+	@mkdir -p $(BUILD)/checks/equiv_bad
+	python3 scripts/bad_clock_gate.py $< $(BUILD)/checks/equiv_bad/rast_slice.v
+	@if $(EQUIV_CHECK) rast_slice $(BUILD)/checks/equiv_bad/rast_slice.v $(BUILD)/checks/equiv_bad/proof $(EQUIV_SCAN_rast_slice) \
+			> $(BUILD)/checks/equiv_bad/proof.log 2>&1; then \
+		cat $(BUILD)/checks/equiv_bad/proof.log; echo "equivalence proof passed the bad case"; exit 1; \
+	fi
+	@tail -3 $(BUILD)/checks/equiv_bad/proof.log
+	@echo "equivalence proof refused the bad case, as it should"
 # A level whose proof is a known miss, listed in signoff/pending as LEVEL-equiv, prints it as open.
 $(addprefix equiv-,$(LEVELS)): equiv-%: $$(EQUIV_NETLIST_$$*)
 	@if $(EQUIV_CHECK) $* $(EQUIV_NETLIST_$*) $(BUILD)/$*/equiv $(EQUIV_SCAN_$*); then \

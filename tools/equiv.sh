@@ -59,6 +59,10 @@ EOF
 else
     cp "$netlist" "$work/net/netlist.v"
 fi
+# The checker finds no partner for the registers behind copies of a clock gate, so alike gates
+# are folded into one first; the fold changes no function.
+python3 "$root/scripts/fold_clock_gates.py" "$work/net/netlist.v" "$work/net/folded.v" > "$work/fold.log"
+mv "$work/net/folded.v" "$work/net/netlist.v"
 stages=build/$level/synth/stages
 if [ -d "$stages" ]; then
     cp -r "$stages" "$work/stages"

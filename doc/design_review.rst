@@ -7,6 +7,7 @@ R18 came from a failing bench run after the reset distribution had been built as
 R19 came from the first routing of the top.
 R20 to R24 come from a review of the plan's revision after the first full pass, which sets the sizing parameter to 2, moves the writeback chains to the outer channels, spreads the slice pins along their edges and budgets the tracks of each channel.
 R25 came from working the write port against the AXI4 handshake rules with a slave that the plan had not considered.
+R26 came from the slice's layout check once it judged the clock targets with the derates.
 
 .. list-table::
    :header-rows: 1
@@ -190,6 +191,13 @@ R25 came from working the write port against the AXI4 handshake rules with a sla
      - A burst's first beat waits only until its address is on the port, so ``fab_awvalid`` rises at least two cycles ahead of the burst's first ``fab_wvalid`` and neither valid waits for a ready of its own burst.
        The order of the two handshakes is the slave's.
      - ``test=write_stall``, frame 3, at 2 and at 4 pixels per clock: the slave waits for write data before it takes the address, and the frame must end within 12,000 cycles.
+   * - R26
+     - The plan had each of the slice's clock gates drive its own leaf buffers, with up to several hundred registers behind it.
+       The tree builder balances every branch against the gated ones, so the whole slice tree was built to the depth of a gate and the branch below it, and the latest flip-flop came 278.7 ps after the clock pin with OCV, against the slice's 250 ps share of the insertion delay, with 85.5 ps of skew against 60 ps.
+     - medium
+     - Before the tree is built each enable's registers are shared out by place among copies of its gate, at most 16 within 30 um to a copy, which drives them with no tree below it; every gate is an ICGx8DC.
+       A macro clock branch reaches at most 90 um to its tap, so its routed edge stays within the clock transition limit.
+     - Layout check of the slice and of the B0 slice (insertion delay and skew with OCV and the common path credited), and the equivalence proof of the routed slice with copied gates (run record R24).
 
 The ``test=`` runs are those of the verification note (Jalandhar-RAST verification, Runs).
 All twelve pass on the RTL at 2 and at 4 pixels per clock, and in the sign-off bench check at both levels (run W5 for the slice).

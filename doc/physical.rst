@@ -147,9 +147,11 @@ Skew is at most 120 ps across the hierarchy and 60 ps within a slice, counted at
 Both are judged with the derates: insertion delay at the latest late arrival, and skew as the worst over every pair of flip-flops of one clock, one late against the other early, less the pessimism of the path that they share.
 The top's own flip-flops are balanced to the slice's internal latency from its timing view, so that spine stages are not clocked far ahead of the slice flops they feed.
 Inside a slice, the macro clock pins are tapped about 40 ps ahead of the register leaves (34 to 45 ps in run R1), which covers most of the macros' 50 ps input hold at the cost of input setup, where the address and data registers have slack.
-Every clock gate of the slice drives 129 to 585 flip-flops and is sized to ICGx8DC before the tree is built, so it drives the leaf buffers itself and its output stays within the 60 ps clock transition (51 ps in run R1).
+Synthesis gives the slice one clock gate for each load enable, with up to several hundred flip-flops behind it.
+The tree builder balances every branch against the gated ones, so a tree below each gate set the depth of the whole slice tree, and the slice missed its insertion share and its skew (run R8, design review R26).
+Before the tree is built, the registers of each enable are therefore shared out by place among copies of its gate, at most 16 within 30 um to a copy, as at the top (below); each copy is an ICGx8DC and drives its registers with no tree below it, and its output stays within the 60 ps clock transition (445 gates, 36.0 ps at most, run R24).
 
-The slice's register tree and macro branches are built from SLVT buffers (BUFx12, BUFx16f, BUFx24), which keeps it at seven levels and 188 to 211 ps, within the slice's 250 ps share (run R3).
+The slice's register tree and macro branches are built from SLVT buffers (BUFx12, BUFx16f, BUFx24); a macro branch reaches at most 90 um to its tap, since an 83 um branch gave the macro buffer an edge within 3 ps of the limit once routed (run record R24).
 At the top a trunk of placed SLVT inverters (INVx13, at most 120 um apart) runs from the southwest pin up the west channel to the spine, along the spine to the middle of the columns, and from there as a balanced tree to each column.
 Its wires take a rule of twice the width and spacing on M6 and M7.
 Each column ends in a slice tap, which drives only the two slice clock pins at the middle of their spine edges, and beside it in feeds to register taps: one in the spine at the column, and one for each half of each vertical channel where it meets the spine.
@@ -167,11 +169,11 @@ The chain stages in the outer channels hang on register taps where each vertical
 With the revised floorplan the slices' registers are clocked at 528 ps and the top's register trees at 534 to 651 ps at the clock tree stage, the late ones under the head's taps; after routing through the overflowed channels around column 0 the top's flip-flops reach 872 ps (run R10).
 Without the write skid's clock gate the slices' registers are clocked at 526 ps and the top's at 532 to 552 ps at the clock tree stage, and at 620 to 719 ps after routing, 99.9 ps apart, while the slices' registers move to about 561 ps; the top's register trees thus grow by 100 to 170 ps in the route around column 0, and the paths from the slices into the top's registers miss hold by up to 112 ps at FF (run R18).
 The top rebuilt for the write port's address credit clocks its flip-flops at 646.3 to 744.2 ps after routing (781.4 ps with OCV), with a skew of 175.0 ps with OCV among the top's flip-flops and 221.9 ps across the hierarchy (run R23).
+On the R24 slice the top's flip-flops are clocked at 600.3 to 718.0 ps after routing (753.9 ps with OCV), with a skew of 191.5 ps with OCV among them and 217.6 ps across the hierarchy (run R24).
 
-The slice at 2 pixels per clock clocks its flip-flops at 206.8 to 265.5 ps (278.7 ps with OCV), above its 250 ps share (run R8).
-Its skew is 85.5 ps with OCV against 60 ps, from a writeback row buffer register late at 278.7 ps against an edge evaluator register early at 184.8 ps, whose paths part at the tree's second level, with 8.4 ps credited.
-The nominal spread is 58.6 ps.
-Routing detours some tree nets 20 to 35% beyond the tree builder's estimate, so the ECO stage reads the routed clock nets and moves the far loads of a net whose edge comes within 3 ps of the 60 ps limit behind a new buffer; on the slice that took the slowest clock edge from 62.7 ps to 55.5 ps and added about 22 ps to the latest flip-flops (run R8).
+With the gates shared out, the slice at 2 pixels per clock clocks its flip-flops at 202.1 to 229.8 ps (241.2 ps with OCV), within its 250 ps share, and its skew is 54.1 ps with OCV and the common path credited, against 60 ps (run R24); with a tree below each gate they were 206.8 to 265.5 ps, 278.7 ps with OCV, and 85.5 ps (run R8).
+Routing detours some tree nets 20 to 35% beyond the tree builder's estimate, so the ECO stage reads the routed clock nets and moves the far loads of a net whose edge comes within 3 ps of the 60 ps limit behind a new buffer; on the R8 slice that took the slowest clock edge from 62.7 ps to 55.5 ps and added about 22 ps to the latest flip-flops, and on R24 no net came that close (slowest edge 54.4 ps).
+The repair stops on a net whose far loads are fixed cells, such as a macro branch's buffer, which the macro branches' reach keeps away.
 
 Power grid and IR drop
 ----------------------

@@ -5,8 +5,8 @@ The block is delivered as ``rast_top``, a hard macro that holds the fabric ports
 Both levels are handed over as layout, abstract, timing views, netlists, parasitics and constraints, for the A0 and the B0 stepping.
 Port behaviour is in the interface specification (Jalandhar-RAST interface), and record, descriptor and surface formats are in the specification.
 
-Figures of the slice come from its layout R8, which passes the sign-off command (SIGNOFF PASS) but misses its skew and insertion targets, so it is not signed off.
-The top's layout does not close yet, and its figures come from run R23, whose route still leaves router violations (see the README).
+Figures of the slice come from its layout R24, which passes the sign-off command (SIGNOFF PASS, run W8) and the project's own layout check, skew and insertion delay included.
+The top's layout does not close yet, and its figures come from run R24, whose route still leaves router violations (see the README).
 Its timing will change when the route closes, so the top's timing should be taken from the views of the run that closes it.
 
 Outline and pins
@@ -15,8 +15,8 @@ Outline and pins
 ==============  ===================  ==============  ===========  ======
 level           outline              routing layers  supply pins  layout
 ==============  ===================  ==============  ===========  ======
-``rast_top``    661.392 x 338.04 um  M1 to M7        M7 straps    R23
-``rast_slice``  150.768 x 151.2 um   M1 to M5        M5 straps    R8
+``rast_top``    661.392 x 338.04 um  M1 to M7        M7 straps    R24
+``rast_slice``  150.768 x 151.2 um   M1 to M5        M5 straps    R24
 ==============  ===================  ==============  ===========  ======
 
 The top is a wide rectangle with two rows of four slices around a central spine.
@@ -49,11 +49,11 @@ Supply and power grid
 ---------------------
 
 The block has one supply, ``VDD`` and ``VSS``, with no power domains and no switches.
-The chip grid connects to the top's vertical M7 straps, 0.288 um wide at 10.8 um for each net, which run the full height of the macro (61 of each net in the R23 abstract).
+The chip grid connects to the top's vertical M7 straps, 0.288 um wide at 10.8 um for each net, which run the full height of the macro (61 of each net in the R24 abstract).
 Under them the top has horizontal M6 straps at the same width and pitch, drawn over each slice as VDD and VSS pairs with a band of three pairs along the slice's midline.
 In the channels the top's rows have M1 and M2 followpins joined along their length and vertical M5 straps 0.12 um wide at 3.456 um for each net.
 
-The slice's supply pins are vertical M5 straps, 0.12 um wide at 2.592 um for each net, over its full height (58 of each net in the R8 abstract), with M1 and M2 followpins beneath and the macros' M4 supply bars crossed by three straps of each net.
+The slice's supply pins are vertical M5 straps, 0.12 um wide at 2.592 um for each net, over its full height (58 of each net in the R24 abstract), with M1 and M2 followpins beneath and the macros' M4 supply bars crossed by three straps of each net.
 
 The specification's static IR drop limit is 2.5% of the supply for each rail.
 It is shared as 1.0% in the slice and 1.5% in the top, since the drops add, and analysed at TT and 0.7 V with 2.5 mW for each bank and 3.5 mW for each record SRAM.
@@ -75,24 +75,24 @@ In scan shift both clocks run at 100 MHz with ``scan_en`` at 1, and at-speed cap
 The timing views give each clock pin's latency to the level's sequential pins as its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 The values below are for a rising clock edge with 20 ps of transition at the pin.
 The views' corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at 0.77 V and 0 C.
-The slice's views were written by ``make handoff-rast_slice`` from the R8 layout, and the top's by ``make handoff-rast_top`` from the R23 layout, whose route does not close.
+The slice's views were written by ``make handoff-rast_slice`` from the R24 layout, and the top's by ``make handoff-rast_top`` from the R24 top, whose route does not close.
 
 ============  ============  ======  ===========  ===========
 level         clock         corner  min (ps)     max (ps)
 ============  ============  ======  ===========  ===========
-rast_slice    ``clk``       SS      155.2        260.7
-rast_slice    ``clk``       TT      123.5        206.4
-rast_slice    ``clk``       FF      106.6        177.5
-rast_top      ``clk``       SS      484.1        725.5
-rast_top      ``clk``       TT      412.8        630.3
-rast_top      ``clk``       FF      379.8        590.9
-rast_top      ``ring_clk``  SS      297.9        344.5
-rast_top      ``ring_clk``  TT      235.2        270.3
-rast_top      ``ring_clk``  FF      197.8        227.6
+rast_slice    ``clk``       SS      152.6        225.1
+rast_slice    ``clk``       TT      122.8        182.1
+rast_slice    ``clk``       FF      106.8        159.8
+rast_top      ``clk``       SS      464.7        699.0
+rast_top      ``clk``       TT      397.7        603.8
+rast_top      ``clk``       FF      366.6        562.6
+rast_top      ``ring_clk``  SS      247.7        282.3
+rast_top      ``ring_clk``  TT      192.5        222.5
+rast_top      ``ring_clk``  FF      160.2        188.0
 ============  ============  ======  ===========  ===========
 
 The specification allows 650 ps of insertion delay at SS and 120 ps of skew across the hierarchy.
-The R23 top is over both, and the chip's clock budget must not be set from it.
+The R24 top is over both, and the chip's clock budget must not be set from it.
 
 Resets and link partners
 ------------------------
@@ -208,8 +208,8 @@ chain   clock         order from ``scan_in`` to ``scan_out``
 
 The RTL joins the slices' chains in this order, so each slice's scan input has the same driver in the RTL and in the netlist, and the top's own flip-flops are stitched behind slice 4 after placement.
 Each slice's eight chains enter and leave on its north edge, each pair near its chain's stripe.
-In the R8 slice each chain holds 1,908 or 1,909 flip-flops.
-In the R23 top the top's own part of chains 0 to 7 holds 3,107 or 3,108 flip-flops, and chain 8 holds 577.
+In the R24 slice each chain holds 1,908 or 1,909 flip-flops.
+In the R24 top the top's own part of chains 0 to 7 holds 3,107 or 3,108 flip-flops, and chain 8 holds 577.
 No chain ends on the first stage of a synchronizer.
 ASAP7's scan flip-flop has an inverting output, so a chain may invert; the scan shift simulation gives each chain's length and sense.
 

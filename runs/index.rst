@@ -481,6 +481,17 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - 7,164
      - 96,151
      - 223,577 core
+   * - R23
+     - rast_top
+     - 617ffef
+     - final layout, route not closed
+     - -198.8
+     - -116,200
+     - -54.6 (FF -66.9)
+     - 4.5% of the die over capacity, up to 138%
+     - 12,596
+     - 98,788
+     - 223,577 core
    * - W6
      - rast_top
      - c787ea0 (R22)
@@ -514,3 +525,58 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - 9 rule classes, 881 LVS shorts
      - 98,788
      - 223,577 core
+   * - R24
+     - rast_slice
+     - 2ca0c58
+     - routed with clock gate copies of at most 16 registers (T7)
+     - +12.8
+     - 0
+     - +5.3 (FF)
+     - 1.2% of the die above 100%, up to 111%
+     - 0
+     - 63,131
+     - 22,796 core
+   * - V3
+     - rast_slice
+     - 2ca0c58
+     - B0 ECO on the R24 slice, 267 cells added, 264 resized, none moved
+     - +6.9
+     - 0
+     - +5.0 (FF)
+     - n/a
+     - 0
+     - +267 cells
+     - 22,796 core
+   * - R24
+     - rast_top
+     - 2ca0c58
+     - final layout on the R24 slice, route not closed
+     - -226.4
+     - -83,522
+     - -22.6 (FF -54.5)
+     - 4.2% of the die over capacity, up to 143%
+     - 7,114
+     - 96,441
+     - 223,577 core
+   * - W8
+     - rast_slice
+     - 2ca0c58 (R24)
+     - whole sign-off, SIGNOFF PASS (28 checks, record written)
+     - +17.5
+     - 0
+     - +4.8 (FF)
+     - n/a
+     - 0
+     - 45,328 synthesized
+     - 22,796 core
+   * - W8
+     - rast_slice-b0
+     - ece1e2e (V3)
+     - whole sign-off, SIGNOFF PASS (29 checks, record written)
+     - +17.5
+     - 0
+     - +4.2 (FF)
+     - n/a
+     - 0
+     - 45,328 synthesized
+     - 22,796 core

@@ -163,7 +163,13 @@ The slice (commit ``2ca0c58``, four cores, with ``--record``), the B0 slice (com
                   open: routing, drc, lvs, slack, electrical, record
 
 The top's parasitics check failed on two nets that the unclosed route leaves open (``net20244`` and ``net20749``); R23 had none, and the pending list had no row for it when the run began.
-The row was added, and the check alone was run again (``--only parasitics``), see below.
+The row was added, and the check alone was run again with its own output folder (``--only parasitics``, commit ``c325906``):
+
+.. code-block:: text
+
+   fail SS: 2 of 100750 loaded nets have no or partial parasitics (unrouted or open?): net20244, net20749 [open: ...]
+   SIGNOFF PARTIAL rast_top (not signed off): 0 passed; open: parasitics; not run: ...
+
 The other checks that fail are misses that the pending list names:
 
 ==============================  ==========================  ==========================

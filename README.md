@@ -79,7 +79,7 @@ Closed:
 
 Open. The misses of the first two items are listed in `signoff/pending`, one row each with its figure; the others are not failures of a check, so the list has no row for them:
 
-* The top's route and timing (R24): global route overflows 4.2% of the die, mostly at the spine's west end and in the west channel, where the head's logic stands, and the track budget fails 18 of 34 cuts; setup, hold, slew, clock and router violations of the top follow. The whole sign-off run W8 on R24 gives setup -210.7 ps at SS (the beat buffer's register stage into the write data port registers), hold -24.6 ps at SS and -61.7 ps at FF (`fab_awready` into the write address port registers, and the slices' writeback outputs into the chain stages), 1,114 pins over the transition limit at SS, 678 LVS shorts, two open nets and 9 DRC rule classes on the 456 windows that the deck judged, all from the unclosed route. W8 ends in SIGNOFF FAIL, with 23 checks passing, among them gatesim (24 of 24 runs), crossings, clocks, equiv, rtl, ir and levels: its parasitics check failed on the two open nets, which had no pending row when the run began and have one now; every other failing check (routing, drc, lvs, slack, electrical, record) is a listed miss (run record R24).
+* The top's route and timing (R24): global route overflows 4.2% of the die, mostly at the spine's west end and in the west channel, where the head's logic stands, and the track budget fails 18 of 34 cuts; setup, hold, slew, clock and router violations of the top follow. The whole sign-off run W8 on R24 gives setup -210.7 ps at SS (the beat buffer's register stage into the write data port registers), hold -24.6 ps at SS and -61.7 ps at FF (`fab_awready` into the write address port registers, and the slices' writeback outputs into the chain stages), 1,114 pins over the transition limit at SS, 678 LVS shorts, two open nets and 9 DRC rule classes on the 456 windows that the deck judged, all from the unclosed route. W8 ends in SIGNOFF FAIL, with 23 checks passing, among them gatesim (24 of 24 runs), crossings, clocks, equiv, rtl, ir and levels: its parasitics check failed on the two open nets, which had no pending row when the run began, and gives OPEN on that row when run again alone; every other failing check (routing, drc, lvs, slack, electrical, record) is a listed miss (run record R24).
 * The top's clock: its flip-flops are clocked at 600.3 to 718.0 ps at SS once routed, 753.9 ps with OCV against 650 ps; skew is 191.5 ps with OCV among the top's flip-flops and 217.6 ps across the hierarchy (R24).
 * The top's own logic is 55,704 cells against the plan's 28,000 (R24).
 * The B0 ECO of the top, which waits for a closed A0 top. Hold at FF on the B0 slice is +4.2 ps at sign-off, under the 4 to 6 ps that the top's flat timing may take from it.

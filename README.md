@@ -101,7 +101,7 @@ The flow's scripts use OpenROAD's commands and variables.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutant and coverage checks at both levels beside the flow; synthesis and the flow at full size through detailed routing at both levels (the top's route with four passes, since it does not close); slack checks of each level's SS and FF reports, layout, scan shift, four-state, equivalence, early sign-off, floorplan and track budget checks, and the bad cases of the slack, layout, clock repair, B0 figures and hand-off checks. Clean-clone runs of `.ci/run` with an empty HOME at `aeb2d72` and at `de42037` each passed 33 of 33 steps in 20 to 21 minutes on this machine, and their top came out bit-identical to R23 (same final DEF); the top's synthesis and flow wait for the slice's views, so the two levels' flows cannot overlap |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks at both levels beside the flow; synthesis and the flow at full size through detailed routing at both levels (the top's route with four passes, since it does not close); slack checks of each level's SS and FF reports, layout, scan shift, four-state, equivalence, early sign-off, floorplan and track budget checks, and the bad cases of the slack, layout, clock repair, B0 figures and hand-off checks. A clean-clone run of `.ci/run` with an empty HOME at `c325906` passed 33 of 33 steps in 21 minutes on this machine, and its slice and top came out bit-identical to R24 (same final DEFs); the commits after it change documents and run records only; the top's synthesis and flow wait for the slice's views, so the two levels' flows cannot overlap |
 | `make bench` | every testbench run in Verilator, the top bench's and the slice bench's, at `PIXELS_PER_CLOCK` 2 and again at 4; `make bench-rast_slice` runs the slice bench alone |
 | `make signoff` | both levels built to GDS, the whole sign-off of the slice and then of the top, the B0 ECO and sign-off of both levels, the project's own checks (layout of both levels and of the B0 slice, floorplan, scan shift, four-state, flat timing, IR split, track budget) and the hand-off files |
 | `make equiv`, `make equiv-bad` | the project's equivalence proofs of both levels' routed netlists, and the bad case that the proof must refuse (14 minutes, outside CI) |

@@ -580,3 +580,14 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - 0
      - 45,328 synthesized
      - 22,796 core
+   * - W8
+     - rast_top
+     - ece1e2e (R24)
+     - whole sign-off, SIGNOFF FAIL on parasitics (2 open nets, row added after; alone then OPEN), 23 checks pass
+     - -210.7
+     - -84,580
+     - -24.6 at SS, -61.7 at FF
+     - n/a
+     - 9 rule classes, 678 LVS shorts, 2 opens
+     - 96,441
+     - 223,577 core

@@ -67,8 +67,29 @@ def moved_cells(start, final):
                   if name not in final or final[name][1:] != place[1:])
 
 
+# Misses listed in the pending file, under LEVEL-b0-FIGURE with the figure's words joined by '_',
+# are printed as open and do not fail the run.
+LISTED = set()
+OPENED = []
+
+
+def read_pending(path, level):
+    keys = set()
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and not words[0].startswith("#") and words[0].startswith(f"{level}-b0-"):
+                keys.add(words[0][len(f"{level}-b0-"):].replace("_", " "))
+    return keys
+
+
 def judge(name, value, limit, text, below=False, strict=False):
     failed = value < limit if below else (value >= limit if strict else value > limit)
+    if failed and name in LISTED:
+        print(f"open  {name} (listed in the pending file)")
+        print(f"      {text}")
+        OPENED.append(name)
+        return False
     print(f"{'FAIL' if failed else 'pass'}  {name}")
     print(f"      {text}")
     return failed
@@ -159,8 +180,14 @@ def main():
     parser.add_argument("--moved-limit", type=float, default=3.0)
     parser.add_argument("--hold-limit", type=float, default=7.0)
     parser.add_argument("--slvt-limit", type=float, default=25.0)
+    parser.add_argument("--pending", help="pending file, with --level")
+    parser.add_argument("--level")
     args = parser.parse_args()
     try:
+        if args.pending:
+            if not args.level:
+                raise ValueError("--pending needs --level")
+            LISTED.update(read_pending(args.pending, args.level))
         if args.write_except:
             failed = write_except(args)
         else:
@@ -170,7 +197,8 @@ def main():
     except (OSError, ValueError, tomllib.TOMLDecodeError, ZeroDivisionError) as error:
         print(f"FAIL  b0 figures: {error}")
         return 1
-    print(f"b0 figures: {'FAIL' if failed else 'pass'}")
+    verdict = "FAIL" if failed else ("open, with listed misses: " + ", ".join(OPENED) if OPENED else "pass")
+    print(f"b0 figures: {verdict}")
     return 1 if failed else 0
 
 

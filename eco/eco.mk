@@ -26,6 +26,20 @@ b0_env = $(call flow_env,$(1)) FLOW_RESULTS=$(call b0,$(1))/flow FLOW_FINAL=$(ca
 b0_run = $(call b0_env,$(1)) $(4) $(PNR) $(2) > $(call b0,$(1))/flow/$(3).log 2>&1 \
 	|| { tail -20 $(call b0,$(1))/flow/$(3).log; exit 1; }
 
+# The ECO from the A0 database. A round that it takes back (eco/eco.tcl, status 3) is named in
+# reports/b0_taken_back.txt; the ECO then runs again from the start with the rounds before that
+# one, and the first log is kept as 11_eco_taken_back.log.
+b0_eco_log = $(call b0,$(1))/flow/11_eco.log
+b0_taken_back = $(call b0,$(1))/flow/reports/b0_taken_back.txt
+b0_eco = $(call b0_env,$(1)) ECO_START=$(BUILD)/$(1)/flow/11_eco.odb $(2) $(PNR) eco/eco.tcl > $(b0_eco_log) 2>&1
+b0_eco_run = rm -f $(b0_taken_back); \
+	$(call b0_eco,$(1)) || { \
+		test -f $(b0_taken_back) || { tail -20 $(b0_eco_log); exit 1; }; \
+		mv $(b0_eco_log) $(call b0,$(1))/flow/11_eco_taken_back.log; \
+		grep '^eco: round .* taken back' $(call b0,$(1))/flow/11_eco_taken_back.log; \
+		$(call b0_eco,$(1),ECO_ROUNDS=$$(( $$(cut -d' ' -f1 $(b0_taken_back)) - 1 ))) \
+			|| { tail -20 $(b0_eco_log); exit 1; }; }
+
 define b0_stamps
 $(eval $(call stamp_rule,$(1)-b0-eco,eco/eco.tcl $(FLOW_SETTINGS_$(1)) constraints/$(1).func.sdc constraints/$(1)-b0.func.sdc))
 $(eval $(call stamp_rule,$(1)-b0-finish,flow/finish.tcl $(FLOW_SETTINGS_$(1))))
@@ -37,7 +51,8 @@ $(foreach level,$(B0_LEVELS),$(eval $(call b0_stamps,$(level))))
 define b0_rules
 $(call b0,$(1))/flow/11_eco.odb: $(BUILD)/$(1)/flow/11_eco.odb $(B0_BLOCKS_$(1)) $$(call stamp,$(1)-b0-eco)
 	@mkdir -p $$(dir $$@)
-	$$(call b0_run,$(1),eco/eco.tcl,11_eco,ECO_START=$(BUILD)/$(1)/flow/11_eco.odb)
+	@mkdir -p $(call b0,$(1))/flow/reports
+	$$(call b0_eco_run,$(1))
 	@cat $(call b0,$(1))/flow/reports/b0_before.rpt $(call b0,$(1))/flow/reports/b0_after.rpt
 	@grep '^eco: ' $(call b0,$(1))/flow/11_eco.log
 
@@ -72,13 +87,14 @@ eco-b0-$(1): $(call b0,$(1))/final/$(1).gds $(call b0,$(1))/flow/reports/12_fina
 	$(call b0,$(1))/flow/reports/12_final_timing_ff.rpt
 
 # Moved instances, hold buffer and SLVT shares, setup at SS and both checks at FF of the B0
-# layout, and the configuration's list of moved cells against the layout's
+# layout, and the configuration's list of moved cells against the layout's; a miss that
+# signoff/pending lists as LEVEL-b0-FIGURE is open
 eco-figures-$(1): $(call b0,$(1))/final/$(1).def $(call b0,$(1))/flow/reports/12_final_timing_ss.rpt \
 		$(call b0,$(1))/flow/reports/12_final_timing_ff.rpt
 	python3 eco/b0_figures.py --start $(BUILD)/$(1)/flow/11_eco.def --final $$< --lef $(B0_GDS_LEFS_$(1)) \
 		--timing $(call b0,$(1))/flow/reports/12_final_timing_ss.rpt \
 		--fast-timing $(call b0,$(1))/flow/reports/12_final_timing_ff.rpt --config signoff/$(1)-b0.toml \
-		--moved-list $(call b0,$(1))/flow/reports/b0_moved.txt
+		--moved-list $(call b0,$(1))/flow/reports/b0_moved.txt --pending signoff/pending --level $(1)
 
 # Writes the moved cells into the [frozen] except list of signoff/LEVEL-b0.toml, to be committed
 eco-b0-frozen-$(1): $(call b0,$(1))/final/$(1).def

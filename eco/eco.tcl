@@ -193,10 +193,15 @@ foreach lib_cell [get_lib_cells *] {
   }
 }
 
-# Same function and flavour, wider than the cell now, narrowest first
+# Same function and flavour, wider than the cell now, narrowest first. A cell whose function and
+# flavour have no usable size, such as a hold delay cell that only the hold repair may place, has
+# none larger.
 proc larger_cells {master} {
   global drive_sizes
   lassign [cell_parts $master] function drive vt
+  if {![dict exists $drive_sizes "$function $vt"]} {
+    return {}
+  }
   set width [[odb::dbDatabase_findMaster [ord::get_db] $master] getWidth]
   set larger {}
   dict for {name other_width} [dict get $drive_sizes "$function $vt"] {
@@ -358,6 +363,7 @@ proc pin_point {pin} {
 }
 
 proc split_nets {buffer_cell} {
+  global block
   set count 0
   dict for {name objects} [slew_drivers] {
     lassign $objects cell net
@@ -390,11 +396,39 @@ proc split_nets {buffer_cell} {
     }
     set x [micron [expr {($driver_x + $sum_x / [llength $far]) / 2}]]
     set y [micron [expr {($driver_y + $sum_y / [llength $far]) / 2}]]
+    # A frozen register among the far loads keeps its cell and place, and only its data input
+    # moves behind the buffer, so its hold on changes is lifted for the insertion alone.
+    set lifted {}
+    foreach pin $far {
+      set cell [get_cells -of_objects $pin]
+      if {[[$block findInst [get_full_name $cell]] isDoNotTouch]} {
+        unset_dont_touch $cell
+        lappend lifted $cell
+      }
+    }
     insert_buffer -buffer_cell $buffer_cell -load_pins $far -location [list $x $y] \
       -buffer_name eco_split -net_name eco_split
+    foreach cell $lifted {
+      set_dont_touch $cell
+    }
     incr count
   }
   return $count
+}
+
+# A round whose changes the global router can't fit around the routed wires is taken back. The
+# database can't be read again in the same session, so the script names the round in
+# reports/b0_taken_back.txt and ends with status 3, and the make rule runs the ECO again from the
+# A0 database with ECO_ROUNDS set to the rounds before it.
+proc end_incremental_route {} {
+  global round results
+  if {[catch {global_route -end_incremental} error]} {
+    set handle [open $results/reports/b0_taken_back.txt w]
+    puts $handle "$round $error"
+    close $handle
+    puts "eco: round $round taken back: the global router can't fit its changed nets ($error)"
+    exit 3
+  }
 }
 
 # Nets whose cells changed pins or place lose their wires and are routed again, with every other
@@ -408,7 +442,7 @@ proc route_changed {nets name} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
+  end_incremental_route
   for {set pass 1} {$pass <= $eco_route_passes} {incr pass} {
     set report $results/reports/eco_drc_${name}_$pass.rpt
     detailed_route -output_drc $report -droute_end_iter $route_iterations
@@ -438,7 +472,7 @@ proc route_changed {nets name} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    global_route -end_incremental
+    end_incremental_route
   }
   return $markers
 }
@@ -474,6 +508,10 @@ proc bank_band {height} {
 # or sized, so unchanged cells stay where they are.
 set_opt_config -keep_logic 1
 set eco_rounds 7
+if {[info exists ::env(ECO_ROUNDS)]} {
+  set eco_rounds $::env(ECO_ROUNDS)
+  puts "eco: $eco_rounds rounds, the next one taken back"
+}
 set eco_route_passes 3
 set eco_slew_limit 84.0
 set eco_b0_setup_margin 6
@@ -531,7 +569,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set split [split_nets $eco_split_buffer]
   read_constraints
   repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
-  global_route -end_incremental
+  end_incremental_route
 
   # Cells of this round that changed their footprint are routed again
   set round_cells {}

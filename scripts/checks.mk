@@ -204,3 +204,53 @@ track-budget-bad:
 	@grep -q '^FAIL  track budget: ' $(TRACK_CASE_DIR)/head.log
 	@! grep ' over$$' $(TRACK_CASE_DIR)/head.log | grep -qv '^spine '
 	@echo "track budget passes the pin registers in front of their pins and rejects them at the head"
+
+# METAL SPACING FLOOR
+# Every gap under each routing metal's smallest spacing, on the whole die of each level's and
+# stepping's final GDS, with the slices' layout in the top's. Sign-off's own check reads a share of
+# a large die's windows, and its deck drops a gap whose edge is short, so this stands in for both.
+METAL_SPACE_NAMES := rast_slice rast_slice-b0 rast_top rast_top-b0
+METAL_SPACE_THREADS := 4
+METAL_SPACE_DIR := $(CHECKS_DIR)/metal_space
+metal_space_cell = $(patsubst %-b0,%,$(1))
+metal_space_run = klayout -b -r scripts/metal_space.drc -rd input=$(1) -rd top_cell=$(2) -rd report=$(abspath $(3)) \
+	-rd threads=$(METAL_SPACE_THREADS) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+
+define metal_space_rules
+$(METAL_SPACE_DIR)/$(1)/report.lyrdb: $(BUILD)/$(1)/final/$(call metal_space_cell,$(1)).gds scripts/metal_space.drc
+	@mkdir -p $$(dir $$@)
+	$$(call metal_space_run,$$<,$(call metal_space_cell,$(1)),$$@,$(METAL_SPACE_DIR)/$(1)/klayout.log)
+
+.PHONY: metal-space-$(1)
+metal-space-$(1): $(METAL_SPACE_DIR)/$(1)/report.lyrdb
+	python3 scripts/check_metal_space.py --level $(1) --top-cell $(call metal_space_cell,$(1)) --report $$< \
+		--log $(METAL_SPACE_DIR)/$(1)/klayout.log --pending signoff/pending
+endef
+
+$(foreach name,$(METAL_SPACE_NAMES),$(eval $(call metal_space_rules,$(name))))
+
+.PHONY: metal-space metal-space-bad
+metal-space: $(addprefix metal-space-,$(METAL_SPACE_NAMES)) metal-space-bad
+
+# The bad case has two M3 gaps of 12 nm, one between long edges and one at a wire's 18 nm end,
+# beside two wires exactly 18 nm apart. The check must fail on both gaps and on nothing else.
+METAL_SPACE_BAD_DIR := $(METAL_SPACE_DIR)/bad
+
+metal-space-bad:
+	@rm -rf $(METAL_SPACE_BAD_DIR) && mkdir -p $(METAL_SPACE_BAD_DIR)
+	@: > $(METAL_SPACE_BAD_DIR)/no_pending
+	@$(PYTHON_EXE) tests/cases/metal_space_case.py $(METAL_SPACE_BAD_DIR)/case.gds
+	@$(call metal_space_run,$(METAL_SPACE_BAD_DIR)/case.gds,metal_space_bad,$(METAL_SPACE_BAD_DIR)/report.lyrdb,$(METAL_SPACE_BAD_DIR)/klayout.log)
+	@if python3 scripts/check_metal_space.py --level metal_space_bad --top-cell metal_space_bad \
+			--report $(METAL_SPACE_BAD_DIR)/report.lyrdb --log $(METAL_SPACE_BAD_DIR)/klayout.log \
+			--pending $(METAL_SPACE_BAD_DIR)/no_pending > $(METAL_SPACE_BAD_DIR)/check.log 2>&1; then \
+		cat $(METAL_SPACE_BAD_DIR)/check.log; echo "metal spacing check passed the bad case"; exit 1; \
+	fi
+	@grep '^FAIL' $(METAL_SPACE_BAD_DIR)/check.log
+	@grep -q '^FAIL  metal_space_bad-metal_space-M3 2 gaps, ' $(METAL_SPACE_BAD_DIR)/check.log \
+		&& test "$$(grep -c '^FAIL' $(METAL_SPACE_BAD_DIR)/check.log)" -eq 1 \
+		|| { cat $(METAL_SPACE_BAD_DIR)/check.log; echo "metal-space-bad: not exactly the two M3 gaps"; exit 1; }
+	@echo "metal spacing check fails the two M3 gaps of the bad case, and passes the wires 18 nm apart"
+
+SIGNOFF_SCRIPTS += metal-space
+CI_STEPS += metal-space-bad metal-space-rast_slice

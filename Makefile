@@ -157,7 +157,8 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/$$*/synth/$$*.v
 
 # The whole sign-off: both levels built to GDS, the command on the slice and then on the top, and
 # the project's own checks of the targets that the command does not measure. Each step runs even
-# if one before it failed, and the summary line counts them.
+# if one before it failed, and the summary line counts them. A step that passes with listed misses
+# (open items, or SIGNOFF OPEN) is counted as open, and the summary names it.
 SIGNOFF_BUILD := final-rast_slice views-rast_slice final-rast_top
 SIGNOFF_SCRIPTS := layout-checks-rast_slice layout-checks-rast_top layout-checks-bad floorplan-check \
 	scan-shift four-state flat-timing ir-split ir-split-bad track-budget
@@ -168,16 +169,20 @@ signoff-rast_slice signoff-rast_top: signoff-%:
 
 signoff:
 	@$(MAKE) --no-print-directory $(SIGNOFF_BUILD) || { echo "signoff: the build failed"; exit 1; }
-	@passed=0; failed=0; \
+	@mkdir -p $(BUILD)/signoff_steps; \
+	passed=0; failed=0; opened=""; \
 	for step in signoff-rast_slice signoff-rast_top $(SIGNOFF_SCRIPTS); do \
 		echo "=== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then \
-			passed=$$((passed + 1)); echo "=== $$step: pass"; \
-		else \
+		$(MAKE) --no-print-directory $$step 2>&1 | tee $(BUILD)/signoff_steps/$$step.log; \
+		if [ $${PIPESTATUS[0]} -ne 0 ]; then \
 			failed=$$((failed + 1)); echo "=== $$step: FAIL"; \
+		elif grep -qE '^(open  |SIGNOFF OPEN)' $(BUILD)/signoff_steps/$$step.log; then \
+			passed=$$((passed + 1)); opened="$$opened $$step"; echo "=== $$step: pass with open items"; \
+		else \
+			passed=$$((passed + 1)); echo "=== $$step: pass"; \
 		fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed ($$(echo $$opened | wc -w) of them with open items:$${opened:- none}), $$failed failed"; \
 	test $$failed -eq 0
 
 # FLOW SLACK

@@ -5,7 +5,7 @@ The block is delivered as ``rast_top``, a hard macro that holds the fabric ports
 Both levels are handed over as layout, abstract, timing views, netlists, parasitics and constraints, for the A0 and the B0 stepping.
 Port behaviour is in the interface specification (Jalandhar-RAST interface), and record, descriptor and surface formats are in the specification.
 
-Figures of the slice come from its layout R24, which passes the sign-off command (SIGNOFF PASS, run W8) and the project's own layout check, skew and insertion delay included.
+Figures of the slice come from its layout R24, which passes the sign-off command (SIGNOFF PASS, run W8), the project's own layout check, skew and insertion delay included, and its metal spacing floor check over the whole die (run D1).
 The top's layout does not close yet, and its figures come from run R24, whose route still leaves router violations (see the README).
 Its timing will change when the route closes, so the top's timing should be taken from the views of the run that closes it.
 
@@ -224,7 +224,8 @@ Logic, macros, outlines, pins, pin order and the clock tree are the same in both
 * The B0 views (LEF, and Liberty at SS, TT and FF) are written from the B0 layout with the B0 constraints, and a top built for B0 reads them with the B0 slice's GDS.
 * Each stepping has its own sign-off configuration, ``signoff/LEVEL.toml`` and ``signoff/LEVEL-b0.toml``, with the same limits; the B0 one holds a frozen table against the A0 database.
 
-The B0 slice's ECO has not closed its route yet (run V1), so no B0 file of either level has been built.
+The B0 slice is routed clean with no A0 cell moved (run V3) and passes the sign-off command (W8).
+The B0 top's ECO takes back its only round, whose repairs can't be routed around the A0 top's unclosed route, so the B0 top's files hold the A0 top's layout under the B0 constraints, with the A0 top's misses (run V4, whole sign-off W9).
 
 Hand-off files
 --------------

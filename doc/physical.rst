@@ -122,6 +122,19 @@ A net loads a cut when it has a pin in the channel and the box of its pins cross
 The check reads the placed top and the technology LEF and fails when any cut is over 60%.
 Its bad case, eight slice-sized blocks whose 265-bit spine bus has its registers at the head instead of in front of the pins, fails seven spine cuts at up to 227%, while the same blocks with the registers in front of their pins stay under 26%.
 
+Metal spacing floor
+-------------------
+
+The kit's design rules give each routing metal a smallest spacing (18 nm on M1 to M3, 24 nm on M4 and M5, 32 nm on M6 and M7, 40 nm on M8 and M9) and ask for more between short edges, never less.
+The sign-off command's DRC judges a large die on a share of its 10 um windows, and on M1 to M3 its deck leaves out a gap at an edge of 36 nm or less, such as a wire's end.
+``make metal-space`` therefore reads the whole GDS of each level and stepping, the slices' layout inside the top's included, and measures every gap under the smallest spacing of its metal, drawn and pin shapes together, whatever the length of the two edges (``scripts/metal_space.drc``, run by KLayout).
+It does not measure the larger spacings that the rules ask between short edges (M3.S.2 to M3.S.5, say).
+A metal with gaps fails unless the pending list names it with its figure.
+Its bad case, two M3 wires 12 nm apart and a wire whose 18 nm end stops 12 nm short of another, beside two wires exactly 18 nm apart, fails on the two gaps and on nothing else.
+
+The slice and the B0 slice have no such gap on any metal (run D1).
+The R24 top has 403, on M2 to M7, 2 to 10 nm at the narrowest, 355 of them where the head's logic fills the spine's west end and the unclosed route leaves its markers (run D1).
+
 Port budgets
 ------------
 

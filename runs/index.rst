@@ -591,3 +591,36 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - 9 rule classes, 678 LVS shorts, 2 opens
      - 96,441
      - 223,577 core
+   * - V4
+     - rast_top
+     - 571e152
+     - B0 ECO on the R24 top: its only round (10,152 cells added or resized, 358,261 router markers after it) taken back, so the B0 top is the R24 layout
+     - -226.4
+     - -89,755
+     - -27.6 at SS, -59.5 at FF
+     - n/a
+     - 7,114 (R24's routes)
+     - +0 cells
+     - 223,577 core
+   * - D1
+     - all four layouts
+     - 84e223e
+     - metal spacing floor on the whole die (make metal-space); sign-off's drc alone with --seed 1 on the R24 top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - slice and B0 slice 0 gaps; top and B0 top 403 gaps on M2 to M7, 23 on M3
+     - n/a
+     - n/a
+   * - W9
+     - rast_top-b0
+     - 571e152 (V4)
+     - whole sign-off, SIGNOFF FAIL on levels alone (the B0 slice's GDS not yet judged on this build), 23 checks pass, every other failing check a listed miss
+     - -210.7
+     - -93,090
+     - -29.6 at SS, -66.7 at FF
+     - n/a
+     - 9 rule classes, 678 LVS shorts, 2 opens
+     - 96,441
+     - 223,577 core

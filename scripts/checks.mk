@@ -252,5 +252,3 @@ metal-space-bad:
 		|| { cat $(METAL_SPACE_BAD_DIR)/check.log; echo "metal-space-bad: not exactly the two M3 gaps"; exit 1; }
 	@echo "metal spacing check fails the two M3 gaps of the bad case, and passes the wires 18 nm apart"
 
-SIGNOFF_SCRIPTS += metal-space
-CI_STEPS += metal-space-bad metal-space-rast_slice

@@ -90,7 +90,16 @@ Seven checks are open on their ``rast_top-b0`` rows, each with the figure that t
                 parasitics, slack, electrical, record
 
 The levels check failed because the B0 slice's GDS, rebuilt on this build folder, had no whole run of its own there yet; in ``make signoff`` the B0 slice's run comes before the B0 top's.
-The B0 slice's whole run on this build, and the levels check of the B0 top run alone after it, are recorded below as they end.
+The B0 slice's whole run then followed on this build (``signoff run signoff/rast_slice-b0.toml -j 8``, 24 minutes): SIGNOFF PASS with 30 checks passing, setup +17.5 ps at SS and hold +4.2 ps at FF, the figures of its W8 row in ``runs/signoff.csv``, which the record check compares.
+The B0 top's levels check, run alone after it with an output folder of its own, passes:
+
+.. code-block:: text
+
+   SIGNOFF PASS rast_slice-b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  levels       1 of 1 items passed, 24 s
+   SIGNOFF PARTIAL rast_top-b0 (not signed off): 1 passed; not run: ...
+
+So every check of the B0 top that fails is on the pending list once the B0 slice's own run exists, as ``make signoff`` orders them; a whole run of the B0 top after the B0 slice's was not made again.
 
 What stays open
 ---------------
@@ -98,4 +107,8 @@ What stays open
 * The top's route, and with it every miss of the B0 top: the B0 ECO can't add its repairs until the A0 top closes.
 * The 403 metal gaps of the top and the B0 top, from the unclosed route.
 * The sign-off command's drc check on short edges and on the windows it leaves out (``tool:`` row).
-* ``make signoff`` has not been run as one command: each of its steps that the runs above did not cover runs in CI, or ran on the earlier build of the same layouts (W8).
+* ``make signoff`` has not been run as one command; its whole runs alone take about four hours here.
+  Its steps ran as follows.
+  On this build: the B0 ECO of both levels, the B0 slice's and the B0 top's whole runs (W9), the B0 slice's layout check, the B0 figures of both levels and their bad case, the hand-off of all four folders, the metal spacing floor of all four layouts and its bad case, the floorplan check, the top's scan shift and the flat timing.
+  In the clean-clone CI run of this commit's parent: the layout checks of both levels and their bad case, the slice's scan shift and its bad case, the four-state check, the track budget and its bad case, the IR split's and the hand-off's bad cases.
+  On the earlier build of the same layouts (W8): the whole runs of the slice and the top, and the IR split, which reads their reports.

@@ -624,3 +624,14 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - 9 rule classes, 678 LVS shorts, 2 opens
      - 96,441
      - 223,577 core
+   * - W9
+     - rast_slice-b0
+     - 3bb853a (V3 counts, rebuilt)
+     - whole sign-off, SIGNOFF PASS (30 checks); then the B0 top's levels check alone passes
+     - +17.5
+     - 0
+     - +4.2 (FF)
+     - n/a
+     - 0
+     - 45,328 synthesized
+     - 22,796 core

@@ -19,7 +19,7 @@ These checks were run one by one; `make signoff` has not been run as one command
 The top does not close: the head's logic fills the spine's west end and the west channel, global route overflows 4.2% of the die, and the router leaves 7,114 markers, 6,442 of them there (run R24).
 At sign-off (W8 on R24) setup misses by 210.7 ps at SS, into the write data port registers, and hold by 24.6 ps at SS and 61.7 ps at FF, on `fab_awready` into the write address port registers and on the slices' writeback outputs into the chain stages; two nets of the unclosed route are open, and the parasitics check, which had no pending row when the run began, failed on them, so W8 ends in SIGNOFF FAIL.
 At the fabric ports no delay meets both setup and hold: a port register's early and late clock arrivals lie far apart, and the budgets count from another register with no common path credited (run records R20 to R24).
-The top's B0 ECO takes back its first round, since the global router can't fit the round's changed nets around the unclosed route, so the B0 top is the R24 layout under the B0 constraints (run V4); its whole sign-off W9 passes 23 checks, frozen among them, and fails only the levels check, since the B0 slice's GDS, rebuilt on this build, had no whole run of its own there when W9 began; every other failing check is a listed miss.
+The top's B0 ECO takes back its first round, since the global router can't fit the round's changed nets around the unclosed route, so the B0 top is the R24 layout under the B0 constraints (run V4); its whole sign-off W9 passes 23 checks, frozen among them, and fails only the levels check, since the B0 slice's GDS, rebuilt on this build, had no whole run of its own there when W9 began; every other failing check is a listed miss. The B0 slice's whole run on this build then gave SIGNOFF PASS again (30 checks), and the B0 top's levels check, run alone after it, passes (W9).
 The project's metal spacing floor check, which reads the whole die and stands in for the gaps at short edges that the sign-off command's DRC leaves out, finds no gap in the slice or the B0 slice and 403 in the top and the B0 top, 23 of them on M3 (run D1).
 
 **RTL.** The RTL froze at commit `63097c5` and was opened again for the plan's revision after the first full pass: the sizing parameter, the return queue of the shader link, the writeback chains in the outer channels with their storage and credits, load enables in place of per-entry clock gates on the top's storage, the chain storage moved out of the head, one-hot selects of the writeback buffers, the slices' scan chains joined in the RTL, and a register stage between each beat buffer and the write port with the write skid on an enable.

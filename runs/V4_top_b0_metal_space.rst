@@ -110,5 +110,6 @@ What stays open
 * ``make signoff`` has not been run as one command; its whole runs alone take about four hours here.
   Its steps ran as follows.
   On this build: the B0 ECO of both levels, the B0 slice's and the B0 top's whole runs (W9), the B0 slice's layout check, the B0 figures of both levels and their bad case, the hand-off of all four folders, the metal spacing floor of all four layouts and its bad case, the floorplan check, the top's scan shift and the flat timing.
-  In the clean-clone CI run of this commit's parent: the layout checks of both levels and their bad case, the slice's scan shift and its bad case, the four-state check, the track budget and its bad case, the IR split's and the hand-off's bad cases.
-  On the earlier build of the same layouts (W8): the whole runs of the slice and the top, and the IR split, which reads their reports.
+  In the clean-clone CI run of commit ``093cae6`` (35 of 35 steps in 28 minutes, final DEFs the same as R24's): the layout checks of both levels and their bad case, the slice's scan shift and its bad case, the four-state check, the track budget and its bad case, the IR split's and the hand-off's bad cases, and the metal spacing floor's bad case and the slice's check again.
+  The slice's whole run on this build (W9, 22 minutes): SIGNOFF PASS with 29 checks, setup +17.5 ps and hold +4.8 ps at FF, as in W8.
+  On the earlier build of the same layouts (W8): the top's whole run, and the IR split, which reads the two levels' reports.

@@ -635,3 +635,14 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - 0
      - 45,328 synthesized
      - 22,796 core
+   * - W9
+     - rast_slice
+     - 093cae6 (R24)
+     - whole sign-off on this build, SIGNOFF PASS (29 checks)
+     - +17.5
+     - 0
+     - +4.8 (FF)
+     - n/a
+     - 0
+     - 45,328 synthesized
+     - 22,796 core

@@ -13,7 +13,7 @@ Slice figures come from the flow of commit `2ca0c58` (layout R24, rebuilt by `ma
 
 **The design is not signed off.**
 A level is signed off when one whole run of the sign-off command gives SIGNOFF PASS and the project's own checks pass; the design is signed off when every level is.
-The slice at 2 pixels per clock passes the sign-off command (W8, SIGNOFF PASS, 28 checks) and every one of the project's checks that judges it, among them the layout check with its clock targets: skew 54.1 ps with OCV against 60 ps and the latest flip-flop at 241.2 ps with OCV against its 250 ps share of the insertion delay (R24).
+The slice at 2 pixels per clock passes the sign-off command (W8, SIGNOFF PASS, 28 checks; again on this build, W9, 29 checks) and every one of the project's checks that judges it, the metal spacing floor over its whole die included (D1), among them the layout check with its clock targets: skew 54.1 ps with OCV against 60 ps and the latest flip-flop at 241.2 ps with OCV against its 250 ps share of the insertion delay (R24).
 The B0 slice passes the sign-off command too (W8, SIGNOFF PASS, 29 checks), with its ECO routed clean and no cell moved, and its layout check gives skew 56.0 ps and insertion 243.1 ps (V3).
 These checks were run one by one; `make signoff` has not been run as one command (run record V4 lists which of its steps ran where).
 The top does not close: the head's logic fills the spine's west end and the west channel, global route overflows 4.2% of the die, and the router leaves 7,114 markers, 6,442 of them there (run R24).

@@ -161,7 +161,7 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/$$*/synth/$$*.v
 # (open items, or SIGNOFF OPEN) is counted as open, and the summary names it.
 SIGNOFF_BUILD := final-rast_slice views-rast_slice final-rast_top
 SIGNOFF_SCRIPTS := layout-checks-rast_slice layout-checks-rast_top layout-checks-bad floorplan-check \
-	scan-shift four-state flat-timing ir-split ir-split-bad track-budget metal-space
+	scan-shift four-state flat-timing ir-split ir-split-bad track-budget metal-space short-edge
 
 .PHONY: signoff signoff-rast_slice signoff-rast_top
 signoff-rast_slice signoff-rast_top: signoff-%:
@@ -227,7 +227,7 @@ CI_BACKGROUND = signoff-quick-rast_slice signoff-quick-rast_top
 CI_STEPS = synth-rast_slice synth-rast_top \
 	$(FLOW_CI_STEPS) slack-rast_slice slack-rast_top slack-bad slack-ff-bad layout-checks-bad ir-split-bad scan-shift-rast_slice scan-shift-bad \
 	four-state equiv-rast_slice equiv-rast_top early-rast_slice early-rast_top $(FLOORPLAN_CHECK_STEP) \
-	track-budget-rast_top track-budget-bad metal-space-bad metal-space-rast_slice
+	track-budget-rast_top track-budget-bad metal-space-bad metal-space-rast_slice short-edge-bad short-edge-rast_slice
 
 .PHONY: check ci
 check ci:

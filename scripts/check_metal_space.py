@@ -1,9 +1,14 @@
 #!/usr/bin/env python3
-"""Fails on gaps under the metal spacing floor that signoff/pending does not list.
+"""Fails on metal spacing gaps that signoff/pending does not list.
 
-Reads the report database that scripts/metal_space.drc writes. Each metal is one figure,
-LEVEL-metal_space-LAYER, its number of gaps: zero passes, a listed figure is open, and any other
-fails. A report that is missing, cut short or lacks a metal fails too.
+Reads the report database of one of two decks:
+- floor (scripts/metal_space.drc): each metal is one figure, LEVEL-metal_space-LAYER, its number
+  of gaps under the metal's smallest spacing;
+- short_edge (scripts/short_edge_space.drc): each rule of M2 and M3 is one figure,
+  LEVEL-short_edge-RULE (M3.S.4, say), its number of gaps under the rule's spacing for the
+  lengths of the two edges.
+Zero passes, a listed figure is open, and any other fails. A report or log that is missing, cut
+short or lacks a metal or rule fails too.
 """
 import argparse
 import re
@@ -11,6 +16,13 @@ import sys
 import xml.etree.ElementTree as ElementTree
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+DECKS = {
+    # deck: (categories in the report, figure name, line that the deck's log must hold)
+    "floor": ([f"{layer}.S.floor" for layer in LAYERS], "metal_space",
+              f"metal spacing floor: {len(LAYERS)} metals checked"),
+    "short_edge": ([f"{layer}.S.{rule}" for layer in ("M2", "M3") for rule in range(1, 6)], "short_edge",
+                   "short edge spacing: 2 metals checked, 5 rules each"),
+}
 SHOWN = 5
 
 
@@ -33,7 +45,8 @@ def gap_place(value):
     return (sum(xs) / 4, sum(ys) / 4)
 
 
-def read_report(path, top_cell):
+def read_report(path, top_cell, expected):
+    """Gap places by category of the figure; every expected category must be in the report."""
     try:
         root = ElementTree.parse(path).getroot()
     except (OSError, ElementTree.ParseError) as error:
@@ -41,14 +54,13 @@ def read_report(path, top_cell):
     if root.findtext("top-cell") != top_cell:
         raise SystemExit(f"FAIL  {path}: top cell is {root.findtext('top-cell')!r}, not {top_cell!r}")
     categories = [category.findtext("name") for category in root.iter("category")]
-    gaps = {layer: [] for layer in LAYERS}
-    for layer in LAYERS:
-        if f"{layer}.S.floor" not in categories:
-            raise SystemExit(f"FAIL  {path}: no category {layer}.S.floor")
+    gaps = {category: [] for category in expected}
+    for category in expected:
+        if category not in categories:
+            raise SystemExit(f"FAIL  {path}: no category {category}")
     for item in root.iter("item"):
         category = item.findtext("category", "").strip("'")
-        match = re.fullmatch(r"(M\d)\.S\.floor", category)
-        if not match or match.group(1) not in gaps:
+        if category not in gaps:
             raise SystemExit(f"FAIL  {path}: item of unknown category {category!r}")
         if item.findtext("cell") != top_cell:
             raise SystemExit(f"FAIL  {path}: marker in cell {item.findtext('cell')!r}, not in the die's frame")
@@ -56,7 +68,7 @@ def read_report(path, top_cell):
         if not value.startswith("edge-pair:"):
             raise SystemExit(f"FAIL  {path}: marker of {category} is not an edge pair: {value!r}")
         try:
-            gaps[match.group(1)].append(gap_place(value[len("edge-pair:"):]))
+            gaps[category].append(gap_place(value[len("edge-pair:"):]))
         except ValueError:
             raise SystemExit(f"FAIL  {path}: unparsed marker {value!r}")
     return gaps
@@ -66,7 +78,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--top-cell", required=True)
-    parser.add_argument("--report", required=True, help="report database of scripts/metal_space.drc")
+    parser.add_argument("--deck", choices=sorted(DECKS), default="floor")
+    parser.add_argument("--report", required=True, help="report database of the deck")
     parser.add_argument("--log", required=True, help="KLayout's log of that run")
     parser.add_argument("--pending", required=True)
     args = parser.parse_args()
@@ -75,12 +88,13 @@ def main():
         log = open(args.log).read()
     except OSError as error:
         raise SystemExit(f"FAIL  {args.log}: {error.strerror}")
-    if f"metal spacing floor: {len(LAYERS)} metals checked" not in log or re.search(r"^ERROR|Error|error in", log, re.M):
+    expected, figure_name, done = DECKS[args.deck]
+    if done not in log or re.search(r"^ERROR|Error|error in", log, re.M):
         raise SystemExit(f"FAIL  {args.log}: the run did not check every metal")
     pending = read_pending(args.pending)
     failed = 0
-    for layer, places in read_report(args.report, args.top_cell).items():
-        key = f"{args.level}-metal_space-{layer}"
+    for category, places in read_report(args.report, args.top_cell, expected).items():
+        key = f"{args.level}-{figure_name}-{category.removesuffix('.S.floor')}"
         if not places:
             print(f"pass  {key} 0")
             continue

@@ -205,43 +205,50 @@ track-budget-bad:
 	@! grep ' over$$' $(TRACK_CASE_DIR)/head.log | grep -qv '^spine '
 	@echo "track budget passes the pin registers in front of their pins and rejects them at the head"
 
-# METAL SPACING FLOOR
-# Every gap under each routing metal's smallest spacing, on the whole die of each level's and
-# stepping's final GDS, with the slices' layout in the top's. Sign-off's own check reads a share of
-# a large die's windows, and its deck drops a gap whose edge is short, so this stands in for both.
+# METAL SPACING
+# Two KLayout decks on the whole die of each level's and stepping's final GDS, with the slices'
+# layout in the top's: every gap under each routing metal's smallest spacing (metal-space,
+# scripts/metal_space.drc), and every gap under the M2 and M3 spacing rules for the lengths of the
+# two edges (short-edge, scripts/short_edge_space.drc). Sign-off runs both decks as its own rules
+# too; these targets give a figure for each metal or rule, held against signoff/pending.
 METAL_SPACE_NAMES := rast_slice rast_slice-b0 rast_top rast_top-b0
 METAL_SPACE_THREADS := 4
 METAL_SPACE_DIR := $(CHECKS_DIR)/metal_space
+SHORT_EDGE_DIR := $(CHECKS_DIR)/short_edge
 metal_space_cell = $(patsubst %-b0,%,$(1))
-metal_space_run = klayout -b -r scripts/metal_space.drc -rd input=$(1) -rd top_cell=$(2) -rd report=$(abspath $(3)) \
-	-rd threads=$(METAL_SPACE_THREADS) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+# deck, GDS, top cell, report, log
+metal_space_run = klayout -b -r $(1) -rd input=$(2) -rd top_cell=$(3) -rd report=$(abspath $(4)) \
+	-rd threads=$(METAL_SPACE_THREADS) > $(5) 2>&1 || { tail -20 $(5); exit 1; }
 
+# target, folder, deck, checker's deck name, level
 define metal_space_rules
-$(METAL_SPACE_DIR)/$(1)/report.lyrdb: $(BUILD)/$(1)/final/$(call metal_space_cell,$(1)).gds scripts/metal_space.drc
+$(2)/$(5)/report.lyrdb: $(BUILD)/$(5)/final/$(call metal_space_cell,$(5)).gds $(3)
 	@mkdir -p $$(dir $$@)
-	$$(call metal_space_run,$$<,$(call metal_space_cell,$(1)),$$@,$(METAL_SPACE_DIR)/$(1)/klayout.log)
+	$$(call metal_space_run,$(3),$$<,$(call metal_space_cell,$(5)),$$@,$(2)/$(5)/klayout.log)
 
-.PHONY: metal-space-$(1)
-metal-space-$(1): $(METAL_SPACE_DIR)/$(1)/report.lyrdb
-	python3 scripts/check_metal_space.py --level $(1) --top-cell $(call metal_space_cell,$(1)) --report $$< \
-		--log $(METAL_SPACE_DIR)/$(1)/klayout.log --pending signoff/pending
+.PHONY: $(1)-$(5)
+$(1)-$(5): $(2)/$(5)/report.lyrdb
+	python3 scripts/check_metal_space.py --deck $(4) --level $(5) --top-cell $(call metal_space_cell,$(5)) \
+		--report $$< --log $(2)/$(5)/klayout.log --pending signoff/pending
 endef
 
-$(foreach name,$(METAL_SPACE_NAMES),$(eval $(call metal_space_rules,$(name))))
+$(foreach name,$(METAL_SPACE_NAMES),$(eval $(call metal_space_rules,metal-space,$(METAL_SPACE_DIR),scripts/metal_space.drc,floor,$(name))))
+$(foreach name,$(METAL_SPACE_NAMES),$(eval $(call metal_space_rules,short-edge,$(SHORT_EDGE_DIR),scripts/short_edge_space.drc,short_edge,$(name))))
 
-.PHONY: metal-space metal-space-bad
+.PHONY: metal-space metal-space-bad short-edge short-edge-bad
 metal-space: $(addprefix metal-space-,$(METAL_SPACE_NAMES)) metal-space-bad
+short-edge: $(addprefix short-edge-,$(METAL_SPACE_NAMES)) short-edge-bad
 
-# The bad case has two M3 gaps of 12 nm, one between long edges and one at a wire's 18 nm end,
-# beside two wires exactly 18 nm apart. The check must fail on both gaps and on nothing else.
+# The floor's bad case has two M3 gaps of 12 nm, one between long edges and one at a wire's 18 nm
+# end, beside two wires exactly 18 nm apart. The check must fail on both gaps and on nothing else.
 METAL_SPACE_BAD_DIR := $(METAL_SPACE_DIR)/bad
 
 metal-space-bad:
 	@rm -rf $(METAL_SPACE_BAD_DIR) && mkdir -p $(METAL_SPACE_BAD_DIR)
 	@: > $(METAL_SPACE_BAD_DIR)/no_pending
 	@$(PYTHON_EXE) tests/cases/metal_space_case.py $(METAL_SPACE_BAD_DIR)/case.gds
-	@$(call metal_space_run,$(METAL_SPACE_BAD_DIR)/case.gds,metal_space_bad,$(METAL_SPACE_BAD_DIR)/report.lyrdb,$(METAL_SPACE_BAD_DIR)/klayout.log)
-	@if python3 scripts/check_metal_space.py --level metal_space_bad --top-cell metal_space_bad \
+	@$(call metal_space_run,scripts/metal_space.drc,$(METAL_SPACE_BAD_DIR)/case.gds,metal_space_bad,$(METAL_SPACE_BAD_DIR)/report.lyrdb,$(METAL_SPACE_BAD_DIR)/klayout.log)
+	@if python3 scripts/check_metal_space.py --deck floor --level metal_space_bad --top-cell metal_space_bad \
 			--report $(METAL_SPACE_BAD_DIR)/report.lyrdb --log $(METAL_SPACE_BAD_DIR)/klayout.log \
 			--pending $(METAL_SPACE_BAD_DIR)/no_pending > $(METAL_SPACE_BAD_DIR)/check.log 2>&1; then \
 		cat $(METAL_SPACE_BAD_DIR)/check.log; echo "metal spacing check passed the bad case"; exit 1; \
@@ -251,4 +258,26 @@ metal-space-bad:
 		&& test "$$(grep -c '^FAIL' $(METAL_SPACE_BAD_DIR)/check.log)" -eq 1 \
 		|| { cat $(METAL_SPACE_BAD_DIR)/check.log; echo "metal-space-bad: not exactly the two M3 gaps"; exit 1; }
 	@echo "metal spacing check fails the two M3 gaps of the bad case, and passes the wires 18 nm apart"
+
+# The short edge bad case (tests/cases/short_edge_case.py) has one gap in each of M2.S.1, M2.S.4,
+# M3.S.2, M3.S.3, M3.S.4 and M3.S.5, beside shapes that meet the rules and a supply grid's via pad
+# 21 nm from a wire. The check must fail on those six rules, once each, and on nothing else.
+SHORT_EDGE_BAD_DIR := $(SHORT_EDGE_DIR)/bad
+SHORT_EDGE_BAD_RULES := M2.S.1 M2.S.4 M3.S.2 M3.S.3 M3.S.4 M3.S.5
+
+short-edge-bad:
+	@rm -rf $(SHORT_EDGE_BAD_DIR) && mkdir -p $(SHORT_EDGE_BAD_DIR)
+	@: > $(SHORT_EDGE_BAD_DIR)/no_pending
+	@$(PYTHON_EXE) tests/cases/short_edge_case.py $(SHORT_EDGE_BAD_DIR)/case.gds
+	@$(call metal_space_run,scripts/short_edge_space.drc,$(SHORT_EDGE_BAD_DIR)/case.gds,short_edge_bad,$(SHORT_EDGE_BAD_DIR)/report.lyrdb,$(SHORT_EDGE_BAD_DIR)/klayout.log)
+	@if python3 scripts/check_metal_space.py --deck short_edge --level short_edge_bad --top-cell short_edge_bad \
+			--report $(SHORT_EDGE_BAD_DIR)/report.lyrdb --log $(SHORT_EDGE_BAD_DIR)/klayout.log \
+			--pending $(SHORT_EDGE_BAD_DIR)/no_pending > $(SHORT_EDGE_BAD_DIR)/check.log 2>&1; then \
+		cat $(SHORT_EDGE_BAD_DIR)/check.log; echo "short edge check passed the bad case"; exit 1; \
+	fi
+	@grep '^FAIL' $(SHORT_EDGE_BAD_DIR)/check.log
+	@test "$$(grep '^FAIL' $(SHORT_EDGE_BAD_DIR)/check.log | sed -n 's/^FAIL  short_edge_bad-short_edge-\(M[23]\.S\.[1-5]\) 1 gaps, .*/\1/p' | tr '\n' ' ')" \
+		= "$(SHORT_EDGE_BAD_RULES) " && test "$$(grep -c '^FAIL' $(SHORT_EDGE_BAD_DIR)/check.log)" -eq 6 \
+		|| { cat $(SHORT_EDGE_BAD_DIR)/check.log; echo "short-edge-bad: not exactly one gap in each of $(SHORT_EDGE_BAD_RULES)"; exit 1; }
+	@echo "short edge check fails one gap in each of $(SHORT_EDGE_BAD_RULES), and passes the rest of the case"
 

@@ -84,3 +84,10 @@ reason = "the top's head sends cfg_frame_start only while every slice's stat_bus
 module = "rast_back_ctrl"
 text = ["default: begin"]
 reason = "the sequencer loads only its five state codes"
+
+# The project's two metal spacing decks run in the drc check on the whole GDS, beside the kit's
+# deck: every gap under each metal's smallest spacing, whatever the edges' lengths, and the M2 and
+# M3 spacing rules for the lengths of the two edges, which the kit's deck leaves out where an edge
+# is short (each deck's head says what it measures and what it leaves out).
+[decks]
+own = ["scripts/metal_space.drc", "scripts/short_edge_space.drc"]

@@ -111,3 +111,10 @@ reason = "AXI4 fields that the interface specification fixes: ID 0 on both ports
 what = "unread_input"
 names = ["fab_rid*", "fab_bid*", "fab_rlast", "fab_rresp[0]"]
 reason = "every read and write is issued with ID 0, so responses return in issue order and the IDs carry nothing; the feeder counts each burst's beats and the bench asserts that rlast agrees; SLVERR and DECERR both count as an error and OKAY and EXOKAY both as success, so only bit 1 of RRESP is read"
+
+# The project's two metal spacing decks run in the drc check on the whole GDS, beside the kit's
+# deck: every gap under each metal's smallest spacing, whatever the edges' lengths, and the M2 and
+# M3 spacing rules for the lengths of the two edges, which the kit's deck leaves out where an edge
+# is short (each deck's head says what it measures and what it leaves out).
+[decks]
+own = ["scripts/metal_space.drc", "scripts/short_edge_space.drc"]

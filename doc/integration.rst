@@ -5,7 +5,7 @@ The block is delivered as ``rast_top``, a hard macro that holds the fabric ports
 Both levels are handed over as layout, abstract, timing views, netlists, parasitics and constraints, for the A0 and the B0 stepping.
 Port behaviour is in the interface specification (Jalandhar-RAST interface), and record, descriptor and surface formats are in the specification.
 
-Figures of the slice come from its layout R24, which passes the sign-off command (SIGNOFF PASS, run W8), the project's own layout check, skew and insertion delay included, and its metal spacing floor check over the whole die (run D1).
+Figures of the slice come from its layout R24, which passes the sign-off command (SIGNOFF PASS, run W8), the project's own layout check, skew and insertion delay included, and both metal spacing decks over the whole die, the spacing floor and the short edges of M2 and M3 (runs D1 and D2); it passes the sign-off command again with both decks in its DRC (W10).
 The top's layout does not close yet, and its figures come from run R24, whose route still leaves router violations (see the README).
 Its timing will change when the route closes, so the top's timing should be taken from the views of the run that closes it.
 

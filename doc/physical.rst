@@ -122,18 +122,24 @@ A net loads a cut when it has a pin in the channel and the box of its pins cross
 The check reads the placed top and the technology LEF and fails when any cut is over 60%.
 Its bad case, eight slice-sized blocks whose 265-bit spine bus has its registers at the head instead of in front of the pins, fails seven spine cuts at up to 227%, while the same blocks with the registers in front of their pins stay under 26%.
 
-Metal spacing floor
--------------------
+Metal spacing
+-------------
 
-The kit's design rules give each routing metal a smallest spacing (18 nm on M1 to M3, 24 nm on M4 and M5, 32 nm on M6 and M7, 40 nm on M8 and M9) and ask for more between short edges, never less.
-The sign-off command's DRC judges a large die on a share of its 10 um windows, and on M1 to M3 its deck leaves out a gap at an edge of 36 nm or less, such as a wire's end.
-``make metal-space`` therefore reads the whole GDS of each level and stepping, the slices' layout inside the top's included, and measures every gap under the smallest spacing of its metal, drawn and pin shapes together, whatever the length of the two edges (``scripts/metal_space.drc``, run by KLayout).
-It does not measure the larger spacings that the rules ask between short edges (M3.S.2 to M3.S.5, say).
-A metal with gaps fails unless the pending list names it with its figure.
-Its bad case, two M3 wires 12 nm apart and a wire whose 18 nm end stops 12 nm short of another, beside two wires exactly 18 nm apart, fails on the two gaps and on nothing else.
+The kit's design rules give each routing metal a smallest spacing (18 nm on M1 to M3, 24 nm on M4 and M5, 32 nm on M6 and M7, 40 nm on M8 and M9).
+On M1 to M3 they ask for more between short edges: 25 nm from an edge of 36 nm or less to a longer one (tip to side), 27 nm between two edges of 24 to 36 nm, and 31 nm between two edges under 24 nm or between one of each (tip to tip), against 18 nm between two edges over 36 nm.
+The kit's deck, as the sign-off command runs it, drops any gap on M1 to M3 that touches an edge of another length class, so two wire ends facing each other pass it at any distance; and on a large die the command runs that deck on a share of its 10 um windows.
 
-The slice and the B0 slice have no such gap on any metal (run D1).
-The R24 top has 403, on M2 to M7, 2 to 10 nm at the narrowest, 355 of them where the head's logic fills the spine's west end and the unclosed route leaves its markers (run D1).
+Two decks of the project's own therefore read the whole GDS of each level and stepping, the slices' layout inside the top's included, drawn and pin shapes together:
+
+* The spacing floor (``scripts/metal_space.drc``): every gap under the smallest spacing of its metal, M1 to M9, whatever the length of the two edges.
+* Short edges (``scripts/short_edge_space.drc``): the five length classes on M2 and M3, each measured between facing edges of its own classes, so that a wire's end is judged by its own length.
+  It leaves out the tip-to-side rule where the shorter edge is 24 to 36 nm long, since the technology LEF gives the router an end-of-line rule only below 25 nm and the supply grid's via pads on M3 (90 by 34 nm) stand 21 nm beside signal wires, 9,976 such pairs in the slice (run D2); M1, whose short-edge rules the kit's cells break; and the 20 nm corner rule.
+
+Both run inside the sign-off command's drc check, as its own rules, and again in ``make metal-space`` and ``make short-edge``, which give a figure for each metal or rule and fail on one that the pending list does not name.
+The floor's bad case (two M3 gaps of 12 nm beside wires exactly 18 nm apart) fails on its two gaps alone; the short edges' bad case fails once in each of M2.S.1, M2.S.4 and M3.S.2 to M3.S.5 and passes wire ends 31 nm apart and a via pad 21 nm from a wire.
+
+The slice and the B0 slice have no gap under either deck (runs D1 and D2), and pass the sign-off command with both decks in it (W10).
+The R24 top has 403 gaps under the floor, on M2 to M7, 2 to 10 nm at the narrowest, 355 of them where the head's logic fills the spine's west end and the unclosed route leaves its markers (run D1), and 334 short-edge pairs, all wire ends: 275 on M2 (M2.S.4) and 59 on M3 (M3.S.4), 318 of them in that same area (run D2).
 
 Port budgets
 ------------

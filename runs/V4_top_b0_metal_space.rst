@@ -38,7 +38,7 @@ The B0 slice's ECO, run again with the same script, gives V3's result: 267 cells
 D1: metal spacing floor
 -----------------------
 
-``make metal-space`` measures every gap under each metal's smallest spacing on the whole final GDS (floorplan and clocking note, Metal spacing floor).
+``make metal-space`` measures every gap under each metal's smallest spacing on the whole final GDS (floorplan and clocking note, Metal spacing).
 
 ==========  ==========  ============  ======  ==========  ==================================
 metal       floor (nm)  slice, B0     top     B0 top      narrowest gap on the top (nm)

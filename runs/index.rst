@@ -646,3 +646,36 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - 0
      - 45,328 synthesized
      - 22,796 core
+   * - D2
+     - all four layouts
+     - 26565a4
+     - M2 and M3 spacing by edge length on the whole die (make short-edge), and both spacing decks inside sign-off's drc check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - slice and B0 slice 0 pairs; top and B0 top 275 M2.S.4 and 59 M3.S.4 pairs
+     - n/a
+     - n/a
+   * - W10
+     - rast_slice
+     - 26565a4 (R24)
+     - whole sign-off with both spacing decks in its drc check, SIGNOFF PASS (29 checks)
+     - +17.5
+     - 0
+     - +4.8 (FF)
+     - n/a
+     - 0
+     - 45,328 synthesized
+     - 22,796 core
+   * - W10
+     - rast_slice-b0
+     - 26565a4 (V3 counts, rebuilt)
+     - whole sign-off with both spacing decks in its drc check, SIGNOFF PASS (30 checks)
+     - +17.5
+     - 0
+     - +4.2 (FF)
+     - n/a
+     - 0
+     - 45,328 synthesized
+     - 22,796 core

@@ -9,7 +9,7 @@ The sizing parameter `PIXELS_PER_CLOCK` is 2, so the block retires 16 pixels per
 <img src="runs/R24_rast_top_routed.png" alt="Routed top with its eight slices, run R24" width="480">
 
 The picture is the routed top of run R24, whose route does not close.
-Slice figures come from the flow of commit `2ca0c58` (layout R24, rebuilt by `make` with the same final DEF as its trial) and its whole sign-off W8 at `2ca0c58`; the B0 slice's from the ECO on R24 (run V3) and its whole sign-off W8 at `ece1e2e`; the top's from the layout R24 on the R24 slice (flow of `2ca0c58`) and its whole sign-off W8 at `ece1e2e`; the B0 top's from the ECO of commit `571e152` on R24 (run V4) and its whole sign-off W9; the metal spacing figures from run D1 at `84e223e`; the table names the run of each figure.
+Slice figures come from the flow of commit `2ca0c58` (layout R24, rebuilt by `make` with the same final DEF as its trial) and its whole sign-off W8 at `2ca0c58`; the B0 slice's from the ECO on R24 (run V3) and its whole sign-off W8 at `ece1e2e`; the top's from the layout R24 on the R24 slice (flow of `2ca0c58`) and its whole sign-off W8 at `ece1e2e`; the B0 top's from the ECO of commit `571e152` on R24 (run V4) and its whole sign-off W9; the metal spacing floor's figures from run D1 at `84e223e` and the short-edge figures from run D2 at `26565a4`; the table names the run of each figure.
 
 **The design is not signed off.**
 A level is signed off when one whole run of the sign-off command gives SIGNOFF PASS and the project's own checks pass; the design is signed off when every level is.
@@ -20,7 +20,7 @@ The top does not close: the head's logic fills the spine's west end and the west
 At sign-off (W8 on R24) setup misses by 210.7 ps at SS, into the write data port registers, and hold by 24.6 ps at SS and 61.7 ps at FF, on `fab_awready` into the write address port registers and on the slices' writeback outputs into the chain stages; two nets of the unclosed route are open, and the parasitics check, which had no pending row when the run began, failed on them, so W8 ends in SIGNOFF FAIL.
 At the fabric ports no delay meets both setup and hold: a port register's early and late clock arrivals lie far apart, and the budgets count from another register with no common path credited (run records R20 to R24).
 The top's B0 ECO takes back its first round, since the global router can't fit the round's changed nets around the unclosed route, so the B0 top is the R24 layout under the B0 constraints (run V4); its whole sign-off W9 passes 23 checks, frozen among them, and fails only the levels check, since the B0 slice's GDS, rebuilt on this build, had no whole run of its own there when W9 began; every other failing check is a listed miss. The B0 slice's whole run on this build then gave SIGNOFF PASS again (30 checks), and the B0 top's levels check, run alone after it, passes (W9).
-The project's metal spacing floor check, which reads the whole die and stands in for the gaps at short edges that the sign-off command's DRC leaves out, finds no gap in the slice or the B0 slice and 403 in the top and the B0 top, 23 of them on M3 (run D1).
+The project's two metal spacing decks read the whole die and stand in for the gaps at short edges that the kit's deck in the sign-off command leaves out; both run inside the sign-off command's drc check as its own rules, and again as `make metal-space` and `make short-edge`. They find no gap in the slice or the B0 slice, which pass the sign-off command with both decks in it (W10: SIGNOFF PASS, 29 and 30 checks). In the top and the B0 top they find 403 gaps under the spacing floor on M2 to M7, 23 of them on M3 (run D1), and 334 pairs of wire ends under the M2 and M3 tip-to-tip spacing of 31 nm, 275 on M2 and 59 on M3, the three M3 places named against the top among them (run D2).
 
 **RTL.** The RTL froze at commit `63097c5` and was opened again for the plan's revision after the first full pass: the sizing parameter, the return queue of the shader link, the writeback chains in the outer channels with their storage and credits, load enables in place of per-entry clock gates on the top's storage, the chain storage moved out of the head, one-hot selects of the writeback buffers, the slices' scan chains joined in the RTL, and a register stage between each beat buffer and the write port with the write skid on an enable.
 Commit `e52cdcd` then let a write burst's first beat go once its address is on the port instead of once the address has been taken, since a legal AXI4 slave may wait for write data before it takes the address (design review R25).
@@ -30,7 +30,7 @@ It is not frozen again.
 
 Slice figures are from the layout R24 and its whole sign-off run W8, the B0 slice's from V3 and its sign-off W8; top figures from the layout R24 (its flow, `make layout-checks-rast_top` and `make flat-timing`) and the whole sign-off run W8 on it; metal spacing from D1.
 Insertion delay and skew are judged with the 5% derates, skew as the worst pair of flip-flops with the common path's pessimism removed (floorplan and clocking note, Clock tree).
-Run records, with layout pictures and report excerpts, are in `runs/`; R24 holds the slice's clock trials, V3, the top on the new slice and W8; V4 holds the top's B0 ECO, D1 and W9.
+Run records, with layout pictures and report excerpts, are in `runs/`; R24 holds the slice's clock trials, V3, the top on the new slice and W8; V4 holds the top's B0 ECO, D1 and W9; D2 holds the short edge check and W10.
 The whole runs W8 ran on an earlier build of the same layouts (same final DEFs), W9 and D1 on this one; `make signoff` has not been run as one command.
 
 | target | limit | rast_slice A0 | rast_slice B0 | rast_top A0 |
@@ -48,6 +48,7 @@ The whole runs W8 ran on an earlier build of the same layouts (same final DEFs),
 | static IR drop | 2.5% (slice 1.0%, top 1.5%) | 0.70% VDD, 0.45% VSS at sign-off (W8) | 0.70% VDD, 0.45% VSS at sign-off (W8) | 1.382% VDD, 1.417% VSS at sign-off (W8), within the top's 1.5% share; 2.119% with the slice's drop |
 | DRC and LVS | clean | pass at sign-off (W8) | pass at sign-off (W8) | 9 DRC rule classes on 456 windows, 678 LVS shorts and 2 opens (W8) |
 | metal spacing floor, whole die | no gap under each metal's smallest spacing | 0 gaps on M1 to M9 (D1) | 0 gaps (D1) | 403 gaps on M2 to M7, 23 on M3, the narrowest 2 nm (D1); the B0 top the same |
+| M2 and M3 spacing by edge length, whole die | 18, 25, 27 and 31 nm by the lengths of the two edges | 0 pairs (D2) | 0 pairs (D2) | 275 M2 and 59 M3 pairs of wire ends under 31 nm (M2.S.4, M3.S.4), the narrowest 8 and 2 nm (D2); the B0 top the same |
 | router violations | 0 | 0 (R24) | 0 (V3) | 7,114 markers (R24) |
 | global route overflow | none | 1.2% of the die above 100%, up to 111%, and no router marker (R24) | | 4.2% of the die over capacity, up to 143% (R24) |
 | track budget | 60% at every cut | | | 18 of 34 cuts over, worst 91.9% (R24) |
@@ -80,6 +81,7 @@ Closed:
 * Hand-off files of the A0 and B0 slice and of the (unclosed) A0 and B0 top, `make handoff` (12 of 12 files in each of the four folders, on R24, V3, the R24 top and V4).
 * The B0 ECO runs through on the top: a hold delay cell with no larger size and frozen registers among a split net's far loads no longer stop it, and a round that the global router can't fit around the routed wires is taken back, the ECO running again from the A0 database with the rounds before it (run V4).
 * The metal spacing floor check (`make metal-space`): every gap under each routing metal's smallest spacing, at edges of any length, over the whole die of each level and stepping, with its bad case in CI; none in the slice or the B0 slice (D1).
+* The short edge check (`make short-edge`): the M2 and M3 spacing rules by the lengths of the two facing edges (S.1 to S.5), over the whole die of each level and stepping, with its bad case in CI (one gap in each of six rules found, and a supply via pad 21 nm from a wire passed); none in the slice or the B0 slice (D2). Both decks also run inside the sign-off command's drc check as its own rules, on the whole GDS, and the slice and the B0 slice pass it so (W10).
 * `make signoff` reports a step that passes with listed misses as open, and names such steps in its summary line.
 
 Open. The misses of the first two items are listed in `signoff/pending`, one row each with its figure; the others are not failures of a check, so the list has no row for them:
@@ -88,8 +90,8 @@ Open. The misses of the first two items are listed in `signoff/pending`, one row
 * The top's clock: its flip-flops are clocked at 600.3 to 718.0 ps at SS once routed, 753.9 ps with OCV against 650 ps; skew is 191.5 ps with OCV among the top's flip-flops and 217.6 ps across the hierarchy (R24).
 * The top's own logic is 55,704 cells against the plan's 28,000 (R24).
 * The B0 top (V4), which keeps the R24 top's layout since the ECO's round can't be routed around the unclosed route; its misses are listed under `rast_top-b0` (W9: setup -210.7 ps at SS, hold -29.6 ps at SS and -66.7 ps at FF, 5,848 pins over the 90 ps transition limit at SS, and the R24 top's 678 LVS shorts, 2 opens and 9 DRC rule classes). Hold at FF on the B0 slice is +4.2 ps at sign-off, under the 4 to 6 ps that the top's flat timing may take from it.
-* 403 gaps under the metal spacing floor in the top and in the B0 top, on M2 to M7 (23 on M3, the narrowest 2 nm), 355 of them where the head's logic fills the spine's west end: faults of the unclosed route, listed one row per metal (D1).
-* The sign-off command's DRC leaves out spacing gaps at short edges on M1 to M3 (with `--seed 1` it judged the window around the M3 gap at (118.809, 165.303) um and reported no M3 marker there), and it judges a large die on a share of its windows; the pending row `signoff-drc-short_edges`, whose reason starts with 'tool:', keeps this open, and `make metal-space` stands in for the spacing floor on the whole die (D1). The deck's other rules are judged only on its windows.
+* 403 gaps under the metal spacing floor in the top and in the B0 top, on M2 to M7 (23 on M3, the narrowest 2 nm), 355 of them where the head's logic fills the spine's west end, and 334 pairs of wire ends under the tip-to-tip spacing of 31 nm (275 on M2, 59 on M3, among them (118.809, 165.303), (155.709, 172.899) and (167.661, 157.476) um), 318 of them in the same place: faults of the unclosed route, listed one row per metal or rule (D1, D2).
+* The kit's deck in the sign-off command's DRC drops spacing markers at short edges on M1 to M3 (with `--seed 1` it judged the window around the M3 gap at (118.809, 165.303) um and reported no M3 marker there, D1), and the command judges a large die on a share of its windows; the pending row `signoff-drc-short_edges`, whose reason starts with 'tool:', keeps this open. The project's two decks stand in, inside the same check, on the whole die (D2, W10). Not judged on the whole die: the kit deck's other rules (judged only on its windows), M1's short-edge rules (which the kit's cells break), the tip-to-side rule where the end is 24 to 36 nm long (which the technology LEF does not give the router; 9,976 such pairs in the slice, all at the supply grid's via pads, D2) and the corner rule.
 * `make signoff` has not been run as one command: its whole runs take about four hours on this machine. Run record V4 names the steps that ran on this build and those that ran in CI or on the earlier build of the same layouts.
 * Surviving mutants of sign-off's draws: the bin queue's slot valid (`rast_bin_queue`, survivor 11 of the slice draw) and the record store's issue condition in slice 2 (`rast_record_store`, survivor 98 of the top's control draw), each in a draw whose score passes the bar (whole runs W8); the verification note gives the argument that each is equivalent under the slice's port rules.
 * Weaknesses of the project's own scripts, found while the slice's tree was reworked (run record R24): the ECO stage's clock edge repair stops, rather than repairs, when a slow clock net's far loads are fixed cells such as a macro branch's buffer, which the macro branches' reach of 90 um keeps away; the layout check stopped on one trial layout while it walked the clock tree for the skew pair, on a pin with no single driver, and was not looked into further; `make equiv-bad` takes 14 minutes, so it is run by hand and not in CI.
@@ -103,16 +105,17 @@ Each folder holds the GDS, the LEF abstract, Liberty views at SS, TT and FF, the
 
 ## Tools and commands
 
-The project needs the installed `signoff` command, which is its sign-off. A level counts as signed off only when one whole run of it gives SIGNOFF PASS and the project's own checks (layout, floorplan, scan shift, four-state, flat timing, IR split, track budget, metal spacing floor) pass as well.
+The project needs the installed `signoff` command, which is its sign-off. A level counts as signed off only when one whole run of it gives SIGNOFF PASS and the project's own checks (layout, floorplan, scan shift, four-state, flat timing, IR split, track budget, metal spacing floor, short edges) pass as well.
 Synthesis, place and route, simulation and equivalence run through the make variables of `tools/tools.mk`; `tools/README.rst` names the tools, their versions and which step each runs.
 The flow's scripts use OpenROAD's commands and variables.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutant and coverage checks at both levels beside the flow; synthesis and the flow at full size through detailed routing at both levels (the top's route with four passes, since it does not close); slack checks of each level's SS and FF reports, layout, scan shift, four-state, equivalence, early sign-off, floorplan, track budget and the slice's metal spacing floor checks, and the bad cases of the slack, layout, clock repair, B0 figures, hand-off and metal spacing checks. A clean-clone run of `.ci/run` with an empty HOME at `093cae6` passed 35 of 35 steps in 28 minutes on this machine, with slice and top bit-identical to R24 (same final DEFs); the commits after it change documents and run records only; the top's synthesis and flow wait for the slice's views, so the two levels' flows cannot overlap |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks at both levels beside the flow; synthesis and the flow at full size through detailed routing at both levels (the top's route with four passes, since it does not close); slack checks of each level's SS and FF reports, layout, scan shift, four-state, equivalence, early sign-off, floorplan, track budget and the slice's metal spacing floor and short edge checks, and the bad cases of the slack, layout, clock repair, B0 figures, hand-off, metal spacing and short edge checks. A clean-clone run of `.ci/run` with an empty HOME at `b7847a7` passed 37 of 37 steps in 25 minutes on this machine, with slice and top bit-identical to R24 (same final DEFs); the commits after it change documents, run records and the text of pending rows only; the top's synthesis and flow wait for the slice's views, so the two levels' flows cannot overlap |
 | `make bench` | every testbench run in Verilator, the top bench's and the slice bench's, at `PIXELS_PER_CLOCK` 2 and again at 4; `make bench-rast_slice` runs the slice bench alone |
-| `make signoff` | both levels built to GDS, the whole sign-off of the slice and then of the top, the B0 ECO and sign-off of both levels, the project's own checks (layout of both levels and of the B0 slice, floorplan, scan shift, four-state, flat timing, IR split, track budget, metal spacing floor of all four layouts) and the hand-off files; the summary line counts steps that pass, pass with listed misses, and fail |
+| `make signoff` | both levels built to GDS, the whole sign-off of the slice and then of the top, the B0 ECO and sign-off of both levels, the project's own checks (layout of both levels and of the B0 slice, floorplan, scan shift, four-state, flat timing, IR split, track budget, metal spacing floor and short edges of all four layouts) and the hand-off files; the summary line counts steps that pass, pass with listed misses, and fail |
 | `make metal-space`, `make metal-space-NAME` | every gap under each metal's smallest spacing on the whole final GDS of each level and stepping (NAME: `rast_slice`, `rast_slice-b0`, `rast_top`, `rast_top-b0`), and the bad case |
+| `make short-edge`, `make short-edge-NAME` | every gap under the M2 and M3 spacing rules for the lengths of the two edges, on the same GDS files, and the bad case |
 | `make equiv`, `make equiv-bad` | the project's equivalence proofs of both levels' routed netlists, and the bad case that the proof must refuse (14 minutes, outside CI) |
 | `make flat-timing` | the routed top with all eight routed slices, at SS and FF in both modes |
 | `make eco-b0-rast_slice`, `make eco-b0-rast_top` | the B0 ECO on each level's routed A0 database |

@@ -1,7 +1,7 @@
-D2 and W10: short edge spacing, and both spacing decks inside sign-off
-======================================================================
+D2, W10 and W11: short edge spacing, both spacing decks inside sign-off, and make signoff as one command
+========================================================================================================
 
-Both runs are on the layouts that ``make`` rebuilt from commit ``eb823db`` on a new build folder: the slice's and the top's final DEFs are the same files as R24's (SHA-256 ``6330f194...`` and ``f6ccda36...``), and the B0 ECO of both levels gives V3's and V4's results again.
+All three runs are on the layouts that ``make`` rebuilt from commit ``eb823db`` on a new build folder: the slice's and the top's final DEFs are the same files as R24's (SHA-256 ``6330f194...`` and ``f6ccda36...``), and the B0 ECO of both levels gives V3's and V4's results again.
 
 D2: short edge spacing on M2 and M3
 -----------------------------------
@@ -68,3 +68,36 @@ The slice and the B0 slice, each in a whole run at eight cores on this build:
    SIGNOFF PASS rast_slice-b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Setup +17.5 ps at SS and hold +4.8 ps (slice) and +4.2 ps (B0 slice) at FF, as in W8 and W9.
+
+The top's whole run W11 (in ``make signoff``, below) lists the decks' gaps as items of its drc check, ``own/metal_space/M2.S.floor`` to ``M7.S.floor`` (38, 23, 43, 35, 205 and 59, as D1) and ``own/short_edge_space/M2.S.4`` and ``M3.S.4`` (273 and 59).
+The deck writes the same 334 markers there as in ``make short-edge``; sign-off counts 273 on M2, since two places hold two pairs each whose boxes are equal to 10 nm.
+
+W11: make signoff as one command
+--------------------------------
+
+``make signoff SIGNOFF_CORES=8`` ran on this build from commit ``b7847a7`` (the commits made while it ran change documents and the texts of pending rows only) and took 3 hours 4 minutes.
+Its build step and both levels' B0 ECO found their results already made on this build by the same rules, earlier in this session, and ran nothing again.
+Every step ran, and the command exited 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS rast_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN rast_top (not signed off): 23 passed; open: routing, drc, lvs, parasitics, slack,
+                electrical, record; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rast_slice-b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF OPEN rast_top-b0 (not signed off): 24 passed; open: routing, drc, lvs, parasitics, slack,
+                electrical, record; not applicable: antenna, rebuilt, faults
+   hand-off build/handoff/rast_top-b0: 12 of 12 files present
+   24 passed (8 of them with open items: signoff-rast_top layout-checks-rast_top flat-timing
+   track-budget metal-space short-edge signoff-rast_top-b0 eco-figures-rast_top), 0 failed
+
+The top's figures are W8's: setup -210.7 ps at SS on 1,503 ends, hold -24.6 ps at SS and -61.7 ps at FF on 3,194 ends, 1,114 pins over the transition limit at SS, 678 LVS shorts and 2 open nets, the kit deck's 9 rule classes on 456 of 2,278 windows.
+The B0 top's are W9's: setup -210.7 ps, hold -29.6 ps at SS and -66.7 ps at FF on 3,897 ends, 5,848 pins over the B0 limit of 90 ps at SS.
+In both, the drc check now lists the own decks' items as well (``own/metal_space`` M2 to M7 and ``own/short_edge_space`` M2.S.4 and M3.S.4, above).
+With the parasitics row on the pending list and the B0 slice judged before the B0 top, both top runs end in SIGNOFF OPEN, where W8 and W9 ended in SIGNOFF FAIL.
+
+What stays open
+---------------
+
+* The top's route, from which every miss of the top and the B0 top follows, the 403 floor gaps and 334 short-edge pairs among them.
+* The kit deck's rules other than spacing are judged on a share of a large die's windows, and M1's short-edge rules, the tip-to-side rule at ends of 24 to 36 nm and the corner rule on no whole die (``tool:`` row ``signoff-drc-short_edges``).

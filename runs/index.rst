@@ -679,3 +679,37 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - 0
      - 45,328 synthesized
      - 22,796 core
+   * - W11
+     - rast_top
+     - b7847a7 (R24)
+     - make signoff as one command (24 steps, 0 failed, exit 0); the top's whole run, SIGNOFF OPEN (23 checks pass, every failing check a listed miss, the own spacing decks' items in its drc check)
+     - -210.7
+     - -84,580
+     - -24.6 at SS, -61.7 at FF
+     - n/a
+     - 9 rule classes on windows, 403 floor gaps, 332 short-edge markers, 678 LVS shorts, 2 opens
+     - 96,441
+     - 223,577 core
+   * - W11
+     - rast_top-b0
+     - b7847a7 (V4)
+     - whole run in make signoff after the B0 slice's, SIGNOFF OPEN (24 checks pass)
+     - -210.7
+     - -93,090
+     - -29.6 at SS, -66.7 at FF
+     - n/a
+     - as the top in W11
+     - 96,441
+     - 223,577 core
+   * - W11
+     - rast_slice, rast_slice-b0
+     - b7847a7 (R24, V3 counts)
+     - whole runs in make signoff, SIGNOFF PASS (29 and 30 checks)
+     - +17.5
+     - 0
+     - +4.8 and +4.2 (FF)
+     - n/a
+     - 0
+     - 45,328 synthesized
+     - 22,796 core
+

@@ -13,8 +13,8 @@ Slice figures come from the flow of commit `2ca0c58` (layout R24, rebuilt by `ma
 
 **The design is not signed off.**
 A level is signed off when one whole run of the sign-off command gives SIGNOFF PASS and the project's own checks pass; the design is signed off when every level is.
-The slice at 2 pixels per clock passes the sign-off command (W8, SIGNOFF PASS, 28 checks; again on this build, W9, 29 checks) and every one of the project's checks that judges it, the metal spacing floor over its whole die included (D1), among them the layout check with its clock targets: skew 54.1 ps with OCV against 60 ps and the latest flip-flop at 241.2 ps with OCV against its 250 ps share of the insertion delay (R24).
-The B0 slice passes the sign-off command too (W8, SIGNOFF PASS, 29 checks), with its ECO routed clean and no cell moved, and its layout check gives skew 56.0 ps and insertion 243.1 ps (V3).
+The slice at 2 pixels per clock passes the sign-off command (W8, SIGNOFF PASS, 28 checks; again on this build, W9, W10 and W11, 29 checks) and every one of the project's checks that judges it, the metal spacing floor and the short edges over its whole die included (D1, D2), among them the layout check with its clock targets: skew 54.1 ps with OCV against 60 ps and the latest flip-flop at 241.2 ps with OCV against its 250 ps share of the insertion delay (R24).
+The B0 slice passes the sign-off command too (W8, SIGNOFF PASS, 29 checks; on this build W9, W10 and W11, 30 checks), with its ECO routed clean and no cell moved, and its layout check gives skew 56.0 ps and insertion 243.1 ps (V3).
 `make signoff` ran as one command on this build, started at `b7847a7` (run W11, 3 hours 4 minutes; the commits made during it change documents and the texts of pending rows only): 24 steps pass, 8 of them with listed misses (the top's and the B0 top's sign-off, the top's layout check, flat timing, track budget, metal spacing floor, short edges and the B0 top's figures), none fails, and it exits 0.
 The top does not close: the head's logic fills the spine's west end and the west channel, global route overflows 4.2% of the die, and the router leaves 7,114 markers, 6,442 of them there (run R24).
 At sign-off (W8 on R24) setup misses by 210.7 ps at SS, into the write data port registers, and hold by 24.6 ps at SS and 61.7 ps at FF, on `fab_awready` into the write address port registers and on the slices' writeback outputs into the chain stages; two nets of the unclosed route are open, and the parasitics check, which had no pending row when the run began, failed on them, so W8 ends in SIGNOFF FAIL; W11, with that row listed, gives the same figures and ends in SIGNOFF OPEN (23 checks pass, every failing check a listed miss).

@@ -9,7 +9,7 @@ The sizing parameter `PIXELS_PER_CLOCK` is 2, so the block retires 16 pixels per
 <img src="runs/R24_rast_top_routed.png" alt="Routed top with its eight slices, run R24" width="480">
 
 The picture is the routed top of run R24, whose route does not close.
-Slice figures come from the flow of commit `2ca0c58` (layout R24, rebuilt by `make` with the same final DEF as its trial) and its whole sign-off W8 at `2ca0c58`; the B0 slice's from the ECO on R24 (run V3) and its whole sign-off W8 at `ece1e2e`; the top's from the layout R24 on the R24 slice (flow of `2ca0c58`) and its whole sign-off W8 at `ece1e2e`; the B0 top's from the ECO of commit `571e152` on R24 (run V4) and its whole sign-off W9 and W11; the metal spacing floor's figures from run D1 at `84e223e` and the short-edge figures from run D2 at `26565a4`; the table names the run of each figure.
+Slice figures come from the flow of commit `2ca0c58` (layout R24, rebuilt by `make` with the same final DEF as its trial) and its whole sign-off W8 at `2ca0c58`; the B0 slice's from the ECO on R24 (run V3) and its whole sign-off W8 at `ece1e2e`; the top's from the layout R24 on the R24 slice (flow of `2ca0c58`) and its whole sign-off W8 at `ece1e2e`, repeated with the same figures in W11 (`make signoff` at `b7847a7`); the B0 top's from the ECO of commit `571e152` on R24 (run V4) and its whole sign-off W9 and W11; the metal spacing floor's figures from run D1 at `84e223e` and the short-edge figures from run D2 at `26565a4`; the table names the run of each figure.
 
 **The design is not signed off.**
 A level is signed off when one whole run of the sign-off command gives SIGNOFF PASS and the project's own checks pass; the design is signed off when every level is.
@@ -46,7 +46,7 @@ The whole runs W8 ran on an earlier build of the same layouts (same final DEFs),
 | slice utilization | 62% at start | 61.7% start, 69.8% final (R24) | | |
 | channels | at most 12 um | | | 11.664 to 11.88 um (floorplan of R22 to R24) |
 | static IR drop | 2.5% (slice 1.0%, top 1.5%) | 0.70% VDD, 0.45% VSS at sign-off (W8) | 0.70% VDD, 0.45% VSS at sign-off (W8) | 1.382% VDD, 1.417% VSS at sign-off (W8), within the top's 1.5% share; 2.119% with the slice's drop |
-| DRC and LVS | clean | pass at sign-off (W8) | pass at sign-off (W8) | 9 DRC rule classes on 456 windows, 678 LVS shorts and 2 opens (W8) |
+| DRC and LVS | clean | pass at sign-off (W8) | pass at sign-off (W8) | 9 DRC rule classes on 456 windows, 678 LVS shorts and 2 opens (W8, W11); with the project's spacing decks in the drc check, 403 floor gaps and 332 short-edge markers as well (W11) |
 | metal spacing floor, whole die | no gap under each metal's smallest spacing | 0 gaps on M1 to M9 (D1) | 0 gaps (D1) | 403 gaps on M2 to M7, 23 on M3, the narrowest 2 nm (D1); the B0 top the same |
 | M2 and M3 spacing by edge length, whole die | 18, 25, 27 and 31 nm by the lengths of the two edges | 0 pairs (D2) | 0 pairs (D2) | 275 M2 and 59 M3 pairs of wire ends under 31 nm (M2.S.4, M3.S.4), the narrowest 8 and 2 nm (D2); the B0 top the same |
 | router violations | 0 | 0 (R24) | 0 (V3) | 7,114 markers (R24) |

@@ -129,14 +129,14 @@ The kit's design rules give each routing metal a smallest spacing (18 nm on M1 t
 On M1 to M3 they ask for more between short edges: 25 nm from an edge of 36 nm or less to a longer one (tip to side), 27 nm between two edges of 24 to 36 nm, and 31 nm between two edges under 24 nm or between one of each (tip to tip), against 18 nm between two edges over 36 nm.
 The kit's deck, as the sign-off command runs it, drops any gap on M1 to M3 that touches an edge of another length class, so two wire ends facing each other pass it at any distance; and on a large die the command runs that deck on a share of its 10 um windows.
 
-Two decks of the project's own therefore read the whole GDS of each level and stepping, the slices' layout inside the top's included, drawn and pin shapes together:
+Two decks of the project's own therefore read the whole GDS of each level and stepping, the slices' layout inside the top's included, drawn and pin shapes together (the platform's GDS writer puts routing on datatype 0 and pins on 251, and both decks read both, so that a port's pin shape with no drawn metal under it is judged like a wire):
 
 * The spacing floor (``scripts/metal_space.drc``): every gap under the smallest spacing of its metal, M1 to M9, whatever the length of the two edges.
 * Short edges (``scripts/short_edge_space.drc``): the five length classes on M2 and M3, each measured between facing edges of its own classes, so that a wire's end is judged by its own length.
   It leaves out the tip-to-side rule where the shorter edge is 24 to 36 nm long, since the technology LEF gives the router an end-of-line rule only below 25 nm and the supply grid's via pads on M3 (90 by 34 nm) stand 21 nm beside signal wires, 9,976 such pairs in the slice (run D2); M1, whose short-edge rules the kit's cells break; and the 20 nm corner rule.
 
 Both run inside the sign-off command's drc check, as its own rules, and again in ``make metal-space`` and ``make short-edge``, which give a figure for each metal or rule and fail on one that the pending list does not name.
-The floor's bad case (two M3 gaps of 12 nm beside wires exactly 18 nm apart) fails on its two gaps alone; the short edges' bad case fails once in each of M2.S.1, M2.S.4 and M3.S.2 to M3.S.5 and passes wire ends 31 nm apart and a via pad 21 nm from a wire.
+The floor's bad case (two M3 gaps of 12 nm beside wires exactly 18 nm apart, and an M4 pin shape with no drawn metal under it 20 nm from a wire) fails on those three gaps alone; the short edges' bad case fails once in each of M2.S.1, M2.S.2 (at the end of a pin shape with no drawn metal under it), M2.S.4 and M3.S.2 to M3.S.5 and passes wire ends 31 nm apart, a via pad 21 nm from a wire and a pin shape lying on a wire's end.
 
 The slice and the B0 slice have no gap under either deck (runs D1 and D2), and pass the sign-off command with both decks in it (W10).
 The R24 top has 403 gaps under the floor, on M2 to M7, 2 to 10 nm at the narrowest, 355 of them where the head's logic fills the spine's west end and the unclosed route leaves its markers (run D1), and 334 short-edge pairs, all wire ends: 275 on M2 (M2.S.4) and 59 on M3 (M3.S.4), 318 of them in that same area (run D2).

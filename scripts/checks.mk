@@ -240,7 +240,9 @@ metal-space: $(addprefix metal-space-,$(METAL_SPACE_NAMES)) metal-space-bad
 short-edge: $(addprefix short-edge-,$(METAL_SPACE_NAMES)) short-edge-bad
 
 # The floor's bad case has two M3 gaps of 12 nm, one between long edges and one at a wire's 18 nm
-# end, beside two wires exactly 18 nm apart. The check must fail on both gaps and on nothing else.
+# end, beside two wires exactly 18 nm apart, and on M4 a port's pin shape on the pins' datatype,
+# with no drawn metal under it, 20 nm from a wire, beside a pin shape lying on a wire. The check
+# must fail on the two M3 gaps and the M4 gap, and on nothing else.
 METAL_SPACE_BAD_DIR := $(METAL_SPACE_DIR)/bad
 
 metal-space-bad:
@@ -255,15 +257,18 @@ metal-space-bad:
 	fi
 	@grep '^FAIL' $(METAL_SPACE_BAD_DIR)/check.log
 	@grep -q '^FAIL  metal_space_bad-metal_space-M3 2 gaps, ' $(METAL_SPACE_BAD_DIR)/check.log \
-		&& test "$$(grep -c '^FAIL' $(METAL_SPACE_BAD_DIR)/check.log)" -eq 1 \
-		|| { cat $(METAL_SPACE_BAD_DIR)/check.log; echo "metal-space-bad: not exactly the two M3 gaps"; exit 1; }
-	@echo "metal spacing check fails the two M3 gaps of the bad case, and passes the wires 18 nm apart"
+		&& grep -q '^FAIL  metal_space_bad-metal_space-M4 1 gaps, ' $(METAL_SPACE_BAD_DIR)/check.log \
+		&& test "$$(grep -c '^FAIL' $(METAL_SPACE_BAD_DIR)/check.log)" -eq 2 \
+		|| { cat $(METAL_SPACE_BAD_DIR)/check.log; echo "metal-space-bad: not exactly the two M3 gaps and the M4 pin gap"; exit 1; }
+	@echo "metal spacing check fails the two M3 gaps and the M4 pin shape's gap of the bad case, and passes the wires 18 nm apart and the pin on a wire"
 
-# The short edge bad case (tests/cases/short_edge_case.py) has one gap in each of M2.S.1, M2.S.4,
-# M3.S.2, M3.S.3, M3.S.4 and M3.S.5, beside shapes that meet the rules and a supply grid's via pad
-# 21 nm from a wire. The check must fail on those six rules, once each, and on nothing else.
+# The short edge bad case (tests/cases/short_edge_case.py) has one gap in each of M2.S.1, M2.S.2,
+# M2.S.4, M3.S.2, M3.S.3, M3.S.4 and M3.S.5, the M2.S.2 gap at the end of a port's pin shape with no
+# drawn metal under it, beside shapes that meet the rules, a supply grid's via pad 21 nm from a wire
+# and a pin shape lying on a wire's end. The check must fail on those seven rules, once each, and
+# on nothing else.
 SHORT_EDGE_BAD_DIR := $(SHORT_EDGE_DIR)/bad
-SHORT_EDGE_BAD_RULES := M2.S.1 M2.S.4 M3.S.2 M3.S.3 M3.S.4 M3.S.5
+SHORT_EDGE_BAD_RULES := M2.S.1 M2.S.2 M2.S.4 M3.S.2 M3.S.3 M3.S.4 M3.S.5
 
 short-edge-bad:
 	@rm -rf $(SHORT_EDGE_BAD_DIR) && mkdir -p $(SHORT_EDGE_BAD_DIR)
@@ -277,7 +282,7 @@ short-edge-bad:
 	fi
 	@grep '^FAIL' $(SHORT_EDGE_BAD_DIR)/check.log
 	@test "$$(grep '^FAIL' $(SHORT_EDGE_BAD_DIR)/check.log | sed -n 's/^FAIL  short_edge_bad-short_edge-\(M[23]\.S\.[1-5]\) 1 gaps, .*/\1/p' | tr '\n' ' ')" \
-		= "$(SHORT_EDGE_BAD_RULES) " && test "$$(grep -c '^FAIL' $(SHORT_EDGE_BAD_DIR)/check.log)" -eq 6 \
+		= "$(SHORT_EDGE_BAD_RULES) " && test "$$(grep -c '^FAIL' $(SHORT_EDGE_BAD_DIR)/check.log)" -eq 7 \
 		|| { cat $(SHORT_EDGE_BAD_DIR)/check.log; echo "short-edge-bad: not exactly one gap in each of $(SHORT_EDGE_BAD_RULES)"; exit 1; }
 	@echo "short edge check fails one gap in each of $(SHORT_EDGE_BAD_RULES), and passes the rest of the case"
 

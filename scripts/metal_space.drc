@@ -13,7 +13,13 @@ report("metal spacing floor of #{$top_cell}", $report)
 deep
 threads(($threads || "8").to_i)
 
-# layer, datatypes of its drawn and pin shapes, smallest spacing
+# Routing is on datatype 0 and pins on datatype 251, as the platform's KLayout technology writes
+# them from the DEF (its routing and pins datatypes); both are read, so that a port's pin shape with
+# no drawn metal under it is judged like a wire.
+DRAWN = 0
+PIN = 251
+
+# name, layer, smallest spacing
 FLOOR = [
   ["M1", 19, 18], ["M2", 20, 18], ["M3", 30, 18],
   ["M4", 40, 24], ["M5", 50, 24],
@@ -22,7 +28,7 @@ FLOOR = [
 ]
 
 FLOOR.each do |name, layer, space|
-  metal = input(layer, 0) + input(layer, 16)
+  metal = input(layer, DRAWN) + input(layer, PIN)
   metal.space(space.nm, euclidian).flatten.output("#{name}.S.floor",
     "#{name}: two edges closer than #{space} nm, of any length")
 end

@@ -26,11 +26,16 @@ report("short edge spacing of #{$top_cell}", $report)
 deep
 threads(($threads || "8").to_i)
 
-# layer, datatype of its drawn shapes (pins are on datatype 16)
+# Routing is on datatype 0 and pins on datatype 251, as the platform's KLayout technology writes
+# them from the DEF (its routing and pins datatypes); both are read and merged.
+DRAWN = 0
+PIN = 251
+
+# name, layer
 METALS = [["M2", 20], ["M3", 30]]
 
 METALS.each do |name, layer|
-  metal = (input(layer, 0) + input(layer, 16)).merged
+  metal = (input(layer, DRAWN) + input(layer, PIN)).merged
   edges = metal.edges
   long = edges.with_length(36.nm + 1.dbu, nil)
   middle = edges.with_length(24.nm, 36.nm + 1.dbu)

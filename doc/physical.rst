@@ -138,8 +138,8 @@ Two decks of the project's own therefore read the whole GDS of each level and st
 Both run inside the sign-off command's drc check, as its own rules, and again in ``make metal-space`` and ``make short-edge``, which give a figure for each metal or rule and fail on one that the pending list does not name.
 The floor's bad case (two M3 gaps of 12 nm beside wires exactly 18 nm apart, and an M4 pin shape with no drawn metal under it 20 nm from a wire) fails on those three gaps alone; the short edges' bad case fails once in each of M2.S.1, M2.S.2 (at the end of a pin shape with no drawn metal under it), M2.S.4 and M3.S.2 to M3.S.5 and passes wire ends 31 nm apart, a via pad 21 nm from a wire and a pin shape lying on a wire's end.
 
-The slice and the B0 slice have no gap under either deck (runs D1 and D2), and pass the sign-off command with both decks in it (W10).
-The R24 top has 403 gaps under the floor, on M2 to M7, 2 to 10 nm at the narrowest, 355 of them where the head's logic fills the spine's west end and the unclosed route leaves its markers (run D1), and 334 short-edge pairs, all wire ends: 275 on M2 (M2.S.4) and 59 on M3 (M3.S.4), 318 of them in that same area (run D2).
+The slice and the B0 slice have no gap under either deck (runs D1, D2 and D3), and pass the sign-off command with both decks in it (W12).
+The R24 top has 403 gaps under the floor, on M2 to M7, 2 to 10 nm at the narrowest, 355 of them where the head's logic fills the spine's west end and the unclosed route leaves its markers (runs D1 and D3), and 334 short-edge pairs, all wire ends: 275 on M2 (M2.S.4) and 59 on M3 (M3.S.4), 318 of them in that same area (runs D2 and D3).
 
 Port budgets
 ------------

@@ -712,4 +712,25 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
      - 0
      - 45,328 synthesized
      - 22,796 core
-
+   * - D3
+     - rast_slice, rast_slice-b0, rast_top, rast_top-b0
+     - 6dcbf50 (R24, V3, V4)
+     - spacing decks reading pin shapes on datatype 251, on each final GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - slices 0; tops 403 floor gaps and 334 short-edge pairs, as D1 and D2; kit deck with --seed 1 on the top as D1
+     - n/a
+     - n/a
+   * - W12
+     - rast_slice, rast_slice-b0
+     - 6dcbf50 (R24, V3 counts)
+     - whole runs with the mended decks, SIGNOFF PASS (29 and 30 checks)
+     - +17.5
+     - 0
+     - +4.8 and +4.2 (FF)
+     - n/a
+     - 0
+     - 45,328 synthesized
+     - 22,796 core

@@ -9,18 +9,18 @@ The sizing parameter `PIXELS_PER_CLOCK` is 2, so the block retires 16 pixels per
 <img src="runs/R24_rast_top_routed.png" alt="Routed top with its eight slices, run R24" width="480">
 
 The picture is the routed top of run R24, whose route does not close.
-Slice figures come from the flow of commit `2ca0c58` (layout R24, rebuilt by `make` with the same final DEF as its trial) and its whole sign-off W8 at `2ca0c58`; the B0 slice's from the ECO on R24 (run V3) and its whole sign-off W8 at `ece1e2e`; the top's from the layout R24 on the R24 slice (flow of `2ca0c58`) and its whole sign-off W8 at `ece1e2e`, repeated with the same figures in W11 (`make signoff` at `b7847a7`); the B0 top's from the ECO of commit `571e152` on R24 (run V4) and its whole sign-off W9 and W11; the metal spacing floor's figures from run D1 at `84e223e` and the short-edge figures from run D2 at `26565a4`; the table names the run of each figure.
+Slice figures come from the flow of commit `2ca0c58` (layout R24, rebuilt by `make` with the same final DEF as its trial) and its whole sign-off W8 at `2ca0c58`; the B0 slice's from the ECO on R24 (run V3) and its whole sign-off W8 at `ece1e2e`; the top's from the layout R24 on the R24 slice (flow of `2ca0c58`) and its whole sign-off W8 at `ece1e2e`, repeated with the same figures in W11 (`make signoff` at `b7847a7`); the B0 top's from the ECO of commit `571e152` on R24 (run V4) and its whole sign-off W9 and W11; the metal spacing floor's figures from run D1 at `84e223e` and the short-edge figures from run D2 at `26565a4`, both given again by the decks as they read pin shapes since `6dcbf50` (run D3); the table names the run of each figure.
 
 **The design is not signed off.**
 A level is signed off when one whole run of the sign-off command gives SIGNOFF PASS and the project's own checks pass; the design is signed off when every level is.
-The slice at 2 pixels per clock passes the sign-off command (W8, SIGNOFF PASS, 28 checks; again on this build, W9, W10 and W11, 29 checks) and every one of the project's checks that judges it, the metal spacing floor and the short edges over its whole die included (D1, D2), among them the layout check with its clock targets: skew 54.1 ps with OCV against 60 ps and the latest flip-flop at 241.2 ps with OCV against its 250 ps share of the insertion delay (R24).
-The B0 slice passes the sign-off command too (W8, SIGNOFF PASS, 29 checks; on this build W9, W10 and W11, 30 checks), with its ECO routed clean and no cell moved, and its layout check gives skew 56.0 ps and insertion 243.1 ps (V3).
+The slice at 2 pixels per clock passes the sign-off command (W8, SIGNOFF PASS, 28 checks; again on this build, W9 to W12, 29 checks) and every one of the project's checks that judges it, the metal spacing floor and the short edges over its whole die included (D1, D2), among them the layout check with its clock targets: skew 54.1 ps with OCV against 60 ps and the latest flip-flop at 241.2 ps with OCV against its 250 ps share of the insertion delay (R24).
+The B0 slice passes the sign-off command too (W8, SIGNOFF PASS, 29 checks; on this build W9 to W12, 30 checks), with its ECO routed clean and no cell moved, and its layout check gives skew 56.0 ps and insertion 243.1 ps (V3).
 `make signoff` ran as one command on this build, started at `b7847a7` (run W11, 3 hours 4 minutes; the commits made during it change documents and the texts of pending rows only): 24 steps pass, 8 of them with listed misses (the top's and the B0 top's sign-off, the top's layout check, flat timing, track budget, metal spacing floor, short edges and the B0 top's figures), none fails, and it exits 0.
 The top does not close: the head's logic fills the spine's west end and the west channel, global route overflows 4.2% of the die, and the router leaves 7,114 markers, 6,442 of them there (run R24).
 At sign-off (W8 on R24) setup misses by 210.7 ps at SS, into the write data port registers, and hold by 24.6 ps at SS and 61.7 ps at FF, on `fab_awready` into the write address port registers and on the slices' writeback outputs into the chain stages; two nets of the unclosed route are open, and the parasitics check, which had no pending row when the run began, failed on them, so W8 ends in SIGNOFF FAIL; W11, with that row listed, gives the same figures and ends in SIGNOFF OPEN (23 checks pass, every failing check a listed miss).
 At the fabric ports no delay meets both setup and hold: a port register's early and late clock arrivals lie far apart, and the budgets count from another register with no common path credited (run records R20 to R24).
 The top's B0 ECO takes back its first round, since the global router can't fit the round's changed nets around the unclosed route, so the B0 top is the R24 layout under the B0 constraints (run V4); its whole sign-off W9 passes 23 checks, frozen among them, and fails only the levels check, since the B0 slice's GDS, rebuilt on this build, had no whole run of its own there when W9 began; every other failing check is a listed miss. The B0 slice's whole run on this build then gave SIGNOFF PASS again (30 checks), and the B0 top's levels check, run alone after it, passes (W9); in `make signoff` (W11) the B0 top gives SIGNOFF OPEN with 24 checks passing and the same figures.
-The project's two metal spacing decks read the whole die and stand in for the gaps at short edges that the kit's deck in the sign-off command leaves out; both run inside the sign-off command's drc check as its own rules, and again as `make metal-space` and `make short-edge`. They find no gap in the slice or the B0 slice, which pass the sign-off command with both decks in it (W10: SIGNOFF PASS, 29 and 30 checks). In the top and the B0 top they find 403 gaps under the spacing floor on M2 to M7, 23 of them on M3 (run D1), and 334 pairs of wire ends under the M2 and M3 tip-to-tip spacing of 31 nm, 275 on M2 and 59 on M3, the three M3 places named against the top among them (run D2).
+The project's two metal spacing decks read the whole die, drawn shapes (datatype 0) and pin shapes (datatype 251) together, and stand in for the gaps at short edges that the kit's deck in the sign-off command leaves out; both run inside the sign-off command's drc check as its own rules, and again as `make metal-space` and `make short-edge`. They find no gap in the slice or the B0 slice, which pass the sign-off command with both decks in it (W12, at `6dcbf50`: SIGNOFF PASS, 29 and 30 checks). In the top and the B0 top they find 403 gaps under the spacing floor on M2 to M7, 23 of them on M3 (run D1), and 334 pairs of wire ends under the M2 and M3 tip-to-tip spacing of 31 nm, 275 on M2 and 59 on M3, the three M3 places named against the top among them (run D2).
 
 **RTL.** The RTL froze at commit `63097c5` and was opened again for the plan's revision after the first full pass: the sizing parameter, the return queue of the shader link, the writeback chains in the outer channels with their storage and credits, load enables in place of per-entry clock gates on the top's storage, the chain storage moved out of the head, one-hot selects of the writeback buffers, the slices' scan chains joined in the RTL, and a register stage between each beat buffer and the write port with the write skid on an enable.
 Commit `e52cdcd` then let a write burst's first beat go once its address is on the port instead of once the address has been taken, since a legal AXI4 slave may wait for write data before it takes the address (design review R25).
@@ -30,8 +30,8 @@ It is not frozen again.
 
 Slice figures are from the layout R24 and its whole sign-off run W8, the B0 slice's from V3 and its sign-off W8; top figures from the layout R24 (its flow, `make layout-checks-rast_top` and `make flat-timing`) and the whole sign-off run W8 on it; metal spacing from D1.
 Insertion delay and skew are judged with the 5% derates, skew as the worst pair of flip-flops with the common path's pessimism removed (floorplan and clocking note, Clock tree).
-Run records, with layout pictures and report excerpts, are in `runs/`; R24 holds the slice's clock trials, V3, the top on the new slice and W8; V4 holds the top's B0 ECO, D1 and W9; D2 holds the short edge check, W10 and W11 (`make signoff` as one command).
-The whole runs W8 ran on an earlier build of the same layouts (same final DEFs), W9, W10 and W11 and the spacing runs D1 and D2 on this one; W11 is `make signoff` as one command.
+Run records, with layout pictures and report excerpts, are in `runs/`; R24 holds the slice's clock trials, V3, the top on the new slice and W8; V4 holds the top's B0 ECO, D1 and W9; D2 holds the short edge check, W10 and W11 (`make signoff` as one command); D3 holds the spacing decks' pin shapes and W12.
+The whole runs W8 ran on an earlier build of the same layouts (same final DEFs), W9, W10 and W11 and the spacing runs D1 and D2 on another, and D3 and W12 on a third (same final DEFs again); W11 is `make signoff` as one command.
 
 | target | limit | rast_slice A0 | rast_slice B0 | rast_top A0 |
 |---|---|---|---|---|
@@ -47,8 +47,8 @@ The whole runs W8 ran on an earlier build of the same layouts (same final DEFs),
 | channels | at most 12 um | | | 11.664 to 11.88 um (floorplan of R22 to R24) |
 | static IR drop | 2.5% (slice 1.0%, top 1.5%) | 0.70% VDD, 0.45% VSS at sign-off (W8) | 0.70% VDD, 0.45% VSS at sign-off (W8) | 1.382% VDD, 1.417% VSS at sign-off (W8), within the top's 1.5% share; 2.119% with the slice's drop |
 | DRC and LVS | clean | pass at sign-off (W8) | pass at sign-off (W8) | 9 DRC rule classes on 456 windows, 678 LVS shorts and 2 opens (W8, W11); with the project's spacing decks in the drc check, 403 floor gaps and 332 short-edge markers as well (W11) |
-| metal spacing floor, whole die | no gap under each metal's smallest spacing | 0 gaps on M1 to M9 (D1) | 0 gaps (D1) | 403 gaps on M2 to M7, 23 on M3, the narrowest 2 nm (D1); the B0 top the same |
-| M2 and M3 spacing by edge length, whole die | 18, 25, 27 and 31 nm by the lengths of the two edges | 0 pairs (D2) | 0 pairs (D2) | 275 M2 and 59 M3 pairs of wire ends under 31 nm (M2.S.4, M3.S.4), the narrowest 8 and 2 nm (D2); the B0 top the same |
+| metal spacing floor, whole die | no gap under each metal's smallest spacing | 0 gaps on M1 to M9 (D1, D3) | 0 gaps (D1, D3) | 403 gaps on M2 to M7, 23 on M3, the narrowest 2 nm (D1, D3); the B0 top the same |
+| M2 and M3 spacing by edge length, whole die | 18, 25, 27 and 31 nm by the lengths of the two edges | 0 pairs (D2, D3) | 0 pairs (D2, D3) | 275 M2 and 59 M3 pairs of wire ends under 31 nm (M2.S.4, M3.S.4), the narrowest 8 and 2 nm (D2, D3); the B0 top the same |
 | router violations | 0 | 0 (R24) | 0 (V3) | 7,114 markers (R24) |
 | global route overflow | none | 1.2% of the die above 100%, up to 111%, and no router marker (R24) | | 4.2% of the die over capacity, up to 143% (R24) |
 | track budget | 60% at every cut | | | 18 of 34 cuts over, worst 91.9% (R24) |
@@ -80,8 +80,8 @@ Closed:
 * Equivalence of the slice's routed netlist, with its scan chains, to the RTL (sign-off's equiv check in W8, and `make equiv-rast_slice`). The project's proof folds alike clock gates into one first, since the checker finds no partner for the registers behind copied gates; `make equiv-bad` shows it refusing a gate moved onto another enable (run record R24).
 * Hand-off files of the A0 and B0 slice and of the (unclosed) A0 and B0 top, `make handoff` (12 of 12 files in each of the four folders, on R24, V3, the R24 top and V4).
 * The B0 ECO runs through on the top: a hold delay cell with no larger size and frozen registers among a split net's far loads no longer stop it, and a round that the global router can't fit around the routed wires is taken back, the ECO running again from the A0 database with the rounds before it (run V4).
-* The metal spacing floor check (`make metal-space`): every gap under each routing metal's smallest spacing, at edges of any length, over the whole die of each level and stepping, with its bad case in CI; none in the slice or the B0 slice (D1).
-* The short edge check (`make short-edge`): the M2 and M3 spacing rules by the lengths of the two facing edges (S.1 to S.5), over the whole die of each level and stepping, with its bad case in CI (one gap in each of six rules found, and a supply via pad 21 nm from a wire passed); none in the slice or the B0 slice (D2). Both decks also run inside the sign-off command's drc check as its own rules, on the whole GDS, and the slice and the B0 slice pass it so (W10).
+* The metal spacing floor check (`make metal-space`): every gap under each routing metal's smallest spacing, at edges of any length, drawn and pin shapes together, over the whole die of each level and stepping, with its bad case in CI (two M3 gaps and a gap from an M4 pin shape with no drawn metal under it); none in the slice or the B0 slice (D1, D3).
+* The short edge check (`make short-edge`): the M2 and M3 spacing rules by the lengths of the two facing edges (S.1 to S.5), over the whole die of each level and stepping, drawn and pin shapes together, with its bad case in CI (one gap in each of seven rules found, one of them at the end of a pin shape with no drawn metal under it, and a supply via pad 21 nm from a wire passed); none in the slice or the B0 slice (D2, D3). Both decks also run inside the sign-off command's drc check as its own rules, on the whole GDS, and the slice and the B0 slice pass it so (W12).
 * `make signoff` reports a step that passes with listed misses as open, and names such steps in its summary line. Run as one command on this build (W11), it builds nothing new, runs all 24 steps, the B0 ECO of both levels and the hand-off among them, and exits 0: `24 passed (8 of them with open items: signoff-rast_top layout-checks-rast_top flat-timing track-budget metal-space short-edge signoff-rast_top-b0 eco-figures-rast_top), 0 failed`.
 
 Open. The misses of the first two items are listed in `signoff/pending`, one row each with its figure; the others are not failures of a check, so the list has no row for them:
@@ -90,8 +90,8 @@ Open. The misses of the first two items are listed in `signoff/pending`, one row
 * The top's clock: its flip-flops are clocked at 600.3 to 718.0 ps at SS once routed, 753.9 ps with OCV against 650 ps; skew is 191.5 ps with OCV among the top's flip-flops and 217.6 ps across the hierarchy (R24).
 * The top's own logic is 55,704 cells against the plan's 28,000 (R24).
 * The B0 top (V4), which keeps the R24 top's layout since the ECO's round can't be routed around the unclosed route; its misses are listed under `rast_top-b0` (W9: setup -210.7 ps at SS, hold -29.6 ps at SS and -66.7 ps at FF, 5,848 pins over the 90 ps transition limit at SS, and the R24 top's 678 LVS shorts, 2 opens and 9 DRC rule classes). Hold at FF on the B0 slice is +4.2 ps at sign-off, under the 4 to 6 ps that the top's flat timing may take from it.
-* 403 gaps under the metal spacing floor in the top and in the B0 top, on M2 to M7 (23 on M3, the narrowest 2 nm), 355 of them where the head's logic fills the spine's west end, and 334 pairs of wire ends under the tip-to-tip spacing of 31 nm (275 on M2, 59 on M3, among them (118.809, 165.303), (155.709, 172.899) and (167.661, 157.476) um), 318 of them in the same place: faults of the unclosed route, listed one row per metal or rule (D1, D2).
-* The kit's deck in the sign-off command's DRC drops spacing markers at short edges on M1 to M3 (with `--seed 1` it judged the window around the M3 gap at (118.809, 165.303) um and reported no M3 marker there, D1), and the command judges a large die on a share of its windows; the pending row `signoff-drc-short_edges`, whose reason starts with 'tool:', keeps this open. The project's two decks stand in, inside the same check, on the whole die (D2, W10). Not judged on the whole die: the kit deck's other rules (judged only on its windows), M1's short-edge rules (which the kit's cells break), the tip-to-side rule where the end is 24 to 36 nm long (which the technology LEF does not give the router; 9,976 such pairs in the slice, all at the supply grid's via pads, D2) and the corner rule.
+* 403 gaps under the metal spacing floor in the top and in the B0 top, on M2 to M7 (23 on M3, the narrowest 2 nm), 355 of them where the head's logic fills the spine's west end, and 334 pairs of wire ends under the tip-to-tip spacing of 31 nm (275 on M2, 59 on M3, among them (118.809, 165.303), (155.709, 172.899) and (167.661, 157.476) um), 318 of them in the same place: faults of the unclosed route, listed one row per metal or rule (D1, D2; the same with the decks reading pin shapes, D3).
+* The kit's deck in the sign-off command's DRC drops spacing markers at short edges on M1 to M3 (with `--seed 1` it judged the window around the M3 gap at (118.809, 165.303) um and reported no M3 marker there, D1, and again with sign-off 1.6d in D3), and the command judges a large die on a share of its windows; the pending row `signoff-drc-short_edges`, whose reason starts with 'tool:', keeps this open. The project's two decks stand in, inside the same check, on the whole die (D2, W10, W12). Not judged on the whole die: the kit deck's other rules (judged only on its windows), M1's short-edge rules (which the kit's cells break), the tip-to-side rule where the end is 24 to 36 nm long (which the technology LEF does not give the router; 9,976 such pairs in the slice, all at the supply grid's via pads, D2) and the corner rule.
 * Surviving mutants of sign-off's draws: the bin queue's slot valid (`rast_bin_queue`, survivor 11 of the slice draw) and the record store's issue condition in slice 2 (`rast_record_store`, survivor 98 of the top's control draw), each in a draw whose score passes the bar (whole runs W8); the verification note gives the argument that each is equivalent under the slice's port rules.
 * Weaknesses of the project's own scripts, found while the slice's tree was reworked (run record R24): the ECO stage's clock edge repair stops, rather than repairs, when a slow clock net's far loads are fixed cells such as a macro branch's buffer, which the macro branches' reach of 90 um keeps away; the layout check stopped on one trial layout while it walked the clock tree for the skew pair, on a pin with no single driver, and was not looked into further; `make equiv-bad` takes 14 minutes, so it is run by hand and not in CI.
 

@@ -110,7 +110,7 @@ The flow's scripts use OpenROAD's commands and variables.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutant and coverage checks at both levels beside the flow; synthesis and the flow at full size through detailed routing at both levels (the top's route with four passes, since it does not close); slack checks of each level's SS and FF reports, layout, scan shift, four-state, equivalence, early sign-off, floorplan, track budget and the slice's metal spacing floor and short edge checks, and the bad cases of the slack, layout, clock repair, B0 figures, hand-off, metal spacing and short edge checks. A clean-clone run of `.ci/run` with an empty HOME at `56e4f66` passed 37 of 37 steps in 23 minutes on this machine (and at `b7847a7` in 25), with slice and top bit-identical to R24 (same final DEFs); the commits after it change documents only; the top's synthesis and flow wait for the slice's views, so the two levels' flows cannot overlap |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks at both levels beside the flow; synthesis and the flow at full size through detailed routing at both levels (the top's route with four passes, since it does not close); slack checks of each level's SS and FF reports, layout, scan shift, four-state, equivalence, early sign-off, floorplan, track budget and the slice's metal spacing floor and short edge checks, and the bad cases of the slack, layout, clock repair, B0 figures, hand-off, metal spacing and short edge checks. A clean-clone run of `.ci/run` with an empty HOME at `fefa7cb` passed 37 of 37 steps in 30 minutes on this machine (at `56e4f66` in 23), with slice and top bit-identical to R24 (same final DEFs), the mended spacing decks' bad cases and the slice's spacing checks among them; the commits after it change documents only; the top's synthesis and flow wait for the slice's views, so the two levels' flows cannot overlap |
 | `make bench` | every testbench run in Verilator, the top bench's and the slice bench's, at `PIXELS_PER_CLOCK` 2 and again at 4; `make bench-rast_slice` runs the slice bench alone |
 | `make signoff` | both levels built to GDS, the whole sign-off of the slice and then of the top, the B0 ECO and sign-off of both levels, the project's own checks (layout of both levels and of the B0 slice, floorplan, scan shift, four-state, flat timing, IR split, track budget, metal spacing floor and short edges of all four layouts) and the hand-off files; the summary line counts steps that pass, pass with listed misses, and fail |
 | `make metal-space`, `make metal-space-NAME` | every gap under each metal's smallest spacing on the whole final GDS of each level and stepping (NAME: `rast_slice`, `rast_slice-b0`, `rast_top`, `rast_top-b0`), and the bad case |

@@ -82,6 +82,11 @@ W12: the slices' whole sign-off with the mended decks
 Setup +17.5 ps at SS and hold +4.8 ps (slice) and +4.2 ps (B0 slice) at FF, as in W8 to W11.
 The top and the B0 top had no whole run with the mended decks: their own decks' figures are those of ``make metal-space`` and ``make short-edge`` above, equal to W11's items.
 
+.. figure:: R24_rast_slice_routed.png
+   :width: 480
+
+   The slice that W12 judged: the R24 layout, rebuilt on this build with the same final DEF.
+
 The kit's deck again, on the top
 --------------------------------
 
